@@ -1,0 +1,366 @@
+Elko-ORF interface
+==================
+
+Elko-ORF takes one decoded warp instruction per cycle on its operation port, reads
+the instruction's operands from the register banks, the bypass buffers, the uniform
+registers or the immediate field, and executes it in 16 FP32 lanes, one lane per
+thread of the warp. Results stay in the bypass buffers until their last read or until
+they are written back. Loads and stores leave as operand beats on the load-store port
+and load data comes back on the load-return port. This document gives everything that
+is visible at the ports and registers, and is the reference for the testbench.
+
+Ports
+-----
+
+All ports are synchronous to ``clk`` unless the table says otherwise. Every valid/ready
+port transfers a beat at a rising edge of ``clk`` at which both valid and ready are 1.
+A source must hold valid and its data until the transfer. Ready may change at any time.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - edge
+     - description
+   * - ``clk``
+     - in
+     - 1
+     - west
+     - main clock, 1.1 GHz (909 ps)
+   * - ``rst_n``
+     - in
+     - 1
+     - west
+     - reset of the ``clk`` domain, active low, asynchronous assert
+   * - ``cfg_clk``
+     - in
+     - 1
+     - west
+     - register port clock, 200 MHz, asynchronous to ``clk``
+   * - ``cfg_rst_n``
+     - in
+     - 1
+     - west
+     - reset of the ``cfg_clk`` domain, active low, asynchronous assert
+   * - ``op_valid``, ``op_ready``, ``op_data[95:0]``
+     - in, out, in
+     -
+     - west
+     - decoded operations
+   * - ``cfg_req``, ``cfg_write``, ``cfg_addr[11:0]``, ``cfg_wdata[31:0]``
+     - in
+     -
+     - west
+     - register port request, on ``cfg_clk``
+   * - ``cfg_ack``, ``cfg_rdata[31:0]``
+     - out
+     -
+     - west
+     - register port acknowledge and read data, on ``cfg_clk``
+   * - ``pwr_req``, ``pwr_rail_good``
+     - in
+     - 1 each
+     - west
+     - power handshake from the PMIC, asynchronous
+   * - ``pwr_ack``
+     - out
+     - 1
+     - west
+     - power handshake to the PMIC
+   * - ``lsu_valid``, ``lsu_ready``
+     - out, in
+     - 1 each
+     - south
+     - operand beats to the load-store unit
+   * - ``lsu_data[511:0]``, ``lsu_tag[9:0]``, ``lsu_store``, ``lsu_last``
+     - out
+     -
+     - south
+     - beat contents
+   * - ``lr_valid``, ``lr_ready``
+     - in, out
+     - 1 each
+     - south
+     - load return
+   * - ``lr_data[511:0]``, ``lr_tag[9:0]``
+     - in
+     -
+     - south
+     - returned data and its tag
+   * - ``scan_en``, ``scan_mode``
+     - in
+     - 1 each
+     - west
+     - scan shift enable and test mode; 0 in functional operation
+   * - ``scan_in[17:0]``, ``scan_out[17:0]``
+     - in, out
+     - 18 each
+     - west
+     - scan chains (16 in the partitions, one ``clk`` chain and one ``cfg_clk`` chain in the top)
+
+Thread ``t`` (0 to 15) of a warp uses bits ``32t+31`` to ``32t`` of ``lsu_data`` and
+``lr_data``. Threads 4p to 4p+3 run in partition p, so the partition owns bits 128p
+to 128p+127.
+
+Operation format
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+     - meaning
+   * - 3:0
+     - ``opcode``
+     - 0 NOP, 1 FMA, 2 MUL, 3 ADD, 4 MOV, 5 LOAD, 6 STORE; 7 to 15 are reserved
+   * - 7:4
+     - ``warp``
+     - warp number, 0 to 15
+   * - 13:8
+     - ``dest``
+     - destination register, 0 to 63
+   * - 22:14
+     - ``src0``
+     - source A (see below)
+   * - 31:23
+     - ``src1``
+     - source B
+   * - 40:32
+     - ``src2``
+     - source C
+   * - 63:41
+     - reserved
+     - ignored
+   * - 95:64
+     - ``imm``
+     - immediate value, shared by all sources of kind immediate
+
+Each 9-bit source field holds ``reg`` (bits 5:0), ``kind`` (bits 7:6) and ``last``
+(bit 8). Kind 0 is a bank register ``reg`` of the warp, kind 1 is uniform register
+``reg[4:0]`` of the warp (``reg[5]`` is ignored), kind 2 is the immediate, and kind 3
+is reserved and reads as 0.0 (0x00000000). ``last`` marks the last read of a bank
+register. It is ignored on other kinds and on sources that the opcode does not read.
+
+.. list-table::
+   :header-rows: 1
+
+   * - opcode
+     - result in ``dest`` for every thread
+     - sources read
+   * - FMA
+     - ``A * B + C`` with one rounding
+     - A, B, C
+   * - MUL
+     - ``A * B``
+     - A, B
+   * - ADD
+     - ``A + C``
+     - A, C
+   * - MOV
+     - ``A``, bit for bit
+     - A
+   * - LOAD
+     - the returned word for the thread
+     - A (address)
+   * - STORE
+     - none
+     - A (address), B (data)
+   * - NOP and reserved
+     - none
+     - none
+
+The arithmetic follows IEEE 754 binary32 with round to nearest, ties to even. A
+subnormal input is read as zero of the same sign. A result is rounded as if the
+exponent range were unbounded, and a rounded magnitude below 2^-126 is written as zero
+with the sign of the exact result. A result that is NaN is always the quiet NaN 0x7FC00000. MUL is
+computed as FMA with C = -0.0 and ADD as FMA with B = +1.0, so their signs of zero follow
+the FMA's rules (for example, MUL of -0.0 by +1.0 gives -0.0, and ADD of +0.0 and
+-0.0 gives +0.0). NOP and reserved opcodes are accepted and have no effect.
+
+A register whose last read has been issued is dead. Its value is undefined until it is
+written again, so a program must not read it before that. The scoreboard holds an
+operation at issue while one of its bank sources, or its destination, is waiting for a
+result. Programs therefore need no spacing between dependent operations.
+
+Load-store port
+---------------
+
+A LOAD sends one beat: ``lsu_data`` holds source A of every thread, ``lsu_store`` is 0,
+``lsu_last`` is 1 and ``lsu_tag`` is ``{warp, dest}``. A STORE sends two beats, address
+(source A) and then data (source B), both with ``lsu_store`` 1 and ``lsu_tag``
+``{warp, dest}``, and ``lsu_last`` 1 on the data beat only. Beats leave in the order of
+the operations, so a load never passes an earlier store, and the two beats of a store
+are never separated by another beat.
+
+A load return carries ``lr_tag`` = ``{warp, dest}`` of its load and one word per thread
+in ``lr_data``. The load-store unit may return loads in any order. The scoreboard keeps
+one load outstanding per register at most, so a tag is never shared by two outstanding
+loads. A return with a tag that no outstanding load has is still written to that
+register, and leaves the scoreboard as it was. The integration must not send one.
+
+With ``lsu_ready`` and ``lr_valid`` at 1 and nothing else in the way, the operation
+port accepts one operation per cycle and the load-return port one return per cycle.
+
+Register port
+-------------
+
+The register port runs on ``cfg_clk`` with a four-phase handshake. The host raises
+``cfg_req`` with ``cfg_write``, ``cfg_addr`` and ``cfg_wdata``, and holds them until
+``cfg_ack`` rises. ``cfg_rdata`` is valid while ``cfg_ack`` is 1. The host then lowers
+``cfg_req``, and the block lowers ``cfg_ack``. A new request may start only when
+``cfg_ack`` is 0. An access takes about 8 ``cfg_clk`` cycles, since it is carried out in
+the ``clk`` domain. The port works in every power state.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - contents
+   * - 0x000 to 0x1FF
+     - ``UREG``
+     - read, write
+     - uniform register ``addr[4:0]`` of warp ``addr[8:5]``; not reset
+   * - 0x800
+     - ``ID``
+     - read
+     - 0x454C4B01
+   * - 0x804
+     - ``STATUS``
+     - read
+     - bits 1:0 power state (0 ON, 1 DRAIN, 2 OFF, 3 RESTORE), bit 2 clamps closed,
+       bit 3 ``pwr_rail_good`` and bit 4 ``pwr_req`` as synchronized, bit 5 idle
+       (nothing in flight, load-return buffer empty); other bits 0
+   * - 0x808
+     - ``ISSUED``
+     - read, write
+     - operations issued by the sequencer (every accepted operation counts once, NOP
+       too), 32 bits, wrapping; a write sets it; reset to 0
+   * - other
+     -
+     -
+     - reads 0, writes are ignored
+
+A register-port write to a uniform register and an operation that reads the same
+uniform register in the same cycle are ordered as follows: the operation reads the old
+value if it passed issue before the write took the uniform SRAM, and the new value
+otherwise. The write waits for a cycle in which no issuing operation reads that SRAM,
+and after four cycles of waiting it holds issue for one cycle, so it never waits longer.
+A host that needs an exact order must write the register before it sends the operations
+that read it, and wait for ``cfg_ack`` in between.
+
+Power handshake
+---------------
+
+The partitions run on the GPU rail, which the PMIC removes when ``pwr_ack`` is 1. The
+power controller has four states.
+
+.. list-table::
+   :header-rows: 1
+
+   * - state
+     - entered
+     - ports
+   * - ON
+     - from RESTORE after its 16 reset cycles
+     - ``op_ready`` and ``lr_ready`` follow the flow of data, ``pwr_ack`` 0
+   * - DRAIN
+     - from ON when ``pwr_req`` is 1
+     - ``op_ready`` 0; returns and beats still flow. Back to ON if ``pwr_req`` falls.
+       On to OFF when nothing is in flight: no operation in the pipeline, no
+       outstanding load, no beat waiting to leave, and the load-return buffer empty
+   * - OFF
+     - from DRAIN when drained, on any reset of ``clk``, and from ON, DRAIN or RESTORE
+       when ``pwr_rail_good`` falls
+     - ``op_ready``, ``lr_ready`` and ``lsu_valid`` 0. The clamps close in the first
+       cycle, the partition clocks stop and the partition reset is held. ``pwr_ack`` is 1
+       from the second cycle on while ``pwr_req`` is 1
+   * - RESTORE
+     - from OFF when ``pwr_req`` is 0 and ``pwr_rail_good`` is 1
+     - partition clocks run with the partition reset held for 16 cycles, then the clamps
+       open, then ``pwr_ack`` falls and the state is ON
+
+The PMIC must keep ``pwr_req`` at 1 until the rail is either back (``pwr_rail_good`` 1
+and stable) or was never removed. If ``pwr_rail_good`` falls in ON, DRAIN or RESTORE,
+the controller closes the clamps in the next cycle and enters OFF, and everything in
+the partitions is lost. Bank registers are undefined after every OFF. Uniform registers
+keep their values.
+
+Reset
+-----
+
+``rst_n`` and ``cfg_rst_n`` are asserted asynchronously and released synchronously by
+two-stage synchronizers. ``op_ready``, ``lr_ready`` and ``lsu_valid`` fall as soon as
+``rst_n`` falls, and ``cfg_ack`` as soon as ``cfg_rst_n`` falls, so no port transfers
+while the logic behind it is in reset.
+
+A reset of ``clk`` alone (``rst_n``) clears the pipeline, the scoreboard, the
+load-return buffer, the outstanding loads and ``ISSUED``, and puts the power controller
+in OFF. The operations, beats and returns in flight are lost. Operations are accepted
+again after RESTORE, at the earliest 20 cycles after the release of ``rst_n``, if
+``pwr_req`` is 0 and ``pwr_rail_good`` is 1. Bank registers are undefined afterwards and
+uniform registers keep their values. The load-store unit must be reset by the same
+``rst_n``: it drops every outstanding load of this core and any store whose data beat
+has not arrived. A register-port access that was under way completes once the ``clk``
+domain is out of reset. A write is then carried out once or twice, with the same effect.
+
+A reset of ``cfg_clk`` alone (``cfg_rst_n``) ends a register-port access under way.
+``cfg_ack`` falls at once. A write that was under way is either carried out or dropped,
+so the host must repeat it. The ``clk`` domain keeps running, and the next access works
+as soon as ``cfg_rst_n`` has been released for two ``cfg_clk`` cycles.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - two or three bank sources of one operation in one bank
+     - read one per cycle in the order A, B, C; each conflict adds one cycle
+   * - two or three uniform sources in one uniform SRAM
+     - read one per cycle at issue; each conflict adds one cycle
+   * - a source that hits a buffer entry in the cycle in which that entry's write-back
+       takes the bank
+     - the source reads the buffer; the write-back goes ahead. If the source carries the
+       last-read mark, the entry is freed and the write-back still happens, which is
+       harmless
+   * - a load return and a read of the same register
+     - cannot meet: the scoreboard holds the reader until the return is written
+   * - a new result and an older buffer entry with the same register
+     - the older entry is dropped when the new result's operation is dispatched, and
+       is never written back
+   * - a load return and an older buffer entry with the same register
+     - the older entry is dropped when the return is written, and is never written back
+   * - a register-port write and a read of the same uniform register
+     - see the register port; the order is the one in which they take the SRAM
+   * - two load returns for different registers in one bank
+     - written one per cycle in arrival order
+   * - a load and an earlier store to the same address
+     - the store's beats leave first, since beats keep the order of the operations
+
+Latency
+-------
+
+Cycles are counted in rising edges of ``clk`` from the edge at which the operation
+port accepts an operation. An operation whose sources are not pending in the
+scoreboard, that finds the instruction queue empty, and whose older operations neither
+wait for a buffer entry nor hold a bank, is loaded into the FMA input registers (or,
+for a load or store, into its partition's load-store queue) 5 edges after its
+acceptance, and at most 7 edges after it, the two extra edges coming from its own bank
+or uniform-SRAM conflicts. The first beat of a load or store is on the load-store port
+one edge later, so ``lsu_valid`` is 1 after edge 6 at the earliest.
+
+An FMA result is written to the bypass buffer 4 edges after its operation is loaded
+into the FMA inputs. A dependent operation issues 7 edges after its producer issued,
+so a chain of dependent FMAs in one warp runs at one operation every 7 cycles, and 7
+or more warps in turn hide that latency completely.
+
+A load's destination stays pending until every partition has written the return into
+its bank. A dependent operation issues at most 6 edges after the return was accepted
+on the load-return port, when the register's bank is free.

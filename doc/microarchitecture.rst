@@ -1,0 +1,215 @@
+Elko-ORF microarchitecture
+==========================
+
+Elko-ORF is built as a top level (``elko_orf``) and four identical partitions
+(``orf_part``, instances ``u_part0`` to ``u_part3`` from west to east). Each partition
+holds ``LANES`` = 4 lanes, so partition p runs threads 4p to 4p+3. The top decodes and
+issues operations, keeps the scoreboard and the uniform registers, buffers load returns
+and runs the power controller. The partitions hold the register banks, the bypass
+buffers, the operand collectors and the FMA lanes. All four partitions receive the same
+issue packets and make the same bank decisions, so they stay in lockstep.
+
+Pipeline
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - level
+     - work
+   * - T0
+     - top
+     - port register with a two-entry skid buffer, so that ``op_ready`` comes from a
+       flip-flop; the uniform SRAM addresses of the head operation are presented here
+   * - T1
+     - top
+     - scoreboard check of the bank sources and the destination, uniform read data,
+       immediate selection, partition queue credit; loads the issue register. NOP and
+       reserved opcodes are counted and dropped here
+   * - P2
+     - partition
+     - the issue packet is written into the six-entry instruction queue
+   * - P3
+     - partition
+     - head of the queue: tag match of each bank source against the bypass buffer,
+       bank arbitration, SRAM address and enables; a buffer hit is selected into the
+       collector at the end of P3
+   * - P4
+     - partition
+     - SRAM read data through the bank-to-collector crossbar into the collector
+   * - P5
+     - partition
+     - dispatch of the complete collector into the FMA input registers and the
+       allocated buffer entry, or into the load-store queue
+   * - F1 to F4
+     - partition
+     - FP32 fused multiply-add; F4's output register is the allocated buffer entry
+
+Operations leave the instruction queue, collect operands and dispatch strictly in
+order. Only one operation is in P3 at a time. It stays there until all its bank reads
+have been granted, one read per bank per cycle.
+
+Issue packet
+------------
+
+The top rewrites every operation into one of four partition operations before it sends
+it. MUL becomes FMA with C = -0.0 and ADD becomes FMA with B = +1.0. Every source that
+the opcode does not read, and every uniform, immediate or reserved source, arrives as a
+value source whose 32-bit value is already resolved. Only bank sources carry a register
+number and a last-read mark.
+
+Partition boundary
+------------------
+
+All partition pins are on its south edge. Outputs are driven from flip-flops and pass
+through a clamp in the top. Inputs come from top flip-flops.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - meaning
+   * - ``clk``
+     - in
+     - 1
+     - gated copy of the main clock from the top's clock gate for this partition
+   * - ``rst_n``
+     - in
+     - 1
+     - synchronous reset, active low, from the power controller
+   * - ``scan_en``
+     - in
+     - 1
+     - scan shift enable
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 4 each
+     - four scan chains
+   * - ``iss_valid``
+     - in
+     - 1
+     - an issue packet is present; the top sends one only while it holds a credit
+   * - ``iss_op``
+     - in
+     - 3
+     - 1 FMA, 4 MOV, 5 LOAD, 6 STORE
+   * - ``iss_warp``, ``iss_dest``
+     - in
+     - 4, 6
+     - warp and destination register
+   * - ``iss_src_bank``
+     - in
+     - 3
+     - bit s: source s reads a bank register (A is source 0)
+   * - ``iss_src_reg``
+     - in
+     - 18
+     - register of source s in bits 6s+5 to 6s
+   * - ``iss_src_last``
+     - in
+     - 3
+     - bit s: last read of source s
+   * - ``iss_src_value``
+     - in
+     - 96
+     - value of source s in bits 32s+31 to 32s, used where ``iss_src_bank`` is 0
+   * - ``iss_credit``
+     - out
+     - 1
+     - one pulse for each packet that leaves the instruction queue for P3
+   * - ``disp_valid``, ``disp_tag``
+     - out
+     - 1, 10
+     - an FMA or MOV dispatched in the previous cycle, with ``{warp, dest}``; its result
+       is written to the buffer exactly 4 edges after the dispatch edge
+   * - ``lsu_valid``
+     - out
+     - 1
+     - the load-store queue is not empty
+   * - ``lsu_data``
+     - out
+     - ``LANES`` x 32
+     - head beat, one word per lane
+   * - ``lsu_tag``, ``lsu_store``, ``lsu_last``
+     - out
+     - 10, 1, 1
+     - head beat's tag and flags
+   * - ``lsu_pop``
+     - in
+     - 1
+     - the top takes the head beat at this edge; only while ``lsu_valid`` is 1
+   * - ``lr_valid``
+     - in
+     - 1
+     - a load return slice is present; sent only while the top holds a credit
+   * - ``lr_data``, ``lr_tag``
+     - in
+     - ``LANES`` x 32, 10
+     - the return's words for this partition's lanes and its tag
+   * - ``lr_credit``, ``lr_done_tag``
+     - out
+     - 1, 10
+     - a load return was written into its bank at the previous edge, with its tag; frees
+       one load-return queue entry
+   * - ``idle``
+     - out
+     - 1
+     - instruction queue, P3 to F4, load-store queue and load-return queue are empty
+
+The instruction queue has six entries and the load-return queue four, and the top
+starts with that many credits for each. The load-store queue has four entries. A
+dispatch that finds too few free load-store entries (one for a load, two for a store)
+waits in P5.
+
+Bypass buffer and banks
+-----------------------
+
+Bank b holds register r of warp w when (r + w) mod 4 = b, at address ``{w, r[5:2]}``.
+Its two ``fakeram_256x64`` SRAMs hold lanes 0 and 1 and lanes 2 and 3, with lane 0 in
+bits 31:0. The eight buffer entries share one tag (warp and register), valid, written
+and age state across the lanes, and each lane has its own 32-bit data.
+
+1. An FMA or MOV reserves a free entry when it dispatches. Older entries with the same
+   tag are dropped at that moment, whether written or waiting for a write-back.
+2. A bank source that matches a written entry takes its data from the buffer and makes
+   no bank request. With its last-read mark the entry is freed after the read and is
+   never written back.
+3. A dispatch that finds no free entry forces the write-back of the oldest written
+   entry, which has first priority at its bank, and takes that entry in the same cycle.
+4. While at most one entry is free, the oldest written entry is also written back in
+   any cycle in which its bank has no other access. An entry stays readable until its
+   write-back is granted.
+5. A load return that is written to its bank drops every buffer entry with its tag.
+6. Each bank serves one access per cycle, granted in this order: the forced
+   write-back, the read of the P3 operation, a load-return write, an early write-back.
+
+Top level
+---------
+
+The top holds the issue sequencer and scoreboard (one pending bit for each of the 1,024
+warp registers), the uniform registers in two ``fakeram7_256x32`` (even registers in
+the first, odd in the second, address ``{warp, reg[4:1]}``), the load-return buffer in
+two ``fakeram7_64x256`` (partitions 0 and 1 in the first, 2 and 3 in the second, with
+the 64 tags in flip-flops), the load-store output stage, the register port, the power
+controller, the clamps and the reset synchronizers.
+
+A destination becomes pending when its operation issues. An FMA or MOV destination is
+released two edges after the top receives the dispatch report, so that the dependent
+operation reaches P3 after the result is in the buffer. A load destination is released
+when all four partitions report its return written.
+
+A load return goes from the top's input register straight to the partitions when they
+hold a credit and the load-return buffer is empty. Otherwise it is written into the
+load-return buffer, which is drained in arrival order.
+
+Every partition output passes through an AND gate in the top whose other input is the
+clamp enable, so a closed clamp drives 0. The clamp enable is the power controller's
+clamp register, forced open by ``scan_mode``. Each partition clock passes through its
+own ``ICGx1_ASAP7_75t_R`` in the top, enabled by the power controller and by
+``scan_en``. ``rst_n`` and ``cfg_rst_n`` each pass through a two-stage synchronizer of
+flip-flops with an asynchronous clear, bypassed by ``scan_mode``. Its output gates
+``op_ready``, ``lr_ready`` and ``lsu_valid`` (or ``cfg_ack``) directly and is the
+synchronous reset of its domain.

@@ -1,0 +1,43 @@
+# Elko-ORF partition: limits from the specification
+kind = "block"
+kit = "asap7"
+
+# Planned size ceiling: twice the estimate of 70,000 cells
+cells = 140000
+
+[limits]
+# 0.75% at 1.25 times peak power, the partition's share of the 3% per rail
+ir_drop_pct = 0.6
+
+# Main clock
+[[timing.clock]]
+name = ["clk"]
+modes = ["func"]
+period_ns = 0.909
+uncertainty_ns = [0.008, 0.027]
+
+# Scan shift at 100 MHz
+[[timing.clock]]
+name = ["clk"]
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.027]
+
+# Any other clock
+[[timing.clock]]
+name = ["*"]
+period_ns = 0.909
+uncertainty_ns = [0.008, 0.027]
+
+# Drivers and loads
+[[timing.port]]
+name = ["clk"]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10.0
+
+[routing]
+top_layer = "M6"
