@@ -277,12 +277,13 @@ power controller has four states.
      - from DRAIN when drained, on any reset of ``clk``, and from ON, DRAIN or RESTORE
        when ``pwr_rail_good`` falls
      - ``op_ready``, ``lr_ready`` and ``lsu_valid`` 0. The clamps close in the first
-       cycle, the partition clocks stop and the partition reset is held. ``pwr_ack`` is 1
-       from the second cycle on while ``pwr_req`` is 1
+       cycle, the partition clocks stop and the partition reset is held. ``pwr_ack``
+       rises in any later cycle of OFF in which ``pwr_req`` is 1, and then stays 1
+       until the state is ON again
    * - RESTORE
      - from OFF when ``pwr_req`` is 0 and ``pwr_rail_good`` is 1
      - partition clocks run with the partition reset held for 16 cycles, then the clamps
-       open, then ``pwr_ack`` falls and the state is ON
+       open, then ``pwr_ack`` falls as the state becomes ON
 
 The PMIC must keep ``pwr_req`` at 1 until the rail is either back (``pwr_rail_good`` 1
 and stable) or was never removed. If ``pwr_rail_good`` falls in ON, DRAIN or RESTORE,

@@ -1,0 +1,610 @@
+Elko-ORF plan
+=============
+
+Elko-ORF is the operand register file and FP32 datapath of one shader core in a phone
+GPU. Every cycle it can accept one decoded warp instruction, read up to three operands
+for each of the warp's 16 threads and start a fused multiply-add in each of 16 lanes.
+A result stays in a small bypass buffer next to its lane until its last read, or until
+the buffer needs the entry and writes it back to the register banks. Loads and stores
+leave as 512-bit operand beats, and load data comes back on a 512-bit return port. The
+block is built in ASAP7 for 1.1 GHz at the slow corner (SS, 0.63 V, 100 C), a period of
+909 ps.
+
+The ports and registers are specified in *Elko-ORF interface* and the queues, buffer
+rules and partition boundary in *Elko-ORF microarchitecture*. This plan shows how the
+block is put together and where its sizes and margins come from.
+
+Block diagram
+-------------
+
+The block is one top level (``elko_orf``) and four identical partitions (``orf_part``).
+The partitions are hardened once and placed four times as ``u_part0`` to ``u_part3``
+from west to east. Each has ``LANES`` = 4 lanes, so partition p runs threads 4p to
+4p+3 and owns bits 128p to 128p+127 of ``lsu_data`` and ``lr_data``.
+
+The top contains the operation port and its skid buffer, the issue sequencer, the
+scoreboard (one pending bit for each of the 1,024 warp registers), the uniform
+registers, the load-return input register and buffer, the load-store output register,
+the register port, the power controller, the clamps, the four partition clock gates and
+the two reset synchronizers.
+
+Each partition contains a six-entry instruction queue, four register banks of two SRAMs
+each, the bypass buffer (eight entries of 32 bits per lane, with tags shared by the
+lanes), the bank arbiter, the bank-to-collector crossbar, the operand collectors, four
+FP32 FMA lanes, a four-entry load-store queue and a four-entry load-return queue.
+
+An operation enters on the west edge and passes two stages in the top. The issue
+packet then runs east along the top strip and is written into the instruction queue of
+every partition in the same cycle. The four partitions see the same packets and the
+same bank traffic, so they make the same decisions and stay in lockstep. The top acts
+on the AND of their reports (queue credits, dispatches, load-return writes and idle).
+Operand beats drop from each partition's load-store queue through its clamps to the
+top's output register and leave on the south edge right below the partition. Load
+returns travel the other way, from the south edge into each partition's load-return
+queue, either straight from the top's input register or from the load-return buffer
+when returns back up.
+
+As an example, take an FMA of warp 3 with sources r1 (bank), u2 (uniform) and the
+immediate, writing r4. The top checks r1 and r4 in the scoreboard, reads u2 from the
+even uniform SRAM and sends the packet with u2 and the immediate already resolved to
+values. Each partition reads r1 from bank (1 + 3) mod 4 = 0, or from its buffer if r1
+was written recently, and the result for r4 goes into a buffer entry four cycles after
+dispatch.
+
+Pipeline
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - level
+     - work
+   * - T0
+     - top
+     - port register and two-entry skid buffer (``op_ready`` comes from a flip-flop),
+       uniform SRAM addresses of the head operation
+   * - T1
+     - top
+     - scoreboard check of bank sources and destination, uniform read data, value
+       selection, partition credit, issue register
+   * - P2
+     - partition
+     - issue packet written into the instruction queue
+   * - P3
+     - partition
+     - tag match of each bank source against the buffer, bank arbitration, SRAM
+       address and enables, buffer hits selected into the collector
+   * - P4
+     - partition
+     - SRAM read data through the crossbar into the collector
+   * - P5
+     - partition
+     - dispatch into the FMA input registers and the allocated buffer entry, or into
+       the load-store queue
+   * - F1 to F4
+     - partition
+     - FP32 fused multiply-add, F4's register being the buffer entry
+
+Counting edges from the one at which ``op_ready`` and ``op_valid`` accept an operation
+(edge 0), the issue register is loaded at edge 1, the queue at edge 2 and the FMA
+inputs at edge 5. The result is in the buffer at edge 9. A dependent operation can be
+loaded into the issue register at edge 8, reaches P3 right after edge 9 and finds the
+result there. A chain of dependent FMAs in one warp therefore runs at one every seven
+cycles, and seven or more warps in turn keep the lanes busy. Own conflicts (three
+sources in one bank, or two or three uniform sources in one uniform SRAM) add up to
+two cycles, which gives the bound of 7 edges to the FMA inputs. The exact conditions of
+that bound are stated in *Elko-ORF interface*, section Latency.
+
+The sustained workload must reach 0.9 instructions per cycle. Every result that is not
+killed by a last read costs a bank write and every buffer miss a bank read, so the rate
+depends on the operation mix. The mix is given in *Elko-ORF workload*, and the
+cycle-level performance model described in *Elko-ORF models* shows the target on it.
+
+Stage budgets
+~~~~~~~~~~~~~
+
+A register-to-register path has 909 ps less 27 ps of setup uncertainty, less about
+60 ps for the launching flop's clock-to-output (35 ps) and the capturing flop's setup
+(25 ps), which
+leaves 822 ps for logic and wire. The 5% OCV derate takes about 40 ps of that. An ASAP7
+gate costs 15 to 25 ps at the slow corner, so the RTL keeps to about 25 gate levels
+(375 to 625 ps) and leaves the rest to wire and the derate.
+
+The SRAMs have a typical view only, and timing through them carries a 10% derate. Their
+Liberty gives 218 ps from clock to read data and 50 ps of setup, so we budget 240 ps
+and 55 ps. A path that ends at an SRAM has 909 - 27 - 35 - 55 = 792 ps, and one that
+starts at an SRAM has 909 - 27 - 240 - 25 = 617 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - path
+     - budget (ps)
+     - what must fit
+   * - T0
+     - ``op_data`` pin to port register (input delay 410 ps)
+     - 447
+     - input buffer and skid select
+   * - T0
+     - head operation to uniform SRAM address
+     - 792
+     - source kind decode and SRAM select
+   * - T1
+     - uniform SRAM data to issue register
+     - 617
+     - value select per source
+   * - T1
+     - scoreboard to issue register
+     - 822
+     - four 1,024-to-1 reads, hold and credit logic
+   * - P3
+     - queue head to bank SRAM address and enable
+     - 792
+     - 24 tag compares, arbitration, address mux
+   * - P3
+     - buffer hit to collector
+     - 822
+     - 8-to-1 select per source and lane
+   * - P4
+     - bank SRAM data to collector
+     - 617
+     - crossbar from four banks to three sources
+   * - P5
+     - collector to FMA inputs or load-store queue
+     - 822
+     - dispatch check and entry allocation
+   * - F1 to F4
+     - one FMA stage
+     - 822
+     - the split of the FMA is given in *Elko-ORF FMA*
+   * - top
+     - ``lr_data`` pin to input register (input delay 365 ps)
+     - 492
+     - input buffer
+   * - top
+     - output register to ``lsu_*``, ``lr_ready``, ``op_ready`` pins (output delay
+       455 ps)
+     - 392
+     - reset gate and output buffer
+
+Every path across the partition boundary runs from a flip-flop on one side to a
+flip-flop on the other, and the top adds only the clamp gate on partition outputs. An
+input leaves a top flip-flop (60 ps) and crosses up to 400 um of strip with repeaters
+(190 ps), since the issue packet travels from the sequencer at the west end to
+``u_part3``. It therefore reaches the partition pin 250 ps after the clock edge. An
+output passes its clamp and at most 100 um of strip wire (240 ps) to a top flip-flop
+under its partition, which needs 60 ps of setup, so it must be at the pin 300 ps before
+the edge. The partition's constraints carry these two figures as its input and output
+delays, measured from the mean arrival of its clock.
+
+The rest of the cycle is the partition's, less the uncertainty and the 50 ps skew
+reserve explained under Clocks. The reserve is not in the partition's constraints. A
+partition input only writes a queue and an output comes straight from a flip-flop, so
+these paths need far less than their share, and the mixed-corner flat run checks that
+the reserve is really there. The figures are estimates until the first placement of
+both levels.
+
+.. list-table::
+   :header-rows: 1
+
+   * - direction
+     - top (ps)
+     - skew reserve (ps)
+     - uncertainty (ps)
+     - partition (ps)
+   * - top to partition (``iss_*``, ``lr_*``, ``lsu_pop``, ``rst_n``)
+     - 250
+     - 50
+     - 27
+     - 582
+   * - partition to top (all outputs, through the clamps)
+     - 300
+     - 50
+     - 27
+     - 532
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - memory
+     - macro (um)
+     - count
+     - organisation
+   * - register banks
+     - ``fakeram_256x64`` (16.72 x 42.0)
+     - 8 per partition, 32
+     - bank b holds register r of warp w when (r + w) mod 4 = b, at address
+       ``{w, r[5:2]}``. The two SRAMs of a bank hold lanes 0 and 1 and lanes 2 and 3
+   * - uniform registers
+     - ``fakeram7_256x32`` (8.36 x 42.0)
+     - 2
+     - even registers in the first, odd in the second, address ``{warp, reg[4:1]}``.
+       Written only from the register port
+   * - load-return buffer
+     - ``fakeram7_64x256`` (33.25 x 46.8)
+     - 2
+     - 64 returns of 512 bits. The first holds the slices of partitions 0 and 1, the
+       second those of 2 and 3. The tags are in flip-flops
+
+For example, register r5 of warp 3 lies in bank (5 + 3) mod 4 = 0 at address
+3 x 16 + 1 = 49, and uniform register u6 of warp 3 in the even SRAM at address
+3 x 16 + 3 = 51. Neighbouring registers of a warp fall in different banks, and so does
+the same register of neighbouring warps.
+
+Every SRAM sits behind a wrapper module. SRAM clocks are not gated, because the chip
+enable already stops an access. The macros have a typical view only, so every figure
+that rests on them (timing through them, their power and the IR drop they cause) is an
+estimate.
+
+Clocks
+------
+
+``clk`` enters on the west edge, inside the top strip, and runs as a trunk east along
+the strip. It feeds the top's registers and four clock gates, one under each
+partition next to its clock pin. Each gate is an ``ICGx1_ASAP7_75t_R`` behind a wrapper,
+enabled by the power controller (off only in OFF) and forced on by
+``scan_en`` on its test pin. Each partition builds its own tree from its clock pin.
+
+The top's tree is balanced against the insertion delay that the partition's timing
+views give, so that a top register and a partition register see the same edge. This
+holds only while both rails sit at the same voltage. The top runs from the logic rail
+and the partitions from the GPU rail, which is regulated separately, so in use one can
+be faster than the other. With a partition tree of about 200 ps running 25% slow, the
+partition's capture clock arrives about 50 ps late. Hold then fails on short top to
+partition paths, and partition to top paths lose the same 50 ps of setup, while every
+run with both levels at one corner passes. We therefore make two rules:
+
+- The project's flat-timing script also runs at mixed corners, once with the top fast
+  and the partitions slow and once the other way round, and must pass both.
+- The boundary budgets above keep 50 ps for this skew on each crossing. Short paths
+  from top registers under a partition (the load-return slice, ``lsu_pop``, the scan
+  chains) are fixed for hold with 58 ps of margin, the 8 ps hold uncertainty plus the
+  skew.
+
+The mixed-corner run needs the routed levels, so it is not built yet.
+
+``cfg_clk`` (200 MHz) serves only the register port's own logic at the west end of the
+strip, an estimated 50 flip-flops. It is asynchronous to ``clk``.
+
+In scan shift both clocks run at 100 MHz from their own pins, ``scan_en`` enables
+every clock gate and the clamps are held open. There are no generated or divided
+clocks.
+
+Clock-domain crossings
+~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - crossing
+     - from
+     - to
+     - scheme
+   * - register port request
+     - ``cfg_clk``
+     - ``clk``
+     - request level through a two-stage synchronizer. Address, write flag and write
+       data are held by the four-phase handshake and sampled only after the
+       synchronized request
+   * - register port acknowledge
+     - ``clk``
+     - ``cfg_clk``
+     - acknowledge level through a two-stage synchronizer. Read data is held in a
+       ``clk`` register until the request falls and is sampled only after the
+       synchronized acknowledge
+   * - power request and rail good
+     - PMIC (asynchronous)
+     - ``clk``
+     - ``pwr_req`` and ``pwr_rail_good`` each through a two-stage synchronizer
+   * - power acknowledge
+     - ``clk``
+     - PMIC
+     - ``pwr_ack`` driven from a flip-flop of the power controller
+   * - ``rst_n``
+     - asynchronous
+     - ``clk``
+     - reset synchronizer, asynchronous assertion and release after two edges
+   * - ``cfg_rst_n``
+     - asynchronous
+     - ``cfg_clk``
+     - reset synchronizer, asynchronous assertion and release after two edges
+
+Every synchronizer is a wrapper module. ``scan_en`` and ``scan_mode`` are static in
+functional operation and are set by case analysis.
+
+Modes
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - mode
+     - what it sets
+   * - top
+     - ``func``
+     - ``clk`` at 909 ps and ``cfg_clk`` at 5 ns, ``scan_en`` and ``scan_mode`` 0, the
+       port budgets, and the partitions timed through their views with the clamps open
+   * - top
+     - ``shift``
+     - both clocks at 10 ns, ``scan_en`` and ``scan_mode`` 1, so the clamps are open,
+       the reset synchronizers are bypassed and every partition clock gate is on
+   * - top
+     - ``lanes_off``
+     - as ``func``, but the clamp register is set to closed by case analysis, so every
+       clamp output is 0 and the partition outputs are not timed
+   * - partition
+     - ``func``
+     - ``clk`` at 909 ps, ``scan_en`` 0, the boundary shares as input and output delays
+   * - partition
+     - ``shift``
+     - ``clk`` at 10 ns, ``scan_en`` 1
+
+Resets
+------
+
+``rst_n`` and ``cfg_rst_n`` each pass through a reset synchronizer built from two
+flip-flops with an asynchronous clear. Its output falls with the pin and rises two
+edges after the pin is released. It is the synchronous reset of every functional
+flip-flop in its domain, and it also gates ``op_ready``, ``lr_ready`` and ``lsu_valid``
+(or ``cfg_ack``) directly, so that no port transfers in the cycles before the reset
+has reached its registers. The synchronizers stay off the scan chains and are bypassed
+by ``scan_mode``. They are the only flip-flops with an asynchronous clear. Every other
+flip-flop has a synchronous reset, because no ASAP7 scan flip-flop has an asynchronous
+one.
+
+The partitions have no synchronizer of their own. Their ``rst_n`` is a synchronous
+signal from the power controller, held low in OFF and for 16 cycles of running clock
+in RESTORE. A reset of ``clk`` sends the controller to OFF, so the partitions are always
+reset through RESTORE before their clamps open. What each reset alone does at the ports
+is stated in *Elko-ORF interface*, section Reset.
+
+Power domains and clamps
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - supply
+     - rail
+     - serves
+   * - ``VDD``
+     - SoC logic rail, always on while the core is used
+     - the top, its SRAMs, clamps, clock gates and power controller
+   * - ``VDD_GPU``
+     - GPU rail, removed by the PMIC when the GPU idles
+     - the four partitions
+   * - ``VSS``
+     - shared ground, joined in metal
+     - both
+
+The library has no isolation cells. Every partition output therefore passes through a
+clamp in the top, an ordinary AND gate on ``VDD`` whose other input is the clamp
+enable, so a closed clamp drives 0. There are 169 outputs per partition, 676 clamps in
+all. The clamp enable comes from the power controller's clamp register and is forced
+open by ``scan_mode``. Partition inputs need no clamp, because they are driven from the
+powered top.
+
+The power controller has four states (ON, DRAIN, OFF, RESTORE), given with their port
+behaviour in *Elko-ORF interface*, section Power handshake. In short, the clamps close
+in the first cycle of OFF, before ``pwr_ack`` rises, and open only after the rail is
+good and the partitions have been held in reset for 16 running cycles. If
+``pwr_rail_good`` falls in ON, DRAIN or RESTORE, the clamps close in the next cycle and
+the controller goes to OFF. Bank registers are lost in every OFF, while the uniform
+registers stay on the logic rail and keep their values.
+
+Floorplan
+---------
+
+Partition
+~~~~~~~~~
+
+Logic is estimated at about 0.14 um2 a cell until synthesis gives the real figure. The
+partition estimate of 70,000 cells then needs 9,800 um2, and its eight bank SRAMs take
+8 x 702 um2 = 5,618 um2 (the LEF outline, 16.72 x 42.0 um). At 63% utilization (cells,
+taps and macros over the core area) the core is
+
+   (9,800 + 5,618) / 0.63 = 24,473 um2,
+
+which we round to 100 um by 245 um (24,500 um2). The flow keeps a core margin of
+1.08 um, so the core proper is 97.8 um by 242.8 um (23,759 um2), and the estimate fills
+65% of it, or 67% of what lies outside the square described below. The first synthesis
+replaces the cell figure, and the outline is then recomputed the same way and grown if
+the real figure needs it.
+
+Every partition reserves a 30 um by 30 um square at its north-east corner with no
+cells and no metal below M8. In ``u_part3`` this square is the sensor keep-out at the
+die's north-east corner, and the other three carry it because the partitions are
+identical. Inside the partition the four low SRAMs form a column along the west side
+and the four high SRAMs a column along the east side, pins facing inward. A column is
+4 x 42 = 168 um tall, about 176 um with the gaps and halos. Both columns hang from just
+below the level of the square (30 + 176 = 206 um), so a band of about 40 um remains
+along the south edge. The crossbar, buffer and collectors sit in the 66 um between the
+columns, and the FMA lanes in the south band, nearest the pins.
+
+All signal pins are on the south edge, on M5. The partition boundary table in
+*Elko-ORF microarchitecture* gives 153 + 32 x ``LANES`` inputs and 41 + 32 x ``LANES``
+outputs, so 281 inputs and 169 outputs at ``LANES`` = 4, 450 pins in all. The 100 um
+edge has about 2,080 M5 tracks at the 48 nm pitch. Pins are placed every third track
+(0.144 um), so the 450 pins need 65 um of the edge. Each lane's 32 bits of ``lr_data``
+and ``lsu_data`` sit below that lane, each chain's scan pins below the stripe that it
+serves, and the issue, control and clock pins in the middle. The supply pins are on
+M6.
+
+Die
+~~~
+
+The partitions stand in one row, 10 um apart, above a strip that holds the whole top
+level. The width is 4 x 100 + 3 x 10 = 430 um. A 1.4 to 1 outline would be about
+307 um tall, which leaves at most 62 um for the strip. The strip needs the 46.8 um of
+the load-return SRAMs plus halos and a few rows for the issue packet and the clock
+trunk, so we make it 58 um. The die is then 430 um by 303 um, 130,290 um2, with a ratio
+of 430 / 303 = 1.42.
+
+The strip holds, from west to east, the port logic for the west edge, the sequencer and
+scoreboard with the uniform SRAMs, and then under each partition its clamps, its slice
+of the load-store output register and its slice of the load-return input register. The
+two load-return SRAMs stand under the ``u_part0``/``u_part1`` and
+``u_part2``/``u_part3`` channels, so that each serves the two partitions on either
+side. The 512-bit buses thus run straight down from each partition to its own stretch
+of the south edge, and only the issue packet and the reports run along the strip. No
+top cells are placed in the channels between partitions.
+
+The top's 30,000 estimated cells need 4,200 um2 and its SRAMs 2 x 351 + 2 x 1,556 =
+3,814 um2, so the 24,940 um2 strip is about 32% used. The strip height is set by the
+SRAMs and the outline ratio rather than by area, and the spare room goes to the
+buffering of the long issue and report wires.
+
+Top pins
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - group
+     - pins
+   * - west
+     - operations (``op_valid``, ``op_ready``, ``op_data``)
+     - 98
+   * - west
+     - register port
+     - 79
+   * - west
+     - power handshake
+     - 3
+   * - west
+     - clocks and resets
+     - 4
+   * - west
+     - ``scan_en``, ``scan_mode``, ``scan_in[17:0]``, ``scan_out[17:0]``
+     - 38
+   * - south
+     - load-store port
+     - 526
+   * - south
+     - load-return port
+     - 524
+
+The 222 west pins all sit on the strip's 58 um of the west edge, since ``u_part0``
+occupies the rest up to M6. On M4 and M6 that edge has more than 900 tracks each. The
+south edge takes 1,050 pins over 430 um. Bits 128p to 128p+127 of ``lsu_data`` and
+``lr_data`` sit below partition p, and the 26 control and tag pins of the two ports
+near the west end, nearest the sequencer.
+
+The partitions route up to M6 and the top up to M7. SLVT cells are kept to at most
+25% of the cells at each level.
+
+Power grid
+----------
+
+Each partition has M1 and M2 rails, vertical M5 straps across the whole partition and
+horizontal M6 straps, with its supply pins on M6. The M5 straps join the rails, the
+SRAMs' horizontal M4 supply stripes and M6, since rails and M6 both run east-west and
+would otherwise never meet. The top has the same lower grid in the strip and adds M7
+straps, which over the partitions land on the partitions' M6 pins. M8 and M9 carry both
+rails, but each strap serves only one domain. Horizontal M8 straps stay either over the
+strip or over the partition row, and vertical M9 straps are cut at the edge between the
+partitions and the strip. The 30 um square in ``u_part3`` is kept free of M7 as well.
+
+Bumps at a 50 um pitch over the partitions carry ``VDD_GPU`` and ``VSS``, and those over
+the strip carry ``VDD`` and ``VSS``. The bump positions and their nets are listed in
+*Elko-ORF integration notes*, and the top's IR check is fed from those positions. The
+M7, M8 and M9 strap widths and pitches are sized from a drop estimate at the real bump
+positions before the floorplan is frozen.
+
+IR-drop split
+~~~~~~~~~~~~~
+
+The static drop may be at most 3% of each rail at 1.25 times the peak power. The drop
+from a bump to a partition cell is the top's drop to the partition's M6 pins plus the
+partition's own, so the 3% is shared between the levels. We give the top 2.25% and the
+partition 0.75%, because the top's M8 and M9 carry each bump's current sideways for up
+to 25 um while the partition's own grid is dense and short. Static drop scales with
+current, and peak power is the power of the sustained workload, which keeps every bank
+busy. At the workload's own power the limits are therefore
+
+   2.25% / 1.25 = 1.8% for the top and 0.75% / 1.25 = 0.6% for the partition,
+
+or 12.6 mV and 4.2 mV of a 0.7 V rail. Signoff's IR check judges the drop at the
+workload's power against these two figures.
+
+SRAM power
+~~~~~~~~~~
+
+For IR the SRAMs count at 2.5 mW per ``fakeram_256x64``, 1.5 mW per ``fakeram7_256x32``
+and 4 mW per ``fakeram7_64x256``. Each macro's Liberty already gives power with its
+clock running (the clock is never gated), 1.345 pJ on each clock edge plus 0.129 mW of
+leakage:
+
+   2 x 1.345 pJ x 1.1 GHz + 0.129 mW = 3.09 mW.
+
+The figure is the same for all three sizes. We count every SRAM at no less than its
+stated figure and never add the two. The bank and uniform SRAMs are above theirs and
+count at 3.09 mW. Only the ``fakeram7_64x256`` falls short, by 0.91 mW, and gets
+1.0 mW added in the power analysis.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - SRAMs
+     - power (mW)
+   * - partition
+     - 8 x 3.09
+     - 24.7
+   * - top
+     - 2 x 3.09 + 2 x (3.09 + 1.0)
+     - 14.4
+   * - block
+     - 4 x 24.7 + 14.4
+     - 113.2
+
+These rest on a typical-only model and are estimates. The logic's power comes from
+signoff's power check on the activity of the sustained-workload run.
+
+Scan chains
+-----------
+
+Every functional flip-flop is a scan flip-flop with a synchronous reset. Each partition
+has four chains, and the top has one ``clk`` chain and one ``cfg_clk`` chain, 18 in all.
+Clock gates take ``scan_en`` on their test pin. The reset synchronizers stay off the
+chains.
+
+A partition chain holds ``ceil(F / 4)`` flip-flops, where F is the partition's flip-flop
+count, and the top's ``clk`` chain holds all of the top's ``clk`` flip-flops. Flop counts
+will come from synthesis, and until then we estimate them from the storage the design
+must hold.
+
+.. list-table::
+   :header-rows: 1
+
+   * - partition storage
+     - flip-flops
+   * - instruction queue, 6 x 133 bits
+     - 800
+   * - buffer data, 8 x 32 x 4 lanes, and tags and state
+     - 1,140
+   * - collectors and FMA inputs, 2 x 3 x 32 x 4 lanes
+     - 770
+   * - FMA stages F1 to F3, about 190 bits per lane and stage
+     - 2,280
+   * - load-store queue 4 x 140, load-return queue 4 x 138
+     - 1,110
+   * - control, P3 state, outputs
+     - 200
+   * - total F
+     - about 6,300
+
+That gives four chains of about 1,600. In the top, the operation port and skid buffer
+(about 290), the scoreboard (1,024), the issue register (134), the load-return input
+register (523), the load-return tags (660), the load-store output register (526), and
+the report registers under the partitions with the control (about 400) come to about
+3,600 flip-flops on the ``clk`` chain, under the bound of about 4,000 per chain. The
+``cfg_clk`` chain has about 50. The longest chain is the top's, so one scan load takes
+about 3,600 shift cycles, 36 us at 100 MHz. The first synthesis replaces these counts.
