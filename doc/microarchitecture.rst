@@ -119,7 +119,8 @@ through a clamp in the top. Inputs come from top flip-flops.
    * - ``iss_credit``
      - out
      - 1
-     - one pulse for each packet that leaves the instruction queue for P3
+     - one pulse for each operation that leaves P3 (the queue's head entry is the P3
+       operation, so the six entries include it)
    * - ``disp_valid``, ``disp_tag``
      - out
      - 1, 10
