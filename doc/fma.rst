@@ -66,21 +66,21 @@ C bits that fall below bit 0, and it is then normalised and rounded once.
    * - stage
      - work
    * - F1
-     - Unpack (exponent 0 reads as zero, 255 as infinity or NaN). Three 24x8 partial
-       products of the significands, each with its own adder. The alignment amount
-       ``ea + eb - ec - 100``, clamped to 0 to 75, and the exponent base of the
-       window. Special results are decided here and carried to F4.
+     - Unpack (exponent 0 reads as zero, 255 as infinity or NaN). Radix-4 Booth
+       recoding of B into 13 digits, the 13 partial products of A, and four
+       carry-save levels that reduce them to three rows. The alignment amount
+       ``ea + eb - ec - 100``, C shifted into the window with its sticky bit, and the
+       exponent base. Special results are decided here and carried to F4.
    * - F2
-     - The three partial products added into the 48-bit product, cleared when A or
-       B is zero. C shifted right by the alignment amount, with the bits that leave
-       the window ORed into a sticky bit.
+     - The last carry-save level, which leaves the product as a sum and a carry
+       vector. Removal of the Booth bias, a carry-save step with the aligned C, and
+       two 76-bit adders, one for ``P + C`` or ``P - C`` and one for ``C - P``. The
+       result that is not negative is kept, together with its sign.
    * - F3
-     - The product and the aligned C added, or subtracted when their signs differ.
-       For a subtraction both ``P - C`` and ``C - P`` are formed and the one that is
-       not negative is kept, together with its sign. Leading-zero count of the
-       75-bit magnitude.
+     - Leading-zero count of the 75-bit magnitude and the normalising shift. The
+       exponent both as it is and one higher, each with its range checks.
    * - F4
-     - Normalising shift, rounding to 24 bits, exponent update, range check and the
+     - Rounding to 24 bits, the choice of exponent by the rounding carry, and the
        final choice between the computed value and a special result.
 
 The clamp of the alignment amount at 0 needs a word of explanation. When the LSB of C
@@ -96,6 +96,34 @@ bit 46 or above and its round bit at bit 22 or above. The jammed sum then lies
 in the same open interval between two multiples of the rounding step as the exact one,
 and rounds the same way. An exact cancellation cannot happen in this case.
 
+Product in carry-save form
+--------------------------
+
+The multiplier recodes B into 13 radix-4 digits from -2 to 2, so every partial
+product is 0, A or 2A, inverted for a negative digit. For example, the significand of
+1.0 is 2^23, which recodes to a 1 in digit 12 and a -2 in digit 11. We keep every row
+non-negative, so the tree needs no sign extension and its sums are exact. A row is 26
+bits wide: the multiple, inverted for a negative digit, with a 0 above it for a
+negative digit and a 1 otherwise. The +1 that completes the inversion goes into the
+two free bits under the next row. The 13 rows then add up to the product plus a
+constant, the Booth bias 2^25 + 2^27 + ... + 2^49. That sum stays below 2^50, so
+50-bit rows hold every intermediate value. The carry-save levels take the rows in
+threes and go from 13 rows to 9, 6, 4 and 3 in F1, and to 2 in F2.
+
+F2 takes the bias off with one more carry-save step against a constant, which is
+cheap because one input is fixed. ``C - P`` is formed from the inverted product
+vectors, so its constant is the bias plus 2. The window arithmetic is modulo 2^76,
+which is exact because every true sum fits in the window.
+
+The multiplier takes both hidden bits as 1, which keeps the zero checks of the
+exponents off its inputs. For a zero or subnormal A or B, F1 clears the three rows
+instead and F2 leaves out the bias (the constant for ``C - P`` becomes 2), so the
+product is exactly zero.
+
+The shifter for C and its sticky mask use the low seven bits of the shift as they
+are. The two range checks (a shift of 0 or less, or above 75) are made beside them and
+only select the result, because they would otherwise sit in front of the shifter.
+
 Exponent and rounding
 ---------------------
 
@@ -109,7 +137,8 @@ After the shift the leading one is at bit 74. Bits 73 to 51 are the fraction, bi
 is the round bit and bits 49 to 0 give the sticky bit. We round up when the round bit
 is 1 and either the sticky bit or the fraction LSB is 1. A carry out of the fraction
 adds one to the exponent and leaves the fraction at zero. The exponent range is only
-applied after rounding.
+applied after rounding. F3 registers the exponent and the exponent plus one, each with
+its range checks, so F4 only picks one of them by the rounding carry.
 
 .. list-table::
    :header-rows: 1
@@ -152,6 +181,42 @@ datapath. They are listed in order of priority.
 Subnormal operands count as zeros of the same sign in every row. When the datapath
 gives a magnitude of exactly zero from a non-zero product and C, the result is +0.
 Its sign is otherwise that of the product, or that of C when ``C - P`` was kept.
+
+Timing
+------
+
+The split puts about the same depth into every register stage. We synthesized the
+lane alone at the slow corner (SS, 0.63 V, 100 C) with RVT and LVT cells only,
+against the 909 ps clock with 127 ps of uncertainty (the 27 ps of the requirements
+plus 100 ps of margin), inputs 60 ps after the edge and 150 ps left after F4 for the
+partition's own logic. The estimate of the layout then meets the clock with 5 ps to
+spare at 4,956 cells, 499 of them registers. The worst path of each stage by that
+estimate is listed below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - worst path
+     - slack (ps)
+   * - F1
+     - B fraction through the Booth selects and the tree into ``f1_tree_rows``
+     - 14
+   * - F2
+     - ``f1_subtract`` through the addend inversion and the forward adder
+     - 8
+   * - F3
+     - leading-zero count and normalising shift into ``f3_normalised``
+     - 5
+   * - F4
+     - sticky bit through the rounding increment into ``result``
+     - 10
+
+The F1 and F4 figures are taken at the lane's ports, where the estimate counts the
+clock-tree delay of the lane's own registers. That delay helps F1 and costs F4 by the
+same amount, while in the partition both ends of these paths sit on the same tree.
+With 177 ps of uncertainty the lane still meets the clock (5,009 cells), so the margin
+is closer to 150 ps.
 
 Verification
 ------------
