@@ -199,7 +199,7 @@ A load return carries ``lr_tag`` = ``{warp, dest}`` of its load and one word per
 in ``lr_data``. The load-store unit may return loads in any order. The scoreboard keeps
 one load outstanding per register at most, so a tag is never shared by two outstanding
 loads. A return with a tag that no outstanding load has is still written to that
-register, and leaves the scoreboard as it was. The integration must not send one.
+register, and clears that register's pending state. The integration must not send one.
 
 With ``lsu_ready`` and ``lr_valid`` at 1 and nothing else in the way, the operation
 port accepts one operation per cycle and the load-return port one return per cycle.
@@ -287,8 +287,9 @@ power controller has four states.
 
 The PMIC must keep ``pwr_req`` at 1 until the rail is either back (``pwr_rail_good`` 1
 and stable) or was never removed. If ``pwr_rail_good`` falls in ON, DRAIN or RESTORE,
-the controller closes the clamps in the next cycle and enters OFF, and everything in
-the partitions is lost. Bank registers are undefined after every OFF. Uniform registers
+the controller closes the clamps in the next cycle and enters OFF. Everything in the
+partitions is lost, and so are the operations that the top had accepted but not yet
+issued. Bank registers are undefined after every OFF. Uniform registers
 keep their values.
 
 Reset
@@ -350,16 +351,18 @@ Latency
 
 Cycles are counted in rising edges of ``clk`` from the edge at which the operation
 port accepts an operation. An operation whose sources are not pending in the
-scoreboard, that finds the instruction queue empty, and whose older operations neither
-wait for a buffer entry nor hold a bank, is loaded into the FMA input registers (or,
-for a load or store, into its partition's load-store queue) 5 edges after its
-acceptance, and at most 7 edges after it, the two extra edges coming from its own bank
-or uniform-SRAM conflicts. The first beat of a load or store is on the load-store port
-one edge later, so ``lsu_valid`` is 1 after edge 6 at the earliest.
+scoreboard, that finds the instruction queue empty, and that is not held behind an
+older operation waiting to dispatch, is loaded into the FMA input registers (or, for a
+load or store, into its partition's load-store queue) 4 edges after its acceptance. Its
+own bank or uniform-SRAM conflicts add one edge each, at most two, and a forced
+write-back of the one older operation that can dispatch while it reads may take one
+of its banks for one more edge. So it is there at most 7 edges after acceptance. The
+first beat of a load or store is on the load-store port one edge later, so ``lsu_valid``
+is 1 after edge 5 at the earliest.
 
 An FMA result is written to the bypass buffer 4 edges after its operation is loaded
-into the FMA inputs. A dependent operation issues 7 edges after its producer issued,
-so a chain of dependent FMAs in one warp runs at one operation every 7 cycles, and 7
+into the FMA inputs. A dependent operation issues 6 edges after its producer issued,
+so a chain of dependent FMAs in one warp runs at one operation every 6 cycles, and 6
 or more warps in turn hide that latency completely.
 
 A load's destination stays pending until every partition has written the return into

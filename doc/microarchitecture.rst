@@ -198,10 +198,10 @@ the 64 tags in flip-flops), the load-store output stage, the register port, the 
 controller, the clamps and the reset synchronizers.
 
 A destination becomes pending when its operation issues. An FMA or MOV destination is
-released at the second edge after its dispatch edge: the top sees ``disp_valid`` in the
-cycle after the dispatch edge and clears the pending bit at the next edge. The dependent
-operation can then issue at the third edge after the dispatch and reaches P3 in the
-cycle after the result is written to the buffer. A load destination is released
+released at the second edge after its dispatch edge D: the top registers
+``disp_valid`` at D + 1 and clears the pending bit at D + 2. The dependent operation
+can then issue at D + 3, is written into the queue at D + 4, the edge at which the
+result enters the buffer, and matches it in P3 in the next cycle. A load destination is released
 when all four partitions report its return written.
 
 A load return goes from the top's input register straight to the partitions when they

@@ -1,0 +1,18 @@
+// Output clamp of a partition: one kit AND gate per bit, 0 while closed
+module orf_clamp #(
+  parameter int WIDTH = 1
+) (
+  input  logic [WIDTH-1:0] data_in,
+  input  logic             open,
+  output logic [WIDTH-1:0] data_out
+);
+
+  for (genvar i = 0; i < WIDTH; i++) begin : g_bit
+    AND2x2_ASAP7_75t_R u_gate (
+      .A(data_in[i]),
+      .B(open),
+      .Y(data_out[i])
+    );
+  end
+
+endmodule
