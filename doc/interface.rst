@@ -350,20 +350,19 @@ Latency
 -------
 
 Cycles are counted in rising edges of ``clk`` from the edge at which the operation
-port accepts an operation. An operation whose sources are not pending in the
-scoreboard, that finds the instruction queue empty, and that is not held behind an
-older operation waiting to dispatch, is loaded into the FMA input registers (or, for a
-load or store, into its partition's load-store queue) 4 edges after its acceptance. Its
-own bank or uniform-SRAM conflicts add one edge each, at most two, and a forced
-write-back of the one older operation that can dispatch while it reads may take one
-of its banks for one more edge. So it is there at most 7 edges after acceptance. The
-first beat of a load or store is on the load-store port one edge later, so ``lsu_valid``
-is 1 after edge 5 at the earliest.
+port accepts an operation. Take an operation whose sources are not pending in the
+scoreboard, that finds the instruction queue empty, and whose older operations neither
+wait for a buffer entry nor hold a bank. It is loaded into the FMA input registers (or,
+for a load or store, into its partition's load-store queue) 5 edges after its
+acceptance when it reads a bank, and 4 edges after it when every source is a value or
+a buffer hit. Its own bank or uniform-SRAM conflicts add one edge each, so it is there
+at most 7 edges after acceptance. The first beat of a load or store is on the
+load-store port one edge later, so ``lsu_valid`` is 1 after edge 5 at the earliest.
 
 An FMA result is written to the bypass buffer 4 edges after its operation is loaded
-into the FMA inputs. A dependent operation issues 6 edges after its producer issued,
-so a chain of dependent FMAs in one warp runs at one operation every 6 cycles, and 6
-or more warps in turn hide that latency completely.
+into the FMA inputs. A dependent operation that takes the result from the buffer
+issues 6 edges after its producer issued, so a chain of dependent FMAs in one warp
+runs at one operation every 6 cycles, and 6 or more warps in turn hide that latency.
 
 A load's destination stays pending until every partition has written the return into
 its bank. A dependent operation issues at most 6 edges after the return was accepted

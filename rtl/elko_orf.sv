@@ -287,7 +287,9 @@ module elko_orf (
   logic quiet;
   logic quiet_seen;
 
-  assign quiet = sequencer_idle && lr_idle && lsu_idle && (&part_idle);
+  // A partition behind closed clamps is empty, being off or in reset, and its clamped
+  // idle output reads 0, so it counts as idle there
+  assign quiet = sequencer_idle && lr_idle && lsu_idle && (&(part_idle | ~clamp_open));
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin

@@ -1,0 +1,100 @@
+// Port protocol assertions for Elko-ORF
+module orf_port_checker (
+  input logic         clk,
+  input logic         rst_n,
+  input logic         cfg_clk,
+  input logic         cfg_rst_n,
+  input logic         op_valid,
+  input logic         op_ready,
+  input logic         lsu_valid,
+  input logic         lsu_ready,
+  input logic [511:0] lsu_data,
+  input logic [9:0]   lsu_tag,
+  input logic         lsu_store,
+  input logic         lsu_last,
+  input logic         lr_valid,
+  input logic         lr_ready,
+  input logic         cfg_req,
+  input logic         cfg_ack,
+  input logic         pwr_ack,
+  input logic         pwr_rail_good
+);
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  int errors = 0;
+  int edges = 0;
+  bit beat_held = 0;
+  logic [523:0] held_beat;
+  logic cfg_ack_before = 0;
+  logic cfg_req_before = 0;
+
+  function void fail(string message);
+    errors++;
+    $display("ERROR at %0t: port check: %s", $time, message);
+  endfunction
+
+  // Main clock ports
+  always @(posedge clk) begin
+    edges++;
+
+    if (rst_n !== 1'b1) begin
+      if (op_valid === 1'b1 && op_ready !== 1'b0)
+        fail("op_ready not 0 while rst_n is low");
+      if (lr_valid === 1'b1 && lr_ready !== 1'b0)
+        fail("lr_ready not 0 while rst_n is low");
+      if (lsu_valid !== 1'b0)
+        fail("lsu_valid not 0 while rst_n is low");
+    end
+
+    if (edges > 3) begin
+      if ($isunknown({op_ready, lr_ready, lsu_valid, pwr_ack}))
+        fail($sformatf("unknown control output: op_ready %b lr_ready %b lsu_valid %b pwr_ack %b",
+                       op_ready, lr_ready, lsu_valid, pwr_ack));
+      if (lsu_valid === 1'b1 && $isunknown({lsu_tag, lsu_store, lsu_last}))
+        fail("unknown beat tag or flags while lsu_valid is 1");
+    end
+
+    // Nothing moves while powered down
+    if (pwr_ack === 1'b1 && (op_ready !== 1'b0 || lsu_valid !== 1'b0))
+      fail($sformatf("op_ready %b or lsu_valid %b while pwr_ack is 1", op_ready, lsu_valid));
+
+    // A beat stays until it is taken
+    if (beat_held && rst_n === 1'b1 && pwr_rail_good === 1'b1) begin
+      if (lsu_valid !== 1'b1)
+        fail("lsu_valid fell before the beat was taken");
+      else if ({lsu_data, lsu_tag, lsu_store, lsu_last} !== held_beat)
+        fail("beat changed before it was taken");
+    end
+    beat_held <= (lsu_valid === 1'b1) && (lsu_ready !== 1'b1) && (rst_n === 1'b1);
+    held_beat <= {lsu_data, lsu_tag, lsu_store, lsu_last};
+  end
+
+  // Register port
+  always @(posedge cfg_clk) begin
+    if (cfg_rst_n !== 1'b1 && cfg_ack !== 1'b0)
+      fail("cfg_ack not 0 while cfg_rst_n is low");
+    if (cfg_rst_n === 1'b1 && cfg_ack === 1'b1 && cfg_ack_before === 1'b0 &&
+        cfg_req_before !== 1'b1)
+      fail("cfg_ack rose without cfg_req");
+    if (cfg_rst_n === 1'b1 && cfg_ack === 1'b0 && cfg_ack_before === 1'b1 &&
+        cfg_req_before === 1'b1 && cfg_req === 1'b1)
+      fail("cfg_ack fell while cfg_req was still 1");
+    cfg_ack_before <= cfg_ack;
+    cfg_req_before <= cfg_req;
+  end
+
+  // Asynchronous reset assertion gates the ready outputs at once
+  always @(negedge rst_n) begin
+    #0.05;
+    if (rst_n === 1'b0 && (op_ready !== 1'b0 || lr_ready !== 1'b0 || lsu_valid !== 1'b0))
+      fail("op_ready, lr_ready or lsu_valid still 1 just after rst_n fell");
+  end
+
+  always @(negedge cfg_rst_n) begin
+    #0.05;
+    if (cfg_rst_n === 1'b0 && cfg_ack !== 1'b0)
+      fail("cfg_ack still 1 just after cfg_rst_n fell");
+  end
+
+endmodule

@@ -1,0 +1,1128 @@
+// Self-checking top-level testbench of Elko-ORF
+module tb_elko_orf;
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import orf_ref_model::*;
+  import orf_program::*;
+
+  localparam logic [11:0] ADDR_ID = 12'h800;
+  localparam logic [11:0] ADDR_STATUS = 12'h804;
+  localparam logic [11:0] ADDR_ISSUED = 12'h808;
+  localparam logic [31:0] ID_VALUE = 32'h454C_4B01;
+
+  localparam int STATE_ON = 0;
+  localparam int STATE_DRAIN = 1;
+  localparam int STATE_OFF = 2;
+
+  // Ports
+  logic         clk = 0;
+  logic         rst_n;
+  logic         cfg_clk = 0;
+  logic         cfg_rst_n;
+  logic         op_valid = 0;
+  logic         op_ready;
+  logic [95:0]  op_data = '0;
+  logic         cfg_req = 0;
+  logic         cfg_write = 0;
+  logic [11:0]  cfg_addr = '0;
+  logic [31:0]  cfg_wdata = '0;
+  logic         cfg_ack;
+  logic [31:0]  cfg_rdata;
+  logic         pwr_req = 0;
+  logic         pwr_rail_good = 1;
+  logic         pwr_ack;
+  logic         lsu_valid;
+  logic         lsu_ready;
+  logic [511:0] lsu_data;
+  logic [9:0]   lsu_tag;
+  logic         lsu_store;
+  logic         lsu_last;
+  logic         lr_valid;
+  logic         lr_ready;
+  logic [511:0] lr_data;
+  logic [9:0]   lr_tag;
+  logic         scan_en = 0;
+  logic         scan_mode = 0;
+  logic [17:0]  scan_in = '0;
+  logic [17:0]  scan_out;
+
+  elko_orf dut (.*);
+
+  orf_lsu_model u_lsu (.*);
+
+  orf_port_checker u_checker (.*);
+
+  // Both resets start low. They fall from unknown just after time 0, so that flip-flops
+  // with an asynchronous clear see the edge in every simulator.
+  initial begin
+    #0.1;
+    rst_n = 0;
+    cfg_rst_n = 0;
+  end
+
+  // Clocks
+  real period_ns = 0.909;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  // The register port clock starts at an odd phase so that its edges drift against clk
+  initial begin
+    #1.237;
+    forever #2.5 cfg_clk = ~cfg_clk;
+  end
+
+  // Bench state
+  orf_model model = new();
+  orf_generator generator = new();
+  string test_name = "directed";
+  int seed = 1;
+  int errors = 0;
+  longint cycle = 0;
+  int gap_percent = 0;
+  bit driver_enable = 1;
+  longint accepted = 0;
+  longint issued_expected = 0;
+  bit log_accepts = 0;
+  longint accept_log[$];
+  longint beat_accept[$];
+  longint head_first_valid = -1;
+  bit measure_latency = 0;
+  int latency_log[$];
+  int lr_busy_cycles = 0;
+  int lr_stall_cycles = 0;
+  int beats_checked = 0;
+
+  function void fail(string message);
+    errors++;
+    $display("ERROR at %0t: %s", $time, message);
+    if (errors >= 20) begin
+      $display("BENCH FAIL (too many errors)");
+      $finish;
+    end
+  endfunction
+
+  always @(posedge clk)
+    cycle <= cycle + 1;
+
+  // Operation driver and reference model, in port order
+  always @(posedge clk) begin
+    bit taken;
+    taken = (op_valid === 1'b1) && (op_ready === 1'b1);
+    if (taken) begin
+      model.execute(op_data);
+      accepted++;
+      issued_expected++;
+      if (log_accepts)
+        accept_log.push_back(cycle);
+      if (op_data[3:0] == OP_LOAD)
+        beat_accept.push_back(cycle);
+      if (op_data[3:0] == OP_STORE) begin
+        beat_accept.push_back(cycle);
+        beat_accept.push_back(-1);
+      end
+    end
+    if (rst_n !== 1'b1) begin
+      op_valid <= 0;
+    end else if (!op_valid || taken) begin
+      if (generator.ops.size() > 0 && driver_enable && $urandom_range(99) >= gap_percent) begin
+        op_data <= generator.ops.pop_front();
+        op_valid <= 1;
+      end else begin
+        op_valid <= 0;
+      end
+    end
+  end
+
+  // Beat checker
+  always @(posedge clk) begin
+    beat_t beat;
+    longint accepted_at;
+    if (lsu_valid === 1'b1 && head_first_valid < 0)
+      head_first_valid = cycle;
+    if (lsu_valid === 1'b1 && lsu_ready === 1'b1) begin
+      beats_checked++;
+      if (model.expected.size() == 0) begin
+        fail($sformatf("unexpected beat tag %h store %b last %b", lsu_tag, lsu_store, lsu_last));
+      end else begin
+        beat = model.expected.pop_front();
+        accepted_at = beat_accept.pop_front();
+        if (lsu_tag !== beat.tag || lsu_store !== beat.store || lsu_last !== beat.last)
+          fail($sformatf("beat %0d: tag %h store %b last %b, expected tag %h store %b last %b",
+                         beats_checked, lsu_tag, lsu_store, lsu_last, beat.tag, beat.store,
+                         beat.last));
+        for (int t = 0; t < 16; t++)
+          if (lsu_data[32*t +: 32] !== beat.data[32*t +: 32]) begin
+            fail($sformatf("beat %0d tag %h %s thread %0d: %h, expected %h", beats_checked,
+                           beat.tag, beat.last ? "data" : "address", t, lsu_data[32*t +: 32],
+                           beat.data[32*t +: 32]));
+            break;
+          end
+        if (measure_latency && accepted_at >= 0)
+          latency_log.push_back(int'(head_first_valid - 1 - accepted_at));
+      end
+      head_first_valid = -1;
+    end
+  end
+
+  // Load-return port occupancy
+  always @(posedge clk)
+    if (lr_valid === 1'b1) begin
+      lr_busy_cycles++;
+      if (lr_ready !== 1'b1)
+        lr_stall_cycles++;
+    end
+
+  // Waiting
+  task automatic clocks(int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  task automatic wait_ops_sent(int timeout_cycles = 20000);
+    int waited = 0;
+    while ((generator.ops.size() > 0 || op_valid) && waited < timeout_cycles) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (waited >= timeout_cycles)
+      fail($sformatf("operations not accepted after %0d cycles (%0d queued, op_ready %b)",
+                     timeout_cycles, generator.ops.size(), op_ready));
+  endtask
+
+  // Everything sent, every beat out, every return taken, then a few silent cycles
+  task automatic wait_quiet(int timeout_cycles = 20000);
+    int waited = 0;
+    int silent = 0;
+    wait_ops_sent(timeout_cycles);
+    while (silent < 30 && waited < timeout_cycles) begin
+      @(posedge clk);
+      waited++;
+      if (model.expected.size() > 0 || u_lsu.outstanding.size() > 0 || lr_valid || lsu_valid)
+        silent = 0;
+      else
+        silent++;
+    end
+    if (waited >= timeout_cycles)
+      fail($sformatf("not quiet after %0d cycles: %0d beats and %0d returns due, lsu_valid %b lr_valid %b lr_ready %b",
+                     timeout_cycles, model.expected.size(), u_lsu.outstanding.size(),
+                     lsu_valid, lr_valid, lr_ready));
+  endtask
+
+  // Register port host, driven a little after the cfg_clk edge
+  task automatic cfg_tick();
+    @(posedge cfg_clk);
+    #0.3;
+  endtask
+
+  task automatic cfg_access(input bit write, input logic [11:0] address,
+                            input logic [31:0] wdata, output logic [31:0] rdata,
+                            output int waited);
+    rdata = 'x;
+    waited = 0;
+    cfg_tick();
+    while (cfg_ack !== 1'b0 && waited < 200) begin
+      cfg_tick();
+      waited++;
+    end
+    cfg_req = 1;
+    cfg_write = write;
+    cfg_addr = address;
+    cfg_wdata = wdata;
+    waited = 0;
+    do begin
+      cfg_tick();
+      waited++;
+    end while (cfg_ack !== 1'b1 && waited < 200);
+    if (cfg_ack === 1'b1)
+      rdata = cfg_rdata;
+    else
+      fail($sformatf("no cfg_ack for %s of %h", write ? "write" : "read", address));
+    cfg_req = 0;
+    cfg_write = 0;
+    while (cfg_ack !== 1'b0 && waited < 400) begin
+      cfg_tick();
+      waited++;
+    end
+  endtask
+
+  task automatic cfg_write_word(logic [11:0] address, logic [31:0] value);
+    logic [31:0] unused;
+    int waited;
+    cfg_access(1, address, value, unused, waited);
+  endtask
+
+  task automatic cfg_read_expect(logic [11:0] address, logic [31:0] expected, string what);
+    logic [31:0] value;
+    int waited;
+    cfg_access(0, address, 32'h0, value, waited);
+    if (value !== expected)
+      fail($sformatf("%s: read %h from %h, expected %h", what, value, address, expected));
+  endtask
+
+  task automatic cfg_read(logic [11:0] address, output logic [31:0] value);
+    int waited;
+    cfg_access(0, address, 32'h0, value, waited);
+  endtask
+
+  task automatic write_uniform(int warp, int number, logic [31:0] value);
+    cfg_write_word(12'(32*warp + number), value);
+    model.write_uniform(warp, number, value);
+    generator.uniform_ready[warp][number] = 1;
+  endtask
+
+  task automatic setup_uniforms(int first_warp, int last_warp, int count);
+    for (int w = first_warp; w <= last_warp; w++)
+      for (int u = 0; u < count; u++)
+        write_uniform(w, u, generator.random_value());
+  endtask
+
+  task automatic check_status(int state, bit clamps, string what, int idle);
+    logic [31:0] status;
+    cfg_read(ADDR_STATUS, status);
+    if (status[1:0] !== 2'(state) || status[2] !== clamps || status[31:6] !== 0)
+      fail($sformatf("%s: STATUS %h, expected state %0d clamps %b", what, status, state, clamps));
+    if (idle >= 0 && status[5] !== idle[0])
+      fail($sformatf("%s: STATUS %h, expected idle %0d", what, status, idle));
+    if (status[3] !== pwr_rail_good || status[4] !== pwr_req)
+      fail($sformatf("%s: STATUS %h does not show rail_good %b pwr_req %b", what, status,
+                     pwr_rail_good, pwr_req));
+  endtask
+
+  task automatic check_issued(string what);
+    cfg_read_expect(ADDR_ISSUED, 32'(issued_expected), {what, ": ISSUED"});
+  endtask
+
+  // Reset sequences
+  task automatic wait_op_ready(int timeout_cycles, output int waited);
+    waited = 0;
+    while (op_ready !== 1'b1 && waited < timeout_cycles) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (op_ready !== 1'b1)
+      fail($sformatf("op_ready did not rise within %0d cycles", timeout_cycles));
+  endtask
+
+  task automatic release_rst_n();
+    @(posedge clk);
+    #(period_ns * 0.37);
+    rst_n = 1;
+  endtask
+
+  // Everything the design had in flight is lost, and its registers are undefined
+  task automatic forget_state();
+    generator.ops.delete();
+    generator.clear_registers();
+    model.clear_registers();
+    model.expected.delete();
+    beat_accept.delete();
+    head_first_valid = -1;
+  endtask
+
+  task automatic assert_rst_n(int low_cycles);
+    @(posedge clk);
+    #(period_ns * 0.29);
+    rst_n = 0;
+    forget_state();
+    issued_expected = 0;
+    clocks(low_cycles);
+    model.memory.copy_from(u_lsu.memory);
+  endtask
+
+  // Power handshake from the PMIC
+  task automatic pmic_request_off(int timeout_cycles = 4000);
+    int waited = 0;
+    #(period_ns * 2.71);
+    pwr_req = 1;
+    while (pwr_ack !== 1'b1 && waited < timeout_cycles) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (pwr_ack !== 1'b1)
+      fail("pwr_ack did not rise");
+  endtask
+
+  task automatic pmic_rail(bit good);
+    #(period_ns * 3.13);
+    pwr_rail_good = good;
+  endtask
+
+  task automatic pmic_release(int timeout_cycles = 200);
+    int waited;
+    #(period_ns * 1.61);
+    pwr_req = 0;
+    wait_op_ready(timeout_cycles, waited);
+  endtask
+
+  // Starts the bench from power-up
+  task automatic power_up();
+    int waited;
+    clocks(6);
+    #0.71;
+    cfg_rst_n = 1;
+    release_rst_n();
+    wait_op_ready(200, waited);
+    if (waited < 19)
+      fail($sformatf("op_ready rose %0d cycles after rst_n release, earlier than 20", waited));
+    $display("op_ready rose %0d cycles after rst_n release", waited);
+  endtask
+
+  // Register port basics at a quiet time
+  task automatic check_register_port();
+    cfg_read_expect(ADDR_ID, ID_VALUE, "ID");
+    cfg_read_expect(12'h900, 32'h0, "unused address");
+    cfg_write_word(12'hA04, 32'hFFFF_FFFF);
+    cfg_read_expect(12'hA04, 32'h0, "unused address after a write");
+    cfg_write_word(ADDR_ID, 32'h1234_5678);
+    cfg_read_expect(ADDR_ID, ID_VALUE, "ID after a write");
+    check_issued("register port");
+  endtask
+
+  // Ends a test: store every live register, wait for every beat, read the counters
+  task automatic finish_test();
+    generator.dump();
+    wait_quiet();
+    check_issued("end of test");
+    errors += model.errors + u_lsu.errors + u_checker.errors;
+    $display("operations %0d, beats %0d, loads %0d", accepted, beats_checked, u_lsu.loads_taken);
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL (%0d errors)", errors);
+    $finish;
+  endtask
+
+  // Keeps the operation queue short so that new operations see the latest state
+  task automatic send_soon(logic [95:0] op, int depth = 6);
+    while (generator.ops.size() >= depth)
+      @(posedge clk);
+    generator.send(op);
+  endtask
+
+  // Random traffic over a range of warps, stopped or made safe by the test
+  bit traffic_stop = 0;
+  bit traffic_safe = 0;
+
+  task automatic random_traffic(int count, int first_warp, int last_warp, int last_percent,
+                                int memory_percent);
+    int warp;
+    for (int k = 0; k < count && !traffic_stop; k++) begin
+      warp = $urandom_range(last_warp, first_warp);
+      while (generator.ops.size() >= 6 && !traffic_stop)
+        @(posedge clk);
+      if (traffic_stop)
+        break;
+      if (traffic_safe) begin
+        generator.send(generator.safe_op(warp));
+      end else begin
+        if (generator.live_count(warp) < 4)
+          generator.fill(warp, 4);
+        generator.send(generator.random_op(warp, last_percent, memory_percent));
+      end
+    end
+  endtask
+
+  // Known results that the model must reproduce
+  task automatic check_model();
+    logic [31:0] cases[$] = '{
+      fp_add(32'h3F80_0000, 32'h3380_0000), 32'h3F80_0000,
+      fp_add(32'h3F80_0001, 32'h3380_0000), 32'h3F80_0002,
+      fp_mul(32'h0080_0000, 32'h3F7F_FFFF), 32'h0000_0000,
+      fp_mul(32'h8080_0001, 32'h3F7F_FFFF), 32'h8080_0000,
+      fp_mul(32'h8000_0000, 32'h3F80_0000), 32'h8000_0000,
+      fp_add(32'h0000_0000, 32'h8000_0000), 32'h0000_0000,
+      fp_add(32'h8000_0000, 32'h8000_0000), 32'h8000_0000,
+      fp_add(32'h7F80_0000, 32'hFF80_0000), CANONICAL_NAN,
+      fp_mul(32'h0000_0000, 32'h7F80_0000), CANONICAL_NAN,
+      fp_mul(32'h7F7F_FFFF, 32'h4000_0000), 32'h7F80_0000,
+      fp_fma(32'hFFC1_2345, 32'h3F80_0000, 32'h0000_0000), CANONICAL_NAN,
+      fp_mul(32'h807F_FFFF, 32'h7F00_0000), 32'h8000_0000,
+      fp_fma(32'h3F80_0001, 32'h3F80_0001, 32'hBF80_0002), 32'h2880_0000,
+      fp_fma(32'h4040_0000, 32'h3EAA_AAAB, 32'hBF80_0000), 32'h3300_0000};
+    for (int k = 0; k < cases.size(); k += 2)
+      if (cases[k] !== cases[k+1])
+        fail($sformatf("model case %0d gives %h, expected %h", k / 2, cases[k], cases[k+1]));
+  endtask
+
+  // Boundary cases through registers: MOV each operand in, then one arithmetic operation
+  task automatic send_case(int warp, logic [3:0] opcode, logic [31:0] a, logic [31:0] b,
+                           logic [31:0] c, int dest);
+    generator.send(make_op(OP_MOV, warp, 40, immediate_source(), 9'd0, 9'd0, a));
+    generator.send(make_op(OP_MOV, warp, 41, immediate_source(), 9'd0, 9'd0, b));
+    generator.send(make_op(OP_MOV, warp, 42, immediate_source(), 9'd0, 9'd0, c));
+    generator.send(make_op(opcode, warp, dest, bank_source(40, 1), bank_source(41, 1),
+                           bank_source(42, 1), 32'h0));
+  endtask
+
+  // A chain of dependent FMAs in one warp must be accepted once every 7 cycles
+  task automatic test_chain();
+    int warp = 5;
+    int intervals[$];
+    string text = "";
+    wait_quiet();
+    generator.send(make_op(OP_MOV, warp, 0, immediate_source(), 9'd0, 9'd0, 32'h3FC0_0000));
+    wait_quiet();
+    accept_log.delete();
+    log_accepts = 1;
+    for (int k = 0; k < 14; k++)
+      generator.send(make_op(OP_FMA, warp, (k + 1) % 2, bank_source(k % 2, 1),
+                             immediate_source(), immediate_source(), 32'h3F80_1000));
+    wait_ops_sent();
+    log_accepts = 0;
+    for (int k = 1; k < accept_log.size(); k++) begin
+      intervals.push_back(int'(accept_log[k] - accept_log[k-1]));
+      text = $sformatf("%s %0d", text, intervals[k-1]);
+    end
+    $display("dependent chain: cycles between acceptances%s", text);
+    for (int k = 4; k < intervals.size(); k++)
+      if (intervals[k] != 6) begin
+        fail($sformatf("dependent chain: operation %0d accepted %0d cycles after its producer, expected 6",
+                       k + 1, intervals[k]));
+        break;
+      end
+  endtask
+
+  task automatic test_directed();
+    int warp;
+    check_model();
+    check_register_port();
+    setup_uniforms(0, 3, 8);
+    cfg_write_word(ADDR_ISSUED, 32'h0000_1000);
+    issued_expected = 32'h1000;
+    check_issued("after an ISSUED write");
+
+    // Special values, per thread, from the load-store unit
+    for (int w = 0; w < 4; w++)
+      for (int r = 0; r < 24; r++)
+        generator.send(make_op(OP_LOAD, w, r, immediate_source(), 9'd0, 9'd0,
+                               32'h100 + 24*w + r));
+    wait_ops_sent();
+
+    // Every opcode, every source kind
+    gap_percent = 10;
+    for (int k = 0; k < 400; k++)
+      send_soon(generator.random_op(k % 4, 20, 12));
+    for (int k = 0; k < 16; k++)
+      send_soon(make_op(4'(k), k % 4, 50 + k % 4, {1'b1, KIND_RESERVED, 6'd9},
+                        uniform_source(k % 8), immediate_source(), generator.random_value()));
+    send_soon(make_op(OP_LOAD, 1, 44, bank_source(generator.pick_live(1)), 9'd0, 9'd0, 32'h0));
+    send_soon(make_op(OP_STORE, 1, 45, uniform_source(3), {1'b1, KIND_UNIFORM, 6'd36}, 9'd0,
+                      32'h0));
+    send_soon(make_op(OP_STORE, 1, 46, immediate_source(), immediate_source(), 9'd0,
+                      32'h0000_0100));
+    wait_quiet();
+    gap_percent = 0;
+
+    // Rounding, ties, flushing, signed zeros, NaN and infinity
+    warp = 6;
+    send_case(warp, OP_ADD, 32'h3F80_0000, 32'h0, 32'h3380_0000, 0);
+    send_case(warp, OP_ADD, 32'h3F80_0001, 32'h0, 32'h3380_0000, 1);
+    send_case(warp, OP_ADD, 32'h3F80_0000, 32'h0, 32'hB380_0000, 2);
+    send_case(warp, OP_MUL, 32'h0080_0000, 32'h3F7F_FFFF, 32'h0, 3);
+    send_case(warp, OP_MUL, 32'h8080_0001, 32'h3F7F_FFFF, 32'h0, 4);
+    send_case(warp, OP_MUL, 32'h8000_0000, 32'h3F80_0000, 32'h0, 5);
+    send_case(warp, OP_ADD, 32'h0000_0000, 32'h0, 32'h8000_0000, 6);
+    send_case(warp, OP_ADD, 32'h8000_0000, 32'h0, 32'h8000_0000, 7);
+    send_case(warp, OP_ADD, 32'h7F80_0000, 32'h0, 32'hFF80_0000, 8);
+    send_case(warp, OP_MUL, 32'h0000_0000, 32'h7F80_0000, 32'h0, 9);
+    send_case(warp, OP_MUL, 32'h7F7F_FFFF, 32'h4000_0000, 32'h0, 10);
+    send_case(warp, OP_FMA, 32'hFFC1_2345, 32'h3F80_0000, 32'h0, 11);
+    send_case(warp, OP_MUL, 32'h807F_FFFF, 32'h7F00_0000, 32'h0, 12);
+    send_case(warp, OP_FMA, 32'h3F80_0001, 32'h3F80_0001, 32'hBF80_0002, 13);
+    send_case(warp, OP_FMA, 32'h4040_0000, 32'h3EAA_AAAB, 32'hBF80_0000, 14);
+    send_case(warp, OP_FMA, 32'h3F80_0000, 32'h3F80_0000, 32'hBF80_0000, 15);
+    send_case(warp, OP_FMA, 32'h8000_0000, 32'h3F80_0000, 32'h8000_0000, 16);
+    send_case(warp, OP_FMA, 32'h0000_0001, 32'h7F7F_FFFF, 32'h8000_0000, 17);
+    send_case(warp, OP_FMA, 32'h2000_0000, 32'h1FFF_FFFF, 32'h0000_0000, 18);
+    send_case(warp, OP_FMA, 32'h7F7F_FFFF, 32'h3F80_0000, 32'h7F7F_FFFF, 19);
+    send_case(warp, OP_FMA, 32'h7F7F_FFFF, 32'hBF80_0000, 32'h7F7F_FFFF, 20);
+    send_case(warp, OP_MOV, 32'h7F80_0001, 32'h0, 32'h0, 21);
+    send_case(warp, OP_MOV, 32'h807F_FFFF, 32'h0, 32'h0, 22);
+
+    // Bank conflicts: r1, r5, r9 of warp 0 share bank 1, r2 and r6 share bank 2
+    for (int r = 1; r < 10; r++)
+      generator.send(make_op(OP_LOAD, 0, r, immediate_source(), 9'd0, 9'd0, 32'h180 + r));
+    generator.send(make_op(OP_FMA, 0, 20, bank_source(1), bank_source(5), bank_source(9),
+                           32'h0));
+    generator.send(make_op(OP_FMA, 0, 21, bank_source(2), bank_source(6), bank_source(3),
+                           32'h0));
+    generator.send(make_op(OP_FMA, 0, 24, bank_source(1), bank_source(3), bank_source(5),
+                           32'h0));
+    generator.send(make_op(OP_FMA, 0, 25, bank_source(2, 1), bank_source(6, 1),
+                           bank_source(9, 1), 32'h0));
+
+    // Buffer hits with and without the last-read mark
+    generator.send(make_op(OP_FMA, 0, 22, bank_source(20), uniform_source(0),
+                           immediate_source(), 32'h3F00_0000));
+    generator.send(make_op(OP_FMA, 0, 23, bank_source(20, 1), bank_source(21),
+                           bank_source(22, 1), 32'h0));
+    generator.send(make_op(OP_MOV, 0, 26, bank_source(23), 9'd0, 9'd0, 32'h0));
+    generator.send(make_op(OP_ADD, 0, 27, bank_source(23), 9'd0, bank_source(23, 1), 32'h0));
+    generator.send(make_op(OP_FMA, 0, 21, bank_source(21, 1), immediate_source(),
+                           bank_source(27), 32'h4000_0000));
+    generator.send(make_op(OP_STORE, 0, 28, immediate_source(), bank_source(21), 9'd0,
+                           32'h0000_4444));
+    generator.send(make_op(OP_LOAD, 0, 29, immediate_source(), 9'd0, 9'd0, 32'h0000_4444));
+    generator.send(make_op(OP_FMA, 0, 30, bank_source(29, 1), bank_source(21, 1),
+                           bank_source(26, 1), 32'h0));
+    wait_quiet();
+
+    test_chain();
+    finish_test();
+  endtask
+
+  task automatic test_random();
+    setup_uniforms(0, 15, 2);
+    u_lsu.ready_percent = 60;
+    u_lsu.delay_min = 1;
+    u_lsu.delay_max = 40;
+    u_lsu.return_percent = 70;
+    gap_percent = 25;
+    for (int w = 0; w < 16; w++)
+      generator.fill(w, 8);
+    fork
+      random_traffic(4000, 0, 15, 25, 20);
+      begin
+        for (int k = 0; k < 6; k++) begin
+          clocks(200);
+          cfg_read_expect(ADDR_ID, ID_VALUE, "ID during traffic");
+          write_uniform($urandom_range(15), 2 + k, generator.random_value());
+        end
+      end
+    join
+    finish_test();
+  endtask
+
+  // Uncorrelated banks: eight warps in turn, three random bank sources each
+  task automatic test_banks();
+    int warp;
+    int dest;
+    longint start_cycle;
+    longint start_accepted;
+    logic [8:0] sources[3];
+    for (int w = 0; w < 8; w++)
+      for (int r = 0; r < 16; r++)
+        generator.send(make_op(OP_LOAD, w, r, immediate_source(), 9'd0, 9'd0, 32'h200 + r));
+    wait_quiet();
+    start_cycle = cycle;
+    start_accepted = accepted;
+    for (int k = 0; k < 1600; k++) begin
+      warp = k % 8;
+      if (k == 100) begin
+        start_cycle = cycle;
+        start_accepted = accepted;
+      end
+      foreach (sources[s])
+        sources[s] = bank_source(generator.pick_live(warp),
+                                 generator.live_count(warp) > 10 && $urandom_range(99) < 30);
+      dest = $urandom_range(23);
+      send_soon(generator.tidy_last(make_op(OP_FMA, warp, dest, sources[0], sources[1],
+                                            sources[2], 32'h0)), 4);
+    end
+    wait_ops_sent();
+    $display("FIGURE banks_ipc %0.3f",
+             real'(accepted - start_accepted) / real'(cycle - start_cycle));
+    finish_test();
+  endtask
+
+  // Many loads outstanding, then their returns back to back
+  task automatic test_lr_stream();
+    int count = 0;
+    u_lsu.hold_returns = 1;
+    u_lsu.delay_min = 0;
+    u_lsu.delay_max = 0;
+    for (int w = 0; w < 16; w++)
+      for (int r = 0; r < 4; r++) begin
+        generator.send(make_op(OP_LOAD, w, 5*r + w % 3, immediate_source(), 9'd0, 9'd0,
+                               32'h7000 + 4*w + r));
+        count++;
+      end
+    wait_ops_sent();
+    while (u_lsu.loads_taken < count)
+      @(posedge clk);
+    clocks(20);
+    lr_busy_cycles = 0;
+    lr_stall_cycles = 0;
+    u_lsu.hold_returns = 0;
+    while (u_lsu.outstanding.size() > 0 || lr_valid)
+      @(posedge clk);
+    $display("load returns: %0d cycles with lr_valid, %0d of them with lr_ready 0",
+             lr_busy_cycles, lr_stall_cycles);
+    if (lr_stall_cycles != 0 || lr_busy_cycles != count)
+      fail($sformatf("return stream: %0d returns took %0d cycles", count, lr_busy_cycles));
+    finish_test();
+  endtask
+
+  // Three even uniform sources in every operation and a register-port write among them.
+  // The stores take their address from an even uniform register too, so that every
+  // operation reads the even SRAM.
+  task automatic test_uniform();
+    int waited;
+    int warp;
+    int dest;
+    logic [31:0] unused;
+    logic [31:0] value;
+    logic [8:0] source_c;
+    setup_uniforms(0, 3, 6);
+    fork
+      begin
+        for (int k = 0; k < 1200; k++) begin
+          warp = (k / 2) % 4;
+          dest = 10 + (k / 8) % 8;
+          source_c = uniform_source(4);
+          if (warp == 2 && generator.uniform_ready[2][20])
+            source_c = uniform_source(20);
+          if (warp == 3 && generator.uniform_ready[3][21])
+            source_c = uniform_source(21);
+          if (k % 2 == 0)
+            send_soon(make_op(OP_FMA, warp, dest, uniform_source(0), uniform_source(2),
+                              source_c, 32'h0), 4);
+          else
+            send_soon(make_op(OP_STORE, warp, 0, uniform_source(4), bank_source(dest, 1),
+                              9'd0, 32'h0), 4);
+        end
+      end
+      begin
+        while (accepted < 200)
+          @(posedge clk);
+        value = generator.random_value();
+        cfg_access(1, 12'(32*2 + 20), value, unused, waited);
+        $display("uniform write during uniform reads acknowledged after %0d cfg_clk cycles",
+                 waited);
+        if (waited > 30)
+          fail($sformatf("uniform write took %0d cfg_clk cycles", waited));
+        model.write_uniform(2, 20, value);
+        generator.uniform_ready[2][20] = 1;
+        clocks(50);
+        write_uniform(3, 21, generator.random_value());
+      end
+    join
+    finish_test();
+  endtask
+
+  // rst_n alone in mid-traffic and while OFF
+  task automatic test_reset_clk();
+    int waited;
+    int cfg_waited;
+    bit cfg_done = 0;
+    logic [31:0] value;
+    logic [31:0] unused;
+    setup_uniforms(0, 3, 4);
+    u_lsu.delay_min = 5;
+    u_lsu.delay_max = 30;
+    gap_percent = 10;
+    fork
+      random_traffic(100000, 0, 3, 20, 25);
+    join_none
+    while (accepted < 150 || u_lsu.outstanding.size() == 0)
+      @(posedge clk);
+
+    // A uniform write under way when rst_n falls completes after the reset
+    value = generator.random_value();
+    fork
+      begin
+        cfg_access(1, 12'(32*1 + 10), value, unused, cfg_waited);
+        cfg_done = 1;
+      end
+    join_none
+    repeat (2) @(posedge cfg_clk);
+    traffic_stop = 1;
+    assert_rst_n(9);
+    generator.send(generator.safe_op(0));
+    release_rst_n();
+    wait_op_ready(200, waited);
+    $display("op_ready rose %0d cycles after rst_n release in mid-traffic", waited);
+    if (waited < 19)
+      fail($sformatf("op_ready rose %0d cycles after rst_n release", waited));
+    while (!cfg_done)
+      @(posedge clk);
+    model.write_uniform(1, 10, value);
+    generator.uniform_ready[1][10] = 1;
+    cfg_read_expect(12'(32*1 + 10), value, "uniform write across rst_n");
+    wait_quiet();
+    check_issued("after rst_n");
+
+    // Traffic again, then rst_n while OFF with the rail removed
+    traffic_stop = 0;
+    random_traffic(300, 0, 3, 20, 25);
+    wait_quiet();
+    pmic_request_off();
+    pmic_rail(0);
+    clocks(20);
+    assert_rst_n(7);
+    generator.send(generator.safe_op(1));
+    release_rst_n();
+    cfg_done = 0;
+    fork
+      begin
+        cfg_read_expect(12'(32*1 + 10), value, "register port in the first cycle after rst_n");
+        cfg_done = 1;
+      end
+    join_none
+    clocks(80);
+    if (op_ready !== 1'b0)
+      fail("op_ready rose while the rail was off");
+    if (pwr_ack !== 1'b1)
+      fail("pwr_ack not 1 in OFF after rst_n with pwr_req 1");
+    while (!cfg_done)
+      @(posedge clk);
+    check_status(STATE_OFF, 1, "OFF after rst_n", 1);
+    pmic_rail(1);
+    clocks(10);
+    pmic_release();
+    wait_ops_sent();
+    random_traffic(300, 0, 3, 20, 25);
+    wait_quiet();
+    check_issued("after rst_n in OFF");
+    finish_test();
+  endtask
+
+  // cfg_rst_n alone in mid-access and in mid-traffic
+  task automatic test_reset_cfg();
+    logic [31:0] value;
+    setup_uniforms(0, 3, 4);
+
+    // Mid-access: the write may be lost, so it is repeated in the first cycle after
+    value = generator.random_value();
+    cfg_tick();
+    cfg_req = 1;
+    cfg_write = 1;
+    cfg_addr = 12'(32*0 + 12);
+    cfg_wdata = value;
+    repeat (3) @(posedge cfg_clk);
+    #1.3;
+    cfg_rst_n = 0;
+    cfg_req = 0;
+    repeat (3) @(posedge cfg_clk);
+    #0.9;
+    cfg_rst_n = 1;
+    write_uniform(0, 12, value);
+    cfg_read_expect(12'(32*0 + 12), value, "uniform write repeated after cfg_rst_n");
+
+    // Mid-traffic: the clk domain keeps running
+    fork
+      random_traffic(1200, 0, 3, 20, 20);
+      begin
+        clocks(300);
+        fork
+          cfg_read_expect(ADDR_ID, ID_VALUE, "ID read cut by cfg_rst_n");
+        join_none
+        repeat (4) @(posedge cfg_clk);
+        #2.1;
+        cfg_rst_n = 0;
+        cfg_req = 0;
+        disable fork;
+        repeat (2) @(posedge cfg_clk);
+        #1.7;
+        cfg_rst_n = 1;
+        cfg_read_expect(ADDR_ID, ID_VALUE, "ID in the first cycle after cfg_rst_n");
+        write_uniform(2, 13, generator.random_value());
+        cfg_read_expect(12'(32*2 + 13), model.uniform[2][13], "uniform after cfg_rst_n");
+      end
+    join
+    finish_test();
+  endtask
+
+  // Power cycles under traffic
+  task automatic test_power();
+    int waited;
+    setup_uniforms(0, 3, 4);
+    check_status(STATE_ON, 0, "ON after power-up", 1);
+    u_lsu.delay_min = 5;
+    u_lsu.delay_max = 25;
+    fork
+      random_traffic(100000, 0, 3, 20, 25);
+    join_none
+
+    // DRAIN with returns held, then pwr_req falls and the design goes back to ON
+    while (accepted < 200)
+      @(posedge clk);
+    u_lsu.hold_returns = 1;
+    while (u_lsu.outstanding.size() < 2)
+      @(posedge clk);
+    #(period_ns * 0.41);
+    pwr_req = 1;
+    clocks(40);
+    if (op_ready !== 1'b0)
+      fail("op_ready still 1 in DRAIN");
+    check_status(STATE_DRAIN, 0, "DRAIN with loads outstanding", 0);
+    #(period_ns * 0.53);
+    pwr_req = 0;
+    wait_op_ready(100, waited);
+    check_status(STATE_ON, 0, "ON after pwr_req fell in DRAIN", -1);
+    if (pwr_ack !== 1'b0)
+      fail("pwr_ack rose although the design never reached OFF");
+    u_lsu.hold_returns = 0;
+
+    // Full cycle: only operations without bank sources are in the queue when op_ready falls
+    while (accepted < 600)
+      @(posedge clk);
+    traffic_safe = 1;
+    clocks(30);
+    pmic_request_off();
+    if (model.expected.size() != 0 || u_lsu.outstanding.size() != 0)
+      fail($sformatf("OFF with %0d beats and %0d loads still due", model.expected.size(),
+                     u_lsu.outstanding.size()));
+    generator.clear_registers();
+    model.clear_registers();
+    check_status(STATE_OFF, 1, "OFF", 1);
+    pmic_rail(0);
+    clocks(40);
+    check_status(STATE_OFF, 1, "OFF with the rail removed", 1);
+    pmic_rail(1);
+    clocks(20);
+    pmic_release();
+    check_status(STATE_ON, 0, "ON after the power cycle", -1);
+    traffic_safe = 0;
+    while (accepted < 1000)
+      @(posedge clk);
+
+    // The rail falls during RESTORE
+    traffic_stop = 1;
+    wait_quiet();
+    pmic_request_off();
+    forget_state();
+    pmic_rail(0);
+    clocks(30);
+    pmic_rail(1);
+    clocks(10);
+    #(period_ns * 0.3);
+    pwr_req = 0;
+    clocks(8);
+    #(period_ns * 0.6);
+    pwr_rail_good = 0;
+    clocks(60);
+    if (op_ready !== 1'b0)
+      fail("op_ready rose although the rail fell during RESTORE");
+    check_status(STATE_OFF, 1, "OFF after the rail fell in RESTORE", 1);
+    pmic_rail(1);
+    wait_op_ready(200, waited);
+    check_status(STATE_ON, 0, "ON after the second RESTORE", 1);
+
+    // Registers are rewritten before use
+    traffic_stop = 0;
+    random_traffic(400, 0, 3, 20, 25);
+    finish_test();
+  endtask
+
+  // Stores followed by loads of the same address, with back-pressure
+  task automatic test_order();
+    int warp;
+    int data_register;
+    int dest;
+    logic [8:0] address;
+    setup_uniforms(0, 3, 2);
+    for (int w = 0; w < 4; w++) begin
+      generator.send(make_op(OP_LOAD, w, 60, immediate_source(), 9'd0, 9'd0, 32'h5000 + w));
+      generator.send(make_op(OP_LOAD, w, 61, immediate_source(), 9'd0, 9'd0, 32'h5100 + w));
+      generator.fill(w, 8);
+    end
+    u_lsu.ready_percent = 40;
+    u_lsu.delay_min = 1;
+    u_lsu.delay_max = 30;
+    u_lsu.return_percent = 60;
+    gap_percent = 20;
+    for (int k = 0; k < 250; k++) begin
+      warp = $urandom_range(3);
+      do
+        data_register = generator.pick_live(warp);
+      while (data_register >= 60);
+      dest = $urandom_range(40, 8);
+      case (k % 3)
+        0: address = bank_source(60);
+        1: address = bank_source(61);
+        default: address = immediate_source();
+      endcase
+      send_soon(make_op(OP_STORE, warp, 0, address, bank_source(data_register), 9'd0,
+                        32'h9000 + (k % 5)));
+      if (k % 4 == 0)
+        send_soon(make_op(OP_STORE, warp, 0, address, uniform_source(1), 9'd0,
+                          32'h9000 + (k % 5)));
+      send_soon(make_op(OP_LOAD, warp, dest, address, 9'd0, 9'd0, 32'h9000 + (k % 5)));
+      if (k % 2 == 0)
+        send_soon(generator.random_op(warp, 0, 0));
+    end
+    finish_test();
+  endtask
+
+  // Load-store latency with the pipeline empty, then the worst case under traffic
+  task automatic latency_case(logic [95:0] op, int shortest, int longest, string what);
+    wait_quiet();
+    latency_log.delete();
+    measure_latency = 1;
+    generator.send(op);
+    wait_quiet();
+    measure_latency = 0;
+    if (latency_log.size() == 0) begin
+      fail($sformatf("latency %s: no beat", what));
+    end else begin
+      $display("latency %s: %0d edges", what, latency_log[0]);
+      if (latency_log[0] < shortest || latency_log[0] > longest)
+        fail($sformatf("latency %s: beat after %0d edges, expected %0d to %0d", what,
+                       latency_log[0], shortest, longest));
+    end
+  endtask
+
+  task automatic test_latency();
+    int worst = 0;
+    setup_uniforms(0, 1, 4);
+    for (int r = 1; r < 7; r++)
+      generator.send(make_op(OP_LOAD, 0, r, immediate_source(), 9'd0, 9'd0, 32'h300 + r));
+    generator.send(make_op(OP_FMA, 0, 10, uniform_source(1), immediate_source(),
+                           immediate_source(), 32'h4000_0000));
+    latency_case(make_op(OP_LOAD, 0, 20, immediate_source(), 9'd0, 9'd0, 32'h310), 5, 5,
+                 "load, immediate address");
+    latency_case(make_op(OP_STORE, 0, 0, immediate_source(), immediate_source(), 9'd0,
+                         32'h311), 5, 5, "store, immediates");
+    latency_case(make_op(OP_LOAD, 0, 21, bank_source(2), 9'd0, 9'd0, 32'h0), 6, 6,
+                 "load, bank address");
+    latency_case(make_op(OP_STORE, 0, 0, bank_source(3), bank_source(10), 9'd0, 32'h0), 6, 6,
+                 "store, bank address and buffered data");
+    latency_case(make_op(OP_STORE, 0, 0, bank_source(1), bank_source(5), 9'd0, 32'h0), 7, 7,
+                 "store, two sources in bank 1");
+    latency_case(make_op(OP_STORE, 0, 0, uniform_source(0), uniform_source(2), 9'd0, 32'h0),
+                 6, 6, "store, two even uniform sources");
+    latency_case(make_op(OP_STORE, 0, 0, uniform_source(0), uniform_source(1), 9'd0, 32'h0),
+                 5, 5, "store, even and odd uniform sources");
+    latency_case(make_op(OP_LOAD, 1, 22, uniform_source(3), 9'd0, 9'd0, 32'h0), 5, 5,
+                 "load, uniform address");
+
+    // Operations behind others
+    latency_log.delete();
+    measure_latency = 1;
+    random_traffic(800, 0, 1, 20, 35);
+    wait_quiet();
+    measure_latency = 0;
+    foreach (latency_log[k])
+      if (latency_log[k] > worst)
+        worst = latency_log[k];
+    $display("FIGURE worst_latency %0d", worst);
+    finish_test();
+  endtask
+
+  // Sustained workload: eight warps in turn, one operation offered every cycle
+  task automatic test_workload();
+    int chain[8];
+    int load_slot[8];
+    int warp_ops[8];
+    int load_ready_at[8][8];
+    bit load_live[8][8];
+    int warp;
+    int choice;
+    int dest;
+    int use_slot;
+    int total = 2800;
+    longint start_cycle;
+    longint start_accepted;
+    logic [8:0] source_c;
+
+    setup_uniforms(0, 7, 4);
+    for (int w = 0; w < 8; w++) begin
+      for (int r = 16; r < 20; r++)
+        generator.send(make_op(OP_LOAD, w, r, immediate_source(), 9'd0, 9'd0, 32'h400 + r));
+      generator.send(make_op(OP_MOV, w, 0, immediate_source(), 9'd0, 9'd0, 32'h3F80_0000));
+      chain[w] = 0;
+      load_slot[w] = 0;
+      warp_ops[w] = 0;
+    end
+    wait_quiet();
+    start_cycle = cycle;
+    start_accepted = accepted;
+
+    for (int k = 0; k < total; k++) begin
+      warp = k % 8;
+      if (k == 200)
+        fork
+          begin
+            while (accepted < start_accepted + 200)
+              @(posedge clk);
+            start_cycle = cycle;
+            start_accepted = accepted;
+          end
+        join_none
+      choice = $urandom_range(99);
+      if (choice >= 80 && choice < 90 && load_live[warp][load_slot[warp]])
+        choice = 0;
+      if (choice < 80) begin
+        use_slot = -1;
+        for (int s = 0; s < 8; s++)
+          if (load_live[warp][s] && warp_ops[warp] >= load_ready_at[warp][s])
+            use_slot = s;
+        if (use_slot >= 0) begin
+          source_c = bank_source(32 + use_slot, 1);
+          load_live[warp][use_slot] = 0;
+        end else begin
+          source_c = bank_source(16 + $urandom_range(3));
+        end
+        dest = (chain[warp] + 1) % 4;
+        send_soon(make_op(OP_FMA, warp, dest, bank_source(chain[warp], 1),
+                          uniform_source($urandom_range(3)), source_c, 32'h0));
+        chain[warp] = dest;
+      end else if (choice < 90) begin
+        dest = 32 + load_slot[warp];
+        send_soon(make_op(OP_LOAD, warp, dest, immediate_source(), 9'd0, 9'd0,
+                          32'h6000 + $urandom_range(63)));
+        load_live[warp][load_slot[warp]] = 1;
+        load_ready_at[warp][load_slot[warp]] = warp_ops[warp] + 6;
+        load_slot[warp] = (load_slot[warp] + 1) % 8;
+      end else if (choice < 95) begin
+        send_soon(make_op(OP_STORE, warp, 0, immediate_source(), bank_source(chain[warp]),
+                          9'd0, 32'h6800 + $urandom_range(63)));
+      end else begin
+        dest = (chain[warp] + 1) % 4;
+        send_soon(make_op(OP_MOV, warp, dest, bank_source(chain[warp], 1), 9'd0, 9'd0, 32'h0));
+        chain[warp] = dest;
+      end
+      warp_ops[warp]++;
+    end
+    wait_ops_sent();
+    $display("FIGURE ipc %0.3f", real'(accepted - start_accepted) / real'(cycle - start_cycle));
+    $display("FIGURE cycles %0d", cycle - start_cycle);
+    if (cycle - start_cycle < 2000)
+      fail($sformatf("workload window of %0d cycles is shorter than 2000",
+                     cycle - start_cycle));
+    finish_test();
+  endtask
+
+  task automatic run_test();
+    power_up();
+    case (test_name)
+      "directed": test_directed();
+      "random": test_random();
+      "banks": test_banks();
+      "lr_stream": test_lr_stream();
+      "uniform": test_uniform();
+      "reset_clk": test_reset_clk();
+      "reset_cfg": test_reset_cfg();
+      "power": test_power();
+      "order": test_order();
+      "latency": test_latency();
+      "workload": test_workload();
+      default: begin
+        $display("unknown test %s", test_name);
+        $display("BENCH FAIL");
+        $finish;
+      end
+    endcase
+  endtask
+
+  // Watchdog
+  initial begin
+    #200000;
+    $display("watchdog: test %s still running at %0t", test_name, $time);
+    $display("BENCH FAIL (watchdog)");
+    $finish;
+  end
+
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($urandom(seed));
+    $display("test %s seed %0d clk period %0.3f ns", test_name, seed, period_ns);
+    run_test();
+  end
+
+endmodule
