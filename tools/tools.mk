@@ -1,0 +1,13 @@
+# Team tools, included by flow/flow.mk; versions and steps in tools/README.rst
+
+SYNTH_TOOL := gatesyn
+LAYOUT_TOOL := laypnr
+SIM_TOOL := poppy
+EQUIV_TOOL := eqcheck
+
+# Four threads for every run, so that results repeat
+THREADS := 4
+
+# Synthesis script and layout command line
+SYNTHESIZE = $(SYNTH_TOOL) tools/synth.tcl
+LAYOUT = $(LAYOUT_TOOL) -exit -no_init -no_splash -threads $(THREADS)
