@@ -1,0 +1,10 @@
+# Top, functional mode
+set clock_period 909
+set cfg_clock_period 5000
+source constraints/elko_orf/clocks.sdc
+
+# Functional mode: scan_mode is 0, so the reset synchronizers and clamps work as built.
+set_case_analysis 0 [get_ports scan_mode]
+
+source constraints/ocv.sdc
+source constraints/elko_orf/interface.sdc

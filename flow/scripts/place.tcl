@@ -1,0 +1,21 @@
+# Placement: global placement, chains by location, placement again, legal rows
+source flow/lib/flow.tcl
+source flow/lib/scan.tcl
+open_stage scan
+
+set_routing_layers -signal $routing_layers -clock $clock_layers
+set_dont_use $layout_dont_use
+
+global_placement -timing_driven -density $place_density
+
+stitch_scan_chains $scan_chains $scan_max_length scan_in scan_out $scan_buffer
+global_connect
+global_placement -incremental -timing_driven -density $place_density
+
+estimate_parasitics -placement
+repair_design
+detailed_placement
+check_placement
+
+report_stage place
+save_stage place
