@@ -1,0 +1,42 @@
+# Elko-ORF: make ci runs what continuous integration checks; see README.md
+
+include flow/flow.mk
+-include model/model.mk
+
+SIGNOFF := signoff
+LEVELS := orf_part elko_orf
+FMA_VECTORS ?= 50000
+
+.PHONY: ci units bench bench-four-state function early check-floorplan flow
+
+ci: units bench function flow early check-floorplan
+
+# Unit tests of the FMA lane, the partition and the top
+units:
+	$(MAKE) -C tests/fma COUNT=$(FMA_VECTORS)
+	tests/part/run
+	tests/top/run
+
+# The top-level testbench in both simulators
+bench:
+	tests/bench/run
+
+bench-four-state:
+	FOUR_STATE_SIM="$(FOUR_STATE_SIM)" tests/bench/run --four-state
+
+# Sign-off's function checks of each level, each in its own folder
+function: $(foreach l,$(LEVELS),function-$(l))
+
+function-%:
+	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/$*.function
+
+# The layout flow at full size, as far as it goes
+flow: $(LEVELS)
+
+# Constraints and taps on each placed level
+early: $(foreach l,$(LEVELS),early-$(l))
+
+early-%: %
+	$(SIGNOFF) run signoff/$*.toml --early $(BUILD)/$*/repair.def
+
+check-floorplan: $(foreach l,$(LEVELS),$(l)-check)
