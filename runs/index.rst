@@ -1,0 +1,33 @@
+Runs
+====
+
+Every layout run that reached a stage worth recording is listed here, newest last.
+Slack is at the slow corner (SS, 0.63 V, 100 C) with 5% OCV, 10% on the SRAMs and
+27 ps of setup uncertainty, with ideal clocks before the clock tree. A dash means that
+the stage did not measure the figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - commit
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold WNS (ps)
+     - overflow
+     - DRC
+     - cell area (um2)
+     - record
+   * - part-place-1
+     - ``orf_part``
+     - 679ffdf
+     - placement and repair
+     - +20.2
+     - 0
+     - \-
+     - \-
+     - \-
+     - 6,277
+     - :doc:`part-place-1`
