@@ -40,6 +40,10 @@ Stages
      - ``flow/scripts/repair.tcl``
      - setup repair with ideal clocks, legal rows, path reports
      - ``repair.odb``
+   * - views
+     - ``flow/scripts/views.tcl``
+     - abstract and timing models of a hardened level, for its parent
+     - ``views/``
 
 The clock tree (``flow/BLOCK/clock.tcl``) follows in the next stage, and ECOs
 (``flow/BLOCK/eco.tcl``) run as scripts on the frozen database.
@@ -59,6 +63,8 @@ Running it
    make -f flow/flow.mk orf_part            # through repair
    make -f flow/flow.mk orf_part-floorplan  # through one stage
    make -f flow/flow.mk orf_part-check      # floorplan and scan targets on the placed database
+   make -f flow/flow.mk elko_orf            # the partition through its views, then the top
+   make -f flow/flow.mk elko_orf-picture    # build/elko_orf/elko_orf.png of the placed top
 
 A block has four files of its own in ``flow/BLOCK/``. ``setup.tcl`` holds the settings in
 sections named after the stages (``## Floorplan`` and so on), ``floorplan.tcl`` places the
@@ -67,6 +73,12 @@ the later stages. Everything that repeats between levels is in ``flow/lib``: vie
 platform, opening and saving stages, macro columns, keep-outs, pins by target position, the
 scan swap and the chain stitching. A new level needs its own four files and a name in
 ``BLOCKS`` of ``flow/flow.mk``.
+
+The top is synthesized against the partition's views rather than its RTL. ``HARDENED`` in
+``flow/flow.mk`` names the levels that get views and ``elko_orf_BELOW`` the levels that the
+top places, so the top's synthesis waits for the views and hashes them. A partition
+change that leaves its views as they were therefore reruns nothing in the top. Both
+levels run from a clean build folder in about 3.5 minutes on four threads.
 
 Partition floorplan
 -------------------
@@ -110,6 +122,115 @@ interleaved. The scan pins of chain i go under the stripe of flops that the chai
 and the issue, control, clock and reset pins go to the middle. Pins that would overlap form
 clusters, each centred on the mean of its targets, so every lane bus stays under its lane.
 
+Partition views
+---------------
+
+After repair the partition writes ``build/orf_part/views/``: an abstract
+(``orf_part.lef``) and a Liberty model for each of ``SS``, ``TT`` and ``FF``
+(``orf_part_SS.lib`` and so on). Each corner is written in a session of its own, because a
+model written with several corners loaded takes the slow clock-to-output at every corner.
+The ports' ``set_driving_cell`` lines are muted while the constraints are read, or the
+slow corner's BUFx4 would be counted into every arc. The models come from the placed
+database with ideal clocks for now, so the ``clk`` pin carries the whole unbuffered clock
+net (3.2 pF) and no insertion delay. They move to the routed database with the back end.
+
+The abstract is 90 x 216 um with its 450 signal pins on the south edge on M5 and ``VDD``
+and ``VSS`` on M6. Its obstructions follow the shapes on M1 to M6, and on M7 it holds only
+the reserved square at the north-east corner, so the top can run M7 over the rest.
+
+Top floorplan
+-------------
+
+The die follows from the partition's abstract. Four partitions 90 um wide with 10 um
+channels make 390 um, and with the 58 um strip below them the die is 390 by 274 um
+(1.42 to 1). The partitions are fixed in one row along the north edge, found as the
+instances of ``orf_part`` and sorted by name, so ``u_part0`` is at x = 0 and ``u_part3``
+at x = 300 um. They reach the die's west, north and east edges. Their own 1.08 um margin
+already keeps their cells off the edge, so they are placed in the database rather than
+by the macro placer, which wants them inside the core.
+
+The core is the strip alone (1.08 to 57.78 um in y). Rows above it are removed and the
+core area is shrunk to the rows, so the taps, the grid's rails and the placer keep to the
+strip. The channels carry placement blockages as well.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - die
+     - 390 x 274 um, partitions at (100p, 58) um in R0
+   * - uniform SRAMs
+     - ``fakeram7_256x32`` side by side from x = 14 um, tops 2 um below the strip's edge, mirrored (pins east)
+   * - load-return SRAMs
+     - ``fakeram7_64x256`` centred under the channels at x = 95 and 295 um, pins towards the middle
+   * - keep-out
+     - 30 x 30 um at the die's north-east corner (over ``u_part3``'s own square), placement blockage and obstructions on M1 to M7
+   * - reserved corners
+     - an M7 obstruction over every partition's north-east square, which keeps the top's grid out of it
+   * - slice regions
+     - a band 6 um high along the south edge under each partition
+   * - west pins
+     - 222 on M4, 0.192 um apart, centred on the strip
+   * - south pins
+     - 1,050 on M5, 0.096 um apart
+   * - taps
+     - ``TAPCELL_ASAP7_75t_R`` every 25 um, and at both ends of each row
+
+The SRAM that holds the slices of partitions 0 and 1 is found by a search back from its
+``wd_in[0]`` to the ``lr_data`` bit that it stores. Bit b puts it under the channel
+between partitions 2(b/256) and 2(b/256)+1.
+
+Each partition's slices are found from the netlist and kept in a region under it: the
+cells that read its outputs (the clamps), and the cells that serve only one of its
+``lr_data`` inputs, its ``clk`` or one of its ``lsu_data`` bits (registers and their
+select gates, and the clock gate), up to three levels back. That gives 936 to 938 cells
+a partition. The placer closes a region to every other cell, so the regions are low bands
+below the SRAMs, which leaves the rest of the strip to the sequencer and the repeaters.
+
+West pins go in the order of ``west_ports`` (register port, power handshake, clocks and
+resets, scan, operations) as one cluster in the middle of the strip. Data bit b of
+``lsu_data`` and ``lr_data`` sits right below the partition pin that it serves, so each
+128-bit slice stays under its partition, and the 26 control and tag pins of the two ports
+sit at x = 20 um near the sequencer.
+
+Top power grid
+--------------
+
+The top has three supply nets. ``VDD`` feeds the strip, ``VDD_GPU`` the partitions' ``VDD``
+pins, and ``VSS`` both. The partitions' supply rule is added first, so their pins stay
+on ``VDD_GPU`` when every other ``VDD`` pin is connected. Each strap serves one supply
+only, so the strip's grid and the partitions' grids stop at the strip's edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - grid
+     - layer
+     - width, pitch (um)
+     - nets
+   * - strip
+     - M1, M2 rails, M5 and M6 straps
+     - as in the partition
+     - ``VDD``, ``VSS``
+   * - strip
+     - M7, M8, M9
+     - 0.544, 10.8; 1.6, 20; 1.6, 25
+     - ``VDD``, ``VSS``
+   * - each partition
+     - M7, M8, M9
+     - 0.544, 10.8; 1.6, 20; 1.6, 25
+     - ``VDD_GPU``, ``VSS``
+
+M7 lands on the partitions' M6 pins. The cut pitches are 0.078 um from M5 to M6 and from
+M6 to M7, and 0.114 um from M8 to M9, as the sign-off's notes for ASAP7 ask. After the
+grid is built, the partitions' M8 straps are joined across the channels (``VDD_GPU`` and
+``VSS``), and ``VSS`` alone is joined on M9 across the strip's edge, because the shared
+ground must be joined in metal. The M9 straps of the strip and of the partitions are
+aligned for that. Supply pins are kept on M9 only, where the bumps land. The grid passes
+``check_power_grid`` on all three nets. Its widths and pitches are first guesses until the
+IR drop is computed from the bump positions.
+
 Power grid
 ----------
 
@@ -132,6 +253,14 @@ rising y, alternately east and west. Chain i runs from ``scan_in[i]`` to a buffe
 ``scan_out[i]``, in place of the RTL's tie-off. Flops named in ``scan_skip`` stay plain and
 off the chains, and those in ``scan_not_last`` (first stages of synchronizers, at the top)
 never end a chain. Placement then runs again from the first result.
+
+The top has its own two chains, by clock. Chain 16 (``scan_in[16]`` to ``scan_out[16]``)
+takes every scan flop on ``clk`` and chain 17 every one on ``cfg_clk``. Each is walked
+like a partition stripe. The reset synchronizers stay plain (``scan_skip``), and no chain
+ends on a synchronizer's first stage. Chains 0 to 15 run through the partitions, whose
+``scan_in`` pins the RTL already connects, and leave through the clamps. Chain 16 holds
+4,298 flops, which is over the 4,000 that the partitions keep to, so its limit is set to
+4,500.
 
 Constraints
 -----------
@@ -181,7 +310,18 @@ floorplan and scan targets, and ends with a line ``check_floorplan: N passed, N 
      - each chain traced from ``scan_in[i]`` to ``scan_out[i]``, every scan flop on one, none
        over 4,000
    * - routing_layers
-     - the flow's top layer and every pin within the level's limit (M6, the top M7)
+     - the flow's top layer and every signal pin within the level's limit (M6, the top M7)
+   * - outline_ratio (top)
+     - die 1.4 +-0.1 to 1, long side east-west
+   * - channels (top)
+     - gaps between partitions at most 12 um and free of top cells
+
+At the top, ``utilization`` judges the partition, from the cells in its placed DEF.
+``keepout_cells`` leaves out the partitions, which carry the square themselves.
+``signal_pins`` holds the west ports to the west edge on M4 within the strip and the rest
+to the south edge on M5, each data bit under its partition, and ``supply_pins`` holds
+``VDD``, ``VSS`` and ``VDD_GPU`` to M9. ``scan_chains`` traces chains 16 and 17 and checks
+that chains 0 to 15 enter and leave a partition.
 
 To see it fail, move one cell into the corner in a copy of the DEF (its ``PLACED`` point to
 75000 200000) and run the check on that copy with ``LAYOUT`` set to it:
@@ -218,3 +358,52 @@ register of F2: 28 cells deep, with light wires (fan-out 1 to 3). The slack ther
 the depth of the RTL, not on placement, so it is the first place to look if the clock tree
 takes more than 20 ps. Hold, clock skew and the fast corner are judged only from the clock
 tree stage on.
+
+First placed run of the top
+---------------------------
+
+On the top at SS, with the partitions timed by their placed views, scan flops, OCV, 27 ps
+of uncertainty and ideal clocks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - cells after synthesis
+     - 18,557 (4,385 flops), partitions as four macros
+   * - placed cells
+     - 21,034, and 2,580 taps and end caps
+   * - cell area, SRAM area
+     - 3,209 um2, 3,814 um2
+   * - strip utilization
+     - 31.9% of the 21,990 um2 core
+   * - SLVT cells
+     - 3.2%
+   * - WNS, TNS
+     - -129.1 ps, -4,560 ps (69 endpoints)
+   * - scan chains
+     - 4,298 (``clk``) and 81 (``cfg_clk``) flops
+
+Two paths set the slack, and neither rests on placement. The worst four end at the
+partitions' ``lsu_pop`` pins (-129 ps to -99 ps). ``lsu_valid`` leaves each partition
+170 ps after the edge, passes its clamp and the AND of the four partitions in
+``orf_lsu_out``, and returns to all four partitions as ``lsu_pop`` in the same cycle. The
+partition's model needs ``lsu_pop`` 514 ps before the edge, so the round trip has about
+200 ps for a path that crosses up to 300 um of strip twice. The partition budgets assume
+that every boundary path runs from a flop to a flop, and this one does not. The fix is in
+the RTL: the pop must come from a register in the top (for example a registered
+"space in the output stage" that each partition combines with its own valid), or the
+partition must register ``lsu_pop`` before its queue logic.
+
+The other 65 endpoints are the scoreboard's ``head_row`` register (-86 ps to -55 ps). The
+warp of a new head operation comes straight from the ``op_data`` pins (410 ps of input
+delay), is decoded and fanned out to the 16-to-1 select of 1,024 pending bits, 14 cells
+deep after the pin. The port's 447 ps cannot hold that. The fix is in the RTL as well:
+select the row from the port register's warp one cycle later, or register the decoded
+warp in the skid buffer. Placement can only trim this, by keeping the scoreboard next to
+the west pins.
+
+The scan outputs and ``scan_en`` were the worst paths before the functional modes set
+``scan_en`` to 0 and dropped the setup check of ``scan_out``, which only the tester reads
+in shift.

@@ -4,9 +4,19 @@ include tools/tools.mk
 # Included first by the project's Makefile, so the default goal is left to it
 flow_default_goal := $(.DEFAULT_GOAL)
 
-BLOCKS := orf_part
+BLOCKS := orf_part elko_orf
 STAGES := floorplan pdn scan place repair
 BUILD := build
+
+# Hardened levels and the parents that place them. A hardened level gives its parent an
+# abstract and a timing model for each corner, written from the database of VIEWS_FROM.
+HARDENED := orf_part
+elko_orf_BELOW := orf_part
+VIEW_CORNERS := SS TT FF
+VIEWS_FROM := repair
+
+# Pictures come from OpenROAD itself, since the layout tool draws none
+PICTURE := openroad -exit -no_init -no_splash -threads $(THREADS)
 
 # A stage is redone when the content of its inputs changes, not their dates. Each stage
 # keeps a stamp with the hashes of its inputs, rewritten only when they differ, and
@@ -23,7 +33,8 @@ setup_section = awk '/^\#\# /{keep = ($$0 == "\#\# $(2)")} keep' flow/$(1)/setup
 COMMON := tools/tools.mk flow/lib/flow.tcl flow/lib/platform.tcl \
     $(wildcard constraints/*.sdc)
 
-.PHONY: FORCE $(foreach b,$(BLOCKS),$(b) $(b)-check $(foreach s,synth $(STAGES),$(b)-$(s)))
+.PHONY: FORCE $(foreach b,$(BLOCKS),$(b) $(b)-check $(b)-picture $(foreach s,synth $(STAGES),$(b)-$(s))) \
+    $(foreach b,$(HARDENED),$(b)-views)
 FORCE:
 
 define block_rules
@@ -39,8 +50,17 @@ $(1)-synth: $(BUILD)/$(1)/synth.v
 $(foreach s,$(STAGES),$(1)-$(s): $(BUILD)/$(1)/$(s).odb
 )
 
-$(BUILD)/$(1)/synth.stamp: FORCE
-	$$(call update_stamp,$$(wildcard rtl/*.sv) $$($(1)_SDC) tools/synth.tcl $$(COMMON),$$(call setup_section,$(1),Design); $$(call setup_section,$(1),Synthesis))
+# A small picture of the placed level
+$(1)-picture: $(BUILD)/$(1)/repair.odb
+	BLOCK=$(1) BLOCK_DIR=flow/$(1) DEF=$(BUILD)/$(1)/repair.def IMAGE=$(BUILD)/$(1)/$(1).png QT_QPA_PLATFORM=offscreen \
+	    $(PICTURE) flow/scripts/picture.tcl > $(BUILD)/$(1)/picture.log 2>&1 || { tail -20 $(BUILD)/$(1)/picture.log; exit 1; }
+	@echo "wrote $(BUILD)/$(1)/$(1).png"
+
+# A parent is synthesized against the views of the levels below, so it waits for them and
+# is redone when they change.
+$(BUILD)/$(1)/synth.stamp: $(foreach b,$($(1)_BELOW),$(BUILD)/$(b)/views/$(b).lef) FORCE
+	$$(call update_stamp,$$(wildcard rtl/*.sv) $$($(1)_SDC) tools/synth.tcl $$(COMMON) \
+	    $$(foreach b,$$($(1)_BELOW),$$(wildcard $(BUILD)/$$(b)/views/*)),$$(call setup_section,$(1),Design); $$(call setup_section,$(1),Synthesis))
 
 $(BUILD)/$(1)/synth.v: $(BUILD)/$(1)/synth.stamp
 	BLOCK=$(1) BLOCK_DIR=flow/$(1) OUT=$$@ THREADS=$(THREADS) $$(SYNTHESIZE) > $(BUILD)/$(1)/synth.log 2>&1 \
@@ -69,6 +89,24 @@ $(BUILD)/$(1)/place.odb: $(BUILD)/$(1)/scan.odb
 $(BUILD)/$(1)/repair.odb: $(BUILD)/$(1)/place.odb
 endef
 $(foreach b,$(BLOCKS),$(eval $(call block_rules,$(b))))
+
+# Views of a hardened level, one session a corner; the slow corner's also writes the abstract
+define view_rules
+$(1)-views: $(BUILD)/$(1)/views/$(1).lef
+
+$(BUILD)/$(1)/views.stamp: $(BUILD)/$(1)/$(VIEWS_FROM).stamp FORCE
+	$$(call update_stamp,$$< flow/scripts/views.tcl $$($(1)_SDC) $$(COMMON),echo $(VIEW_CORNERS) $(VIEWS_FROM))
+
+$(BUILD)/$(1)/views/$(1).lef: $(BUILD)/$(1)/views.stamp $(BUILD)/$(1)/$(VIEWS_FROM).odb
+	@for corner in $(VIEW_CORNERS); do \
+	    BLOCK=$(1) BLOCK_DIR=flow/$(1) BUILD_DIR=$(BUILD)/$(1) CORNER=$$$$corner VIEWS_FROM=$(VIEWS_FROM) \
+	        $$(LAYOUT) -log $(BUILD)/$(1)/views_$$$$corner.log flow/scripts/views.tcl > $(BUILD)/$(1)/views_$$$$corner.out 2>&1 \
+	        || { tail -20 $(BUILD)/$(1)/views_$$$$corner.log; exit 1; }; \
+	    grep -h "^views:" $(BUILD)/$(1)/views_$$$$corner.log; \
+	done
+	@touch $$@
+endef
+$(foreach b,$(HARDENED),$(eval $(call view_rules,$(b))))
 
 # Each layout stage reads the database of the stage before and writes its own, with a DEF
 $(BUILD)/%.odb: $(BUILD)/%.stamp

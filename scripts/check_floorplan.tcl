@@ -39,15 +39,78 @@ proc layer_level {name} {
 }
 
 # Utilization
+# A parent is judged by its partition's placed layout, whose cells are summed from its DEF.
 set core [$block getCoreArea]
-set core_area [expr {[$core dx] * [$core dy] / $dbu / $dbu}]
-set used 0.0
-foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    set used [expr {$used + [$master getWidth] * [$master getHeight] / $dbu / $dbu}]
+if {[info exists partition]} {
+    set setup [interp create]
+    $setup eval [list source flow/$partition/setup.tcl]
+    foreach macro [$setup eval {set macros}] {
+        read_lef [macro_lef $macro]
+    }
+    interp delete $setup
+    set def [open $partition_layout]
+    set rows {}
+    set used 0.0
+    while {[gets $def line] >= 0} {
+        if {[regexp {^ROW \S+ \S+ (\d+) (\d+) \S+ DO (\d+) BY 1 STEP (\d+)} $line -> x y count step]} {
+            lappend rows [list $x $y [expr {$x + $count * $step}] [expr {$y + round($row_height * $dbu)}]]
+        } elseif {[regexp {^\s+- \S+ (\S+) } $line -> name]} {
+            set master [[ord::get_db] findMaster $name]
+            if {$master ne "NULL"} {
+                set used [expr {$used + [$master getWidth] * [$master getHeight] / $dbu / $dbu}]
+            }
+        }
+    }
+    close $def
+    set core_area [expr {([tcl::mathfunc::max {*}[lmap row $rows {lindex $row 2}]] - [tcl::mathfunc::min {*}[lmap row $rows {lindex $row 0}]]) \
+        * ([tcl::mathfunc::max {*}[lmap row $rows {lindex $row 3}]] - [tcl::mathfunc::min {*}[lmap row $rows {lindex $row 1}]]) / $dbu / $dbu}]
+    set subject "$partition "
+} else {
+    set core_area [expr {[$core dx] * [$core dy] / $dbu / $dbu}]
+    set used 0.0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        set used [expr {$used + [$master getWidth] * [$master getHeight] / $dbu / $dbu}]
+    }
+    set subject ""
 }
 set utilization [expr {100.0 * $used / $core_area}]
-judge utilization [expr {abs($utilization - 63.0) <= 3.0}] [format "%.1f%% of a %.0f um2 core (63 +-3)" $utilization $core_area]
+judge utilization [expr {abs($utilization - 63.0) <= 3.0}] [format "%s%.1f%% of a %.0f um2 core (63 +-3)" $subject $utilization $core_area]
+
+# Outline and channels of a parent: the ratio with the long side east-west, and channels
+# between partitions narrow and free of top cells
+if {[info exists partition]} {
+    set die [$block getDieArea]
+    set ratio [expr {double([$die dx]) / [$die dy]}]
+    lassign $outline_ratio target tolerance
+    judge outline_ratio [expr {abs($ratio - $target) <= $tolerance && [$die dx] > [$die dy]}] \
+        [format "%.0f x %.0f um, %.2f to 1 (%.1f +-%.1f, long side east-west)" \
+            [expr {[$die dx] / $dbu}] [expr {[$die dy] / $dbu}] $ratio $target $tolerance]
+
+    set boxes {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] eq $partition} {
+            set box [$inst getBBox]
+            lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
+    set boxes [lsort -integer -index 0 $boxes]
+    set widths {}
+    set crowded {}
+    for {set i 1} {$i < [llength $boxes]} {incr i} {
+        lassign [lindex $boxes [expr {$i - 1}]] west_x0 west_y0 west_x1 west_y1
+        lassign [lindex $boxes $i] east_x0 east_y0 east_x1 east_y1
+        lappend widths [expr {($east_x0 - $west_x1) / $dbu}]
+        foreach inst [$block getInsts] {
+            if {[$inst isPlaced] && [overlaps [$inst getBBox] $west_x1 [expr {min($west_y0, $east_y0)}] \
+                    $east_x0 [expr {max($west_y1, $east_y1)}]]} {
+                lappend crowded [$inst getName]
+            }
+        }
+    }
+    judge channels [expr {[llength $widths] && [tcl::mathfunc::max {*}$widths] <= $channel_max && ![llength $crowded]}] \
+        "[llength $widths] channels [join $widths {, }] um wide (at most $channel_max), [llength $crowded] cells in them [lrange $crowded 0 4]"
+}
 
 # Keep-out at the north-east corner
 set die [$block getDieArea]
@@ -58,6 +121,7 @@ set x0 [expr {$x1 - round($keepout_width * $dbu)}]
 set y0 [expr {$y1 - round($keepout_height * $dbu)}]
 set intruders {}
 foreach inst [$block getInsts] {
+    if {[info exists partition] && [[$inst getMaster] getName] eq $partition} continue
     if {[$inst isPlaced] && [overlaps [$inst getBBox] $x0 $y0 $x1 $y1]} {
         lappend intruders [$inst getName]
     }
@@ -113,10 +177,22 @@ foreach blockage [$block getBlockages] {
 judge keepout_blocked [expr {![llength $open] && $placement_blocked}] \
     "placement blockage $placement_blocked, layers below M8 without an obstruction: [expr {[llength $open] ? $open : {none}}]"
 
-# Pins: signals on the south edge on their layer, lane buses under their lanes
-set lane_width [expr {[$core dx] / double($lanes)}]
+# Pins: signals on their edge and layer. A partition has every pin on the south edge, lane
+# buses under their lanes. The top has its west ports within the strip, the rest on the
+# south edge, and each partition's data bits under that partition.
 set misplaced {}
 set signals 0
+if {[info exists partition]} {
+    set spans {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] eq $partition} {
+            lappend spans [list [[$inst getBBox] xMin] [[$inst getBBox] xMax] [$inst getName]]
+        }
+    }
+    set spans [lsort -integer -index 0 $spans]
+} else {
+    set lane_width [expr {[$core dx] / double($lanes)}]
+}
 foreach bterm [$block getBTerms] {
     set name [$bterm getName]
     if {[[$bterm getNet] getSigType] in {POWER GROUND}} continue
@@ -126,13 +202,35 @@ foreach bterm [$block getBTerms] {
         lappend misplaced "$name unplaced"
         continue
     }
-    foreach box [[lindex $bpins 0] getBoxes] {
-        if {[[$box getTechLayer] getName] ne $pin_layer || [$box yMin] != [$die yMin]} {
-            lappend misplaced "$name on [[$box getTechLayer] getName] at y [expr {[$box yMin] / $dbu}]"
+    set west 0
+    if {[info exists partition]} {
+        foreach pattern $west_ports {
+            if {[string match $pattern $name]} {
+                set west 1
+            }
         }
-        if {[regexp {^(lr_data|lsu_data)\[(\d+)\]$} $name -> bus bit]} {
+    }
+    foreach box [[lindex $bpins 0] getBoxes] {
+        set layer [[$box getTechLayer] getName]
+        if {$west} {
+            if {$layer ne $west_pin_layer || [$box xMin] != [$die xMin] || [$box yMax] > round($strip_height * $dbu)} {
+                lappend misplaced "$name on $layer at x [expr {[$box xMin] / $dbu}] y [expr {[$box yMin] / $dbu}]"
+            }
+            continue
+        }
+        if {$layer ne $pin_layer || [$box yMin] != [$die yMin]} {
+            lappend misplaced "$name on $layer at y [expr {[$box yMin] / $dbu}]"
+        }
+        set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+        if {[info exists partition]} {
+            if {[regexp {^(lr_data|lsu_data)\[(\d+)\]$} $name -> bus bit]} {
+                lassign [lindex $spans [expr {$bit / $slice_width}]] left right owner
+                if {$x < $left || $x > $right} {
+                    lappend misplaced "$name outside $owner"
+                }
+            }
+        } elseif {[regexp {^(lr_data|lsu_data)\[(\d+)\]$} $name -> bus bit]} {
             set lane [expr {$bit / 32}]
-            set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
             set left [expr {[$core xMin] + $lane * $lane_width}]
             if {$x < $left || $x > $left + $lane_width} {
                 lappend misplaced "$name outside lane $lane"
@@ -140,11 +238,20 @@ foreach bterm [$block getBTerms] {
         }
     }
 }
-judge signal_pins [expr {![llength $misplaced]}] \
-    "$signals signal pins, [llength $misplaced] off the south edge, $pin_layer or their lane [lrange $misplaced 0 4]"
+if {[info exists partition]} {
+    judge signal_pins [expr {![llength $misplaced]}] \
+        "$signals signal pins, [llength $misplaced] off their edge ($west_pin_layer west in the strip, $pin_layer south) or their partition [lrange $misplaced 0 4]"
+} else {
+    judge signal_pins [expr {![llength $misplaced]}] \
+        "$signals signal pins, [llength $misplaced] off the south edge, $pin_layer or their lane [lrange $misplaced 0 4]"
+}
 
 set supply {}
-foreach net [list $supply_net $ground_net] {
+set supplies [list $supply_net $ground_net]
+if {[info exists partition_supply]} {
+    lappend supplies $partition_supply
+}
+foreach net $supplies {
     set layers {}
     foreach bterm [[$block findNet $net] getBTerms] {
         foreach bpin [$bterm getBPins] {
@@ -157,27 +264,38 @@ foreach net [list $supply_net $ground_net] {
         lappend supply "$net on [expr {[llength $layers] ? [lsort -unique $layers] : {no layer}}]"
     }
 }
-judge supply_pins [expr {![llength $supply]}] "$supply_net and $ground_net pins on $supply_pin_layer [join $supply {, }]"
+judge supply_pins [expr {![llength $supply]}] "[join $supplies { and }] pins on $supply_pin_layer [join $supply {, }]"
 
-# Macros: placed, with their pins facing the middle of the core
-set centre [expr {([$core xMin] + [$core xMax]) / 2.0}]
+# Macros: placed, with their pins facing the middle of the core, across or along the rows
+# by the side that holds them
+set centre_x [expr {([$core xMin] + [$core xMax]) / 2.0}]
+set centre_y [expr {([$core yMin] + [$core yMax]) / 2.0}]
 set outward {}
 set count 0
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     incr count
-    set sum 0.0
+    set sum_x 0.0
+    set sum_y 0.0
     set pins 0
     foreach iterm [$inst getITerms] {
         if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} continue
         set box [$iterm getBBox]
-        set sum [expr {$sum + ([$box xMin] + [$box xMax]) / 2.0}]
+        set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}]
+        set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0}]
         incr pins
     }
     set box [$inst getBBox]
-    set middle [expr {([$box xMin] + [$box xMax]) / 2.0}]
-    set pin_x [expr {$sum / $pins}]
-    if {![$inst isFixed] || ($pin_x - $middle) * ($centre - $middle) <= 0} {
+    set middle_x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+    set middle_y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+    set side_x [expr {($sum_x / $pins - $middle_x) / [$box dx]}]
+    set side_y [expr {($sum_y / $pins - $middle_y) / [$box dy]}]
+    if {abs($side_x) >= abs($side_y)} {
+        set facing [expr {$side_x * ($centre_x - $middle_x) > 0}]
+    } else {
+        set facing [expr {$side_y * ($centre_y - $middle_y) > 0}]
+    }
+    if {![$inst isFixed] || !$facing} {
         lappend outward "[$inst getName] [$inst getOrient]"
     }
 }
@@ -220,25 +338,99 @@ proc next_link {net end} {
     return ""
 }
 
+# Nets that a net reaches forward through cells of one output (buffers and clamps)
+proc nets_after {net {depth 6}} {
+    set reached [list $net]
+    set frontier [list $net]
+    for {set level 0} {$level < $depth && [llength $frontier]} {incr level} {
+        set next {}
+        foreach net $frontier {
+            foreach iterm [$net getITerms] {
+                set inst [$iterm getInst]
+                if {![$iterm isInputSignal] || [[$inst getMaster] isBlock] || [$inst findITerm SI] ne "NULL"} continue
+                foreach out [$inst getITerms] {
+                    if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+                        lappend next [$out getNet]
+                        lappend reached [$out getNet]
+                    }
+                }
+            }
+        }
+        set frontier $next
+    }
+    return $reached
+}
+
+# A parent's own chains are those of its clocks, and the partitions' chains pass through
+# the partitions from scan_in to scan_out.
+if {[info exists scan_chain_clocks]} {
+    set own [dict keys $scan_chain_clocks]
+} else {
+    set own {}
+    for {set chain 0} {$chain < $scan_chains} {incr chain} {
+        lappend own $chain
+    }
+}
 set lengths {}
 set broken {}
-for {set chain 0} {$chain < $scan_chains} {incr chain} {
+set tails {}
+foreach chain $own {
     set link [next_link [[$block findBTerm "scan_in\[$chain\]"] getNet] [[$block findBTerm "scan_out\[$chain\]"] getNet]]
     set end [[$block findBTerm "scan_out\[$chain\]"] getNet]
     set length 0
+    set last ""
     while {$link ne "" && $link ne "end" && $length <= $scan_total} {
         incr length
+        set last $link
         set link [next_link [[$link findITerm QN] getNet] $end]
     }
     if {$link ne "end"} {
         lappend broken $chain
     }
+    foreach pattern $scan_not_last {
+        if {$last ne "" && [string match $pattern [$last getName]]} {
+            lappend tails [$last getName]
+        }
+    }
     lappend lengths $length
 }
+set passing 0
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+    if {$chain in $own} continue
+    set entered 0
+    foreach net [nets_after [[$block findBTerm "scan_in\[$chain\]"] getNet]] {
+        foreach iterm [$net getITerms] {
+            if {[[[$iterm getInst] getMaster] isBlock] && [string match {scan_in*} [[$iterm getMTerm] getName]]} {
+                set entered 1
+            }
+        }
+    }
+    set left 0
+    set end [[$block findBTerm "scan_out\[$chain\]"] getNet]
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        foreach iterm [$inst getITerms] {
+            if {[string match {scan_out*} [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL" \
+                && $end in [nets_after [$iterm getNet]]} {
+                set left 1
+            }
+        }
+    }
+    if {$entered && $left} {
+        incr passing
+    } else {
+        lappend broken $chain
+    }
+}
 set stitched [tcl::mathop::+ {*}$lengths]
-judge scan_chains [expr {![llength $broken] && $stitched == $scan_total && $scan_total > 0 \
-    && [tcl::mathfunc::max {*}$lengths] <= $scan_max_length}] \
-    "lengths [join $lengths {, }] (at most $scan_max_length), $stitched of $scan_total scan flops on chains, broken: [expr {[llength $broken] ? $broken : {none}}]"
+set detail "lengths [join $lengths {, }] (at most $scan_max_length), $stitched of $scan_total scan flops on chains,"
+if {[info exists scan_chain_clocks]} {
+    append detail " $passing through partitions,"
+}
+append detail " ending on a synchronizer: [expr {[llength $tails] ? $tails : {none}}],"
+append detail " broken: [expr {[llength $broken] ? $broken : {none}}]"
+judge scan_chains [expr {![llength $broken] && ![llength $tails] && $stitched == $scan_total && $scan_total > 0 \
+    && [tcl::mathfunc::max {*}$lengths] <= $scan_max_length}] $detail
 
 # Routing layers against the level's limit
 set limits [open signoff/$block_name.limits.toml]
@@ -247,6 +439,7 @@ close $limits
 set highest [lindex [split $routing_layers -] end]
 set high_pins {}
 foreach bterm [$block getBTerms] {
+    if {[[$bterm getNet] getSigType] in {POWER GROUND}} continue
     foreach bpin [$bterm getBPins] {
         foreach box [$bpin getBoxes] {
             if {[[$box getTechLayer] getRoutingLevel] > [layer_level $top_layer]} {
@@ -256,7 +449,7 @@ foreach bterm [$block getBTerms] {
     }
 }
 judge routing_layers [expr {[layer_level $highest] <= [layer_level $top_layer] && ![llength $high_pins]}] \
-    "signals route up to $highest, limit $top_layer, [llength $high_pins] pins above it"
+    "signals route up to $highest, limit $top_layer, [llength $high_pins] signal pins above it"
 
 puts "check_floorplan: $passed passed, $failed failed"
 exit [expr {$failed > 0}]

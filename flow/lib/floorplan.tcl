@@ -56,14 +56,14 @@ proc add_keepout {x0 y0 x1 y1 layers} {
     return $blockage
 }
 
-# Pins on the south edge, each as near its target x as the pitch allows. Targets is a
-# list of {port x}, and pins with equal targets keep their order. Pins that would overlap
-# form a cluster centred on the mean of its targets, held inside x0 to x1.
-proc place_south_pins {targets layer pitch x0 x1} {
+# Pins on one edge, each as near its target as the pitch allows. Targets is a list of
+# {port position}, and pins with equal targets keep their order. Pins that would overlap
+# form a cluster centred on the mean of its targets, held inside low to high.
+proc pin_clusters {targets pitch low high} {
     set clusters {}
     foreach item [lsort -real -index 1 $targets] {
         lassign $item port target
-        set target [expr {max($x0, min($target, $x1))}]
+        set target [expr {max($low, min($target, $high))}]
         lappend clusters [list $target 1 [list $port] $target]
         while {[llength $clusters] > 1} {
             lassign [lindex $clusters end-1] start count ports sum
@@ -71,14 +71,17 @@ proc place_south_pins {targets layer pitch x0 x1} {
             if {$start + $count * $pitch <= $next_start} break
             set sum [expr {$sum + $next_sum - $count * $next_count * $pitch}]
             set count [expr {$count + $next_count}]
-            set start [expr {max($x0, min($sum / $count, $x1 - ($count - 1) * $pitch))}]
+            set start [expr {max($low, min($sum / $count, $high - ($count - 1) * $pitch))}]
             set clusters [lreplace $clusters end-1 end [list $start $count [concat $ports $next_ports] $sum]]
         }
     }
+    return $clusters
+}
 
+proc place_south_pins {targets layer pitch x0 x1} {
     lassign [tracks_of $layer] origin step
     set width [expr {[[[ord::get_db_tech] findLayer $layer] getWidth] / double([[block] getDbUnitsPerMicron])}]
-    foreach cluster $clusters {
+    foreach cluster [pin_clusters $targets $pitch $x0 $x1] {
         lassign $cluster x count ports
         foreach port $ports {
             place_pin -pin_name $port -layer $layer -location [list [snap $x $origin $step] 0.0] \
@@ -88,11 +91,29 @@ proc place_south_pins {targets layer pitch x0 x1} {
     }
 }
 
-proc tracks_of {layer} {
+proc place_west_pins {targets layer pitch y0 y1} {
+    lassign [tracks_of $layer y] origin step
+    set width [expr {[[[ord::get_db_tech] findLayer $layer] getWidth] / double([[block] getDbUnitsPerMicron])}]
+    foreach cluster [pin_clusters $targets $pitch $y0 $y1] {
+        lassign $cluster y count ports
+        foreach port $ports {
+            place_pin -pin_name $port -layer $layer -location [list 0.0 [snap $y $origin $step]] \
+                -pin_size [list [expr {8 * $width}] $width] -force_to_die_boundary
+            set y [expr {$y + $pitch}]
+        }
+    }
+}
+
+# Origin and pitch of a layer's tracks along x or y
+proc tracks_of {layer {axis x}} {
     set grid [[block] findTrackGrid [[ord::get_db_tech] findLayer $layer]]
     set dbu [expr {double([[block] getDbUnitsPerMicron])}]
-    return [list [expr {[lindex [$grid getGridX] 0] / $dbu}] \
-        [expr {([lindex [$grid getGridX] 1] - [lindex [$grid getGridX] 0]) / $dbu}]]
+    if {$axis eq "x"} {
+        set lines [$grid getGridX]
+    } else {
+        set lines [$grid getGridY]
+    }
+    return [list [expr {[lindex $lines 0] / $dbu}] [expr {([lindex $lines 1] - [lindex $lines 0]) / $dbu}]]
 }
 
 # Nearest bit of a port bus behind a macro pin, by a backward search through the netlist
@@ -122,4 +143,26 @@ proc bus_bit_behind {inst pin bus {depth 8}} {
         set frontier $next
     }
     return -1
+}
+
+# Cells that serve only this net: its driver, and behind that every driver whose output
+# nothing else reads, up to depth levels
+proc cone_behind {net depth} {
+    set cone {}
+    if {$net eq "NULL" || $depth == 0} {
+        return $cone
+    }
+    foreach driver [$net getITerms] {
+        if {![$driver isOutputSignal]} continue
+        set inst [$driver getInst]
+        if {[[$inst getMaster] isBlock]} continue
+        lappend cone $inst
+        foreach input [$inst getITerms] {
+            set input_net [$input getNet]
+            if {![$input isInputSignal] || $input_net eq "NULL" || [$input isSpecial]} continue
+            if {[llength [$input_net getITerms]] != 2 || [llength [$input_net getBTerms]]} continue
+            lappend cone {*}[cone_behind $input_net [expr {$depth - 1}]]
+        }
+    }
+    return $cone
 }

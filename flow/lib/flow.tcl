@@ -17,7 +17,7 @@ proc read_views {corner} {
         }
     }
     foreach macro $::macros {
-        read_liberty [macro_lib $macro]
+        read_liberty [macro_lib $macro $corner]
     }
 }
 

@@ -33,11 +33,18 @@ proc cell_libs {vt corner} {
     return $libs
 }
 
-# The fakerams ship one typical view, which serves every corner
+# The fakerams ship one typical view, which serves every corner. A hardened level of our
+# own has a model for each corner in its views folder (hardened, from the parent's setup).
 proc macro_lef {name} {
+    if {[info exists ::hardened] && [dict exists $::hardened $name]} {
+        return [dict get $::hardened $name]/$name.lef
+    }
     return $::platform_dir/lef/$name.lef
 }
 
-proc macro_lib {name} {
+proc macro_lib {name {corner SS}} {
+    if {[info exists ::hardened] && [dict exists $::hardened $name]} {
+        return [dict get $::hardened $name]/${name}_$corner.lib
+    }
     return $::platform_dir/lib/NLDM/$name.lib
 }

@@ -27,6 +27,7 @@ proc swap_scan_flops {enable} {
         set twin [scan_twin [[$inst getMaster] getName]]
         if {$twin eq "" || [skipped $inst]} continue
         set name [$inst getName]
+        set group [$inst getGroup]
         set nets {}
         foreach iterm [$inst getITerms] {
             if {[$iterm getNet] ne "NULL" && ![$iterm isSpecial]} {
@@ -39,6 +40,9 @@ proc swap_scan_flops {enable} {
             [$inst findITerm $pin] connect $net
         }
         [$inst findITerm SE] connect $enable_net
+        if {$group ne "NULL"} {
+            $group addInst $inst
+        }
         incr swapped
     }
     puts "scan: $swapped flops swapped to their scan twins"
@@ -124,8 +128,10 @@ proc centre {inst} {
 
 # Chains by location: the flops are cut into vertical stripes of equal count, west to
 # east, one chain a stripe, and each stripe is walked in rows of rising y, alternately
-# east and west. Chain i runs from scan_in[i] to scan_out[i].
-proc stitch_scan_chains {chains max_length input output buffer} {
+# east and west. Chain i runs from scan_in[i] to scan_out[i]. A level with several clocks
+# gives clocks, a list of chain and clock port, and then each chain takes the flops of
+# its clock alone.
+proc stitch_scan_chains {chains max_length input output buffer {clocks {}}} {
     set placed {}
     foreach inst [scan_flops] {
         lassign [centre $inst] x y
@@ -133,12 +139,29 @@ proc stitch_scan_chains {chains max_length input output buffer} {
     }
     set placed [lsort -integer -index 1 $placed]
     set total [llength $placed]
+    set stripes {}
+    if {[llength $clocks]} {
+        foreach {chain clock} $clocks {
+            set clock_net [[[block] findBTerm $clock] getNet]
+            dict set stripes $chain [lsearch -all -inline -exact -index 3 \
+                [lmap item $placed {concat $item [[[lindex $item 0] findITerm CLK] getNet]}] $clock_net]
+        }
+        set found [tcl::mathop::+ {*}[lmap stripe [dict values $stripes] {llength $stripe}]]
+        if {$found != $total} {
+            puts "Warning: [expr {$total - $found}] scan flops are on no chain's clock"
+        }
+    } else {
+        for {set chain 0} {$chain < $chains} {incr chain} {
+            set first [expr {$chain * $total / $chains}]
+            set last [expr {($chain + 1) * $total / $chains - 1}]
+            dict set stripes $chain [lrange $placed $first $last]
+        }
+    }
+
     set row [microns 5.0]
     set lengths {}
-    for {set chain 0} {$chain < $chains} {incr chain} {
-        set first [expr {$chain * $total / $chains}]
-        set last [expr {($chain + 1) * $total / $chains - 1}]
-        set stripe [lsort -integer -index 2 [lrange $placed $first $last]]
+    dict for {chain stripe} $stripes {
+        set stripe [lsort -integer -index 2 $stripe]
         set ordered {}
         set band {}
         set band_y ""

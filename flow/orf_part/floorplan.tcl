@@ -22,6 +22,21 @@ set column_top [expr {$core_y1 - [lindex $keepout 1] - $macro_halo}]
 place_column $west $core_x0 $column_top $ram_gap MY
 place_column $east [snap [expr {$core_x1 - $ram_width}] $core_x0 $site_width] $column_top $ram_gap R0
 
+# The columns follow the rows, but the SRAM pins lie on a 48 nm grid from each macro's
+# origin. Every SRAM therefore moves down onto the M4 tracks, or the router finds no
+# access to its pins.
+set grid [[block] findTrackGrid [[ord::get_db_tech] findLayer M4]]
+lassign [$grid getGridY] first second
+set pitch [expr {$second - $first}]
+set pin_box [[[[lindex $west 0] getMaster] findMTerm clk] getBBox]
+set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+foreach ram [concat $west $east] {
+    lassign [$ram getLocation] x y
+    $ram setPlacementStatus PLACED
+    $ram setLocation $x [expr {$y - ($y + $pin_y - $first) % $pitch}]
+    $ram setPlacementStatus FIRM
+}
+
 # Sensor keep-out
 lassign $keepout keepout_width keepout_height
 add_keepout [expr {$die_width - $keepout_width}] [expr {$die_height - $keepout_height}] \

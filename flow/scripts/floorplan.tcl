@@ -5,6 +5,17 @@ open_netlist
 
 set core_x0 $core_margin
 set core_y0 $core_margin
+
+# A parent level is as wide as its row of partitions, which stand over a strip of its own.
+# The core is the strip, whose rows end below the partitions.
+if {[info exists partition]} {
+    set master [[ord::get_db] findMaster $partition]
+    set count [llength [instances_of $partition]]
+    set partition_width [expr {[$master getWidth] / double([[block] getDbUnitsPerMicron])}]
+    set partition_height [expr {[$master getHeight] / double([[block] getDbUnitsPerMicron])}]
+    set die_width [expr {$count * $partition_width + ($count - 1) * $partition_gap}]
+    set die_height [expr {$partition_height + $strip_height}]
+}
 set core_x1 [snap [expr {$die_width - $core_margin}] $core_x0 $site_width]
 set core_y1 [snap [expr {$die_height - $core_margin}] $core_y0 $row_height]
 initialize_floorplan -site $site -die_area [list 0 0 $die_width $die_height] \

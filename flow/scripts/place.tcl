@@ -8,7 +8,11 @@ set_dont_use $layout_dont_use
 
 global_placement -timing_driven -density $place_density
 
-stitch_scan_chains $scan_chains $scan_max_length scan_in scan_out $scan_buffer
+if {[info exists scan_chain_clocks]} {
+    stitch_scan_chains $scan_chains $scan_max_length scan_in scan_out $scan_buffer $scan_chain_clocks
+} else {
+    stitch_scan_chains $scan_chains $scan_max_length scan_in scan_out $scan_buffer
+}
 global_connect
 global_placement -incremental -timing_driven -density $place_density
 

@@ -1,0 +1,23 @@
+# elko_orf clock tree and the repair after it
+
+## Clock tree
+# Tree wires on M5, as in the partitions
+set clock_wire_layer M5
+set clock_buffer BUFx12_ASAP7_75t_L
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_max_skew 30
+set clock_max_slew 60
+
+# The SRAMs' clock pins hang on the register tree after it is built, as in the partitions.
+# The partitions' clock pins sit behind their clock gates, and the top's registers are
+# balanced against the insertion delay that the partitions' timing views give.
+set clock_detached_masters {fakeram7_256x32 fakeram7_64x256}
+set clock_macro_pin clk
+
+## Repair after the tree
+set timing_corners {SS FF}
+set tree_setup_margin 10
+# Short paths from registers under a partition into it (the load-return slice, lsu_pop and
+# the scan chains) get the 8 ps of hold uncertainty plus 50 ps for the skew between the
+# two rails.
+set hold_margin 58

@@ -1,0 +1,75 @@
+# elko_orf settings by stage
+
+## Design
+set design elko_orf
+# The other modules are found in the RTL folder by name, but for the partition, whose
+# Liberty view stands in for its RTL
+set rtl_files {rtl/elko_orf.sv}
+set rtl_dir rtl
+set macros {fakeram7_256x32 fakeram7_64x256 orf_part}
+set hardened {orf_part build/orf_part/views}
+set flow_sdc constraints/elko_orf/func.sdc
+
+## Synthesis
+set vt_order {LVT RVT SLVT}
+set kept_instances {*u_clamp *u_gate}
+
+## Floorplan
+set partition orf_part
+set partition_layout build/orf_part/repair.def
+set partition_gap 10.0
+set strip_height 58.0
+set outline_ratio {1.4 0.1}
+set core_margin 1.08
+set keepout {30.0 30.0}
+set channel_max 12.0
+set ureg_ram fakeram7_256x32
+set ureg_ram_x 14.0
+set lr_ram fakeram7_64x256
+set slice_width 128
+set slice_depth 3
+set slice_band 6.0
+set macro_halo 2.0
+# West ports in their order from south to north; the rest go south
+set west_ports {cfg_* pwr_* clk rst_n cfg_clk cfg_rst_n scan_* op_*}
+set west_pin_layer M4
+set west_pin_pitch 0.192
+set pin_layer M5
+set pin_pitch 0.096
+set south_control_x 20.0
+set tap_cell TAPCELL_ASAP7_75t_R
+set tap_distance 25.0
+
+## Power grid
+set supply_net VDD
+set ground_net VSS
+set partition_supply VDD_GPU
+set rail_layers {M1 M2}
+set strap_v {M5 0.12 5.4 0.300}
+set strap_h {M6 0.288 5.4 0.513}
+set supply_pin_layer M9
+set macro_supply_layer M4
+set partition_pin_layer M6
+set strap_partition {M7 0.544 10.8 2.0}
+set strap_upper_h {M8 1.6 20.0 4.0}
+set strap_upper_v {M9 1.6 25.0 8.0}
+set grid_cut_pitch {{M5 M6} 0.078 {M6 M7} 0.078 {M8 M9} 0.114}
+
+## Scan
+set scan_enable scan_en
+set scan_buffer BUFx2_ASAP7_75t_R
+# Chain number and the clock port whose flops it takes
+set scan_chain_clocks {16 clk 17 cfg_clk}
+set scan_chains 18
+# The clk chain holds every clk flop of the top, a few hundred over the partitions' 4,000
+set scan_max_length 4500
+# Reset synchronizers stay off the chains, and no chain ends on a synchronizer's first stage
+set scan_skip {*_rst_sync.*}
+set scan_not_last {*_sync.stage1*}
+
+## Placement
+set routing_layers M2-M7
+set clock_layers M4-M7
+set place_density 0.60
+set layout_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF* DHL* DLL*}
+set setup_margin 0

@@ -1,0 +1,27 @@
+# Views of a hardened level for its parent: a timing model of one corner, and the abstract
+source flow/lib/flow.tcl
+set corner $::env(CORNER)
+set views_dir $build_dir/views
+file mkdir $views_dir
+
+# One corner a session, since a model written with several corners loaded takes the slow
+# clock-to-output at every corner.
+read_views $corner
+read_db $build_dir/$::env(VIEWS_FROM).odb
+
+# The ports' driving cells are left out, because the model would count the slow corner's
+# buffer into every arc.
+rename set_driving_cell set_driving_cell_unused
+proc set_driving_cell {args} {}
+read_constraints
+rename set_driving_cell {}
+rename set_driving_cell_unused set_driving_cell
+
+estimate_parasitics -placement
+write_timing_model -library_name ${design}_$corner -cell_name $design $views_dir/${design}_$corner.lib
+puts "views: $views_dir/${design}_$corner.lib"
+
+if {$corner eq "SS"} {
+    write_abstract_lef $views_dir/$design.lef
+    puts "views: $views_dir/$design.lef"
+}
