@@ -53,7 +53,7 @@ if {[llength $kept]} {
 }
 puts "synthesis: [llength $kept] instances kept whole"
 
-synthesize
+synthesize -stages $reports/stages
 report_results > $reports/synth_results.txt
 report_cell_usage > $reports/synth_cells.txt
 report_checks -path_count 20 > $reports/synth_paths.txt

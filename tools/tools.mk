@@ -3,6 +3,7 @@
 SYNTH_TOOL := gatesyn
 LAYOUT_TOOL := laypnr
 SIM_TOOL := poppy
+FOUR_STATE_SIM := $(SIM_TOOL) sim
 EQUIV_TOOL := eqcheck
 
 # Four threads for every run, so that results repeat
