@@ -1,6 +1,7 @@
 # Elko-ORF: make ci runs what continuous integration checks; see README.md
 
 include flow/flow.mk
+include tools/equiv.mk
 -include model/model.mk
 
 SIGNOFF := signoff
@@ -9,7 +10,7 @@ FMA_VECTORS ?= 50000
 
 .PHONY: ci units bench bench-four-state function early check-floorplan flow
 
-ci: units bench function flow early check-floorplan
+ci: units bench function flow early check-floorplan equiv
 
 # Unit tests of the FMA lane, the partition and the top
 units:

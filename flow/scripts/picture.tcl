@@ -13,4 +13,4 @@ read_def $::env(DEF)
 
 gui::set_display_controls "Misc/Instances/*" visible true
 gui::set_display_controls "Shape Types/Pins" visible false
-save_image -width 1200 $::env(IMAGE)
+save_image -width 640 $::env(IMAGE)
