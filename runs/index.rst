@@ -31,3 +31,14 @@ the stage did not measure the figure.
      - \-
      - 6,277
      - :doc:`part-place-1`
+   * - top-place-1
+     - ``elko_orf``
+     - 2753e2b
+     - placement and repair
+     - -129.1
+     - -4,560
+     - \-
+     - \-
+     - \-
+     - 3,209
+     - :doc:`top-place-1`

@@ -1,0 +1,70 @@
+# Elko-ORF
+
+Elko-ORF is the operand register file, last-use bypass buffers and FP32 lanes of one
+mobile GPU shader core, in ASAP7 at 1.1 GHz. It takes one decoded warp instruction a
+cycle, reads its operands from 32 single-port register-bank SRAMs, the bypass buffers,
+the uniform registers or the immediate, and runs a fused multiply-add in each of 16
+lanes. It is built as four identical hardened partitions (`orf_part`, four lanes each)
+under a top level (`elko_orf`) that holds the sequencer, the scoreboard, the uniform
+registers, the load-return buffer and the power controller. The partitions sit on the
+GPU rail, which can be removed, and the top on the SoC logic rail.
+
+![Placed top level: four partitions over the strip](doc/images/elko_orf_placed.png)
+
+The picture is the placed top level of run top-place-1: the four partitions in a row
+along the north edge, each with its two SRAM columns, over the strip that holds the
+top's logic and its four SRAMs. The dark square at the north-east corner is the sensor
+keep-out.
+
+**The design is not signed off.** Both levels are placed at full size; clock trees,
+routing and the sign-off runs are under way, and every open item is listed below.
+
+## Targets
+
+| target | specification | measured | run, commit |
+|---|---|---|---|
+| main clock at SS, 0.63 V, 100 C, 5% OCV, 27 ps setup uncertainty | 909 ps | partition placed WNS +16.5 ps; top placed WNS -129 ps (open) | part-place-1 679ffdf, top-place-1 2753e2b |
+| sustained throughput | at least 0.9 operations per cycle | 0.981 (bench run `workload`) | 05f770e |
+| operation to FMA inputs | within 7 cycles of its port register | 4 or 5 edges, at most 7 with its own conflicts (bench run `latency`) | 05f770e |
+| dependent issue after its producer's result | the cycle after the result is written | 6 edges between dependent issues (bench run `directed`) | 05f770e |
+| cells per partition, `LANES` = 4 | about 70,000 | 39,803 after synthesis (below the estimate, reported as is) | part-place-1 |
+| cells in the top | about 30,000 | 18,557 after synthesis | top-place-1 |
+| outline | about 1.4:1, long side east-west | 390 x 274 um, 1.42:1 | top-place-1 |
+| partition utilization | 63% | 63.3% | part-place-1 |
+| channels between partitions | at most 12 um | 10 um | top-place-1 |
+| routing layers | partitions M6, top M7 | placed within them; not routed yet | |
+| SLVT share | at most 25% of cells | 11.6% partition, 3.2% top | part-place-1, top-place-1 |
+| static IR drop per rail at 1.25 x peak | 3% (2.25% top, 0.75% partition) | not measured yet | |
+| power cycle on the final netlist, partition outputs unknown | no top output unknown | not built yet | |
+| sign-off at both levels | SIGNOFF PASS | lock, design and bench pass at the partition; mutants 3 survivors | |
+
+## Using it
+
+The tools that the project needs are the sign-off command `signoff`, the synthesis,
+layout, simulation and equivalence tools named in [tools/README.rst](tools/README.rst),
+OpenROAD (for pictures), Verilator, make, Python 3 and Tcl. The test command, which CI
+runs, is
+
+    make ci
+
+It runs the unit tests, the top-level testbench, sign-off's function checks (lock,
+design, bench, mutants) at both levels, the layout flow of both levels at full size to
+a placed database, sign-off's early checks on each placed level, the floorplan and scan
+checks, and the equivalence of each placed netlist with the RTL. `make model` runs the
+Murphi model outside CI. The flow writes everything under `build/`.
+
+## Where things are
+
+| folder | contents |
+|---|---|
+| `doc/` | the specification (interface, microarchitecture, plan), the workload, the models, the flow, verification, the review table and integration notes |
+| `rtl/` | the SystemVerilog RTL, one module per file |
+| `tb/` | the top-level testbench, its reference model and the simulation models of the SRAMs and kit cells |
+| `tests/` | unit tests of the FMA lane, the partition and the top; test inputs |
+| `model/` | the Murphi model and the performance model |
+| `constraints/` | SDC by level and mode |
+| `flow/` | the Tcl flow library, per-level settings and stage scripts, driven by make |
+| `tools/` | everything that names the team's tools: make include, synthesis script, equivalence rules |
+| `signoff/` | the sign-off configuration of each level, the specification's limits and the pending list |
+| `scripts/` | the project's own checks (floorplan and scan) |
+| `runs/` | the table of runs and a record of each run that decided something |
