@@ -97,7 +97,8 @@
   "macros": [
     "fakeram_256x64",
     "fakeram7_256x32",
-    "fakeram7_64x256"
+    "fakeram7_64x256",
+    "orf_part"
   ],
   "platform": "asap7",
   "flow": {

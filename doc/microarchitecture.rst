@@ -141,7 +141,8 @@ through a clamp in the top. Inputs come from top flip-flops.
    * - ``lsu_pop``
      - in
      - 1
-     - the top takes the head beat at this edge; only while ``lsu_valid`` is 1
+     - the top has room for a beat at this edge, and the partition pops its head if it
+       has one
    * - ``lr_valid``
      - in
      - 1

@@ -156,7 +156,7 @@ module elko_orf (
   logic [PARTS-1:0][17:0]      iss_src_reg;
   logic [PARTS-1:0][2:0]       iss_src_last;
   logic [PARTS-1:0][95:0]      iss_src_value;
-  logic                        lsu_pop;
+  logic [PARTS-1:0]            lsu_pop;
   logic                        part_lr_valid;
   logic [511:0]                part_lr_data;
   logic [9:0]                  part_lr_tag;
@@ -262,7 +262,9 @@ module elko_orf (
   logic lsu_valid_raw;
   logic lsu_idle;
 
-  orf_lsu_out u_lsu (
+  orf_lsu_out #(
+    .PARTS(PARTS)
+  ) u_lsu (
     .clk(clk),
     .rst_n(reset_n),
     .flush(flush),
@@ -399,7 +401,7 @@ module elko_orf (
     .lsu_tag(raw_lsu_tag[0]),
     .lsu_store(raw_lsu_store[0]),
     .lsu_last(raw_lsu_last[0]),
-    .lsu_pop(lsu_pop),
+    .lsu_pop(lsu_pop[0]),
     .lr_valid(part_lr_valid),
     .lr_data(part_lr_data[0 * SLICE +: SLICE]),
     .lr_tag(part_lr_tag),
@@ -430,7 +432,7 @@ module elko_orf (
     .lsu_tag(raw_lsu_tag[1]),
     .lsu_store(raw_lsu_store[1]),
     .lsu_last(raw_lsu_last[1]),
-    .lsu_pop(lsu_pop),
+    .lsu_pop(lsu_pop[1]),
     .lr_valid(part_lr_valid),
     .lr_data(part_lr_data[1 * SLICE +: SLICE]),
     .lr_tag(part_lr_tag),
@@ -461,7 +463,7 @@ module elko_orf (
     .lsu_tag(raw_lsu_tag[2]),
     .lsu_store(raw_lsu_store[2]),
     .lsu_last(raw_lsu_last[2]),
-    .lsu_pop(lsu_pop),
+    .lsu_pop(lsu_pop[2]),
     .lr_valid(part_lr_valid),
     .lr_data(part_lr_data[2 * SLICE +: SLICE]),
     .lr_tag(part_lr_tag),
@@ -492,7 +494,7 @@ module elko_orf (
     .lsu_tag(raw_lsu_tag[3]),
     .lsu_store(raw_lsu_store[3]),
     .lsu_last(raw_lsu_last[3]),
-    .lsu_pop(lsu_pop),
+    .lsu_pop(lsu_pop[3]),
     .lr_valid(part_lr_valid),
     .lr_data(part_lr_data[3 * SLICE +: SLICE]),
     .lr_tag(part_lr_tag),
@@ -504,11 +506,13 @@ module elko_orf (
   // The top's own chains are stitched by the flow
   assign scan_out[17:16] = 2'b00;
 
-  // Lockstep of the partitions' reports
+  // Lockstep of the partitions' reports. Each partition pops its load-store head on its
+  // own lsu_valid, so a disagreement would lose a beat in some of them.
   for (genvar p = 1; p < PARTS; p++) begin : g_lockstep
     assert property (@(posedge clk) disable iff (!reset_n || scan_mode)
       (part_iss_credit[p] == part_iss_credit[0]) && (part_disp_valid[p] == part_disp_valid[0])
       && (part_lr_credit[p] == part_lr_credit[0]) && (part_lsu_valid[p] == part_lsu_valid[0])
+      && (lsu_pop[p] == lsu_pop[0])
       && (!part_disp_valid[0] || part_disp_tag[p] == part_disp_tag[0])
       && (!part_lr_credit[0] || part_lr_done_tag[p] == part_lr_done_tag[0])
       && (!part_lsu_valid[0] || {part_lsu_tag[p], part_lsu_store[p], part_lsu_last[p]}

@@ -1,30 +1,36 @@
 // Load-store output stage: a two-entry FIFO whose head drives the port from flops.
-// The partitions' queues are popped while the spare entry is free, which keeps one
-// beat a cycle flowing with lsu_ready high and needs nothing from the port in time.
-module orf_lsu_out (
-  input  logic         clk,
-  input  logic         rst_n,
-  input  logic         flush,
+// The partitions pop their queue heads at every edge at which the room flop is 1, and
+// a beat that they report at that edge is written here. Room for the next edge is
+// decided from this stage's own state, so the pop never waits on the partitions.
+module orf_lsu_out #(
+  parameter int PARTS = 4
+) (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic             flush,
 
-  input  logic         part_valid,
-  input  logic [511:0] part_data,
-  input  logic [9:0]   part_tag,
-  input  logic         part_store,
-  input  logic         part_last,
-  output logic         part_pop,
+  input  logic             part_valid,
+  input  logic [511:0]     part_data,
+  input  logic [9:0]       part_tag,
+  input  logic             part_store,
+  input  logic             part_last,
+  output logic [PARTS-1:0] part_pop,
 
-  output logic         lsu_valid,
-  input  logic         lsu_ready,
-  output logic [511:0] lsu_data,
-  output logic [9:0]   lsu_tag,
-  output logic         lsu_store,
-  output logic         lsu_last,
+  output logic             lsu_valid,
+  input  logic             lsu_ready,
+  output logic [511:0]     lsu_data,
+  output logic [9:0]       lsu_tag,
+  output logic             lsu_store,
+  output logic             lsu_last,
 
-  output logic         idle
+  output logic             idle
 );
 
   localparam int BEAT = 524;
 
+  logic            room;
+  logic            room_next;
+  logic            enter;
   logic            spare_valid;
   logic [BEAT-1:0] spare;
   logic [BEAT-1:0] head;
@@ -33,34 +39,52 @@ module orf_lsu_out (
   logic            head_free;
 
   assign incoming  = {part_last, part_store, part_tag, part_data};
-  assign part_pop  = part_valid && !spare_valid;
+  assign enter     = room && part_valid;
   assign head_free = !lsu_valid || lsu_ready;
+
+  // Room for the next edge. A pop offered now is counted as a beat that enters, whether
+  // or not the partitions have one, to keep their lsu_valid out of this flop.
+  assign room_next = !lsu_valid || lsu_ready || (!spare_valid && !room);
+
+  // One copy of the room flop for each partition, so that each can sit near its pin
+  always_ff @(posedge clk) begin
+    if (!rst_n || flush) begin
+      room     <= 1'b0;
+      part_pop <= '0;
+    end else begin
+      room     <= room_next;
+      part_pop <= {PARTS{room_next}};
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n || flush) begin
       lsu_valid   <= 1'b0;
       spare_valid <= 1'b0;
     end else if (head_free) begin
-      lsu_valid   <= spare_valid || part_pop;
+      lsu_valid   <= spare_valid || enter;
       spare_valid <= 1'b0;
-    end else if (part_pop) begin
+    end else if (enter) begin
       spare_valid <= 1'b1;
     end
   end
 
-  // lsu_ready arrives late and reaches only the head's final select. The spare loads
-  // on every pop; its valid bit says whether it holds a beat.
+  // lsu_ready arrives late and reaches only the head's final select and the room
+  // flops. The spare loads on every entering beat, and its valid bit says whether it
+  // holds one.
   assign head_next = spare_valid ? spare : incoming;
 
   always_ff @(posedge clk) begin
     if (head_free)
       head <= head_next;
-    if (part_pop)
+    if (enter)
       spare <= incoming;
   end
 
   assign {lsu_last, lsu_store, lsu_tag, lsu_data} = head;
 
   assign idle = !lsu_valid && !spare_valid;
+
+  assert property (@(posedge clk) disable iff (!rst_n) enter |-> !spare_valid);
 
 endmodule

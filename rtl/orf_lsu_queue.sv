@@ -40,19 +40,23 @@ module orf_lsu_queue #(
   logic [COUNT_BITS-1:0] count_next;
   logic [11:0]           first_control;
   logic [11:0]           second_control;
+  logic                  take;
 
   // A store pushes its address beat and data beat together
   assign first_control = {push_tag, push_store, !push_store};
   assign second_control = {push_tag, 1'b1, 1'b1};
 
-  assign kept = count - pop;
+  // The top raises pop whenever it has room, so only a head that is there leaves
+  assign take = pop && head_valid;
+
+  assign kept = count - take;
   assign count_next = kept + (push_one || push_two) + push_two;
 
   always_comb begin
     for (int i = 0; i < DEPTH; i++) begin
       load[i] = HOLD;
       if (i < kept) begin
-        if (pop && i < DEPTH - 1) begin
+        if (take && i < DEPTH - 1) begin
           load[i] = SHIFT;
         end
       end else if (i == kept) begin
@@ -106,7 +110,7 @@ module orf_lsu_queue #(
     end
   end
 
-  assert property (@(posedge clk) disable iff (!rst_n) pop |-> count != 0);
+  assert property (@(posedge clk) disable iff (!rst_n) head_valid == (count != 0));
 
   assign room_one = count <= DEPTH - 1;
   assign room_two = count <= DEPTH - 2;

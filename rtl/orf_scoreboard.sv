@@ -1,14 +1,17 @@
 // Scoreboard: one pending bit per warp register.
 // Set and clear requests arrive registered and take effect at the next edge. The 64
-// pending bits of the head operation's warp are kept in a row register: selected from
-// the full table when a new operation becomes the head (its warp is known in T0) and
-// updated in place while it waits, so the T1 check reads only a 64:1 selection.
+// pending bits of the head operation's warp are kept in a row register, updated in place
+// while the operation waits, so the T1 check reads only a 64:1 selection. A new head's
+// row is selected at the edge at which it is loaded, from the spare entry's warp or,
+// with the skid buffer empty, straight from the operation pins.
 module orf_scoreboard (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        flush,
   input  logic        load_row,
-  input  logic [3:0]  load_warp,
+  input  logic        load_from_spare,
+  input  logic [3:0]  spare_warp,
+  input  logic [3:0]  port_warp,
   input  logic [3:0]  head_warp,
   output logic [63:0] head_row,
   input  logic        set_valid,
@@ -21,10 +24,12 @@ module orf_scoreboard (
 );
 
   logic [15:0][63:0] pending;
+  logic [15:0][63:0] pending_next;
   logic [15:0][63:0] set_mask;
   logic [15:0][63:0] clear_mask;
-  logic [15:0]       load_select;
-  logic [63:0]       load_row_pending;
+  logic [15:0]       port_select;
+  logic [63:0]       port_row;
+  logic [63:0]       spare_row;
   logic [63:0]       load_row_next;
   logic [63:0]       head_row_next;
 
@@ -45,20 +50,26 @@ module orf_scoreboard (
       clear_mask[load_clear_tag[9:6]][load_clear_tag[5:0]] = 1'b1;
   end
 
-  // The load warp comes from the operation pins, so its row is picked by a one-hot
-  // AND-OR rather than a mux tree. Both rows are complete before the late load_row select.
+  assign pending_next = (pending & ~clear_mask) | set_mask;
+
+  // The port warp arrives late from the pins, so it is decoded to one-hot first and
+  // picks its row with a flat AND-OR rather than a mux tree. The spare's row comes from
+  // a register and is chosen against it last.
   always_comb begin
-    load_select      = '0;
-    load_row_pending = '0;
-    load_select[load_warp] = 1'b1;
+    port_select = '0;
+    port_select[port_warp] = 1'b1;
+  end
+
+  always_comb begin
+    port_row = '0;
     for (int w = 0; w < 16; w++) begin
-      load_row_pending = load_row_pending | (pending[w] & {64{load_select[w]}});
+      port_row = port_row | (pending_next[w] & {64{port_select[w]}});
     end
   end
 
-  assign load_row_next = (load_row_pending & ~row_mask(result_clear_valid, result_clear_tag, load_warp)
-                          & ~row_mask(load_clear_valid, load_clear_tag, load_warp))
-                         | row_mask(set_valid, set_tag, load_warp);
+  assign spare_row     = pending_next[spare_warp];
+  assign load_row_next = load_from_spare ? spare_row : port_row;
+
   assign head_row_next = (head_row & ~row_mask(result_clear_valid, result_clear_tag, head_warp)
                           & ~row_mask(load_clear_valid, load_clear_tag, head_warp))
                          | row_mask(set_valid, set_tag, head_warp);
@@ -69,7 +80,7 @@ module orf_scoreboard (
       head_row <= '0;
       empty    <= 1'b1;
     end else begin
-      pending  <= (pending & ~clear_mask) | set_mask;
+      pending  <= pending_next;
       head_row <= load_row ? load_row_next : head_row_next;
       empty    <= (pending == '0);
     end

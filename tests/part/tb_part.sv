@@ -298,10 +298,10 @@ module tb_part;
         end
       end
 
-      // Beats
-      if (lsu_valid && $urandom_range(99) < pop_percent) begin
+      // Beats. The top offers a pop whenever it has room, also on an empty queue.
+      lsu_pop = $urandom_range(99) < pop_percent;
+      if (lsu_pop && lsu_valid) begin
         beat_t b;
-        lsu_pop = 1;
         if (expected.size() == 0) begin
           $display("ERROR cycle %0d: unexpected beat tag %h", cycle, lsu_tag);
           errors++;

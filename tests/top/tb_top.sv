@@ -62,6 +62,7 @@ module tb_top;
   logic [12:0] issue_key [$];
   int lr_accept_edge [$];
   logic [524:0] beats [$];
+  int beat_edge [$];
   int handshake_in_reset = 0;
 
   always @(posedge clk) begin
@@ -74,8 +75,10 @@ module tb_top;
     end
     if (lr_valid && lr_ready)
       lr_accept_edge.push_back(edge_count);
-    if (lsu_valid && lsu_ready)
+    if (lsu_valid && lsu_ready) begin
       beats.push_back({1'b1, lsu_last, lsu_store, lsu_tag, lsu_data});
+      beat_edge.push_back(edge_count);
+    end
     if (!rst_n && ((op_valid && op_ready) || (lr_valid && lr_ready) || (lsu_valid && lsu_ready)))
       handshake_in_reset++;
   end
@@ -206,6 +209,26 @@ module tb_top;
     return {16{word}};
   endfunction
 
+  // Stores with immediate sources, one accepted per edge, each leaving two beats
+  task automatic send_stores(input int count, input logic [3:0] warp);
+    int accepted;
+    for (int i = 0; i < count; i++) begin
+      accepted = accept_edge.size();
+      op_data  = op(4'd6, warp, 6'(i), src(IMM, 0), src(IMM, 0), '0, 32'h200 + i);
+      op_valid = 1'b1;
+      while (accept_edge.size() == accepted)
+        @(negedge clk);
+    end
+    op_valid = 1'b0;
+  endtask
+
+  task automatic expect_stores(input int count, input logic [3:0] warp, input string name);
+    for (int i = 0; i < count; i++) begin
+      expect_beat({warp, 6'(i)}, 1'b1, 1'b0, splat(32'h200 + i), {name, " address"});
+      expect_beat({warp, 6'(i)}, 1'b1, 1'b1, splat(32'h200 + i), {name, " data"});
+    end
+  endtask
+
   localparam logic [31:0] F_HALF  = 32'h3F00_0000;
   localparam logic [31:0] F_ONE   = 32'h3F80_0000;
   localparam logic [31:0] F_TWO   = 32'h4000_0000;
@@ -324,6 +347,28 @@ module tb_top;
           $sformatf("twelve returns in %0d edges", edges + 1));
     wait_clk(10);
     check(beats.size() == 0, "returns leave no beats");
+
+    // Beats leave one per edge with lsu_ready high
+    beat_edge.delete();
+    @(negedge clk);
+    send_stores(8, 4'd2);
+    wait_clk(40);
+    check(beat_edge.size() == 16 && beat_edge[15] - beat_edge[0] == 15,
+          $sformatf("sixteen beats in %0d edges", beat_edge[beat_edge.size() - 1] - beat_edge[0] + 1));
+    expect_stores(8, 4'd2, "streamed store");
+
+    // No beat lost or repeated while lsu_ready stalls the port
+    fork
+      send_stores(8, 4'd3);
+      for (int k = 0; k < 80; k++) begin
+        lsu_ready = (k % 5) < 2;
+        @(negedge clk);
+      end
+    join
+    lsu_ready = 1'b1;
+    wait_clk(10);
+    check(beats.size() == 16, $sformatf("%0d beats under back-pressure", beats.size()));
+    expect_stores(8, 4'd3, "stalled store");
 
     // DRAIN back to ON while a load is outstanding
     send(op(4'd5, 4'd1, 6'd9, src(IMM, 0), '0, '0, 32'h55));
