@@ -42,3 +42,25 @@ the stage did not measure the figure.
      - \-
      - 3,209
      - :doc:`top-place-1`
+   * - part-place-2
+     - ``orf_part``
+     - 869ef8a
+     - placement and repair
+     - +29.4
+     - 0
+     - +37.2
+     - \-
+     - \-
+     - 6,309
+     - :doc:`top-place-2`
+   * - top-place-2
+     - ``elko_orf``
+     - 869ef8a
+     - placement and repair
+     - +8.9
+     - 0
+     - +21.1
+     - \-
+     - \-
+     - 3,191
+     - :doc:`top-place-2`

@@ -11,7 +11,7 @@ GPU rail, which can be removed, and the top on the SoC logic rail.
 
 ![Placed top level: four partitions over the strip](doc/images/elko_orf_placed.png)
 
-The picture is the placed top level of run top-place-1: the four partitions in a row
+The picture is the placed top level of run top-place-1 (the floorplan is unchanged in top-place-2): the four partitions in a row
 along the north edge, each with its two SRAM columns, over the strip that holds the
 top's logic and its four SRAMs. The dark square at the north-east corner is the sensor
 keep-out.
@@ -23,7 +23,7 @@ routing and the sign-off runs are under way, and every open item is listed below
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| main clock at SS, 0.63 V, 100 C, 5% OCV, 27 ps setup uncertainty | 909 ps | partition placed WNS +16.5 ps; top placed WNS -129 ps (open) | part-place-1 679ffdf, top-place-1 2753e2b |
+| main clock at SS, 0.63 V, 100 C, 5% OCV, 27 ps setup uncertainty | 909 ps | placed WNS +29.4 ps partition, +8.9 ps top, ideal clocks | part-place-2, top-place-2, 869ef8a |
 | sustained throughput | at least 0.9 operations per cycle | 0.981 (bench run `workload`) | 05f770e |
 | operation to FMA inputs | within 7 cycles of its port register | 4 or 5 edges, at most 7 with its own conflicts (bench run `latency`) | 05f770e |
 | dependent issue after its producer's result | the cycle after the result is written | 6 edges between dependent issues (bench run `directed`) | 05f770e |
