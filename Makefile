@@ -8,9 +8,12 @@ SIGNOFF := signoff
 LEVELS := orf_part elko_orf
 FMA_VECTORS ?= 50000
 
-.PHONY: ci units bench bench-four-state function early check-floorplan flow
+.PHONY: ci units bench bench-four-state function early check-floorplan check-flow flow
 
-ci: units bench function flow early check-floorplan equiv
+# The flow's last stage in CI
+LAST_STAGE ?= repair
+
+ci: units bench function flow check-flow early check-floorplan equiv
 
 # Unit tests of the FMA lane, the partition and the top
 units:
@@ -38,6 +41,12 @@ flow: $(LEVELS)
 early: $(foreach l,$(LEVELS),early-$(l))
 
 early-%: %
-	$(SIGNOFF) run signoff/$*.toml --early $(BUILD)/$*/repair.def
+	$(SIGNOFF) run signoff/$*.toml --early $(BUILD)/$*/$(LAST_STAGE).def --out $(BUILD)/signoff/$*.early
 
 check-floorplan: $(foreach l,$(LEVELS),$(l)-check)
+
+# Slack of each level's last stage, held against signoff/pending
+check-flow: $(foreach l,$(LEVELS),check-flow-$(l))
+
+check-flow-%: %
+	python3 scripts/check_flow.py $* $(LAST_STAGE)
