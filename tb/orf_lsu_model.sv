@@ -31,6 +31,8 @@ module orf_lsu_model (
   int delay_max = 22;
   int return_percent = 100;
   bit hold_returns = 0;
+  bit drop_all = 0;
+  bit in_order = 0;
 
   load_t outstanding[$];
   logic [511:0] store_address;
@@ -64,11 +66,13 @@ module orf_lsu_model (
     if (returned)
       returns_taken++;
 
-    // Reset drops outstanding loads and a store without its data beat
-    if (rst_n !== 1'b1) begin
+    // Reset drops outstanding loads and a store without its data beat, and so does the
+    // test when the core loses its rail
+    if (rst_n !== 1'b1 || drop_all) begin
       outstanding.delete();
       store_open = 0;
       lr_valid <= 0;
+      drop_all = 0;
     end else begin
 
       // Beats
@@ -106,7 +110,10 @@ module orf_lsu_model (
             if (outstanding[k].due <= cycle)
               ready_index.push_back(k);
           if (ready_index.size() > 0) begin
-            pick = ready_index[$urandom_range(ready_index.size() - 1)];
+            if (in_order)
+              pick = ready_index[0];
+            else
+              pick = ready_index[$urandom_range(ready_index.size() - 1)];
             lr_valid <= 1;
             lr_data <= outstanding[pick].data;
             lr_tag <= outstanding[pick].tag;

@@ -16,6 +16,7 @@ module orf_port_checker (
   input logic         lr_ready,
   input logic         cfg_req,
   input logic         cfg_ack,
+  input logic         pwr_req,
   input logic         pwr_ack,
   input logic         pwr_rail_good
 );
@@ -28,6 +29,8 @@ module orf_port_checker (
   logic [523:0] held_beat;
   logic cfg_ack_before = 0;
   logic cfg_req_before = 0;
+  int request_low = 100;
+  logic pwr_ack_before = 0;
 
   function void fail(string message);
     errors++;
@@ -58,6 +61,12 @@ module orf_port_checker (
     // Nothing moves while powered down
     if (pwr_ack === 1'b1 && (op_ready !== 1'b0 || lsu_valid !== 1'b0))
       fail($sformatf("op_ready %b or lsu_valid %b while pwr_ack is 1", op_ready, lsu_valid));
+
+    // pwr_ack answers pwr_req only; the synchronizers give it three edges of delay
+    if (edges > 3 && pwr_ack === 1'b1 && pwr_ack_before !== 1'b1 && request_low > 4)
+      fail("pwr_ack rose while pwr_req was 0");
+    pwr_ack_before <= pwr_ack;
+    request_low <= (pwr_req === 1'b1) ? 0 : request_low + 1;
 
     // A beat stays until it is taken
     if (beat_held && rst_n === 1'b1 && pwr_rail_good === 1'b1) begin

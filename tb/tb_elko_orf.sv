@@ -84,11 +84,31 @@ module tb_elko_orf;
   longint cycle = 0;
   int gap_percent = 0;
   bit driver_enable = 1;
+  bit drop_offered = 0;
   longint accepted = 0;
   longint issued_expected = 0;
   bit log_accepts = 0;
   longint accept_log[$];
   longint beat_accept[$];
+  longint beat_op_accept[$];
+  longint beat_cycle_log[$];
+  bit log_beats = 0;
+  longint last_store_beat = 0;
+  logic [9:0] return_order[$];
+  bit log_returns = 0;
+
+  // A register-port write that races the stores which read the register (tag RACE_TAG)
+  localparam logic [9:0] RACE_TAG = 10'h07F;
+  bit race_active = 0;
+  bit race_seen_new = 0;
+  logic [31:0] race_old;
+  logic [31:0] race_new;
+  longint race_ack_cycle;
+  int race_old_count = 0;
+  int race_new_count = 0;
+  longint cfg_ack_cycle = -1;
+  int cfg_hold_ticks = 0;
+  bit scan_bypass_check = 0;
   longint head_first_valid = -1;
   bit measure_latency = 0;
   int latency_log[$];
@@ -118,15 +138,20 @@ module tb_elko_orf;
       issued_expected++;
       if (log_accepts)
         accept_log.push_back(cycle);
-      if (op_data[3:0] == OP_LOAD)
+      if (op_data[3:0] == OP_LOAD) begin
         beat_accept.push_back(cycle);
+        beat_op_accept.push_back(cycle);
+      end
       if (op_data[3:0] == OP_STORE) begin
         beat_accept.push_back(cycle);
         beat_accept.push_back(-1);
+        beat_op_accept.push_back(cycle);
+        beat_op_accept.push_back(cycle);
       end
     end
-    if (rst_n !== 1'b1) begin
+    if (rst_n !== 1'b1 || drop_offered) begin
       op_valid <= 0;
+      drop_offered = 0;
     end else if (!op_valid || taken) begin
       if (generator.ops.size() > 0 && driver_enable && $urandom_range(99) >= gap_percent) begin
         op_data <= generator.ops.pop_front();
@@ -141,6 +166,7 @@ module tb_elko_orf;
   always @(posedge clk) begin
     beat_t beat;
     longint accepted_at;
+    longint op_accepted_at;
     if (lsu_valid === 1'b1 && head_first_valid < 0)
       head_first_valid = cycle;
     if (lsu_valid === 1'b1 && lsu_ready === 1'b1) begin
@@ -150,6 +176,13 @@ module tb_elko_orf;
       end else begin
         beat = model.expected.pop_front();
         accepted_at = beat_accept.pop_front();
+        op_accepted_at = beat_op_accept.pop_front();
+        if (log_beats && !beat.store)
+          beat_cycle_log.push_back(cycle);
+        if (beat.store)
+          last_store_beat = cycle;
+        if (race_active && beat.tag == RACE_TAG && beat.last)
+          beat.data = race_beat(op_accepted_at);
         if (lsu_tag !== beat.tag || lsu_store !== beat.store || lsu_last !== beat.last)
           fail($sformatf("beat %0d: tag %h store %b last %b, expected tag %h store %b last %b",
                          beats_checked, lsu_tag, lsu_store, lsu_last, beat.tag, beat.store,
@@ -167,6 +200,37 @@ module tb_elko_orf;
       head_first_valid = -1;
     end
   end
+
+  // The data beat of a racing store holds the old value or the new one, all threads alike.
+  // Once the new one is seen the old one must not come back, and an operation accepted
+  // after cfg_ack must read the new one.
+  function automatic logic [511:0] race_beat(longint op_accepted_at);
+    bit old_value = 1;
+    bit new_value = 1;
+    for (int t = 0; t < 16; t++) begin
+      old_value &= (lsu_data[32*t +: 32] === race_old);
+      new_value &= (lsu_data[32*t +: 32] === race_new);
+    end
+    if (new_value) begin
+      race_seen_new = 1;
+      race_new_count++;
+      return {16{race_new}};
+    end
+    if (old_value) begin
+      race_old_count++;
+      if (race_seen_new)
+        fail("uniform race: a store read the old value after one had read the new value");
+      if (op_accepted_at > race_ack_cycle)
+        fail("uniform race: a store accepted after cfg_ack read the old value");
+      return {16{race_old}};
+    end
+    return {16{race_new}};
+  endfunction
+
+  // Load returns in arrival order
+  always @(posedge clk)
+    if (log_returns && lr_valid === 1'b1 && lr_ready === 1'b1)
+      return_order.push_back(lr_tag);
 
   // Load-return port occupancy
   always @(posedge clk)
@@ -236,8 +300,15 @@ module tb_elko_orf;
       cfg_tick();
       waited++;
     end while (cfg_ack !== 1'b1 && waited < 200);
-    if (cfg_ack === 1'b1)
+    if (cfg_ack === 1'b1) begin
       rdata = cfg_rdata;
+      cfg_ack_cycle = cycle;
+      repeat (cfg_hold_ticks) begin
+        cfg_tick();
+        if (cfg_ack !== 1'b1)
+          fail("cfg_ack fell while cfg_req was held");
+      end
+    end
     else
       fail($sformatf("no cfg_ack for %s of %h", write ? "write" : "read", address));
     cfg_req = 0;
@@ -319,6 +390,7 @@ module tb_elko_orf;
     model.clear_registers();
     model.expected.delete();
     beat_accept.delete();
+    beat_op_accept.delete();
     head_first_valid = -1;
   endtask
 
@@ -352,15 +424,36 @@ module tb_elko_orf;
 
   task automatic pmic_release(int timeout_cycles = 200);
     int waited;
+    bit acknowledged;
     #(period_ns * 1.61);
+    acknowledged = (pwr_ack === 1'b1);
     pwr_req = 0;
+
+    // pwr_ack stays 1 until ON, so through the 16 reset cycles of RESTORE at least
+    clocks(16);
+    if (acknowledged && pwr_ack !== 1'b1)
+      fail("pwr_ack fell before the state was ON again");
     wait_op_ready(timeout_cycles, waited);
   endtask
 
   // Starts the bench from power-up
   task automatic power_up();
     int waited;
-    clocks(6);
+    clocks(2);
+
+    // With scan_mode the reset pins reach the logic directly, so every port stays shut
+    if (scan_bypass_check) begin
+      #0.2;
+      scan_mode = 1;
+      repeat (3) begin
+        @(posedge clk);
+        if (op_ready !== 1'b0 || lr_ready !== 1'b0 || lsu_valid !== 1'b0 || cfg_ack !== 1'b0)
+          fail("a port opened in reset with scan_mode 1");
+      end
+      #0.2;
+      scan_mode = 0;
+    end
+    clocks(4);
     #0.71;
     cfg_rst_n = 1;
     release_rst_n();
@@ -395,6 +488,10 @@ module tb_elko_orf;
     $finish;
   endtask
 
+  function automatic logic [31:0] normal_value();
+    return {1'($urandom), 8'($urandom_range(150, 104)), 23'($urandom)};
+  endfunction
+
   // Keeps the operation queue short so that new operations see the latest state
   task automatic send_soon(logic [95:0] op, int depth = 6);
     while (generator.ops.size() >= depth)
@@ -404,6 +501,7 @@ module tb_elko_orf;
 
   // Random traffic over a range of warps, stopped or made safe by the test
   bit traffic_stop = 0;
+  bit stream_stop = 0;
   bit traffic_safe = 0;
 
   task automatic random_traffic(int count, int first_warp, int last_warp, int last_percent,
@@ -485,6 +583,61 @@ module tb_elko_orf;
       end
   endtask
 
+  // A freed buffer entry must never match again. Each case frees the entry of a register
+  // and then gives the register a new value that only the bank or a newer entry holds.
+  task automatic test_buffer_release();
+    int warp = 7;
+
+    // Empty the buffer: eight results replace every entry and their last reads free them
+    wait_quiet();
+    for (int r = 0; r < 8; r++)
+      generator.send(make_op(OP_MOV, warp, r, immediate_source(), 9'd0, 9'd0,
+                             32'h4100_0000 + r));
+    for (int r = 0; r < 8; r++)
+      generator.send(make_op(OP_STORE, warp, 0, immediate_source(), bank_source(r, 1), 9'd0,
+                             32'h5200 + r));
+    wait_quiet();
+
+    // Freed by a last read, then loaded. A dispatch takes the lowest free entry, so with
+    // k results ahead of it r8 sits in entry k, and every entry is tried.
+    for (int k = 0; k < 8; k++) begin
+      for (int r = 0; r < k; r++)
+        generator.send(make_op(OP_MOV, warp, 20 + r, immediate_source(), 9'd0, 9'd0,
+                               32'h4300_0000 + r));
+      generator.send(make_op(OP_MOV, warp, 8, immediate_source(), 9'd0, 9'd0,
+                             32'h4000_0000 + k));
+      generator.send(make_op(OP_STORE, warp, 0, immediate_source(), bank_source(8, 1), 9'd0,
+                             32'h5210));
+      generator.send(make_op(OP_LOAD, warp, 8, immediate_source(), 9'd0, 9'd0, 32'h5300 + k));
+      generator.send(make_op(OP_STORE, warp, 0, immediate_source(), bank_source(8, 1), 9'd0,
+                             32'h5211));
+      for (int r = 0; r < k; r++)
+        generator.send(make_op(OP_STORE, warp, 0, immediate_source(), bank_source(20 + r, 1),
+                               9'd0, 32'h5230 + r));
+      wait_quiet();
+    end
+
+    // Written back early with one entry free (seven results), then loaded
+    for (int r = 9; r < 16; r++)
+      generator.send(make_op(OP_MOV, warp, r, immediate_source(), 9'd0, 9'd0,
+                             32'h4200_0000 + r));
+    wait_quiet();
+    generator.send(make_op(OP_LOAD, warp, 9, immediate_source(), 9'd0, 9'd0, 32'h5301));
+    generator.send(make_op(OP_STORE, warp, 0, immediate_source(), bank_source(9, 1), 9'd0,
+                           32'h5212));
+    for (int r = 10; r < 16; r++)
+      generator.send(make_op(OP_STORE, warp, 0, immediate_source(), bank_source(r, 1), 9'd0,
+                             32'h5220 + r));
+    wait_quiet();
+
+    // Dropped by a newer result for the same register
+    generator.send(make_op(OP_MOV, warp, 16, immediate_source(), 9'd0, 9'd0, 32'h4000_0000));
+    generator.send(make_op(OP_MOV, warp, 16, immediate_source(), 9'd0, 9'd0, 32'h3F80_0000));
+    generator.send(make_op(OP_STORE, warp, 0, immediate_source(), bank_source(16, 1), 9'd0,
+                           32'h5213));
+    wait_quiet();
+  endtask
+
   task automatic test_directed();
     int warp;
     check_model();
@@ -542,6 +695,28 @@ module tb_elko_orf;
     send_case(warp, OP_MOV, 32'h7F80_0001, 32'h0, 32'h0, 21);
     send_case(warp, OP_MOV, 32'h807F_FFFF, 32'h0, 32'h0, 22);
 
+    // Products exactly halfway between two floats, pushed off the tie by an addend far
+    // below them, which only the sticky bit carries. The addends of 2^-121 and 2^-120 lie
+    // far enough below to catch an alignment shift taken modulo 128.
+    send_case(warp, OP_FMA, 32'h3FC0_0000, 32'h3F80_0001, 32'h8300_0000, 23);
+    send_case(warp, OP_FMA, 32'h3FC0_0000, 32'h3F80_0003, 32'h0380_0000, 24);
+    send_case(warp, OP_FMA, 32'hBFC0_0000, 32'h3F80_0001, 32'h0D80_0000, 25);
+    wait_quiet();
+
+    // The rounding error of a product, a * b - round(a * b), shows every low product bit
+    for (int k = 0; k < 48; k++) begin
+      logic [31:0] a;
+      logic [31:0] b;
+      a = normal_value();
+      b = normal_value();
+      generator.send(make_op(OP_MOV, warp, 40, immediate_source(), 9'd0, 9'd0, a));
+      generator.send(make_op(OP_MOV, warp, 41, immediate_source(), 9'd0, 9'd0, b));
+      generator.send(make_op(OP_MUL, warp, 42, bank_source(40, 1), bank_source(41), 9'd0,
+                             32'h0));
+      generator.send(make_op(OP_FMA, warp, 26 + k % 8, immediate_source(), bank_source(41, 1),
+                             bank_source(42, 1), {~a[31], a[30:0]}));
+    end
+
     // Bank conflicts: r1, r5, r9 of warp 0 share bank 1, r2 and r6 share bank 2
     for (int r = 1; r < 10; r++)
       generator.send(make_op(OP_LOAD, 0, r, immediate_source(), 9'd0, 9'd0, 32'h180 + r));
@@ -570,6 +745,12 @@ module tb_elko_orf;
                            bank_source(26, 1), 32'h0));
     wait_quiet();
 
+    test_buffer_release();
+
+    // ISSUED wraps during the chain
+    cfg_write_word(ADDR_ISSUED, 32'hFFFF_FFFC);
+    issued_expected = 32'hFFFF_FFFC;
+    check_issued("before the wrap");
     test_chain();
     finish_test();
   endtask
@@ -653,7 +834,84 @@ module tb_elko_orf;
              lr_busy_cycles, lr_stall_cycles);
     if (lr_stall_cycles != 0 || lr_busy_cycles != count)
       fail($sformatf("return stream: %0d returns took %0d cycles", count, lr_busy_cycles));
+    wait_quiet();
+    test_lr_backlog();
     finish_test();
+  endtask
+
+  // Reads keep bank 0 busy, so returns to bank 0 wait in the partitions and back up into
+  // the load-return buffer. When the reads stop the buffer drains in arrival order, which
+  // shows in how soon each register can be read.
+  task automatic test_lr_backlog();
+    int count = 0;
+    int number;
+    int first_ready;
+    int last_ready;
+    int accepted_returns;
+    longint stop_cycle;
+    logic [9:0] tag;
+
+    // Read sources of warp 0, both in bank 0
+    generator.send(make_op(OP_LOAD, 0, 32, immediate_source(), 9'd0, 9'd0, 32'h7400));
+    generator.send(make_op(OP_LOAD, 0, 36, immediate_source(), 9'd0, 9'd0, 32'h7401));
+    wait_quiet();
+
+    // Loads to bank 0 of warps 1 to 15, returned back to back when released
+    u_lsu.hold_returns = 1;
+    for (int w = 1; w < 16; w++)
+      for (int j = 0; j < 3; j++) begin
+        number = 40 + (4 - w % 4) % 4 + 4 * j;
+        generator.send(make_op(OP_LOAD, w, number, immediate_source(), 9'd0, 9'd0,
+                               32'h7500 + 4 * w + j));
+        count++;
+      end
+    wait_ops_sent();
+    while (u_lsu.outstanding.size() < count)
+      @(posedge clk);
+
+    stream_stop = 0;
+    fork
+      while (!stream_stop)
+        send_soon(make_op(OP_STORE, 0, 0, bank_source(32), bank_source(36), 9'd0, 32'h0));
+    join_none
+    clocks(30);
+    return_order.delete();
+    log_returns = 1;
+    u_lsu.hold_returns = 0;
+    clocks(3 * count);
+    accepted_returns = return_order.size();
+    $display("return backlog: %0d of %0d returns accepted while bank 0 was busy",
+             accepted_returns, count);
+    if (accepted_returns < count)
+      fail($sformatf("return backlog: only %0d of %0d returns accepted while the partitions were blocked",
+                     accepted_returns, count));
+    stream_stop = 1;
+    wait_ops_sent();
+
+    // Every returned register is sent out as the address of a load, in arrival order
+    beat_cycle_log.delete();
+    log_beats = 1;
+    log_returns = 0;
+    foreach (return_order[k]) begin
+      tag = return_order[k];
+      generator.send(make_op(OP_LOAD, tag[9:6], tag[5:0], bank_source(tag[5:0], 1), 9'd0,
+                             9'd0, 32'h0));
+    end
+    wait_quiet();
+    log_beats = 0;
+
+    // The last store beat marks the end of the reads
+    stop_cycle = last_store_beat;
+    if (beat_cycle_log.size() != count) begin
+      fail($sformatf("return backlog: %0d beats for %0d loads", beat_cycle_log.size(), count));
+    end else begin
+      first_ready = int'(beat_cycle_log[0] - stop_cycle);
+      last_ready = int'(beat_cycle_log[count - 1] - stop_cycle);
+      $display("return backlog: first register read %0d cycles after the reads stopped, last %0d",
+               first_ready, last_ready);
+      if (first_ready > count / 2)
+        fail("return backlog: the first return was not written ahead of the later ones");
+    end
   endtask
 
   // Three even uniform sources in every operation and a register-port write among them.
@@ -700,7 +958,44 @@ module tb_elko_orf;
         write_uniform(3, 21, generator.random_value());
       end
     join
+    wait_quiet();
+    test_uniform_race();
     finish_test();
+  endtask
+
+  // A register-port write to u3 of warp 1 while every operation reads it
+  task automatic test_uniform_race();
+    logic [31:0] unused;
+    int waited;
+    race_old = model.uniform[1][3];
+    do
+      race_new = generator.random_value();
+    while (race_new == race_old);
+    race_seen_new = 0;
+    race_ack_cycle = 64'h7FFF_FFFF_FFFF_FFFF;
+    race_active = 1;
+    stream_stop = 0;
+    fork
+      for (int k = 0; !stream_stop; k++)
+        send_soon(make_op(OP_STORE, 1, RACE_TAG[5:0], immediate_source(), uniform_source(3),
+                          9'd0, 32'h6A00 + k % 256), 4);
+      begin
+        clocks(40);
+        cfg_access(1, 12'(32*1 + 3), race_new, unused, waited);
+        race_ack_cycle = cfg_ack_cycle;
+        clocks(40);
+        stream_stop = 1;
+      end
+    join
+    wait_quiet();
+    race_active = 0;
+    $display("uniform race: %0d stores read the old value, %0d the new one", race_old_count,
+             race_new_count);
+    if (race_old_count == 0 || race_new_count == 0)
+      fail("uniform race: the write did not fall among the reads");
+    model.write_uniform(1, 3, race_new);
+    model.memory.copy_from(u_lsu.memory);
+    cfg_read_expect(12'(32*1 + 3), race_new, "uniform after the race");
   endtask
 
   // rst_n alone in mid-traffic and while OFF
@@ -780,27 +1075,56 @@ module tb_elko_orf;
     finish_test();
   endtask
 
-  // cfg_rst_n alone in mid-access and in mid-traffic
-  task automatic test_reset_cfg();
-    logic [31:0] value;
-    setup_uniforms(0, 3, 4);
-
-    // Mid-access: the write may be lost, so it is repeated in the first cycle after
-    value = generator.random_value();
+  // Starts a register-port write and cuts it with cfg_rst_n
+  task automatic cut_write(logic [11:0] address, logic [31:0] value, int edges, real delay_ns,
+                           int low_edges);
     cfg_tick();
     cfg_req = 1;
     cfg_write = 1;
-    cfg_addr = 12'(32*0 + 12);
+    cfg_addr = address;
     cfg_wdata = value;
-    repeat (3) @(posedge cfg_clk);
-    #1.3;
+    repeat (edges) @(posedge cfg_clk);
+    #(delay_ns);
     cfg_rst_n = 0;
     cfg_req = 0;
-    repeat (3) @(posedge cfg_clk);
+    repeat (low_edges) @(posedge cfg_clk);
     #0.9;
     cfg_rst_n = 1;
+  endtask
+
+  // cfg_rst_n alone in mid-access and in mid-traffic
+  task automatic test_reset_cfg();
+    logic [31:0] value;
+    cfg_hold_ticks = 2;
+    setup_uniforms(0, 3, 6);
+    cfg_hold_ticks = 0;
+
+    // Mid-access: the write may be lost, so it is repeated in the first cycle after
+    value = generator.random_value();
+    cut_write(12'(32*0 + 12), value, 3, 1.3, 3);
     write_uniform(0, 12, value);
     cfg_read_expect(12'(32*0 + 12), value, "uniform write repeated after cfg_rst_n");
+
+    // A uniform write cut by cfg_rst_n while it waits for an SRAM that every operation
+    // reads. The phase of cfg_clk against clk moves the cut, so several are tried.
+    stream_stop = 0;
+    fork
+      for (int k = 0; !stream_stop; k++)
+        send_soon(make_op(OP_FMA, 0, 16 + k % 8, uniform_source(0), uniform_source(2),
+                          uniform_source(4), 32'h0), 4);
+      begin
+        clocks(20);
+        for (int attempt = 0; attempt < 6; attempt++) begin
+          value = generator.random_value();
+          cut_write(12'(32*1 + 6), value, 1, 0.4 + 0.7 * attempt, 2);
+          repeat (2) cfg_tick();
+          write_uniform(1, 6, value);
+          cfg_read_expect(12'(32*1 + 6), value, "uniform write repeated after a cut in its wait");
+        end
+        stream_stop = 1;
+      end
+    join
+    wait_quiet();
 
     // Mid-traffic: the clk domain keeps running
     fork
@@ -905,7 +1229,85 @@ module tb_elko_orf;
     // Registers are rewritten before use
     traffic_stop = 0;
     random_traffic(400, 0, 3, 20, 25);
+    wait_quiet();
+
+    // The rail falls in ON under traffic
+    u_lsu.delay_min = 5;
+    u_lsu.delay_max = 25;
+    fork
+      random_traffic(100000, 0, 3, 20, 25);
+    join_none
+    clocks(150);
+    rail_lost(0, "ON");
+    check_status(STATE_OFF, 1, "OFF after the rail fell in ON", 1);
+    if (pwr_ack !== 1'b0)
+      fail("pwr_ack rose without pwr_req after the rail fell in ON");
+    pmic_rail(1);
+    wait_op_ready(200, waited);
+    check_status(STATE_ON, 0, "ON after the rail came back", -1);
+    traffic_stop = 0;
+    random_traffic(300, 0, 3, 20, 25);
+    wait_quiet();
+
+    // The rail falls in DRAIN, with loads held
+    fork
+      random_traffic(100000, 0, 3, 20, 25);
+    join_none
+    while (u_lsu.outstanding.size() < 2)
+      @(posedge clk);
+    u_lsu.hold_returns = 1;
+    #(period_ns * 0.41);
+    pwr_req = 1;
+    clocks(30);
+    check_status(STATE_DRAIN, 0, "DRAIN before the rail fell", 0);
+    rail_lost(1, "DRAIN");
+    u_lsu.hold_returns = 0;
+    clocks(20);
+    if (pwr_ack !== 1'b1)
+      fail("pwr_ack not 1 in OFF after the rail fell in DRAIN with pwr_req 1");
+    check_status(STATE_OFF, 1, "OFF after the rail fell in DRAIN", 1);
+    pmic_rail(1);
+    clocks(30);
+    check_status(STATE_OFF, 1, "OFF with the rail back and pwr_req 1", 1);
+    pmic_release();
+    check_status(STATE_ON, 0, "ON after the rail fell in DRAIN", -1);
+    traffic_stop = 0;
+    random_traffic(300, 0, 3, 20, 25);
     finish_test();
+  endtask
+
+  // The rail falls without warning. The ports must close within the synchronizer delay
+  // and the clamps in the next cycle, and everything in flight is lost, operations that
+  // were accepted but not issued included, so ISSUED is set again afterwards.
+  task automatic rail_lost(bit expect_ack, string what);
+    int edges = 0;
+    traffic_stop = 1;
+    #(period_ns * 0.37);
+    pwr_rail_good = 0;
+    #(period_ns * 0.1);
+    while ((op_ready !== 1'b0 || lr_ready !== 1'b0 || lsu_valid !== 1'b0) && edges < 20) begin
+      @(posedge clk);
+      #(period_ns * 0.1);
+      edges++;
+    end
+    $display("rail fell in %s: ports closed after %0d edges", what, edges);
+    if (edges > 3)
+      fail($sformatf("rail fell in %s: ports still open after %0d edges", what, edges));
+    for (int k = 0; k < 40; k++) begin
+      @(posedge clk);
+      if (op_ready !== 1'b0 || lr_ready !== 1'b0 || lsu_valid !== 1'b0)
+        fail($sformatf("rail fell in %s: a port reopened while the rail was off", what));
+    end
+    drop_offered = 1;
+    u_lsu.drop_all = 1;
+    forget_state();
+    clocks(2);
+    model.memory.copy_from(u_lsu.memory);
+    cfg_write_word(ADDR_ISSUED, 32'hFFFF_FFF0);
+    issued_expected = 32'hFFFF_FFF0;
+    check_issued({"after the rail fell in ", what});
+    if (expect_ack !== pwr_ack)
+      fail($sformatf("rail fell in %s: pwr_ack %b", what, pwr_ack));
   endtask
 
   // Stores followed by loads of the same address, with back-pressure
@@ -966,6 +1368,32 @@ module tb_elko_orf;
     end
   endtask
 
+  // The dependent load issues three edges after its producer's dispatch edge and reaches
+  // the port four edges later, with its address from the buffer
+  task automatic dependent_case(logic [95:0] producer, int expected, string what);
+    int edges;
+    wait_quiet();
+    latency_log.delete();
+    accept_log.delete();
+    measure_latency = 1;
+    log_accepts = 1;
+    generator.send(producer);
+    generator.send(make_op(OP_LOAD, producer[7:4], 40, bank_source(producer[13:8]), 9'd0,
+                           9'd0, 32'h0));
+    wait_quiet();
+    measure_latency = 0;
+    log_accepts = 0;
+    if (latency_log.size() == 0 || accept_log.size() != 2) begin
+      fail($sformatf("producer latency %s: no beat", what));
+    end else begin
+      edges = latency_log[0] + int'(accept_log[1] - accept_log[0]);
+      $display("producer latency %s: dependent beat %0d edges after the producer", what, edges);
+      if (edges != expected)
+        fail($sformatf("producer latency %s: dependent beat after %0d edges, expected %0d",
+                       what, edges, expected));
+    end
+  endtask
+
   task automatic test_latency();
     int worst = 0;
     setup_uniforms(0, 1, 4);
@@ -989,6 +1417,41 @@ module tb_elko_orf;
                  5, 5, "store, even and odd uniform sources");
     latency_case(make_op(OP_LOAD, 1, 22, uniform_source(3), 9'd0, 9'd0, 32'h0), 5, 5,
                  "load, uniform address");
+    latency_case(make_op(OP_LOAD, 1, 22, uniform_source(2), 9'd0, 9'd0, 32'h0), 5, 5,
+                 "load, even uniform address");
+
+    // r10 of warp 0 stays buffered while six entries are free, so it costs no bank read
+    latency_case(make_op(OP_LOAD, 0, 23, bank_source(10), 9'd0, 9'd0, 32'h0), 5, 5,
+                 "load, buffered address");
+    latency_case(make_op(OP_STORE, 0, 0, bank_source(2), bank_source(10), 9'd0, 32'h0), 6, 6,
+                 "store, bank address and buffered data in one bank");
+
+    // Operations that each read one even uniform register are accepted one per cycle
+    wait_quiet();
+    accept_log.delete();
+    log_accepts = 1;
+    for (int k = 0; k < 48; k++)
+      generator.send(make_op(OP_FMA, k % 2, 44 + k % 16, uniform_source(2 * (k % 2)),
+                             immediate_source(), immediate_source(), 32'h3F80_0000 + k));
+    wait_ops_sent();
+    log_accepts = 0;
+    $display("48 operations with even uniform sources accepted in %0d cycles",
+             accept_log[47] - accept_log[0] + 1);
+    if (accept_log[47] - accept_log[0] + 1 > 56)
+      fail($sformatf("48 operations with even uniform sources took %0d cycles",
+                     accept_log[47] - accept_log[0] + 1));
+
+    // Producer latency, seen through a load that takes its address from the result
+    for (int r = 3; r < 12; r++)
+      generator.send(make_op(OP_LOAD, 1, r, immediate_source(), 9'd0, 9'd0, 32'h320 + r));
+    dependent_case(make_op(OP_FMA, 1, 30, immediate_source(), immediate_source(),
+                           immediate_source(), 32'h3FC0_0000), 11, "FMA, immediates");
+    dependent_case(make_op(OP_FMA, 1, 31, bank_source(3), bank_source(4), bank_source(5),
+                           32'h0), 12, "FMA, three banks");
+    dependent_case(make_op(OP_FMA, 1, 32, bank_source(3), bank_source(7), bank_source(4),
+                           32'h0), 13, "FMA, two sources in bank 0");
+    dependent_case(make_op(OP_FMA, 1, 33, bank_source(3), bank_source(7), bank_source(11),
+                           32'h0), 14, "FMA, three sources in bank 0");
 
     // Operations behind others
     latency_log.delete();
@@ -1003,91 +1466,105 @@ module tb_elko_orf;
     finish_test();
   endtask
 
-  // Sustained workload: eight warps in turn, one operation offered every cycle
+  // Sustained workload: eight warps in strict turn, FMAs chained through r0 and r1, and
+  // each load read back once 16 of its warp's operations have followed it
+  localparam int WORKLOAD_WARMUP = 1000;
+  localparam int WORKLOAD_OPS = 9000;
+
   task automatic test_workload();
     int chain[8];
-    int load_slot[8];
-    int warp_ops[8];
-    int load_ready_at[8][8];
-    bit load_live[8][8];
+    int loads[8];
+    int load_dest[8][$];
+    int load_due[8][$];
     int warp;
-    int choice;
+    int op_index;
     int dest;
-    int use_slot;
-    int total = 2800;
+    real draw;
+    logic [8:0] source_c;
     longint start_cycle;
     longint start_accepted;
-    logic [8:0] source_c;
+    real ipc;
+    longint base;
+    int first_registers[8] = '{0, 16, 20, 24, 28, 32, 33, 36};
 
-    setup_uniforms(0, 7, 4);
+    // Uniform registers, then every bank register the stream reads first
+    for (int w = 0; w < 8; w++)
+      for (int u = 0; u < 32; u++)
+        write_uniform(w, u, normal_value());
     for (int w = 0; w < 8; w++) begin
-      for (int r = 16; r < 20; r++)
-        generator.send(make_op(OP_LOAD, w, r, immediate_source(), 9'd0, 9'd0, 32'h400 + r));
-      generator.send(make_op(OP_MOV, w, 0, immediate_source(), 9'd0, 9'd0, 32'h3F80_0000));
+      foreach (first_registers[i])
+        generator.send(make_op(OP_MOV, w, first_registers[i], immediate_source(), 9'd0, 9'd0,
+                               normal_value()));
       chain[w] = 0;
-      load_slot[w] = 0;
-      warp_ops[w] = 0;
+      loads[w] = 0;
     end
     wait_quiet();
-    start_cycle = cycle;
-    start_accepted = accepted;
+    base = accepted;
+    u_lsu.ready_percent = 100;
+    u_lsu.delay_min = 20;
+    u_lsu.delay_max = 20;
+    u_lsu.in_order = 1;
 
-    for (int k = 0; k < total; k++) begin
-      warp = k % 8;
-      if (k == 200)
+    for (int g = 0; g < WORKLOAD_WARMUP + WORKLOAD_OPS; g++) begin
+      warp = g % 8;
+      op_index = g / 8;
+      if (g == WORKLOAD_WARMUP)
         fork
           begin
-            while (accepted < start_accepted + 200)
+            while (accepted < base + WORKLOAD_WARMUP)
               @(posedge clk);
             start_cycle = cycle;
             start_accepted = accepted;
           end
         join_none
-      choice = $urandom_range(99);
-      if (choice >= 80 && choice < 90 && load_live[warp][load_slot[warp]])
-        choice = 0;
-      if (choice < 80) begin
-        use_slot = -1;
-        for (int s = 0; s < 8; s++)
-          if (load_live[warp][s] && warp_ops[warp] >= load_ready_at[warp][s])
-            use_slot = s;
-        if (use_slot >= 0) begin
-          source_c = bank_source(32 + use_slot, 1);
-          load_live[warp][use_slot] = 0;
-        end else begin
-          source_c = bank_source(16 + $urandom_range(3));
+      draw = real'($urandom) / 4294967296.0;
+      if (draw < 0.80) begin
+        source_c = bank_source(16 + 4 * (op_index % 4));
+        if (load_due[warp].size() > 0 && load_due[warp][0] <= op_index) begin
+          source_c = bank_source(load_dest[warp].pop_front(), 1);
+          void'(load_due[warp].pop_front());
         end
-        dest = (chain[warp] + 1) % 4;
+        dest = 1 - chain[warp];
         send_soon(make_op(OP_FMA, warp, dest, bank_source(chain[warp], 1),
-                          uniform_source($urandom_range(3)), source_c, 32'h0));
+                          uniform_source(op_index % 32), source_c, 32'h0));
         chain[warp] = dest;
-      end else if (choice < 90) begin
-        dest = 32 + load_slot[warp];
-        send_soon(make_op(OP_LOAD, warp, dest, immediate_source(), 9'd0, 9'd0,
-                          32'h6000 + $urandom_range(63)));
-        load_live[warp][load_slot[warp]] = 1;
-        load_ready_at[warp][load_slot[warp]] = warp_ops[warp] + 6;
-        load_slot[warp] = (load_slot[warp] + 1) % 8;
-      end else if (choice < 95) begin
-        send_soon(make_op(OP_STORE, warp, 0, immediate_source(), bank_source(chain[warp]),
-                          9'd0, 32'h6800 + $urandom_range(63)));
+      end else if (draw < 0.90) begin
+        dest = 40 + loads[warp] % 8;
+        loads[warp]++;
+
+        // A destination loaded again before its read drops the older load's read
+        foreach (load_dest[warp][i])
+          if (load_dest[warp][i] == dest) begin
+            load_dest[warp].delete(i);
+            load_due[warp].delete(i);
+            break;
+          end
+        send_soon(make_op(OP_LOAD, warp, dest, bank_source(32 + 4 * (op_index % 2)), 9'd0,
+                          9'd0, 32'h0));
+        load_dest[warp].push_back(dest);
+        load_due[warp].push_back(op_index + 17);
+      end else if (draw < 0.95) begin
+        send_soon(make_op(OP_STORE, warp, 0, bank_source(32 + 4 * (op_index % 2)),
+                          bank_source(33), 9'd0, 32'h0));
       end else begin
-        dest = (chain[warp] + 1) % 4;
-        send_soon(make_op(OP_MOV, warp, dest, bank_source(chain[warp], 1), 9'd0, 9'd0, 32'h0));
+        dest = 1 - chain[warp];
+        send_soon(make_op(OP_MOV, warp, dest, bank_source(chain[warp], 1), 9'd0, 9'd0,
+                          32'h0));
         chain[warp] = dest;
       end
-      warp_ops[warp]++;
     end
     wait_ops_sent();
-    $display("FIGURE ipc %0.3f", real'(accepted - start_accepted) / real'(cycle - start_cycle));
+    ipc = real'(accepted - start_accepted) / real'(cycle - start_cycle);
+    $display("FIGURE ipc %0.3f", ipc);
     $display("FIGURE cycles %0d", cycle - start_cycle);
-    if (cycle - start_cycle < 2000)
-      fail($sformatf("workload window of %0d cycles is shorter than 2000",
-                     cycle - start_cycle));
+    if (ipc < 0.9)
+      fail($sformatf("workload issued %0.3f operations per cycle, below 0.9", ipc));
+    u_lsu.in_order = 0;
     finish_test();
   endtask
 
   task automatic run_test();
+    scan_bypass_check = (test_name == "reset_clk");
     power_up();
     case (test_name)
       "directed": test_directed();
