@@ -122,7 +122,14 @@ Sign-off checks
 ``signoff run`` runs the testbench on the RTL at both levels. The partition is tested
 where it stands, as the four instances of the top, and its mutants are drawn from the
 partition's RTL. CI runs the lock, design, bench and mutants checks at both levels on
-every change. The partition's mutants are all caught (30 of 30 and 20 of 20). Coverage
+every change. The partition's mutants are all caught (30 of 30 and 20 of 20). At the top,
+28 of 30 and all 20 of the control mutants are caught, which meets the bars. Two
+survivors stay listed until a better test catches them: the sequencer's early read of
+the even uniform SRAM for the next operation, switched off (``orf_sequencer.sv``, the
+uniform candidate pick), which the 48 back-to-back even-uniform operations of
+``directed`` do not expose, and the first stage of the ``cfg_rst_n`` synchronizer left
+without its reset, whose only effect at the ports is that the register port can take a
+request one ``cfg_clk`` cycle earlier after ``cfg_rst_n`` rises. Coverage
 reaches 100% of lines and branches at both levels; it joins CI at RTL freeze, with
 gate-level simulation, and the whole run at each level is recorded in runs/.
 
