@@ -360,9 +360,11 @@ at most 7 edges after acceptance. The first beat of a load or store is on the
 load-store port one edge later, so ``lsu_valid`` is 1 after edge 5 at the earliest.
 
 An FMA result is written to the bypass buffer 4 edges after its operation is loaded
-into the FMA inputs. A dependent operation that takes the result from the buffer
-issues 6 edges after its producer issued, so a chain of dependent FMAs in one warp
-runs at one operation every 6 cycles, and 6 or more warps in turn hide that latency.
+into the FMA inputs, and a dependent operation issues 3 edges after that load at the
+earliest. A dependent therefore issues 6 edges after a producer whose sources are all
+values or buffer hits, and 7 edges after one that reads a bank. A chain of dependent
+FMAs in one warp, each taking its predecessor from the buffer, runs at one operation
+every 6 cycles, and 6 or more warps in turn hide that latency.
 
 A load's destination stays pending until every partition has written the return into
 its bank. A dependent operation issues at most 6 edges after the return was accepted

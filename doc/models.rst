@@ -1,23 +1,52 @@
 Protocol and performance models
 ===============================
 
-Two models back the bypass buffer and bank rules before the partition RTL is written.
-A Murphi model checks, cycle by cycle, that the buffer, the banks, the arbiter, the
-load returns and the scoreboard never lose or reorder a value and never hang. A
-cycle-level performance model in Python shows what the same rules give in operations
-per cycle. ``make model`` runs both (``model/model.mk``). It installs nothing, so
-``rumur`` (Debian package rumur) must be present.
+Two Murphi models check the bypass buffer, the banks and the load path before the
+partition RTL is written, and a cycle-level performance model in Python shows what the
+same rules give in operations per cycle. The pipeline model follows one partition cycle
+by cycle under FMA and MOV traffic. The load-path model treats the load path as
+messages between the top, the partition and the load-store unit, with no timing at all.
+``make model`` builds and runs both and the performance model, and ``make model-faults``
+runs each model with a planted fault and expects an error (``model/model.mk``). Neither
+target installs anything, so ``rumur`` (Debian package rumur) must be present.
 
-Protocol model
+Both models keep ghost state beside the design's own: the newest value of each
+register in program order, and which registers are dead after a last read. They check
+the same properties.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - how
+   * - a read returns the newest value
+     - every source, from the buffer or a bank, is compared with the newest writer's
+       value. A read of a register whose load has left P5 but is not yet written is an
+       error of its own
+   * - no entry is duplicated
+     - invariant: no two entries that are not free hold the same register
+   * - nothing is lost, no stale write-back
+     - invariant: whenever the pipeline is empty, every live register's entry or, if it
+       has none, its bank holds the newest value. A write-back of an older value over a
+       newer one fails this check or the next read
+   * - unexpected messages
+     - assertions, listed with each model below
+   * - no deadlock
+     - Rumur's stuttering check: a state in which no rule changes anything is an error.
+       A hung pipeline stops issue once its queue or credits are used, so it ends in
+       such a state
+
+Pipeline model
 --------------
 
-``model/orf_buffer.m`` holds one partition and the parts of the top that talk to it.
+``model/orf_pipeline.m`` holds one partition and the parts of the top that talk to it.
 The partitions run in lockstep on the same packets, so one stands for all four. Every
-clock edge is one rule, and the rule computes the next state of every stage from the
-current one, exactly as the registers do. The rules that read the buffer's state in one
-cycle and change it later are therefore modelled with their real delays: P3 matches
-tags, P5 allocates, F4 writes four edges later, and a write-back is granted in the cycle
-in which the arbiter picks it.
+clock edge is one rule, which computes the next state of every stage from the current
+one as the registers do. P3 matches tags and requests banks, P4 brings bank data into
+the collector, P5 allocates a buffer entry, F4 writes it four edges later, and the
+scoreboard clears the destination at the second edge after the dispatch edge. An
+operation whose last P3 cycle makes no bank read is complete at the end of that cycle
+and skips P4, as in the RTL.
 
 .. list-table::
    :header-rows: 1
@@ -37,29 +66,27 @@ in which the arbiter picks it.
    * - instruction queue and its credits
      - 6
      - 2
-   * - load-store queue
-     - 4
-     - 1 (2 with stores)
-   * - load-return buffer in the top, load-return queue in the partition
-     - 64, 4
-     - 1, 1
+   * - collector slots
+     - 2
+     - 2 (P4 and P5)
    * - FMA stages, scoreboard release after dispatch
      - 4, 2 edges
      - 4, 2 edges
    * - bank sources per operation
      - 3
-     - 2 (A and C)
+     - 2 (A and C, of one register)
+   * - operations
+     - FMA, MUL, ADD, MOV, LOAD, STORE
+     - FMA, and MOV as an FMA with source A only
 
-With two banks, registers 0 of warp 0 and 1 of warp 1 share bank 0, and the other two
-share bank 1, so reads, write-backs and load returns of different registers meet at one
-bank. The buffer can hold at most one entry per register, because a dispatch and a
-load return drop every older entry with their tag. With four registers the buffer must
-therefore have fewer than four entries to fill at all, and three is the largest size
-at which it does. The two thresholds are kept as the rules state them: the buffer is
-full when a dispatch finds no entry that is free or holds its own destination, and
-early write-backs run while at most one entry is free. At full size these fire with four
-and three written entries beside the four reserved ones. In the model they fire with
-between zero and three reserved entries, so both the forced write-back and the early
+With two banks, register 0 of warp 0 and register 1 of warp 1 share bank 0, and the
+other two share bank 1, so reads and write-backs of different registers meet at one
+bank. The buffer holds at most one entry per register, because a dispatch drops every
+older entry with its tag, so with four registers it must have fewer than four entries
+to fill at all. Three is the largest size at which it does. A dispatch forces a
+write-back when it finds no free entry, and early write-backs run while at most one
+entry is free. At full size these fire with four reserved entries beside four written
+ones, and in the model with anywhere from none to three reserved, so both kinds of
 write-back meet reads of the same bank in every timing.
 
 At full size four reservations never fill eight entries, so a dispatch always finds a
@@ -70,104 +97,203 @@ the model that the microarchitecture does not state.
 The program is chosen as it issues. Each clock rule may issue any legal operation whose
 sources and destination are not pending and for which the top holds a credit, or none.
 Holding an operation at T1 is the same as issuing nothing for some cycles, so this
-covers every program and every hold. Legal means that no source reads a register after
-its last read and before it is written again. ``lsu_ready`` is chosen freely every cycle,
-and each load that has left on the load-store port may return at any later cycle, in
-any order.
-
+covers every program and every hold. Legal means that no source reads a dead register.
 Values are kept for one register only, which is enough because swapping the warps, the
 registers or both maps every register onto every other and keeps the bank sharing. Each
-FMA result and each load return for that register takes either of two values, so a
-stale copy differs from the newest one on some path.
+FMA result for that register takes either of two values, so a stale copy differs from
+the newest one on some path.
 
-Properties
-~~~~~~~~~~
+Beyond the common checks, these are errors in the pipeline model: a dispatch report for
+a register that is not pending, an F4 write into an entry that is not reserved, a drop
+of a reserved entry, a P3 match on an unwritten entry, a dispatch with an operand
+missing, an overflow of the instruction queue and a credit count that does not match
+the queue.
+
+The model leaves out loads, stores and load-return writes (the load-path model covers
+them), operations whose A and C read two different registers, the third bank source,
+the uniform registers and the register port (T1 only), the T0 skid buffer, the value
+sources of the issue packet, the FMA arithmetic, the power controller and resets, and
+more than one partition. Two-register sources were tried and had passed 2.9 million
+states without an error when they were stopped at 77 s, far from done.
+
+Load-path model
+---------------
+
+``model/orf_loads.m`` follows every load as a message, from issue through the
+load-store queue, the load-store unit, the top's input register and load-return buffer,
+the partition's load-return queue and the bank write, to the return report that clears
+the scoreboard and returns the credit. Each step of each unit is a rule of its own and
+any enabled rule may fire next, so the model has no clock. The load-store unit returns
+outstanding loads in any order. FMA traffic runs beside the loads: dispatches allocate
+buffer entries with rule 1 drops and forced write-backs, results are written in any
+order, and early write-backs run while at most one entry is free. Bank accesses are
+single steps in any order, which covers every order the arbiter can choose.
 
 .. list-table::
    :header-rows: 1
 
-   * - check
-     - how
-   * - a read returns the newest value
-     - every source, from the buffer or a bank, is compared with the value of the
-       newest writer that has dispatched or returned. A read of a register whose older
-       load has left P5 but not yet been written is an error of its own
-   * - no entry is duplicated
-     - invariant: no two entries that are not free hold the same register
-   * - nothing is lost
-     - invariant: whenever the pipeline is empty and no load is outstanding, every
-       live register's entry or, if it has none, its bank holds the newest value
-   * - no stale write-back
-     - covered by the two checks above, since a write-back of a dropped entry leaves an
-       older value in the bank
-   * - unexpected messages
-     - errors: a dispatch report for a register that is not pending or that waits for
-       a load, a return report with no load, a load beat with no load, an F4 write into
-       an entry that is not reserved, a drop of a reserved entry, a P3 match on an
-       unwritten entry, an overflow of the instruction, load-store or load-return
-       queue, and a credit count that does not match the queue
-   * - no deadlock
-     - Rumur's stuttering check: a state in which no rule changes anything is an
-       error. A hung pipeline stops issue once its credits are used, so it ends in
-       such a state
+   * - part
+     - full size
+     - model
+   * - warps, registers
+     - 16, 64
+     - 1, 3
+   * - bypass buffer entries
+     - 8
+     - 2
+   * - instruction queue
+     - 6
+     - 2
+   * - load-store queue
+     - 4
+     - 1
+   * - top input register, load-return buffer
+     - 1, 64
+     - 1, 1
+   * - load-return queue and its credits
+     - 4
+     - 1
+   * - sources per operation
+     - 3
+     - 1 (the address of a load, source A of an FMA)
+
+Three registers give two returns that pass each other and a third register whose
+buffer entry is forced out while they are under way. One entry in each queue is enough
+for a return to go straight on while another waits in the load-return buffer.
+
+Values are kept for every register as one bit that flips with each write in program
+order, at the FMA's dispatch or at the return's bank write. An older copy therefore
+differs from the newest one by one write, which is the case every stale-value fault
+produces first.
+
+Beyond the common checks, these are errors in the load-path model: a load dispatched
+twice, a beat or a bank write for a register with no load at that point, a return
+report for a register that is not pending, a return sent without a credit, a credit
+returned above the queue size, a message written into a full queue, an F4 write into an
+entry that is not reserved, and a drop of a reserved entry by a dispatch or a return.
+
+The model releases an FMA destination when its result is written, not two edges after
+dispatch. The pipeline model checks the real release time, and a load to the same
+register reaches the instruction queue no earlier than the edge of the write, so it
+never meets the reserved entry. The model leaves out stores, whose beats return
+nothing, the order of beats on the load-store port, the RTL's pause of ``lr_ready``
+while the load-return buffer drains, and livelocks in which a return waits for a bank
+that reads keep busy.
 
 Results
-~~~~~~~
+-------
 
-``make model`` runs the model with four threads and fails on an error, a deadlock or a
-run past 300 s (``MODEL_TIMEOUT``).
+Both models are compiled with ``-O2 -mcx16`` and run with four threads, unpacked
+states and stuttering deadlock detection. ``make model`` fails on an error, a deadlock,
+a run past 300 s (``MODEL_TIMEOUT``) or a log without ``No error found``.
 
 .. list-table::
    :header-rows: 1
 
-   * - configuration
+   * - model
      - states
      - rules fired
      - time
      - result
-   * - FMA traffic: loads and stores off, sources A and C of one register (the
-       configuration in the repository)
-     - 3,405,001
-     - 16,066,815
-     - 553 s
+   * - pipeline
+     - 3,964,241
+     - 16,311,002
+     - 107 to 120 s
      - no error, no deadlock
-   * - with loads, stores and sources of two registers
-     - more than 7,600,000 explored, not finished
-     -
-     - stopped at 290 s
-     - no error in the part explored
-   * - with loads, buffer of 2 entries, no stores
-     - more than 1,500,000 explored, not finished
-     -
-     - stopped at 280 s
-     - no error in the part explored
+   * - load path
+     - 4,910,112
+     - 18,172,536
+     - 23 s
+     - no error, no deadlock
 
-Times were taken on the shared 15-core machine with a load average of 12 to 30. At the
-heaviest load the configuration in the repository took 553 s, past the 300 s limit, so
-``make model`` times out on a busy machine. It must be cut further if that recurs. The configuration in the repository is
-set with the constants ``LOADS``, ``STORES``, ``MIXED_SOURCES`` and ``LSQ_DEPTH`` at the
-top of the model. It leaves out load returns, the load-return buffer and queue and
-rule 5 drops, stores, and operations whose A and C read two different registers. The
-larger runs exercised those parts for several million states without an error, but did
-not finish, so their results are partial.
+Times were taken on the shared 15-core machine at load averages from 8 to 25, where the
+whole of ``make model`` took 146 to 166 s. The earlier single model, in the same
+FMA-only configuration, had one rule per combination of opcode, sources and
+``lsu_ready`` and packed states, and took 553 s for 3.4 million states. With six times
+fewer rule instances per state it took 143 s, and with unpacked states 101 s.
 
 A livelock, in which states keep changing without the pipeline draining, is not
-caught. A liveness property for it (the pipeline can always drain) was tried, but
-Rumur's liveness pass had not finished after several minutes on the explored states.
+caught. Rumur's liveness pass had not finished after several minutes on the earlier
+model, so no liveness property is kept.
 
-The model also leaves out the uniform registers and the register port (T1 only), the
-skid buffer in T0, the issue packet's value sources, the FMA arithmetic, the power
-controller and resets, and more than one partition.
+Planted faults
+~~~~~~~~~~~~~~
+
+Each fault is a boolean constant of its model, false in the repository.
+``make model-faults`` sets one at a time in a copy under ``build/model`` and fails
+unless that run reports an error within 300 s. Rumur searches breadth first, so the
+traces are short. With four threads the state count at the first error, and in one
+case which check fires first, change a little from run to run. The table gives one
+run of the whole target, which took 71 s.
+
+.. list-table::
+   :header-rows: 1
+
+   * - constant
+     - model
+     - fault
+     - first error
+     - states
+     - time
+     - trace
+   * - ``NO_RESULT_DROP``
+     - pipeline
+     - a dispatch keeps older entries with its tag (no rule 1 drop)
+     - two entries hold one register
+     - 499,660
+     - 8 s
+     - 10 steps
+   * - ``FREE_OVER_RESERVE``
+     - pipeline
+     - a free in the same cycle overrides the dispatch's reservation
+     - F4 result lost its entry
+     - 563,424
+     - 9 s
+     - 13 steps
+   * - ``EARLY_RELEASE``
+     - pipeline
+     - the scoreboard clears an FMA destination one edge after dispatch
+     - P3 matched an entry whose result is not written
+     - 6,601
+     - below 1 s
+     - 8 steps
+   * - ``NO_RETURN_DROP``
+     - load path
+     - a return written to its bank keeps the buffer entry of its register (no rule 5
+       drop)
+     - value lost when drained, or a stale value read from the buffer
+     - 54,167
+     - below 1 s
+     - 12 steps
+   * - ``EARLY_LOAD_CLEAR``
+     - load path
+     - the return is reported when the top sends it, before the bank write
+     - load return written with no load outstanding
+     - 35,477
+     - below 1 s
+     - 11 steps
+   * - ``LOST_RETURN_CREDIT``
+     - load path
+     - the top does not get its load-return credit back
+     - deadlock
+     - 1,400,866
+     - 6 s
+     - 23 steps
+
+The ``NO_RETURN_DROP`` trace is the directed test "load over a buffered value" below.
+An FMA result for r0 is left unread in the buffer, a load to r0 returns and is written
+to the bank, and the old entry survives beside it. A read of r0 then hits the old
+entry, or, with no read, the drained pipeline holds it in place of the load data.
 
 Counterexamples and directed tests
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The model as written found no fault in the rules. While it was built, two faults of
-the model itself were found and fixed: a T1 check that saw a scoreboard release in the
-same cycle, and a collector that kept fields of sources already read. To see that the
-checks bite, the model was also run with the scoreboard releasing an FMA destination
-one edge after dispatch instead of two. Each case below is a directed test for the
-testbench. Registers are given as warp:register.
+The models as written found no fault in the rules. While they were built, faults of the
+models themselves were found and fixed: a T1 check that saw a scoreboard release in the
+same cycle, a collector that kept fields of sources already read, and a load whose
+address source is its own destination, which is legal and was first flagged as a read
+ahead of its own return. Each case below is a directed test for the testbench.
+Registers are given as warp:register.
 
 .. list-table::
    :header-rows: 1
@@ -202,41 +328,84 @@ testbench. Registers are given as warp:register.
      - both are written one per cycle in arrival order after the reads, and their
        dependents issue within 6 edges of the return once the bank is free
 
-The first test comes from the release-timing run, which failed after 157,548 states
-(42 s, one thread) on a trace of nine cycles: the dependent FMA reached P3 while its
-source's entry was still reserved, one edge before F4 wrote it. The others cover the
-drops, the forced write-back and the load path, whose interleavings the model explores
-only in the partial runs.
+The first test comes from the ``EARLY_RELEASE`` run, whose trace is a dependent FMA
+that reaches P3 while its source's entry is still reserved, one edge before F4 writes
+it. The third comes from the ``NO_RETURN_DROP`` run. The second and fourth cover the
+cases that the ``FREE_OVER_RESERVE`` and ``NO_RESULT_DROP`` runs break.
 
-Decisions
-~~~~~~~~~
+Decisions and the RTL
+~~~~~~~~~~~~~~~~~~~~~
 
-Writing the model needed the rules below, which the microarchitecture did not state.
-They are part of the specification.
+Writing the models needed the rules below, which the microarchitecture did not state.
+We checked each against the partition and top RTL (``orf_part``, ``orf_bypass_tags``,
+``orf_arbiter``, ``orf_collector``, ``orf_lr_queue``, ``orf_lsu_queue``,
+``orf_scoreboard``, ``orf_sequencer`` and ``orf_lr_path``) and ran the partition's unit
+test (9 passed, 0 failed). Where the RTL differs, the models now follow the RTL unless
+the text says otherwise.
 
-1. The scoreboard clears an FMA or MOV destination at the second edge after the
-   dispatch edge. A dependent operation then reaches P3 in the cycle that starts with
-   the result's buffer write. Cleared one edge earlier, the dependent matches the entry
-   before its result is written.
-2. A load destination is cleared at the edge after the partitions report the return
-   written.
-3. While the operation in P4 cannot move into P5, the P3 operation holds: it makes no
-   bank request and matches no tag.
-4. In every P3 cycle each source not yet read is matched again. A hit is taken at the
-   end of that cycle, so a later source can be read before an earlier one that waits
-   for its bank.
-5. A dispatch counts an entry that holds its own destination as free, drops it and may
-   take it. It forces a write-back only when no entry is free or holds its destination.
-6. At most one write-back is granted per cycle, forced or early, and it is always the
-   oldest written entry. The early write-back's free count is taken at the start of
-   the cycle.
-7. An entry taken by a dispatch is reserved for it, even when a last read, a
-   write-back or a drop frees the entry's old contents in the same cycle.
-8. A dispatch to the load-store queue counts the free entries at the start of the
-   cycle.
-9. The top sends the oldest buffered return first. A return in the input register goes
-   straight to the partitions only when the load-return buffer is empty and a credit
-   is held, and otherwise is written into the buffer in the same cycle.
+.. list-table::
+   :header-rows: 1
+
+   * - decision
+     - RTL
+   * - 1. The scoreboard clears an FMA or MOV destination at the second edge after the
+       dispatch edge. A dependent operation then reaches P3 in the cycle that starts
+       with the result's buffer write. Cleared one edge earlier, the dependent matches
+       the entry before its result is written.
+     - Matches. ``disp_valid`` is registered at the dispatch edge D, the sequencer
+       registers it at D + 1 and the pending bit clears at D + 2.
+   * - 2. A load destination is cleared at the edge after the partitions report the
+       return written.
+     - Differs by one edge. ``lr_credit`` rises at the bank-write edge W, the sequencer
+       registers it at W + 1 and the pending bit clears at W + 2, so the dependent
+       issues at W + 3. A later release is safe, and it still meets the interface
+       bound of 6 edges from acceptance to the dependent's issue when the bank is
+       free. The load-path model has no timing, so it is unaffected.
+   * - 3. While the operation in P4 cannot move into P5, the P3 operation holds: it
+       makes no bank request and matches no tag.
+     - Differs in form, not in effect. The RTL has two collector slots used in turn, and
+       P3 starts an operation only when its slot is free or dispatches in that cycle.
+       Once started, P3 keeps reading even while P5 waits. In the model P3 is held
+       exactly when both slots are taken, and a started operation always has a slot,
+       so the two agree. The RTL also marks an operation complete at the end of its
+       last P3 cycle when that cycle reads no bank, so it skips P4. The model did not,
+       and now does.
+   * - 4. In every P3 cycle each source not yet read is matched again. A hit is taken
+       at the end of that cycle, so a later source can be read before an earlier one
+       that waits for its bank.
+     - Matches. Every source not yet done is matched in every P3 cycle.
+   * - 5. A dispatch counts an entry that holds its own destination as free, drops it
+       and may take it. It forces a write-back only when no entry is free or holds its
+       destination.
+     - Differs. The RTL forces a write-back whenever no entry is free, even when one
+       holds the dispatch's own destination, and drops that entry under rule 1 in the
+       same cycle. The extra write puts an older value of the destination into its
+       bank, which the new result overwrites or which dies with a last read, so it is
+       harmless. It costs one bank write, only when eight entries are taken. Both
+       models now follow the RTL.
+   * - 6. At most one write-back is granted per cycle, forced or early, and it is always
+       the oldest written entry. The early write-back's free count is taken at the
+       start of the cycle.
+     - Matches. There is one write-back candidate, the oldest written entry, and the
+       early request uses the free count of the registered valid bits.
+   * - 7. An entry taken by a dispatch is reserved for it, even when a last read, a
+       write-back or a drop frees the entry's old contents in the same cycle.
+     - Matches. Allocation has priority over every release in the same cycle.
+   * - 8. A dispatch to the load-store queue counts the free entries at the start of
+       the cycle.
+     - Matches. ``room_one`` and ``room_two`` come from the registered count, so a pop
+       in the same cycle is not counted.
+   * - 9. The top sends the oldest buffered return first. A return in the input
+       register goes straight to the partitions only when the load-return buffer is
+       empty and a credit is held, and otherwise is written into the buffer in the
+       same cycle.
+     - Matches in order, differs in timing. The choice is made at the edge at which
+       the return is accepted, and a buffered return goes back through the input
+       register on its way out. While returns wait in the buffer and a credit is free,
+       ``lr_ready`` is 0, so the buffer drains before the port takes more. Returns
+       for different registers may be written in any order, so neither difference
+       matters for correctness. The model lets the input register wait, which covers
+       the RTL's order.
 
 Performance model
 -----------------
