@@ -48,7 +48,10 @@ Pipeline
 
 Operations leave the instruction queue, collect operands and dispatch strictly in
 order. Only one operation is in P3 at a time. It stays there until all its bank reads
-have been granted, one read per bank per cycle.
+have been granted, one read per bank per cycle. The collector has two slots used in
+turn, and P3 starts an operation only when its slot is free or is dispatched in that
+cycle. Once started, the operation keeps reading while P5 waits. An operation whose
+last P3 cycle makes no bank read is complete at the end of that cycle and skips P4.
 
 Issue packet
 ------------
@@ -181,12 +184,19 @@ and age state across the lanes, and each lane has its own 32-bit data.
    never written back.
 3. A dispatch that finds no free entry forces the write-back of the oldest written
    entry, which has first priority at its bank, and takes that entry in the same cycle.
+   An entry that holds the dispatch's own destination does not count as free. It is
+   dropped under rule 1 while the forced write-back still runs, which costs one bank
+   write and writes a value that is dead or later overwritten.
 4. While at most one entry is free, the oldest written entry is also written back in
    any cycle in which its bank has no other access. An entry stays readable until its
    write-back is granted.
 5. A load return that is written to its bank drops every buffer entry with its tag.
 6. Each bank serves one access per cycle, granted in this order: the forced
    write-back, the read of the P3 operation, a load-return write, an early write-back.
+7. At most one write-back is granted per cycle, always to the oldest written entry.
+   An entry allocated by a dispatch stays reserved when a last read, a write-back grant
+   or a tag drop releases its old contents in the same cycle. The early write-back's
+   free count and the load-store queue's room are taken at the start of the cycle.
 
 Top level
 ---------
@@ -202,12 +212,17 @@ A destination becomes pending when its operation issues. An FMA or MOV destinati
 released at the second edge after its dispatch edge D: the top registers
 ``disp_valid`` at D + 1 and clears the pending bit at D + 2. The dependent operation
 can then issue at D + 3, is written into the queue at D + 4, the edge at which the
-result enters the buffer, and matches it in P3 in the next cycle. A load destination is released
-when all four partitions report its return written.
+result enters the buffer, and matches it in P3 in the next cycle.
+
+A load destination is released at the second edge after all four partitions report
+its return written (the top registers the report first), so its dependent issues
+three edges after the bank write at the earliest.
 
 A load return goes from the top's input register straight to the partitions when they
 hold a credit and the load-return buffer is empty. Otherwise it is written into the
-load-return buffer, which is drained in arrival order.
+load-return buffer, which is drained in arrival order. The top decides at the edge at
+which it accepts a return which way it goes. While returns are buffered and a credit is
+free, ``lr_ready`` is 0 until the buffer has drained.
 
 Every partition output passes through an AND gate in the top whose other input is the
 clamp enable, so a closed clamp drives 0. The clamp enable is the power controller's
