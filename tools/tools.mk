@@ -3,7 +3,8 @@
 SYNTH_TOOL := gatesyn
 LAYOUT_TOOL := laypnr
 SIM_TOOL := poppy
-FOUR_STATE_SIM := $(SIM_TOOL) sim
+# Four-state runs go through a hook that holds the simulator's own options
+FOUR_STATE_SIM := tools/four_state_sim
 EQUIV_TOOL := eqcheck
 
 # Four threads for every run, so that results repeat
