@@ -2,6 +2,7 @@
 
 include flow/flow.mk
 include tools/equiv.mk
+include tests/netlist/netlist.mk
 -include model/model.mk
 
 SIGNOFF := signoff
