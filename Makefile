@@ -9,12 +9,15 @@ SIGNOFF := signoff
 LEVELS := orf_part elko_orf
 FMA_VECTORS ?= 50000
 
-.PHONY: ci units bench bench-four-state function early check-floorplan check-flow flow
+.PHONY: netlist-sims ci units bench bench-four-state function early check-floorplan check-flow flow
 
 # The flow's last stage in CI
 LAST_STAGE ?= repair
 
-ci: units bench function flow check-flow early check-floorplan equiv
+ci: units bench function flow check-flow early check-floorplan equiv netlist-sims
+
+# Netlist simulations that pass today; the power cycle joins once it does
+netlist-sims: scan-shift reset-x
 
 # Unit tests of the FMA lane, the partition and the top
 units:
