@@ -29,6 +29,7 @@
     "rtl/orf_pwr_ctrl.sv",
     "rtl/orf_queue.sv",
     "rtl/orf_reset_sync.sv",
+    "rtl/orf_scan_gate.sv",
     "rtl/orf_scoreboard.sv",
     "rtl/orf_sequencer.sv",
     "rtl/orf_sync.sv",

@@ -51,6 +51,7 @@
       "rtl/orf_port_skid.sv",
       "rtl/orf_pwr_ctrl.sv",
       "rtl/orf_reset_sync.sv",
+      "rtl/orf_scan_gate.sv",
       "rtl/orf_scoreboard.sv",
       "rtl/orf_sequencer.sv",
       "rtl/orf_sync.sv",

@@ -40,9 +40,10 @@ names the stage instead. The targets never start the layout flow. They only rewr
 netlist when its database has changed. Output goes to ``build/netlist/``.
 
 The same step walks every scan chain in the database, from ``scan_in[i]`` through the
-flops' SI and QN pins and any buffers or inverters to ``scan_out[i]``. In the top, the
-walk continues through the partition's own chains, so chain 4p+k of the top carries
-partition p's chain k.
+flops' SI and QN pins and any buffers, inverters and AND gates to ``scan_out[i]``. In the
+top, the walk continues through the partition's own chains, so chain 4p+k of the top
+carries partition p's chain k. The AND gates are the clamps and the top's scan output
+gates, which pass a chain while ``scan_mode`` is 1.
 
 The simulation copy of each netlist differs from the layout's in two ways:
 
@@ -56,9 +57,9 @@ The simulation copy of each netlist differs from the layout's in two ways:
 Results
 -------
 
-Run on the top's placed database (repair) and the partition's repair database. The
-partition's route database predates its current repair run and an RTL change to the
-load-store queue, so its netlist does not match the current top and was not used.
+Run on the top's placed database (repair) and the partition's repair database, both
+rebuilt from the current RTL. The partition's RTL did not change, and its rebuilt
+database gives the same chains, slack and area as before.
 
 .. list-table::
    :header-rows: 1
@@ -68,12 +69,12 @@ load-store queue, so its netlist does not match the current top and was not used
      - time
    * - ``scan-shift``
      - 36 passed, 0 failed
-     - 5 s
+     - 4 s
    * - ``reset-x``
      - 8 passed, 0 failed
-     - 4 s
+     - 2 s
    * - ``power-cycle``
-     - 4 passed, 6 failed
+     - 10 passed, 0 failed
      - 3 s
 
 The measured chains agree with the database and with the flow's log:
@@ -98,8 +99,14 @@ The measured chains agree with the database and with the flow's log:
      - inverted
 
 In the power cycle, the clamps close before ``pwr_ack`` rises, the partition reset is
-held for 16 edges, and the forced unknowns reach the clamp inputs in every sample of
-OFF. The requirement that no top output is unknown is not met. Two outputs fail it:
+held for 16 edges, the forced unknowns reach the clamp inputs in every sample of OFF,
+and no top output is unknown in any state after the first reset.
+
+Unknown outputs and their fix
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The first power-cycle run failed on unknowns that came from the design itself, not from
+the forced partition outputs:
 
 .. list-table::
    :header-rows: 1
@@ -109,26 +116,53 @@ OFF. The requirement that no top output is unknown is not met. Two outputs fail 
      - cause
    * - ``scan_out[17]``
      - every state
-     - the last flop of the ``cfg_clk`` chain holds data that no reset clears
+     - the last flop of the ``cfg_clk`` chain drove the port, and no reset clears it
    * - ``scan_out[15:0]``
      - the first ON
-     - the last flops of the partition chains are not reset either, and hold data only
-       after the first operations. While the clamps are closed they read 0
+     - the last flops of the partition chains are not reset either, and the open clamps
+       passed them to the ports
    * - ``lsu_data``
      - ON, DRAIN, ON again, while ``lsu_valid`` is 0
      - the partitions' load-store queue data is not reset, and the top's output stage
-       loads the partitions' head into its own head register in every idle cycle
+       copied the partitions' head into its own head register in every idle cycle
 
-The forced partition outputs themselves never reach a top output. Every unknown above
-has the same cause in the first ON as after RESTORE. Fixing them is for the RTL and the
-scan stitching (for example, a reset flop at the end of each chain, or a head register
-that loads only a valid beat).
+We fixed both at the cause. Every ``scan_out`` bit now leaves through a kit AND gate
+with ``scan_mode`` (``orf_scan_gate``), so the ports read 0 in functional operation. The
+flow stitches the last flop of chains 16 and 17 to the data pin of that gate, which it
+finds under the wrapper's instance name, instead of driving the port through a buffer.
+The output stage writes its head and spare entries only with a valid beat, and reset
+clears both, so ``lsu_data``, ``lsu_tag``, ``lsu_store`` and ``lsu_last`` read 0 until
+the first beat and hold the last beat after it. ``lsu_ready`` still only selects between
+two values that are ready before it arrives.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - before
+     - after
+   * - ``power-cycle``
+     - 4 passed, 6 failed
+     - 10 passed, 0 failed
+   * - top placed WNS, TNS (ps)
+     - +8.9, 0
+     - +77.9, 0
+   * - worst ``lsu_ready`` path to the head (ps)
+     - +8.9
+     - +80.5
+   * - top placed cell area (um2)
+     - 3,191
+     - 3,165
+
+Synthesis also came out differently (17,370 cells against 17,967), and we did not
+separate its share of the gain from that of these changes. The worst placed path is now
+in the scoreboard's row select (``op_data[7]`` to ``head_row[44]``).
 
 Faults seen
 -----------
 
 Each check was seen to fail once on a deliberately bad input in a scratch copy of the
-testbench or the chain file:
+testbench or the chain file. The first row no longer fails since the fix above:
 
 .. list-table::
    :header-rows: 1
@@ -136,8 +170,10 @@ testbench or the chain file:
    * - bad input
      - result
    * - clamp enable of ``u_part0`` forced open five cycles into OFF
-     - OFF and RESTORE also show ``lsu_data``, ``lsu_tag``, ``lsu_store``,
-       ``lsu_last`` and ``scan_out[3]`` unknown
+     - before the fix, OFF and RESTORE also showed ``lsu_data``, ``lsu_tag``,
+       ``lsu_store``, ``lsu_last`` and ``scan_out[3]`` unknown. Now the clamp's outputs
+       are unknown in 59 samples but no top output is, so this check no longer sees a
+       single open clamp (see Limits)
    * - no forcing, clamp enable of ``u_part1`` forced open for all of OFF, and the
        partition reset released after 8 edges of RESTORE
      - no forced unknowns at the clamp inputs, ``pwr_ack`` rises with clamps 0010, and
@@ -147,8 +183,8 @@ testbench or the chain file:
    * - chain 16 expected at 4,302 flops, chain 17 marked as not inverting
      - chain 16 shifts 4,303 flops against 4,302, and every bit of chain 17 is wrong
    * - ``pwr_rail_good`` left unknown after the resets
-     - ``op_ready``, ``lr_ready``, ``lsu_valid``, ``lsu_store`` and ``lsu_last`` are
-       unknown from 45.5 ns on
+     - ``op_ready`` and ``lr_ready`` are unknown from 45.5 ns on, and ``lsu_valid``,
+       ``lsu_store`` and ``lsu_last`` from 46.4 ns
 
 Limits
 ------
@@ -157,3 +193,8 @@ The netlists carry no delays, so these runs check function and unknowns only. Ti
 is for the sign-off command. The SRAM models read unknown data on an idle edge, which is
 stricter than the macros. The testbenches use the kit's primitive tables, which
 Verilator cannot read, so they run in the four-state simulator alone.
+
+A single clamp left open in OFF no longer shows at the top outputs. The top combines the
+four partitions' valid bits with an AND, the output stage takes only valid beats and is
+cleared in OFF, and ``scan_out`` is 0 outside scan mode. The clamps themselves are
+checked only through their enables, at the first gate of each partition.

@@ -356,6 +356,8 @@ module elko_orf (
   );
 
   // Partitions, their clock gates and clamps
+  logic [17:0] chain_tail;
+
   for (genvar p = 0; p < PARTS; p++) begin : g_part
     orf_clock_gate u_gate (
       .clk(clk),
@@ -376,7 +378,7 @@ module elko_orf (
                  part_lsu_last[p], part_lr_credit[p], part_lr_done_tag[p], part_idle[p]})
     );
 
-    assign scan_out[4 * p +: 4] = part_scan_out[p];
+    assign chain_tail[4 * p +: 4] = part_scan_out[p];
   end
 
   orf_part u_part0 (
@@ -503,8 +505,17 @@ module elko_orf (
     .idle(raw_idle[3])
   );
 
-  // The top's own chains are stitched by the flow
-  assign scan_out[17:16] = 2'b00;
+  // Scan outputs, held at 0 outside scan mode. The flow stitches the last flop of the
+  // top's own chains to the gate in place of this tie-off.
+  assign chain_tail[17:16] = 2'b00;
+
+  orf_scan_gate #(
+    .WIDTH(18)
+  ) u_scan_gate (
+    .chain_tail(chain_tail),
+    .scan_mode(scan_mode),
+    .scan_out(scan_out)
+  );
 
   // Lockstep of the partitions' reports. Each partition pops its load-store head on its
   // own lsu_valid, so a disagreement would lose a beat in some of them.

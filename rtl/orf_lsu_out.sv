@@ -2,6 +2,8 @@
 // The partitions pop their queue heads at every edge at which the room flop is 1, and
 // a beat that they report at that edge is written here. Room for the next edge is
 // decided from this stage's own state, so the pop never waits on the partitions.
+// Only valid beats are written, and reset clears both entries, so the port reads 0
+// until the first beat.
 module orf_lsu_out #(
   parameter int PARTS = 4
 ) (
@@ -36,8 +38,12 @@ module orf_lsu_out #(
   logic [BEAT-1:0] head;
   logic [BEAT-1:0] incoming;
   logic [BEAT-1:0] head_next;
+  logic [BEAT-1:0] head_if_free;
+  logic [BEAT-1:0] head_if_busy;
   logic            head_free;
+  logic            clear;
 
+  assign clear     = !rst_n || flush;
   assign incoming  = {part_last, part_store, part_tag, part_data};
   assign enter     = room && part_valid;
   assign head_free = !lsu_valid || lsu_ready;
@@ -48,7 +54,7 @@ module orf_lsu_out #(
 
   // One copy of the room flop for each partition, so that each can sit near its pin
   always_ff @(posedge clk) begin
-    if (!rst_n || flush) begin
+    if (clear) begin
       room     <= 1'b0;
       part_pop <= '0;
     end else begin
@@ -58,7 +64,7 @@ module orf_lsu_out #(
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n || flush) begin
+    if (clear) begin
       lsu_valid   <= 1'b0;
       spare_valid <= 1'b0;
     end else if (head_free) begin
@@ -70,14 +76,20 @@ module orf_lsu_out #(
   end
 
   // lsu_ready arrives late and reaches only the head's final select and the room
-  // flops. The spare loads on every entering beat, and its valid bit says whether it
-  // holds one.
-  assign head_next = spare_valid ? spare : incoming;
+  // flops. Both values that it selects between, reset and the choice of beat included,
+  // are settled before it arrives.
+  assign head_next    = spare_valid ? spare : incoming;
+  assign head_if_free = clear ? '0 : (spare_valid || enter) ? head_next : head;
+  assign head_if_busy = clear ? '0 : head;
 
   always_ff @(posedge clk) begin
-    if (head_free)
-      head <= head_next;
-    if (enter)
+    head <= head_free ? head_if_free : head_if_busy;
+  end
+
+  always_ff @(posedge clk) begin
+    if (clear)
+      spare <= '0;
+    else if (enter)
       spare <= incoming;
   end
 

@@ -324,7 +324,8 @@ proc next_link {net end} {
                 if {[[$iterm getMTerm] getName] eq "SI"} {
                     return $inst
                 }
-                if {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+                # The top's scan outputs pass an AND2 with scan_mode
+                if {[regexp {^(BUF|INV|HB|AND2)} [[$inst getMaster] getName]]} {
                     foreach out [$inst getITerms] {
                         if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
                             lappend next [$out getNet]

@@ -12,7 +12,7 @@ set flow_sdc constraints/elko_orf/func.sdc
 
 ## Synthesis
 set vt_order {LVT RVT SLVT}
-set kept_instances {*u_clamp *u_gate}
+set kept_instances {*u_clamp *u_gate u_scan_gate}
 
 ## Floorplan
 set partition orf_part
@@ -66,6 +66,8 @@ set scan_max_length 4500
 # Reset synchronizers stay off the chains, and no chain ends on a synchronizer's first stage
 set scan_skip {*_rst_sync.*}
 set scan_not_last {*_sync.stage1*}
+# Chains 16 and 17 end on the data pin of their scan_out gate, found under this wrapper
+set scan_tail_gate {u_scan_gate A}
 
 ## Placement
 set routing_layers M2-M7

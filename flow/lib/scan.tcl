@@ -96,6 +96,43 @@ proc drive_port {name net buffer} {
     $inst setPlacementStatus PLACED
 }
 
+# The cell under a wrapper that drives a port, found back from the port through any
+# buffers that placement put in front of it
+proc port_driver {name wrapper} {
+    set net [port_net $name]
+    for {set depth 0} {$depth < 8} {incr depth} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq ""} break
+        if {[string match "$wrapper.*" [$driver getName]]} {
+            return $driver
+        }
+        if {![regexp {^BUF} [[$driver getMaster] getName]]} break
+        set net [[$driver findITerm A] getNet]
+    }
+    error "scan: $name is not driven from $wrapper"
+}
+
+# The chain ends on a gate's pin in place of the RTL's tie-off there, and the gate drives
+# the port
+proc drive_gate {name net wrapper pin} {
+    set iterm [[port_driver $name $wrapper] findITerm $pin]
+    set old [$iterm getNet]
+    $iterm disconnect
+    if {$old ne "NULL"} {
+        foreach driver [$old getITerms] {
+            if {[$driver isOutputSignal]} {
+                remove_if_unread [$driver getInst]
+            }
+        }
+    }
+    $iterm connect $net
+}
+
 # A cell whose outputs drive nothing goes, and so do the ties and buffers before it
 proc remove_if_unread {inst} {
     set inputs {}
@@ -128,9 +165,10 @@ proc centre {inst} {
 
 # Chains by location: the flops are cut into vertical stripes of equal count, west to
 # east, one chain a stripe, and each stripe is walked in rows of rising y, alternately
-# east and west. Chain i runs from scan_in[i] to scan_out[i]. A level with several clocks
-# gives clocks, a list of chain and clock port, and then each chain takes the flops of
-# its clock alone.
+# east and west. Chain i runs from scan_in[i] to scan_out[i], or where scan_tail_gate
+# names a wrapper and pin, to that pin of the wrapper's gate in front of scan_out[i]. A
+# level with several clocks gives clocks, a list of chain and clock port, and then each
+# chain takes the flops of its clock alone.
 proc stitch_scan_chains {chains max_length input output buffer {clocks {}}} {
     set placed {}
     foreach inst [scan_flops] {
@@ -193,7 +231,11 @@ proc stitch_scan_chains {chains max_length input output buffer {clocks {}}} {
                 [$inst findITerm QN] connect $previous
             }
         }
-        drive_port "$output\[$chain\]" $previous $buffer
+        if {[info exists ::scan_tail_gate]} {
+            drive_gate "$output\[$chain\]" $previous {*}$::scan_tail_gate
+        } else {
+            drive_port "$output\[$chain\]" $previous $buffer
+        }
         lappend lengths [llength $ordered]
         if {[llength $ordered] > $max_length} {
             puts "Warning: scan chain $chain holds [llength $ordered] flops, over $max_length"
