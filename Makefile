@@ -16,8 +16,8 @@ LAST_STAGE ?= repair
 
 ci: units bench function flow check-flow early check-floorplan equiv netlist-sims
 
-# Netlist simulations that pass today; the power cycle joins once it does
-netlist-sims: scan-shift reset-x
+# The project's own netlist simulations
+netlist-sims: scan-shift reset-x power-cycle
 
 # Unit tests of the FMA lane, the partition and the top
 units:

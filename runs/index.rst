@@ -64,3 +64,14 @@ the stage did not measure the figure.
      - \-
      - 3,191
      - :doc:`top-place-2`
+   * - top-place-3
+     - ``elko_orf``
+     - e7fc017
+     - placement and repair
+     - +77.9
+     - 0
+     - \-
+     - \-
+     - \-
+     - 3,165
+     - :doc:`top-place-3`

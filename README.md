@@ -23,7 +23,7 @@ routing and the sign-off runs are under way, and every open item is listed below
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| main clock at SS, 0.63 V, 100 C, 5% OCV, 27 ps setup uncertainty | 909 ps | placed WNS +29.4 ps partition, +8.9 ps top, ideal clocks | part-place-2, top-place-2, 869ef8a |
+| main clock at SS, 0.63 V, 100 C, 5% OCV, 27 ps setup uncertainty | 909 ps | placed WNS +29.4 ps partition, +77.9 ps top, ideal clocks | part-place-2 869ef8a, top-place-3 e7fc017 |
 | sustained throughput | at least 0.9 operations per cycle | 0.981 (bench run `workload`) | 05f770e |
 | operation to FMA inputs | within 7 cycles of its port register | 4 or 5 edges, at most 7 with its own conflicts (bench run `latency`) | 05f770e |
 | dependent issue after its producer's result | the cycle after the result is written | 6 edges between dependent issues (bench run `directed`) | 05f770e |
@@ -35,8 +35,8 @@ routing and the sign-off runs are under way, and every open item is listed below
 | routing layers | partitions M6, top M7 | placed within them; not routed yet | |
 | SLVT share | at most 25% of cells | 11.6% partition, 3.2% top | part-place-1, top-place-1 |
 | static IR drop per rail at 1.25 x peak | 3% (2.25% top, 0.75% partition) | not measured yet | |
-| power cycle on the final netlist, partition outputs unknown | no top output unknown | not built yet | |
-| sign-off at both levels | SIGNOFF PASS | lock, design and bench pass at the partition; mutants 3 survivors | |
+| power cycle on the final netlist, partition outputs unknown | no top output unknown | 10 of 10 checks pass on the placed netlists (`make power-cycle`); final netlists not yet routed | top-place-3 |
+| sign-off at both levels | SIGNOFF PASS | not signed off; lock, design, bench and mutants pass at both levels (partition 30 of 30 and 20 of 20, top 28 of 30 and 20 of 20), coverage 100% of lines and branches | e41703d |
 
 ## Using it
 
