@@ -3,6 +3,7 @@
 include flow/flow.mk
 include tools/equiv.mk
 include tests/netlist/netlist.mk
+include flow/handoff.mk
 -include model/model.mk
 
 SIGNOFF := signoff

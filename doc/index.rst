@@ -15,5 +15,7 @@ core, built in ASAP7 for 1.1 GHz as four identical partitions under a top level.
    models
    flow
    verification
+   netlist_sims
    design_review
    integration
+   handoff

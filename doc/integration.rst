@@ -112,10 +112,13 @@ switch, because the PMIC switches the GPU rail outside the block, and no retenti
 
 We assume that ``VDD_GPU`` is never on while ``VDD`` is off.
 
-The library has no isolation cells, so the UPF names no isolation strategy. Instead
-every partition output passes through a clamp in the top, an ordinary AND gate on
-``VDD`` that drives 0 while the clamps are closed. A tool that checks isolation must be
-told that these gates are the isolation. There are no level shifters either, so we
+The library has no isolation cells. Instead every partition output passes through a
+clamp in the top, an ordinary AND gate on ``VDD`` that drives 0 while the clamps are
+closed. The UPF describes these existing gates as one isolation strategy for each
+partition (clamp value 0, the clamp enable as the isolation signal, active low, at the
+parent). The layout tool's UPF reader does not accept a strategy that names existing
+instances, so a tool that checks isolation may have to be told about the gates by
+other means (*Elko-ORF hand-off views*). There are no level shifters either, so we
 assume both rails at the same nominal voltage (0.7 V). Each level is timed with both
 rails at one corner. A flat run with the top and the partitions at opposite corners
 will bound how far the rails may drift apart, and it is not built yet.
@@ -243,7 +246,7 @@ Hand-off views
      - abstract of ``elko_orf``: outline, pins, obstructions on every layer it uses,
        and the keep-out
    * - Liberty
-     - timing model of ``elko_orf`` at the slow and the fast corner
+     - timing model of each level at the slow, typical and fast corners
    * - netlist
      - Verilog of both levels, with the partitions as instances of ``orf_part``
    * - SPEF
