@@ -1,6 +1,7 @@
 # Elko-ORF: make ci runs what continuous integration checks; see README.md
 
 include flow/flow.mk
+include flow/backend.mk
 include tools/equiv.mk
 include tests/netlist/netlist.mk
 include flow/handoff.mk

@@ -75,3 +75,14 @@ the stage did not measure the figure.
      - \-
      - 3,165
      - :doc:`top-place-3`
+   * - part-route-1
+     - ``orf_part``
+     - 3438c4c
+     - final database, GDS, whole sign-off
+     - +33.4
+     - 0
+     - +7.5 (FF)
+     - 0
+     - 0
+     - 6,413
+     - :doc:`part-route-1`

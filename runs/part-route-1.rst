@@ -113,10 +113,10 @@ Sign-off
 
 The first whole run, on the layout with the bracketed buffer names, failed
 ``gatesim``, ``equiv``, ``rtl``, ``power``, ``ir``, ``parasitics`` and ``record`` and
-passed the other 21 checks. The second, on the renamed layout, passed ``parasitics``,
-``power`` and ``ir`` too. Its power check found the workload's activity on the final
-netlist, and the static drop at that power is 0.37% on ``VDD`` and 0.54% on ``VSS``
-(3.8 mV), against the partition's limit of 0.6%. Both runs read the layout's DRC on 40
+passed the other 21 checks. The second, on the renamed layout, also passed
+``parasitics``, ``power`` and ``ir`` (24 checks passed). The workload draws 44.9 mW on
+the final netlist, 24.9 mW of it in the SRAMs, and the static drop at that power is
+0.37% on ``VDD`` and 0.54% on ``VSS`` (3.8 mV), against the partition's limit of 0.6%. Both runs read the layout's DRC on 40
 of its 198 windows, as the sign-off does for a die of this size.
 
 .. list-table:: Checks still failing in the second whole run

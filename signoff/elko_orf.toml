@@ -71,3 +71,10 @@ input_ns = [0.0, 0.410]
 name = ["op_*", "lr_*", "lsu_*"]
 modes = ["shift"]
 output_ns = [0.0, 0.455]
+
+# Scan flops are swapped in and stitched by location in the layout flow, after synthesis
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the layout flow swaps every flop for its scan twin and stitches the top's chains by location after synthesis"

@@ -25,3 +25,10 @@ model = ["tb/models/fakeram_256x64.v"]
 name = ["*"]
 input_ns = [0.04, 0.25]
 output_ns = [0.0, 0.3]
+
+# Scan flops are swapped in and stitched by location in the layout flow, after synthesis
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the layout flow swaps every flop for its scan twin and stitches the chains by location after synthesis"

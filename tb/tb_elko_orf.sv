@@ -53,9 +53,12 @@ module tb_elko_orf;
 
   orf_port_checker u_checker (.*);
 
-  // Both resets start low. They fall from unknown just after time 0, so that flip-flops
-  // with an asynchronous clear see the edge in every simulator.
+  // Both resets start low. They are driven high at time 0 and fall just after it, so
+  // that flip-flops with an asynchronous clear see the edge in every simulator and from
+  // any start state, before the first clock edge.
   initial begin
+    rst_n = 1;
+    cfg_rst_n = 1;
     #0.1;
     rst_n = 0;
     cfg_rst_n = 0;

@@ -1,0 +1,47 @@
+# Clock tree, then setup and hold repair at the slow and fast corners
+source flow/lib/backend.tcl
+open_corner_stage repair $timing_corners 0
+
+set_routing_layers -signal $routing_layers -clock $clock_layers
+set_dont_use $layout_dont_use
+
+plain_instance_names
+
+# Port buffers
+# Every port that switches needs a buffer of its own, and placement left some ports
+# straight on logic or on a register.
+buffer_ports -inputs -outputs
+detailed_placement
+
+# Tree
+set detached [detach_clock_pins $clock_detached_masters $clock_macro_pin]
+estimate_parasitics -placement
+clock_tree_synthesis -buf_list $clock_buffer -root_buf $clock_root_buffer \
+    -max_skew $clock_max_skew -max_slew $clock_max_slew
+hang_on_register_tree $detached
+detailed_placement
+global_connect
+
+# Budgets from the built tree
+read_tree_constraints 1
+estimate_parasitics -placement
+report_corners tree $timing_corners
+file delete $build_dir/cts_tree.txt
+report_tree tree SS $build_dir/cts_tree.txt
+
+# Repair
+repair_timing -setup -setup_margin $tree_setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement
+global_connect
+
+estimate_parasitics -placement
+report_checks -path_delay max -corner SS -group_path_count 20 -format full_clock_expanded \
+    -fields {slew cap fanout} > $build_dir/cts_paths.txt
+report_checks -path_delay min -corner FF -group_path_count 20 -format full_clock_expanded \
+    > $build_dir/cts_hold.txt
+report_corners cts $timing_corners
+report_tree cts SS $build_dir/cts_tree.txt
+report_tree cts FF $build_dir/cts_tree.txt
+save_stage cts

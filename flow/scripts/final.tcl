@@ -1,0 +1,43 @@
+# Filler, checks, the final database and DEF, then timing on extracted wires
+source flow/lib/backend.tcl
+source $::env(BLOCK_DIR)/eco.tcl
+open_corner_stage route $report_corners 1
+set rules $platform_dir/rcx_patterns.rules
+
+# Filler
+set fill_cells {}
+foreach vt $vt_order {
+    foreach master $fill_masters {
+        lappend fill_cells $master[vt_suffix $vt]
+    }
+}
+filler_placement $fill_cells
+global_connect
+check_placement
+
+# Checks
+check_power_grid -net $supply_net
+check_power_grid -net $ground_net
+detailed_route -check_only -output_drc $build_dir/final_drc.rpt
+
+# The database and DEF go out before extraction, which drops the router's patches.
+save_stage final
+write_verilog $build_dir/final.v
+
+# Extracted timing
+# Each corner reads the parasitics on its own, as in the sign-off's sessions.
+extract_parasitics -ext_model_file $rules
+write_spef $build_dir/final.spef
+foreach corner $report_corners {
+    read_spef -corner $corner $build_dir/final.spef
+}
+report_checks -path_delay max -group_path_count 20 -format full_clock_expanded \
+    -fields {slew cap fanout} > $build_dir/final_paths.txt
+report_checks -path_delay min -group_path_count 20 -format full_clock_expanded \
+    > $build_dir/final_hold.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $build_dir/final_limits.txt
+report_corners extracted $report_corners
+file delete $build_dir/final_tree.txt
+foreach corner $report_corners {
+    report_tree extracted $corner $build_dir/final_tree.txt
+}

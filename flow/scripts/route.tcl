@@ -1,0 +1,43 @@
+# Global and detailed routing, then repair on extracted wires
+source flow/lib/backend.tcl
+source $::env(BLOCK_DIR)/eco.tcl
+open_corner_stage cts $timing_corners 1
+
+set_routing_layers -signal $routing_layers -clock $clock_layers
+set_dont_use $layout_dont_use
+set rules $platform_dir/rcx_patterns.rules
+
+# Global route
+foreach {layer share} $route_adjustments {
+    set_global_routing_layer_adjustment $layer $share
+}
+global_route -congestion_report_file $build_dir/congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_corners groute $timing_corners
+
+repair_timing -setup -setup_margin $route_setup_margin
+repair_timing -hold -hold_margin $route_hold_margin
+detailed_placement
+check_placement
+global_connect
+global_route -start_incremental
+global_route -end_incremental
+estimate_parasitics -global_routing
+report_corners groute-repair $timing_corners
+write_db $build_dir/groute.odb
+
+# Detailed route
+detailed_route -output_drc $build_dir/route_drc.rpt -verbose 1
+
+# Repair on extracted wires
+repair_routed_timing -rounds $route_rounds -setup_margin $route_setup_margin \
+    -hold_margin $route_hold_margin -extract_args [list -ext_model_file $rules]
+global_connect
+
+extract_parasitics -ext_model_file $rules -for_timing
+report_checks -path_delay max -corner SS -group_path_count 20 -format full_clock_expanded \
+    -fields {slew cap fanout} > $build_dir/route_paths.txt
+report_checks -path_delay min -corner FF -group_path_count 20 -format full_clock_expanded \
+    > $build_dir/route_hold.txt
+report_corners route $timing_corners
+save_stage route
