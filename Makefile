@@ -5,6 +5,7 @@ include flow/backend.mk
 include tools/equiv.mk
 include tests/netlist/netlist.mk
 include flow/handoff.mk
+include scripts/checks.mk
 -include model/model.mk
 
 SIGNOFF := signoff

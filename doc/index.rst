@@ -16,6 +16,7 @@ core, built in ASAP7 for 1.1 GHz as four identical partitions under a top level.
    flow
    verification
    netlist_sims
+   flat_timing
    design_review
    integration
    handoff
