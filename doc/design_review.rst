@@ -134,9 +134,12 @@ A second reading of the plan found five more cases.
      - A flat timing run at mixed corners (top fast with partitions slow, and the
        reverse) in the project's flat-timing script, with 50 ps of skew kept in the
        boundary budgets.
-     - Not built yet, since flat timing comes with the routed levels. The rule is
-       written in *Elko-ORF plan*, section Clocks. Signoff's ``slack`` check times
-       each level alone and cannot see this case.
+     - Shown, not yet fixed. ``make flat-mixed`` (*Elko-ORF flat timing*) times the
+       boundary with the top at FF and the partitions at SS: on the placed top and the
+       routed partition, hold misses by 20.9 ps on 781 paths into the instruction
+       queue, and by 10.3 ps on 4 paths in the reverse case, with at least 348 ps of
+       setup to spare. The top's hold repair must take these paths with that margin.
+       Signoff's ``slack`` check times each level alone and cannot see this case.
    * - S2
      - With collectors dispatching out of order, a later load could overtake an
        earlier store to the same address on the load-store port.
