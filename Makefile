@@ -12,12 +12,13 @@ SIGNOFF := signoff
 LEVELS := orf_part elko_orf
 FMA_VECTORS ?= 50000
 
-.PHONY: netlist-sims ci units bench bench-four-state function early check-floorplan check-flow flow
+.PHONY: equivalence netlist-sims ci units bench bench-four-state function early check-floorplan check-flow flow
 
-# The flow's last stage in CI
-LAST_STAGE ?= repair
+# The last stage that CI reaches at each level: the partition routes, the top places
+LAST_STAGE_orf_part := final
+LAST_STAGE_elko_orf := repair
 
-ci: units bench function flow check-flow early check-floorplan equiv netlist-sims
+ci: units bench function flow check-flow early check-floorplan equivalence netlist-sims
 
 # The project's own netlist simulations
 netlist-sims: scan-shift reset-x power-cycle
@@ -42,18 +43,27 @@ function-%:
 	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/$*.function
 
 # The layout flow at full size, as far as it goes
-flow: $(LEVELS)
+flow: $(foreach l,$(LEVELS),$(l)-$(LAST_STAGE_$(l)))
 
 # Constraints and taps on each placed level
 early: $(foreach l,$(LEVELS),early-$(l))
 
-early-%: %
-	$(SIGNOFF) run signoff/$*.toml --early $(BUILD)/$*/$(LAST_STAGE).def --out $(BUILD)/signoff/$*.early
+early-%: %-repair
+	$(SIGNOFF) run signoff/$*.toml --early $(BUILD)/$*/repair.def --out $(BUILD)/signoff/$*.early
 
 check-floorplan: $(foreach l,$(LEVELS),$(l)-check)
 
-# Slack of each level's last stage, held against signoff/pending
+# Slack and router violations of each level's last stage, held against signoff/pending,
+# and the equivalence of its netlist with the RTL
+define level_checks
+check-flow-$(1): $(1)-$(LAST_STAGE_$(1))
+	python3 scripts/check_flow.py $(1) $(LAST_STAGE_$(1))
+
+equivalence-$(1): $(1)-$(LAST_STAGE_$(1))
+	$$(MAKE) equiv-$(1) EQUIV_STAGE=$(LAST_STAGE_$(1))
+endef
+$(foreach l,$(LEVELS),$(eval $(call level_checks,$(l))))
+
 check-flow: $(foreach l,$(LEVELS),check-flow-$(l))
 
-check-flow-%: %
-	python3 scripts/check_flow.py $* $(LAST_STAGE)
+equivalence: $(foreach l,$(LEVELS),equivalence-$(l))

@@ -3,10 +3,12 @@
 
 Usage: check_flow.py LEVEL STAGE [BUILD]
 
-Reads BUILD/LEVEL/STAGE.log for the stage line that the flow prints
-('stage STAGE: ... WNS x ps, TNS y ps'), BUILD/LEVEL/STAGE_hold.txt for the worst
-hold path, and, where the stage reports them, the router's violation count and the
-number of unrouted nets. A missing file or line fails.
+Reads BUILD/LEVEL/STAGE.log. After the clock tree the back end prints a line for each
+corner ('stage NAME CORNER: setup WNS a TNS b, hold WNS c TNS d ps'), and the last
+such line of each corner is judged. Before it, the stage line ('stage STAGE: ... WNS x
+ps, TNS y ps') gives setup at SS and BUILD/LEVEL/STAGE_hold.txt the worst hold path.
+From routing on, the router's last violation count in route.log is judged too. A
+missing file or line fails.
 """
 
 import pathlib
@@ -45,6 +47,22 @@ def main():
         print(f"{verdict:5} {key}: {text}")
 
     log = build / level / f"{stage}.log"
+    corners = {}
+    if log.exists():
+        pattern = r"^stage \S+ (\w+): setup WNS (-?[\d.]+) TNS (-?[\d.]+), hold WNS (-?[\d.]+) TNS (-?[\d.]+) ps"
+        for corner, *figures in re.findall(pattern, log.read_text(errors="replace"), re.M):
+            corners[corner] = [float(x) for x in figures]
+    if corners:
+        for corner, (wns, tns, hold, hold_tns) in sorted(corners.items()):
+            judge(f"setup.{corner}", wns >= 0, f"WNS {wns} ps, TNS {tns} ps")
+            judge(f"hold.{corner}", hold >= 0, f"WNS {hold} ps, TNS {hold_tns} ps")
+        route = build / level / "route.log"
+        found = re.findall(r"Number of violations = (\d+)", route.read_text()) if route.exists() else []
+        if not found:
+            judge("drc", False, f"no violation count in {route}")
+        else:
+            judge("drc", int(found[-1]) == 0, f"{found[-1]} router violations")
+        return finish(level, stage, results)
     if not log.exists():
         judge("setup", False, f"{log} is missing")
     else:
@@ -73,6 +91,10 @@ def main():
             slack = float(found.group(1))
             judge("hold", slack >= 0, f"worst hold slack {slack} ps")
 
+    return finish(level, stage, results)
+
+
+def finish(level, stage, results):
     failed = results.count("FAIL")
     print(f"check_flow {level} {stage}: {results.count('PASS')} passed, {failed} failed, "
           f"{results.count('OPEN')} pending")
