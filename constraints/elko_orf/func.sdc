@@ -11,6 +11,3 @@ source constraints/elko_orf/interface.sdc
 
 # Functional mode: the tester holds scan_en at 0 as well, so the chains are timed in shift.
 set_case_analysis 0 [get_ports scan_en]
-# The scan outputs carry each chain's last flop through an AND with scan_mode, and only
-# the tester reads them, in shift, so their paths need no setup check here.
-set_false_path -setup -to [get_ports {scan_out[*]}]

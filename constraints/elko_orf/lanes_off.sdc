@@ -14,6 +14,3 @@ source constraints/elko_orf/interface.sdc
 
 # Lanes off: scan_en is 0, as in functional mode.
 set_case_analysis 0 [get_ports scan_en]
-# The scan outputs carry each chain's last flop through an AND with scan_mode, and only
-# the tester reads them, in shift, so their paths need no setup check here.
-set_false_path -setup -to [get_ports {scan_out[*]}]
