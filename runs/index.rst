@@ -86,3 +86,14 @@ the stage did not measure the figure.
      - 0
      - 6,413
      - :doc:`part-route-1`
+   * - part-signoff-1
+     - ``orf_part``
+     - 2ba984b
+     - whole sign-off, SIGNOFF PASS
+     - +33.4
+     - 0
+     - +7.5 (FF)
+     - 0
+     - 0
+     - 6,343
+     - :doc:`part-signoff-1`

@@ -16,8 +16,9 @@ along the north edge, each with its two SRAM columns, over the strip that holds 
 top's logic and its four SRAMs. The dark square at the north-east corner is the sensor
 keep-out.
 
-**The design is not signed off.** Both levels are placed at full size; clock trees,
-routing and the sign-off runs are under way, and every open item is listed below.
+**The design is not signed off.** The partition is routed and signs off (SIGNOFF PASS
+in run part-signoff-1). The top is placed at full size; its clock tree, routing and
+sign-off run are under way, and every open item is listed below.
 
 ## Targets
 
@@ -32,11 +33,11 @@ routing and the sign-off runs are under way, and every open item is listed below
 | outline | about 1.4:1, long side east-west | 390 x 274 um, 1.42:1 | top-place-1 |
 | partition utilization | 63% | 63.3% | part-place-1 |
 | channels between partitions | at most 12 um | 10 um | top-place-1 |
-| routing layers | partitions M6, top M7 | placed within them; not routed yet | |
+| routing layers | partitions M6, top M7 | partition routed on M2 to M6; top not routed yet | part-signoff-1 |
 | SLVT share | at most 25% of cells | 11.6% partition, 3.2% top | part-place-1, top-place-1 |
-| static IR drop per rail at 1.25 x peak | 3% (2.25% top, 0.75% partition) | not measured yet | |
+| static IR drop per rail at 1.25 x peak | 3% (2.25% top, 0.75% partition) | partition 0.54% at workload power against its 0.6%; top not measured yet | part-signoff-1 |
 | power cycle on the final netlist, partition outputs unknown | no top output unknown | 10 of 10 checks pass on the placed netlists (`make power-cycle`); final netlists not yet routed | top-place-3 |
-| sign-off at both levels | SIGNOFF PASS | not signed off; lock, design, bench and mutants pass at both levels (partition 30 of 30 and 20 of 20, top 28 of 30 and 20 of 20), coverage 100% of lines and branches | e41703d |
+| sign-off at both levels | SIGNOFF PASS | partition: SIGNOFF PASS (part-signoff-1, 2ba984b); top: not signed off; lock, design, bench and mutants pass at both levels (partition 30 of 30 and 20 of 20, top 28 of 30 and 20 of 20), coverage 100% of lines and branches | e41703d |
 
 ## Using it
 
