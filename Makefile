@@ -36,11 +36,12 @@ bench:
 bench-four-state:
 	FOUR_STATE_SIM="$(FOUR_STATE_SIM)" tests/bench/run --four-state
 
-# Sign-off's function checks of each level, each in its own folder
+# Sign-off's function checks of each level, each in its own folder; coverage since the
+# RTL freeze
 function: $(foreach l,$(LEVELS),function-$(l))
 
 function-%:
-	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/$*.function
+	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/$*.function
 
 # The layout flow at full size, as far as it goes
 flow: $(foreach l,$(LEVELS),$(l)-$(LAST_STAGE_$(l)))

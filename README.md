@@ -39,6 +39,12 @@ sign-off run are under way, and every open item is listed below.
 | power cycle on the final netlist, partition outputs unknown | no top output unknown | 10 of 10 checks pass on the placed netlists (`make power-cycle`); final netlists not yet routed | top-place-3 |
 | sign-off at both levels | SIGNOFF PASS | partition: SIGNOFF PASS (part-signoff-1, 2ba984b); top: not signed off; lock, design, bench and mutants pass at both levels (partition 30 of 30 and 20 of 20, top 28 of 30 and 20 of 20), coverage 100% of lines and branches | e41703d |
 
+## RTL freeze
+
+The RTL is frozen at commit e7fc017, the last commit that changed `rtl/`. From there
+on, CI also holds both levels to sign-off's coverage bars, and an RTL change needs a
+reason from a report, a review finding or a failing test, given in its commit.
+
 ## Using it
 
 The tools that the project needs are the sign-off command `signoff`, the synthesis,
@@ -49,7 +55,7 @@ runs, is
     make ci
 
 It runs the unit tests, the top-level testbench, sign-off's function checks (lock,
-design, bench, mutants) at both levels, the layout flow of both levels at full size to
+design, bench, coverage, mutants) at both levels, the layout flow of both levels at full size to
 a placed database, sign-off's early checks on each placed level, the floorplan and scan
 checks, and the equivalence of each placed netlist with the RTL. `make model` runs the
 Murphi model outside CI. The flow writes everything under `build/`.
