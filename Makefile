@@ -12,7 +12,7 @@ SIGNOFF := signoff
 LEVELS := orf_part elko_orf
 FMA_VECTORS ?= 50000
 
-.PHONY: equivalence netlist-sims ci units bench bench-four-state function early check-floorplan check-flow flow
+.PHONY: signoff equivalence netlist-sims ci units bench bench-four-state function early check-floorplan check-flow flow
 
 # The last stage that CI reaches at each level: the partition routes, the top places
 LAST_STAGE_orf_part := final
@@ -68,3 +68,17 @@ $(foreach l,$(LEVELS),$(eval $(call level_checks,$(l))))
 check-flow: $(foreach l,$(LEVELS),check-flow-$(l))
 
 equivalence: $(foreach l,$(LEVELS),equivalence-$(l))
+
+# Every level from a clean checkout to its last stage, then the whole sign-off of each
+# level (the partition first, since the top's levels check reads its run) and the
+# project's own scripts. Outside CI: it takes about an hour.
+SIGNOFF_STAGE_orf_part := gds
+SIGNOFF_STAGE_elko_orf := repair
+
+signoff: $(foreach l,$(LEVELS),signoff-$(l)) netlist-sims flat-timing flat-mixed check-vt
+
+signoff-orf_part: orf_part-$(SIGNOFF_STAGE_orf_part)
+	nice $(SIGNOFF) run signoff/orf_part.toml
+
+signoff-elko_orf: elko_orf-$(SIGNOFF_STAGE_elko_orf) signoff-orf_part
+	nice $(SIGNOFF) run signoff/elko_orf.toml
