@@ -65,6 +65,7 @@ Running it
    make -f flow/flow.mk orf_part-check      # floorplan and scan targets on the placed database
    make -f flow/flow.mk elko_orf            # the partition through its views, then the top
    make -f flow/flow.mk elko_orf-picture    # build/elko_orf/elko_orf.png of the placed top
+   make -f flow/backend.mk elko_orf-gds     # both levels to GDS, the top on the routed partition's views
 
 A block has four files of its own in ``flow/BLOCK/``. ``setup.tcl`` holds the settings in
 sections named after the stages (``## Floorplan`` and so on), ``floorplan.tcl`` places the
@@ -125,18 +126,31 @@ clusters, each centred on the mean of its targets, so every lane bus stays under
 Partition views
 ---------------
 
-After repair the partition writes ``build/orf_part/views/``: an abstract
+The partition writes ``build/orf_part/views/``: an abstract
 (``orf_part.lef``) and a Liberty model for each of ``SS``, ``TT`` and ``FF``
 (``orf_part_SS.lib`` and so on). Each corner is written in a session of its own, because a
 model written with several corners loaded takes the slow clock-to-output at every corner.
 The ports' ``set_driving_cell`` lines are muted while the constraints are read, or the
-slow corner's BUFx4 would be counted into every arc. The models come from the placed
-database with ideal clocks for now, so the ``clk`` pin carries the whole unbuffered clock
-net (3.2 pF) and no insertion delay. They move to the routed database with the back end.
+slow corner's BUFx4 would be counted into every arc.
+
+The stage that the views come from is ``VIEWS_FROM`` in ``flow/flow.mk``. When a target
+of the top's back end is asked for (``elko_orf-cts`` to ``elko_orf-gds``) it is the
+partition's routed database (``final``), and otherwise the placed one (``repair``), which
+is as far as CI goes. From the routed database the clocks are propagated through the
+partition's own tree on extracted wires, so the ``clk`` pin carries the tree's insertion
+delay (a ``max_clock_tree_path`` of 195 to 251 ps at SS, by input slew) and every
+clock-to-output and setup time includes it. From the placed database the clocks are
+ideal, the ``clk`` pin carries the whole unbuffered clock net (3.2 pF) and the models
+have no insertion delay. Both sets are written to the same folder, which the top's
+sign-off configuration names, so a placement-only target of the top (``elko_orf``,
+``elko_orf-check``) puts the placed views back and synthesizes and places the top again.
+Run ``elko_orf-gds`` once more before the top's sign-off, which then rewrites the routed
+views and, since every stage is deterministic, the same layout.
 
 The abstract is 90 x 216 um with its 450 signal pins on the south edge on M5 and ``VDD``
-and ``VSS`` on M6. Its obstructions follow the shapes on M1 to M6, and on M7 it holds only
-the reserved square at the north-east corner, so the top can run M7 over the rest.
+and ``VSS`` on M6. Its obstructions follow the shapes on M1 to M6 (the routed wires, when
+it comes from the routed database), and on M7 it holds only the reserved square at the
+north-east corner, so the top can run M7 over the rest.
 
 Top floorplan
 -------------
@@ -159,7 +173,7 @@ strip. The channels carry placement blockages as well.
    * - item
      - value
    * - die
-     - 390 x 274 um, partitions at (100p, 58) um in R0
+     - 390 x 274 um, partitions at (100p, 58) um in R0, x snapped to the M5 pitch
    * - uniform SRAMs
      - ``fakeram7_256x32`` side by side from x = 14 um, tops 2 um below the strip's edge, mirrored (pins east)
    * - load-return SRAMs
@@ -180,6 +194,18 @@ strip. The channels carry placement blockages as well.
 The SRAM that holds the slices of partitions 0 and 1 is found by a search back from its
 ``wd_in[0]`` to the ``lr_data`` bit that it stores. Bit b puts it under the channel
 between partitions 2(b/256) and 2(b/256)+1.
+
+Every SRAM is then moved down by less than one M4 pitch, so that its pins, which lie on
+a 48 nm grid from the macro's origin, fall on the M4 tracks. Without that the router
+found no access to any of the 1,192 SRAM pins, as in the partition.
+
+The partitions' pins lie on their own M5 tracks, which meet the top's only where a
+partition stands on a whole number of M5 pitches (48 nm). At x = 100 and 200 um the pins
+of ``u_part1`` and ``u_part2`` fell 16 and 32 nm off the top's tracks, and the router
+reached them through vias into the thin gap between the pin row and the partition's own
+shapes, leaving 300 to 600 spacing faults on M4, M6 and V6 that it could not mend. Each
+partition's x is therefore snapped to the M5 pitch, which puts ``u_part1`` at 99.984 um
+and ``u_part2`` at 200.016 um, and the channels are 9.98 to 10.03 um wide.
 
 Each partition's slices are found from the netlist and kept in a region under it: the
 cells that read its outputs (the clamps), and the cells that serve only one of its
@@ -215,11 +241,11 @@ only, so the strip's grid and the partitions' grids stop at the strip's edge.
      - ``VDD``, ``VSS``
    * - strip
      - M7, M8, M9
-     - 0.544, 10.8; 1.6, 20; 1.6, 25
+     - 0.544, 10.8; 1.8, 6; 1.6, 12.5
      - ``VDD``, ``VSS``
    * - each partition
      - M7, M8, M9
-     - 0.544, 10.8; 1.6, 20; 1.6, 25
+     - 0.544, 10.8; 1.8, 6; 1.6, 12.5
      - ``VDD_GPU``, ``VSS``
 
 M7 lands on the partitions' M6 pins. The cut pitches are 0.078 um from M5 to M6 and from
@@ -228,8 +254,24 @@ grid is built, the partitions' M8 straps are joined across the channels (``VDD_G
 ``VSS``), and ``VSS`` alone is joined on M9 across the strip's edge, because the shared
 ground must be joined in metal. The M9 straps of the strip and of the partitions are
 aligned for that. Supply pins are kept on M9 only, where the bumps land. The grid passes
-``check_power_grid`` on all three nets. Its widths and pitches are first guesses until the
-IR drop is computed from the bump positions.
+``check_power_grid`` on all three nets.
+
+The pitch of M8 and M9 comes from the bumps. They stand on a 50 um grid at
+x = 20 + 50i um (i from 0 to 7) and y = 29 + 50j um (j from 0 to 4), which puts two
+columns over each partition and none over a channel, one row along the middle of the
+strip and four over the partitions, and none on the keep-out. The strip's row carries
+``VDD`` where i is even and ``VSS`` where it is odd, and the rows over the partitions
+carry ``VDD_GPU`` where i + j is even and ``VSS`` where it is odd, so each partition has
+four bumps of each. A bump's net alternates along a column, so every column needs a
+strap of each net under its pad. With both nets every 12.5 um on M9, any 16 um pad
+covers one strap of its own net, and the sign-off feeds each bump at three points along
+that strap. The first grid, with each net every 25 um, left half of the bumps over no
+strap of their net. M8 carries the current sideways, and in the strip a bump of each net
+stands only every 100 um. With M8 at 1.6 um every 10 um the drop on ``VSS`` at the
+strip's west end was 2.03%, over the top's 1.8%, so each net now has a 1.8 um M8 strap
+every 6 um. That keeps 1.2 um between straps, over the 1 um that wide M8 needs, and both
+layers stay under their 2 um limit. The drop that the sign-off reads on this grid is in
+the run record *top-route-1*.
 
 Power grid
 ----------
@@ -407,3 +449,49 @@ the west pins.
 The scan outputs and ``scan_en`` were the worst paths before the functional modes set
 ``scan_en`` to 0 and dropped the setup check of ``scan_out``, which only the tester reads
 in shift.
+
+Top back end
+------------
+
+The top's back end runs the same stages as the partition (``flow/backend.mk``): clock
+tree and repair at SS and FF, global and detailed routing, filler, the final database
+and DEF, and the GDS. ``make -f flow/backend.mk elko_orf-gds`` builds both levels from a
+clean build folder. It asks for the routed partition first, writes the partition's views
+from that database, and then synthesizes and places the top against them. Its settings
+are in ``flow/elko_orf/clock.tcl`` and ``flow/elko_orf/eco.tcl``.
+
+The tree is balanced against the partitions' own insertion delay, which their models
+carry on the ``clk`` pin (``max_clock_tree_path``). The four clock gates under the
+partitions are reached first, about 310 ps before the last register at SS, so that a
+partition's flops and the top's registers see the same edge. The top's registers
+therefore sit up to 430 ps down their tree at SS, against about 190 ps to a
+partition's clock pin. The SRAMs' clock pins are taken off the net while the tree is
+built and hung on the register tree after it, each behind a buffer of its own.
+
+Hold is repaired with a window of 58 ps at the partitions' clock pins instead of the
+8 ps of the constraints. The extra 50 ps stand for the skew between the logic rail and
+the GPU rail (*Elko-ORF plan*, section Clocks), which a run with both levels at one
+corner cannot show. The window is set by the flow alone (``boundary_hold_skew`` in
+``clock.tcl``), so the sign-off still times those paths with 8 ps. Every other path is
+repaired to 10 ps of hold margin.
+
+The tree stage puts a buffer on every output that ``buffer_ports`` leaves out because it
+is constant in the functional mode. At the top these are the 18 scan outputs behind
+their AND with ``scan_mode``, which switch in shift.
+
+The top routes on M2 to M7 and keeps M8 and M9 for the supply straps. The same share of
+tracks is held back as in the partition, and 0.2 on M7. After global routing the top
+also runs ``repair_design`` with 40% of the slew limit in hand (``route_slew_margin``),
+because timing repair leaves alone the nets that no timed path crosses. The inverted
+``scan_mode`` net had 0.53 ns of slew with no repair, 0.45 ns with no margin and still
+0.38 ns with this one, against a limit of 0.32 ns, so it is still open. Filler is
+``FILLER`` and ``FILLERxp5`` in each flavour, and the final stage checks all three supply
+nets and the router's rules again before it writes the database. M8 and M9 get the
+extraction rules' resistance there (``upper_layer_resistance``), since the platform
+gives them none and the power grid analysis stops without it. The GDS takes the kit's cells, leaves
+the fakerams as empty cells drawn by their LEF pins, and takes ``orf_part`` from
+``build/orf_part/final.gds``. Cells that are already in the top are kept when that file
+is read in, so the partition's instances land on the same kit cells as the top's, and no
+cell is renamed. The GDS is written without time stamps, so the same layout always gives
+the same file and a change downstream is seen by its content.
+

@@ -32,8 +32,9 @@ $(BUILD)/$(1)/route.stamp: $(BUILD)/$(1)/cts.stamp FORCE
 $(BUILD)/$(1)/final.stamp: $(BUILD)/$(1)/route.stamp FORCE
 	$$(call update_stamp,$$< flow/scripts/final.tcl $$($(1)_SDC) $$(BACKEND_COMMON),$$(call settings_section,$(1),eco,Final))
 
-$(BUILD)/$(1)/gds.stamp: $(BUILD)/$(1)/final.stamp FORCE
-	$$(call update_stamp,$$< flow/scripts/gds.py flow/lib/platform.tcl,true)
+# A parent's GDS takes in the GDS of each level below, so it waits for their back end.
+$(BUILD)/$(1)/gds.stamp: $(BUILD)/$(1)/final.stamp $(foreach b,$($(1)_BELOW),$(BUILD)/$(b)/final.gds) FORCE
+	$$(call update_stamp,$$< flow/scripts/gds.py flow/lib/platform.tcl $(foreach b,$($(1)_BELOW),$(BUILD)/$(b)/final.gds),true)
 
 $(BUILD)/$(1)/cts.odb: $(BUILD)/$(1)/repair.odb
 $(BUILD)/$(1)/route.odb: $(BUILD)/$(1)/cts.odb

@@ -13,7 +13,13 @@ BUILD := build
 HARDENED := orf_part
 elko_orf_BELOW := orf_part
 VIEW_CORNERS := SS TT FF
-VIEWS_FROM := repair
+
+# A parent's back end needs the views of the routed level, with its clock tree and real
+# obstructions. Everything else, CI included, stops at placement and takes the placed
+# views, so the level below need not be routed for it.
+PARENTS := $(foreach b,$(BLOCKS),$(if $($(b)_BELOW),$(b)))
+PARENT_BACKEND_GOALS := $(foreach b,$(PARENTS),$(b)-cts $(b)-route $(b)-final $(b)-gds)
+VIEWS_FROM ?= $(if $(filter $(PARENT_BACKEND_GOALS),$(MAKECMDGOALS)),final,repair)
 
 # Pictures come from OpenROAD itself, since the layout tool draws none
 PICTURE := openroad -exit -no_init -no_splash -threads $(THREADS)

@@ -97,3 +97,14 @@ the stage did not measure the figure.
      - 0
      - 6,343
      - :doc:`part-signoff-1`
+   * - top-route-1
+     - ``elko_orf``
+     - 5bb8409 and the flow of the next commit
+     - final database, GDS, whole sign-off
+     - +13.8
+     - 0
+     - +8.0 (FF)
+     - 0
+     - 0 (router), 14 (sign-off's checker)
+     - 3,538
+     - :doc:`top-route-1`

@@ -9,15 +9,18 @@ set clock_max_skew 30
 set clock_max_slew 60
 
 # The SRAMs' clock pins hang on the register tree after it is built, as in the partitions.
-# The partitions' clock pins sit behind their clock gates, and the top's registers are
-# balanced against the insertion delay that the partitions' timing views give.
+# The partitions' clock pins sit behind their clock gates. Their timing views carry the
+# insertion delay of their own trees, which the tree builder balances the top's
+# registers against.
 set clock_detached_masters {fakeram7_256x32 fakeram7_64x256}
 set clock_macro_pin clk
 
 ## Repair after the tree
 set timing_corners {SS FF}
 set tree_setup_margin 10
-# Short paths from registers under a partition into it (the load-return slice, lsu_pop and
-# the scan chains) get the 8 ps of hold uncertainty plus 50 ps for the skew between the
-# two rails.
-set hold_margin 58
+set hold_margin 10
+# Short paths from the strip into a partition (the load-return slice, lsu_pop and the scan
+# chains) are repaired with 50 ps more hold uncertainty at its clock pin, for the skew
+# between the two rails.
+set hold_uncertainty 8
+set boundary_hold_skew 50

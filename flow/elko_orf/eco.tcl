@@ -1,5 +1,26 @@
-# elko_orf ECOs on the frozen database
+# elko_orf settings after the clock tree: routing, fill and ECOs
 
+## Routing
+# Share of each layer's tracks that global routing keeps back for detailed routing. M7
+# is the top's own layer over the partitions, between the straps.
+set route_adjustments {M2 0.5 M3 0.3 M4 0.2 M5 0.2 M6 0.2 M7 0.2}
+set route_setup_margin 5
+set route_hold_margin 5
+set route_rounds 3
+# An INVx1 in the strip drove 140 um of wire at 0.53 ns of slew on a net that no timed
+# path crosses (scan_mode, inverted), so only repair_design mends it. With the global
+# routes' estimate alone it still read 0.45 ns once routed, so the repair keeps 40% of
+# the limit in hand.
+set route_slew_margin 40
+
+## Final
+set fill_masters {FILLER FILLERxp5}
+set report_corners {SS FF TT}
+# The platform gives M8 and M9 no resistance, which stops the power grid analysis. These
+# are the extraction rules' values, in the platform's kilohm per um.
+set upper_layer_resistance {M8 8.4e-3 M9 8.9e-3}
+
+## ECO
 # An ECO starts from the routed database and leaves the frozen RTL and scripts alone.
 # Its edits go in a script of their own, followed by an incremental global route,
 # detailed routing of the touched nets and extraction. The partitions are fixed macros

@@ -13,17 +13,21 @@ set core_y1 [expr {$core_y0 + floor(($strip_height - $core_y0) / $row_height) * 
 # die's edges, outside the core, which their own margin already keeps clear, so they are
 # placed in the database rather than by the macro placer. The channels between them take
 # no top cells.
+# Each partition's pins lie on its own M5 tracks, which meet the top's only where the
+# partition stands on a whole number of M5 pitches. At 100 and 200 um they fell 16 and
+# 32 nm off, and the router reached them through vias inside the partition, with
+# hundreds of faults, so u_part1 and u_part2 move by up to 32 nm.
 set partitions [instances_of $partition]
 set pitch [expr {$partition_width + $partition_gap}]
+lassign [tracks_of M5] track_origin track_step
 foreach inst $partitions {
     set index [lsearch $partitions $inst]
     $inst setOrient R0
-    $inst setLocation [microns [expr {$index * $pitch}]] [microns $strip_height]
+    $inst setLocation [microns [snap [expr {$index * $pitch}] 0 $track_step]] [microns $strip_height]
     $inst setPlacementStatus FIRM
     if {$index > 0} {
-        set x [expr {$index * $pitch - $partition_gap}]
-        odb::dbBlockage_create [block] [microns $x] [microns $strip_height] \
-            [microns [expr {$x + $partition_gap}]] [microns $die_height]
+        set west [[[lindex $partitions [expr {$index - 1}]] getBBox] xMax]
+        odb::dbBlockage_create [block] $west [microns $strip_height] [[$inst getBBox] xMin] [microns $die_height]
     }
 }
 
@@ -72,6 +76,20 @@ foreach ram [instances_of $lr_ram] {
     set y [snap [expr {$ram_top - [$master getHeight] / $dbu}] $core_y0 $row_height]
     place_macro -macro_name [$ram getName] -location [list $x $y] \
         -orientation [expr {$centre < $middle ? "MY" : "R0"}] -exact
+    $ram setPlacementStatus FIRM
+}
+
+# The SRAMs stand on the rows, but their pins lie on a 48 nm grid from each macro's
+# origin. Each moves down onto the M4 tracks, or the router finds no access to its pins.
+set grid [[block] findTrackGrid [[ord::get_db_tech] findLayer M4]]
+lassign [$grid getGridY] first second
+set track_pitch [expr {$second - $first}]
+foreach ram [instances_of [list $ureg_ram $lr_ram]] {
+    set pin_box [[[$ram getMaster] findMTerm clk] getBBox]
+    set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    lassign [$ram getLocation] x y
+    $ram setPlacementStatus PLACED
+    $ram setLocation $x [expr {$y - ($y + $pin_y - $first) % $track_pitch}]
     $ram setPlacementStatus FIRM
 }
 

@@ -51,8 +51,8 @@ set supply_pin_layer M9
 set macro_supply_layer M4
 set partition_pin_layer M6
 set strap_partition {M7 0.544 10.8 2.0}
-set strap_upper_h {M8 1.6 20.0 4.0}
-set strap_upper_v {M9 1.6 25.0 8.0}
+set strap_upper_h {M8 1.8 6.0 2.0}
+set strap_upper_v {M9 1.6 12.5 4.0}
 set grid_cut_pitch {{M5 M6} 0.078 {M6 M7} 0.078 {M8 M9} 0.114}
 
 ## Scan

@@ -2,7 +2,8 @@
 source flow/lib/flow.tcl
 source $::env(BLOCK_DIR)/clock.tcl
 
-# Every corner reads every flavour; the fakerams' one typical view serves them all
+# Every corner reads every flavour; the fakerams' one typical view serves them all, and a
+# hardened level below has a model of its own for each corner
 proc read_corner_views {corners} {
     define_corners {*}$corners
     read_lef $::tech_lef
@@ -19,7 +20,7 @@ proc read_corner_views {corners} {
             }
         }
         foreach macro $::macros {
-            read_liberty -corner $corner [macro_lib $macro]
+            read_liberty -corner $corner [macro_lib $macro $corner]
         }
     }
 }
@@ -34,6 +35,16 @@ proc read_tree_constraints {tree_built} {
     set_wire_rc -clock -layer $::clock_wire_layer
     if {$tree_built} {
         set_propagated_clock [all_clocks]
+    }
+
+    # The partitions run from a rail of their own, whose clock can come up to the
+    # boundary skew late against the top's. Paths into a partition are repaired with that
+    # much more hold uncertainty at its clock pin, which the sign-off does not ask for.
+    if {[info exists ::boundary_hold_skew]} {
+        foreach inst [instances_of $::partition] {
+            set_clock_uncertainty -hold [expr {$::hold_uncertainty + $::boundary_hold_skew}] \
+                [get_pins [$inst getName]/$::clock_macro_pin]
+        }
     }
 }
 
@@ -158,7 +169,10 @@ proc report_tree {stage corner file} {
     set handle [open $file a]
     puts $handle "$stage $corner\n$text"
     close $handle
-    if {[regexp {([\d.-]+)\s+([\d.-]+) latency\s+([\d.-]+) skew} $text -> early late spread]} {
-        puts "stage $stage $corner: clock latency $early to $late ps, spread $spread ps"
+    foreach section [lrange [split [string map {"Clock " \x01} $latency] \x01] 1 end] {
+        set clock [lindex $section 0]
+        if {[regexp {([\d.-]+)\s+([\d.-]+) latency\s+([\d.-]+) skew} $section -> early late spread]} {
+            puts "stage $stage $corner: $clock latency $early to $late ps, spread $spread ps"
+        }
     }
 }

@@ -11,6 +11,20 @@ plain_instance_names
 # Every port that switches needs a buffer of its own, and placement left some ports
 # straight on logic or on a register.
 buffer_ports -inputs -outputs
+
+# buffer_ports leaves out outputs that are constant in the functional mode, such as the
+# top's scan outputs behind their AND with scan_mode, but those switch in shift.
+foreach bterm [[block] getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "OUTPUT" || $net eq "NULL"} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set master [[$driver getInst] getMaster]
+    if {[$master getType] ne "CORE" || [string match {BUF*} [$master getName]] || [string match {TIE*} [$master getName]]} continue
+    set buffer [insert_buffer -buffer_cell $scan_buffer -net [$net getName] \
+        -buffer_name [string map {[ _ ] {}} [$bterm getName]]_port_buffer -net_name port_net]
+    set_dont_touch $buffer
+}
 detailed_placement
 
 # Tree

@@ -16,8 +16,14 @@ global_connect
 check_placement
 
 # Checks
-check_power_grid -net $supply_net
-check_power_grid -net $ground_net
+if {[info exists upper_layer_resistance]} {
+    foreach {layer resistance} $upper_layer_resistance {
+        set_layer_rc -layer $layer -resistance $resistance
+    }
+}
+foreach net [list $supply_net $ground_net {*}[expr {[info exists partition_supply] ? $partition_supply : ""}]] {
+    check_power_grid -net $net
+}
 detailed_route -check_only -output_drc $build_dir/final_drc.rpt
 
 # The database and DEF go out before extraction, which drops the router's patches.
