@@ -17,14 +17,15 @@ top's logic and its four SRAMs. The dark square at the north-east corner is the 
 keep-out.
 
 **The design is not signed off.** The partition is routed and signs off (SIGNOFF PASS
-in run part-signoff-1). The top is placed at full size; its clock tree, routing and
-sign-off run are under way, and every open item is listed below.
+in run part-signoff-1). The top is routed with a merged GDS and meets setup and hold at
+every corner, but its sign-off still fails on IR drop and a few layout items, which
+stand in `signoff/pending` with their figures.
 
 ## Targets
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| main clock at SS, 0.63 V, 100 C, 5% OCV, 27 ps setup uncertainty | 909 ps | placed WNS +29.4 ps partition, +77.9 ps top, ideal clocks | part-place-2 869ef8a, top-place-3 e7fc017 |
+| main clock at SS, 0.63 V, 100 C, 5% OCV, 27 ps setup uncertainty | 909 ps | routed and extracted: partition setup +33.4 ps at SS, hold +7.5 ps at FF; top setup +13.8 ps at SS, hold +8.0 ps at FF | part-signoff-1 2ba984b, top-route-1 b4936f5 |
 | sustained throughput | at least 0.9 operations per cycle | 0.981 (bench run `workload`) | 05f770e |
 | operation to FMA inputs | within 7 cycles of its port register | 4 or 5 edges, at most 7 with its own conflicts (bench run `latency`) | 05f770e |
 | dependent issue after its producer's result | the cycle after the result is written | 6 edges between dependent issues (bench run `directed`) | 05f770e |
@@ -33,9 +34,9 @@ sign-off run are under way, and every open item is listed below.
 | outline | about 1.4:1, long side east-west | 390 x 274 um, 1.42:1 | top-place-1 |
 | partition utilization | 63% | 63.3% | part-place-1 |
 | channels between partitions | at most 12 um | 10 um | top-place-1 |
-| routing layers | partitions M6, top M7 | partition routed on M2 to M6; top not routed yet | part-signoff-1 |
+| routing layers | partitions M6, top M7 | partition routed on M2 to M6, top on M2 to M7, no router violation | part-signoff-1, top-route-1 |
 | SLVT share | at most 25% of cells | 11.6% partition, 3.2% top | part-place-1, top-place-1 |
-| static IR drop per rail at 1.25 x peak | 3% (2.25% top, 0.75% partition) | partition 0.54% at workload power against its 0.6%; top not measured yet | part-signoff-1 |
+| static IR drop per rail at 1.25 x peak | 3% (2.25% top, 0.75% partition) | partition 0.54% at workload power against its 0.6%; top from the bumps: VSS 2.23% against its 1.8% (open), VDD 1.13%, VDD_GPU 1.52% | part-signoff-1, top-route-1 |
 | power cycle on the final netlist, partition outputs unknown | no top output unknown | 10 of 10 checks pass on the placed netlists (`make power-cycle`); final netlists not yet routed | top-place-3 |
 | sign-off at both levels | SIGNOFF PASS | partition: SIGNOFF PASS (part-signoff-1, 2ba984b); top: not signed off; lock, design, bench and mutants pass at both levels (partition 30 of 30 and 20 of 20, top 28 of 30 and 20 of 20), coverage 100% of lines and branches | e41703d |
 
