@@ -108,3 +108,25 @@ the stage did not measure the figure.
      - 0 (router), 14 (sign-off's checker)
      - 3,538
      - :doc:`top-route-1`
+   * - part-signoff-2
+     - ``orf_part``
+     - 31da693
+     - whole sign-off on the GDS without time stamps, SIGNOFF PASS (28 passed)
+     - +33.4
+     - 0
+     - +7.5 (FF)
+     - 0
+     - 0
+     - 6,343
+     - :doc:`top-signoff-1`
+   * - top-signoff-1
+     - ``elko_orf``
+     - 31da693
+     - whole sign-off, SIGNOFF FAIL (routing, ir, electrical; levels passed on rerun)
+     - +14.6
+     - 0
+     - +8.1 (FF)
+     - 0
+     - 14 (checker)
+     - 3,459
+     - :doc:`top-signoff-1`

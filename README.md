@@ -25,7 +25,7 @@ stand in `signoff/pending` with their figures.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| main clock at SS, 0.63 V, 100 C, 5% OCV, 27 ps setup uncertainty | 909 ps | routed and extracted: partition setup +33.4 ps at SS, hold +7.5 ps at FF; top setup +13.8 ps at SS, hold +8.0 ps at FF | part-signoff-1 2ba984b, top-route-1 b4936f5 |
+| main clock at SS, 0.63 V, 100 C, 5% OCV, 27 ps setup uncertainty | 909 ps | signed-off timing: partition setup +33.4 ps at SS, hold +7.5 ps at FF; top setup +14.6 ps, hold +8.1 ps; mixed rail corners miss hold by 7.8 ps (open) | part-signoff-1, top-signoff-1 31da693 |
 | sustained throughput | at least 0.9 operations per cycle | 0.981 (bench run `workload`) | 05f770e |
 | operation to FMA inputs | within 7 cycles of its port register | 4 or 5 edges, at most 7 with its own conflicts (bench run `latency`) | 05f770e |
 | dependent issue after its producer's result | the cycle after the result is written | 6 edges between dependent issues (bench run `directed`) | 05f770e |
@@ -38,7 +38,7 @@ stand in `signoff/pending` with their figures.
 | SLVT share | at most 25% of cells | 11.6% partition, 3.2% top | part-place-1, top-place-1 |
 | static IR drop per rail at 1.25 x peak | 3% (2.25% top, 0.75% partition) | partition 0.54% at workload power against its 0.6%; top from the bumps: VSS 2.23% against its 1.8% (open), VDD 1.13%, VDD_GPU 1.52% | part-signoff-1, top-route-1 |
 | power cycle on the final netlist, partition outputs unknown | no top output unknown | 10 of 10 checks pass on the placed netlists (`make power-cycle`); final netlists not yet routed | top-place-3 |
-| sign-off at both levels | SIGNOFF PASS | partition: SIGNOFF PASS (part-signoff-1, 2ba984b); top: not signed off; lock, design, bench and mutants pass at both levels (partition 30 of 30 and 20 of 20, top 28 of 30 and 20 of 20), coverage 100% of lines and branches | e41703d |
+| sign-off at both levels | SIGNOFF PASS | partition: SIGNOFF PASS (part-signoff-1 2ba984b, part-signoff-2 31da693); top: SIGNOFF FAIL on routing, ir and electrical, all in `signoff/pending` (top-signoff-1 31da693); lock, design, bench and mutants pass at both levels (partition 30 of 30 and 20 of 20, top 28 of 30 and 20 of 20), coverage 100% of lines and branches | e41703d |
 
 ## RTL freeze
 
