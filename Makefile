@@ -1,5 +1,8 @@
 # Elko-ORF: make ci runs what continuous integration checks; see README.md
 
+# The top is placed and routed against the routed partition's views in every target
+VIEWS_FROM := final
+
 include flow/flow.mk
 include flow/backend.mk
 include tools/equiv.mk
@@ -14,9 +17,9 @@ FMA_VECTORS ?= 50000
 
 .PHONY: signoff equivalence netlist-sims ci units bench bench-four-state function early check-floorplan check-flow flow
 
-# The last stage that CI reaches at each level: the partition routes, the top places
+# The last stage that CI reaches at each level: both route
 LAST_STAGE_orf_part := final
-LAST_STAGE_elko_orf := repair
+LAST_STAGE_elko_orf := final
 
 ci: units bench function flow check-flow early check-floorplan equivalence netlist-sims
 
@@ -73,7 +76,7 @@ equivalence: $(foreach l,$(LEVELS),equivalence-$(l))
 # level (the partition first, since the top's levels check reads its run) and the
 # project's own scripts. Outside CI: it takes about an hour.
 SIGNOFF_STAGE_orf_part := gds
-SIGNOFF_STAGE_elko_orf := repair
+SIGNOFF_STAGE_elko_orf := gds
 
 signoff: $(foreach l,$(LEVELS),signoff-$(l)) netlist-sims flat-timing flat-mixed check-vt
 
