@@ -11,8 +11,8 @@ GPU rail, which can be removed, and the top on the SoC logic rail.
 
 ![Placed top level: four partitions over the strip](doc/images/elko_orf_placed.png)
 
-The picture is the placed top level of run top-place-1 (the floorplan is unchanged in top-place-2): the four partitions in a row
-along the north edge, each with its two SRAM columns, over the strip that holds the
+The picture is the placed top level of run top-place-1 (the floorplan is unchanged
+since): the four partitions in a row along the north edge, each with its two SRAM columns, over the strip that holds the
 top's logic and its four SRAMs. The dark square at the north-east corner is the sensor
 keep-out.
 
@@ -26,19 +26,19 @@ stand in `signoff/pending` with their figures.
 | target | specification | measured | run, commit |
 |---|---|---|---|
 | main clock at SS, 0.63 V, 100 C, 5% OCV, 27 ps setup uncertainty | 909 ps | signed-off timing: partition setup +33.4 ps at SS, hold +7.5 ps at FF; top setup +14.6 ps, hold +8.1 ps; mixed rail corners miss hold by 7.8 ps (open) | part-signoff-1, top-signoff-1 31da693 |
-| sustained throughput | at least 0.9 operations per cycle | 0.981 (bench run `workload`) | 05f770e |
-| operation to FMA inputs | within 7 cycles of its port register | 4 or 5 edges, at most 7 with its own conflicts (bench run `latency`) | 05f770e |
-| dependent issue after its producer's result | the cycle after the result is written | 6 edges between dependent issues (bench run `directed`) | 05f770e |
-| cells per partition, `LANES` = 4 | about 70,000 | 39,803 after synthesis (below the estimate, reported as is) | part-place-1 |
-| cells in the top | about 30,000 | 18,557 after synthesis | top-place-1 |
+| sustained throughput | at least 0.9 operations per cycle | 0.965 (bench run `workload`, the stream of doc/workload.rst; sign-off goal `bench_ipc` passes) | top-signoff-1 31da693 |
+| operation to FMA inputs | within 7 cycles of its port register | 4 or 5 edges, at most 7 with its own conflicts (bench run `latency`); an older operation's forced write-back can add one (review case S5, open) | e41703d |
+| dependent issue after its producer's result | the cycle after the result is written | a dependent reaches tag match in the cycle after the write; 6 edges between dependent issues in a buffer chain (bench run `directed`) | e41703d |
+| cells per partition, `LANES` = 4 | about 70,000 | 39,581 after synthesis (below the estimate, reported as is; `LANES` is at its maximum) | part-signoff-2 |
+| cells in the top | about 30,000 | 17,512 after synthesis | top-signoff-1 |
 | outline | about 1.4:1, long side east-west | 390 x 274 um, 1.42:1 | top-place-1 |
-| partition utilization | 63% | 63.3% | part-place-1 |
+| partition utilization | 63% | 63.3% placed, 64.0% after the clock tree and repair | part-place-2, part-signoff-1 |
 | channels between partitions | at most 12 um | 10 um | top-place-1 |
 | routing layers | partitions M6, top M7 | partition routed on M2 to M6, top on M2 to M7, no router violation | part-signoff-1, top-route-1 |
-| SLVT share | at most 25% of cells | 11.6% partition, 3.2% top | part-place-1, top-place-1 |
+| SLVT share | at most 25% of cells | 11.5% partition, 7.5% top, 11.1% whole design (`make check-vt`) | flat timing record |
 | static IR drop per rail at 1.25 x peak | 3% (2.25% top, 0.75% partition) | partition 0.54% at workload power against its 0.6%; top from the bumps: VSS 2.23% against its 1.8% (open), VDD 1.13%, VDD_GPU 1.52% | part-signoff-1, top-route-1 |
-| power cycle on the final netlist, partition outputs unknown | no top output unknown | 10 of 10 checks pass on the placed netlists (`make power-cycle`); final netlists not yet routed | top-place-3 |
-| sign-off at both levels | SIGNOFF PASS | partition: SIGNOFF PASS (part-signoff-1 2ba984b, part-signoff-2 31da693); top: SIGNOFF FAIL on routing, ir and electrical, all in `signoff/pending` (top-signoff-1 31da693); lock, design, bench and mutants pass at both levels (partition 30 of 30 and 20 of 20, top 28 of 30 and 20 of 20), coverage 100% of lines and branches | e41703d |
+| power cycle on the final netlist, partition outputs unknown | no top output unknown | 10 of 10 checks pass on the routed netlists of both levels (`make power-cycle`) | 31da693 |
+| sign-off at both levels | SIGNOFF PASS | partition: SIGNOFF PASS (part-signoff-1 2ba984b, part-signoff-2 31da693); top: SIGNOFF FAIL on routing, ir and electrical, all in `signoff/pending` (top-signoff-1 31da693); mutants caught at the partition 30 of 30 and 20 of 20, at the top 27 of 30 and 19 of 20; coverage 100% of lines and branches at both levels | top-signoff-1 |
 
 ## RTL freeze
 
