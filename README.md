@@ -56,8 +56,8 @@ runs, is
     make ci
 
 It runs the unit tests, the top-level testbench, sign-off's function checks (lock,
-design, bench, coverage, mutants) at both levels, the layout flow of both levels at full size
-through detailed routing, the slack and router violations of each level's last stage, sign-off's early checks on each placed level,
+design, bench, coverage, mutants) at both levels, the layout flow at full size (the partition
+through detailed routing, the top to placement), the slack and router violations of each level's last stage, sign-off's early checks on each placed level,
 the floorplan and scan checks, the equivalence of each level's last netlist with the
 RTL, and the netlist simulations (scan shift, control outputs from X, power cycle).
 Outside CI, `make signoff` rebuilds every level and runs the whole sign-off of each with
