@@ -340,7 +340,7 @@ proc next_link {net end} {
 }
 
 # Nets that a net reaches forward through cells of one output (buffers and clamps)
-proc nets_after {net {depth 6}} {
+proc nets_after {net {depth 16}} {
     set reached [list $net]
     set frontier [list $net]
     for {set level 0} {$level < $depth && [llength $frontier]} {incr level} {
