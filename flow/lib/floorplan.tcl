@@ -78,6 +78,14 @@ proc pin_clusters {targets pitch low high} {
     return $clusters
 }
 
+# A pin is eight wire widths deep, or pin_length where the level sets it
+proc pin_depth {width} {
+    if {[info exists ::pin_length]} {
+        return $::pin_length
+    }
+    return [expr {8 * $width}]
+}
+
 proc place_south_pins {targets layer pitch x0 x1} {
     lassign [tracks_of $layer] origin step
     set width [expr {[[[ord::get_db_tech] findLayer $layer] getWidth] / double([[block] getDbUnitsPerMicron])}]
@@ -85,7 +93,7 @@ proc place_south_pins {targets layer pitch x0 x1} {
         lassign $cluster x count ports
         foreach port $ports {
             place_pin -pin_name $port -layer $layer -location [list [snap $x $origin $step] 0.0] \
-                -pin_size [list $width [expr {8 * $width}]] -force_to_die_boundary
+                -pin_size [list $width [pin_depth $width]] -force_to_die_boundary
             set x [expr {$x + $pitch}]
         }
     }
@@ -98,7 +106,7 @@ proc place_west_pins {targets layer pitch y0 y1} {
         lassign $cluster y count ports
         foreach port $ports {
             place_pin -pin_name $port -layer $layer -location [list 0.0 [snap $y $origin $step]] \
-                -pin_size [list [expr {8 * $width}] $width] -force_to_die_boundary
+                -pin_size [list [pin_depth $width] $width] -force_to_die_boundary
             set y [expr {$y + $pitch}]
         }
     }

@@ -23,6 +23,10 @@ set ram_gap 2.16
 set macro_halo 2.0
 set pin_layer M5
 set pin_pitch 0.096
+# Pins reach 0.288 um into the partition. At 0.192 um the router dropped a via onto two
+# pins just beyond their end, and the abstract showed that via's metal as an obstruction
+# inside the end-of-line keep-out of the parent's wire on the same pin.
+set pin_length 0.288
 set tap_cell TAPCELL_ASAP7_75t_R
 set tap_distance 25.0
 
