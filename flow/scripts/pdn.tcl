@@ -57,23 +57,31 @@ define_pdn_grid -name macros -voltage_domains Core -macro -cells $rams \
     -halo [lrepeat 4 $macro_halo]
 add_pdn_connect -grid macros -layers [list $macro_supply_layer [lindex $strap_v 0]]
 
-# Partition grid
+# Partition grids
 # The partitions lie outside the core, so each gets a grid of its own, and these stop at
 # the strip's edge because each strap may serve one supply only. M7 lands on the
-# partitions' M6 pins. The M9 straps line up with the strip's, so that the ground can be
-# joined across the edge.
+# partitions' M6 pins. A grid's offsets count from its partition's edge, and the
+# partitions stand on the M5 track pitch, up to 32 nm off a whole number of M9 pitches.
+# So each partition's M9 offset is set from its own edge, to line the straps up with the
+# strip's exactly, and the ground can be joined across the edge at every partition.
 if {[info exists partition_supply]} {
     set upper [list $strap_partition $strap_upper_h $strap_upper_v]
-    define_pdn_grid -name partitions -voltage_domains Core -macro -cells $partition -grid_over_boundary
-    foreach strap $upper {
-        lassign $strap layer width pitch offset
-        if {$strap eq $strap_upper_v} {
-            set offset [expr {fmod($offset + $core_margin, $pitch)}]
+    set dbu [[block] getDbUnitsPerMicron]
+    foreach inst [instances_of $partition] {
+        set grid [$inst getName]_grid
+        set edge [expr {double([[$inst getBBox] xMin]) / $dbu}]
+        define_pdn_grid -name $grid -voltage_domains Core -macro -instances [$inst getName] \
+            -grid_over_boundary
+        foreach strap $upper {
+            lassign $strap layer width pitch offset
+            if {$strap eq $strap_upper_v} {
+                set offset [expr {round(fmod(fmod($offset + $core_margin - $edge, $pitch) + $pitch, $pitch) * $dbu) / double($dbu)}]
+            }
+            add_pdn_stripe -grid $grid -layer $layer -width $width -pitch $pitch -offset $offset \
+                -nets [list $partition_supply $ground_net] -spacing [expr {$pitch / 2 - $width}]
         }
-        add_pdn_stripe -grid partitions -layer $layer -width $width -pitch $pitch -offset $offset \
-            -nets [list $partition_supply $ground_net] -spacing [expr {$pitch / 2 - $width}]
+        connect_layers $grid [concat $partition_pin_layer [lmap strap $upper {lindex $strap 0}]]
     }
-    connect_layers partitions [concat $partition_pin_layer [lmap strap $upper {lindex $strap 0}]]
 }
 
 pdngen
