@@ -73,5 +73,9 @@ set scan_tail_gate {u_scan_gate A}
 set routing_layers M2-M7
 set clock_layers M4-M7
 set place_density 0.60
+# Ports held constant by case analysis in the flow's mode, whose nets still switch in
+# another mode: slew repair lifts the constants (scan_mode's inverted net reached 0.385 ns
+# of slew in run top-signoff-1 against 0.32)
+set slew_case_ports {scan_mode scan_en}
 set layout_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF* DHL* DLL*}
 set setup_margin 0

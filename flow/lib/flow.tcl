@@ -26,6 +26,20 @@ proc read_constraints {} {
     source $::platform_dir/setRC.tcl
 }
 
+# repair_design with the constants of case analysis lifted from the ports that a level
+# names in slew_case_ports: a net held constant has no slew in the timer, so the repair
+# would leave its wire alone, yet it switches between modes. The script in reload reads
+# the constraints again afterwards.
+proc repair_design_every_mode {reload args} {
+    if {[info exists ::slew_case_ports]} {
+        unset_case_analysis [get_ports $::slew_case_ports]
+    }
+    repair_design {*}$args
+    if {[info exists ::slew_case_ports]} {
+        uplevel #0 $reload
+    }
+}
+
 # The netlist of synthesis, for the first stage
 proc open_netlist {} {
     read_views SS

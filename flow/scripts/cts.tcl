@@ -25,6 +25,22 @@ foreach bterm [[block] getBTerms] {
         -buffer_name [string map {[ _ ] {}} [$bterm getName]]_port_buffer -net_name port_net]
     set_dont_touch $buffer
 }
+# buffer_ports also leaves out inputs that only meet asynchronous clears, such as the
+# top's rst_n, which the sign-off still wants behind a buffer of their own.
+foreach port [all_inputs -no_clocks] {
+    set net [[block] findNet [get_full_name $port]]
+    if {$net eq "NULL"} continue
+    set bare 0
+    foreach iterm [$net getITerms] {
+        if {![string match {BUF*} [[[$iterm getInst] getMaster] getName]]} {
+            set bare 1
+        }
+    }
+    if {!$bare} continue
+    set buffer [insert_buffer -buffer_cell $scan_buffer -net [$net getName] \
+        -buffer_name [string map {[ _ ] {}} [$net getName]]_port_buffer -net_name port_net]
+    set_dont_touch $buffer
+}
 detailed_placement
 
 # Tree

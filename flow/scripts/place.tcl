@@ -17,7 +17,7 @@ global_connect
 global_placement -incremental -timing_driven -density $place_density
 
 estimate_parasitics -placement
-repair_design
+repair_design_every_mode read_constraints
 detailed_placement
 check_placement
 

@@ -18,7 +18,7 @@ report_corners groute $timing_corners
 # Slew and load on the routed lengths, for a level that asks for it: timing repair
 # leaves alone the nets that no timed path crosses.
 if {[info exists route_slew_margin]} {
-    repair_design -slew_margin $route_slew_margin
+    repair_design_every_mode {read_tree_constraints 1} -slew_margin $route_slew_margin
 }
 repair_timing -setup -setup_margin $route_setup_margin
 repair_timing -hold -hold_margin $route_hold_margin
