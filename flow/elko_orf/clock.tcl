@@ -20,7 +20,8 @@ set timing_corners {SS FF}
 set tree_setup_margin 10
 set hold_margin 10
 # Short paths from the strip into a partition (the load-return slice, lsu_pop and the scan
-# chains) are repaired with 50 ps more hold uncertainty at its clock pin, for the skew
-# between the two rails.
+# chains) are repaired with 50 ps more hold uncertainty at its clock pin, and paths out of
+# a partition (its load-store queue into the output stage) with a 50 ps minimum delay, for
+# the skew between the two rails either way.
 set hold_uncertainty 8
 set boundary_hold_skew 50

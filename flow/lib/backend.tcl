@@ -38,12 +38,14 @@ proc read_tree_constraints {tree_built} {
     }
 
     # The partitions run from a rail of their own, whose clock can come up to the
-    # boundary skew late against the top's. Paths into a partition are repaired with that
-    # much more hold uncertainty at its clock pin, which the sign-off does not ask for.
+    # boundary skew late or early against the top's. Paths into a partition are repaired
+    # with that much more hold uncertainty at its clock pin, and paths out of it with a
+    # minimum delay of that much, which the sign-off does not ask for (review case S1).
     if {[info exists ::boundary_hold_skew]} {
         foreach inst [instances_of $::partition] {
-            set_clock_uncertainty -hold [expr {$::hold_uncertainty + $::boundary_hold_skew}] \
-                [get_pins [$inst getName]/$::clock_macro_pin]
+            set clock_pin [get_pins [$inst getName]/$::clock_macro_pin]
+            set_clock_uncertainty -hold [expr {$::hold_uncertainty + $::boundary_hold_skew}] $clock_pin
+            set_min_delay $::boundary_hold_skew -from $clock_pin
         }
     }
 }
