@@ -1,12 +1,5 @@
 # Elko-ORF: make ci runs what continuous integration checks; see README.md
 
-# make signoff places and routes the top against the routed partition's views; the
-# other targets keep the flow's default (the placed partition's views for the top's
-# placement)
-ifneq ($(filter signoff signoff-%,$(MAKECMDGOALS)),)
-VIEWS_FROM := final
-endif
-
 include flow/flow.mk
 include flow/backend.mk
 include tools/equiv.mk
@@ -21,11 +14,10 @@ FMA_VECTORS ?= 50000
 
 .PHONY: signoff equivalence netlist-sims ci units bench bench-four-state function early check-floorplan check-flow flow
 
-# The last stage that CI reaches at each level. The top stops at placement: against the
-# routed partition's views its floorplan check finds 14 of the 16 scan chains through
-# the partitions broken, which is still open
+# The last stage that CI reaches at each level: both are routed, the top against the
+# routed partition's views
 LAST_STAGE_orf_part := final
-LAST_STAGE_elko_orf := repair
+LAST_STAGE_elko_orf := final
 
 ci: units bench function flow check-flow early check-floorplan equivalence netlist-sims
 

@@ -14,12 +14,10 @@ HARDENED := orf_part
 elko_orf_BELOW := orf_part
 VIEW_CORNERS := SS TT FF
 
-# A parent's back end needs the views of the routed level, with its clock tree and real
-# obstructions. Everything else, CI included, stops at placement and takes the placed
-# views, so the level below need not be routed for it.
-PARENTS := $(foreach b,$(BLOCKS),$(if $($(b)_BELOW),$(b)))
-PARENT_BACKEND_GOALS := $(foreach b,$(PARENTS),$(b)-cts $(b)-route $(b)-final $(b)-gds)
-VIEWS_FROM ?= $(if $(filter $(PARENT_BACKEND_GOALS),$(MAKECMDGOALS)),final,repair)
+# A parent is placed and routed against the views of the routed level below, with its
+# clock tree and real obstructions (VIEWS_FROM = final). VIEWS_FROM = repair gives the
+# placed level's views instead, for a quick early look at the parent.
+VIEWS_FROM ?= final
 
 # Pictures come from OpenROAD itself, since the layout tool draws none
 PICTURE := openroad -exit -no_init -no_splash -threads $(THREADS)
