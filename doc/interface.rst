@@ -312,8 +312,10 @@ domain is out of reset. A write is then carried out once or twice, with the same
 
 A reset of ``cfg_clk`` alone (``cfg_rst_n``) ends a register-port access under way.
 ``cfg_ack`` falls at once. A write that was under way is either carried out or dropped,
-so the host must repeat it. The ``clk`` domain keeps running, and the next access works
-as soon as ``cfg_rst_n`` has been released for two ``cfg_clk`` cycles.
+so the host must repeat it. The ``clk`` domain keeps running. The register port takes a
+request again at the third rising edge of ``cfg_clk`` after ``cfg_rst_n`` rises, since the
+two synchronizer stages take the first two. A read of ``ID``, ``STATUS`` or ``ISSUED``
+that the host holds from the release therefore has ``cfg_ack`` at 1 after the sixth edge.
 
 Where requests meet
 -------------------

@@ -90,7 +90,8 @@ outputs fall with the reset pin, that a beat is held until it is taken, and that
      - R6, R7, S3
    * - ``reset_cfg``
      - ``cfg_rst_n`` alone in mid-access and mid-traffic, with an access in the first
-       cycle after it ends
+       cycle after it ends, and a read held from the release acknowledged after exactly
+       the sixth ``cfg_clk`` edge, at five phases against ``clk``
      - R7
    * - ``power``
      - a full power cycle under traffic, ``pwr_req`` falling in DRAIN, and
@@ -103,8 +104,9 @@ outputs fall with the reset pin, that a beat is held until it is taken, and that
    * - ``latency``
      - the latency bound for operations that meet its conditions, exactly as
        *Elko-ORF interface*, section Latency, states it, including buffer-hit
-       addresses, one, two and three sources in one bank; prints the worst latency of
-       the other operations as ``FIGURE worst_latency``
+       addresses, one, two and three sources in one bank, and streams without hazards
+       (even uniform sources in A, B or C) accepted one operation a cycle; prints the
+       worst latency of the other operations as ``FIGURE worst_latency``
      - R4, S5
    * - ``workload``
      - the stream of *Elko-ORF workload*, 1,000 operations of warm-up and 9,000
@@ -123,15 +125,32 @@ Sign-off checks
 where it stands, as the four instances of the top, and its mutants are drawn from the
 partition's RTL. CI runs the lock, design, bench and mutants checks at both levels on
 every change. The partition's mutants are all caught (30 of 30 and 20 of 20). At the top,
-28 of 30 and all 20 of the control mutants are caught, which meets the bars. Two
-survivors stay listed until a better test catches them: the sequencer's early read of
-the even uniform SRAM for the next operation, switched off (``orf_sequencer.sv``, the
-uniform candidate pick), which the 48 back-to-back even-uniform operations of
-``directed`` do not expose, and the first stage of the ``cfg_rst_n`` synchronizer left
-without its reset, whose only effect at the ports is that the register port can take a
-request one ``cfg_clk`` cycle earlier after ``cfg_rst_n`` rises. Coverage
-reaches 100% of lines and branches at both levels; it joins CI at RTL freeze, with
-gate-level simulation, and the whole run at each level is recorded in runs/.
+29 of 30 and all 20 of the control mutants are caught, which meets the bars.
+
+Two mutants that survived earlier draws are now caught by exact timing checks. The first
+switches off the sequencer's early read of the even uniform SRAM when only source C of
+the next operation reads it (``orf_sequencer.sv``, the uniform candidate pick). Such an
+operation then reads the SRAM in T1 and issues one edge late. ``latency`` sends 48
+operations whose even uniform source is B or C, alone or beside an odd uniform A, and
+requires them to be accepted in 48 cycles. It also requires the dependent load of such
+an FMA, MUL or ADD 11 edges after the producer, as for an FMA with immediates, so the
+same fault on source B is caught too. The second mutant leaves the first stage of the
+``cfg_rst_n`` synchronizer without its reset, and the register port then takes a request
+one ``cfg_clk`` edge early after the release. ``reset_cfg`` holds an ``ID`` read from
+the moment ``cfg_rst_n`` rises and requires ``cfg_ack`` after exactly the sixth
+``cfg_clk`` edge, as *Elko-ORF interface*, section Reset, states, at five phases of
+``cfg_clk`` against ``clk``.
+
+The one survivor inverts the tail of a partition's scan chain ahead of the
+scan-output gate. It shows only with ``scan_mode`` at 1 and is left to the scan shift
+simulation. The draw changes a little between runs. One earlier run also kept a control
+mutant that drops the pending buffer read from the load-return path's empty test
+(``orf_lr_path.sv``, ``path_empty``), which the last run set aside. As we read the RTL
+it cannot reach the ports, because ``lr_ready`` is 0 in every cycle in which a buffer
+read is pending.
+
+Coverage reaches 100% of lines and branches at both levels. It joins CI at RTL freeze,
+with gate-level simulation, and the whole run at each level is recorded in runs/.
 
 Not yet run
 -----------

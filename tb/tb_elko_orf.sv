@@ -1095,6 +1095,34 @@ module tb_elko_orf;
     cfg_rst_n = 1;
   endtask
 
+  // An ID read held from the moment cfg_rst_n rises. Edges are counted from the first
+  // cfg_clk edge after the release: the port takes the request at edge 3 and cfg_ack
+  // is 1 after edge 6.
+  task automatic cfg_release_read(real delay_ns);
+    int edges = 0;
+    cfg_tick();
+    cfg_rst_n = 0;
+    repeat (3) @(posedge cfg_clk);
+    #(delay_ns);
+    cfg_req = 1;
+    cfg_write = 0;
+    cfg_addr = ADDR_ID;
+    cfg_rst_n = 1;
+    do begin
+      cfg_tick();
+      edges++;
+    end while (cfg_ack !== 1'b1 && edges < 20);
+    $display("read held from the release of cfg_rst_n acknowledged after edge %0d", edges);
+    if (edges != 6)
+      fail($sformatf("read held from the release of cfg_rst_n: cfg_ack after edge %0d, expected 6",
+                     edges));
+    if (cfg_rdata !== ID_VALUE)
+      fail($sformatf("read held from the release of cfg_rst_n: %h, expected %h", cfg_rdata,
+                     ID_VALUE));
+    cfg_req = 0;
+    wait (cfg_ack === 1'b0);
+  endtask
+
   // cfg_rst_n alone in mid-access and in mid-traffic
   task automatic test_reset_cfg();
     logic [31:0] value;
@@ -1150,6 +1178,10 @@ module tb_elko_orf;
         cfg_read_expect(12'(32*2 + 13), model.uniform[2][13], "uniform after cfg_rst_n");
       end
     join
+
+    // The release seen from a request that waits for it, at several phases of clk
+    for (int attempt = 0; attempt < 5; attempt++)
+      cfg_release_read(0.4 + 0.9 * attempt);
     finish_test();
   endtask
 
@@ -1397,8 +1429,29 @@ module tb_elko_orf;
     end
   endtask
 
+  // Operations without hazards go in at one per cycle, so the stream takes exactly as many
+  // cycles as it has operations
+  task automatic accept_stream(ref logic [95:0] ops[$], input string what);
+    longint span;
+    int count = ops.size();
+    wait_quiet();
+    accept_log.delete();
+    log_accepts = 1;
+    while (ops.size() > 0)
+      generator.send(ops.pop_front());
+    wait_ops_sent();
+    log_accepts = 0;
+    span = accept_log[count - 1] - accept_log[0] + 1;
+    $display("%0d operations with %s accepted in %0d cycles", count, what, span);
+    if (span != count)
+      fail($sformatf("%0d operations with %s took %0d cycles", count, what, span));
+  endtask
+
   task automatic test_latency();
     int worst = 0;
+    logic [95:0] stream[$];
+    logic [8:0] even;
+    logic [8:0] odd;
     setup_uniforms(0, 1, 4);
     for (int r = 1; r < 7; r++)
       generator.send(make_op(OP_LOAD, 0, r, immediate_source(), 9'd0, 9'd0, 32'h300 + r));
@@ -1429,20 +1482,25 @@ module tb_elko_orf;
     latency_case(make_op(OP_STORE, 0, 0, bank_source(2), bank_source(10), 9'd0, 32'h0), 6, 6,
                  "store, bank address and buffered data in one bank");
 
-    // Operations that each read one even uniform register are accepted one per cycle
-    wait_quiet();
-    accept_log.delete();
-    log_accepts = 1;
+    // Operations that each read one even uniform register are accepted one per cycle,
+    // whichever source reads it
     for (int k = 0; k < 48; k++)
-      generator.send(make_op(OP_FMA, k % 2, 44 + k % 16, uniform_source(2 * (k % 2)),
-                             immediate_source(), immediate_source(), 32'h3F80_0000 + k));
-    wait_ops_sent();
-    log_accepts = 0;
-    $display("48 operations with even uniform sources accepted in %0d cycles",
-             accept_log[47] - accept_log[0] + 1);
-    if (accept_log[47] - accept_log[0] + 1 > 56)
-      fail($sformatf("48 operations with even uniform sources took %0d cycles",
-                     accept_log[47] - accept_log[0] + 1));
+      stream.push_back(make_op(OP_FMA, k % 2, 44 + k % 16, uniform_source(2 * (k % 2)),
+                               immediate_source(), immediate_source(), 32'h3F80_0000 + k));
+    accept_stream(stream, "even uniform source A");
+    for (int k = 0; k < 48; k++) begin
+      even = uniform_source(2 * (k % 2));
+      odd = uniform_source(1 + 2 * (k % 2));
+      case (k % 3)
+        0: stream.push_back(make_op(OP_FMA, k % 2, 44 + k % 16, immediate_source(),
+                                    immediate_source(), even, 32'h3F80_0000 + k));
+        1: stream.push_back(make_op(OP_MUL, k % 2, 44 + k % 16, odd, even, 9'd0,
+                                    32'h3F80_0000 + k));
+        default: stream.push_back(make_op(OP_ADD, k % 2, 44 + k % 16, odd, 9'd0, even,
+                                          32'h3F80_0000 + k));
+      endcase
+    end
+    accept_stream(stream, "even uniform source B or C");
 
     // Producer latency, seen through a load that takes its address from the result
     for (int r = 3; r < 12; r++)
@@ -1455,6 +1513,12 @@ module tb_elko_orf;
                            32'h0), 13, "FMA, two sources in bank 0");
     dependent_case(make_op(OP_FMA, 1, 33, bank_source(3), bank_source(7), bank_source(11),
                            32'h0), 14, "FMA, three sources in bank 0");
+    dependent_case(make_op(OP_FMA, 1, 34, immediate_source(), immediate_source(),
+                           uniform_source(2), 32'h3FC0_0000), 11, "FMA, even uniform C");
+    dependent_case(make_op(OP_ADD, 1, 35, uniform_source(3), 9'd0, uniform_source(0),
+                           32'h0), 11, "ADD, odd uniform A and even uniform C");
+    dependent_case(make_op(OP_MUL, 1, 36, immediate_source(), uniform_source(2), 9'd0,
+                           32'h3FC0_0000), 11, "MUL, even uniform B");
 
     // Operations behind others
     latency_log.delete();
