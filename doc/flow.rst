@@ -40,13 +40,29 @@ Stages
      - ``flow/scripts/repair.tcl``
      - setup repair with ideal clocks, legal rows, path reports
      - ``repair.odb``
+   * - cts
+     - ``flow/scripts/cts.tcl``
+     - port buffers, clock tree, setup and hold repair at SS and FF
+     - ``cts.odb``
+   * - route
+     - ``flow/scripts/route.tcl``
+     - global route, slew and timing repair, detailed route, repair on extracted wires
+     - ``route.odb``
+   * - final
+     - ``flow/scripts/final.tcl``
+     - filler, grid and router checks, netlist, SPEF, timing at SS, TT and FF
+     - ``final.odb``
+   * - gds
+     - ``flow/scripts/gds.py``
+     - the GDS, with the level below merged in
+     - ``final.gds``
    * - views
      - ``flow/scripts/views.tcl``
      - abstract and timing models of a hardened level, for its parent
      - ``views/``
 
-The clock tree (``flow/BLOCK/clock.tcl``) follows in the next stage, and ECOs
-(``flow/BLOCK/eco.tcl``) run as scripts on the frozen database.
+The stages from ``cts`` on are in ``flow/backend.mk``, with their settings in
+``flow/BLOCK/clock.tcl`` and ``flow/BLOCK/eco.tcl``.
 
 A stage is redone when the content of one of its inputs changes, not its date. Each stage
 keeps a stamp file with the hashes of its scripts, the library, the constraints, its own
@@ -60,12 +76,13 @@ Running it
 
 .. code-block:: sh
 
-   make -f flow/flow.mk orf_part            # through repair
-   make -f flow/flow.mk orf_part-floorplan  # through one stage
-   make -f flow/flow.mk orf_part-check      # floorplan and scan targets on the placed database
-   make -f flow/flow.mk elko_orf            # the partition through its views, then the top
-   make -f flow/flow.mk elko_orf-picture    # build/elko_orf/elko_orf.png of the placed top
-   make -f flow/backend.mk elko_orf-gds     # both levels to GDS, the top on the routed partition's views
+   make orf_part                  # through repair
+   make orf_part-floorplan        # through one stage
+   make orf_part-check            # floorplan and scan targets on the placed database
+   make orf_part-gds              # the partition to GDS
+   make elko_orf-gds              # the partition to GDS and its views, then the top
+   make elko_orf VIEWS_FROM=repair  # the top placed against the placed partition's views
+   make elko_orf-picture          # build/elko_orf/elko_orf.png of the placed top
 
 A block has four files of its own in ``flow/BLOCK/``. ``setup.tcl`` holds the settings in
 sections named after the stages (``## Floorplan`` and so on), ``floorplan.tcl`` places the
@@ -79,7 +96,7 @@ The top is synthesized against the partition's views rather than its RTL. ``HARD
 ``flow/flow.mk`` names the levels that get views and ``elko_orf_BELOW`` the levels that the
 top places, so the top's synthesis waits for the views and hashes them. A partition
 change that leaves its views as they were therefore reruns nothing in the top. Both
-levels run from a clean build folder in about 3.5 minutes on four threads.
+levels run from a clean build folder to GDS in about 15 minutes on four threads.
 
 Partition floorplan
 -------------------
@@ -133,19 +150,18 @@ model written with several corners loaded takes the slow clock-to-output at ever
 The ports' ``set_driving_cell`` lines are muted while the constraints are read, or the
 slow corner's BUFx4 would be counted into every arc.
 
-The stage that the views come from is ``VIEWS_FROM`` in ``flow/flow.mk``. When a target
-of the top's back end is asked for (``elko_orf-cts`` to ``elko_orf-gds``) it is the
-partition's routed database (``final``), and otherwise the placed one (``repair``), which
-is as far as CI goes. From the routed database the clocks are propagated through the
+The stage that the views come from is ``VIEWS_FROM`` in ``flow/flow.mk``, the
+partition's routed database (``final``) unless make is given ``VIEWS_FROM=repair`` for an
+early look at the top. From the routed database the clocks are propagated through the
 partition's own tree on extracted wires, so the ``clk`` pin carries the tree's insertion
 delay (a ``max_clock_tree_path`` of 195 to 251 ps at SS, by input slew) and every
 clock-to-output and setup time includes it. From the placed database the clocks are
 ideal, the ``clk`` pin carries the whole unbuffered clock net (3.2 pF) and the models
-have no insertion delay. Both sets are written to the same folder, which the top's
-sign-off configuration names, so a placement-only target of the top (``elko_orf``,
-``elko_orf-check``) puts the placed views back and synthesizes and places the top again.
-Run ``elko_orf-gds`` once more before the top's sign-off, which then rewrites the routed
-views and, since every stage is deterministic, the same layout.
+have no insertion delay.
+
+The partition's pins are 0.288 um deep. With pins of 0.192 um the router dropped a via
+just past the end of two of them, and the abstract showed that via's metal as an
+obstruction inside the end-of-line keep-out of the top's wire on the same pin.
 
 The abstract is 90 x 216 um with its 450 signal pins on the south edge on M5 and ``VDD``
 and ``VSS`` on M6. Its obstructions follow the shapes on M1 to M6 (the routed wires, when
