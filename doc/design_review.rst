@@ -134,12 +134,14 @@ A second reading of the plan found five more cases.
      - A flat timing run at mixed corners (top fast with partitions slow, and the
        reverse) in the project's flat-timing script, with 50 ps of skew kept in the
        boundary budgets.
-     - Shown, not yet fixed. ``make flat-mixed`` (*Elko-ORF flat timing*) times the
-       boundary with the top at FF and the partitions at SS: on the placed top and the
-       routed partition, hold misses by 20.9 ps on 781 paths into the instruction
-       queue, and by 10.3 ps on 4 paths in the reverse case, with at least 348 ps of
-       setup to spare. The top's hold repair must take these paths with that margin.
-       Signoff's ``slack`` check times each level alone and cannot see this case.
+     - Fixed in the top's repair. Paths into a partition are repaired with 50 ps more
+       hold uncertainty at its clock pin, and paths out of it with a 50 ps minimum
+       delay from its clock pin. ``make flat-mixed`` (*Elko-ORF flat timing*) times the
+       boundary of the routed levels at opposite corners: hold passes with the top at
+       SS and the partitions at FF (+9.5 ps, where it missed by 7.8 ps on 34 paths
+       from the partitions' load-store queue before the minimum delay) and in the
+       reverse case, and setup passes both ways. Signoff's ``slack`` check times each
+       level alone and cannot see this case.
    * - S2
      - With collectors dispatching out of order, a later load could overtake an
        earlier store to the same address on the load-store port.
