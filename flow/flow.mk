@@ -54,11 +54,14 @@ $(1)-synth: $(BUILD)/$(1)/synth.v
 $(foreach s,$(STAGES),$(1)-$(s): $(BUILD)/$(1)/$(s).odb
 )
 
-# A small picture of the placed level
-$(1)-picture: $(BUILD)/$(1)/repair.odb
-	BLOCK=$(1) BLOCK_DIR=flow/$(1) DEF=$(BUILD)/$(1)/repair.def IMAGE=$(BUILD)/$(1)/$(1).png QT_QPA_PLATFORM=offscreen \
-	    $(PICTURE) flow/scripts/picture.tcl > $(BUILD)/$(1)/picture.log 2>&1 || { tail -20 $(BUILD)/$(1)/picture.log; exit 1; }
-	@echo "wrote $(BUILD)/$(1)/$(1).png"
+# A small picture of a level at PICTURE_STAGE, the placed level unless make is given
+# another stage (final for the routed level)
+PICTURE_STAGE ?= repair
+$(1)-picture: $(BUILD)/$(1)/$$(PICTURE_STAGE).odb
+	BLOCK=$(1) BLOCK_DIR=flow/$(1) DEF=$(BUILD)/$(1)/$$(PICTURE_STAGE).def IMAGE=$(BUILD)/$(1)/$(1)_$$(PICTURE_STAGE).png \
+	    QT_QPA_PLATFORM=offscreen $(PICTURE) flow/scripts/picture.tcl > $(BUILD)/$(1)/picture.log 2>&1 \
+	    || { tail -20 $(BUILD)/$(1)/picture.log; exit 1; }
+	@echo "wrote $(BUILD)/$(1)/$(1)_$$(PICTURE_STAGE).png"
 
 # A parent is synthesized against the views of the levels below, so it waits for them and
 # is redone when they change.
