@@ -520,7 +520,7 @@ module elko_orf (
   // Lockstep of the partitions' reports. Each partition pops its load-store head on its
   // own lsu_valid, so a disagreement would lose a beat in some of them.
   for (genvar p = 1; p < PARTS; p++) begin : g_lockstep
-    assert property (@(posedge clk) disable iff (!reset_n || scan_mode)
+    assert property (@(posedge clk) disable iff (!reset_n || scan_mode || $time == 0)
       (part_iss_credit[p] == part_iss_credit[0]) && (part_disp_valid[p] == part_disp_valid[0])
       && (part_lr_credit[p] == part_lr_credit[0]) && (part_lsu_valid[p] == part_lsu_valid[0])
       && (lsu_pop[p] == lsu_pop[0])

@@ -130,7 +130,9 @@ module orf_bypass_tags #(
     end
   end
 
-  assert property (@(posedge clk) disable iff (!rst_n) allocate && !full |-> (allocate_select & valid) == '0);
+  // No check at time zero: a simulation from a random start can clock the state it
+  // started with there, before any edge has written it or the reset has reached it.
+  assert property (@(posedge clk) disable iff (!rst_n || $time == 0) allocate && !full |-> (allocate_select & valid) == '0);
 
   // Age matrix, older[i][j] set when entry j was allocated before entry i
   always_ff @(posedge clk) begin

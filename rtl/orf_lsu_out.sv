@@ -97,6 +97,8 @@ module orf_lsu_out #(
 
   assign idle = !lsu_valid && !spare_valid;
 
-  assert property (@(posedge clk) disable iff (!rst_n) enter |-> !spare_valid);
+  // No check at time zero: a simulation from a random start can clock the state it
+  // started with there, before any edge has written it or the reset has reached it.
+  assert property (@(posedge clk) disable iff (!rst_n || $time == 0) enter |-> !spare_valid);
 
 endmodule

@@ -110,7 +110,9 @@ module orf_lsu_queue #(
     end
   end
 
-  assert property (@(posedge clk) disable iff (!rst_n) head_valid == (count != 0));
+  // No check at time zero: a simulation from a random start can clock the state it
+  // started with there, before any edge has written it or the reset has reached it.
+  assert property (@(posedge clk) disable iff (!rst_n || $time == 0) head_valid == (count != 0));
 
   assign room_one = count <= DEPTH - 1;
   assign room_two = count <= DEPTH - 2;

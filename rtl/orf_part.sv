@@ -526,11 +526,13 @@ module orf_part #(
     end
   end
 
+  // No check at time zero: a simulation from a random start can clock the state it
+  // started with there, before any edge has written it or the reset has reached it.
   for (genvar b = 0; b < 4; b++) begin : g_check
-    assert property (@(posedge clk) disable iff (!rst_n) accesses[b] <= 1);
+    assert property (@(posedge clk) disable iff (!rst_n || $time == 0) accesses[b] <= 1);
   end
 
-  assert property (@(posedge clk) disable iff (!rst_n) allocate && buffer_full |-> writeback_valid);
-  assert property (@(posedge clk) disable iff (!rst_n) result_valid |-> lane_result_valid[0]);
+  assert property (@(posedge clk) disable iff (!rst_n || $time == 0) allocate && buffer_full |-> writeback_valid);
+  assert property (@(posedge clk) disable iff (!rst_n || $time == 0) result_valid |-> lane_result_valid[0]);
 
 endmodule

@@ -38,8 +38,10 @@ module orf_queue #(
     end
   end
 
-  assert property (@(posedge clk) disable iff (!rst_n) push && !pop |-> count < DEPTH);
-  assert property (@(posedge clk) disable iff (!rst_n) pop |-> count != 0);
+  // No check at time zero: a simulation from a random start can clock the state it
+  // started with there, before any edge has written it or the reset has reached it.
+  assert property (@(posedge clk) disable iff (!rst_n || $time == 0) push && !pop |-> count < DEPTH);
+  assert property (@(posedge clk) disable iff (!rst_n || $time == 0) pop |-> count != 0);
 
   assign head_valid = count != 0;
   assign head_data = entry[0];

@@ -9,12 +9,14 @@ under a top level (`elko_orf`) that holds the sequencer, the scoreboard, the uni
 registers, the load-return buffer and the power controller. The partitions sit on the
 GPU rail, which can be removed, and the top on the SoC logic rail.
 
-![Placed top level: four partitions over the strip](doc/images/elko_orf_placed.png)
+![Routed top level: four partitions over the strip](doc/images/elko_orf_routed.png)
 
-The picture is the placed top level of run top-place-1 (the floorplan is unchanged
-since): the four partitions in a row along the north edge, each with its two SRAM columns, over the strip that holds the
-top's logic and its four SRAMs. The dark square at the north-east corner is the sensor
-keep-out.
+The picture is the routed top level of run top-signoff-2 (`make elko_orf-picture
+PICTURE_STAGE=final`): the four partitions in a row along the north edge, drawn as
+their abstracts under the top's M7 to M9 grid, over the strip that holds the top's logic
+and its four SRAMs. doc/images/orf_part_routed.png shows one routed partition with its
+two SRAM columns and the reserved square at its north-east corner, and
+doc/images/elko_orf_placed.png the placed top of run top-place-1.
 
 **The design is not signed off.** The partition is routed and signs off (SIGNOFF PASS
 in run part-signoff-1). The top is routed with a merged GDS and meets setup and hold at
@@ -42,9 +44,13 @@ stand in `signoff/pending` with their figures.
 
 ## RTL freeze
 
-The RTL is frozen at commit e7fc017, the last commit that changed `rtl/`. From there
-on, CI also holds both levels to sign-off's coverage bars, and an RTL change needs a
-reason from a report, a review finding or a failing test, given in its commit.
+The RTL is frozen at commit e7fc017. From there on, CI also holds both levels to
+sign-off's coverage bars, and an RTL change needs a reason from a report, a review
+finding or a failing test, given in its commit. One change has been made since: the
+design's assertions skip time zero, because sign-off's gate-level simulation from a
+random start clocked the start state there and failed the load-store queue's
+assertion in all 12 runs of the top's synthesis netlist (seed 1). The synthesized logic is
+unchanged.
 
 ## Using it
 
@@ -56,8 +62,10 @@ runs, is
     make ci
 
 It runs the unit tests, the top-level testbench, sign-off's function checks (lock,
-design, bench, coverage, mutants) at both levels, the layout flow at full size (the partition
-through detailed routing, the top to placement), the slack and router violations of each level's last stage, sign-off's early checks on each placed level,
+design, bench, coverage, mutants) at both levels, the layout flow at full size (both
+levels through detailed routing to the final database, the top against the routed
+partition's views), the slack and router violations of each level's last stage,
+sign-off's early checks on each placed level,
 the floorplan and scan checks, the equivalence of each level's last netlist with the
 RTL, and the netlist simulations (scan shift, control outputs from X, power cycle).
 Outside CI, `make signoff` rebuilds every level and runs the whole sign-off of each with
