@@ -22,11 +22,21 @@ set_input_delay {*}$register -min 0 [get_ports {cfg_req cfg_write cfg_addr[*] cf
 set_output_delay {*}$register -max 2500 [get_ports {cfg_ack cfg_rdata[*]}]
 set_output_delay {*}$register -min 0 [get_ports {cfg_ack cfg_rdata[*]}]
 
-# Scan: chains 0 to 16 on clk, chain 17 on cfg_clk
-set_input_delay {*}$main -max 410 [get_ports {scan_en scan_in[*]}]
-set_input_delay {*}$main -min 0 [get_ports {scan_en scan_in[*]}]
-set_output_delay {*}$main -max 455 [get_ports {scan_out[*]}]
-set_output_delay {*}$main -min 0 [get_ports {scan_out[*]}]
+# Scan: chains 0 to 16 on clk, chain 17 on cfg_clk, each end timed against its own clock
+set main_scan_in [get_ports scan_en]
+set main_scan_out {}
+for {set chain 0} {$chain < 17} {incr chain} {
+    lappend main_scan_in [get_ports "scan_in\[$chain\]"]
+    lappend main_scan_out [get_ports "scan_out\[$chain\]"]
+}
+set_input_delay {*}$main -max 410 $main_scan_in
+set_input_delay {*}$main -min 0 $main_scan_in
+set_output_delay {*}$main -max 455 $main_scan_out
+set_output_delay {*}$main -min 0 $main_scan_out
+set_input_delay {*}$register -max 410 [get_ports {scan_in[17]}]
+set_input_delay {*}$register -min 0 [get_ports {scan_in[17]}]
+set_output_delay {*}$register -max 455 [get_ports {scan_out[17]}]
+set_output_delay {*}$register -min 0 [get_ports {scan_out[17]}]
 
 # Power handshake and reset
 # pwr_req and pwr_rail_good come from the PMIC, and rst_n from the SoC, with no clock.
