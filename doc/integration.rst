@@ -120,17 +120,17 @@ parent). The layout tool's UPF reader does not accept a strategy that names exis
 instances, so a tool that checks isolation may have to be told about the gates by
 other means (*Elko-ORF hand-off views*). There are no level shifters either, so we
 assume both rails at the same nominal voltage (0.7 V). Each level is timed with both
-rails at one corner. A flat run with the top and the partitions at opposite corners
-will bound how far the rails may drift apart, and it is not built yet.
+rails at one corner, and ``make flat-mixed`` times the boundary with the top and the
+partitions at opposite corners (*Elko-ORF flat timing*).
 
 Bump assignment
 ---------------
 
-Supply enters from a 50 um bump array. We assume bump centres at x = 40 + 50i um
-(i from 0 to 7) and y = 25 + 50j um (j from 0 to 5), measured from the block's
-south-west corner. This grid puts two columns over each partition and none over the
-10 um channels between them (which lie at x from 100 to 110, 210 to 220 and 320 to
-330 um), one row over the strip, and no bump over the keep-out.
+Supply enters from a 50 um bump array. We assume bump centres at x = 20 + 50i um
+(i from 0 to 7) and y = 29 + 50j um (j from 0 to 4), measured from the block's
+south-west corner, with 16 um pads. This grid puts two columns over each partition and
+none over the 10 um channels between them (which lie at x from 90 to 100, 190 to 200
+and 290 to 300 um), one row over the strip, and no bump over the keep-out.
 
 .. list-table::
    :header-rows: 1
@@ -143,12 +143,12 @@ south-west corner. This grid puts two columns over each partition and none over 
      - top strip
      - ``VDD`` where i is even, ``VSS`` where i is odd
      - 4 ``VDD``, 4 ``VSS``
-   * - j = 1 to 5
+   * - j = 1 to 4
      - partitions (i = 2p and 2p+1 over partition p)
      - ``VDD_GPU`` where i + j is even, ``VSS`` where it is odd
-     - 20 ``VDD_GPU``, 20 ``VSS``
+     - 16 ``VDD_GPU``, 16 ``VSS``
 
-Each partition thus has five ``VDD_GPU`` and five ``VSS`` bumps. The vertical M9 straps
+Each partition thus has four ``VDD_GPU`` and four ``VSS`` bumps. The vertical M9 straps
 run under the bump columns and are cut at the strip's north edge, since a strap can
 serve only one domain. The top's IR check is fed from these positions. If the chip's
 bump grid lies differently over the block, the grid and its IR figures must be redone.
