@@ -257,11 +257,11 @@ only, so the strip's grid and the partitions' grids stop at the strip's edge.
      - ``VDD``, ``VSS``
    * - strip
      - M7, M8, M9
-     - 0.544, 10.8; 1.8, 6; 1.6, 12.5
+     - 0.544, 5.4; 1.8, 6; 1.6, 6.25
      - ``VDD``, ``VSS``
    * - each partition
      - M7, M8, M9
-     - 0.544, 10.8; 1.8, 6; 1.6, 12.5
+     - 0.544, 5.4; 1.8, 6; 1.6, 6.25
      - ``VDD_GPU``, ``VSS``
 
 M7 lands on the partitions' M6 pins. The cut pitches are 0.078 um from M5 to M6 and from
@@ -269,7 +269,9 @@ M6 to M7, and 0.114 um from M8 to M9, as the sign-off's notes for ASAP7 ask. Aft
 grid is built, the partitions' M8 straps are joined across the channels (``VDD_GPU`` and
 ``VSS``), and ``VSS`` alone is joined on M9 across the strip's edge, because the shared
 ground must be joined in metal. The M9 straps of the strip and of the partitions are
-aligned for that. Supply pins are kept on M9 only, where the bumps land. The grid passes
+aligned for that. Since the partitions stand on the M5 track pitch, up to 32 nm off a
+whole number of M9 pitches, each partition has a grid of its own whose M9 offset counts
+from its own edge. Supply pins are kept on M9 only, where the bumps land. The grid passes
 ``check_power_grid`` on all three nets.
 
 The pitch of M8 and M9 comes from the bumps. They stand on a 50 um grid at
@@ -279,15 +281,21 @@ strip and four over the partitions, and none on the keep-out. The strip's row ca
 ``VDD`` where i is even and ``VSS`` where it is odd, and the rows over the partitions
 carry ``VDD_GPU`` where i + j is even and ``VSS`` where it is odd, so each partition has
 four bumps of each. A bump's net alternates along a column, so every column needs a
-strap of each net under its pad. With both nets every 12.5 um on M9, any 16 um pad
-covers one strap of its own net, and the sign-off feeds each bump at three points along
-that strap. The first grid, with each net every 25 um, left half of the bumps over no
-strap of their net. M8 carries the current sideways, and in the strip a bump of each net
-stands only every 100 um. With M8 at 1.6 um every 10 um the drop on ``VSS`` at the
-strip's west end was 2.03%, over the top's 1.8%, so each net now has a 1.8 um M8 strap
-every 6 um. That keeps 1.2 um between straps, over the 1 um that wide M8 needs, and both
-layers stay under their 2 um limit. The drop that the sign-off reads on this grid is in
-the run record *top-route-1*.
+strap of each net under its pad. With both nets every 6.25 um on M9, a 16 um pad covers
+two or three straps of its own net, and the sign-off feeds each of them at three points
+along the strap (``scripts/bump_sources.py`` prints those lines). M8 carries the current
+sideways, and in the strip a bump of each net stands only every 100 um. With M8 at 1.6 um
+every 10 um the drop on ``VSS`` at the strip's west end was 2.03%, over the top's 1.8%, so
+each net has a 1.8 um M8 strap every 6 um. That keeps 1.2 um between straps, over the 1 um
+that wide M8 needs, and M8 stays under its 2 um limit.
+
+With M7 every 10.8 um and M9 every 12.5 um, ``VSS`` still dropped 2.23% at the
+partitions' pins and 1.93% at the strip's north edge, where the partitions' ground
+current crosses into the strip through the M9 joins. M7 every 5.4 um brought the
+partitions' pins to 1.78%, and doubling the M9 metal of each net brought the worst
+``VSS`` drop to 1.56% in a trial with 3.2 um straps. The grid takes that metal from a
+halved M9 pitch rather than wider straps. The drop that the sign-off reads on this grid
+is in the run record *top-signoff-2*.
 
 Power grid
 ----------

@@ -85,11 +85,12 @@ reason = "the layout flow swaps every flop for its scan twin and stitches the to
 # its timing model carries none.
 macro_mw = { orf_part = 44.9 }
 # Bumps at a 50 um pitch, x = 20 + 50i and y = 29 + 50j um: VDD and VSS over the strip
-# (j = 0), VDD_GPU and VSS over the partitions. Each bump feeds the M9 strap of its net
-# under its 16 um pad at three points along the strap.
-sources.VDD = [["M9", 17.58, 22.0], ["M9", 117.58, 22.0], ["M9", 217.58, 22.0], ["M9", 317.58, 22.0], ["M9", 17.58, 29.0], ["M9", 117.58, 29.0], ["M9", 217.58, 29.0], ["M9", 317.58, 29.0], ["M9", 17.58, 36.0], ["M9", 117.58, 36.0], ["M9", 217.58, 36.0], ["M9", 317.58, 36.0]]
-sources.VDD_GPU = [["M9", 67.58, 72.0], ["M9", 167.564, 72.0], ["M9", 267.596, 72.0], ["M9", 367.58, 72.0], ["M9", 67.58, 79.0], ["M9", 167.564, 79.0], ["M9", 267.596, 79.0], ["M9", 367.58, 79.0], ["M9", 67.58, 86.0], ["M9", 167.564, 86.0], ["M9", 267.596, 86.0], ["M9", 367.58, 86.0], ["M9", 17.58, 122.0], ["M9", 117.564, 122.0], ["M9", 217.596, 122.0], ["M9", 317.58, 122.0], ["M9", 17.58, 129.0], ["M9", 117.564, 129.0], ["M9", 217.596, 129.0], ["M9", 317.58, 129.0], ["M9", 17.58, 136.0], ["M9", 117.564, 136.0], ["M9", 217.596, 136.0], ["M9", 317.58, 136.0], ["M9", 67.58, 172.0], ["M9", 167.564, 172.0], ["M9", 267.596, 172.0], ["M9", 367.58, 172.0], ["M9", 67.58, 179.0], ["M9", 167.564, 179.0], ["M9", 267.596, 179.0], ["M9", 367.58, 179.0], ["M9", 67.58, 186.0], ["M9", 167.564, 186.0], ["M9", 267.596, 186.0], ["M9", 367.58, 186.0], ["M9", 17.58, 222.0], ["M9", 117.564, 222.0], ["M9", 217.596, 222.0], ["M9", 317.58, 222.0], ["M9", 17.58, 229.0], ["M9", 117.564, 229.0], ["M9", 217.596, 229.0], ["M9", 317.58, 229.0], ["M9", 17.58, 236.0], ["M9", 117.564, 236.0], ["M9", 217.596, 236.0], ["M9", 317.58, 236.0]]
-sources.VSS = [["M9", 73.83, 22.0], ["M9", 173.83, 22.0], ["M9", 273.83, 22.0], ["M9", 373.83, 22.0], ["M9", 73.83, 29.0], ["M9", 173.83, 29.0], ["M9", 273.83, 29.0], ["M9", 373.83, 29.0], ["M9", 73.83, 36.0], ["M9", 173.83, 36.0], ["M9", 273.83, 36.0], ["M9", 373.83, 36.0], ["M9", 23.83, 72.0], ["M9", 123.814, 72.0], ["M9", 223.846, 72.0], ["M9", 323.83, 72.0], ["M9", 23.83, 79.0], ["M9", 123.814, 79.0], ["M9", 223.846, 79.0], ["M9", 323.83, 79.0], ["M9", 23.83, 86.0], ["M9", 123.814, 86.0], ["M9", 223.846, 86.0], ["M9", 323.83, 86.0], ["M9", 73.83, 122.0], ["M9", 173.814, 122.0], ["M9", 273.846, 122.0], ["M9", 373.83, 122.0], ["M9", 73.83, 129.0], ["M9", 173.814, 129.0], ["M9", 273.846, 129.0], ["M9", 373.83, 129.0], ["M9", 73.83, 136.0], ["M9", 173.814, 136.0], ["M9", 273.846, 136.0], ["M9", 373.83, 136.0], ["M9", 23.83, 172.0], ["M9", 123.814, 172.0], ["M9", 223.846, 172.0], ["M9", 323.83, 172.0], ["M9", 23.83, 179.0], ["M9", 123.814, 179.0], ["M9", 223.846, 179.0], ["M9", 323.83, 179.0], ["M9", 23.83, 186.0], ["M9", 123.814, 186.0], ["M9", 223.846, 186.0], ["M9", 323.83, 186.0], ["M9", 73.83, 222.0], ["M9", 173.814, 222.0], ["M9", 273.846, 222.0], ["M9", 373.83, 222.0], ["M9", 73.83, 229.0], ["M9", 173.814, 229.0], ["M9", 273.846, 229.0], ["M9", 373.83, 229.0], ["M9", 73.83, 236.0], ["M9", 173.814, 236.0], ["M9", 273.846, 236.0], ["M9", 373.83, 236.0]]
+# (j = 0), VDD_GPU and VSS over the partitions. Each bump feeds every M9 strap of its net
+# that lies wholly under its 16 um pad, at three points along the strap. The lines are
+# printed by scripts/bump_sources.py.
+sources.VDD = [["M9", 17.58, 22.0], ["M9", 17.58, 29.0], ["M9", 17.58, 36.0], ["M9", 23.83, 22.0], ["M9", 23.83, 29.0], ["M9", 23.83, 36.0], ["M9", 117.58, 22.0], ["M9", 117.58, 29.0], ["M9", 117.58, 36.0], ["M9", 123.83, 22.0], ["M9", 123.83, 29.0], ["M9", 123.83, 36.0], ["M9", 217.58, 22.0], ["M9", 217.58, 29.0], ["M9", 217.58, 36.0], ["M9", 223.83, 22.0], ["M9", 223.83, 29.0], ["M9", 223.83, 36.0], ["M9", 317.58, 22.0], ["M9", 317.58, 29.0], ["M9", 317.58, 36.0], ["M9", 323.83, 22.0], ["M9", 323.83, 29.0], ["M9", 323.83, 36.0]]
+sources.VDD_GPU = [["M9", 67.58, 72.0], ["M9", 67.58, 79.0], ["M9", 67.58, 86.0], ["M9", 73.83, 72.0], ["M9", 73.83, 79.0], ["M9", 73.83, 86.0], ["M9", 167.58, 72.0], ["M9", 167.58, 79.0], ["M9", 167.58, 86.0], ["M9", 173.83, 72.0], ["M9", 173.83, 79.0], ["M9", 173.83, 86.0], ["M9", 267.58, 72.0], ["M9", 267.58, 79.0], ["M9", 267.58, 86.0], ["M9", 273.83, 72.0], ["M9", 273.83, 79.0], ["M9", 273.83, 86.0], ["M9", 367.58, 72.0], ["M9", 367.58, 79.0], ["M9", 367.58, 86.0], ["M9", 373.83, 72.0], ["M9", 373.83, 79.0], ["M9", 373.83, 86.0], ["M9", 17.58, 122.0], ["M9", 17.58, 129.0], ["M9", 17.58, 136.0], ["M9", 23.83, 122.0], ["M9", 23.83, 129.0], ["M9", 23.83, 136.0], ["M9", 117.58, 122.0], ["M9", 117.58, 129.0], ["M9", 117.58, 136.0], ["M9", 123.83, 122.0], ["M9", 123.83, 129.0], ["M9", 123.83, 136.0], ["M9", 217.58, 122.0], ["M9", 217.58, 129.0], ["M9", 217.58, 136.0], ["M9", 223.83, 122.0], ["M9", 223.83, 129.0], ["M9", 223.83, 136.0], ["M9", 317.58, 122.0], ["M9", 317.58, 129.0], ["M9", 317.58, 136.0], ["M9", 323.83, 122.0], ["M9", 323.83, 129.0], ["M9", 323.83, 136.0], ["M9", 67.58, 172.0], ["M9", 67.58, 179.0], ["M9", 67.58, 186.0], ["M9", 73.83, 172.0], ["M9", 73.83, 179.0], ["M9", 73.83, 186.0], ["M9", 167.58, 172.0], ["M9", 167.58, 179.0], ["M9", 167.58, 186.0], ["M9", 173.83, 172.0], ["M9", 173.83, 179.0], ["M9", 173.83, 186.0], ["M9", 267.58, 172.0], ["M9", 267.58, 179.0], ["M9", 267.58, 186.0], ["M9", 273.83, 172.0], ["M9", 273.83, 179.0], ["M9", 273.83, 186.0], ["M9", 367.58, 172.0], ["M9", 367.58, 179.0], ["M9", 367.58, 186.0], ["M9", 373.83, 172.0], ["M9", 373.83, 179.0], ["M9", 373.83, 186.0], ["M9", 17.58, 222.0], ["M9", 17.58, 229.0], ["M9", 17.58, 236.0], ["M9", 23.83, 222.0], ["M9", 23.83, 229.0], ["M9", 23.83, 236.0], ["M9", 117.58, 222.0], ["M9", 117.58, 229.0], ["M9", 117.58, 236.0], ["M9", 123.83, 222.0], ["M9", 123.83, 229.0], ["M9", 123.83, 236.0], ["M9", 217.58, 222.0], ["M9", 217.58, 229.0], ["M9", 217.58, 236.0], ["M9", 223.83, 222.0], ["M9", 223.83, 229.0], ["M9", 223.83, 236.0], ["M9", 317.58, 222.0], ["M9", 317.58, 229.0], ["M9", 317.58, 236.0], ["M9", 323.83, 222.0], ["M9", 323.83, 229.0], ["M9", 323.83, 236.0]]
+sources.VSS = [["M9", 64.455, 22.0], ["M9", 64.455, 29.0], ["M9", 64.455, 36.0], ["M9", 70.705, 22.0], ["M9", 70.705, 29.0], ["M9", 70.705, 36.0], ["M9", 76.955, 22.0], ["M9", 76.955, 29.0], ["M9", 76.955, 36.0], ["M9", 164.455, 22.0], ["M9", 164.455, 29.0], ["M9", 164.455, 36.0], ["M9", 170.705, 22.0], ["M9", 170.705, 29.0], ["M9", 170.705, 36.0], ["M9", 176.955, 22.0], ["M9", 176.955, 29.0], ["M9", 176.955, 36.0], ["M9", 264.455, 22.0], ["M9", 264.455, 29.0], ["M9", 264.455, 36.0], ["M9", 270.705, 22.0], ["M9", 270.705, 29.0], ["M9", 270.705, 36.0], ["M9", 276.955, 22.0], ["M9", 276.955, 29.0], ["M9", 276.955, 36.0], ["M9", 364.455, 22.0], ["M9", 364.455, 29.0], ["M9", 364.455, 36.0], ["M9", 370.705, 22.0], ["M9", 370.705, 29.0], ["M9", 370.705, 36.0], ["M9", 376.955, 22.0], ["M9", 376.955, 29.0], ["M9", 376.955, 36.0], ["M9", 14.455, 72.0], ["M9", 14.455, 79.0], ["M9", 14.455, 86.0], ["M9", 20.705, 72.0], ["M9", 20.705, 79.0], ["M9", 20.705, 86.0], ["M9", 26.955, 72.0], ["M9", 26.955, 79.0], ["M9", 26.955, 86.0], ["M9", 114.455, 72.0], ["M9", 114.455, 79.0], ["M9", 114.455, 86.0], ["M9", 120.705, 72.0], ["M9", 120.705, 79.0], ["M9", 120.705, 86.0], ["M9", 126.955, 72.0], ["M9", 126.955, 79.0], ["M9", 126.955, 86.0], ["M9", 214.455, 72.0], ["M9", 214.455, 79.0], ["M9", 214.455, 86.0], ["M9", 220.705, 72.0], ["M9", 220.705, 79.0], ["M9", 220.705, 86.0], ["M9", 226.955, 72.0], ["M9", 226.955, 79.0], ["M9", 226.955, 86.0], ["M9", 314.455, 72.0], ["M9", 314.455, 79.0], ["M9", 314.455, 86.0], ["M9", 320.705, 72.0], ["M9", 320.705, 79.0], ["M9", 320.705, 86.0], ["M9", 326.955, 72.0], ["M9", 326.955, 79.0], ["M9", 326.955, 86.0], ["M9", 64.455, 122.0], ["M9", 64.455, 129.0], ["M9", 64.455, 136.0], ["M9", 70.705, 122.0], ["M9", 70.705, 129.0], ["M9", 70.705, 136.0], ["M9", 76.955, 122.0], ["M9", 76.955, 129.0], ["M9", 76.955, 136.0], ["M9", 164.455, 122.0], ["M9", 164.455, 129.0], ["M9", 164.455, 136.0], ["M9", 170.705, 122.0], ["M9", 170.705, 129.0], ["M9", 170.705, 136.0], ["M9", 176.955, 122.0], ["M9", 176.955, 129.0], ["M9", 176.955, 136.0], ["M9", 264.455, 122.0], ["M9", 264.455, 129.0], ["M9", 264.455, 136.0], ["M9", 270.705, 122.0], ["M9", 270.705, 129.0], ["M9", 270.705, 136.0], ["M9", 276.955, 122.0], ["M9", 276.955, 129.0], ["M9", 276.955, 136.0], ["M9", 364.455, 122.0], ["M9", 364.455, 129.0], ["M9", 364.455, 136.0], ["M9", 370.705, 122.0], ["M9", 370.705, 129.0], ["M9", 370.705, 136.0], ["M9", 376.955, 122.0], ["M9", 376.955, 129.0], ["M9", 376.955, 136.0], ["M9", 14.455, 172.0], ["M9", 14.455, 179.0], ["M9", 14.455, 186.0], ["M9", 20.705, 172.0], ["M9", 20.705, 179.0], ["M9", 20.705, 186.0], ["M9", 26.955, 172.0], ["M9", 26.955, 179.0], ["M9", 26.955, 186.0], ["M9", 114.455, 172.0], ["M9", 114.455, 179.0], ["M9", 114.455, 186.0], ["M9", 120.705, 172.0], ["M9", 120.705, 179.0], ["M9", 120.705, 186.0], ["M9", 126.955, 172.0], ["M9", 126.955, 179.0], ["M9", 126.955, 186.0], ["M9", 214.455, 172.0], ["M9", 214.455, 179.0], ["M9", 214.455, 186.0], ["M9", 220.705, 172.0], ["M9", 220.705, 179.0], ["M9", 220.705, 186.0], ["M9", 226.955, 172.0], ["M9", 226.955, 179.0], ["M9", 226.955, 186.0], ["M9", 314.455, 172.0], ["M9", 314.455, 179.0], ["M9", 314.455, 186.0], ["M9", 320.705, 172.0], ["M9", 320.705, 179.0], ["M9", 320.705, 186.0], ["M9", 326.955, 172.0], ["M9", 326.955, 179.0], ["M9", 326.955, 186.0], ["M9", 64.455, 222.0], ["M9", 64.455, 229.0], ["M9", 64.455, 236.0], ["M9", 70.705, 222.0], ["M9", 70.705, 229.0], ["M9", 70.705, 236.0], ["M9", 76.955, 222.0], ["M9", 76.955, 229.0], ["M9", 76.955, 236.0], ["M9", 164.455, 222.0], ["M9", 164.455, 229.0], ["M9", 164.455, 236.0], ["M9", 170.705, 222.0], ["M9", 170.705, 229.0], ["M9", 170.705, 236.0], ["M9", 176.955, 222.0], ["M9", 176.955, 229.0], ["M9", 176.955, 236.0], ["M9", 264.455, 222.0], ["M9", 264.455, 229.0], ["M9", 264.455, 236.0], ["M9", 270.705, 222.0], ["M9", 270.705, 229.0], ["M9", 270.705, 236.0], ["M9", 276.955, 222.0], ["M9", 276.955, 229.0], ["M9", 276.955, 236.0], ["M9", 364.455, 222.0], ["M9", 364.455, 229.0], ["M9", 364.455, 236.0], ["M9", 370.705, 222.0], ["M9", 370.705, 229.0], ["M9", 370.705, 236.0], ["M9", 376.955, 222.0], ["M9", 376.955, 229.0], ["M9", 376.955, 236.0]]
 
 # Reserved operation bits (doc/interface.rst, Operation format) are read by nothing
 [[allow]]

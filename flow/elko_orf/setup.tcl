@@ -50,9 +50,14 @@ set strap_h {M6 0.288 5.4 0.513}
 set supply_pin_layer M9
 set macro_supply_layer M4
 set partition_pin_layer M6
-set strap_partition {M7 0.544 10.8 2.0}
+# Straps sized from the bump-fed drop: with M7 every 10.8 um and M9 every 12.5 um, VSS
+# dropped 2.23% at the partitions' pins and 1.93% at the strip's north edge, where the
+# partitions' ground current crosses into the strip, against the top's 1.8%. M7 every
+# 5.4 um brought the partitions to 1.78%, and twice the M9 metal (3.2 um straps) brought
+# VSS to 1.56%. M9 gets that metal from a halved pitch, to keep within 2 um straps.
+set strap_partition {M7 0.544 5.4 2.0}
 set strap_upper_h {M8 1.8 6.0 2.0}
-set strap_upper_v {M9 1.6 12.5 4.0}
+set strap_upper_v {M9 1.6 6.25 4.0}
 set grid_cut_pitch {{M5 M6} 0.078 {M6 M7} 0.078 {M8 M9} 0.114}
 
 ## Scan
