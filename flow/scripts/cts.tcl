@@ -25,8 +25,9 @@ foreach bterm [[block] getBTerms] {
         -buffer_name [string map {[ _ ] {}} [$bterm getName]]_port_buffer -net_name port_net]
     set_dont_touch $buffer
 }
-# buffer_ports also leaves out inputs that only meet asynchronous clears, such as the
-# top's rst_n, which the sign-off still wants behind a buffer of their own.
+# buffer_ports also leaves out inputs that meet asynchronous clears, such as the top's
+# rst_n, which the sign-off still wants behind a buffer of their own. A port buffer that
+# drives asynchronous clears is kept from timing repair, which once removed rst_n's.
 foreach port [all_inputs -no_clocks] {
     set net [[block] findNet [get_full_name $port]]
     if {$net eq "NULL"} continue
@@ -36,10 +37,23 @@ foreach port [all_inputs -no_clocks] {
             set bare 1
         }
     }
-    if {!$bare} continue
-    set buffer [insert_buffer -buffer_cell $scan_buffer -net [$net getName] \
-        -buffer_name [string map {[ _ ] {}} [$net getName]]_port_buffer -net_name port_net]
-    set_dont_touch $buffer
+    if {$bare} {
+        set buffer [insert_buffer -buffer_cell $scan_buffer -net [$net getName] \
+            -buffer_name [string map {[ _ ] {}} [$net getName]]_port_buffer -net_name port_net]
+        set_dont_touch $buffer
+        continue
+    }
+    foreach iterm [$net getITerms] {
+        set buffer [$iterm getInst]
+        foreach out [$buffer getITerms] {
+            if {![$out isOutputSignal] || [$out getNet] eq "NULL"} continue
+            foreach load [[$out getNet] getITerms] {
+                if {[regexp {^(RESETN|SETN)$} [[$load getMTerm] getName]]} {
+                    $buffer setDoNotTouch 1
+                }
+            }
+        }
+    }
 }
 detailed_placement
 
