@@ -79,7 +79,7 @@ SIGNOFF_STAGE_elko_orf := gds
 signoff: $(foreach l,$(LEVELS),signoff-$(l)) netlist-sims flat-timing flat-mixed check-vt
 
 signoff-orf_part: orf_part-$(SIGNOFF_STAGE_orf_part)
-	nice $(SIGNOFF) run signoff/orf_part.toml
+	nice $(SIGNOFF) run signoff/orf_part.toml $(SIGNOFF_FLAGS)
 
 signoff-elko_orf: elko_orf-$(SIGNOFF_STAGE_elko_orf) signoff-orf_part
-	nice $(SIGNOFF) run signoff/elko_orf.toml
+	nice $(SIGNOFF) run signoff/elko_orf.toml $(SIGNOFF_FLAGS)

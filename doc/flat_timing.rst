@@ -62,54 +62,51 @@ top's port registers on ``clk``, as lines that begin with ``latency``.
 Results
 -------
 
-Run ``flat-route-repair``: the partition at stage ``route`` and the top at ``repair``,
-with no parasitics at either level (the flow writes SPEF at its final stage) and the
-top's ideal tree as above. Slack in ps, and failing endpoints.
+Run ``flat-signoff-2``: both levels routed, from their final databases and SPEF, at
+commit 69c7161 (the layouts of runs part-signoff-3 and top-signoff-2). Slack in ps.
 
 .. list-table::
    :header-rows: 1
 
    * - mode
      - corner
-     - setup worst, TNS, failing
-     - hold worst, TNS, failing
-     - boundary hold worst, failing
+     - setup worst
+     - hold worst
+     - boundary setup, hold
    * - func
      - SS
-     - +59.0, 0, 0
-     - -28.9, -191, 53
-     - -8.6, 1
+     - +14.1
+     - +26.6
+     - +61.6, +149.3
    * - func
      - FF
-     - +260.3, 0, 0
-     - -27.0, -9,073, 1,488
-     - -11.3, 3
+     - +184.5
+     - +8.9
+     - +256.1, +62.8
    * - shift
      - SS
-     - +305.1, 0, 0
-     - -28.9, -191, 53
-     - -8.6, 1
+     - +150.5
+     - +26.6
+     - +8,574.1, +149.3
    * - shift
      - FF
-     - +376.5, 0, 0
-     - -27.0, -9,073, 1,488
-     - -11.3, 3
+     - +282.2
+     - +8.9
+     - +9,017.1, +62.8
    * - lanes_off
      - SS
-     - +59.0, 0, 0
-     - -28.9, -191, 53
-     - -8.6, 1
+     - +14.1
+     - +26.6
+     - +61.6, +149.3
    * - lanes_off
      - FF
-     - +260.3, 0, 0
-     - -27.0, -9,073, 1,488
-     - -11.3, 3
+     - +184.5
+     - +8.9
+     - +256.1, +62.8
 
-Setup passes everywhere. The hold misses are the top's own, because the top gets no
-hold repair before its tree. The worst paths run from input ports with a minimum delay
-of 0, such as ``scan_in[16]`` into the top's chain at SS and ``op_data`` into the uniform
-SRAMs at FF. The boundary misses are ``scan_in`` pins that go straight into a
-partition's first scan flop.
+Nothing fails. At one corner the partitions' registers are clocked within 8 ps of the
+top's port registers (413 ps at SS, 256 ps at FF), which is the balance that the top's
+tree was built for.
 
 The mixed cases, on the paths that cross the partitions' pins:
 
@@ -120,41 +117,43 @@ The mixed cases, on the paths that cross the partitions' pins:
      - top, partitions
      - partition registers against top port registers
      - setup worst
-     - hold worst, TNS, failing
+     - hold worst
    * - func
      - FF, SS
-     - +45.4 ps
-     - +357.4
-     - -20.9, -5,014, 781
+     - +77.3 ps
+     - +212.1
+     - +23.8
    * - func
      - SS, FF
-     - -45.4 ps
-     - +348.6
-     - -10.3, -31, 4
+     - -71.7 ps
+     - +101.8
+     - +36.0
    * - shift
      - FF, SS
-     - +45.4 ps
-     - +9,251.3
-     - -20.9, -5,014, 781
+     - +77.3 ps
+     - +8,775.1
+     - +23.8
    * - shift
      - SS, FF
-     - -45.4 ps
-     - +9,252.4
-     - -10.3, -31, 4
+     - -71.7 ps
+     - +8,827.0
+     - +36.0
 
-This is finding S1 as predicted. With the partitions slow, their registers are clocked
-45 ps after the top's, and 781 paths from the top into the partitions miss hold by up to
-21 ps, the worst from the issue packet registers (``u_sequencer.iss_src_value``) into the
-instruction queue. With the partitions fast, the partitions' outputs reach the top's
-registers too early on four paths. Setup keeps more than 340 ps on boundary paths in both
-cases, so delay cells on those paths can buy the hold margin. The 50 ps of skew that the
-plan keeps in the boundary budgets therefore has to be kept as hold margin on these
-paths as well.
+This is finding S1. With the rails at opposite corners the partitions' registers are
+clocked 72 to 77 ps away from the top's, more than the 50 ps of skew that the plan
+keeps. The boundary still passes both ways, because the top's repair keeps 50 ps of
+extra hold on the paths into a partition (uncertainty at its clock pin) and out of it (a
+minimum delay from its clock pin), and the partitions' own output and input budgets
+keep the rest. Before the minimum delay on the paths out of the partitions, the top at
+SS with the partitions at FF missed hold by 7.8 ps on 34 paths from the partitions'
+load-store queue into the top's output stage.
 
-With the partition's final database and SPEF from the back end (a scratch build, not the
-flow's ``build/orf_part``), the same func session at SS gave an insertion delay of
-189 ps, setup +26.1 ps and boundary hold +17.4 ps, which is close to the partition's own
-extracted figures (+28.9 ps setup, 173 to 217 ps of latency).
+The whole design has hold misses in the mixed sessions (-45.1 ps on 526 endpoints with
+the top at FF, -13.7 ps on 21 with the top at SS). They are the top's own port paths,
+such as ``u_lsu.head`` to ``lsu_data`` and ``op_data`` into the skid buffer, whose port
+budgets follow the mean arrival of every register in the session, the partitions'
+included, and so move with the partitions' corner. The sign-off budgets the ports from
+the top's own registers, and these items are printed as information only.
 
 SLVT share
 ----------
@@ -173,20 +172,20 @@ own cells and four times the partition's.
      - SLVT
      - LVT, RVT
    * - ``orf_part.slvt.level``
-     - route
-     - 43,472
-     - 11.5%
-     - 29.4%, 59.2%
+     - final
+     - 43,938
+     - 10.0%
+     - 28.9%, 61.1%
    * - ``elko_orf.slvt.level``
-     - repair
-     - 20,118
-     - 7.5%
-     - 33.2%, 59.3%
+     - final
+     - 25,314
+     - 2.2%
+     - 23.3%, 74.5%
    * - ``elko_orf.slvt.whole``
      - both
-     - 194,006
-     - 11.1%
-     - 29.8%, 59.2%
+     - 201,066
+     - 9.0%
+     - 28.2%, 62.8%
 
 Seen to fail
 ------------
@@ -195,19 +194,15 @@ Each check was run once on a bad input in a scratch copy. With the top's functio
 period cut from 909 to 700 ps, ``flat-timing`` gave setup -150.1 ps on 7,044 endpoints and
 exited 1. With every cell of the partition's netlist renamed to its SLVT twin,
 ``check-vt`` failed ``orf_part.slvt.level`` (100%) and ``elko_orf.slvt.whole`` (90.4%)
-and exited 1. ``flat-mixed`` fails on today's design, as above. A pending row for
-``elko_orf.flat.hold.func.SS`` turned that item into ``PEND`` and the run exited 0.
+and exited 1. ``flat-mixed`` failed on the design before the top's minimum delay on the
+paths out of the partitions, as above. A pending row for ``elko_orf.flat.hold.func.SS``
+turned that item into ``PEND`` and the run exited 0.
 
 What is left out
 ----------------
 
-- The top has no tree, no parasitics and no hold repair yet, so its figures rest on the
-  ideal tree described above and on wires of no delay. The partition at stage ``route``
-  has a tree but no SPEF either.
-- The partition in ``build/orf_part`` was rebuilt through ``repair`` after its route, so
-  its route database is older than its netlist. The flat run uses it as it stands.
-- With a tree in the top, the port delays follow the mean arrival of every register in
-  the flat design, the partitions' included, where the sign-off takes the top's own.
+- The port delays follow the mean arrival of every register in the flat design, the
+  partitions' included, where the sign-off takes the top's own.
 - The partition's SPEF leaves its port nets unjoined to the top's wires (486 loads on
   450 nets), so a wire that crosses the boundary counts only the top's part.
 - The mixed cases judge only the paths that cross a partition's pins. The top's cells are

@@ -130,3 +130,36 @@ the stage did not measure the figure.
      - 14 (checker)
      - 3,459
      - :doc:`top-signoff-1`
+   * - part-signoff-3
+     - ``orf_part``
+     - 8e0ad3f
+     - rebuilt with 0.288 um pins, whole sign-off, SIGNOFF PASS (28 passed)
+     - +38.0
+     - 0
+     - +8.4 (FF)
+     - 0
+     - 0
+     - 6,355
+     - :doc:`part-signoff-3`
+   * - part-signoff-4
+     - ``orf_part``
+     - ff72da4
+     - the same GDS after the assertion change, whole sign-off with ``--record``, SIGNOFF PASS (27 passed)
+     - +38.0
+     - 0
+     - +8.4 (FF)
+     - 0
+     - 0
+     - 6,355
+     - :doc:`part-signoff-3`
+   * - top-signoff-2
+     - ``elko_orf``
+     - 69c7161
+     - rebuilt on the new partition, grid and constraints, whole sign-off
+     - +20.0
+     - 0
+     - +8.7 (FF)
+     - 0
+     - 0
+     - 3,509
+     - :doc:`top-signoff-2`

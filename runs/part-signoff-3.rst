@@ -13,6 +13,13 @@ end-of-line keep-out of the top's wire on the same pin, which gave the top's sig
 its 14 ``Lef58EolKeepOut`` markers. With the deeper pins, the new abstract has no M5
 obstruction within 0.35 um of the south edge.
 
+The RTL's assertions were then changed to skip time zero (commit 8c2261c), which leaves
+the synthesized logic and the layout byte for byte as they were, and the bench's latency
+figure moved from 40 to 37 with the new checks of commit a401f3e. Two more whole runs on
+the same GDS followed: at commit 4d6fcd6 every check passed but ``record``, on that
+figure alone, and at commit ff72da4 with ``--record`` the run ended SIGNOFF PASS with
+27 checks passed and the figures written to runs/signoff.csv (part-signoff-4).
+
 Both levels went from a clean stage chain to GDS in about 14 minutes on four threads,
 and a second run from the clock tree on gave the same netlist, DEF and abstract byte for
 byte.

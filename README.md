@@ -18,29 +18,30 @@ and its four SRAMs. doc/images/orf_part_routed.png shows one routed partition wi
 two SRAM columns and the reserved square at its north-east corner, and
 doc/images/elko_orf_placed.png the placed top of run top-place-1.
 
-**The design is not signed off.** The partition is routed and signs off (SIGNOFF PASS
-in run part-signoff-1). The top is routed with a merged GDS and meets setup and hold at
-every corner, but its sign-off still fails on IR drop and a few layout items, which
-stand in `signoff/pending` with their figures.
+**Both levels sign off.** The partition ended SIGNOFF PASS in run part-signoff-4
+(commit ff72da4) and the top, with the four partitions merged into its GDS, in run
+top-signoff-2 (commit 69c7161). `signoff/pending` lists no open item. The review's case
+S5 stays a stated design choice (doc/design_review.rst), and the cell counts lie below
+the estimates, as the table says.
 
 ## Targets
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| main clock at SS, 0.63 V, 100 C, 5% OCV, 27 ps setup uncertainty | 909 ps | signed-off timing: partition setup +33.4 ps at SS, hold +7.5 ps at FF; top setup +14.6 ps, hold +8.1 ps; mixed rail corners miss hold by 7.8 ps (open) | part-signoff-1, top-signoff-1 31da693 |
-| sustained throughput | at least 0.9 operations per cycle | 0.965 (bench run `workload`, the stream of doc/workload.rst; sign-off goal `bench_ipc` passes) | top-signoff-1 31da693 |
+| main clock at SS, 0.63 V, 100 C, 5% OCV, 27 ps setup uncertainty | 909 ps | signed-off timing: partition setup +38.0 ps at SS, hold +8.4 ps at FF; top setup +20.0 ps, hold +8.7 ps; flat across the hierarchy with the rails at opposite corners, boundary hold +23.8 ps and +36.0 ps (`make flat-mixed`) | part-signoff-4 ff72da4, top-signoff-2 69c7161 |
+| sustained throughput | at least 0.9 operations per cycle | 0.965 (bench run `workload`, the stream of doc/workload.rst; sign-off goal `bench_ipc` passes) | top-signoff-2 69c7161 |
 | operation to FMA inputs | within 7 cycles of its port register | 4 or 5 edges, at most 7 with its own conflicts (bench run `latency`); an older operation's forced write-back can add one (review case S5, open) | e41703d |
 | dependent issue after its producer's result | the cycle after the result is written | a dependent reaches tag match in the cycle after the write; 6 edges between dependent issues in a buffer chain (bench run `directed`) | e41703d |
-| cells per partition, `LANES` = 4 | about 70,000 | 39,581 after synthesis (below the estimate, reported as is; `LANES` is at its maximum) | part-signoff-2 |
-| cells in the top | about 30,000 | 17,512 after synthesis | top-signoff-1 |
+| cells per partition, `LANES` = 4 | about 70,000 | 39,581 after synthesis (below the estimate, reported as is; `LANES` is at its maximum) | part-signoff-4 |
+| cells in the top | about 30,000 | 17,638 after synthesis (below the estimate, reported as is) | top-signoff-2 |
 | outline | about 1.4:1, long side east-west | 390 x 274 um, 1.42:1 | top-place-1 |
 | partition utilization | 63% | 63.3% placed, 64.0% after the clock tree and repair | part-place-2, part-signoff-1 |
 | channels between partitions | at most 12 um | 10 um | top-place-1 |
-| routing layers | partitions M6, top M7 | partition routed on M2 to M6, top on M2 to M7, no router violation | part-signoff-1, top-route-1 |
-| SLVT share | at most 25% of cells | 11.5% partition, 7.5% top, 11.1% whole design (`make check-vt`) | flat timing record |
-| static IR drop per rail at 1.25 x peak | 3% (2.25% top, 0.75% partition) | partition 0.54% at workload power against its 0.6%; top from the bumps: VSS 2.23% against its 1.8% (open), VDD 1.13%, VDD_GPU 1.52% | part-signoff-1, top-route-1 |
-| power cycle on the final netlist, partition outputs unknown | no top output unknown | 10 of 10 checks pass on the routed netlists of both levels (`make power-cycle`) | 31da693 |
-| sign-off at both levels | SIGNOFF PASS | partition: SIGNOFF PASS (part-signoff-1 2ba984b, part-signoff-2 31da693); top: SIGNOFF FAIL on routing, ir and electrical, all in `signoff/pending` (top-signoff-1 31da693); mutants caught at the partition 30 of 30 and 20 of 20, at the top 27 of 30 and 19 of 20; coverage 100% of lines and branches at both levels | top-signoff-1 |
+| routing layers | partitions M6, top M7 | partition routed on M2 to M6, top on M2 to M7; no router violation, and sign-off's routing and DRC checks pass | part-signoff-4, top-signoff-2 |
+| SLVT share | at most 25% of cells | 10.0% partition, 2.2% top, 9.0% whole design (`make check-vt`, run flat-signoff-2) | 69c7161 |
+| static IR drop per rail at 1.25 x peak | 3% (2.25% top, 0.75% partition) | at workload power, against 0.6% and 1.8%: partition 0.41% (VDD) and 0.46% (VSS); top from the bumps 1.03% (VDD), 1.08% (VDD_GPU), 1.39% (VSS) | part-signoff-4, top-signoff-2 |
+| power cycle on the final netlist, partition outputs unknown | no top output unknown | 10 of 10 checks pass on the routed netlists of both levels (`make power-cycle`) | 69c7161 |
+| sign-off at both levels | SIGNOFF PASS | partition: SIGNOFF PASS, 27 checks (part-signoff-4 ff72da4); top: SIGNOFF PASS, 30 checks (top-signoff-2 69c7161); mutants caught at the partition 30 of 30 and 20 of 20, at the top 29 of 30 and 20 of 20; coverage 100% of lines and branches at both levels | part-signoff-4, top-signoff-2 |
 
 ## RTL freeze
 
@@ -69,7 +70,8 @@ sign-off's early checks on each placed level,
 the floorplan and scan checks, the equivalence of each level's last netlist with the
 RTL, and the netlist simulations (scan shift, control outputs from X, power cycle).
 Outside CI, `make signoff` rebuilds every level and runs the whole sign-off of each with
-the flat-timing and threshold-voltage checks, `make handoff` writes the hand-off views,
+the flat-timing and threshold-voltage checks (`make signoff SIGNOFF_FLAGS=--record`
+renews runs/signoff.csv after a change that moves the recorded figures), `make handoff` writes the hand-off views,
 and `make model` runs the Murphi models. The flow writes everything under `build/`.
 
 ## Where things are
@@ -85,5 +87,5 @@ and `make model` runs the Murphi models. The flow writes everything under `build
 | `flow/` | the Tcl flow library, per-level settings and stage scripts, driven by make |
 | `tools/` | everything that names the team's tools: make include, synthesis script, equivalence rules |
 | `signoff/` | the sign-off configuration of each level, the specification's limits and the pending list |
-| `scripts/` | the project's own checks (floorplan and scan) |
+| `scripts/` | the project's own checks (floorplan and scan, flow slack, flat timing, threshold-voltage share) and the generator of the sign-off's bump sources |
 | `runs/` | the table of runs and a record of each run that decided something |
