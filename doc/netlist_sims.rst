@@ -57,9 +57,9 @@ The simulation copy of each netlist differs from the layout's in two ways:
 Results
 -------
 
-Run on the top's placed database (repair) and the partition's repair database, both
-rebuilt from the current RTL. The partition's RTL did not change, and its rebuilt
-database gives the same chains, slack and area as before.
+Run on the final databases of both levels, the layouts that signed off in runs
+part-signoff-4 and top-signoff-2 (commit 69c7161). The same three runs passed on the
+placed databases before the back end, with the same chains.
 
 .. list-table::
    :header-rows: 1
@@ -72,10 +72,10 @@ database gives the same chains, slack and area as before.
      - 4 s
    * - ``reset-x``
      - 8 passed, 0 failed
-     - 2 s
+     - 3 s
    * - ``power-cycle``
      - 10 passed, 0 failed
-     - 3 s
+     - 4 s
 
 The measured chains agree with the database and with the flow's log:
 
