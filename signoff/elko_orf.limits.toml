@@ -82,3 +82,10 @@ macro_mw = { fakeram7_64x256 = 1.0 }
 [[goal]]
 figure = "bench_ipc"
 min = 0.9
+
+# Outline from the partitions at 63% utilization: four 90 um partitions with 10 um
+# channels over a 58 um strip, 390 x 274 um (106,860 um2); the bound leaves 3% for late
+# logic
+[[goal]]
+figure = "die_area_um2"
+max = 110000

@@ -41,3 +41,9 @@ load_ff = 10.0
 
 [routing]
 top_layer = "M6"
+
+# Outline at 63% utilization: about 11,900 um2 of placed cells and SRAMs over 0.63 gives
+# a 90 x 216 um partition (19,440 um2); the bound leaves 3% for late logic
+[[goal]]
+figure = "die_area_um2"
+max = 20000
