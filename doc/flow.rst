@@ -101,17 +101,9 @@ levels run from a clean build folder to GDS in about 15 minutes on four threads.
 Partition floorplan
 -------------------
 
-The partition is sized from its first synthesis at the target of 63% utilization (cells,
-taps and macros over the core). Synthesis gave 39,800 cells and 5,500 um2 of logic. Scan
-flops are 25% larger than plain ones, and taps and repair add the rest, so placement ends
-near 6,300 um2 of cells. With the eight ``fakeram_256x64`` (16.72 x 42 um, 5,618 um2) that
-needs a core of 11,900 / 0.63 = 18,900 um2.
-
-The height comes from the SRAM columns. Four SRAMs with 2.16 um between them are 174.5 um
-tall, and the columns hang from 2 um below the 30 um keep-out, so they end 8 um above the
-core's bottom edge when the outline is 216 um high. The width then follows from the area,
-90 um, which suits the top: four partitions 10 um apart are 390 um wide, and over the
-58 um strip the die is 390 by 274 um, or 1.42 to 1.
+The outline, 90 x 216 um, is derived from the synthesized size at 63% utilization in
+*Elko-ORF plan*, section Partition, and ``flow/orf_part/setup.tcl`` holds it as
+``die_width`` and ``die_height``. The floorplan script places the rest.
 
 .. list-table::
    :header-rows: 1
@@ -171,13 +163,14 @@ north-east corner, so the top can run M7 over the rest.
 Top floorplan
 -------------
 
-The die follows from the partition's abstract. Four partitions 90 um wide with 10 um
-channels make 390 um, and with the 58 um strip below them the die is 390 by 274 um
-(1.42 to 1). The partitions are fixed in one row along the north edge, found as the
-instances of ``orf_part`` and sorted by name, so ``u_part0`` is at x = 0 and ``u_part3``
-at x = 300 um. They reach the die's west, north and east edges. Their own 1.08 um margin
-already keeps their cells off the edge, so they are placed in the database rather than
-by the macro placer, which wants them inside the core.
+The die follows from the partition's abstract. The floorplan script makes it as wide as
+the row of partitions with ``partition_gap`` between them and as tall as a partition over
+``strip_height``, which gives the 390 x 274 um derived in *Elko-ORF plan*, section Die.
+The partitions are fixed in one row along the north edge, found as the instances of
+``orf_part`` and sorted by name, so ``u_part0`` is at x = 0 and ``u_part3`` at x = 300 um.
+They reach the die's west, north and east edges. Their own 1.08 um margin already keeps
+their cells off the edge, so they are placed in the database rather than by the macro
+placer, which wants them inside the core.
 
 The core is the strip alone (1.08 to 57.78 um in y). Rows above it are removed and the
 core area is shrunk to the rows, so the taps, the grid's rails and the placer keep to the
@@ -336,12 +329,9 @@ file for each mode that sources them in the order that the sign-off's port helpe
 (clocks, case analysis, loads, delays). ``constraints/ocv.sdc`` gives both levels 5% early
 and late derates on cells and nets and 10% on the SRAMs, which have a typical view only.
 
-The partition's budgets follow from the top. An input leaves a top flop (60 ps) and runs up
-to 400 um along the strip with repeaters (190 ps), so it arrives 250 ps after the mean
-clock edge. An output passes a clamp and up to 100 um of strip (240 ps) into a top flop
-that needs 60 ps of setup, so it must be at the pin 300 ps before the edge. The top then
-has 250 ps for the issue packet and 300 ps for each partition output, and the partition
-keeps 632 ps and 582 ps for its own side.
+The partition's input and output delays (250 and 300 ps from the mean clock edge) stand
+for the top's side of each boundary path. They are derived, and compared with the routed
+top, in *Elko-ORF plan*, section Boundary budgets.
 
 The top's crossings between ``clk`` and ``cfg_clk`` and its asynchronous inputs
 (``pwr_req``, ``pwr_rail_good``, ``rst_n``, ``cfg_rst_n``) keep a bound by

@@ -26,7 +26,7 @@ The top contains the operation port and its skid buffer, the issue sequencer, th
 scoreboard (one pending bit for each of the 1,024 warp registers), the uniform
 registers, the load-return input register and buffer, the load-store output register,
 the register port, the power controller, the clamps, the four partition clock gates and
-the two reset synchronizers.
+the three reset synchronizers.
 
 Each partition contains a six-entry instruction queue, four register banks of two SRAMs
 each, the bypass buffer (eight entries of 32 bits per lane, with tags shared by the
@@ -169,41 +169,8 @@ starts at an SRAM has 909 - 27 - 240 - 25 = 617 ps.
      - 392
      - reset gate and output buffer
 
-Every path across the partition boundary runs from a flip-flop on one side to a
-flip-flop on the other, and the top adds only the clamp gate on partition outputs. An
-input leaves a top flip-flop (60 ps) and crosses up to 400 um of strip with repeaters
-(190 ps), since the issue packet travels from the sequencer at the west end to
-``u_part3``. It therefore reaches the partition pin 250 ps after the clock edge. An
-output passes its clamp and at most 100 um of strip wire (240 ps) to a top flip-flop
-under its partition, which needs 60 ps of setup, so it must be at the pin 300 ps before
-the edge. The partition's constraints carry these two figures as its input and output
-delays, measured from the mean arrival of its clock.
-
-The rest of the cycle is the partition's, less the uncertainty and the 50 ps skew
-reserve explained under Clocks. The reserve is not in the partition's constraints. A
-partition input only writes a queue and an output comes straight from a flip-flop, so
-these paths need far less than their share, and the mixed-corner flat run checks that
-the reserve is really there. The figures are estimates until the first placement of
-both levels.
-
-.. list-table::
-   :header-rows: 1
-
-   * - direction
-     - top (ps)
-     - skew reserve (ps)
-     - uncertainty (ps)
-     - partition (ps)
-   * - top to partition (``iss_*``, ``lr_*``, ``lsu_pop``, ``rst_n``)
-     - 250
-     - 50
-     - 27
-     - 582
-   * - partition to top (all outputs, through the clamps)
-     - 300
-     - 50
-     - 27
-     - 532
+The budgets of the paths that cross the partition boundary depend on the floorplan and
+are derived under Floorplan, section Boundary budgets.
 
 Memories
 --------
@@ -261,15 +228,21 @@ run with both levels at one corner passes. We therefore make two rules:
 
 - The project's flat-timing script also runs at mixed corners, once with the top fast
   and the partitions slow and once the other way round, and must pass both.
-- The boundary budgets above keep 50 ps for this skew on each crossing. Short paths
-  from top registers under a partition (the load-return slice, ``lsu_pop``, the scan
-  chains) are fixed for hold with 58 ps of margin, the 8 ps hold uncertainty plus the
-  skew.
+- The boundary budgets (Floorplan, section Boundary budgets) keep 50 ps for this skew
+  on each crossing. Short paths from top registers under a partition (the load-return
+  slice, ``lsu_pop``, the scan chains) are fixed for hold with 58 ps of margin, the
+  8 ps hold uncertainty plus the skew.
 
-The mixed-corner run needs the routed levels, so it is not built yet.
+The mixed-corner run on the signed-off layouts (run flat-signoff-2) clocked the
+partitions' registers 70 to 80 ps away from the top's port registers, more than the
+50 ps reserve. The boundary still passes both ways, with hold at +23.8 ps (top at FF)
+and +36.0 ps (top at SS) and setup at +212.1 ps and +101.8 ps. The top's repair keeps
+the 58 ps hold window at the partitions' clock pins and a 50 ps minimum delay on the
+paths out of the partitions, and the boundary paths have the setup slack given under
+Boundary budgets.
 
 ``cfg_clk`` (200 MHz) serves only the register port's own logic at the west end of the
-strip, an estimated 50 flip-flops. It is asynchronous to ``clk``.
+strip, 81 flip-flops as built. It is asynchronous to ``clk``.
 
 In scan shift both clocks run at 100 MHz from their own pins, ``scan_en`` enables
 every clock gate and the clamps are held open. There are no generated or divided
@@ -353,10 +326,12 @@ flip-flops with an asynchronous clear. Its output falls with the pin and rises t
 edges after the pin is released. It is the synchronous reset of every functional
 flip-flop in its domain, and it also gates ``op_ready``, ``lr_ready`` and ``lsu_valid``
 (or ``cfg_ack``) directly, so that no port transfers in the cycles before the reset
-has reached its registers. The synchronizers stay off the scan chains and are bypassed
-by ``scan_mode``. They are the only flip-flops with an asynchronous clear. Every other
-flip-flop has a synchronous reset, because no ASAP7 scan flip-flop has an asynchronous
-one.
+has reached its registers. ``rst_n`` has a second synchronizer that drives only those
+port gates, because the domain reset fans out to every register and would reach the
+gates too late for the 455 ps output budget. The synchronizers stay off the scan chains
+and are bypassed by ``scan_mode``. They are the only flip-flops with an asynchronous
+clear. Every other flip-flop has a synchronous reset, because no ASAP7 scan flip-flop
+has an asynchronous one.
 
 The partitions have no synchronizer of their own. Their ``rst_n`` is a synchronous
 signal from the power controller, held low in OFF and for 16 cycles of running clock
@@ -401,67 +376,176 @@ registers stay on the logic rail and keep their values.
 Floorplan
 ---------
 
+The floorplan is sized from synthesis at the 63% utilization of the specification,
+counting cells, taps and macros over the core area. Every figure in this section comes
+from the build of commit d1adf84, whose databases are the layouts signed off in runs
+part-signoff-4 and top-signoff-2.
+
+Cell counts
+~~~~~~~~~~~
+
+A cell here is a standard cell other than a tap, an end cap or a filler. SRAMs are
+counted apart, and at the top the four partitions too.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - partition
+     - top
+     - block (four partitions and the top)
+   * - synthesis
+     - 39,581
+     - 17,638
+     - 175,962
+   * - placement
+     - 42,709
+     - 19,903
+     - 190,739
+   * - clock tree and its repair
+     - 43,819
+     - 23,249
+     - 198,525
+   * - routed, final database
+     - 43,938
+     - 25,335
+     - 201,087
+   * - taps and end caps
+     - 2,394
+     - 2,580
+     - 12,156
+   * - SRAMs
+     - 8
+     - 4
+     - 36
+
+The synthesis and final counts are also the ``synth_cells`` and ``placed_cells`` of the
+sign-off reports of those runs. The partition has 6,581 flip-flops and the top 4,390 at
+every stage, and the cells added after synthesis are mostly the buffers and inverters of
+placement, the clock tree and repair.
+
+The requirements estimate about 310,000 cells as placed, 70,000 in each partition and
+30,000 in the top. The routed block has 201,087, which is 108,913 cells or 35% fewer, and
+213,243 with its taps and end caps. Nearly all of the shortfall is in the partitions,
+43,938 each against 70,000, while the top has 25,335 against 30,000. The size of a cell
+came out as estimated (5,516 um2 of logic for 39,581 synthesized cells, 0.139 um2 a
+cell), so the estimate was high in count and not in area. ``LANES`` is already at its
+maximum of 4, and we report the count as it is.
+
 Partition
 ~~~~~~~~~
 
-Logic is estimated at about 0.14 um2 a cell until synthesis gives the real figure. The
-partition estimate of 70,000 cells then needs 9,800 um2, and its eight bank SRAMs take
-8 x 702 um2 = 5,618 um2 (the LEF outline, 16.72 x 42.0 um). At 63% utilization (cells,
-taps and macros over the core area) the core is
+The partition's core must hold its placed cells, its taps and its eight SRAMs.
 
-   (9,800 + 5,618) / 0.63 = 24,473 um2,
+.. list-table::
+   :header-rows: 1
 
-which we round to 100 um by 245 um (24,500 um2). The flow keeps a core margin of
-1.08 um, so the core proper is 97.8 um by 242.8 um (23,759 um2), and the estimate fills
-65% of it, or 67% of what lies outside the square described below. The first synthesis
-replaces the cell figure, and the outline is then recomputed the same way and grown if
-the real figure needs it.
+   * - item
+     - area (um2)
+     - stage
+   * - placed cells: the logic of synthesis (5,516 um2 for 39,581 cells), 480 um2 more
+       for the scan flip-flops and 218 um2 of buffers
+     - 6,213
+     - placement
+   * - 2,394 taps and end caps
+     - 70
+     - floorplan
+   * - eight ``fakeram_256x64`` at 16.72 x 42.0 um
+     - 5,618
+     - floorplan
+   * - total
+     - 11,901
+     -
 
-Every partition reserves a 30 um by 30 um square at its north-east corner with no
-cells and no metal below M8. In ``u_part3`` this square is the sensor keep-out at the
-die's north-east corner, and the other three carry it because the partitions are
-identical. Inside the partition the four low SRAMs form a column along the west side
-and the four high SRAMs a column along the east side, pins facing inward. A column is
-4 x 42 = 168 um tall, about 176 um with the gaps and halos. Both columns hang from just
-below the level of the square (30 + 176 = 206 um), so a band of about 40 um remains
-along the south edge. The crossbar, buffer and collectors sit in the 66 um between the
-columns, and the FMA lanes in the south band, nearest the pins.
+At 63% that needs a core of 11,901 / 0.63 = 18,890 um2.
 
-All signal pins are on the south edge, on M5. The partition boundary table in
-*Elko-ORF microarchitecture* gives 153 + 32 x ``LANES`` inputs and 41 + 32 x ``LANES``
-outputs, so 281 inputs and 169 outputs at ``LANES`` = 4, 450 pins in all. The 100 um
-edge has about 2,080 M5 tracks at the 48 nm pitch. Pins are placed every third track
-(0.144 um), so the 450 pins need 65 um of the edge. Each lane's 32 bits of ``lr_data``
-and ``lsu_data`` sit below that lane, each chain's scan pins below the stripe that it
-serves, and the issue, control and clock pins in the middle. The supply pins are on
-M6.
+The height is set by the SRAM columns. The four low SRAMs of the banks form a column
+along the west side and the four high SRAMs a column along the east side, pins facing
+inward. Each column is four SRAMs of 42.0 um with 2.16 um between them, moved down onto
+the M4 tracks, and it reaches from y = 8.10 um to y = 182.94 um. Its top lies 32 um
+below the core's north edge, which is the 30 um square described below and a 2 um halo.
+The column (174.8 um), the square and halo (32 um) and the two core margins of 1.08 um
+add up to 209 um, and we take 216 um (800 rows of 0.27 um), which leaves 7 um of rows
+between the foot of the columns and the core's south edge.
+
+The width then follows from the area. 18,890 um2 over the core's 213.84 um is 88.3 um,
+or 90.5 um with the margins, and we take 90 um. That makes the core 87.86 x 213.84 um
+(18,788 um2) and puts the placed design at 63.3%, inside the floorplan check's 63 +-3%.
+The clock tree and its repair bring it to 64.1%, as does routing, and sign-off reports
+64.1% for the final database. The outline is 90 x 216 um, or 19,440 um2, against the
+specification's goal of at most 20,000 um2 for ``orf_part``.
+
+Every partition reserves a 30 um by 30 um square at its north-east corner with no cells
+and no metal below M8. In ``u_part3`` this square is the sensor keep-out at the die's
+north-east corner, and the other three carry it because the partitions are identical.
+The columns leave a channel 54.4 um wide between them (x = 17.80 to 72.20 um), and all
+logic sits in that channel, in the band above the columns west of the square and in the
+7 um of rows below them. The placer sets the logic by its connections. In this build most
+registers of FMA lane 1 sit nearest the pins (y = 8 to 35 um), those of lane 3 at
+y = 138 to 163 um and those of lanes 0 and 2 near the north edge (y = 166 to 210 um), so
+the lanes do not form a band along the south edge.
 
 Die
 ~~~
 
-The partitions stand in one row, 10 um apart, above a strip that holds the whole top
-level. The width is 4 x 100 + 3 x 10 = 430 um. A 1.4 to 1 outline would be about
-307 um tall, which leaves at most 62 um for the strip. The strip needs the 46.8 um of
-the load-return SRAMs plus halos and a few rows for the issue packet and the clock
-trunk, so we make it 58 um. The die is then 430 um by 303 um, 130,290 um2, with a ratio
-of 430 / 303 = 1.42.
+The partitions stand in one row along the north edge, 10 um apart, above a strip that
+holds the whole top level. The die is 4 x 90 + 3 x 10 = 390 um wide. The strip is 58 um
+high, because the load-return SRAMs are 46.8 um tall and stand 2 um below its north edge,
+with rows below them for the partitions' slices. The die is then 216 + 58 = 274 um
+tall, 106,860 um2 in all, and its ratio is 390 / 274 = 1.42. The specification asks for
+about 1.4 to 1 and sets a goal of at most 110,000 um2 for ``elko_orf``.
 
-The strip holds, from west to east, the port logic for the west edge, the sequencer and
-scoreboard with the uniform SRAMs, and then under each partition its clamps, its slice
-of the load-store output register and its slice of the load-return input register. The
-two load-return SRAMs stand under the ``u_part0``/``u_part1`` and
-``u_part2``/``u_part3`` channels, so that each serves the two partitions on either
-side. The 512-bit buses thus run straight down from each partition to its own stretch
-of the south edge, and only the issue packet and the reports run along the strip. No
-top cells are placed in the channels between partitions.
+Each partition stands on a whole number of M5 pitches (48 nm), so ``u_part1`` and
+``u_part2`` move by up to 32 nm, and the channels are 9.984, 10.032 and 9.984 um wide,
+under the limit of 12 um. No top cells are placed in them.
 
-The top's 30,000 estimated cells need 4,200 um2 and its SRAMs 2 x 351 + 2 x 1,556 =
-3,814 um2, so the 24,940 um2 strip is about 32% used. The strip height is set by the
-SRAMs and the outline ratio rather than by area, and the spare room goes to the
-buffering of the long issue and report wires.
+The strip's core runs from y = 1.08 um to 57.78 um over 387.8 um, 21,990 um2. After
+routing it holds 3,509 um2 of cells, 75 um2 of taps and 3,814 um2 of SRAMs
+(2 x 351 + 2 x 1,556), 33.6% of the core. Its height is set by the SRAMs and the
+outline ratio rather than by area, and the spare room goes to the buffering of the long
+wires described under Boundary budgets.
 
-Top pins
-~~~~~~~~
+From west to east the strip holds the register port (x = 2 to 40 um), the two uniform
+SRAMs side by side from x = 14 um, and the sequencer and scoreboard, most of whose
+registers lie between x = 52 and 244 um. The two load-return SRAMs stand under the
+``u_part0``/``u_part1`` and ``u_part2``/``u_part3`` channels, centred at x = 95 and
+295 um, so that each serves the two partitions on either side. Under each partition a
+band 6 um high along the south edge holds its clamps and its slices of the load-return
+input register and of the load-store output register, 938 cells for each partition. The
+512-bit buses thus run straight down from each partition to its own stretch of the
+south edge, and the issue packet, the load-return tags and the reports run along the
+strip.
+
+Pins
+~~~~
+
+Every signal pin of the partition is on its south edge, on M5, 0.288 um deep. The
+partition boundary table in *Elko-ORF microarchitecture* gives 153 + 32 x ``LANES``
+inputs and 41 + 32 x ``LANES`` outputs, so 281 inputs and 169 outputs at ``LANES`` = 4,
+450 pins in all. The supply pins are on M6. Pins are at least two M5 tracks (0.096 um)
+apart, so the 450 pins need 43 um of the 90 um edge. Each lane's 32 bits of ``lr_data``
+and ``lsu_data`` sit below that lane, interleaved in bit order, each chain's scan pins
+below the stripe of flops that it serves, and the issue, control, clock and reset pins
+in the middle. Pins whose places overlap are placed as one group, which gives three
+groups:
+
+.. list-table::
+   :header-rows: 1
+
+   * - x (um)
+     - pins
+     - contents
+   * - 6.68 to 17.44
+     - 66
+     - lane 0 buses, chain 0
+   * - 28.67 to 61.36
+     - 318
+     - lane 1 and lane 2 buses, chains 1 and 2, issue, control, clock and reset
+   * - 72.59 to 83.34
+     - 66
+     - lane 3 buses, chain 3
+
+The top has these ports:
 
 .. list-table::
    :header-rows: 1
@@ -491,14 +575,128 @@ Top pins
      - load-return port
      - 524
 
-The 222 west pins all sit on the strip's 58 um of the west edge, since ``u_part0``
-occupies the rest up to M6. On M4 and M6 that edge has more than 900 tracks each. The
-south edge takes 1,050 pins over 430 um. Bits 128p to 128p+127 of ``lsu_data`` and
-``lr_data`` sit below partition p, and the 26 control and tag pins of the two ports
-near the west end, nearest the sequencer.
+The 222 west pins sit on M4 every 0.192 um, from y = 7.60 to 50.41 um, centred on the
+strip, since ``u_part0`` occupies the rest of the west edge. The 1,050 south pins sit on
+M5 at least 0.096 um apart. Bits 128p to 128p+127 of ``lsu_data`` and ``lr_data`` stand
+right below the partition pins that they serve, in four groups of 64 under partition p
+between x = 100p + 6.7 um and 100p + 83.3 um, and the 26 control and tag pins of the two
+ports sit at x = 18.78 to 21.18 um, near the west end. ``VDD``, ``VDD_GPU`` and ``VSS``
+have their pins on M9.
 
 The partitions route up to M6 and the top up to M7. SLVT cells are kept to at most
 25% of the cells at each level.
+
+Boundary budgets
+~~~~~~~~~~~~~~~~
+
+Every path across the partition boundary runs from a flip-flop on one side to a
+flip-flop on the other, and the top adds the clamp gate on partition outputs. The
+partition's constraints give the top's side of these paths as an input delay of 250 ps
+and an output delay of 300 ps, measured from the mean arrival of the partition's clock.
+An input leaves a top flip-flop (60 ps) and crosses the strip with repeaters (190 ps),
+at most the die's 390 um. An output passes its clamp and the strip wire (240 ps) into a
+top flip-flop that needs 60 ps of setup. The rest of the cycle is the partition's, less
+the uncertainty and the 50 ps skew reserve explained under Clocks. The reserve is not in
+the partition's constraints.
+
+.. list-table::
+   :header-rows: 1
+
+   * - direction
+     - top (ps)
+     - skew reserve (ps)
+     - uncertainty (ps)
+     - partition (ps)
+   * - top to partition (``iss_*``, ``lr_*``, ``lsu_pop``, ``rst_n``)
+     - 250
+     - 50
+     - 27
+     - 582
+   * - partition to top (all outputs, through the clamps)
+     - 300
+     - 50
+     - 27
+     - 532
+
+As built, the data buses are short, because each slice sits under its partition, but
+several control wires are long. The issue registers are copied for each partition, yet
+``iss_valid`` of ``u_part3`` comes from x = 152 um. The load-return tags come from
+x = 54 um and the load-return valid from x = 143 um. The reports (``iss_credit``,
+``disp_valid``, ``lr_credit``, ``idle``, ``lsu_valid``) are combined over the four
+partitions in the top's control logic, up to 398 um away. The table gives, for each
+group of partition pins, the longest distance between a pin and the top register behind
+or ahead of it, and the top's side of the slowest path at SS. The paths were timed in the
+layout tool on the routed top, with its parasitics, the partitions' views and the
+functional constraints. For an input the top's side runs from the launching register's
+clock pin to the partition pin, and for an output from the partition pin to the
+capturing register's data pin, without its setup.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pins
+     - distance (um)
+     - top side (ps)
+     - top's budget (ps)
+     - worst slack (ps)
+   * - ``iss_*`` other than ``iss_valid``
+     - 97
+     - 255
+     - 250
+     - +182.7
+   * - ``iss_valid``
+     - 203
+     - 297
+     - 250
+     - +114.2
+   * - ``lr_data``
+     - 110
+     - 279
+     - 250
+     - +347.0
+   * - ``lr_tag``, ``lr_valid``
+     - 346
+     - 475
+     - 250
+     - +147.2
+   * - ``lsu_pop``
+     - 86
+     - 231
+     - 250
+     - +130.1
+   * - ``rst_n``
+     - 317
+     - 256
+     - 250
+     - +175.8
+   * - ``lsu_data``, ``lsu_tag``, ``lsu_store``, ``lsu_last``
+     - 106
+     - 368
+     - 240
+     - +290.4
+   * - ``disp_tag``, ``lr_done_tag``
+     - 122
+     - 224
+     - 240
+     - +413.2
+   * - reports
+     - 398
+     - 519
+     - 240
+     - +70.6
+
+Only ``lsu_pop`` and the tag outputs stay within the top's share. The long control wires
+take up to 475 ps on the input side and 519 ps on the output side, and the load-store data
+takes up to 368 ps through its clamp into the output stage. Every one of these paths
+still passes, with at least +70.6 ps (``lsu_valid`` of ``u_part3`` into the load-store
+output stage), because the partition's side of its port paths is far shorter than its
+share. The flat run of both routed levels (flat-signoff-2) finds +61.6 ps of setup on the
+paths that cross the partitions' pins at SS.
+
+The 250 and 300 ps of the partition's constraints therefore do not bound the top as
+built. The boundary is held by the top's sign-off, which times the partitions through
+their views, and by the flat run. A change inside the partition that lengthens one of its
+port paths must be timed at the top as well, even when the partition alone still passes.
 
 Power grid
 ----------
@@ -515,8 +713,8 @@ partitions and the strip. The 30 um square in ``u_part3`` is kept free of M7 as 
 Bumps at a 50 um pitch over the partitions carry ``VDD_GPU`` and ``VSS``, and those over
 the strip carry ``VDD`` and ``VSS``. The bump positions and their nets are listed in
 *Elko-ORF integration notes*, and the top's IR check is fed from those positions. The
-M7, M8 and M9 strap widths and pitches are sized from a drop estimate at the real bump
-positions before the floorplan is frozen.
+M7, M8 and M9 straps were sized from the drop at those positions, and their widths and
+pitches are given in *Layout flow*, section Top power grid.
 
 IR-drop split
 ~~~~~~~~~~~~~
@@ -571,40 +769,30 @@ signoff's power check on the activity of the sustained-workload run.
 Scan chains
 -----------
 
-Every functional flip-flop is a scan flip-flop with a synchronous reset. Each partition
-has four chains, and the top has one ``clk`` chain and one ``cfg_clk`` chain, 18 in all.
-Clock gates take ``scan_en`` on their test pin. The reset synchronizers stay off the
-chains.
-
-A partition chain holds ``ceil(F / 4)`` flip-flops, where F is the partition's flip-flop
-count, and the top's ``clk`` chain holds all of the top's ``clk`` flip-flops. Flop counts
-will come from synthesis, and until then we estimate them from the storage the design
-must hold.
+Every functional flip-flop is a scan flip-flop with a synchronous reset, and clock gates
+take ``scan_en`` on their test pin. Each partition has four chains, one for each stripe
+of flip-flops of equal count across its width, and the top has one chain on ``clk`` and
+one on ``cfg_clk``, 18 in all. The six flip-flops of the three reset synchronizers stay
+off the chains. The lengths below are those of the build of commit d1adf84, as the scan
+stitching and the floorplan check report them.
 
 .. list-table::
    :header-rows: 1
 
-   * - partition storage
+   * - chains
+     - level
      - flip-flops
-   * - instruction queue, 6 x 133 bits
-     - 800
-   * - buffer data, 8 x 32 x 4 lanes, and tags and state
-     - 1,140
-   * - collectors and FMA inputs, 2 x 3 x 32 x 4 lanes
-     - 770
-   * - FMA stages F1 to F3, about 190 bits per lane and stage
-     - 2,280
-   * - load-store queue 4 x 140, load-return queue 4 x 138
-     - 1,110
-   * - control, P3 state, outputs
-     - 200
-   * - total F
-     - about 6,300
+   * - 0 to 15, four in each partition
+     - ``orf_part``
+     - 1,645, 1,645, 1,645 and 1,646 (6,581 a partition)
+   * - 16, on ``clk``
+     - ``elko_orf``
+     - 4,303
+   * - 17, on ``cfg_clk``
+     - ``elko_orf``
+     - 81
 
-That gives four chains of about 1,600. In the top, the operation port and skid buffer
-(about 290), the scoreboard (1,024), the issue register (134), the load-return input
-register (523), the load-return tags (660), the load-store output register (526), and
-the report registers under the partitions with the control (about 400) come to about
-3,600 flip-flops on the ``clk`` chain, under the bound of about 4,000 per chain. The
-``cfg_clk`` chain has about 50. The longest chain is the top's, so one scan load takes
-about 3,600 shift cycles, 36 us at 100 MHz. The first synthesis replaces these counts.
+The longest chain is the top's ``clk`` chain, so one scan load takes 4,303 shift cycles,
+43 us at 100 MHz. The partition chains stay far below the 4,000 flip-flops that we allow a
+chain. The top's ``clk`` chain takes every ``clk`` flip-flop of the top and is 303 over
+that figure, and its own bound in the floorplan check is 4,500.
