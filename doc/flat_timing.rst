@@ -25,18 +25,49 @@ where the stage has them. The partition's SPEF is read once for each instance wi
 ``read_spef -path``. The top's SDC for the mode is read as the sign-off reads it, with
 its 5% derates and the SRAMs' 10%, and every clock is propagated.
 
-The script reports setup and hold for the whole design (worst slack, TNS and failing
-endpoints), and the same figures for the paths that cross a partition's pins. With
-today's 194,000 cells a session takes 13 to 16 s on four threads.
+The script judges setup and hold on every path of the whole design (worst slack, TNS
+and failing endpoints), and prints the same figures for the paths that cross a
+partition's pins as information. With today's 194,000 cells a session takes 10 to 15 s
+on four threads.
+
+Port delays
+-----------
+
+The top's port delays count from the mean clock arrival at its registers, which the
+SDC asks of ``at_mean_arrival clk`` from the sign-off's installation. That helper takes
+the register nearest the mean of every register in the session. When the sign-off times
+the top alone these are the top's own registers, but in a flat session most of them
+belong to the partitions (26,356 of the 30,667 on ``clk``), and in a mixed session those
+sit at the other corner. The
+script therefore reads the constraints twice. After the first reading it measures the
+top's port registers (every top register on a path from an input or to an output) at
+the top's corner, and for the second one it puts the register nearest their mean in
+place of ``at_mean_arrival``, one for each clock. Each session prints what it used, for
+example:
+
+.. code-block:: text
+
+   reference FF-SS: clk port delays count from u_lsu.head[46]$_SDFFE_PP0P_/CLK at 249.9 ps, the mean of the top's 2955 port registers is 249.9 ps
+   reference FF-SS: cfg_clk port delays count from u_cfg_port.command_data[17]$_DFFE_PP_/CLK at 36.2 ps, the mean of the top's 83 port registers is 36.2 ps
+
+A session stops with an error, and so fails, if the SDC asks for no reference at all or
+for a clock that reaches none of the top's port registers. The sign-off averages all
+4,311 of the top's registers on ``clk``, not only the 2,955 on port paths, but the two
+means lie within 0.6 ps of each other at both corners.
+
+With the session's own mean, the helper picked a partition register. In ``func`` at SS
+it was 2.6 ps early (410.3 ps against 412.9 ps), which is small, but with the top at FF
+and the partitions at SS it was 63.6 ps late (313.5 ps against 249.9 ps), which made the
+top's own output paths miss hold. The top's reference is now used in every session.
 
 Until the top has its own clock tree, its unbuffered clock net would give latencies of
 several nanoseconds. The script then takes the top's tree as built to plan, balanced
 against the partitions. The partitions' mean insertion delay is measured first (115 ps at
 SS and 70 ps at FF without the partition's wires), every register and SRAM of the top
 gets that latency, the top's clock gates pass the clock with no delay, and each
-partition's own tree is timed from its clock pin with a 20 ps slew. The constraints are
-then read again, so that the port delays follow the mean arrival as in the sign-off.
-From stage ``cts`` of the top on, the real trees are timed and nothing is assumed.
+partition's own tree is timed from its clock pin with a 20 ps slew. The port delays
+then count from the top's port registers at that latency. From stage ``cts`` of the top
+on, the real trees are timed and nothing is assumed.
 
 Mixed corners
 -------------
@@ -47,9 +78,10 @@ the partitions at SS, and the reverse. The timer binds libraries to a whole scen
 never to one instance, so the script gives the partition's cells their own names: in a
 mixed session the partition netlist and a copy of its corner's libraries take the suffix
 ``_part``, and the partitions link to that corner while the top's cells link to the
-other. Each case is judged on the paths that cross the partitions' pins. Before the top
-has a tree, its latency is the partitions' insertion delay at the top's corner, which
-the plain session at that corner writes, so ``flat-mixed`` runs that session first.
+other. Each case is judged on every path, as at one corner, with the port delays
+counted from the top's port registers at the top's corner. Before the top has a tree,
+its latency is the partitions' insertion delay at the top's corner, which the plain
+session at that corner writes, so ``flat-mixed`` runs that session first.
 
 Port registers
 --------------
@@ -62,8 +94,9 @@ top's port registers on ``clk``, as lines that begin with ``latency``.
 Results
 -------
 
-Run ``flat-signoff-2``: both levels routed, from their final databases and SPEF, at
-commit 69c7161 (the layouts of runs part-signoff-3 and top-signoff-2). Slack in ps.
+Run ``flat-signoff-3``: both levels routed, from the same final databases and SPEF as
+run ``flat-signoff-2`` (the layouts of runs part-signoff-3 and top-signoff-2), with the
+port delays counted from the top's port registers. Slack in ps.
 
 .. list-table::
    :header-rows: 1
@@ -75,40 +108,42 @@ commit 69c7161 (the layouts of runs part-signoff-3 and top-signoff-2). Slack in 
      - boundary setup, hold
    * - func
      - SS
-     - +14.1
+     - +15.5
      - +26.6
-     - +61.6, +149.3
+     - +63.0, +151.3
    * - func
      - FF
-     - +184.5
+     - +189.2
      - +8.9
-     - +256.1, +62.8
+     - +260.8, +62.8
    * - shift
      - SS
      - +150.5
      - +26.6
-     - +8,574.1, +149.3
+     - +8,580.4, +151.3
    * - shift
      - FF
      - +282.2
      - +8.9
-     - +9,017.1, +62.8
+     - +9,016.6, +62.8
    * - lanes_off
      - SS
-     - +14.1
+     - +15.5
      - +26.6
-     - +61.6, +149.3
+     - +63.0, +151.3
    * - lanes_off
      - FF
-     - +184.5
+     - +189.2
      - +8.9
-     - +256.1, +62.8
+     - +260.8, +62.8
 
 Nothing fails. At one corner the partitions' registers are clocked within 8 ps of the
-top's port registers (413 ps at SS, 256 ps at FF), which is the balance that the top's
-tree was built for.
+top's port registers (413 ps at SS, 250 ps at FF), which is the balance that the top's
+tree was built for. Against ``flat-signoff-2``, setup moved by +1.4 ps at SS and
++4.7 ps at FF on the worst paths (``op_data`` into the uniform register file), and hold
+is unchanged.
 
-The mixed cases, on the paths that cross the partitions' pins:
+The mixed cases:
 
 .. list-table::
    :header-rows: 1
@@ -118,42 +153,68 @@ The mixed cases, on the paths that cross the partitions' pins:
      - partition registers against top port registers
      - setup worst
      - hold worst
+     - boundary setup, hold
    * - func
      - FF, SS
      - +77.3 ps
-     - +212.1
-     - +23.8
+     - +27.2
+     - +9.9
+     - +237.1, +14.4
    * - func
      - SS, FF
      - -71.7 ps
-     - +101.8
-     - +36.0
+     - +15.5
+     - +8.9
+     - +34.6, +36.0
    * - shift
      - FF, SS
      - +77.3 ps
-     - +8,775.1
-     - +23.8
+     - +282.2
+     - +9.9
+     - +8,719.0, +14.3
    * - shift
      - SS, FF
      - -71.7 ps
-     - +8,827.0
-     - +36.0
+     - +150.5
+     - +8.9
+     - +8,867.4, +36.0
+
+Nothing fails here either. The worst setup and hold paths of the whole design lie
+within one level, at that level's corner (the partitions' FMA lanes, the top's
+load-return and load-store registers, and the top's operand inputs into the uniform
+register file), so they match the single-corner figures.
 
 This is finding S1. With the rails at opposite corners the partitions' registers are
 clocked 72 to 77 ps away from the top's, more than the 50 ps of skew that the plan
 keeps. The boundary still passes both ways, because the top's repair keeps 50 ps of
 extra hold on the paths into a partition (uncertainty at its clock pin) and out of it (a
 minimum delay from its clock pin), and the partitions' own output and input budgets
-keep the rest. Before the minimum delay on the paths out of the partitions, the top at
-SS with the partitions at FF missed hold by 7.8 ps on 34 paths from the partitions'
-load-store queue into the top's output stage.
+keep the rest. The tightest boundary paths are now the scan inputs into the partitions'
+first scan flops (``scan_in[1]`` to ``u_part0/disp_valid``, hold +14.4 ps with the top
+at FF, and ``scan_in[3]`` into ``u_part0``'s issue queue, setup +34.6 ps with the top
+at SS), because their budgets count from the top's registers while the flops are
+clocked at the partitions' corner. Before the minimum delay on the paths out of the
+partitions, the top at SS with the partitions at FF missed hold by 7.8 ps on 34 paths
+from the partitions' load-store queue into the top's output stage.
 
-The whole design has hold misses in the mixed sessions (-45.1 ps on 526 endpoints with
-the top at FF, -13.7 ps on 21 with the top at SS). They are the top's own port paths,
-such as ``u_lsu.head`` to ``lsu_data`` and ``op_data`` into the skid buffer, whose port
-budgets follow the mean arrival of every register in the session, the partitions'
-included, and so move with the partitions' corner. The sign-off budgets the ports from
-the top's own registers, and these items are printed as information only.
+With the session's own mean as the reference (run ``flat-signoff-2``), the whole
+design missed hold in the mixed sessions, and only the boundary was judged:
+
+.. list-table::
+   :header-rows: 1
+
+   * - top, partitions
+     - hold worst, flat-signoff-2
+     - hold worst, flat-signoff-3
+     - path
+   * - FF, SS
+     - -45.1 ps, 526 endpoints
+     - +9.9 ps
+     - ``u_lsu.head[291]`` to ``lsu_data[291]``, now +33.8 ps
+   * - SS, FF
+     - -13.7 ps, 21 endpoints
+     - +8.9 ps
+     - ``lr_data`` into ``u_lr.in_data[332]``, now +50.1 ps
 
 SLVT share
 ----------
@@ -194,17 +255,20 @@ Each check was run once on a bad input in a scratch copy. With the top's functio
 period cut from 909 to 700 ps, ``flat-timing`` gave setup -150.1 ps on 7,044 endpoints and
 exited 1. With every cell of the partition's netlist renamed to its SLVT twin,
 ``check-vt`` failed ``orf_part.slvt.level`` (100%) and ``elko_orf.slvt.whole`` (90.4%)
-and exited 1. ``flat-mixed`` failed on the design before the top's minimum delay on the
-paths out of the partitions, as above. A pending row for ``elko_orf.flat.hold.func.SS``
-turned that item into ``PEND`` and the run exited 0.
+and exited 1. With the port delays left to the SDC's own ``at_mean_arrival``, as before
+run ``flat-signoff-3``, ``flat-mixed`` failed ``elko_orf.flat.hold.func.FF-SS`` (-45.1 ps
+on 526 endpoints) and ``elko_orf.flat.hold.func.SS-FF`` (-13.7 ps on 21), printed
+``2 passed, 2 failed`` for func and exited 1. It had also failed on the design before
+the top's minimum delay on the paths out of the partitions, as above. A pending row for
+``elko_orf.flat.hold.func.SS`` turned that item into ``PEND`` and the run exited 0.
 
 What is left out
 ----------------
 
-- The port delays follow the mean arrival of every register in the flat design, the
-  partitions' included, where the sign-off takes the top's own.
+- The port delays count from the mean of the top's port registers, where the sign-off
+  takes all of the top's registers (0.6 ps apart at most).
 - The partition's SPEF leaves its port nets unjoined to the top's wires (486 loads on
   450 nets), so a wire that crosses the boundary counts only the top's part.
-- The mixed cases judge only the paths that cross a partition's pins. The top's cells are
-  timed at one corner, whatever rail the clamps' gates sit on, and the SRAMs have a
-  typical view at every corner. Crosstalk is not counted.
+- The top's cells are timed at one corner in a mixed case, whatever rail the clamps'
+  gates sit on, and the SRAMs have a typical view at every corner. Crosstalk is not
+  counted.

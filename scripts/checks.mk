@@ -34,7 +34,7 @@ MIXED_LOGS := $(foreach mode,$(FLAT_MIXED_MODES),$(foreach pair,$(FLAT_MIXED),$(
 # end the run with an error.
 define summarize
 	@grep -h "^parasitics:\|^clocks:" $(firstword $(1))
-	@grep -h "^latency\|^info\|^PASS\|^FAIL\|^PEND\|^note" $(1)
+	@grep -h "^latency\|^reference\|^info\|^PASS\|^FAIL\|^PEND\|^note" $(1)
 	@awk '/^(PASS|FAIL|PEND) / { count[$$1]++ } \
 	    END { if (count["PEND"]) printf "%d failing items are listed in signoff/pending\n", count["PEND"]; \
 	    printf "%d passed, %d failed\n", count["PASS"], count["FAIL"]; exit count["FAIL"] > 0 }' $(1)

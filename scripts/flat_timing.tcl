@@ -101,6 +101,8 @@ if {$::env(TOP_SPEF) ne ""} {
 # Constraints
 # Before the top has a tree, the driving cell on a clock port would charge the whole
 # unbuffered clock net to one buffer, so it is left out and the port gets a clock slew.
+set port_reference {}
+set reference_calls {}
 proc read_constraints {} {
     if {!$::top_tree} {
         rename set_driving_cell set_driving_cell_kept
@@ -120,7 +122,27 @@ proc read_constraints {} {
             }
         }
     }
+    # The SDC sources the sign-off's at_mean_arrival, which counts the port delays from
+    # the mean of every register in the session, the partitions' included. Once the top's
+    # own reference is measured, we put it in place of that proc after every sourced file.
+    if {[dict size $::port_reference]} {
+        rename source source_kept
+        proc source {args} {
+            uplevel 1 [list source_kept {*}$args]
+            proc ::at_mean_arrival {clock} {
+                if {![dict exists $::port_reference $clock]} {
+                    error "flat: no port register of the top on $clock to count its port delays from"
+                }
+                dict incr ::reference_calls $clock
+                list -clock $clock -reference_pin [dict get $::port_reference $clock]
+            }
+        }
+    }
     read_sdc constraints/elko_orf/$::mode.sdc
+    if {[dict size $::port_reference]} {
+        rename source {}
+        rename source_kept source
+    }
     if {!$::top_tree} {
         rename set_driving_cell {}
         rename set_driving_cell_kept set_driving_cell
@@ -206,15 +228,13 @@ proc clock_pins {} {
     list $parts $top
 }
 
+# The first reading counts the port delays from the clock edge. They get their reference
+# when the constraints are read again, after the top's port registers are measured.
 set latency_file $out_dir/$mode.$top_corner.latency
-if {$top_tree} {
-    set clock_tree_built 1
-    read_constraints
-} else {
-    # The partitions' insertion delay is measured with the top's sinks at no latency, and
-    # the constraints are then read again, so that the port delays follow the tree.
-    set clock_tree_built 0
-    read_constraints
+set clock_tree_built 0
+read_constraints
+if {!$top_tree} {
+    # The partitions' insertion delay is measured with the top's sinks at no latency
     set clock_ports [lsort -unique [lmap clock [all_clocks] {get_full_name [get_property $clock sources]}]]
     if {$mixed} {
         if {![file exists $latency_file]} {
@@ -236,11 +256,10 @@ if {$top_tree} {
     foreach port $clock_ports {
         ideal_top_tree $port $insertion
     }
-    set clock_tree_built 1
-    read_constraints
     puts [format "clocks: no tree in the top yet, its sinks are taken at the partitions' insertion delay at %s, %.1f ps" \
         $top_corner $insertion]
 }
+set clock_tree_built 1
 lassign [clock_pins] part_clock_pins top_clock_pins
 
 # Clock latency at the boundary
@@ -254,15 +273,20 @@ foreach pin [get_fanin -startpoints_only -to [all_outputs]] {
     lappend port_pins [get_full_name [get_property $pin instance]]
 }
 set port_registers [lsort -unique $port_pins]
-set part_clocks [lsort -unique [lmap pin [concat {*}[dict values $part_clock_pins]] {get_full_name [get_property $pin clocks]}]]
-set port_latency {}
+set port_arrivals {}
 foreach pin $top_clock_pins {
-    if {[get_full_name [get_property $pin instance]] in $port_registers
-            && [get_full_name [get_property $pin clocks]] in $part_clocks} {
+    if {[get_full_name [get_property $pin instance]] in $port_registers} {
         set arrival [clock_arrival $pin]
         if {$arrival ne ""} {
-            lappend port_latency $arrival
+            dict lappend port_arrivals [get_full_name [get_property $pin clocks]] $pin $arrival
         }
+    }
+}
+set part_clocks [lsort -unique [lmap pin [concat {*}[dict values $part_clock_pins]] {get_full_name [get_property $pin clocks]}]]
+set port_latency {}
+foreach clock $part_clocks {
+    if {[dict exists $port_arrivals $clock]} {
+        lappend port_latency {*}[dict values [dict get $port_arrivals $clock]]
     }
 }
 set top_mean [mean $port_latency]
@@ -278,13 +302,32 @@ dict for {inst pins} $part_clock_pins {
         [expr {[mean $arrivals] - $top_mean}]]
 }
 
+# Port delay reference
+# Each clock's reference is the top's port register nearest their mean at the top's
+# corner, as the sign-off measures the top alone.
+dict for {clock arrivals} $port_arrivals {
+    set clock_mean [mean [dict values $arrivals]]
+    set ranked [lmap {pin arrival} $arrivals {
+        list [expr {abs($arrival - $clock_mean)}] [get_full_name $pin] $pin $arrival
+    }]
+    lassign [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0] offset name pin arrival
+    dict set port_reference $clock $pin
+    puts [format "reference %s: %s port delays count from %s at %.1f ps, the mean of the top's %d port registers is %.1f ps" \
+        $label $clock $name $arrival [dict size $arrivals] $clock_mean]
+}
+read_constraints
+if {![dict size $reference_calls]} {
+    error "flat: constraints/elko_orf/$mode.sdc asked at_mean_arrival for no reference"
+}
+puts "reference $label: port delays read again, at_mean_arrival answered for [join [dict keys $reference_calls] {, }]"
+
 # Slack
 proc reported_number {command} {
     with_output_to_variable text $command
     if {[regexp {(-?[0-9.]+(?:e[-+]?[0-9]+)?)\s*$} [string trim $text] -> value]} {
         return $value
     }
-    return 0.0
+    error "flat: no figure in the report of '$command': [string trim $text]"
 }
 
 proc pending_keys {} {
@@ -351,15 +394,9 @@ foreach {check side} {setup max hold min} {
     set tns [reported_number [list report_tns -$side -digits 2]]
     set failing [sta::endpoint_violation_count $side]
     lassign [through_slack $side $boundary] boundary_worst boundary_tns boundary_failing
-    if {$mixed} {
-        puts [format "info elko_orf.flat.%s.%s.%s whole design worst %.1f ps, TNS %.1f ps, %d failing endpoints" \
-            $check $mode $label $worst $tns $failing]
-        judge elko_orf.flat.$check.$mode.$label $boundary_worst $boundary_tns $boundary_failing
-    } else {
-        judge elko_orf.flat.$check.$mode.$label $worst $tns $failing
-        puts [format "info elko_orf.flat.%s.%s.%s boundary paths worst %.1f ps, TNS %.1f ps, %d failing endpoints" \
-            $check $mode $label $boundary_worst $boundary_tns $boundary_failing]
-    }
+    judge elko_orf.flat.$check.$mode.$label $worst $tns $failing
+    puts [format "info elko_orf.flat.%s.%s.%s boundary paths worst %.1f ps, TNS %.1f ps, %d failing endpoints" \
+        $check $mode $label $boundary_worst $boundary_tns $boundary_failing]
 }
 
 # Paths
