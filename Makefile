@@ -6,6 +6,7 @@ include tools/equiv.mk
 include tests/netlist/netlist.mk
 include flow/handoff.mk
 include scripts/checks.mk
+include flow/eco.mk
 -include model/model.mk
 
 SIGNOFF := signoff

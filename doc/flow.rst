@@ -60,6 +60,11 @@ Stages
      - ``flow/scripts/views.tcl``
      - abstract and timing models of a hardened level, for its parent
      - ``views/``
+   * - eco
+     - ``flow/scripts/eco.tcl``
+     - sizing and buffering on the routed database, incremental route, extraction; not
+       part of the default flow
+     - ``eco.odb``, ``eco.gds``
 
 The stages from ``cts`` on are in ``flow/backend.mk``, with their settings in
 ``flow/BLOCK/clock.tcl`` and ``flow/BLOCK/eco.tcl``.
@@ -83,6 +88,7 @@ Running it
    make elko_orf-gds              # the partition to GDS and its views, then the top
    make elko_orf VIEWS_FROM=repair  # the top placed against the placed partition's views
    make elko_orf-picture          # build/elko_orf/elko_orf.png of the placed top
+   make orf_part-eco              # the ECO stage on the routed partition
 
 A block has four files of its own in ``flow/BLOCK/``. ``setup.tcl`` holds the settings in
 sections named after the stages (``## Floorplan`` and so on), ``floorplan.tcl`` places the
@@ -509,3 +515,80 @@ is read in, so the partition's instances land on the same kit cells as the top's
 cell is renamed. The GDS is written without time stamps, so the same layout always gives
 the same file and a change downstream is seen by its content.
 
+ECO stage
+---------
+
+A later change to a routed level goes through the ECO stage (``flow/eco.mk``,
+``flow/scripts/eco.tcl``), which starts from the final database and leaves the frozen
+RTL and the other stages alone. It reads ``final.odb`` with the final stage's
+parasitics, one corner at a time, and first judges it. With no edit to make and nothing
+failing, it says so in one line (``eco: nothing to fix: setup +30.6 ps, hold +8.9 ps,
+0 slew/cap violations, 0 fanout violations``) and writes its outputs from the database
+as it is.
+
+Otherwise the filler comes out and an incremental global route is opened. The level's
+edit script runs first, and slew, setup and hold are then repaired only where they
+fail, by sizing and buffering, with the route stage's margins and without moving cells.
+Every cell that the edit and the repairs left alone is locked while the new and resized
+cells are legalized, and the stage stops if a locked cell moved. The wires of each net
+whose pins changed, or whose cells changed or moved, are removed, and the router routes
+those nets again. Filler, the grid and router checks and extraction follow, as in the
+final stage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - output
+     - contents
+   * - ``eco.odb``, ``eco.def``, ``eco.v``, ``eco.spef``
+     - database, DEF, netlist and parasitics after the ECO
+   * - ``eco.gds``
+     - the GDS, by the same merge as ``final.gds``
+   * - ``eco_report.txt``
+     - slack at each corner before and after, changes, router and antenna counts, run time
+   * - ``eco_changes.txt``
+     - every cell added, resized, moved or removed, with its master
+
+``make orf_part-eco`` and ``make elko_orf-eco`` run it after the final stage, and
+``python3 scripts/check_flow.py LEVEL eco`` judges its slack and its routing. The top
+merges the partition's ``final.gds``, whose views it was built against, and
+``ECO_BELOW_FROM=eco`` merges the partition's own ECO instead.
+
+An edit goes in a Tcl script of its own, named by ``eco_edit_script`` under the ECO
+heading of ``flow/BLOCK/eco.tcl``, with its path from the top of the repository. It can
+use every layout command, for example ``replace_cell`` to resize a gate, or
+``insert_buffer -load_pins`` with ``-buffer_name`` and ``-net_name`` for a hold buffer.
+The stage's stamp hashes the script, so an edit reruns the stage.
+
+Run eco-1 took copies of the layouts of runs part-signoff-4 and top-signoff-2 through
+the stage. Neither level had anything to fix, and the outputs were equal to the final
+stage's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - setup SS / FF / TT (ps)
+     - hold SS / FF / TT (ps)
+     - router violations
+     - run time
+   * - ``orf_part``
+     - +30.6 / +314.6 / +246.5
+     - +23.2 / +8.9 / +16.9
+     - 0
+     - 16 to 25 s, 27 s with the GDS
+   * - ``elko_orf``
+     - +15.2 / +190.5 / +129.6
+     - +30.9 / +9.9 / +18.2
+     - 0
+     - 16 to 24 s, 47 s with the GDS
+
+The same run tried edits on scratch copies. Four cells of the partition's worst path
+moved to a slower flavour took setup to -7.4 ps. The repair then resized one more cell,
+and the stage routed 11 nets again with no violation and ended at +10.1 ps. Two resized
+gates and a hold buffer changed three cells and 14 nets in the DEF, and every other cell
+and wire stayed as it was. At the top a flavour change and a hold buffer routed 9 nets
+clean. Repair does not recover a miss far beyond the rest: ten wide buffers on one path
+(-204 ps) stayed at -276.7 ps, and the report ends with ``eco: not closed``. The
+router's retry after a stop on a pin without access was tried only with a stand-in
+error, since no real stop occurred.

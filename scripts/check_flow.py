@@ -56,8 +56,13 @@ def main():
         for corner, (wns, tns, hold, hold_tns) in sorted(corners.items()):
             judge(f"setup.{corner}", wns >= 0, f"WNS {wns} ps, TNS {tns} ps")
             judge(f"hold.{corner}", hold >= 0, f"WNS {hold} ps, TNS {hold_tns} ps")
-        route = build / level / "route.log"
-        found = re.findall(r"Number of violations = (\d+)", route.read_text()) if route.exists() else []
+        # The ECO stage checks its own routing; every other stage counts on the router's last pass
+        if stage == "eco":
+            route = log
+            found = re.findall(r"^eco: router violations in the final check: (\d+)", log.read_text(), re.M)
+        else:
+            route = build / level / "route.log"
+            found = re.findall(r"Number of violations = (\d+)", route.read_text()) if route.exists() else []
         if not found:
             judge("drc", False, f"no violation count in {route}")
         else:

@@ -21,9 +21,8 @@ set report_corners {SS FF TT}
 set upper_layer_resistance {M8 8.4e-3 M9 8.9e-3}
 
 ## ECO
-# An ECO starts from the routed database and leaves the frozen RTL and scripts alone.
-# Its edits go in a script of their own, followed by an incremental global route,
-# detailed routing of the touched nets and extraction. The partitions are fixed macros
-# and no ECO of the top touches them.
-set eco_spare_cells {}
-set eco_locked_layers {}
+# An ECO starts from the final database and leaves the frozen RTL and scripts alone.
+# A later change goes in an edit script of its own, named here and sourced before the
+# repairs, with its path from the top of the repository. The partitions are fixed
+# macros and no ECO of the top touches them.
+set eco_edit_script {}

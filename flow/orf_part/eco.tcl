@@ -15,9 +15,9 @@ set fill_masters {FILLER FILLERxp5}
 set report_corners {SS FF TT}
 
 ## ECO
-# An ECO starts from the routed database and leaves the frozen RTL and scripts alone.
-# Its edits (resized cells, spare gates rewired, hold buffers) go in a script of their
-# own, followed by an incremental global route, detailed routing of the touched nets
-# and extraction. Cells that the edit does not touch stay LOCKED around legalization.
-set eco_spare_cells {}
-set eco_locked_layers {}
+# An ECO starts from the final database and leaves the frozen RTL and scripts alone.
+# A later change goes in an edit script of its own (resized cells, spare gates rewired,
+# hold buffers), named here and sourced before the repairs, with its path from the top
+# of the repository. Empty, the stage repairs what the final database misses, if
+# anything.
+set eco_edit_script {}

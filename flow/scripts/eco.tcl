@@ -1,0 +1,297 @@
+# Edits and repairs on the final database, and a new route of the nets that they touch
+source flow/lib/backend.tcl
+source $::env(BLOCK_DIR)/eco.tcl
+set started [clock seconds]
+open_corner_stage final $report_corners 1
+
+set_routing_layers -signal $routing_layers -clock $clock_layers
+set_dont_use $layout_dont_use
+set rules $platform_dir/rcx_patterns.rules
+set eco_report {}
+file delete $build_dir/eco_changes.txt $build_dir/eco_route_drc.rpt
+
+# Each corner reads the final stage's parasitics on its own, as in the sign-off's sessions.
+foreach corner $report_corners {
+    read_spef -corner $corner $build_dir/final.spef
+}
+report_corners start $report_corners
+
+proc note {text} {
+    puts "eco: $text"
+    lappend ::eco_report "eco: $text"
+}
+
+# Worst setup and hold slack over the corners, and pins over a slew, load or fanout limit
+proc timing_summary {} {
+    dict create setup [sta::worst_slack -max] hold [sta::worst_slack -min] \
+        slew [sta::max_slew_violation_count] cap [sta::max_capacitance_violation_count] \
+        fanout [sta::max_fanout_violation_count]
+}
+
+proc describe {summary} {
+    format "setup %+.1f ps, hold %+.1f ps, %d slew/cap violations, %d fanout violations" \
+        [dict get $summary setup] [dict get $summary hold] \
+        [expr {[dict get $summary slew] + [dict get $summary cap]}] [dict get $summary fanout]
+}
+
+# Anything below zero slack, or over a limit, is repaired. An edit script comes first,
+# and the repairs then judge the database that it leaves.
+proc failing {summary} {
+    dict create setup [expr {[dict get $summary setup] < 0}] hold [expr {[dict get $summary hold] < 0}] \
+        limits [expr {[dict get $summary slew] + [dict get $summary cap] + [dict get $summary fanout] > 0}]
+}
+
+# Master, place and orientation of every cell
+proc cell_state {} {
+    set state {}
+    foreach inst [[block] getInsts] {
+        dict set state [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    }
+    return $state
+}
+
+# Pins of every signal and clock net
+proc net_pins {} {
+    set pins {}
+    foreach net [[block] getNets] {
+        if {[$net getSigType] in {POWER GROUND}} continue
+        set names [lmap bterm [$net getBTerms] {$bterm getName}]
+        foreach iterm [$net getITerms] {
+            lappend names [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+        }
+        dict set pins [$net getName] [lsort $names]
+    }
+    return $pins
+}
+
+# Cells added, resized, moved and removed between two states
+proc cell_changes {before after} {
+    set changes [dict create added {} resized {} moved {} removed {}]
+    dict for {name state} $after {
+        if {![dict exists $before $name]} {
+            dict lappend changes added $name
+        } elseif {[lindex [dict get $before $name] 0] ne [lindex $state 0]} {
+            dict lappend changes resized $name
+        } elseif {[dict get $before $name] ne $state} {
+            dict lappend changes moved $name
+        }
+    }
+    dict for {name state} $before {
+        if {![dict exists $after $name]} {
+            dict lappend changes removed $name
+        }
+    }
+    return $changes
+}
+
+proc touched_cells {changes} {
+    concat [dict get $changes added] [dict get $changes resized] [dict get $changes moved]
+}
+
+# Nets whose pins changed, and every net of a cell that is new, resized or moved
+proc touched_nets {pins_before changes} {
+    set nets {}
+    dict for {name pins} [net_pins] {
+        if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins} {
+            dict set nets $name 1
+        }
+    }
+    foreach name [touched_cells $changes] {
+        foreach iterm [[[block] findInst $name] getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+                dict set nets [$net getName] 1
+            }
+        }
+    }
+    return [lsort [dict keys $nets]]
+}
+
+proc destroy_wires {nets} {
+    foreach name $nets {
+        set net [[block] findNet $name]
+        if {$net eq "NULL"} continue
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+}
+
+proc count_violations {report} {
+    set handle [open $report]
+    set count [regexp -all -line {^violation type:} [read $handle]]
+    close $handle
+    return $count
+}
+
+set before [timing_summary]
+note "before: [describe $before]"
+foreach corner $report_corners {
+    note [format "%s before: setup %+.1f ps, hold %+.1f ps" $corner \
+        [sta::worst_slack -max -corner $corner] [sta::worst_slack -min -corner $corner]]
+}
+
+set failing [failing $before]
+if {$eco_edit_script eq "" && ![tcl::mathop::+ {*}[dict values $failing]]} {
+    note "nothing to fix: [describe $before]"
+} else {
+    # Fillers come out for the edit and go back after the route.
+    remove_fillers
+    set cells_before [cell_state]
+    set pins_before [net_pins]
+    global_route -start_incremental
+
+    # Edit script
+    if {$eco_edit_script ne ""} {
+        note "edit script $eco_edit_script"
+        source $eco_edit_script
+        set edited [timing_summary]
+        note "after the edit: [describe $edited]"
+        set failing [failing $edited]
+    }
+
+    # Repairs
+    # Cells are not moved for timing, since each moved cell costs its nets a new route.
+    if {[dict get $failing limits]} {
+        repair_design_every_mode {read_tree_constraints 1}
+    }
+    if {[dict get $failing setup]} {
+        repair_timing -setup -setup_margin $route_setup_margin -skip_cell_moves
+    }
+    if {[dict get $failing hold]} {
+        repair_timing -hold -hold_margin $route_hold_margin -skip_cell_moves
+    }
+
+    # Legalize the touched cells alone
+    set touched [dict create]
+    foreach name [touched_cells [cell_changes $cells_before [cell_state]]] {
+        dict set touched $name 1
+    }
+    set locked {}
+    foreach inst [[block] getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $touched [$inst getName]]} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    check_placement
+    global_connect
+
+    set changes [cell_changes $cells_before [cell_state]]
+    set strays {}
+    foreach name [dict get $changes moved] {
+        if {![dict exists $touched $name]} {
+            lappend strays $name
+        }
+    }
+    if {[llength $strays]} {
+        error "eco: [llength $strays] locked cells moved, such as [lrange $strays 0 4]"
+    }
+    note [format "changed %d cells: %d added, %d resized, %d moved, %d removed" \
+        [llength [concat [touched_cells $changes] [dict get $changes removed]]] \
+        [llength [dict get $changes added]] [llength [dict get $changes resized]] \
+        [llength [dict get $changes moved]] [llength [dict get $changes removed]]]
+    set handle [open $build_dir/eco_changes.txt w]
+    foreach kind {added resized moved removed} {
+        foreach name [dict get $changes $kind] {
+            if {$kind eq "removed"} {
+                set master [lindex [dict get $cells_before $name] 0]
+            } else {
+                set master [[[[block] findInst $name] getMaster] getName]
+            }
+            puts $handle "$kind $name $master"
+        }
+    }
+    close $handle
+
+    # Incremental route
+    set reroute [touched_nets $pins_before $changes]
+    note "[llength $reroute] nets routed again"
+    destroy_wires $reroute
+    global_route -end_incremental
+
+    # The router can stop on a pin that it finds no way into, on a net that the ECO did
+    # not touch. The wires of the nets whose pins its error names are destroyed, and it
+    # runs once more.
+    if {[llength $reroute]} {
+        if {[catch {detailed_route -output_drc $build_dir/eco_route_drc.rpt -verbose 1} message]} {
+            set stuck {}
+            foreach word [regexp -all -inline {[^\s:,'"()]+/[^\s:,'"()]+} $message] {
+                set iterm [[block] findITerm $word]
+                if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+                    lappend stuck [[$iterm getNet] getName]
+                }
+            }
+            if {![llength $stuck]} {
+                error $message
+            }
+            note "router stopped at [llength $stuck] pins, whose nets were routed again"
+            global_route -start_incremental
+            destroy_wires $stuck
+            global_route -end_incremental
+            detailed_route -output_drc $build_dir/eco_route_drc.rpt -verbose 1
+        }
+        note "router violations after the incremental route: [count_violations $build_dir/eco_route_drc.rpt]"
+    }
+
+    # Filler
+    set fill_cells {}
+    foreach vt $vt_order {
+        foreach master $fill_masters {
+            lappend fill_cells $master[vt_suffix $vt]
+        }
+    }
+    filler_placement $fill_cells
+    global_connect
+    check_placement
+}
+
+# Checks
+if {[info exists upper_layer_resistance]} {
+    foreach {layer resistance} $upper_layer_resistance {
+        set_layer_rc -layer $layer -resistance $resistance
+    }
+}
+foreach net [list $supply_net $ground_net {*}[expr {[info exists partition_supply] ? $partition_supply : ""}]] {
+    check_power_grid -net $net
+}
+detailed_route -check_only -output_drc $build_dir/eco_drc.rpt
+note "router violations in the final check: [count_violations $build_dir/eco_drc.rpt]"
+note "antenna violations: [check_antennas]"
+
+# The database and DEF go out before extraction, which drops the router's patches.
+save_stage eco
+write_verilog $build_dir/eco.v
+
+# Extracted timing
+extract_parasitics -ext_model_file $rules
+write_spef $build_dir/eco.spef
+foreach corner $report_corners {
+    read_spef -corner $corner $build_dir/eco.spef
+}
+report_checks -path_delay max -group_path_count 20 -format full_clock_expanded \
+    -fields {slew cap fanout} > $build_dir/eco_paths.txt
+report_checks -path_delay min -group_path_count 20 -format full_clock_expanded \
+    > $build_dir/eco_hold.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $build_dir/eco_limits.txt
+report_corners eco $report_corners
+
+set after [timing_summary]
+foreach corner $report_corners {
+    note [format "%s after: setup %+.1f ps, hold %+.1f ps" $corner \
+        [sta::worst_slack -max -corner $corner] [sta::worst_slack -min -corner $corner]]
+}
+note "after: [describe $after]"
+if {[tcl::mathop::+ {*}[dict values [failing $after]]]} {
+    note "not closed: [describe $after]"
+}
+note "run time [expr {[clock seconds] - $started}] s"
+
+set handle [open $build_dir/eco_report.txt w]
+puts $handle [join $eco_report \n]
+close $handle
