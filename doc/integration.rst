@@ -6,66 +6,190 @@ GPU holds eight of them. It is delivered as one hardened block, ``elko_orf``, wi
 four partitions (``orf_part``, instances ``u_part0`` to ``u_part3``) already placed and
 routed inside it. The block runs from two supplies. The top level stays on the SoC logic
 rail, and the partitions run from the GPU rail, which the PMIC removes when the GPU
-idles. These notes give what the chip needs to place, power, clock and reset it. The
-ports and their behaviour are specified in *Elko-ORF interface*.
+idles. These notes give what the chip needs to place, power, clock, reset and test it.
+The ports and their behaviour are specified in *Elko-ORF interface*, and the files that
+make up the hand-off in *Hand-off views*.
 
-Outline and pins
-----------------
+Outline and layers
+------------------
 
-The block is 430 um wide (east-west) and 303 um tall. The four partitions fill the
-north 245 um and the top level a 58 um strip along the south. The block uses every
-metal layer up to M9 (the partitions up to M6 for signals, the top up to M7, and M8
-and M9 for the supplies), so chip signals must be routed around it.
+The block is 390 um wide (east-west) and 274 um tall. The four partitions, 90 x 216 um
+each, stand in a row along the north edge at x = 0, 99.984, 200.016 and 300 um, with
+channels of about 10 um between them, and the top level fills a 58 um strip along the
+south edge. All coordinates in these notes are in um from the block's south-west corner.
+
+The partitions route signals on M2 to M6 and the top on M2 to M7. M8 and M9 carry the
+supply grid over the whole block. The abstract (``elko_orf.lef``) obstructs every layer
+from M1 to M9 over the whole outline, so chip signals must be routed around the block.
+
+Pins
+----
+
+Every signal pin is a 0.024 um wide shape that reaches 0.192 um into the block. The
+west pins are on M4, 0.192 um apart, and the south pins on M5, at least 0.096 um apart.
+The positions below are pin centres, and every bus runs in bit order, bit 0 first, from
+south to north on the west edge and from west to east on the south edge.
 
 .. list-table::
    :header-rows: 1
 
-   * - edge
+   * - edge, layer
      - ports
-     - clock and budget
-   * - west
-     - ``op_valid``, ``op_ready``, ``op_data[95:0]``
-     - ``clk``, input 410 ps, output 455 ps
-   * - west
-     - ``cfg_req``, ``cfg_ack``, ``cfg_write``, ``cfg_addr[11:0]``,
-       ``cfg_wdata[31:0]``, ``cfg_rdata[31:0]``
-     - ``cfg_clk``, 2.5 ns in and out
-   * - west
-     - ``pwr_req``, ``pwr_rail_good``, ``pwr_ack``
-     - asynchronous
-   * - west
+     - position
+   * - west, M4
+     - ``cfg_ack``, ``cfg_addr[11:0]``, ``cfg_rdata[31:0]``, ``cfg_req``,
+       ``cfg_wdata[31:0]``, ``cfg_write``
+     - y = 7.596 to 22.956
+   * - west, M4
+     - ``pwr_ack``, ``pwr_rail_good``, ``pwr_req``
+     - y = 23.148 to 23.532
+   * - west, M4
      - ``clk``, ``rst_n``, ``cfg_clk``, ``cfg_rst_n``
-     -
-   * - west
-     - ``scan_en``, ``scan_mode``, ``scan_in[17:0]``, ``scan_out[17:0]``
-     - both clocks at 100 MHz in shift
-   * - south
-     - ``lsu_valid``, ``lsu_ready``, ``lsu_data[511:0]``, ``lsu_tag[9:0]``,
-       ``lsu_store``, ``lsu_last``
-     - ``clk``, output 455 ps, ``lsu_ready`` input 410 ps
-   * - south
-     - ``lr_valid``, ``lr_ready``, ``lr_data[511:0]``, ``lr_tag[9:0]``
-     - ``clk``, input 365 ps, output 455 ps
+     - y = 23.724 to 24.300
+   * - west, M4
+     - ``scan_en``, ``scan_in[17:0]``, ``scan_mode``, ``scan_out[17:0]``
+     - y = 24.492 to 31.596
+   * - west, M4
+     - ``op_data[95:0]``, ``op_ready``, ``op_valid``
+     - y = 31.788 to 50.412
+   * - south, M5
+     - ``lr_ready``, ``lr_tag[9:0]``, ``lr_valid``, ``lsu_last``, ``lsu_ready``,
+       ``lsu_store``, ``lsu_tag[9:0]``, ``lsu_valid``
+     - x = 18.780 to 21.180
+   * - south, M5
+     - ``lsu_data`` and ``lr_data`` bits 128p to 128p+127, interleaved
+     - x = 100p + 6.68 to 100p + 83.34, under partition p
+   * - M9 straps
+     - ``VDD``, ``VDD_GPU``, ``VSS``
+     - see Bumps
 
-The input delay of ``lsu_ready`` was not given to us, so we hold it to 410 ps, the
-stricter of the two stated input delays. The chip must confirm this figure.
+The west pins lie within the strip, since ``u_part0`` takes the rest of the west edge.
+Each data bit of ``lsu_data`` and ``lr_data`` sits right below the partition pin that it
+serves, so a 128-bit slice leaves and enters under its own partition.
 
-All west pins lie along the strip, within 58 um of the south-west corner. Bits 128p to
-128p+127 of ``lsu_data`` and ``lr_data`` leave and enter below partition
-p, that is between 110p um and 110p + 100 um from the west edge. The tag, valid, ready
-and flag pins of both ports sit near the west end. Every valid/ready port is registered
-inside the block, and ``op_ready``, ``lr_ready`` and ``lsu_valid`` also pass one gate
-after their register (the reset gate).
-
-The keep-out
+Port budgets
 ------------
 
-A 30 um by 30 um square at the north-east corner (x from 400 to 430 um, y from 273 to
-303 um, measured from the south-west corner) holds the core's thermal sensor and
-process monitor. The block places no cells there and draws no metal below M8 in it.
-Its M8 and M9 supply straps may cross the square. Where the sensor's own connections
-need M8 or M9 tracks over the block, the chip must tell us which, and we leave them
-free.
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - input delay (ps)
+     - output delay (ps)
+   * - ``op_valid``, ``op_data``, ``lsu_ready``
+     - ``clk``
+     - 410
+     -
+   * - ``lr_valid``, ``lr_data``, ``lr_tag``
+     - ``clk``
+     - 365
+     -
+   * - ``op_ready``, ``lr_ready``, ``lsu_valid``, ``lsu_data``, ``lsu_tag``,
+       ``lsu_store``, ``lsu_last``, ``pwr_ack``
+     - ``clk``
+     -
+     - 455
+   * - ``cfg_req``, ``cfg_write``, ``cfg_addr``, ``cfg_wdata``
+     - ``cfg_clk``
+     - 2,500
+     -
+   * - ``cfg_ack``, ``cfg_rdata``
+     - ``cfg_clk``
+     -
+     - 2,500
+   * - ``scan_en``, ``scan_in[16:0]``, ``scan_out[16:0]``
+     - ``clk``
+     - 410
+     - 455
+   * - ``scan_in[17]``, ``scan_out[17]``
+     - ``cfg_clk``
+     - 410
+     - 455
+
+The minimum delays are 0 ps. ``pwr_req``, ``pwr_rail_good``, ``rst_n`` and ``cfg_rst_n``
+have no clock. Each enters a two-stage synchronizer, so the block only asks that they
+are free of glitches. Every valid/ready port is registered inside the block, and
+``op_ready``, ``lr_ready`` and ``lsu_valid`` also pass one gate after their register (the
+reset gate). The input delay of ``lsu_ready`` was not given to us, so we hold it to
+410 ps, the stricter of the two stated input delays. The chip must confirm this figure.
+
+Every budget counts from the arrival of its clock at the top level's registers, not from
+the clock pin, and the partitions' registers are balanced to those. The project's
+constraints take the register whose arrival lies nearest the mean of the top level's
+registers as the reference, and count an input's setup budget from its late arrival and
+its hold budget from its early one (for an output the other way round). At SS the ``clk``
+edge reaches the top level's registers 412 ps after the ``clk`` pin on average, so
+``op_data`` must reach its pin by 410 ps after the reference's late arrival, 850 ps after
+the edge at the pin. The chip's own registers on these ports should therefore be clocked as
+late as the block's, which the timing model's insertion delay at the ``clk`` pin gives.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - corner
+     - reference, late (ps)
+     - reference, early (ps)
+     - mean of the registers (ps)
+   * - ``clk``
+     - SS
+     - 439.9
+     - 384.8
+     - 412.4
+   * - ``clk``
+     - TT
+     - 328.3
+     - 288.1
+     - 308.2
+   * - ``clk``
+     - FF
+     - 265.7
+     - 233.4
+     - 249.6
+   * - ``cfg_clk``
+     - SS
+     - 66.8
+     - 56.2
+     - 61.5
+   * - ``cfg_clk``
+     - TT
+     - 48.8
+     - 41.3
+     - 45.0
+   * - ``cfg_clk``
+     - FF
+     - 39.1
+     - 33.3
+     - 36.2
+
+The hand-off holds these constraints in two forms. The project's own SDC needs the
+sign-off command's helper to find the reference. The files ``<mode>_<corner>.sdc`` were
+written by the timer from the routed block with the arrivals above already in every
+delay, so they need nothing else and can be read by any SDC reader.
+
+Keep-out and reserved squares
+-----------------------------
+
+A 30 um by 30 um square at the north-east corner (x from 360 to 390, y from 244 to 274)
+holds the core's thermal sensor and process monitor. The block places no cells there and
+draws no metal below M8 in it. The routed layout has neither, and the floorplan check
+holds the placed layout of both levels to it. The block's M8 and M9 supply straps do
+cross the square. Where the sensor's own connections need M8 or M9 tracks over the
+block, the chip must tell us which, and we leave them free. Since the square meets the
+north and east edges, its wires can also leave it sideways on any layer.
+
+In the abstract the square is not a hole. It is covered by the block's own obstructions
+on M1 to M7, which keep the block's tools out, and by the M8 and M9 grid. A chip tool that
+places by the abstract therefore sees the square as part of the block, and the sensor
+must be placed into it as an allowed overlap.
+
+Every partition keeps the same square free at its own north-east corner, because the
+partitions are identical, and ``orf_part.lef`` carries an obstruction on M7 over it
+(x from 60 to 90, y from 186 to 216 within the partition). That keeps the top's M7 grid
+out. In the block these squares lie at x = 100p + 60 to 100p + 90, y from 244 to 274, and
+only the one of ``u_part3`` is the sensor keep-out. The other three are inside the block
+and not free for the chip.
 
 Supplies and power domains
 --------------------------
@@ -87,8 +211,9 @@ Supplies and power domains
      - common ground
      - both, joined in metal inside the block
 
-The UPF describes these two domains and the supply states below. It has no power
-switch, because the PMIC switches the GPU rail outside the block, and no retention.
+The UPF (``upf/elko_orf.upf``, with ``upf/orf_part.upf`` for the partitions) describes
+these two domains and the supply states below. It has no power switch, because the PMIC
+switches the GPU rail outside the block, and no retention.
 
 .. list-table::
    :header-rows: 1
@@ -110,74 +235,135 @@ switch, because the PMIC switches the GPU rail outside the block, and no retenti
      - off
      - ``rst_n`` must be asserted when ``VDD`` returns
 
-We assume that ``VDD_GPU`` is never on while ``VDD`` is off.
+``VDD_GPU`` must never be on while ``VDD`` is off. The kit has no level shifters, so both
+rails must be regulated to the same nominal voltage (0.7 V).
 
-The library has no isolation cells. Instead every partition output passes through a
-clamp in the top, an ordinary AND gate on ``VDD`` that drives 0 while the clamps are
-closed. The UPF describes these existing gates as one isolation strategy for each
-partition (clamp value 0, the clamp enable as the isolation signal, active low, at the
-parent). The layout tool's UPF reader does not accept a strategy that names existing
-instances, so a tool that checks isolation may have to be told about the gates by
-other means (*Elko-ORF hand-off views*). There are no level shifters either, so we
-assume both rails at the same nominal voltage (0.7 V). Each level is timed with both
-rails at one corner, and ``make flat-mixed`` times the boundary with the top and the
-partitions at opposite corners (*Elko-ORF flat timing*).
+Each level signs off with both rails at one corner, SS (0.63 V, 100 C) or FF (0.77 V,
+0 C). The two rails are regulated apart, so the boundary is also timed with the top at
+FF and the partitions at SS and the other way round (``make flat-mixed``), and it passes
+both ways (*Flat timing and the SLVT share*, section Mixed corners). The chip may
+therefore run each rail anywhere between the SS and FF corners, independently of the
+other. A rail outside that range, or a GPU rail scaled to another nominal voltage, is not
+timed.
 
-Bump assignment
----------------
+Bumps
+-----
 
-Supply enters from a 50 um bump array. We assume bump centres at x = 20 + 50i um
-(i from 0 to 7) and y = 29 + 50j um (j from 0 to 4), measured from the block's
-south-west corner, with 16 um pads. This grid puts two columns over each partition and
-none over the 10 um channels between them (which lie at x from 90 to 100, 190 to 200
-and 290 to 300 um), one row over the strip, and no bump over the keep-out.
+Supply enters from a 50 um bump array with 16 um pads. We assume bump centres at
+x = 20 + 50i (i from 0 to 7) and y = 29 + 50j (j from 0 to 4). This puts one row over the
+strip, four over the partitions, two columns over each partition (i = 2p and 2p + 1),
+none over the channels and none over the keep-out.
 
 .. list-table::
    :header-rows: 1
+   :stub-columns: 1
 
-   * - row
-     - over
-     - bump at (i, j) carries
-     - count
-   * - j = 0
-     - top strip
-     - ``VDD`` where i is even, ``VSS`` where i is odd
-     - 4 ``VDD``, 4 ``VSS``
-   * - j = 1 to 4
-     - partitions (i = 2p and 2p+1 over partition p)
-     - ``VDD_GPU`` where i + j is even, ``VSS`` where it is odd
-     - 16 ``VDD_GPU``, 16 ``VSS``
+   * - y \\ x
+     - 20
+     - 70
+     - 120
+     - 170
+     - 220
+     - 270
+     - 320
+     - 370
+   * - 229
+     - ``VDD_GPU``
+     - ``VSS``
+     - ``VDD_GPU``
+     - ``VSS``
+     - ``VDD_GPU``
+     - ``VSS``
+     - ``VDD_GPU``
+     - ``VSS``
+   * - 179
+     - ``VSS``
+     - ``VDD_GPU``
+     - ``VSS``
+     - ``VDD_GPU``
+     - ``VSS``
+     - ``VDD_GPU``
+     - ``VSS``
+     - ``VDD_GPU``
+   * - 129
+     - ``VDD_GPU``
+     - ``VSS``
+     - ``VDD_GPU``
+     - ``VSS``
+     - ``VDD_GPU``
+     - ``VSS``
+     - ``VDD_GPU``
+     - ``VSS``
+   * - 79
+     - ``VSS``
+     - ``VDD_GPU``
+     - ``VSS``
+     - ``VDD_GPU``
+     - ``VSS``
+     - ``VDD_GPU``
+     - ``VSS``
+     - ``VDD_GPU``
+   * - 29
+     - ``VDD``
+     - ``VSS``
+     - ``VDD``
+     - ``VSS``
+     - ``VDD``
+     - ``VSS``
+     - ``VDD``
+     - ``VSS``
 
-Each partition thus has four ``VDD_GPU`` and four ``VSS`` bumps. The vertical M9 straps
-run under the bump columns and are cut at the strip's north edge, since a strap can
-serve only one domain. The top's IR check is fed from these positions. If the chip's
-bump grid lies differently over the block, the grid and its IR figures must be redone.
+That is 4 ``VDD`` and 4 ``VSS`` bumps over the strip and 16 ``VDD_GPU`` and 16 ``VSS``
+over the partitions, four of each per partition. Each bump lands on the vertical M9
+straps of its net under its pad (1.6 um wide, every 6.25 um for each net). The M9 straps
+are cut at the strip's north edge, since a strap can serve only one domain, and ``VSS``
+alone is joined across that edge. The top's IR check is fed from these positions. If the
+chip's bump grid lies differently over the block, the grid and its IR figures must be
+redone.
+
+In the abstract ``VDD`` and the strip's ``VSS`` are pins on the strip's M9 straps
+(y from 1.07 to 57.0). ``VDD_GPU`` and the partitions' ``VSS`` are pins only where their
+M9 straps meet the north edge, and the straps themselves are obstructions there. The
+full straps are in the GDS and the DEF.
 
 Power handshake with the PMIC
 -----------------------------
 
 The handshake uses three asynchronous levels. The block samples ``pwr_req`` and
-``pwr_rail_good`` through two-stage synchronizers on ``clk``, so both must be free of
-glitches, and drives ``pwr_ack`` from a flip-flop.
+``pwr_rail_good`` through two-stage synchronizers on ``clk``, so a change is seen by the
+power controller two ``clk`` edges after it, and acts at the third. ``pwr_ack`` comes
+from a flip-flop. Edges below are rising edges of ``clk``.
 
 A power-down runs as follows:
 
 1. The PMIC raises ``pwr_req`` and holds it.
-2. The block stops accepting operations (DRAIN) and lets the work in flight finish.
-   The load-store unit must keep accepting beats and returning the outstanding loads,
-   or the drain never ends.
-3. When nothing is left in flight, the block closes the clamps, stops the partition
-   clocks and holds the partition reset (OFF). ``pwr_ack`` rises one cycle later.
+2. At the third edge the block stops accepting operations (DRAIN) and lets the work in
+   flight finish. The load-store unit must keep accepting beats and returning the
+   outstanding loads, or the drain never ends.
+3. At the edge after which nothing is left in flight, the block closes the clamps, stops
+   the partition clocks and asserts the partition reset (OFF). ``pwr_ack`` rises at the
+   next edge.
 4. The PMIC may now remove ``VDD_GPU``. It lowers ``pwr_rail_good`` no later than the
    rail leaves its range.
 
-A power-up runs as follows:
+A power-up runs as follows, counting from edge R, the third edge after the later of
+``pwr_rail_good`` rising and ``pwr_req`` falling:
 
-1. The PMIC restores ``VDD_GPU``, raises ``pwr_rail_good`` once the rail is stable, and
-   then lowers ``pwr_req``.
-2. The block runs the partition clocks with the partition reset held for 16 cycles,
-   opens the clamps and lowers ``pwr_ack`` (RESTORE, then ON). Operations are accepted
-   again about 20 cycles after the fall of ``pwr_req``.
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - block
+   * - R
+     - RESTORE, the partition clocks start, the partition reset stays asserted
+   * - R + 16
+     - the partition reset is released, after 16 running partition clock edges
+   * - R + 17
+     - the clamps open
+   * - R + 18
+     - ON, ``pwr_ack`` falls, operations are accepted again
+
+Operations are thus accepted again about 20 cycles after the fall of ``pwr_req``.
 
 The PMIC must keep to these rules:
 
@@ -187,8 +373,10 @@ The PMIC must keep to these rules:
   ``pwr_req`` while the rail is on its way down would open the clamps onto a
   collapsing rail.
 - ``pwr_rail_good`` is 1 only while the rail is within its range. If it falls in ON,
-  DRAIN or RESTORE, the block closes the clamps at once and goes to OFF, and the bank
-  registers are lost.
+  DRAIN or RESTORE, the block closes the clamps at the third edge and goes to OFF, and
+  the bank registers are lost. Until that edge the partition outputs still reach the
+  top, so ``pwr_rail_good`` should fall at least three cycles (2.7 ns) before the rail
+  leaves its range.
 - A fall of ``pwr_req`` during DRAIN returns the block to ON without a power-down.
 
 The register port works in every state. The uniform registers are on ``VDD`` and keep
@@ -199,65 +387,180 @@ Resets
 
 ``rst_n`` resets the ``clk`` domain and ``cfg_rst_n`` the ``cfg_clk`` domain. Both are
 active low, may be asserted at any time and asynchronously, and may be used
-independently. The block releases them synchronously.
+independently. Each passes a two-stage synchronizer, so the block releases it two edges of
+its clock after the pin rises. ``op_ready``, ``lr_ready`` and ``lsu_valid`` fall as soon as
+``rst_n`` falls, and ``cfg_ack`` as soon as ``cfg_rst_n`` falls, so no port transfers
+while the logic behind it is in reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - what it ends
+     - first transfer after it
+   * - ``rst_n`` alone
+     - the pipeline, the scoreboard, the load-return buffer, the outstanding loads and
+       ``ISSUED``. Operations, beats and returns in flight are lost, bank registers are
+       undefined, uniform registers keep their values. The power controller goes to OFF
+     - operations from about 20 cycles after the release, through RESTORE, if
+       ``pwr_req`` is 0 and ``pwr_rail_good`` is 1. With ``pwr_req`` at 1 the block stays
+       in OFF with ``pwr_ack`` at 1
+   * - ``cfg_rst_n`` alone
+     - a register-port access under way. A write under way is either carried out or
+       dropped, so the host must repeat it. The ``clk`` domain keeps running
+     - a request at the third rising edge of ``cfg_clk`` after the release. A read of
+       ``ID``, ``STATUS`` or ``ISSUED`` held from the release has ``cfg_ack`` at 1 after
+       the sixth edge
+   * - both
+     - everything above
+     - as for each alone
+
+A register-port access that is under way when ``rst_n`` alone is asserted completes once
+the ``clk`` domain is out of reset, and a write is then carried out once or twice, with
+the same effect.
 
 The load-store unit must be reset by the same ``rst_n`` as the block. During that
 reset it drops every outstanding load of this core and every store whose data beat has
 not arrived. Otherwise an old return could be taken for a new load with the same tag,
-or a store could be split across the reset.
+or a store could be split across the reset. A cold boot with the GPU rail off is safe,
+because the block comes out of reset in OFF. The uniform registers are never reset and
+must be written through the register port before use.
 
-After ``rst_n`` is released the block is in OFF. With ``pwr_req`` at 0 and
-``pwr_rail_good`` at 1 it powers the partitions up on its own and accepts operations
-from about 20 cycles after the release. With ``pwr_req`` at 1 it stays in OFF with
-``pwr_ack`` at 1. A cold boot with the GPU rail off is therefore safe. The uniform
-registers are never reset and must be written through the register port before use.
+The partitions have no reset pin of their own. The power controller holds their reset
+in OFF and for the first 16 cycles of RESTORE.
 
 Clocks
 ------
 
 ``clk`` is the 1.1 GHz main clock (909 ps), and ``cfg_clk`` the 200 MHz register port
 clock, asynchronous to it. Both enter on the west edge. The block's clock trees,
-including the gates that stop the partition clocks in OFF, are inside it, and the
-timing model gives the insertion delay from the pins. The chip balances its own tree
-to the ``clk`` pin with that delay. Timing is closed with 27 ps of setup and 8 ps of
-hold uncertainty and 5% OCV.
+including the gates that stop the partition clocks in OFF, are inside it, and each
+timing model gives the insertion delay from its pins (at SS 398 to 467 ps at ``clk`` and
+50 to 106 ps at ``cfg_clk``, by input slew). The chip balances its own tree to the
+``clk`` pin with that delay. Timing is closed with 27 ps of setup and 8 ps of hold
+uncertainty and 5% OCV.
+
+Clamps
+------
+
+The library has no isolation cells. Instead every partition output passes through a
+clamp in the top, an ``AND2x2_ASAP7_75t_R`` on ``VDD`` that drives 0 while the clamps
+are closed. There are 169 for each partition, 676 in all, named
+``g_part[p].u_clamp.g_bit[b].u_gate`` in the netlist. Bit b counts the partition's
+outputs in this order, each bus from bit 0: ``idle``, ``lr_done_tag[9:0]``,
+``lr_credit``, ``lsu_last``, ``lsu_store``, ``lsu_tag[9:0]``, ``lsu_data[127:0]``,
+``lsu_valid``, ``disp_tag[9:0]``, ``disp_valid``, ``iss_credit``, ``scan_out[3:0]``.
+The other input of every clamp of partition p is ``clamp_enable[p]``, the power
+controller's clamp register OR ``scan_mode``, active low for isolation.
+
+The clamps close at the edge that enters OFF, one edge before ``pwr_ack`` rises, and
+open at R + 17, after the rail is good and the partition reset has been held for 16
+cycles. ``scan_mode`` holds them open, so the GPU rail must be on during test.
+
+The UPF describes the gates as one isolation strategy for each partition (clamp value 0,
+the clamp enable as the isolation signal, sense low, location parent), naming the
+existing gates with ``-instance``. The strategies are the last commands of the file. The
+layout tool's UPF reader refuses ``set_isolation -instance`` and so stops there, with
+every supply, domain and state already read. A tool with the same limitation must be told
+about the clamps by other means, for example from the names above.
 
 Test
 ----
 
-The block has 18 scan chains: four in each partition, one on ``clk`` and one on
-``cfg_clk`` in the top. In shift both clocks run at 100 MHz, and ``scan_en`` and
-``scan_mode`` are 1. ``scan_mode`` opens the clamps and bypasses the reset
-synchronizers, so the GPU rail must be on during test. The longest chain is the top's
-``clk`` chain, estimated at about 3,600 flip-flops until the first synthesis gives its
-length. In functional operation ``scan_en`` and ``scan_mode`` must be 0.
-
-Hand-off views
---------------
+The block has 18 scan chains. Every scan flip-flop has a QN output only, so each stage of
+a chain inverts, and a chain of odd length returns its input inverted.
 
 .. list-table::
    :header-rows: 1
 
-   * - view
-     - contents
-   * - GDS
-     - the whole block, partitions merged in
-   * - LEF
-     - abstract of ``elko_orf``: outline, pins, obstructions on every layer it uses,
-       and the keep-out
-   * - Liberty
-     - timing model of each level at the slow, typical and fast corners
-   * - netlist
-     - Verilog of both levels, with the partitions as instances of ``orf_part``
-   * - SPEF
-     - extracted parasitics of both levels
-   * - SDC
-     - constraints for each mode (``func``, ``shift``, ``lanes_off``)
-   * - UPF
-     - the two domains and supply states above
-   * - databases
-     - the routed databases of both levels
+   * - chain
+     - where
+     - clock
+     - flip-flops
+     - data out
+   * - 4p, 4p + 1, 4p + 2
+     - partition p
+     - ``clk``, through the partition's clock gate
+     - 1,645 each
+     - inverted
+   * - 4p + 3
+     - partition p
+     - ``clk``, through the partition's clock gate
+     - 1,646
+     - not inverted
+   * - 16
+     - top
+     - ``clk``
+     - 4,303
+     - inverted
+   * - 17
+     - top
+     - ``cfg_clk``
+     - 81
+     - inverted
 
-The Makefile builds these views from the project's own checkout. The SRAMs have a
-typical view only, so the timing model and the power figures that rest on them are
-estimates.
+Chain i runs from ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 15 leave each partition
+through its clamps, and every ``scan_out`` passes an AND gate with ``scan_mode``, so it
+is 0 outside test. The reset synchronizers stay off the chains. The longest chain, 16,
+sets a scan load at 4,303 shift cycles, 43 us at 100 MHz.
+
+.. list-table::
+   :header-rows: 1
+
+   * - phase
+     - ``scan_mode``
+     - ``scan_en``
+     - clocks
+   * - functional
+     - 0
+     - 0
+     - ``clk`` at 909 ps, ``cfg_clk`` at 5 ns
+   * - shift
+     - 1
+     - 1
+     - both at 100 MHz
+   * - capture
+     - 1
+     - 0
+     - as the tester chooses
+
+``scan_mode`` opens the clamps, lets ``rst_n`` and ``cfg_rst_n`` reset their domains
+straight from the pins, without the synchronizers, and lets the scan outputs through.
+``scan_en`` selects the scan inputs of the flip-flops and forces every partition clock
+gate on. In capture the partition clocks follow the power controller's clock enable,
+itself a scan flip-flop, so a pattern that needs them must load that flip-flop with 1.
+The scan ports' budgets are given under Port budgets, and shift is timed in a mode of its
+own at 100 MHz.
+
+Which view serves which step
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - views
+   * - floorplan and placement of the block in the chip
+     - ``elko_orf.lef``, with the keep-out as described above
+   * - chip routing around the block
+     - ``elko_orf.lef``
+   * - chip timing with the block as one cell
+     - ``elko_orf_SS.lib``, ``elko_orf_TT.lib``, ``elko_orf_FF.lib``
+   * - flat chip timing through the block
+     - ``elko_orf.v`` and ``orf_part.v``, ``elko_orf.spef`` and ``orf_part.spef`` (the
+       latter for each partition instance), the kit's and SRAMs' Liberty, and the
+       block's ``<mode>_<corner>.sdc`` as a reference for its own budgets
+   * - power intent and isolation checks
+     - ``elko_orf.upf`` and ``orf_part.upf``, with the clamp names above
+   * - gate-level simulation
+     - ``elko_orf.v`` and ``orf_part.v`` with the kit's cell models and the SRAM models
+       in ``tb/models/``
+   * - IR and power-grid analysis
+     - ``elko_orf.def`` and ``orf_part.def`` with the bump positions above
+   * - chip DRC and LVS
+     - ``elko_orf.gds`` (with the partitions merged in) and the two netlists
+   * - an ECO inside the block
+     - ``elko_orf.odb`` and ``orf_part.odb`` in the layout tool, or the DEF files
+
+The SRAMs have a typical view only, so the timing models' insertion delays at SS and FF,
+every path through an SRAM and the power figures that rest on them are estimates.

@@ -15,6 +15,7 @@ set line 0
 set first 0
 set accepted 0
 set rejected 0
+set faults {}
 foreach row [split $text \n] {
     incr line
     if {$command eq "" && [regexp {^\s*(#|$)} $row]} continue
@@ -31,9 +32,15 @@ foreach row [split $text \n] {
     if {[catch {read_upf -file $scratch} message]} {
         incr rejected
         puts "upf: line $first, $name refused: [lindex [split $message \n] 0]"
+        if {$name ne "set_isolation" || [string first -instance $command] < 0} {
+            lappend faults "line $first, $name refused"
+        }
     } else {
         incr accepted
         puts "upf: line $first, $name taken"
+        if {$rejected} {
+            lappend faults "line $first, $name after a refused command"
+        }
     }
     set command ""
 }
@@ -46,3 +53,12 @@ puts "upf: [file tail $upf], $accepted commands taken, $rejected refused"
 
 # What the tool keeps of it
 write_upf [file join $::env(LOG_DIR) [file rootname [file tail $upf]]_read_back.upf]
+
+# Only isolation strategies that name existing cells may be refused, and only after every
+# other command, so that a reader that stops at them still has every supply and state.
+foreach fault $faults {
+    puts "upf: [file tail $upf] $fault"
+}
+if {[llength $faults]} {
+    exit 1
+}
