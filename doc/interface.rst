@@ -352,14 +352,43 @@ Latency
 -------
 
 Cycles are counted in rising edges of ``clk`` from the edge at which the operation
-port accepts an operation. Take an operation whose sources are not pending in the
-scoreboard, that finds the instruction queue empty, and whose older operations neither
-wait for a buffer entry nor hold a bank. It is loaded into the FMA input registers (or,
-for a load or store, into its partition's load-store queue) 5 edges after its
-acceptance when it reads a bank, and 4 edges after it when every source is a value or
-a buffer hit. Its own bank or uniform-SRAM conflicts add one edge each, so it is there
-at most 7 edges after acceptance. The first beat of a load or store is on the
-load-store port one edge later, so ``lsu_valid`` is 1 after edge 5 at the earliest.
+enters the port register. That is the edge at which the operation port accepts it,
+unless an older operation still holds the port register at T1, in which case the
+operation waits in the skid buffer's second entry until then. For example, two
+operations accepted back to back that each read three uniform registers of one SRAM
+need six reads of it in turn, and the second enters the port register two edges after
+its acceptance. The bound holds for every operation that meets three conditions:
+
+1. Its bank sources and its destination are not pending in the scoreboard.
+2. The instruction queue is empty when it arrives. An older operation that leaves P3 at
+   the edge at which this one is written into the queue still counts, so the operation
+   has P3 to itself from its first cycle there.
+3. For an FMA, MUL, ADD or MOV, a free buffer entry exists when it dispatches. One that
+   finds the buffer full waits for an entry on its own account.
+
+Such an operation is loaded into the FMA input registers (or, for a load or store, into
+its partition's load-store queue) 5 edges after it enters the port register when it
+reads a bank, and 4 edges after when every source is a value or a buffer hit. Its own
+bank or uniform-SRAM conflicts add one edge each. A register-port access that has
+waited four cycles for a uniform SRAM takes it for one cycle and can delay the
+operation's uniform read by one edge. That happens at most once, because the next
+access needs a new handshake. Each bank source that misses the buffer and each uniform
+source adds at most one edge, so the operation is there at most 7 edges after it
+entered the port register, whatever older operations do. Nothing else takes a bank
+from it: load-return writes and early write-backs come after its reads, and a forced
+write-back for an older operation waits until it has collected its sources in that
+bank (*Elko-ORF microarchitecture*, section Bypass buffer and banks, rule 3).
+
+The one exception is the load-store port. A load or store that finds too little room
+in its load-store queue waits in P5, and every younger operation waits behind it, since
+operations dispatch in order (a load never passes an earlier store). While the
+load-store unit takes a beat in every cycle (``lsu_ready`` at 1), each queue drains one
+beat per cycle and holds at most three, so a store waits at most one cycle and the
+bound holds. A queue that backed up while ``lsu_ready`` was 0 can hold operations
+longer, and such waits are outside the bound.
+
+The first beat of a load or store is on the load-store port one edge after it enters
+the load-store queue, so ``lsu_valid`` is 1 after edge 5 at the earliest.
 
 An FMA result is written to the bypass buffer 4 edges after its operation is loaded
 into the FMA inputs, and a dependent operation issues 3 edges after that load at the

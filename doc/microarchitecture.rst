@@ -183,20 +183,43 @@ and age state across the lanes, and each lane has its own 32-bit data.
    no bank request. With its last-read mark the entry is freed after the read and is
    never written back.
 3. A dispatch that finds no free entry forces the write-back of the oldest written
-   entry, which has first priority at its bank, and takes that entry in the same cycle.
-   An entry that holds the dispatch's own destination does not count as free. It is
-   dropped under rule 1 while the forced write-back still runs, which costs one bank
-   write and writes a value that is dead or later overwritten.
+   entry and takes that entry in the same cycle. It waits instead while the P3
+   operation reads on its own (it has started, or its collector slot is free) and has a
+   bank source not yet collected in that entry's bank. An entry that holds the
+   dispatch's own destination does not count as free. It is dropped under rule 1 while
+   the forced write-back still runs, which costs one bank write and writes a value that
+   is dead or later overwritten.
 4. While at most one entry is free, the oldest written entry is also written back in
    any cycle in which its bank has no other access. An entry stays readable until its
    write-back is granted.
 5. A load return that is written to its bank drops every buffer entry with its tag.
 6. Each bank serves one access per cycle, granted in this order: the forced
    write-back, the read of the P3 operation, a load-return write, an early write-back.
+   Under rule 3 the forced write-back meets a read only of a P3 operation that starts in
+   the slot which the dispatch frees in that cycle.
 7. At most one write-back is granted per cycle, always to the oldest written entry.
    An entry allocated by a dispatch stays reserved when a last read, a write-back grant
    or a tag drop releases its old contents in the same cycle. The early write-back's
-   free count and the load-store queue's room are taken at the start of the cycle.
+   free count and the load-store queue's room are taken at the start of the cycle, and
+   so is the wait of rule 3, which looks at every bank source that the P3 operation has
+   not collected in earlier cycles, buffer hits included.
+
+Rule 3 keeps every bank read of a P3 operation that reads on its own ahead of the
+forced write-back, so such an operation is not slowed by an older one's write-back
+(case S5 of *Elko-ORF design review*). The wait is short. A dispatch that waits is in
+one slot and the P3 operation is in the other, and nothing outranks that operation's
+reads, so it leaves P3 within three cycles. The next operation needs the waiting dispatch's slot, so it
+cannot read on its own, and the write-back then goes ahead. The P3 operation does not
+wait for this dispatch either, since it already has its slot. For example, an older
+FMA that finds the buffer full while the next operation reads three sources from bank 2
+waits while bank 2 holds the oldest written entry, and dispatches in the cycle after
+the third read. The younger operation reaches P5 in the cycle after that, as it would
+have anyway.
+
+A dispatch that waits under rule 3 does not hold back an early write-back. Because the
+wait also counts a source that the P3 operation takes from the buffer, the bank can be
+idle in that cycle, and the oldest written entry is then written back under rule 4 and
+is free in the next cycle.
 
 Top level
 ---------

@@ -4,9 +4,10 @@ Protocol and performance models
 Two Murphi models check the bypass buffer, the banks and the load path before the
 partition RTL is written, and a cycle-level performance model in Python shows what the
 same rules give in operations per cycle. The pipeline model follows one partition cycle
-by cycle under FMA and MOV traffic. The load-path model treats the load path as
-messages between the top, the partition and the load-store unit, with no timing at all.
-``make model`` builds and runs both and the performance model, and ``make model-faults``
+by cycle under FMA and MOV traffic, and also checks the latency bound. The load-path
+model treats the load path as messages between the top, the partition and the
+load-store unit, with no timing at all. ``make model`` builds and runs both, the
+pipeline model at two buffer sizes, and the performance model, and ``make model-faults``
 runs each model with a planted fault and expects an error (``model/model.mk``). Neither
 target installs anything, so ``rumur`` (Debian package rumur) must be present.
 
@@ -62,7 +63,7 @@ and skips P4, as in the RTL.
      - 2, bank (r + w) mod 2
    * - bypass buffer entries
      - 8
-     - 3
+     - 3, and 2 in a second run
    * - instruction queue and its credits
      - 6
      - 2
@@ -78,6 +79,9 @@ and skips P4, as in the RTL.
    * - operations
      - FMA, MUL, ADD, MOV, LOAD, STORE
      - FMA, and MOV as an FMA with source A only
+   * - latency bound, from the port register to the FMA inputs
+     - 7 edges
+     - 6 edges
 
 With two banks, register 0 of warp 0 and register 1 of warp 1 share bank 0, and the
 other two share bank 1, so reads and write-backs of different registers meet at one
@@ -92,7 +96,25 @@ write-back meet reads of the same bank in every timing.
 At full size four reservations never fill eight entries, so a dispatch always finds a
 free entry or a written one to force out. With three entries all can be reserved at
 once, and the model then lets the dispatch wait in P5. That wait is the only stall in
-the model that the microarchitecture does not state.
+the model that the microarchitecture does not state, and the operations held up behind
+it are not held to the latency bound.
+
+The latency bound is checked as the interface specification states it. Each operation
+counts its edges from the port register, which it leaves at the issue register's edge,
+since the model issues an operation only when T1 lets it go. It is held to the bound if
+P3 was empty in the cycle before it entered the queue, and it drops out if it finds no
+free entry in P5. An invariant fails when such an operation is still short of the FMA
+inputs at edge 6. That is the full-size 7 less one, because the model's operations
+have two bank sources, so their own conflicts add one edge at most, not two. A forced
+write-back that takes one of their banks therefore breaks the bound here just as it
+does at full size.
+
+With three entries and the model's two queue credits, which let at most two operations
+issue in three cycles, a full buffer never meets an operation that reads on its own in
+P3, so review case S5 cannot arise. It can with two entries (and with one), so
+``make model`` also runs the model with ``ENTRIES`` set to 2 in a copy, and that run is
+the one that holds rule 3 to the bound. The three-entry run keeps the other checks at
+the size they were written for.
 
 The program is chosen as it issues. Each clock rule may issue any legal operation whose
 sources and destination are not pending and for which the top holds a credit, or none.
@@ -106,15 +128,18 @@ the newest one on some path.
 Beyond the common checks, these are errors in the pipeline model: a dispatch report for
 a register that is not pending, an F4 write into an entry that is not reserved, a drop
 of a reserved entry, a P3 match on an unwritten entry, a dispatch with an operand
-missing, an overflow of the instruction queue and a credit count that does not match
-the queue.
+missing, an overflow of the instruction queue, a credit count that does not match the
+queue, and an operation held to the latency bound that misses it.
 
 The model leaves out loads, stores and load-return writes (the load-path model covers
-them), operations whose A and C read two different registers, the third bank source,
-the uniform registers and the register port (T1 only), the T0 skid buffer, the value
-sources of the issue packet, the FMA arithmetic, the power controller and resets, and
-more than one partition. Two-register sources were tried and had passed 2.9 million
-states without an error when they were stopped at 77 s, far from done.
+them), operations whose A and C read two different registers, the third bank source, the
+uniform registers and the register port (T1 only), the T0 skid buffer, the value sources
+of the issue packet, the FMA arithmetic, the power controller and resets, and more than
+one partition. The latency bound therefore rests on the interface specification's
+argument, not on the model, for uniform reads and the register port at T1, for load-
+return writes, which come after P3 reads at every bank, and for loads and stores waiting
+for room in the load-store queue. Two-register sources were tried and had passed 2.9
+million states without an error when they were stopped at 77 s, far from done.
 
 Load-path model
 ---------------
@@ -184,8 +209,10 @@ Results
 -------
 
 Both models are compiled with ``-O2 -mcx16`` and run with four threads, unpacked
-states and stuttering deadlock detection. ``make model`` fails on an error, a deadlock,
-a run past 300 s (``MODEL_TIMEOUT``) or a log without ``No error found``.
+states and stuttering deadlock detection. Each run compiles a copy under ``model/`` in
+the build folder, with its settings made in the copy. ``make model`` fails on an error,
+a deadlock, a run past 300 s (``MODEL_TIMEOUT``), a log without ``No error found``, or a
+setting that matches no constant of the model.
 
 .. list-table::
    :header-rows: 1
@@ -196,18 +223,25 @@ a run past 300 s (``MODEL_TIMEOUT``) or a log without ``No error found``.
      - time
      - result
    * - pipeline
-     - 3,964,241
-     - 16,311,002
-     - 107 to 120 s
+     - 4,059,087
+     - 17,255,594
+     - 135 s
+     - no error, no deadlock
+   * - pipeline, two entries
+     - 2,304,610
+     - 9,549,062
+     - 72 s
      - no error, no deadlock
    * - load path
      - 4,910,112
      - 18,172,536
-     - 23 s
+     - 26 s
      - no error, no deadlock
 
-Times were taken on the shared 15-core machine at load averages from 8 to 25, where the
-whole of ``make model`` took 146 to 166 s. The earlier single model, in the same
+Times were taken on the shared 15-core machine at load averages from 5 to 8, where the
+whole of ``make model`` took 272 s, compilation and the performance model included.
+Before the latency bound, the three-entry run had 3,964,241 states and took 107 to
+120 s, and the whole target 146 to 166 s. The earlier single model, in the same
 FMA-only configuration, had one rule per combination of opcode, sources and
 ``lsu_ready`` and packed states, and took 553 s for 3.4 million states. With six times
 fewer rule instances per state it took 143 s, and with unpacked states 101 s.
@@ -219,12 +253,12 @@ model, so no liveness property is kept.
 Planted faults
 ~~~~~~~~~~~~~~
 
-Each fault is a boolean constant of its model, false in the repository.
-``make model-faults`` sets one at a time in a copy under ``build/model`` and fails
-unless that run reports an error within 300 s. Rumur searches breadth first, so the
-traces are short. With four threads the state count at the first error, and in one
-case which check fires first, change a little from run to run. The table gives one
-run of the whole target, which took 71 s.
+Each fault is a boolean constant of its model, false in the repository. ``make model-
+faults`` sets one at a time in a copy, with ``ENTRIES`` at 2 for ``FORCED_OVER_READ``,
+and fails unless that run reports an error within 300 s. Rumur searches breadth first,
+so the traces are short. With four threads the state count at the first error, and in
+one case which check fires first, change a little from run to run. The table gives one
+run of the whole target, which took 86 s.
 
 .. list-table::
    :header-rows: 1
@@ -240,45 +274,60 @@ run of the whole target, which took 71 s.
      - pipeline
      - a dispatch keeps older entries with its tag (no rule 1 drop)
      - two entries hold one register
-     - 499,660
-     - 8 s
-     - 10 steps
+     - 216,451
+     - 2 s
+     - 11 steps
    * - ``FREE_OVER_RESERVE``
      - pipeline
      - a free in the same cycle overrides the dispatch's reservation
      - F4 result lost its entry
-     - 563,424
-     - 9 s
+     - 602,013
+     - 11 s
      - 13 steps
    * - ``EARLY_RELEASE``
      - pipeline
      - the scoreboard clears an FMA destination one edge after dispatch
      - P3 matched an entry whose result is not written
-     - 6,601
+     - 15,547
      - below 1 s
      - 8 steps
+   * - ``FORCED_OVER_READ``
+     - pipeline, two entries
+     - the forced write-back goes ahead of the reads of a P3 operation that reads on its
+       own, as before review case S5
+     - an operation held to the bound misses it
+     - 404,748
+     - 4 s
+     - 14 steps
    * - ``NO_RETURN_DROP``
      - load path
      - a return written to its bank keeps the buffer entry of its register (no rule 5
        drop)
      - value lost when drained, or a stale value read from the buffer
-     - 54,167
-     - below 1 s
+     - 48,853
+     - 1 s
      - 12 steps
    * - ``EARLY_LOAD_CLEAR``
      - load path
      - the return is reported when the top sends it, before the bank write
      - load return written with no load outstanding
-     - 35,477
+     - 4,189
      - below 1 s
      - 11 steps
    * - ``LOST_RETURN_CREDIT``
      - load path
      - the top does not get its load-return credit back
      - deadlock
-     - 1,400,866
-     - 6 s
+     - 3,260,985
+     - 13 s
      - 23 steps
+
+With three entries ``FORCED_OVER_READ`` is not caught: the run matches the correct
+model state for state, because the case cannot arise at that size. Its trace at two
+entries is review case S5 at the model's size. An FMA to 0:1 dispatches with both
+entries taken, a reserved 1:0 and a written 1:1 in bank 0, and forces 1:1 out. In that
+cycle ``FMA 0:0 = 0:0 * ... + 0:0`` is alone in P3 with both sources in bank 0, loses
+its first read to the write-back, and reaches P5 a cycle late.
 
 The ``NO_RETURN_DROP`` trace is the directed test "load over a buffered value" below.
 An FMA result for r0 is left unread in the buffer, a load to r0 returns and is written
@@ -327,11 +376,19 @@ Registers are given as warp:register.
        consecutive cycles while P3 reads bank 3 every cycle
      - both are written one per cycle in arrival order after the reads, and their
        dependents issue within 6 edges of the return once the bank is free
+   * - forced write-back under a lone P3 operation
+     - fill all eight entries with unread results, the oldest in bank 0, then an FMA
+       to one of the buffered registers, whose dispatch finds the buffer full and also
+       drops that register's entry (rule 1), then an idle cycle and
+       ``FMA 0:4 = 0:0 * 0:8 + 0:12`` (three sources in bank 0, none buffered)
+     - the second FMA reaches the FMA inputs 7 edges after it enters the port
+       register, and the first dispatches in the cycle after the third read of bank 0
 
 The first test comes from the ``EARLY_RELEASE`` run, whose trace is a dependent FMA
 that reaches P3 while its source's entry is still reserved, one edge before F4 writes
 it. The third comes from the ``NO_RETURN_DROP`` run. The second and fourth cover the
-cases that the ``FREE_OVER_RESERVE`` and ``NO_RESULT_DROP`` runs break.
+cases that the ``FREE_OVER_RESERVE`` and ``NO_RESULT_DROP`` runs break, and the last
+one comes from the ``FORCED_OVER_READ`` run.
 
 Decisions and the RTL
 ~~~~~~~~~~~~~~~~~~~~~
@@ -406,6 +463,14 @@ the text says otherwise.
        for different registers may be written in any order, so neither difference
        matters for correctness. The model lets the input register wait, which covers
        the RTL's order.
+   * - 10. A dispatch that needs a forced write-back waits while the P3 operation can
+       read without that dispatch and has a source not yet collected in the
+       write-back's bank, a buffer hit included. In the model that operation can read
+       without the dispatch when the two collector slots are not both taken.
+     - Matches. ``orf_part`` waits on ``forced_blocked``, built from the queue head's
+       bank numbers, ``p3_done``, ``p3_started`` and ``slot_busy``. A started operation
+       always holds a slot, so "started or its slot free" in the RTL is "not both
+       slots taken" in the model, as in decision 3.
 
 Performance model
 -----------------
@@ -416,9 +481,9 @@ queue, P3 with one access per bank per cycle in the arbiter's order, P4, P5 with
 allocation and the load-store queue, F1 to F4, forced and early write-backs, the
 load-store output stage, the LSU, and the top's return path with the direct route and
 the load-return buffer. Scoreboard releases follow the Latency section of the interface
-specification. It uses the standard library only and runs in about 8 s.
+specification. It uses the standard library only and runs in about 9 s.
 
-Three switches restore the rules that the design review replaced:
+Four switches restore the rules that the design review replaced:
 
 .. list-table::
    :header-rows: 1
@@ -433,6 +498,9 @@ Three switches restore the rules that the design review replaced:
    * - ``old_return``
      - every return is written into the single-port load-return SRAM and read back,
        one access per cycle
+   * - ``forced_first``
+     - a full buffer's forced write-back goes ahead of the P3 reads in every case, as
+       before review case S5
 
 The workloads are the sustained workload, uncorrelated FMAs with three bank sources at
 random registers whose results are never read, a 16-warp loop of a load and an FMA that
@@ -458,6 +526,13 @@ gives 20,000 cycles after 2,000 of warm-up.
      - 0.09
      - 0.30 to 0.31
    * - sustained
+     - forced first
+     - 0.963
+     - 1.27
+     - 0
+     - 0.09
+     - 0.30 to 0.31
+   * - sustained
      - old threshold
      - 0.890
      - 1.91
@@ -466,6 +541,13 @@ gives 20,000 cycles after 2,000 of warm-up.
      - 0.43
    * - uncorrelated
      - current
+     - 0.556
+     - 3.99
+     - 0.49
+     - 0.50
+     - 0.55 to 0.56
+   * - uncorrelated
+     - forced first
      - 0.546
      - 4.00
      - 0.35
@@ -480,17 +562,17 @@ gives 20,000 cycles after 2,000 of warm-up.
      - 0.45
    * - uncorrelated
      - old threshold and forced
-     - 0.544
+     - 0.533
      - 4.00
-     - 0.20
-     - 0.80
-     - 0.54 to 0.55
+     - 0.25
+     - 0.74
+     - 0.53 to 0.54
    * - load loop, LSU 20 cycles
      - current
-     - 0.569
+     - 0.574
      - 2.50
-     - 0.17
-     - 0.33
+     - 0.26
+     - 0.24
      - 0.36
    * - load loop, LSU 20 cycles
      - old return
@@ -501,10 +583,10 @@ gives 20,000 cycles after 2,000 of warm-up.
      - 0.32
    * - load loop, LSU 4 cycles
      - current
-     - 0.766
+     - 0.775
      - 2.50
-     - 0.28
-     - 0.22
+     - 0.34
+     - 0.16
      - 0.48
    * - load loop, LSU 4 cycles
      - old return
@@ -515,6 +597,13 @@ gives 20,000 cycles after 2,000 of warm-up.
      - 0.42
    * - three banks
      - current
+     - 0.667
+     - 4.00
+     - 1.00
+     - 0
+     - 0.67
+   * - three banks
+     - forced first
      - 0.667
      - 4.00
      - 1.00
@@ -536,12 +625,18 @@ and brings it down to 0.89. The design review's figure of about four accesses pe
 holds for FMAs with three bank sources, and the uncorrelated and three-bank rows show
 exactly four.
 
-On uncorrelated traffic the same-cycle hand-over of rule 3 is worth 0.09 (0.455 against
-0.546). Both figures are below the review's 0.61 to 0.73, because P3 serves one
+On uncorrelated traffic the same-cycle hand-over of rule 3 is worth 0.10 (0.455 against
+0.556). Both figures are below the review's 0.61 to 0.73, because P3 serves one
 operation at a time: three random bank sources alone need 1.69 cycles on average, which
 bounds the rate at 0.59 whatever the write-back rules are.
 
-The direct return path gains 0.06 to 0.09 on the load loop. Its absolute rate is set by
+The wait of rule 3 for the P3 operation's banks (review case S5) leaves the sustained
+workload at 0.963, because that workload forces no write-back. It gains 0.01 on
+uncorrelated traffic and 0.005 to 0.009 on the load loop, since a forced write-back no
+longer pushes a P3 read back by a cycle, and the dispatch that waits instead is not on
+the critical path. The rows marked forced first give the figures of the earlier rule.
+
+The direct return path gains 0.07 to 0.10 on the load loop. Its absolute rate is set by
 the load-to-use time, since a warp's use comes 16 slots after its load and issue is in
 order. With 20-cycle returns every use waits. The review's 0.67 to 0.84 through the SRAM
 matches the 4-cycle case (0.674).
@@ -552,8 +647,8 @@ Open points
 The three-bank workload runs at 0.667 under the current rules and at 1.0 under the old
 threshold. Its results are never read, so every one must be written back, and the banks
 are busy with reads in three cycles of four. Early write-backs wait until at most one
-entry is free and then find their bank taken, so every dispatch forces a write-back,
-which takes first priority and delays a read by a cycle. With early write-backs starting
-at two free entries the model gives 1.0 on this workload and 0.937 on the sustained one.
-The threshold is a trade between these two workloads and is left to the
-microarchitecture.
+entry is free and then find their bank taken, so every dispatch forces a write-back.
+The wait of rule 3 does not change the figure, which is 0.667 with the forced
+write-back first as well. With early write-backs starting at two free entries the model
+gives 1.0 on this workload and 0.937 on the sustained one. The threshold is a trade
+between these two workloads and is left to the microarchitecture.

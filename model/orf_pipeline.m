@@ -12,11 +12,15 @@ const
   TRACKED_WARP: 0;
   TRACKED_REG: 0;
   MIXED_SOURCES: false;
+  -- latency bound at this size: 5 edges from the port register to the FMA inputs, and one
+  -- for the conflict of two sources in one bank (7 at full size, with a third source)
+  BOUND: 6;
 
   -- planted faults, each set by make model-faults
   NO_RESULT_DROP: false;
   FREE_OVER_RESERVE: false;
   EARLY_RELEASE: false;
+  FORCED_OVER_READ: false;
 
 type
   warp_t: 0..WARPS-1;
@@ -34,11 +38,15 @@ type
     done: boolean;
   end;
 
+  -- bounded: found the queue empty on arrival and, in P5, a free entry; age counts edges
+  -- from the port register, which the operation leaves at the issue register's edge
   op_t: record
     valid: boolean;
     warp: warp_t;
     dest: reg_t;
     src: array [0..SOURCES-1] of source_t;
+    bounded: boolean;
+    age: 0..BOUND;
   end;
 
   tag_t: record
@@ -207,9 +215,30 @@ end;
 
 -- one clock edge
 
+procedure release_bound(var op: op_t);
+begin
+  if op.valid then
+    op.bounded := false;
+    undefine op.age;
+  endif;
+end;
+
+procedure grow_older(var op: op_t);
+begin
+  if op.valid then
+    if op.bounded then
+      if op.age < BOUND then
+        op.age := op.age + 1;
+      endif;
+    endif;
+  endif;
+end;
+
 procedure tick(operation: op_t; result: value_t);
 var
   busy: array [bank_t] of boolean;
+  needed: array [bank_t] of boolean;
+  arrives_alone: boolean;
   freed: array [entry_t] of boolean;
   oldest: slot_t;
   reserve: slot_t;
@@ -231,6 +260,7 @@ var
 begin
   for i: bank_t do
     busy[i] := false;
+    needed[i] := false;
   endfor;
   for e: entry_t do
     freed[e] := false;
@@ -240,8 +270,19 @@ begin
   forced := -1;
   early := -1;
   clear_tag(new_report);
+  arrives_alone := !queue[0].valid;
 
-  -- P5 entry choice
+  -- banks that a P3 operation reading without this dispatch still needs, hits included
+  if queue[0].valid & !(p4.valid & p5.valid) then
+    for s := 0 to SOURCES-1 do
+      if queue[0].src[s].used & !queue[0].src[s].done then
+        needed[bank_of(queue[0].warp, queue[0].src[s].reg)] := true;
+      endif;
+    endfor;
+  endif;
+
+  -- P5 entry choice. A dispatch that finds no free entry waits on its own account, and its
+  -- forced write-back waits while the P3 operation still needs that bank.
   if p5.valid then
     for e: entry_t do
       if reserve = -1 then
@@ -250,13 +291,26 @@ begin
         endif;
       endif;
     endfor;
-    if reserve = -1 & oldest != -1 then
-      forced := oldest;
-      reserve := oldest;
-      busy[bank_of(buffer[forced].warp, buffer[forced].reg)] := true;
+    if reserve = -1 then
+      release_bound(p5);
+      if oldest != -1 then
+        b := bank_of(buffer[oldest].warp, buffer[oldest].reg);
+        if FORCED_OVER_READ | !needed[b] then
+          forced := oldest;
+          reserve := oldest;
+          busy[b] := true;
+        endif;
+      else
+        -- Every entry is reserved, a wait that eight entries never meet, so the operations
+        -- behind it are not held to the bound.
+        release_bound(p4);
+        for i := 0 to QUEUE_DEPTH-1 do
+          release_bound(queue[i]);
+        endfor;
+        release_bound(issue);
+      endif;
     endif;
   endif;
-  -- at full size four reservations never fill eight entries, so this wait is unreachable there
   dispatch := reserve != -1;
 
   -- P3 tag match and bank reads, held while both collector slots are taken
@@ -409,11 +463,21 @@ begin
     endfor;
     clear_op(queue[QUEUE_DEPTH-1]);
   endif;
+  for i := 0 to QUEUE_DEPTH-1 do
+    grow_older(queue[i]);
+  endfor;
+  grow_older(p4);
+  grow_older(p5);
+  -- the operation ahead counts as in the queue at the edge at which it leaves P3
   if issue.valid then
     taken := false;
     for i := 0 to QUEUE_DEPTH-1 do
       if !taken & !queue[i].valid then
         queue[i] := issue;
+        queue[i].bounded := issue.bounded & arrives_alone;
+        if queue[i].bounded then
+          queue[i].age := 2;
+        endif;
         taken := true;
       endif;
     endfor;
@@ -471,6 +535,7 @@ begin
   op.valid := true;
   op.warp := w;
   op.dest := d;
+  op.bounded := true;
   for s := 0 to SOURCES-1 do
     op.src[s].used := false;
   endfor;
@@ -574,3 +639,10 @@ invariant "no value lost when drained"
 
 invariant "credits match the queue"
   credits + queue_use() = QUEUE_DEPTH;
+
+invariant "an operation that meets the conditions is at the FMA inputs within the bound"
+  (forall i: 0..QUEUE_DEPTH-1 do
+     queue[i].valid -> (queue[i].bounded -> queue[i].age < BOUND)
+   endforall)
+  & (p4.valid -> (p4.bounded -> p4.age < BOUND))
+  & (p5.valid -> (p5.bounded -> p5.age < BOUND));

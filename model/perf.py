@@ -134,12 +134,13 @@ WORKLOADS = {
 
 class Model:
     def __init__(self, program, lsu_latency, old_threshold=False, old_forced=False,
-                 old_return=False):
+                 old_return=False, forced_first=False):
         self.program = program
         self.lsu_latency = lsu_latency
         self.old_threshold = old_threshold
         self.old_forced = old_forced
         self.old_return = old_return
+        self.forced_first = forced_first
 
         # top
         self.skid = deque()
@@ -195,6 +196,14 @@ class Model:
         pending = set(self.pending)
         skid_room = len(self.skid) < SKID_DEPTH
 
+        # Banks still needed by a P3 operation that reads without this cycle's dispatch
+        needed = set()
+        if self.queue and (self.p4 is None or self.p5 is None):
+            head = self.queue[0]
+            for s, (kind, reg, last) in enumerate(head.sources):
+                if kind == BANK and not head.done[s]:
+                    needed.add(bank_of(head.warp, reg))
+
         # P5 dispatch decision
         reserve = None
         forced = None
@@ -207,7 +216,9 @@ class Model:
                     if self.state[e] == "free" or self.holds(e, tag):
                         reserve = e
                         break
-                if reserve is None and oldest is not None:
+                blocked = (oldest is not None and not self.forced_first
+                           and bank_of(*self.tag[oldest]) in needed)
+                if reserve is None and oldest is not None and not blocked:
                     forced = oldest
                     # the old rule frees the entry at this edge and dispatches a cycle later
                     if not self.old_forced:
@@ -410,9 +421,11 @@ def run(name, cycles, warmup, seed, **switches):
 
 CASES = [
     ("sustained", {}),
+    ("sustained", {"forced_first": True}),
     ("sustained", {"old_threshold": True}),
     ("sustained", {"old_threshold": True, "old_forced": True}),
     ("uncorrelated", {}),
+    ("uncorrelated", {"forced_first": True}),
     ("uncorrelated", {"old_forced": True}),
     ("uncorrelated", {"old_threshold": True, "old_forced": True}),
     ("load-loop", {}),
@@ -420,6 +433,7 @@ CASES = [
     ("load-loop", {"lsu_latency": 4}),
     ("load-loop", {"lsu_latency": 4, "old_return": True}),
     ("three-bank", {}),
+    ("three-bank", {"forced_first": True}),
     ("three-bank", {"old_threshold": True, "old_forced": True}),
 ]
 

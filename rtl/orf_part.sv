@@ -93,6 +93,7 @@ module orf_part #(
   logic [1:0] slot_busy;
   logic       dispatch_slot;
   logic       dispatch_ready;
+  logic       dispatch_room;
   logic       dispatch;
   logic [2:0] dispatch_op;
   logic [9:0] dispatch_tag;
@@ -104,18 +105,20 @@ module orf_part #(
   assign dispatch_fma = dispatch_op == OP_FMA || dispatch_op == OP_MOV;
 
   always_comb begin
-    dispatch = 1'b0;
+    dispatch_room = 1'b0;
     if (dispatch_ready) begin
       case (dispatch_op)
-        OP_LOAD: dispatch = room_one;
-        OP_STORE: dispatch = room_two;
-        default: dispatch = 1'b1;
+        OP_LOAD: dispatch_room = room_one;
+        OP_STORE: dispatch_room = room_two;
+        default: dispatch_room = 1'b1;
       endcase
     end
   end
 
-  // The P3 operation may take its slot in the cycle in which the slot dispatches
-  assign p3_go = head_valid && (p3_started || !slot_busy[p3_slot] || (dispatch && dispatch_slot == p3_slot));
+  // The P3 operation may take its slot in the cycle in which the slot dispatches. It looks
+  // at dispatch_room, which equals dispatch whenever the operation waits for the slot,
+  // since forced_blocked is then 0. That keeps the buffer state off the bank controls.
+  assign p3_go = head_valid && (p3_started || !slot_busy[p3_slot] || (dispatch_room && dispatch_slot == p3_slot));
 
   // Bypass tag match
   logic [ENTRIES-1:0] match [3];
@@ -242,6 +245,28 @@ module orf_part #(
       end
     end
   end
+
+  // Forced write-back, never in a bank that a P3 operation reading on its own still needs
+  logic       p3_alone;
+  logic [3:0] p3_banks;
+  logic       forced_blocked;
+
+  assign p3_alone = head_valid && (p3_started || !slot_busy[p3_slot]);
+
+  // Registered superset of its requests: bank sources not yet collected, hits included
+  always_comb begin
+    p3_banks = '0;
+    for (int s = 0; s < 3; s++) begin
+      if (head_src_bank[s] && !p3_done[s]) begin
+        p3_banks[head_src_bank_number[2*s +: 2]] = 1'b1;
+      end
+    end
+  end
+
+  // A dispatch that finds the buffer full waits while the oldest written entry is in one
+  // of those banks
+  assign forced_blocked = p3_alone && (p3_banks & writeback_bank) != '0;
+  assign dispatch = dispatch_room && !(dispatch_fma && buffer_full && forced_blocked);
 
   // Bank arbitration
   logic       writeback_forced;
@@ -534,5 +559,13 @@ module orf_part #(
 
   assert property (@(posedge clk) disable iff (!rst_n || $time == 0) allocate && buffer_full |-> writeback_valid);
   assert property (@(posedge clk) disable iff (!rst_n || $time == 0) result_valid |-> lane_result_valid[0]);
+
+  // A P3 operation that reads on its own loses a bank read only to its own earlier source
+  for (genvar s = 0; s < 3; s++) begin : g_read_check
+    assert property (@(posedge clk) disable iff (!rst_n || $time == 0)
+      p3_alone && read_request[s] && !read_grant[s]
+      |-> (s > 0 && read_request[0] && read_bank[0] == read_bank[s])
+          || (s > 1 && read_request[1] && read_bank[1] == read_bank[s]));
+  end
 
 endmodule
