@@ -186,6 +186,103 @@ testbench or the chain file. The first row no longer fails since the fix above:
      - ``op_ready`` and ``lr_ready`` are unknown from 45.5 ns on, and ``lsu_valid``,
        ``lsu_store`` and ``lsu_last`` from 46.4 ns
 
+Planted faults
+--------------
+
+The sign-off configuration of each level keeps faults for our own checks, so that each
+check is seen to fail again on every whole sign-off run. The sign-off copies the project
+and its build to a scratch folder, damages a built file that the check reads, and then
+requires the check's command to pass on the clean copy and to fail on the damaged one
+with the given FAIL line. Netlists are damaged by ``tests/faults/netlist_fault.py`` and
+the placed databases by the two scripts in ``tests/faults/``, which
+``tests/faults/faults.mk`` runs in the layout tool. The partition's configuration keeps
+only the faults of its own floorplan and scan check. Every other check reads the top's
+netlists too, so its faults stand in the top's configuration, the partition's among
+them, and the partition's sign-off never waits for the top.
+
+The commands give make ``-o`` for every netlist or database that they read, so that
+make in the copy never writes a netlist again or starts a layout stage, and a fault
+cannot be undone by a rebuild. The flat-timing commands also give ``-B``, which runs the
+session on the clean copy instead of reusing its old log. Each of them times one mode
+and corner pair in about 15 s, where the whole targets took 73 s and 98 s.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level, fault
+     - command
+     - what is broken
+     - FAIL line seen
+   * - orf_part, ``part_scan_unstitched``
+     - ``make orf_part-check``
+     - SI of ``u_lsu_queue.head_valid`` disconnected in the placed database
+     - ``FAIL  scan_chains: lengths 1645, 1645, 363, 1646 ... broken: 2``
+   * - orf_part, ``part_sram_turned``
+     - ``make orf_part-check``
+     - the SRAM ``g_bank[1].g_sram[1]`` of the east column turned from R0 to MY in the
+       placed database, so its pins face the die edge
+     - ``FAIL  macro_orientation: 8 macros, 1 not fixed or facing outward``
+   * - elko_orf, ``part_scan_enable_tied``
+     - ``make scan-shift``
+     - SE of the flop ``u_lsu_queue.head_valid`` tied to 0 in the partition's
+       simulation netlist, so it loads its data pin while the chain shifts. The chain
+       trace in the database cannot see this, because SI and QN are still stitched
+     - ``FAIL chain 2: 4415 flops shifted, 1645 expected``, and the same in chains 6, 10
+       and 14
+   * - elko_orf, ``part_slow_output``
+     - ``make flat-timing``, func at SS
+     - the partition's output buffer on ``lsu_valid`` made a HB4xp67 delay cell in the
+       netlist that the flat session reads
+     - ``FAIL elko_orf.flat.setup.func.SS worst -40.0 ps, TNS -350.9 ps, 27 failing
+       endpoints``
+   * - elko_orf, ``part_lvt_as_slvt``
+     - ``make check-vt``
+     - every LVT cell of the partition named by its SLVT twin, as a repair that tried
+       SLVT first would leave it
+     - ``FAIL orf_part.slvt.level SLVT 17,093 of 43,938 cells, 38.9%``
+   * - elko_orf, ``top_clock_gate_test_enable``
+     - ``make scan-shift``
+     - the test enable of ``u_part2``'s clock gate tied to 0, so during shift the
+       partition's clock is gated by the power controller's enable flop, which holds
+       shifted data
+     - ``FAIL chain 8: 4381 flops shifted, 1645 expected``, and chains 9 to 11
+   * - elko_orf, ``top_lsu_store_reset``
+     - ``make reset-x``
+     - the head register behind ``lsu_store`` (``u_lsu.head[522]``) keeps its own value
+       while ``rst_n`` is low, as it would without its reset term
+     - ``FAIL lsu_store: 120 samples from 10010 ps after the resets fell, 21 unknown``
+   * - elko_orf, ``top_scan_out_gate_open``
+     - ``make power-cycle``
+     - the ``scan_mode`` pin of the ``scan_out[5]`` gate tied to 1, so partition 1's
+       chain tail reaches the port in functional operation
+     - ``FAIL ON: 16 samples, 11 with an unknown output (scan_out[5])``
+   * - elko_orf, ``top_clamp_open``
+     - ``make power-cycle``
+     - the clamp enable of ``u_part1`` driven by a tie-high cell
+     - none, the run hangs (see below)
+   * - elko_orf, ``top_hold_buffers_removed``
+     - ``make flat-mixed``, func with the top at FF and the partitions at SS
+     - the top's 945 hold buffers in front of the partition pins bypassed in the
+       netlist that the flat session reads
+     - ``FAIL elko_orf.flat.hold.func.FF-SS worst -88.5 ps, TNS -539.3 ps, 60 failing
+       endpoints``
+   * - elko_orf, ``top_partition_moved``
+     - ``make elko_orf-check``
+     - ``u_part1`` moved 8 um west in the placed database
+     - ``FAIL  channels: 3 channels 1.984, 18.032, 9.984 um wide (at most 12.0)``
+
+The partition's scan-shift fault expects only ``FAIL chain``, because the chain that
+holds the flop follows placement.
+
+The power-cycle testbench bounds its waits for the first ON phase and for ``pwr_ack``
+at 400 cycles, as it does the later phases, so that the clamp fault ends in the checks
+(``FAIL clamps closed before pwr_ack rose``, 3 passed and 7 failed) instead of hanging.
+Its command keeps a 60 s limit all the same.
+
+The sign-off runs every command once on the clean copy and once on each fault's copy,
+side by side. The faults check took 4 s at the partition and 48 s at the top. No layout
+stage or netlist was rebuilt in any copy.
+
 Limits
 ------
 
@@ -197,4 +294,7 @@ Verilator cannot read, so they run in the four-state simulator alone.
 A single clamp left open in OFF no longer shows at the top outputs. The top combines the
 four partitions' valid bits with an AND, the output stage takes only valid beats and is
 cleared in OFF, and ``scan_out`` is 0 outside scan mode. The clamps themselves are
-checked only through their enables, at the first gate of each partition.
+checked only through their enables, at the first gate of each partition. A single clamp
+gate tied open at another bit (bit 164 of ``u_part1`` was tried) passes all ten checks.
+A partition reset released one cycle early also passed, with 16 held edges counted as
+before. Why the count did not change was not investigated, so this weakness is open.

@@ -278,7 +278,11 @@ module power_cycle_tb;
     cfg_rst_n = 1'b1;
     phase = FIRST_RESTORE;
 
-    wait (phase == ON);
+    // A controller that never reaches a phase must end in the checks, not hang
+    fork
+      wait (phase == ON);
+      wait_clk(400);
+    join_any
     wait_clk(5);
     send(operation(4'd1, 4'd0, 6'd1));
     send(operation(4'd4, 4'd1, 6'd2));
@@ -293,7 +297,10 @@ module power_cycle_tb;
       wait (phase == OFF);
       wait_clk(400);
     join_any
-    wait (pwr_ack === 1'b1);
+    fork
+      wait (pwr_ack === 1'b1);
+      wait_clk(400);
+    join_any
     wait_clk(4);
     pwr_rail_good = 1'b0;
     wait_clk(30);
