@@ -77,7 +77,16 @@ equivalence: $(foreach l,$(LEVELS),equivalence-$(l))
 SIGNOFF_STAGE_orf_part := gds
 SIGNOFF_STAGE_elko_orf := gds
 
-signoff: $(foreach l,$(LEVELS),signoff-$(l)) netlist-sims flat-timing flat-mixed check-vt
+# The project's checks read the final stage, which does not exist yet when make reads
+# its rules in a clean checkout, so each step is a make of its own. Sign-off's planted
+# faults read the simulation and flat netlists, so those are written first.
+CHECK_STAGES := PART_STAGE=final TOP_STAGE=final NETLIST_STAGE=final
+
+signoff:
+	$(MAKE) $(foreach l,$(LEVELS),$(l)-$(SIGNOFF_STAGE_$(l)))
+	$(MAKE) $(CHECK_STAGES) netlists flat-netlists
+	$(MAKE) $(foreach l,$(LEVELS),signoff-$(l))
+	$(MAKE) $(CHECK_STAGES) netlist-sims flat-timing flat-mixed check-vt
 
 signoff-orf_part: orf_part-$(SIGNOFF_STAGE_orf_part)
 	nice $(SIGNOFF) run signoff/orf_part.toml $(SIGNOFF_FLAGS)

@@ -28,7 +28,10 @@ TOP_SPEF := $(wildcard $(BUILD)/elko_orf/$(TOP_STAGE).spef)
 FLAT_LOGS := $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(FLAT_DIR)/$(mode).$(corner).log))
 MIXED_LOGS := $(foreach mode,$(FLAT_MIXED_MODES),$(foreach pair,$(FLAT_MIXED),$(FLAT_DIR)/$(mode).$(pair).log))
 
-.PHONY: flat-timing flat-mixed check-vt
+.PHONY: flat-timing flat-mixed check-vt flat-netlists
+
+# The netlists that the flat sessions and the threshold-voltage check read
+flat-netlists: $(PART_NETLIST) $(TOP_NETLIST)
 
 # Items that fail but are listed in signoff/pending count apart, and only other failures
 # end the run with an error.
