@@ -3,8 +3,10 @@
 ## Routing
 # Share of each layer's tracks that global routing keeps back for detailed routing
 set route_adjustments {M2 0.5 M3 0.3 M4 0.2 M5 0.2 M6 0.2}
-set route_setup_margin 5
-set route_hold_margin 5
+# Routed repair aims well above zero, because the FMA's tree paths lost 10 ps to a
+# placement that moved with the arbiter change; the margins cost 1.2% more cells.
+set route_setup_margin 40
+set route_hold_margin 12
 set route_rounds 3
 
 ## Final
