@@ -81,7 +81,7 @@
     "plusargs": [
       "+test=directed",
       "+test=random +seed=1",
-      "+test=random +seed=2",
+      "+test=scan +seed=2",
       "+test=banks",
       "+test=lr_stream",
       "+test=uniform",

@@ -50,8 +50,9 @@ when ``rst_n`` is asserted, as *Elko-ORF interface*, section Reset, requires.
 
 Port checkers assert in every run that no operation, load return, load-store beat or
 register-port access completes while its domain's reset pin is low, that the ready
-outputs fall with the reset pin, that a beat is held until it is taken, and that
-``cfg_ack`` rises only after ``cfg_req``.
+outputs fall with the reset pin, that a beat is held until it is taken, that
+``cfg_ack`` rises only after ``cfg_req``, and that ``scan_out`` is 0 while
+``scan_mode`` is 0.
 
 .. list-table::
    :header-rows: 1
@@ -67,8 +68,16 @@ outputs fall with the reset pin, that a beat is held until it is taken, and that
        bank, ``ISSUED`` wrap-around, and a chain of dependent FMAs that must run at one
        operation every 6 cycles
      -
-   * - ``random`` (seeds 1 and 2)
+   * - ``random`` (seed 1)
      - random traffic with back-pressure on every port
+     -
+   * - ``scan`` (seed 2)
+     - the random traffic of seed 2, with ``scan_mode`` at 1 for 1,500 cycles in its
+       middle. ``scan_mode`` forces the clamps open, so ``scan_out[15:0]`` must show
+       the partitions' chain tails in every one of those cycles. The partitions' chains
+       are stitched in their layout, so their RTL, which the top's netlist simulations
+       also use for the partitions, drives 0 on every tail. The top's own chains 16 and
+       17 exist only in its final netlist and are left to the scan shift simulation
      -
    * - ``banks``
      - operations whose sources fall in uncorrelated banks; prints
@@ -106,7 +115,9 @@ outputs fall with the reset pin, that a beat is held until it is taken, and that
        *Elko-ORF interface*, section Latency, states it, including buffer-hit
        addresses, one, two and three sources in one bank, and streams without hazards
        (even uniform sources in A, B or C) accepted one operation a cycle; prints the
-       worst latency of the other operations as ``FIGURE worst_latency``
+       worst latency of the other operations as ``FIGURE worst_latency``; then the S5
+       case below, and a load of a register that was written back early, which must
+       read its bank
      - R4, S5
    * - ``workload``
      - the stream of *Elko-ORF workload*, 1,000 operations of warm-up and 9,000
@@ -118,6 +129,130 @@ The RTL itself asserts that the four partitions' reports agree in every cycle, t
 bank serves two accesses in one cycle, and that no dispatch takes an entry that is not
 free. These assertions run in every simulation of the RTL.
 
+Review case S5
+--------------
+
+The S5 case at the end of ``latency`` builds the situation of the review's case S5 in
+warp 2. Its sources are loaded into the banks first (r2, r6 and r10 in bank 0, r3 in
+bank 1 and r44 in bank 2), and the buffer is emptied by eight MOVs whose results are
+then stored with their last reads. Then we send, one a cycle:
+
+1. Twelve MOVs, d1 to d12, whose destinations are in bank 2 except d4's in bank 0. They
+   dispatch on consecutive edges. In the one cycle in which seven entries are taken,
+   only d1's entry is written, and d10 reads bank 2 in P3, so d1 is not written back
+   early. From d9 on every dispatch finds the buffer full and forces out the oldest
+   entry, so d12's write-back is d4's, in bank 0. The MOVs read r3 in bank 1, away from
+   those write-backs, except d10.
+2. A NOP, so that the FMA is accepted two cycles after d12 and finds the queue empty.
+3. The FMA r38 = r2 * r6 + r10, whose first P3 cycle is d12's dispatch cycle.
+4. A load whose address is r38.
+
+The load's beat shows when the FMA reached its inputs, 7 edges before it, as in the
+producer cases of ``latency``. The case fails if the beat comes more than 14 edges after
+the FMA's acceptance. When d12's forced write-back outranks the FMA's first read, the
+FMA loses one cycle in P3, reaches its inputs after 8 edges and the beat comes after 15.
+The bound check below marks the same operation and names the forced write-back.
+
+Latency bound
+-------------
+
+Every run of ``tests/bench/run`` checks the bound of *Elko-ORF interface*, section
+Latency, on every operation that meets its conditions: it must be in the FMA input
+registers, or for a load or store in its partition's load-store queue, at most 7 rising
+edges of ``clk`` after the edge at which it entered the port register. The conditions
+can only be seen inside the block, so the check is a module (``orf_latency_bound``)
+bound into ``elko_orf``. It follows operations in order, as the top issues them in order
+and each partition collects and dispatches them in order, and watches partition 0,
+which runs in lockstep with the other three. NOP and reserved opcodes are dropped at
+issue and are not followed, and a reset or an OFF state forgets every operation in
+flight.
+
+.. list-table::
+   :header-rows: 1
+
+   * - event or condition
+     - when
+     - observed at
+   * - enters the port register
+     - the edge at which the skid buffer's head takes it from the pins or from the
+       second entry
+     - ``op_valid``, ``op_ready``, and ``head_valid``, ``head_pop`` and
+       ``spare_valid`` of ``u_sequencer.u_skid``
+   * - its bank sources and its destination are not pending
+     - its first cycle in T1, with the destination set at the edge at which it entered
+     - ``u_sequencer.u_scoreboard.pending``, ``u_sequencer.set_valid`` and
+       ``set_tag``
+   * - the instruction queue is empty when it arrives (the operation ahead may leave
+       P3 at that edge)
+     - the edge at which it is written into the queue
+     - ``push``, ``pop`` and ``u_queue.count`` of ``u_part0.u_iq``
+   * - for FMA, MUL, ADD and MOV, a free buffer entry
+     - its dispatch cycle
+     - ``u_part0.u_bypass_tags.full``
+   * - no load or store, this one or an older one, waits in P5 for room in its
+       load-store queue
+     - from its entry to its dispatch
+     - ``dispatch_ready``, ``dispatch`` and ``dispatch_op`` of ``u_part0.u_collector``
+   * - reaches its inputs
+     - the edge at which ``dispatch`` is 1 for it
+     - ``u_part0.u_collector.dispatch``
+
+The first three conditions are the interface's, and the last is the load-store wait
+that the interface leaves out of the bound (review finding L1, an open miss). The check
+reads the second condition more loosely than the interface does: an operation that
+arrives at the edge at which the one ahead leaves P3 is still checked. The looser
+reading holds more operations to the bound, and every run passes with it.
+
+Each run prints one line, ``latency bound: N operations checked, worst W edges``, with
+the number left out by each condition, and one error line for each operation over the
+bound. The line gives the operation's time to the queue, its cycles in P3, the cycles
+in which it or an older operation waited for load-store queue room, and whether a
+forced write-back took a bank that it was reading. A run with such an operation fails
+at its end. The sign-off command runs the testbench without this module, because its
+bench may not reach inside the design and also runs on netlists, where these names are
+gone.
+
+Every run passes, with 67 to 2,573 operations checked and the worst at 6 or 7 edges.
+The stores that the interface leaves out are the reason for the last condition. Each
+store puts two beats into its load-store queue, and the port takes one beat a cycle, so
+stores sent one a cycle fill the queue although ``lsu_ready`` takes every beat. Each
+store then waits a cycle for room, the next operation waits for its collector slot and
+for its turn to dispatch, and a store that found the instruction queue empty reaches
+the load-store queue 8 edges after it entered the port register. The end of every test
+sends such a stream to store the live registers. With the last condition read only
+while ``lsu_ready`` had refused a beat, the check failed seven runs on such stores:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - checked
+     - over 7 edges
+   * - ``directed``
+     - 595
+     - 7 stores at 8
+   * - ``latency``
+     - 713
+     - 3 stores at 8
+   * - ``workload``
+     - 74
+     - 2 stores at 8
+   * - ``lr_stream``, ``uniform``, ``reset_clk``, ``reset_cfg``
+     - 150, 606, 514, 718
+     - 1 store at 8 each
+   * - ``random``, ``scan``, ``banks``, ``power``, ``order``
+     - 2,565, 2,577, 130, 1,051, 137
+     - none
+
+On the RTL before the S5 fix, the check also failed the S5 case in ``latency`` and two
+FMAs in the random traffic of ``scan``. Each reached its inputs after 8 edges, with a
+read lost to a forced write-back.
+
+Review finding L2, an operation that starts P3 in the slot that a forcing dispatch
+frees, has no directed case. It is the S5 stream without the idle cycle before the FMA,
+takes 8 edges, and lies outside the bound under the interface's reading of the second
+condition, so it is an open miss that no run measures.
+
 Sign-off checks
 ---------------
 
@@ -125,11 +260,16 @@ Sign-off checks
 where it stands, as the four instances of the top, and its mutants are drawn from the
 partition's RTL. CI runs the lock, design, bench and mutants checks at both levels on
 every change. The partition's mutants are all caught (30 of 30 and 20 of 20). At the top,
-29 of 30 and all 20 of the control mutants are caught, which meets the bars.
+all 30 mutants and 19 of the 20 control mutants are caught, which meets the bars.
 
-Two mutants that survived earlier draws are now caught by exact timing checks. The first
-switches off the sequencer's early read of the even uniform SRAM when only source C of
-the next operation reads it (``orf_sequencer.sv``, the uniform candidate pick). Such an
+The sign-off's bench allows twelve runs, so ``scan`` takes the place of the second
+random seed and keeps its traffic. The partition's configuration keeps ``random`` with
+seed 2 and has no ``scan`` run, because in its netlist simulations the partition's own
+chains are stitched and drive its ``scan_out``.
+
+Three mutants that survived earlier draws are now caught. The first switches off the
+sequencer's early read of the even uniform SRAM when only source C of the next
+operation reads it (``orf_sequencer.sv``, the uniform candidate pick). Such an
 operation then reads the SRAM in T1 and issues one edge late. ``latency`` sends 48
 operations whose even uniform source is B or C, alone or beside an odd uniform A, and
 requires them to be accepted in 48 cycles. It also requires the dependent load of such
@@ -139,23 +279,32 @@ same fault on source B is caught too. The second mutant leaves the first stage o
 one ``cfg_clk`` edge early after the release. ``reset_cfg`` holds an ``ID`` read from
 the moment ``cfg_rst_n`` rises and requires ``cfg_ack`` after exactly the sixth
 ``cfg_clk`` edge, as *Elko-ORF interface*, section Reset, states, at five phases of
-``cfg_clk`` against ``clk``.
+``cfg_clk`` against ``clk``. The third inverts the tail of a partition's scan chain at
+pin A of its scan-output gate (``orf_scan_gate.sv``), which shows only with
+``scan_mode`` at 1. The ``scan`` run catches it, since ``scan_out[12]`` then reads 1 in
+every cycle of its window.
 
-The one survivor inverts the tail of a partition's scan chain ahead of the
-scan-output gate. It shows only with ``scan_mode`` at 1 and is left to the scan shift
-simulation. The draw changes a little between runs. One earlier run also kept a control
-mutant that drops the pending buffer read from the load-return path's empty test
-(``orf_lr_path.sv``, ``path_empty``), which the last run set aside. As we read the RTL
-it cannot reach the ports, because ``lr_ready`` is 0 in every cycle in which a buffer
-read is pending.
+At the partition, the draw after the S5 fix kept a mutant that never grants an early
+write-back in bank 1 (``orf_arbiter.sv``, ``early_grant``). The entry then stays in the
+buffer until a dispatch forces it out, and values are still right. ``latency`` now ends
+with seven MOVs into an empty buffer whose oldest result, r7 of warp 2, lies in bank 1.
+With one entry free it is written back early, so a load of r7 must read the bank and
+leave after exactly 6 edges, where a buffer hit leaves after 5.
+
+The draw changes a little between runs. The control survivor of the last draw drops the
+pending buffer read from the load-return path's empty test (``orf_lr_path.sv``,
+``path_empty``). It cannot reach the ports, so no test can catch it. ``path_empty`` is
+used only when a return is accepted, and ``lr_ready`` is registered from the cycle's
+``buffer_read`` being 0, while ``read_pending`` is that same ``buffer_read`` registered.
+``lr_ready`` is therefore 0 in every cycle in which ``read_pending`` is 1.
 
 Coverage reaches 100% of lines and branches at both levels. It joins CI at RTL freeze,
 with gate-level simulation, and the whole run at each level is recorded in runs/.
 
-Not yet run
------------
+Netlists
+--------
 
-The four-state power-cycle simulation on the final netlists, the scan shift simulation
-through every chain, the short four-state simulation of the control outputs after
-reset, and flat timing across the hierarchy need the routed levels and are not built
-yet.
+The scan shift, power-cycle and control-output simulations run on the layout netlists
+of both levels (*Netlist simulations*), and flat timing across the hierarchy on their
+routed databases (*Flat timing and the SLVT share*). The latency bound check runs only
+on the RTL.

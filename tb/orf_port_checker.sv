@@ -18,7 +18,9 @@ module orf_port_checker (
   input logic         cfg_ack,
   input logic         pwr_req,
   input logic         pwr_ack,
-  input logic         pwr_rail_good
+  input logic         pwr_rail_good,
+  input logic         scan_mode,
+  input logic [17:0]  scan_out
 );
   timeunit 1ns;
   timeprecision 1ps;
@@ -56,6 +58,8 @@ module orf_port_checker (
                        op_ready, lr_ready, lsu_valid, pwr_ack));
       if (lsu_valid === 1'b1 && $isunknown({lsu_tag, lsu_store, lsu_last}))
         fail("unknown beat tag or flags while lsu_valid is 1");
+      if (scan_mode === 1'b0 && scan_out !== 18'h0)
+        fail($sformatf("scan_out %h while scan_mode is 0", scan_out));
     end
 
     // Nothing moves while powered down

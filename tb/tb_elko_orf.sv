@@ -759,6 +759,49 @@ module tb_elko_orf;
   endtask
 
   task automatic test_random();
+    random_mix();
+    finish_test();
+  endtask
+
+  // The partitions' scan chains are stitched in their own layout, so each partition drives
+  // 0 on its four chain tails in its RTL, and in the netlist simulations of the top, which
+  // use that RTL. With scan_mode at 1 the clamps are forced open and scan_out[15:0] must
+  // show those tails. The top's own chains 16 and 17 exist only in its final netlist and
+  // are left to the scan shift simulation.
+  task automatic test_scan();
+    fork
+      random_mix();
+      begin
+        int cycles = 0;
+        int mismatches = 0;
+        longint accepted_before;
+        while (accepted < 300)
+          @(posedge clk);
+        accepted_before = accepted;
+        #(period_ns * 0.3);
+        scan_mode = 1;
+        repeat (1500) begin
+          @(posedge clk);
+          cycles++;
+          if (scan_out[15:0] !== 16'h0000) begin
+            if (mismatches == 0)
+              fail($sformatf("scan_mode 1: scan_out[15:0] %h, expected the partitions' tails 0000",
+                             scan_out[15:0]));
+            mismatches++;
+          end
+        end
+        #(period_ns * 0.3);
+        scan_mode = 0;
+        $display("scan_mode 1 for %0d cycles, %0d with a wrong scan_out, while %0d operations were accepted",
+                 cycles, mismatches, accepted - accepted_before);
+        if (accepted - accepted_before < 500)
+          fail("scan_mode 1: too little traffic in the window");
+      end
+    join
+    finish_test();
+  endtask
+
+  task automatic random_mix();
     setup_uniforms(0, 15, 2);
     u_lsu.ready_percent = 60;
     u_lsu.delay_min = 1;
@@ -777,7 +820,6 @@ module tb_elko_orf;
         end
       end
     join
-    finish_test();
   endtask
 
   // Uncorrelated banks: eight warps in turn, three random bank sources each
@@ -1447,6 +1489,82 @@ module tb_elko_orf;
       fail($sformatf("%0d operations with %s took %0d cycles", count, what, span));
   endtask
 
+  // Eight results push out every older buffer entry, then their last reads free them
+  task automatic empty_buffer(int warp);
+    for (int r = 48; r < 56; r++)
+      generator.send(make_op(OP_MOV, warp, r, immediate_source(), 9'd0, 9'd0, 32'h4040_0000 + r));
+    for (int r = 48; r < 56; r++)
+      generator.send(make_op(OP_STORE, warp, 0, immediate_source(), bank_source(r, 1), 9'd0,
+                             32'h5400 + r));
+    wait_quiet();
+  endtask
+
+  // Seven results leave one entry free, so the oldest, r7 of warp 2 in bank 1, is written
+  // back early while the bank is idle. A load of r7 must then read the bank, one edge
+  // later than a buffer hit.
+  task automatic early_writeback_case();
+    int warp = 2;
+    int dest[7] = '{7, 9, 13, 17, 21, 25, 29};
+    empty_buffer(warp);
+    foreach (dest[k])
+      generator.send(make_op(OP_MOV, warp, dest[k], immediate_source(), 9'd0, 9'd0,
+                             32'h4080_0000 + k));
+    latency_case(make_op(OP_LOAD, warp, 61, bank_source(7), 9'd0, 9'd0, 32'h0), 6, 6,
+                 "load, address written back early");
+  endtask
+
+  // Review case S5. A stream of MOVs fills the buffer and keeps it full, so that each of
+  // its dispatches forces a write-back. The last MOV's write-back goes to bank 0 in the
+  // first P3 cycle of an FMA that reads all three sources from bank 0. That FMA was
+  // accepted two cycles after the MOV, so it finds the queue empty, and an early
+  // write-back frees an entry before it dispatches. Its dependent load shows at the port
+  // when it reached the FMA inputs: 7 edges after the FMA at the latest, as in
+  // dependent_case, so 14 edges after the FMA's acceptance.
+  task automatic s5_case();
+    int warp = 2;
+    int sources[5] = '{2, 6, 10, 3, 44};
+    int stream_dest[12] = '{0, 4, 8, 18, 12, 16, 20, 24, 28, 32, 36, 40};
+    int edges;
+
+    // Sources in the banks only: r2, r6 and r10 in bank 0, r3 in bank 1, r44 in bank 2
+    foreach (sources[k])
+      generator.send(make_op(OP_LOAD, warp, sources[k], immediate_source(), 9'd0, 9'd0,
+                             32'h340 + k));
+    wait_quiet();
+
+    empty_buffer(warp);
+
+    // Dispatches d1 to d12 fall on consecutive edges. The buffer holds no written entry
+    // but d1's in the one cycle in which seven entries are taken, and d10 reads bank 2
+    // there, so d1 stays. From d9 on each dispatch forces out the oldest entry, d12's is
+    // d4 in bank 0, and the MOVs in P3 then read bank 1, away from those write-backs.
+    latency_log.delete();
+    accept_log.delete();
+    measure_latency = 1;
+    log_accepts = 1;
+    foreach (stream_dest[k])
+      generator.send(make_op(OP_MOV, warp, stream_dest[k], bank_source(k == 9 ? 44 : 3),
+                             9'd0, 9'd0, 32'h0));
+    generator.send(make_op(OP_NOP, warp, 0, 9'd0, 9'd0, 9'd0, 32'h0));
+    generator.send(make_op(OP_FMA, warp, 38, bank_source(2), bank_source(6), bank_source(10),
+                           32'h0));
+    generator.send(make_op(OP_LOAD, warp, 60, bank_source(38), 9'd0, 9'd0, 32'h0));
+    wait_quiet();
+    measure_latency = 0;
+    log_accepts = 0;
+    if (latency_log.size() != 1 || accept_log.size() != 15) begin
+      fail($sformatf("S5: %0d beats and %0d acceptances", latency_log.size(), accept_log.size()));
+    end else if (accept_log[11] - accept_log[0] != 11 || accept_log[13] - accept_log[11] != 2) begin
+      fail("S5: the MOVs were not accepted one a cycle, or the FMA not two cycles after them");
+    end else begin
+      edges = latency_log[0] + int'(accept_log[14] - accept_log[13]);
+      $display("S5: dependent beat %0d edges after the FMA", edges);
+      if (edges > 14)
+        fail($sformatf("S5: the FMA reached its inputs %0d edges after acceptance, more than 7",
+                       edges - 7));
+    end
+  endtask
+
   task automatic test_latency();
     int worst = 0;
     logic [95:0] stream[$];
@@ -1530,6 +1648,8 @@ module tb_elko_orf;
       if (latency_log[k] > worst)
         worst = latency_log[k];
     $display("FIGURE worst_latency %0d", worst);
+    s5_case();
+    early_writeback_case();
     finish_test();
   endtask
 
@@ -1636,6 +1756,7 @@ module tb_elko_orf;
     case (test_name)
       "directed": test_directed();
       "random": test_random();
+      "scan": test_scan();
       "banks": test_banks();
       "lr_stream": test_lr_stream();
       "uniform": test_uniform();
