@@ -171,10 +171,117 @@ A second reading of the plan found five more cases.
        operation that has three sources in that bank. The younger one reaches the FMA
        inputs after 8 cycles although it met the plan's stated conditions.
      - minor
-     - The bound is stated for an operation whose older operations neither wait for a
-       buffer entry nor hold a bank (*Elko-ORF interface*, section Latency). The
-       forced write-back keeps first priority, because rule 3 hands its entry to the
-       waiting dispatch in the same cycle, and a rule to yield would need slack
-       bookkeeping in P3.
-     - Open as a design choice. Bench run ``latency`` reports the worst latency of
-       such operations.
+     - A dispatch that finds the buffer full waits while the P3 operation reads on its
+       own and still has a bank source in the oldest written entry's bank, so the
+       forced write-back never takes a read from such an operation (*Elko-ORF
+       microarchitecture*, section Bypass buffer and banks, rule 3). The bound's
+       conditions are restated in *Elko-ORF interface*, section Latency.
+     - Fixed for an operation that reads on its own. Bench run ``latency`` runs this
+       case (7 edges), and the bound assertion checks the bound in every bench run.
+       The pipeline model holds the bound as an invariant at two entries (``make
+       model``), and its fault FORCED_OVER_READ, the old priority, breaks it (``make
+       model-faults``). With the old priority the partition's assertion that such an
+       operation loses a read only to its own earlier source fails in the partition
+       unit test and in bench run ``latency``. An operation that starts in the slot
+       freed by the dispatch is still exposed (L2).
+
+Review of the latency-bound change
+----------------------------------
+
+The change for case S5 was reviewed against the requirements and against the
+conditions that finding R4 set for the bound: sources not pending, the instruction
+queue empty on arrival and a free buffer entry at dispatch. Cases were worked through
+the RTL and run in scratch testbenches of the partition and the top level, in variants
+of the pipeline model and in the performance model. The register-port take was counted
+from the T1 timing rather than simulated, and nothing was run on netlists.
+
+Two of the four additions to the conditions follow from R4. T1 holds an operation whose
+destination waits for a result, and R4 already asked for a clear scoreboard, so the
+destination belongs in condition 1. Counting from the port register leaves out only the
+cycles in the skid buffer's second entry, where an older operation holds T1, and the
+requirement itself counts from the port register. The strict reading of condition 2
+hides a miss (L2), and the claim for the load-store port does not hold (L1).
+
+Where rule 3 applies it works. In about 240,000 operations of random partition traffic
+with ``lsu_ready`` at 1, every operation that met the three conditions and was not
+behind a load or store waiting for room reached its inputs within 7 edges, counting the
+most that its uniform sources could add at T1, and every run drained. The performance
+model gives 0.963 operations per cycle with either priority.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - finding
+     - failing case
+     - severity
+     - fix or decision
+     - status
+   * - L1
+     - Four stores are accepted back to back, the first with its data in a bank, and
+       then a store whose address and data are even uniform registers. With
+       ``lsu_ready`` at 1 throughout, the load-store queue holds three beats after each
+       store from the second on, so every later store waits one cycle for room. The
+       last store waits behind the third and fourth and then once more for itself. It
+       enters the load-store queue 8 edges after it entered the port register,
+       although it meets all three conditions. Each store waits at most one cycle, as
+       the latency section says, but the waits of the two operations in the collector
+       slots ahead add to the operation's own. Bursts of stores in the bench's own
+       traffic, the sustained workload included, give the same 8 edges, and random
+       partition traffic reaches 9 with a register-port take.
+     - serious
+     - None yet. The port takes one beat a cycle and a store has two, so a burst of
+       stores must back up. The bound should leave out every operation behind a load or
+       store that waits for room, or the latency section should state the larger
+       figure.
+     - Open miss, listed in ``signoff/pending``. *Elko-ORF interface*, section Latency,
+       now leaves an operation that waits for load-store room, or is behind one, out of
+       the bound and says that it can take 8 or 9 edges. The bench's end-of-test store
+       streams give 8 edges, and the bound assertion counts them apart.
+   * - L2
+     - A stream of MOVs keeps the buffer full, and an FMA with its three sources in
+       bank 0 is accepted right behind the last MOV, so it is written into the queue at
+       the edge at which that MOV leaves P3. In its first P3 cycle the MOV two places
+       ahead dispatches from the FMA's collector slot and forces a write-back into bank
+       0. The FMA has not started, so rule 3 does not hold that dispatch, and the FMA
+       loses all three reads for the cycle. It reaches the FMA inputs 8 edges after it
+       entered the port register. The strict reading of condition 2 leaves this FMA
+       out of the bound, and with it every operation that issues right behind another,
+       although R4's condition and the requirement include it.
+     - minor
+     - None yet. Rule 3 cannot also hold this dispatch, since the FMA waits for its
+       slot and each would wait for the other. A fix has to keep the forced write-back
+       out of the starting operation's banks, for example by taking the oldest written
+       entry outside them. Keeping the strict reading leaves the bound narrower than R4
+       set it.
+     - Open miss, listed in ``signoff/pending``. The interface and the
+       microarchitecture state it. No bench run has the stream yet.
+   * - L3
+     - Condition 3 requires a free entry when the operation dispatches. An FMA that
+       found the buffer full, waited under rule 3 and then took an entry freed by an
+       early write-back meets that wording, but the pipeline model drops it from the
+       bound. Condition 1 does not say in which cycle the scoreboard is read. An
+       operation whose bank sources all hit, one of them in the oldest written entry's
+       bank, makes a full-buffer dispatch ahead of it wait a cycle, and then dispatches
+       one edge later itself. A buffer hit can therefore add an edge, which the latency
+       section's count does not allow for.
+     - minor
+     - The conditions should name their cycles (condition 1 in the first T1 cycle,
+       condition 3 in every P5 cycle) and the count should include the hit. The total
+       stays within 7 edges, since such an operation has at most two uniform sources.
+     - Fixed in the wording: condition 1 is read in the first T1 cycle, condition 3 in
+       the first cycle in which the operation is ready to dispatch, and the count allows
+       for the hit. Random partition traffic found no miss under either reading of
+       condition 3, and at most 6 edges for operations delayed by a hit.
+   * - L4
+     - With two queue credits no three operations issue back to back, and at two
+       entries an operation behind a P5 that finds every entry reserved drops out of
+       the bound. With condition 2 read as R4 did, the pipeline model still passes at
+       two entries, and with three credits at two and at three entries. It therefore
+       cannot show L2, and L1 lies outside it with the loads and stores.
+     - minor
+     - *Protocol and performance models* should say that the bound check reaches
+       neither back-to-back issue nor load-store waits.
+     - Fixed in the wording of *Protocol and performance models*. ``make model`` passes
+       and the fault FORCED_OVER_READ is caught in 3 s at two entries, so the model does
+       hold rule 3 to the bound where the interface specification states it.

@@ -359,16 +359,19 @@ operations accepted back to back that each read three uniform registers of one S
 need six reads of it in turn, and the second enters the port register two edges after
 its acceptance. The bound holds for every operation that meets three conditions:
 
-1. Its bank sources and its destination are not pending in the scoreboard.
+1. Its bank sources and its destination are not pending in the scoreboard in its first
+   cycle at T1.
 2. The instruction queue is empty when it arrives. An older operation that leaves P3 at
    the edge at which this one is written into the queue still counts, so the operation
    has P3 to itself from its first cycle there.
-3. For an FMA, MUL, ADD or MOV, a free buffer entry exists when it dispatches. One that
-   finds the buffer full waits for an entry on its own account.
+3. For an FMA, MUL, ADD or MOV, a free buffer entry exists in the first cycle in which
+   it is ready to dispatch. One that finds the buffer full waits for an entry on its own
+   account.
 
 Such an operation is loaded into the FMA input registers (or, for a load or store, into
 its partition's load-store queue) 5 edges after it enters the port register when it
-reads a bank, and 4 edges after when every source is a value or a buffer hit. Its own
+reads a bank, and 4 edges after when every source is a value or a buffer hit (5 when
+one of those hits lies in the bank of a forced write-back that waits for it). Its own
 bank or uniform-SRAM conflicts add one edge each. A register-port access that has
 waited four cycles for a uniform SRAM takes it for one cycle and can delay the
 operation's uniform read by one edge. That happens at most once, because the next
@@ -379,13 +382,18 @@ from it: load-return writes and early write-backs come after its reads, and a fo
 write-back for an older operation waits until it has collected its sources in that
 bank (*Elko-ORF microarchitecture*, section Bypass buffer and banks, rule 3).
 
-The one exception is the load-store port. A load or store that finds too little room
-in its load-store queue waits in P5, and every younger operation waits behind it, since
-operations dispatch in order (a load never passes an earlier store). While the
-load-store unit takes a beat in every cycle (``lsu_ready`` at 1), each queue drains one
-beat per cycle and holds at most three, so a store waits at most one cycle and the
-bound holds. A queue that backed up while ``lsu_ready`` was 0 can hold operations
-longer, and such waits are outside the bound.
+The load-store port can also hold an operation. A load or store that finds too little
+room in its load-store queue waits in P5, and every younger operation waits behind it,
+since operations dispatch in order (a load never passes an earlier store). The port
+takes one beat a cycle and a store has two, so a burst of stores backs up even while
+``lsu_ready`` stays at 1. An operation behind such a wait is held by an older one, as
+one behind a pending source is, and the bound does not count it. Such an operation can
+reach its FMA inputs or load-store queue 8 or 9 edges after it entered the port
+register, which misses the requirement's 7 cycles and is listed as an open miss (case
+L1 of *Elko-ORF design review*). So is an operation that starts P3 in the collector slot
+that an older dispatch frees in the same cycle, when that dispatch forces a write-back
+into one of its banks: it is written into the queue at the edge at which the older one
+leaves P3, so condition 2 leaves it out, and it takes 8 edges (case L2).
 
 The first beat of a load or store is on the load-store port one edge after it enters
 the load-store queue, so ``lsu_valid`` is 1 after edge 5 at the earliest.

@@ -208,13 +208,20 @@ Rule 3 keeps every bank read of a P3 operation that reads on its own ahead of th
 forced write-back, so such an operation is not slowed by an older one's write-back
 (case S5 of *Elko-ORF design review*). The wait is short. A dispatch that waits is in
 one slot and the P3 operation is in the other, and nothing outranks that operation's
-reads, so it leaves P3 within three cycles. The next operation needs the waiting dispatch's slot, so it
-cannot read on its own, and the write-back then goes ahead. The P3 operation does not
-wait for this dispatch either, since it already has its slot. For example, an older
-FMA that finds the buffer full while the next operation reads three sources from bank 2
-waits while bank 2 holds the oldest written entry, and dispatches in the cycle after
-the third read. The younger operation reaches P5 in the cycle after that, as it would
-have anyway.
+reads, so it leaves P3 within three cycles. The next operation needs the waiting
+dispatch's slot, so it cannot read on its own, and the write-back then goes ahead. The
+P3 operation does not wait for this dispatch either, since it already has its slot. For
+example, an older FMA that finds the buffer full while the next operation reads three
+sources from bank 2 waits while bank 2 holds the oldest written entry, and dispatches
+in the cycle after the third read. The younger operation reaches P5 in the cycle after
+that, as it would have anyway. When the younger operation takes a source from the
+buffer in that bank instead, the older dispatch waits one cycle for it, and the younger
+one, which must dispatch after it, is one edge later than it would be alone.
+
+The rule does not help an operation that starts P3 in the slot which the forcing
+dispatch frees in the same cycle. Holding that dispatch would deadlock, since each
+would wait for the other, so the forced write-back takes its bank and the operation
+loses one edge (case L2 of *Elko-ORF design review*, an open miss).
 
 A dispatch that waits under rule 3 does not hold back an early write-back. Because the
 wait also counts a source that the P3 operation takes from the buffer, the bank can be

@@ -141,6 +141,11 @@ return writes, which come after P3 reads at every bank, and for loads and stores
 for room in the load-store queue. Two-register sources were tried and had passed 2.9
 million states without an error when they were stopped at 77 s, far from done.
 
+The model cannot show the open cases L1 and L2 of *Elko-ORF design review*. It has no
+loads or stores, and with two queue credits no three operations issue back to back, so
+an operation never starts P3 in the slot that a forcing dispatch frees. At two entries
+an operation that meets a fully reserved buffer also drops out of the bound.
+
 Load-path model
 ---------------
 

@@ -30,7 +30,7 @@ the estimates, as the table says.
 |---|---|---|---|
 | main clock at SS, 0.63 V, 100 C, 5% OCV, 27 ps setup uncertainty | 909 ps | signed-off timing: partition setup +38.0 ps at SS, hold +8.4 ps at FF; top setup +20.0 ps, hold +8.7 ps; flat across the hierarchy with the rails at opposite corners, boundary hold +23.8 ps and +36.0 ps (`make flat-mixed`) | part-signoff-4 ff72da4, top-signoff-2 69c7161 |
 | sustained throughput | at least 0.9 operations per cycle | 0.965 (bench run `workload`, the stream of doc/workload.rst; sign-off goal `bench_ipc` passes) | top-signoff-2 69c7161 |
-| operation to FMA inputs | within 7 cycles of its port register | 4 or 5 edges, at most 7 with its own conflicts (bench run `latency`); an older operation's forced write-back can add one (review case S5, open) | e41703d |
+| operation to FMA inputs | within 7 cycles of its port register | 4 or 5 edges, at most 7 with its own conflicts; case S5 fixed (bench run `latency`, the bound assertion in every run of `tests/bench/run`, the pipeline model's invariant). **Open misses** (signoff/pending): 8 to 9 edges behind a load or store that waits for load-store queue room (review L1), 8 edges for an operation that starts P3 in the slot that a forcing dispatch frees (review L2) | 2f8190d |
 | dependent issue after its producer's result | the cycle after the result is written | a dependent reaches tag match in the cycle after the write; 6 edges between dependent issues in a buffer chain (bench run `directed`) | e41703d |
 | cells per partition, `LANES` = 4 | about 70,000 | 39,581 after synthesis (below the estimate, reported as is; `LANES` is at its maximum) | part-signoff-4 |
 | cells in the top | about 30,000 | 17,638 after synthesis (below the estimate, reported as is) | top-signoff-2 |
@@ -47,11 +47,14 @@ the estimates, as the table says.
 
 The RTL is frozen at commit e7fc017. From there on, CI also holds both levels to
 sign-off's coverage bars, and an RTL change needs a reason from a report, a review
-finding or a failing test, given in its commit. One change has been made since: the
+finding or a failing test, given in its commit. Two changes have been made since. The
 design's assertions skip time zero, because sign-off's gate-level simulation from a
 random start clocked the start state there and failed the load-store queue's
-assertion in all 12 runs of the top's synthesis netlist (seed 1). The synthesized logic is
-unchanged.
+assertion in all 12 runs of the top's synthesis netlist (seed 1); the synthesized logic
+was unchanged. And for review case S5 (commit 2f8190d), a dispatch that finds the
+buffer full waits while the P3 operation still reads from the bank of the entry that
+it would force out, so that an older operation's forced write-back no longer costs a
+younger one an edge of the 7-cycle bound.
 
 ## Using it
 
@@ -69,10 +72,13 @@ partition's views), the slack and router violations of each level's last stage,
 sign-off's early checks on each placed level,
 the floorplan and scan checks, the equivalence of each level's last netlist with the
 RTL, and the netlist simulations (scan shift, control outputs from X, power cycle).
-Outside CI, `make signoff` rebuilds every level and runs the whole sign-off of each with
+Outside CI, `make signoff` rebuilds every level and runs the whole sign-off of each,
+with the planted faults of the project's own checks, and then the netlist simulations,
 the flat-timing and threshold-voltage checks (`make signoff SIGNOFF_FLAGS=--record`
-renews runs/signoff.csv after a change that moves the recorded figures), `make handoff` writes the hand-off views,
-and `make model` runs the Murphi models. The flow writes everything under `build/`.
+renews runs/signoff.csv after a change that moves the recorded figures). `make handoff`
+writes the hand-off views of the final stage (doc/handoff.rst), `make LEVEL-eco` runs
+the ECO stage on a routed level (doc/flow.rst), and `make model` runs the Murphi models.
+The flow writes everything under `build/`.
 
 ## Where things are
 
