@@ -4,8 +4,10 @@
 # Share of each layer's tracks that global routing keeps back for detailed routing. M7
 # is the top's own layer over the partitions, between the straps.
 set route_adjustments {M2 0.5 M3 0.3 M4 0.2 M5 0.2 M6 0.2 M7 0.2}
-set route_setup_margin 5
-set route_hold_margin 5
+# Routed repair aims well above zero: at 5 ps the port paths into the load-return
+# buffer (lr_valid's fanout, lr_data at FF) ended within 9 to 15 ps of their budgets.
+set route_setup_margin 25
+set route_hold_margin 12
 set route_rounds 3
 # An INVx1 in the strip drove 140 um of wire at 0.53 ns of slew on a net that no timed
 # path crosses (scan_mode, inverted), so only repair_design mends it. With the global
