@@ -296,7 +296,9 @@ pending buffer read from the load-return path's empty test (``orf_lr_path.sv``,
 ``path_empty``). It cannot reach the ports, so no test can catch it. ``path_empty`` is
 used only when a return is accepted, and ``lr_ready`` is registered from the cycle's
 ``buffer_read`` being 0, while ``read_pending`` is that same ``buffer_read`` registered.
-``lr_ready`` is therefore 0 in every cycle in which ``read_pending`` is 1.
+``lr_ready`` is therefore 0 in every cycle in which ``read_pending`` is 1. A
+k-induction proof of that property in a scratch copy passed, and failed once the
+``buffer_read`` guard was removed; the proof is not kept in the project.
 
 Coverage reaches 100% of lines and branches at both levels. It joins CI at RTL freeze,
 with gate-level simulation, and the whole run at each level is recorded in runs/.

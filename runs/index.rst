@@ -163,3 +163,55 @@ the stage did not measure the figure.
      - 0
      - 3,509
      - :doc:`top-signoff-2`
+   * - part-signoff-5
+     - ``orf_part``
+     - 2f8190d
+     - rebuilt with the S5 change, whole sign-off, SIGNOFF PASS (29 passed)
+     - +27.6
+     - 0
+     - +7.9 (FF)
+     - 0
+     - 0
+     - 6,383
+     - :doc:`part-signoff-5`
+   * - partition margins 40 and 12
+     - ``orf_part``
+     - 5b16910
+     - route and final on the placement of part-signoff-5; slack and electrical only
+     - +61.9
+     - 0
+     - +14.1 (FF)
+     - \-
+     - \-
+     - 6,535
+     - :doc:`part-signoff-5`
+   * - top-signoff-3
+     - ``elko_orf``
+     - 2f8190d
+     - rebuilt on part-signoff-5, whole sign-off, SIGNOFF PASS (30 passed)
+     - +25.5
+     - 0
+     - +8.6 (FF)
+     - 0
+     - 0
+     - 3,558
+     - :doc:`top-signoff-3`
+   * - top margins 25 and 12
+     - ``elko_orf``
+     - 16148b9
+     - route and final on the partition of 5b16910; slack, electrical and routing only
+     - +43.8
+     - 0
+     - +11.6 (FF)
+     - \-
+     - \-
+     - 3,719
+     - :doc:`top-signoff-3`
+
+Runs of the project's own checks and stages outside the layout table:
+
+- :doc:`flat-signoff-3`, flat timing on the layouts of part-signoff-4 and
+  top-signoff-2 with the port delays counted from the top's port registers: 12 of 12
+  and 8 of 8 (4e686f6).
+- :doc:`eco-1`, the ECO stage on copies of the same layouts: nothing to fix at either
+  level (93fd999).
