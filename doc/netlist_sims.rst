@@ -231,10 +231,13 @@ and corner pair in about 15 s, where the whole targets took 73 s and 98 s.
        and 14
    * - elko_orf, ``part_slow_output``
      - ``make flat-timing``, func at SS
-     - the partition's output buffer on ``lsu_valid`` made a HB4xp67 delay cell in the
-       netlist that the flat session reads
-     - ``FAIL elko_orf.flat.setup.func.SS worst -40.0 ps, TNS -350.9 ps, 27 failing
-       endpoints``
+     - the partition's output buffer on ``lsu_valid`` and the inverter ahead of it
+       (``net3005``) made HB4xp67 delay cells in the netlist that the flat session
+       reads. With the routed repair's larger margins one delay cell no longer failed
+       the path, and the second cell's net name follows the layout, so a rebuild that
+       renames it fails the fault's build step
+     - ``FAIL elko_orf.flat.setup.func.SS worst -176.3 ps, TNS -112868.2 ps, 1048
+       failing endpoints``
    * - elko_orf, ``part_lvt_as_slvt``
      - ``make check-vt``
      - every LVT cell of the partition named by its SLVT twin, as a repair that tried
