@@ -504,7 +504,17 @@ tracks is held back as in the partition, and 0.2 on M7. After global routing the
 also runs ``repair_design`` with 40% of the slew limit in hand (``route_slew_margin``),
 because timing repair leaves alone the nets that no timed path crosses. The inverted
 ``scan_mode`` net had 0.53 ns of slew with no repair, 0.45 ns with no margin and still
-0.38 ns with this one, against a limit of 0.32 ns, so it is still open. Filler is
+0.38 ns with this one, against a limit of 0.32 ns. The slew repair therefore also runs
+with the case analysis on ``scan_mode`` and ``scan_en`` lifted, which took the net to
+0.246 ns (run top-signoff-2).
+
+The routed repair on extracted wires aims above zero: 40 ps of setup and 12 ps of hold
+in the partition, 25 and 12 ps in the top (``route_setup_margin`` and
+``route_hold_margin`` in ``eco.tcl``). With 5 ps at both levels the margins left at
+sign-off followed placement, and the change for review case S5 cost the partition
+10 ps of setup in FMA paths that it did not touch. The larger margins cost 1.2% of
+cells in the partition and 3.6% of cell area in the top (runs part-signoff-5 and
+top-signoff-3). Filler is
 ``FILLER`` and ``FILLERxp5`` in each flavour, and the final stage checks all three supply
 nets and the router's rules again before it writes the database. M8 and M9 get the
 extraction rules' resistance there (``upper_layer_resistance``), since the platform
