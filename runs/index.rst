@@ -185,6 +185,17 @@ the stage did not measure the figure.
      - \-
      - 6,535
      - :doc:`part-signoff-5`
+   * - part-signoff-6
+     - ``orf_part``
+     - 5b16910
+     - routed with the repair's margins, whole sign-off with ``--record``, SIGNOFF PASS (29 passed)
+     - +61.9
+     - 0
+     - +14.1 (FF)
+     - 0
+     - 0
+     - 6,465
+     - :doc:`part-signoff-6`
    * - top-signoff-3
      - ``elko_orf``
      - 2f8190d

@@ -16,19 +16,19 @@ elko_orf,setup_slack_ns,0.02002
 elko_orf,synth_cells,17638
 elko_orf,timed_endpoints,33212
 elko_orf,wire_length_um,326651
-orf_part,bench_banks_ipc,0.562
+orf_part,bench_banks_ipc,0.559
 orf_part,bench_cycles,9328
 orf_part,bench_ipc,0.965
 orf_part,bench_worst_latency,37
-orf_part,cell_area_um2,6355.01
+orf_part,cell_area_um2,6464.71
 orf_part,core_area_um2,18787.6
 orf_part,die_area_um2,19440
 orf_part,excepted_endpoints,0
 orf_part,exceptions,1
-orf_part,hold_slack_ns,0.008389
+orf_part,hold_slack_ns,0.014145
 orf_part,period_ns,0.909
-orf_part,power_mw,45.0492
-orf_part,setup_slack_ns,0.038013
-orf_part,synth_cells,39581
+orf_part,power_mw,45.2401
+orf_part,setup_slack_ns,0.061858
+orf_part,synth_cells,39566
 orf_part,timed_endpoints,34427
-orf_part,wire_length_um,321711
+orf_part,wire_length_um,328691
