@@ -379,7 +379,12 @@ Floorplan
 The floorplan is sized from synthesis at the 63% utilization of the specification,
 counting cells, taps and macros over the core area. Every figure in this section comes
 from the build of commit d1adf84, whose databases are the layouts signed off in runs
-part-signoff-4 and top-signoff-2.
+part-signoff-4 and top-signoff-2. The change for review case S5 and the routed repair's
+larger margins moved the counts a little without changing the outline, the pins or the
+chains. In the layouts of part-signoff-6 and top-signoff-4 the partition has 39,566
+cells after synthesis and 44,995 at the final database, the top 17,612 and 26,793, and
+the whole block 175,270 after synthesis and 206,773 at the final database, against the
+estimate of about 310,000.
 
 Cell counts
 ~~~~~~~~~~~

@@ -218,6 +218,17 @@ the stage did not measure the figure.
      - \-
      - 3,719
      - :doc:`top-signoff-3`
+   * - top-signoff-4
+     - ``elko_orf``
+     - 16148b9
+     - on part-signoff-6 with the top's margins, whole sign-off with ``--record``, SIGNOFF PASS (30 passed)
+     - +43.8
+     - 0
+     - +11.6 (FF)
+     - 0
+     - 0
+     - 3,643
+     - :doc:`top-signoff-4`
 
 Runs of the project's own checks and stages outside the layout table:
 

@@ -1,21 +1,21 @@
 name,figure,value
-elko_orf,bench_banks_ipc,0.562
+elko_orf,bench_banks_ipc,0.559
 elko_orf,bench_cycles,9328
 elko_orf,bench_ipc,0.965
 elko_orf,bench_worst_latency,37
-elko_orf,cell_area_um2,3509.04
+elko_orf,cell_area_um2,3643.4
 elko_orf,core_area_um2,21989.8
 elko_orf,die_area_um2,106860
 elko_orf,excepted_endpoints,14464
 elko_orf,exceptions,15
-elko_orf,hold_slack_ns,0.008667
+elko_orf,hold_slack_ns,0.011556
 elko_orf,max_delays_ns,5.909
 elko_orf,period_ns,0.909
-elko_orf,power_mw,203.916
-elko_orf,setup_slack_ns,0.02002
-elko_orf,synth_cells,17638
+elko_orf,power_mw,203.826
+elko_orf,setup_slack_ns,0.043847
+elko_orf,synth_cells,17612
 elko_orf,timed_endpoints,33212
-elko_orf,wire_length_um,326651
+elko_orf,wire_length_um,323960
 orf_part,bench_banks_ipc,0.559
 orf_part,bench_cycles,9328
 orf_part,bench_ipc,0.965

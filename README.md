@@ -11,37 +11,39 @@ GPU rail, which can be removed, and the top on the SoC logic rail.
 
 ![Routed top level: four partitions over the strip](doc/images/elko_orf_routed.png)
 
-The picture is the routed top level of run top-signoff-2 (`make elko_orf-picture
+The picture is the routed top level of run top-signoff-4 (`make elko_orf-picture
 PICTURE_STAGE=final`): the four partitions in a row along the north edge, drawn as
 their abstracts under the top's M7 to M9 grid, over the strip that holds the top's logic
-and its four SRAMs. doc/images/orf_part_routed.png shows one routed partition with its
+and its four SRAMs. doc/images/orf_part_routed.png shows one routed partition of run part-signoff-6 with its
 two SRAM columns and the reserved square at its north-east corner, and
 doc/images/elko_orf_placed.png the placed top of run top-place-1.
 
-**Both levels sign off.** The partition ended SIGNOFF PASS in run part-signoff-4
-(commit ff72da4) and the top, with the four partitions merged into its GDS, in run
-top-signoff-2 (commit 69c7161). `signoff/pending` lists no open item. The review's case
-S5 stays a stated design choice (doc/design_review.rst), and the cell counts lie below
-the estimates, as the table says.
+**Both levels sign off.** The partition ended SIGNOFF PASS in run part-signoff-6 and
+the top, with the four partitions merged into its GDS, in run top-signoff-4, on the
+layouts of commit ac9d63e, with the planted faults of the project's own checks caught
+at both levels. Review case S5 is fixed. Two cases of the 7-cycle latency bound remain
+open misses and stand in `signoff/pending` under the project's own keys (review L1 and
+L2, doc/design_review.rst), and the cell counts lie below the estimates, as the table
+says.
 
 ## Targets
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| main clock at SS, 0.63 V, 100 C, 5% OCV, 27 ps setup uncertainty | 909 ps | signed-off timing: partition setup +38.0 ps at SS, hold +8.4 ps at FF; top setup +20.0 ps, hold +8.7 ps; flat across the hierarchy with the rails at opposite corners, boundary hold +23.8 ps and +36.0 ps (`make flat-mixed`) | part-signoff-4 ff72da4, top-signoff-2 69c7161 |
-| sustained throughput | at least 0.9 operations per cycle | 0.965 (bench run `workload`, the stream of doc/workload.rst; sign-off goal `bench_ipc` passes) | top-signoff-2 69c7161 |
+| main clock at SS, 0.63 V, 100 C, 5% OCV, 27 ps setup uncertainty | 909 ps | signed-off timing: partition setup +61.9 ps at SS, hold +14.1 ps at FF; top setup +43.8 ps, hold +11.6 ps; flat across the hierarchy at one corner and with the rails at opposite corners, every path judged (`make flat-timing`, `make flat-mixed`, run release-1.0) | part-signoff-6, top-signoff-4 |
+| sustained throughput | at least 0.9 operations per cycle | 0.965 (bench run `workload`, the stream of doc/workload.rst; sign-off goal `bench_ipc` passes) | top-signoff-4 |
 | operation to FMA inputs | within 7 cycles of its port register | 4 or 5 edges, at most 7 with its own conflicts; case S5 fixed (bench run `latency`, the bound assertion in every run of `tests/bench/run`, the pipeline model's invariant). **Open misses** (signoff/pending): 8 to 9 edges behind a load or store that waits for load-store queue room (review L1), 8 edges for an operation that starts P3 in the slot that a forcing dispatch frees (review L2) | 2f8190d |
 | dependent issue after its producer's result | the cycle after the result is written | a dependent reaches tag match in the cycle after the write; 6 edges between dependent issues in a buffer chain (bench run `directed`) | e41703d |
-| cells per partition, `LANES` = 4 | about 70,000 | 39,581 after synthesis (below the estimate, reported as is; `LANES` is at its maximum) | part-signoff-4 |
-| cells in the top | about 30,000 | 17,638 after synthesis (below the estimate, reported as is) | top-signoff-2 |
-| outline | about 1.4:1, long side east-west | 390 x 274 um, 1.42:1 | top-place-1 |
-| partition utilization | 63% | 63.3% placed, 64.0% after the clock tree and repair | part-place-2, part-signoff-1 |
+| cells per partition, `LANES` = 4 | about 70,000 | 39,566 after synthesis, 44,995 at the final database (below the estimate, reported as is; `LANES` is at its maximum) | part-signoff-6 |
+| cells in the top | about 30,000 | 17,612 after synthesis, 26,793 at the final database (below the estimate, reported as is); the whole block 175,270 after synthesis against about 310,000 | top-signoff-4 |
+| outline | about 1.4:1, long side east-west | 390 x 274 um, 1.42:1; goals `die_area_um2` pass (19,440 um2 against 20,000 for the partition, 106,860 against 110,000 for the top) | top-place-1, part-signoff-6, top-signoff-4 |
+| partition utilization | 63% | 63.3% placed, 64.7% at the final database | part-place-2, part-signoff-6 |
 | channels between partitions | at most 12 um | 10 um | top-place-1 |
-| routing layers | partitions M6, top M7 | partition routed on M2 to M6, top on M2 to M7; no router violation, and sign-off's routing and DRC checks pass | part-signoff-4, top-signoff-2 |
-| SLVT share | at most 25% of cells | 10.0% partition, 2.2% top, 9.0% whole design (`make check-vt`, run flat-signoff-2) | 69c7161 |
-| static IR drop per rail at 1.25 x peak | 3% (2.25% top, 0.75% partition) | at workload power, against 0.6% and 1.8%: partition 0.41% (VDD) and 0.46% (VSS); top from the bumps 1.03% (VDD), 1.08% (VDD_GPU), 1.39% (VSS) | part-signoff-4, top-signoff-2 |
+| routing layers | partitions M6, top M7 | partition routed on M2 to M6, top on M2 to M7; no router violation, and sign-off's routing and DRC checks pass | part-signoff-6, top-signoff-4 |
+| SLVT share | at most 25% of cells | 10.5% partition, 3.3% top, 9.6% whole design (`make check-vt` on the layouts of part-signoff-6 and top-signoff-4) | ac9d63e |
+| static IR drop per rail at 1.25 x peak | 3% (2.25% top, 0.75% partition) | at workload power, against 0.6% and 1.8%: partition 0.34% (VDD) and 0.45% (VSS); top from the bumps 0.87% (VDD), 1.08% (VDD_GPU), 1.31% (VSS) | part-signoff-6, top-signoff-4 |
 | power cycle on the final netlist, partition outputs unknown | no top output unknown | 10 of 10 checks pass on the routed netlists of both levels (`make power-cycle`) | 69c7161 |
-| sign-off at both levels | SIGNOFF PASS | partition: SIGNOFF PASS, 27 checks (part-signoff-4 ff72da4); top: SIGNOFF PASS, 30 checks (top-signoff-2 69c7161); mutants caught at the partition 30 of 30 and 20 of 20, at the top 29 of 30 and 20 of 20; coverage 100% of lines and branches at both levels | part-signoff-4, top-signoff-2 |
+| sign-off at both levels | SIGNOFF PASS | partition: SIGNOFF PASS, 29 checks (part-signoff-6); top: SIGNOFF PASS, 30 checks (top-signoff-4); mutants caught at the partition 30 of 30 and 20 of 20, at the top 30 of 30 and 19 of 20; coverage 100% of lines and branches at both levels; planted faults 2 of 2 and 9 of 9 | part-signoff-6, top-signoff-4 |
 
 ## RTL freeze
 
