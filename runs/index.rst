@@ -235,5 +235,8 @@ Runs of the project's own checks and stages outside the layout table:
 - :doc:`flat-signoff-3`, flat timing on the layouts of part-signoff-4 and
   top-signoff-2 with the port delays counted from the top's port registers: 12 of 12
   and 8 of 8 (4e686f6).
+- :doc:`release-1.0`, release 1.0 at 71260d6 from a clean checkout: both levels
+  SIGNOFF PASS under ``--release``, the project's own checks, the hand-off, the ECO
+  stage and CI.
 - :doc:`eco-1`, the ECO stage on copies of the same layouts: nothing to fix at either
   level (93fd999).

@@ -26,6 +26,22 @@ open misses and stand in `signoff/pending` under the project's own keys (review 
 L2, doc/design_review.rst), and the cell counts lie below the estimates, as the table
 says.
 
+## Release 1.0
+
+Release 1.0 is commit 71260d6 (tag v1.0). From a clean checkout, every step of
+`make signoff` with the release bars, `make handoff`, the ECO stage at both levels and
+the CI command passed, and both levels ended SIGNOFF PASS under `signoff run
+--release` (runs/release-1.0.rst gives the commands, verdicts and figures).
+
+Closed with it: review case S5, the outline goals, the top's scan-gate mutant survivor,
+the mixed-corner flat runs judging every path, the plan's sizes as built, the hand-off
+of databases, numeric constraints and whole-read UPF, the ECO stage and the planted
+faults of the project's own checks. Open: the two cases of the latency bound (review L1
+and L2), which `signoff/pending` lists under the project's own keys, the cell counts
+below the estimates, and the limitations that doc/integration.rst and
+doc/verification.rst list (the layout tool's UPF reader, the sensor square in the top's
+abstract, a control mutant that cannot reach the ports).
+
 ## Targets
 
 | target | specification | measured | run, commit |
