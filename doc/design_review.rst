@@ -68,7 +68,7 @@ Findings
      - A reset enters OFF, which is left only through RESTORE (rail good, partition
        reset, then clamps open). DRAIN is entered on the level of ``pwr_req``.
      - bench runs ``reset_clk`` and ``power``, and the power-cycle simulation on the
-       final netlists (not built yet)
+       final netlists (``make power-cycle``, 10 of 10 at release 1.0)
    * - R7
      - With synchronous resets, a fall of ``rst_n`` reached the ready registers only
        at the third edge, so three operations and three returns were accepted during
@@ -85,7 +85,8 @@ Findings
      - minor
      - Force unknowns only while the clamps are closed, from their closing until the
        partition reset ends in RESTORE.
-     - power-cycle simulation on the final netlists (not built yet)
+     - power-cycle simulation on the final netlists (``make power-cycle``, 10 of 10 at
+       release 1.0)
    * - R9
      - SRAM power was counted twice (Liberty figure plus stated figure), and the IR
        split gave the top too little. The top's grid alone was expected to drop 1.5

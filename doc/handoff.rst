@@ -179,7 +179,7 @@ likewise ``cfg_rst_n`` to ``cfg_ack``. The file's head lists these bounds too.
 Each session then reads the project's SDC again with the tree built, as the sign-off
 reads it, and times every port both ways. An input's worst path and an output's worst
 path from each launching clock must not be looser in the written file, and the session
-fails otherwise. On the signed-off layouts (runs part-signoff-4 and top-signoff-2):
+fails otherwise. On the layouts of release 1.0 (runs part-signoff-6 and top-signoff-4):
 
 .. list-table::
    :header-rows: 1
@@ -193,12 +193,12 @@ fails otherwise. On the signed-off layouts (runs part-signoff-4 and top-signoff-
      - ``func``, ``shift``
      - 898, 896
      - the same
-     - 33.6, 24.4, 13.7 ps
+     - 31.3, 14.7, 11.9 ps
    * - ``elko_orf``
      - ``func``, ``shift``, ``lanes_off``
      - 2,454, 2,490, 2,454
      - the same
-     - 40.8, 29.8, 31.7 ps
+     - 51.9, 37.8, 30.5 ps
 
 Inputs time exactly as with the project's constraints. Outputs come out worse, because
 with a reference pin the timer credits the clock path that the launching register shares
