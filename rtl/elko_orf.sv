@@ -187,6 +187,7 @@ module elko_orf (
   logic             op_ready_raw;
   logic             issued;
   logic             sequencer_idle;
+  logic             lsq_beat_return;
 
   orf_ureg u_ureg (
     .clk(clk),
@@ -218,6 +219,7 @@ module elko_orf (
     .ureg_granted(ureg_granted),
     .ureg_data(ureg_data),
     .credit_return(credit_return),
+    .lsq_beat_return(lsq_beat_return),
     .disp_valid(disp_valid),
     .disp_tag(part_disp_tag[0]),
     .load_done(load_done),
@@ -274,6 +276,7 @@ module elko_orf (
     .part_store(part_lsu_store[0]),
     .part_last(part_lsu_last[0]),
     .part_pop(lsu_pop),
+    .beat_taken(lsq_beat_return),
     .lsu_valid(lsu_valid_raw),
     .lsu_ready(lsu_ready),
     .lsu_data(lsu_data),

@@ -1,6 +1,8 @@
 // Bypass buffer state shared by the lanes: tags, valid and written bits and age order.
-// Each P3 source is matched against the written entries, and the oldest written entry
-// is the single write-back candidate, forced when a dispatch finds no free entry.
+// Each P3 source is matched against the written entries. The write-back candidate is the
+// oldest written entry outside the banks that the P3 operation still has to read, or the
+// oldest written entry when every written entry lies in those banks. It is forced when a
+// dispatch finds no free entry.
 // A dispatch takes the lowest free entry, or the write-back candidate when none is free.
 module orf_bypass_tags #(
   parameter int ENTRIES = 8
@@ -11,6 +13,7 @@ module orf_bypass_tags #(
   input  logic [29:0]        lookup_tag,
   output logic [ENTRIES-1:0] hit [3],
 
+  input  logic [3:0]         avoid_bank,
   input  logic [ENTRIES-1:0] kill,
   input  logic               writeback_grant,
 
@@ -53,10 +56,19 @@ module orf_bypass_tags #(
     end
   end
 
-  // Oldest written entry
+  // Oldest written entry among those outside the avoided banks, or among all written
+  // entries when none is outside them. Only one entry holds a tag, so the order of writes
+  // to one register is kept.
+  logic [ENTRIES-1:0] clear;
+  logic [ENTRIES-1:0] candidate;
+
   always_comb begin
     for (int e = 0; e < ENTRIES; e++) begin
-      writeback_select[e] = written[e] && (written & older[e]) == '0;
+      clear[e] = written[e] && (bank[e] & avoid_bank) == '0;
+    end
+    candidate = (clear != '0) ? clear : written;
+    for (int e = 0; e < ENTRIES; e++) begin
+      writeback_select[e] = candidate[e] && (candidate & older[e]) == '0;
     end
   end
 

@@ -41,6 +41,8 @@ module orf_part #(
 );
 
   localparam int ENTRIES = 8;
+  // Load-store queue beats; the sequencer's load-store credits count the same number
+  localparam int LSQ_DEPTH = 8;
   localparam int SRAMS = (LANES + 1) / 2;
   localparam logic [2:0] OP_FMA = 3'd1;
   localparam logic [2:0] OP_MOV = 3'd4;
@@ -139,6 +141,12 @@ module orf_part #(
   logic [ENTRIES-1:0] writeback_select;
   logic [9:0]         writeback_tag;
   logic [3:0]         writeback_bank;
+  logic [3:0]         p3_banks;
+  logic [3:0]         avoid_bank;
+
+  // The write-back candidate lies outside the banks that the P3 operation still reads,
+  // whether it reads on its own or starts in the slot that this cycle's dispatch frees
+  assign avoid_bank = head_valid ? p3_banks : 4'b0000;
 
   always_comb begin
     for (int s = 0; s < 3; s++) begin
@@ -155,6 +163,7 @@ module orf_part #(
     .rst_n            (rst_n),
     .lookup_tag       (lookup_tag),
     .hit              (match),
+    .avoid_bank       (avoid_bank),
     .kill             (kill),
     .writeback_grant  (writeback_grant),
     .drop_valid       (return_grant),
@@ -248,7 +257,6 @@ module orf_part #(
 
   // Forced write-back, never in a bank that a P3 operation reading on its own still needs
   logic       p3_alone;
-  logic [3:0] p3_banks;
   logic       forced_blocked;
 
   assign p3_alone = head_valid && (p3_started || !slot_busy[p3_slot]);
@@ -263,8 +271,8 @@ module orf_part #(
     end
   end
 
-  // A dispatch that finds the buffer full waits while the oldest written entry is in one
-  // of those banks
+  // The candidate is in one of those banks only when every written entry is. A dispatch
+  // that finds the buffer full then waits while the operation reads on its own.
   assign forced_blocked = p3_alone && (p3_banks & writeback_bank) != '0;
   assign dispatch = dispatch_room && !(dispatch_fma && buffer_full && forced_blocked);
 
@@ -449,7 +457,8 @@ module orf_part #(
 
   // Load-store queue
   orf_lsu_queue #(
-    .LANES (LANES)
+    .LANES (LANES),
+    .DEPTH (LSQ_DEPTH)
   ) u_lsu_queue (
     .clk         (clk),
     .rst_n       (rst_n),
@@ -559,6 +568,17 @@ module orf_part #(
 
   assert property (@(posedge clk) disable iff (!rst_n || $time == 0) allocate && buffer_full |-> writeback_valid);
   assert property (@(posedge clk) disable iff (!rst_n || $time == 0) result_valid |-> lane_result_valid[0]);
+
+  // A P3 operation that starts in the slot that this cycle's dispatch frees loses a bank
+  // read only to its own earlier source, or to a forced write-back when every written entry
+  // lies in the banks that it still reads
+  for (genvar s = 0; s < 3; s++) begin : g_start_check
+    assert property (@(posedge clk) disable iff (!rst_n || $time == 0)
+      !p3_alone && read_request[s] && !read_grant[s]
+      |-> (s > 0 && read_request[0] && read_bank[0] == read_bank[s])
+          || (s > 1 && read_request[1] && read_bank[1] == read_bank[s])
+          || (writeback_forced && (writeback_bank & avoid_bank) != '0));
+  end
 
   // A P3 operation that reads on its own loses a bank read only to its own earlier source
   for (genvar s = 0; s < 3; s++) begin : g_read_check

@@ -5,6 +5,9 @@
 // Uniform reads for the operation behind the head are made speculatively at the edge
 // at which it may become the head, so an operation without conflicts issues one edge
 // after its acceptance. NOP and reserved opcodes are counted and dropped.
+// A load or store leaves T1 only when the partitions' load-store queues have room for its
+// beats, counted with the beats of loads and stores already on their way, so that it never
+// waits for room at dispatch and holds no younger operation there.
 module orf_sequencer (
   input  logic             clk,
   input  logic             rst_n,
@@ -22,6 +25,7 @@ module orf_sequencer (
   input  logic [1:0][31:0] ureg_data,
 
   input  logic             credit_return,
+  input  logic             lsq_beat_return,
   input  logic             disp_valid,
   input  logic [9:0]       disp_tag,
   input  logic             load_done,
@@ -55,6 +59,7 @@ module orf_sequencer (
   localparam logic [31:0] PLUS_ONE   = 32'h3F80_0000;
 
   localparam logic [2:0] CREDITS = 3'd6;
+  localparam logic [3:0] LSQ_BEATS = 4'd8;   // the partitions' load-store queue depth
 
   // Sources read by each opcode, bit s for source s
   function automatic logic [2:0] source_reads(input logic [3:0] opcode);
@@ -239,6 +244,9 @@ module orf_sequencer (
   logic        drop;
   logic        hazard;
   logic [2:0]  credits;
+  logic [3:0]  lsq_credits;
+  logic [1:0]  beats;
+  logic        lsq_room;
   logic        send;
   logic        scoreboard_empty;
   logic        set_valid;
@@ -259,7 +267,11 @@ module orf_sequencer (
   assign writes_dest = (opcode >= OP_FMA) && (opcode <= OP_LOAD);
   assign hazard      = ((bank_source & check_pending[2:0]) != '0) || (writes_dest && check_pending[3]);
 
-  assign head_pop = head_valid && (drop || ((head_remaining == '0) && !hazard && (credits != '0)));
+  assign beats    = (opcode == OP_LOAD) ? 2'd1 : (opcode == OP_STORE) ? 2'd2 : 2'd0;
+  assign lsq_room = lsq_credits >= {2'b00, beats};
+
+  assign head_pop = head_valid && (drop || ((head_remaining == '0) && !hazard && (credits != '0)
+                                            && lsq_room));
   assign send     = head_pop && !drop;
   assign issued   = head_pop;
 
@@ -306,6 +318,15 @@ module orf_sequencer (
       credits <= CREDITS;
     else
       credits <= credits - {2'b00, send} + {2'b00, credit_return};
+  end
+
+  // Load-store queue credits in beats: a load takes one and a store two when it issues, and
+  // each beat that leaves the queues returns one, an edge after it left
+  always_ff @(posedge clk) begin
+    if (!rst_n || flush)
+      lsq_credits <= LSQ_BEATS;
+    else
+      lsq_credits <= lsq_credits - (send ? {2'b00, beats} : 4'd0) + {3'b000, lsq_beat_return};
   end
 
   // Packet
@@ -363,7 +384,7 @@ module orf_sequencer (
     end
   end
 
-  assign idle = skid_empty && (iss_valid == '0) && (credits == CREDITS) && scoreboard_empty
-                && !set_valid && !result_clear_valid && !load_clear_valid;
+  assign idle = skid_empty && (iss_valid == '0) && (credits == CREDITS) && (lsq_credits == LSQ_BEATS)
+                && scoreboard_empty && !set_valid && !result_clear_valid && !load_clear_valid;
 
 endmodule

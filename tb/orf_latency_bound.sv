@@ -13,6 +13,7 @@ module orf_latency_bound (
   input logic [15:0][63:0] pending,
   input logic              set_valid,
   input logic [9:0]        set_tag,
+  input logic [3:0]        lsq_credits,
   input logic              queue_push,
   input logic [2:0]        queue_count,
   input logic              queue_pop,
@@ -39,9 +40,8 @@ module orf_latency_bound (
     longint      arrived;
     longint      left_p3;
     bit          pending;
+    bit          no_room;
     bit          queue_taken;
-    bit          backed_up;
-    int          room_waits;
     bit          bank_lost;
   } record_t;
 
@@ -62,7 +62,8 @@ module orf_latency_bound (
   int skipped_pending = 0;
   int skipped_queue = 0;
   int skipped_full = 0;
-  int skipped_lsu = 0;
+  int skipped_room = 0;
+  int room_waits = 0;
 
   function automatic logic [2:0] bank_reads(logic [95:0] op);
     logic [2:0] reads;
@@ -94,6 +95,15 @@ module orf_latency_bound (
     return op[3:0] inside {4'd1, 4'd2, 4'd3, 4'd4, 4'd5} && is_pending(op[7:4], op[13:8]);
   endfunction
 
+  // A load or store needs load-store queue credits for its beats at T1
+  function automatic bit finds_no_room(logic [95:0] op);
+    case (op[3:0])
+      4'd5: return lsq_credits < 4'd1;
+      4'd6: return lsq_credits < 4'd2;
+      default: return 0;
+    endcase
+  endfunction
+
   function automatic bit read_lost();
     for (int s = 0; s < 3; s++)
       if (read_request[s] && !read_grant[s] && forced_bank[read_bank[2*s +: 2]])
@@ -104,9 +114,8 @@ module orf_latency_bound (
   function automatic string describe(record_t entry);
     string lost;
     lost = entry.bank_lost ? ", a forced write-back took its bank in P3" : "";
-    return $sformatf("queue at +%0d, P3 for %0d, %0d cycles of waits for load-store queue room%s",
-                     entry.arrived - entry.entered, entry.left_p3 - entry.arrived,
-                     entry.room_waits, lost);
+    return $sformatf("queue at +%0d, P3 for %0d%s",
+                     entry.arrived - entry.entered, entry.left_p3 - entry.arrived, lost);
   endfunction
 
   always @(posedge clk) begin
@@ -125,9 +134,11 @@ module orf_latency_bound (
       just_entered = -1;
     end else begin
 
-      // Scoreboard in the first T1 cycle
-      if (just_entered >= 0 && records.exists(just_entered))
+      // Scoreboard and load-store queue credits in the first T1 cycle
+      if (just_entered >= 0 && records.exists(just_entered)) begin
         records[just_entered].pending = finds_pending(records[just_entered].op);
+        records[just_entered].no_room = finds_no_room(records[just_entered].op);
+      end
       just_entered = -1;
 
       // Accepted at the operation port; NOP and reserved opcodes are dropped at issue
@@ -139,8 +150,6 @@ module orf_latency_bound (
           entry.left_p3 = -1;
           entry.pending = 0;
           entry.queue_taken = 0;
-          entry.backed_up = 0;
-          entry.room_waits = 0;
           entry.bank_lost = 0;
           records[next_seen] = entry;
           waiting.push_back(next_seen);
@@ -160,15 +169,14 @@ module orf_latency_bound (
         end
       end
 
-      // A load or store that waits for room in its load-store queue holds itself and
-      // every younger operation, which the bound then leaves out (open case L1)
+      // A load or store took its load-store queue credits at T1, so it never waits for
+      // room at dispatch
       if (dispatch_ready === 1'b1 && dispatch !== 1'b1 &&
-          dispatch_op inside {PART_LOAD, PART_STORE})
-        foreach (records[k])
-          if (records[k].entered >= 0) begin
-            records[k].room_waits++;
-            records[k].backed_up = 1;
-          end
+          dispatch_op inside {PART_LOAD, PART_STORE}) begin
+        room_waits++;
+        $display("ERROR at %0t: latency bound: a load or store waits for load-store queue room at dispatch",
+                 $time);
+      end
 
       // Loaded into the FMA input registers or the load-store queue
       if (dispatch === 1'b1 && records.exists(next_dispatch)) begin
@@ -182,8 +190,8 @@ module orf_latency_bound (
           skipped_queue++;
         else if (buffer_full === 1'b1 && !(dispatch_op inside {PART_LOAD, PART_STORE}))
           skipped_full++;
-        else if (entry.backed_up)
-          skipped_lsu++;
+        else if (entry.no_room)
+          skipped_room++;
         else begin
           checked++;
           if (latency > worst)
@@ -215,11 +223,12 @@ module orf_latency_bound (
   end
 
   final begin
-    $display("latency bound: %0d operations checked, worst %0d edges, %0d over %0d; not checked: %0d with a pending source or destination, %0d finding the queue busy, %0d finding the buffer full, %0d held by load-store back-pressure",
+    $display("latency bound: %0d operations checked, worst %0d edges, %0d over %0d; not checked: %0d with a pending source or destination, %0d finding the queue busy, %0d finding the buffer full, %0d loads and stores finding too few load-store queue credits; %0d dispatch waits for load-store queue room",
              checked, worst, violations, BOUND, skipped_pending, skipped_queue, skipped_full,
-             skipped_lsu);
-    assert (violations == 0)
-      else $error("latency bound: %0d operations over %0d edges", violations, BOUND);
+             skipped_room, room_waits);
+    assert (violations == 0 && room_waits == 0)
+      else $error("latency bound: %0d operations over %0d edges, %0d dispatch waits for load-store queue room",
+                  violations, BOUND, room_waits);
   end
 
 endmodule
@@ -238,6 +247,7 @@ bind elko_orf orf_latency_bound u_latency_bound (
   .pending         (u_sequencer.u_scoreboard.pending),
   .set_valid       (u_sequencer.set_valid),
   .set_tag         (u_sequencer.set_tag),
+  .lsq_credits     (u_sequencer.lsq_credits),
   .queue_push      (u_part0.u_iq.push),
   .queue_count     (u_part0.u_iq.u_queue.count),
   .queue_pop       (u_part0.u_iq.pop),

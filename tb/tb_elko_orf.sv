@@ -1241,8 +1241,12 @@ module tb_elko_orf;
     // DRAIN with returns held, then pwr_req falls and the design goes back to ON
     while (accepted < 200)
       @(posedge clk);
+    // With returns held, the traffic can stop behind the first outstanding load, so a
+    // second one is waited for only a while
     u_lsu.hold_returns = 1;
-    while (u_lsu.outstanding.size() < 2)
+    while (u_lsu.outstanding.size() < 1)
+      @(posedge clk);
+    for (int i = 0; i < 50 && u_lsu.outstanding.size() < 2; i++)
       @(posedge clk);
     #(period_ns * 0.41);
     pwr_req = 1;
@@ -1252,11 +1256,13 @@ module tb_elko_orf;
     check_status(STATE_DRAIN, 0, "DRAIN with loads outstanding", 0);
     #(period_ns * 0.53);
     pwr_req = 0;
-    wait_op_ready(100, waited);
+    clocks(4);
     check_status(STATE_ON, 0, "ON after pwr_req fell in DRAIN", -1);
     if (pwr_ack !== 1'b0)
       fail("pwr_ack rose although the design never reached OFF");
+    // The operation at T1 may wait for a held load, so the returns go first
     u_lsu.hold_returns = 0;
+    wait_op_ready(100, waited);
 
     // Full cycle: only operations without bank sources are in the queue when op_ready falls
     while (accepted < 600)
