@@ -231,11 +231,10 @@ and corner pair in about 15 s, where the whole targets took 73 s and 98 s.
        and 14
    * - elko_orf, ``part_slow_output``
      - ``make flat-timing``, func at SS
-     - the partition's output buffer on ``lsu_valid`` and the inverter ahead of it
-       (``net3005``) made HB4xp67 delay cells in the netlist that the flat session
-       reads. With the routed repair's larger margins one delay cell no longer failed
-       the path, and the second cell's net name follows the layout, so a rebuild that
-       renames it fails the fault's build step
+     - the partition's output buffer on ``lsu_valid`` and the cell that drives its
+       input (found through pin A, so that no layout net name is needed) made HB4xp67
+       delay cells in the netlist that the flat session reads. With the routed
+       repair's larger margins one delay cell alone no longer failed the path
      - ``FAIL elko_orf.flat.setup.func.SS worst -176.3 ps, TNS -112868.2 ps, 1048
        failing endpoints``
    * - elko_orf, ``part_lvt_as_slvt``

@@ -185,7 +185,7 @@ needs = ["build/netlist/orf_part_sim.v", "build/netlist/elko_orf_sim.v"]
 
 [[fault]]
 name = "part_slow_output"
-build = "python3 tests/faults/netlist_fault.py build/checks/orf_part.final.v swap-driver lsu_valid HB4xp67_ASAP7_75t_R && python3 tests/faults/netlist_fault.py build/checks/orf_part.final.v swap-driver net3005 HB4xp67_ASAP7_75t_R"
+build = "python3 tests/faults/netlist_fault.py build/checks/orf_part.final.v swap-driver --depth 2 lsu_valid HB4xp67_ASAP7_75t_R"
 command = "make -B flat-timing FLAT_MODES=func FLAT_CORNERS=SS PART_STAGE=final TOP_STAGE=final -o build/checks/orf_part.final.v -o build/checks/elko_orf.final.v"
 says = "FAIL elko_orf.flat.setup.func.SS"
 needs = ["build/checks/orf_part.final.v", "build/checks/elko_orf.final.v", "build/orf_part/final.spef", "build/elko_orf/final.spef"]

@@ -126,9 +126,16 @@ def drop_reset(netlist, args):
 
 
 def swap_driver(netlist, args):
-    inst = netlist.driver(args.net)
-    netlist.edits.append((inst.start, inst.start + len(inst.cell), args.cell))
-    print(f"netlist_fault: {inst.name}, the driver of {args.net}, from {inst.cell} to {args.cell}")
+    # With a depth above 1 the drivers further back are found through each cell's pin A,
+    # so that no layout net name is needed
+    net = args.net
+    for _ in range(args.depth):
+        inst = netlist.driver(net)
+        netlist.edits.append((inst.start, inst.start + len(inst.cell), args.cell))
+        print(f"netlist_fault: {inst.name}, the driver of {net}, from {inst.cell} to {args.cell}")
+        if "A" not in inst.pins:
+            sys.exit(f"netlist_fault: {inst.name} ({inst.cell}) has no pin A to follow")
+        net = inst.pins["A"][0]
 
 
 def bypass(netlist, args):
@@ -187,6 +194,7 @@ def main():
     command = commands.add_parser("swap-driver", help="give the driver of a net another cell")
     command.add_argument("net")
     command.add_argument("cell")
+    command.add_argument("--depth", type=int, default=1, help="drivers to swap, back from the net")
     command.set_defaults(run=swap_driver)
 
     command = commands.add_parser("bypass", help="take buffers out in front of the pins of a block")
