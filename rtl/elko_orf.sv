@@ -276,7 +276,6 @@ module elko_orf (
     .part_store(part_lsu_store[0]),
     .part_last(part_lsu_last[0]),
     .part_pop(lsu_pop),
-    .beat_taken(lsq_beat_return),
     .lsu_valid(lsu_valid_raw),
     .lsu_ready(lsu_ready),
     .lsu_data(lsu_data),
@@ -287,6 +286,10 @@ module elko_orf (
   );
 
   assign lsu_valid = lsu_valid_raw && port_reset_n;
+
+  // A beat leaves the load-store queues at this edge. Partition 0 alone is looked at, near
+  // the sequencer, since the partitions run in lockstep.
+  assign lsq_beat_return = lsu_pop[0] && part_lsu_valid[0];
 
   // Drain detection; nothing may be in flight for two cycles in a row
   logic quiet;

@@ -3,8 +3,7 @@
 // a beat that they report at that edge is written here. Room for the next edge is
 // decided from this stage's own state, so the pop never waits on the partitions.
 // Only valid beats are written, and reset clears both entries, so the port reads 0
-// until the first beat. Each beat taken from the partitions is reported an edge later,
-// to return its load-store queue credit to the sequencer.
+// until the first beat.
 module orf_lsu_out #(
   parameter int PARTS = 4
 ) (
@@ -18,7 +17,6 @@ module orf_lsu_out #(
   input  logic             part_store,
   input  logic             part_last,
   output logic [PARTS-1:0] part_pop,
-  output logic             beat_taken,
 
   output logic             lsu_valid,
   input  logic             lsu_ready,
@@ -63,13 +61,6 @@ module orf_lsu_out #(
       room     <= room_next;
       part_pop <= {PARTS{room_next}};
     end
-  end
-
-  always_ff @(posedge clk) begin
-    if (clear)
-      beat_taken <= 1'b0;
-    else
-      beat_taken <= enter;
   end
 
   always_ff @(posedge clk) begin

@@ -42,7 +42,7 @@ module orf_part #(
 
   localparam int ENTRIES = 8;
   // Load-store queue beats; the sequencer's load-store credits count the same number
-  localparam int LSQ_DEPTH = 8;
+  localparam int LSQ_DEPTH = 6;
   localparam int SRAMS = (LANES + 1) / 2;
   localparam logic [2:0] OP_FMA = 3'd1;
   localparam logic [2:0] OP_MOV = 3'd4;

@@ -59,7 +59,7 @@ module orf_sequencer (
   localparam logic [31:0] PLUS_ONE   = 32'h3F80_0000;
 
   localparam logic [2:0] CREDITS = 3'd6;
-  localparam logic [3:0] LSQ_BEATS = 4'd8;   // the partitions' load-store queue depth
+  localparam logic [3:0] LSQ_BEATS = 4'd6;   // the partitions' load-store queue depth
 
   // Sources read by each opcode, bit s for source s
   function automatic logic [2:0] source_reads(input logic [3:0] opcode);
@@ -321,7 +321,7 @@ module orf_sequencer (
   end
 
   // Load-store queue credits in beats: a load takes one and a store two when it issues, and
-  // each beat that leaves the queues returns one, an edge after it left
+  // each beat that leaves the queues returns one at that edge
   always_ff @(posedge clk) begin
     if (!rst_n || flush)
       lsq_credits <= LSQ_BEATS;

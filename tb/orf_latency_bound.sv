@@ -9,11 +9,12 @@ module orf_latency_bound (
   input logic [95:0]       op_data,
   input logic              head_valid,
   input logic              head_pop,
+  input logic [95:0]       head_data,
   input logic              spare_valid,
   input logic [15:0][63:0] pending,
   input logic              set_valid,
   input logic [9:0]        set_tag,
-  input logic [3:0]        lsq_credits,
+  input logic              beat_taken,
   input logic              queue_push,
   input logic [2:0]        queue_count,
   input logic              queue_pop,
@@ -21,6 +22,9 @@ module orf_latency_bound (
   input logic              dispatch_ready,
   input logic [2:0]        dispatch_op,
   input logic              buffer_full,
+  input logic [7:0]        buffer_written,
+  input logic [31:0]       buffer_bank,
+  input logic              p3_alone,
   input logic              forced_writeback,
   input logic [3:0]        forced_bank,
   input logic [2:0]        read_request,
@@ -31,6 +35,9 @@ module orf_latency_bound (
   timeprecision 1ps;
 
   localparam int BOUND = 7;
+  localparam int LSQ_BEATS = 6;
+  localparam logic [2:0] PART_FMA = 3'd1;
+  localparam logic [2:0] PART_MOV = 3'd4;
   localparam logic [2:0] PART_LOAD = 3'd5;
   localparam logic [2:0] PART_STORE = 3'd6;
 
@@ -42,7 +49,11 @@ module orf_latency_bound (
     bit          pending;
     bit          no_room;
     bit          queue_taken;
+    bit          ready_seen;
+    bit          full_when_ready;
     bit          bank_lost;
+    bit          forced_at_start;
+    bit          start_lost;
   } record_t;
 
   // Operations that reach the partitions, by issue order, and every accepted operation
@@ -56,14 +67,28 @@ module orf_latency_bound (
   longint  just_entered = -1;
   longint  edge_count = 0;
 
+  // Load-store queue credits, counted here from issues and beats taken rather than read
+  // from the sequencer
+  int credits = LSQ_BEATS;
+
   int checked = 0;
   int worst = 0;
   int violations = 0;
+  int listed = 0;
+  int worst_listed = 0;
   int skipped_pending = 0;
   int skipped_queue = 0;
   int skipped_full = 0;
   int skipped_room = 0;
   int room_waits = 0;
+  int overdrawn = 0;
+
+  // Latency of each operation by operation word, -1 for one that the bound leaves out,
+  // and the operations that started P3 in the slot of a forcing dispatch, kept while the
+  // bench's own cases ask for them
+  bit keep_outcomes = 0;
+  int outcomes[logic [95:0]];
+  bit started_forced[logic [95:0]];
 
   function automatic logic [2:0] bank_reads(logic [95:0] op);
     logic [2:0] reads;
@@ -78,6 +103,29 @@ module orf_latency_bound (
       if (op[20 + 9*s +: 2] != 2'd0)
         reads[s] = 1'b0;
     return reads;
+  endfunction
+
+  // Banks of the bank sources, buffer hits included
+  function automatic logic [3:0] source_banks(logic [95:0] op);
+    logic [2:0] reads;
+    logic [1:0] number;
+    logic [3:0] banks;
+    reads = bank_reads(op);
+    banks = '0;
+    for (int s = 0; s < 3; s++)
+      if (reads[s]) begin
+        number = op[14 + 9*s +: 2] + op[5:4];
+        banks[number] = 1'b1;
+      end
+    return banks;
+  endfunction
+
+  function automatic int beats(logic [95:0] op);
+    case (op[3:0])
+      4'd5: return 1;
+      4'd6: return 2;
+      default: return 0;
+    endcase
   endfunction
 
   // The scoreboard as T1 sees it in the operation's first cycle there, with the
@@ -95,20 +143,18 @@ module orf_latency_bound (
     return op[3:0] inside {4'd1, 4'd2, 4'd3, 4'd4, 4'd5} && is_pending(op[7:4], op[13:8]);
   endfunction
 
-  // A load or store needs load-store queue credits for its beats at T1
-  function automatic bit finds_no_room(logic [95:0] op);
-    case (op[3:0])
-      4'd5: return lsq_credits < 4'd1;
-      4'd6: return lsq_credits < 4'd2;
-      default: return 0;
-    endcase
-  endfunction
-
   function automatic bit read_lost();
     for (int s = 0; s < 3; s++)
       if (read_request[s] && !read_grant[s] && forced_bank[read_bank[2*s +: 2]])
         return 1;
     return 0;
+  endfunction
+
+  function automatic bit written_only_in(logic [3:0] banks);
+    for (int e = 0; e < 8; e++)
+      if (buffer_written[e] && (buffer_bank[4*e +: 4] & banks) == '0)
+        return 0;
+    return 1;
   endfunction
 
   function automatic string describe(record_t entry);
@@ -137,20 +183,14 @@ module orf_latency_bound (
       // Scoreboard and load-store queue credits in the first T1 cycle
       if (just_entered >= 0 && records.exists(just_entered)) begin
         records[just_entered].pending = finds_pending(records[just_entered].op);
-        records[just_entered].no_room = finds_no_room(records[just_entered].op);
+        records[just_entered].no_room = credits < beats(records[just_entered].op);
       end
       just_entered = -1;
 
       // Accepted at the operation port; NOP and reserved opcodes are dropped at issue
       if (op_valid === 1'b1 && op_ready === 1'b1) begin
         if (op_data[3:0] inside {[4'd1:4'd6]}) begin
-          entry.op = op_data;
-          entry.entered = -1;
-          entry.arrived = -1;
-          entry.left_p3 = -1;
-          entry.pending = 0;
-          entry.queue_taken = 0;
-          entry.bank_lost = 0;
+          entry = '{op: op_data, entered: -1, arrived: -1, left_p3: -1, default: 0};
           records[next_seen] = entry;
           waiting.push_back(next_seen);
           next_seen++;
@@ -178,22 +218,47 @@ module orf_latency_bound (
                  $time);
       end
 
+      // Buffer state in the first cycle in which the operation is ready to dispatch
+      if (dispatch_ready === 1'b1 && records.exists(next_dispatch) &&
+          !records[next_dispatch].ready_seen) begin
+        records[next_dispatch].ready_seen = 1;
+        records[next_dispatch].full_when_ready = buffer_full === 1'b1 &&
+                                                 dispatch_op inside {PART_FMA, PART_MOV};
+      end
+
       // Loaded into the FMA input registers or the load-store queue
       if (dispatch === 1'b1 && records.exists(next_dispatch)) begin
         entry = records[next_dispatch];
         records.delete(next_dispatch);
         next_dispatch++;
         latency = int'(edge_count - entry.entered);
+        if (keep_outcomes) begin
+          outcomes[entry.op] = -1;
+          if (entry.forced_at_start)
+            started_forced[entry.op] = 1;
+        end
         if (entry.pending)
           skipped_pending++;
         else if (entry.queue_taken)
           skipped_queue++;
-        else if (buffer_full === 1'b1 && !(dispatch_op inside {PART_LOAD, PART_STORE}))
+        else if (entry.full_when_ready)
           skipped_full++;
         else if (entry.no_room)
           skipped_room++;
-        else begin
+        else if (entry.start_lost && latency == BOUND + 1) begin
+          // Listed miss (case L2): the forced write-back had no written entry outside the
+          // banks that the operation still read
+          listed++;
+          if (latency > worst_listed)
+            worst_listed = latency;
+          if (keep_outcomes)
+            outcomes[entry.op] = latency;
+          $display("latency bound at %0t: listed miss, op %h at its inputs %0d edges after it entered the port register, every written buffer entry in its banks when it started P3",
+                   $time, entry.op[40:0], latency);
+        end else begin
           checked++;
+          if (keep_outcomes)
+            outcomes[entry.op] = latency;
           if (latency > worst)
             worst = latency;
           if (latency > BOUND) begin
@@ -204,10 +269,17 @@ module orf_latency_bound (
         end
       end
 
-      // P3, the head of the instruction queue
+      // P3, the head of the instruction queue. An operation that starts in the slot that
+      // this cycle's dispatch frees does not read on its own.
+      if (queue_count != 0 && forced_writeback === 1'b1 && p3_alone !== 1'b1 &&
+          read_request != '0 && records.exists(next_leave))
+        records[next_leave].forced_at_start = 1;
       if (queue_count != 0 && forced_writeback === 1'b1 && read_lost() &&
-          records.exists(next_leave))
+          records.exists(next_leave)) begin
         records[next_leave].bank_lost = 1;
+        if (p3_alone !== 1'b1 && written_only_in(source_banks(records[next_leave].op)))
+          records[next_leave].start_lost = 1;
+      end
       if (queue_pop === 1'b1 && records.exists(next_leave)) begin
         records[next_leave].left_p3 = edge_count;
         next_leave++;
@@ -220,15 +292,31 @@ module orf_latency_bound (
         next_arrival++;
       end
     end
+
+    // Credits: a load takes one and a store two when it leaves T1, and each beat taken
+    // from the partitions returns one at the edge that takes it
+    if (reset_n !== 1'b1 || flush !== 1'b0) begin
+      credits = LSQ_BEATS;
+    end else begin
+      if (head_valid === 1'b1 && head_pop === 1'b1)
+        credits -= beats(head_data);
+      if (credits < 0) begin
+        overdrawn++;
+        $display("ERROR at %0t: latency bound: a load or store left T1 without load-store queue credits for its beats",
+                 $time);
+        credits = 0;
+      end
+      credits += int'(beat_taken === 1'b1);
+    end
   end
 
   final begin
-    $display("latency bound: %0d operations checked, worst %0d edges, %0d over %0d; not checked: %0d with a pending source or destination, %0d finding the queue busy, %0d finding the buffer full, %0d loads and stores finding too few load-store queue credits; %0d dispatch waits for load-store queue room",
-             checked, worst, violations, BOUND, skipped_pending, skipped_queue, skipped_full,
-             skipped_room, room_waits);
-    assert (violations == 0 && room_waits == 0)
-      else $error("latency bound: %0d operations over %0d edges, %0d dispatch waits for load-store queue room",
-                  violations, BOUND, room_waits);
+    $display("latency bound: %0d operations checked, worst %0d edges, %0d over %0d; listed miss L2: %0d over %0d with every written buffer entry in their banks at their start in P3, worst %0d edges; not checked: %0d with a pending source or destination, %0d finding the queue busy, %0d finding the buffer full, %0d loads and stores finding too few load-store queue credits; %0d dispatch waits for load-store queue room, %0d issues without credits",
+             checked, worst, violations, BOUND, listed, BOUND, worst_listed, skipped_pending,
+             skipped_queue, skipped_full, skipped_room, room_waits, overdrawn);
+    assert (violations == 0 && room_waits == 0 && overdrawn == 0)
+      else $error("latency bound: %0d operations over %0d edges, %0d dispatch waits for load-store queue room, %0d issues without credits",
+                  violations, BOUND, room_waits, overdrawn);
   end
 
 endmodule
@@ -243,11 +331,12 @@ bind elko_orf orf_latency_bound u_latency_bound (
   .op_data         (op_data),
   .head_valid      (u_sequencer.u_skid.head_valid),
   .head_pop        (u_sequencer.u_skid.head_pop),
+  .head_data       (u_sequencer.u_skid.head_data),
   .spare_valid     (u_sequencer.u_skid.spare_valid),
   .pending         (u_sequencer.u_scoreboard.pending),
   .set_valid       (u_sequencer.set_valid),
   .set_tag         (u_sequencer.set_tag),
-  .lsq_credits     (u_sequencer.lsq_credits),
+  .beat_taken      (u_lsu.enter),
   .queue_push      (u_part0.u_iq.push),
   .queue_count     (u_part0.u_iq.u_queue.count),
   .queue_pop       (u_part0.u_iq.pop),
@@ -255,6 +344,12 @@ bind elko_orf orf_latency_bound u_latency_bound (
   .dispatch_ready  (u_part0.u_collector.dispatch_ready),
   .dispatch_op     (u_part0.u_collector.dispatch_op),
   .buffer_full     (u_part0.u_bypass_tags.full),
+  .buffer_written  (u_part0.u_bypass_tags.written),
+  .buffer_bank     ({u_part0.u_bypass_tags.bank[7], u_part0.u_bypass_tags.bank[6],
+                     u_part0.u_bypass_tags.bank[5], u_part0.u_bypass_tags.bank[4],
+                     u_part0.u_bypass_tags.bank[3], u_part0.u_bypass_tags.bank[2],
+                     u_part0.u_bypass_tags.bank[1], u_part0.u_bypass_tags.bank[0]}),
+  .p3_alone        (u_part0.p3_alone),
   .forced_writeback(u_part0.u_arbiter.writeback_forced),
   .forced_bank     (u_part0.u_arbiter.writeback_bank),
   .read_request    ({u_part0.u_arbiter.read_request[2], u_part0.u_arbiter.read_request[1],

@@ -96,6 +96,8 @@ module tb_elko_orf;
   longint beat_op_accept[$];
   longint beat_cycle_log[$];
   bit log_beats = 0;
+  longint store_beat_log[$];
+  bit log_store_beats = 0;
   longint last_store_beat = 0;
   logic [9:0] return_order[$];
   bit log_returns = 0;
@@ -182,6 +184,8 @@ module tb_elko_orf;
         op_accepted_at = beat_op_accept.pop_front();
         if (log_beats && !beat.store)
           beat_cycle_log.push_back(cycle);
+        if (log_store_beats && beat.store)
+          store_beat_log.push_back(cycle);
         if (beat.store)
           last_store_beat = cycle;
         if (race_active && beat.tag == RACE_TAG && beat.last)
@@ -1571,6 +1575,138 @@ module tb_elko_orf;
     end
   endtask
 
+  // Latency that the bound check measured for an operation, -1 where the bound left it
+  // out and -2 where it did not dispatch. The operation words of one case must differ.
+  function automatic int bound_latency(logic [95:0] op);
+    if (!dut.u_latency_bound.outcomes.exists(op))
+      return -2;
+    return dut.u_latency_bound.outcomes[op];
+  endfunction
+
+  // Review case L1. Four stores back to back, the first with its data in a bank, take all
+  // eight load-store queue credits. The fifth store, whose address and data are even
+  // uniform registers, then waits at T1 on its own account, and the FMA behind it waits
+  // in the skid buffer. Once in the port register, the FMA, which reads three sources from
+  // bank 0, must reach its inputs within 7 edges, and the burst's beats must still leave
+  // one an edge.
+  task automatic l1_case();
+    int warp = 3;
+    logic [95:0] burst[$];
+    logic [95:0] fma;
+    int edges;
+
+    write_uniform(warp, 0, normal_value());
+    write_uniform(warp, 2, normal_value());
+    for (int k = 0; k < 4; k++)
+      generator.send(make_op(OP_LOAD, warp, 1 + 4 * k, immediate_source(), 9'd0, 9'd0,
+                             32'h360 + k));
+    wait_quiet();
+
+    burst.push_back(make_op(OP_STORE, warp, 0, immediate_source(), bank_source(1), 9'd0,
+                            32'h4200));
+    for (int k = 1; k < 4; k++)
+      burst.push_back(make_op(OP_STORE, warp, 0, immediate_source(), immediate_source(), 9'd0,
+                              32'h4200 + k));
+    burst.push_back(make_op(OP_STORE, warp, 0, uniform_source(0), uniform_source(2), 9'd0,
+                            32'h0));
+    fma = make_op(OP_FMA, warp, 20, bank_source(5), bank_source(9), bank_source(13), 32'h0);
+
+    u_lsu.ready_percent = 100;
+    dut.u_latency_bound.outcomes.delete();
+    dut.u_latency_bound.keep_outcomes = 1;
+    store_beat_log.delete();
+    log_store_beats = 1;
+    accept_log.delete();
+    log_accepts = 1;
+    foreach (burst[k])
+      generator.send(burst[k]);
+    generator.send(fma);
+    wait_quiet();
+    dut.u_latency_bound.keep_outcomes = 0;
+    log_store_beats = 0;
+    log_accepts = 0;
+
+    edges = bound_latency(fma);
+    $display("L1: fifth store %0d, FMA %0d edges after the port register; store beats at cycles %p",
+             bound_latency(burst[4]), edges, store_beat_log);
+    if (accept_log.size() != 6 || accept_log[4] - accept_log[0] != 4)
+      fail("L1: the stores were not accepted back to back");
+    else if (edges < 0)
+      fail($sformatf("L1: the bound left the FMA out (%0d)", edges));
+    else if (edges > 7)
+      fail($sformatf("L1: the FMA reached its inputs %0d edges after the port register, more than 7",
+                     edges));
+    if (store_beat_log.size() != 10 || store_beat_log[7] - store_beat_log[0] != 7)
+      fail("L1: the four stores' beats did not leave one an edge");
+  endtask
+
+  // Review case L2. Twelve MOVs, d1 to d12, dispatch on consecutive edges and fill the
+  // buffer, and an FMA that reads three sources from bank 0 is accepted right behind d12.
+  // It starts P3 in the slot that d11 frees, in the cycle in which d11's dispatch forces a
+  // write-back. The written entries are then d3 to d6, and d3, the oldest, is in bank 0,
+  // so the write-back must take d4 from bank 2 and leave the FMA its reads.
+  // d1 to d3 are in bank 0 and d10 reads bank 0 in the one cycle in which seven entries
+  // are taken, so no early write-back keeps the buffer from filling.
+  // In the residual run d3 to d8 are all in bank 0. The write-back then takes the FMA's
+  // first cycle of reads (8 edges, a listed miss), and d12 waits under rule 3 until the
+  // FMA has read bank 0. d12 writes d5's register again, so its dispatch drops d5 and the
+  // FMA finds a free entry.
+  task automatic l2_case(int stream_dest[12], bit residual, string what);
+    int warp = 2;
+    logic [95:0] fma;
+    int edges;
+    int measured;
+    int listed;
+
+    empty_buffer(warp);
+
+    latency_log.delete();
+    accept_log.delete();
+    dut.u_latency_bound.outcomes.delete();
+    dut.u_latency_bound.started_forced.delete();
+    dut.u_latency_bound.keep_outcomes = 1;
+    listed = dut.u_latency_bound.listed;
+    measure_latency = 1;
+    log_accepts = 1;
+    foreach (stream_dest[k])
+      generator.send(make_op(OP_MOV, warp, stream_dest[k], bank_source(k == 9 ? 2 : 3),
+                             9'd0, 9'd0, 32'h0));
+    fma = make_op(OP_FMA, warp, 38, bank_source(2), bank_source(6), bank_source(10), 32'h0);
+    generator.send(fma);
+    generator.send(make_op(OP_LOAD, warp, 60, bank_source(38), 9'd0, 9'd0, 32'h0));
+    wait_quiet();
+    measure_latency = 0;
+    log_accepts = 0;
+    dut.u_latency_bound.keep_outcomes = 0;
+    listed = dut.u_latency_bound.listed - listed;
+
+    // The FMA enters the port register when it is accepted, and its dependent load shows
+    // at the port as in dependent_case
+    measured = bound_latency(fma);
+    if (latency_log.size() != 1 || accept_log.size() != 14) begin
+      fail($sformatf("%s: %0d beats and %0d acceptances", what, latency_log.size(),
+                     accept_log.size()));
+    end else if (accept_log[12] - accept_log[0] != 12) begin
+      fail($sformatf("%s: the MOVs and the FMA were not accepted one a cycle", what));
+    end else begin
+      edges = latency_log[0] + int'(accept_log[13] - accept_log[12]) - 7;
+      $display("%s: FMA at its inputs %0d edges after acceptance, bound check %0d", what,
+               edges, measured);
+      if (measured < 0)
+        fail($sformatf("%s: the bound left the FMA out (%0d)", what, measured));
+      else if (!dut.u_latency_bound.started_forced.exists(fma))
+        fail($sformatf("%s: the FMA did not start P3 in the slot of a forcing dispatch", what));
+      else if (!residual && (edges > 7 || measured > 7))
+        fail($sformatf("%s: the FMA reached its inputs after %0d edges, more than 7", what,
+                       edges));
+      else if (residual && (edges > 8 || measured > 8))
+        fail($sformatf("%s: the FMA reached its inputs after %0d edges, more than 8", what,
+                       edges));
+      else if (residual && measured == 8 && listed != 1)
+        fail($sformatf("%s: the bound did not count the FMA as the listed miss", what));
+    end
+  endtask
+
   task automatic test_latency();
     int worst = 0;
     logic [95:0] stream[$];
@@ -1655,6 +1791,9 @@ module tb_elko_orf;
         worst = latency_log[k];
     $display("FIGURE worst_latency %0d", worst);
     s5_case();
+    l1_case();
+    l2_case('{14, 18, 22, 0, 4, 8, 12, 16, 20, 24, 28, 32}, 0, "L2");
+    l2_case('{14, 18, 22, 26, 30, 34, 42, 46, 0, 4, 8, 30}, 1, "L2 residual");
     early_writeback_case();
     finish_test();
   endtask
