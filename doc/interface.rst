@@ -201,8 +201,18 @@ one load outstanding per register at most, so a tag is never shared by two outst
 loads. A return with a tag that no outstanding load has is still written to that
 register, and clears that register's pending state. The integration must not send one.
 
+Each partition holds up to 6 beats in its load-store queue. The top issues a load or
+store only while the queues have room for its beats, counted together with the beats of
+the loads and stores that have issued but not yet left the queues. Room for a beat
+is counted free again at the edge at which the beat leaves the queues. A load or
+store that finds too little room waits at issue, in the port register, and the
+operations behind it wait in the skid buffer or at the operation port. Once issued, a
+load or store always finds room when it is dispatched.
+
 With ``lsu_ready`` and ``lr_valid`` at 1 and nothing else in the way, the operation
 port accepts one operation per cycle and the load-return port one return per cycle.
+The load-store port then takes one beat per cycle, so a stream of stores issues at
+one store every two cycles.
 
 Register port
 -------------
@@ -366,7 +376,10 @@ its acceptance. The bound holds for every operation that meets three conditions:
    has P3 to itself from its first cycle there.
 3. For an FMA, MUL, ADD or MOV, a free buffer entry exists in the first cycle in which
    it is ready to dispatch. One that finds the buffer full waits for an entry on its own
-   account.
+   account. For a LOAD or STORE, the load-store queues have room for its beats in its
+   first cycle at T1. One that finds too little room waits for it on its own account,
+   and the operations behind it wait before the port register, where their count has
+   not started.
 
 Such an operation is loaded into the FMA input registers (or, for a load or store, into
 its partition's load-store queue) 5 edges after it enters the port register when it
@@ -377,23 +390,22 @@ waited four cycles for a uniform SRAM takes it for one cycle and can delay the
 operation's uniform read by one edge. That happens at most once, because the next
 access needs a new handshake. Each bank source that misses the buffer and each uniform
 source adds at most one edge, so the operation is there at most 7 edges after it
-entered the port register, whatever older operations do. Nothing else takes a bank
-from it: load-return writes and early write-backs come after its reads, and a forced
-write-back for an older operation waits until it has collected its sources in that
-bank (*Elko-ORF microarchitecture*, section Bypass buffer and banks, rule 3).
+entered the port register, whatever older operations do. Load-return writes and early
+write-backs come after its reads. A forced write-back for an older operation goes to a
+written buffer entry outside the banks that the operation still reads. When every
+written entry lies in those banks and the operation reads on its own, the write-back
+waits until the operation has collected its sources there (*Elko-ORF
+microarchitecture*, section Bypass buffer and banks, rules 3 and 7). A load or store
+never waits for room at dispatch, so it holds no younger operation in the partition.
 
-The load-store port can also hold an operation. A load or store that finds too little
-room in its load-store queue waits in P5, and every younger operation waits behind it,
-since operations dispatch in order (a load never passes an earlier store). The port
-takes one beat a cycle and a store has two, so a burst of stores backs up even while
-``lsu_ready`` stays at 1. An operation behind such a wait is held by an older one, as
-one behind a pending source is, and the bound does not count it. Such an operation can
-reach its FMA inputs or load-store queue 8 or 9 edges after it entered the port
-register, which misses the requirement's 7 cycles and is listed as an open miss (case
-L1 of *Elko-ORF design review*). So is an operation that starts P3 in the collector slot
-that an older dispatch frees in the same cycle, when that dispatch forces a write-back
-into one of its banks: it is written into the queue at the edge at which the older one
-leaves P3, so condition 2 leaves it out, and it takes 8 edges (case L2).
+One case misses the requirement's 7 cycles and is listed as an open miss (case L2 of
+*Elko-ORF design review*). An operation that is written into the queue at the edge at
+which the one ahead leaves P3 can start P3 in the collector slot that a forcing dispatch
+frees in the same cycle. When the buffer is full and every written entry lies in its
+banks, that forced write-back takes one of its bank reads. The operation then loses one
+edge, and it reaches its FMA inputs 8 edges after it entered the port register when its
+own count is already 7 (for example three bank sources in one bank, none of them in the
+buffer).
 
 The first beat of a load or store is on the load-store port one edge after it enters
 the load-store queue, so ``lsu_valid`` is 1 after edge 5 at the earliest.

@@ -165,9 +165,10 @@ through a clamp in the top. Inputs come from top flip-flops.
      - instruction queue, P3 to F4, load-store queue and load-return queue are empty
 
 The instruction queue has six entries and the load-return queue four, and the top
-starts with that many credits for each. The load-store queue has four entries. A
-dispatch that finds too few free load-store entries (one for a load, two for a store)
-waits in P5.
+starts with that many credits for each. The load-store queue holds six beats. A
+dispatch still checks for room (one beat for a load, two for a store) and would wait in
+P5 without it, but the top's load-store credits (section Top level) keep the check from
+ever failing.
 
 Bypass buffer and banks
 -----------------------
@@ -182,51 +183,72 @@ and age state across the lanes, and each lane has its own 32-bit data.
 2. A bank source that matches a written entry takes its data from the buffer and makes
    no bank request. With its last-read mark the entry is freed after the read and is
    never written back.
-3. A dispatch that finds no free entry forces the write-back of the oldest written
-   entry and takes that entry in the same cycle. It waits instead while the P3
-   operation reads on its own (it has started, or its collector slot is free) and has a
-   bank source not yet collected in that entry's bank. An entry that holds the
-   dispatch's own destination does not count as free. It is dropped under rule 1 while
-   the forced write-back still runs, which costs one bank write and writes a value that
-   is dead or later overwritten.
-4. While at most one entry is free, the oldest written entry is also written back in
-   any cycle in which its bank has no other access. An entry stays readable until its
-   write-back is granted.
+3. A dispatch that finds no free entry forces the write-back of the candidate entry
+   and takes that entry in the same cycle. The candidate is the oldest written entry
+   outside the banks in which the P3 operation has a bank source not yet collected
+   (buffer hits included), or the oldest written entry when every written entry lies in
+   those banks. The dispatch waits instead while the P3 operation reads on its own (it
+   has started, or its collector slot is free) and the candidate lies in one of those
+   banks. An entry that holds the dispatch's own destination does not count as free. It
+   is dropped under rule 1 while the forced write-back still runs, which costs one bank
+   write and writes a value that is dead or later overwritten.
+4. While at most one entry is free, the candidate is also written back in any cycle in
+   which its bank has no other access. An entry stays readable until its write-back is
+   granted.
 5. A load return that is written to its bank drops every buffer entry with its tag.
 6. Each bank serves one access per cycle, granted in this order: the forced
    write-back, the read of the P3 operation, a load-return write, an early write-back.
    Under rule 3 the forced write-back meets a read only of a P3 operation that starts in
-   the slot which the dispatch frees in that cycle.
-7. At most one write-back is granted per cycle, always to the oldest written entry.
-   An entry allocated by a dispatch stays reserved when a last read, a write-back grant
-   or a tag drop releases its old contents in the same cycle. The early write-back's
-   free count and the load-store queue's room are taken at the start of the cycle, and
-   so is the wait of rule 3, which looks at every bank source that the P3 operation has
-   not collected in earlier cycles, buffer hits included.
+   the slot which the dispatch frees in that cycle, and only when every written entry
+   lies in that operation's banks.
+7. At most one write-back is granted per cycle, always to the candidate of rule 3. Only
+   one entry ever holds a given register (rule 1), so writing a younger entry back
+   before an older one keeps the order of the writes to each register. An entry
+   allocated by a dispatch stays reserved when a last read, a write-back grant or a tag
+   drop releases its old contents in the same cycle. The early write-back's free count
+   and the load-store queue's room are taken at the start of the cycle, and so are the
+   banks that the candidate avoids and the wait of rule 3. Both look at every bank
+   source that the P3 operation has not collected in earlier cycles, buffer hits
+   included.
 
-Rule 3 keeps every bank read of a P3 operation that reads on its own ahead of the
-forced write-back, so such an operation is not slowed by an older one's write-back
-(case S5 of *Elko-ORF design review*). The wait is short. A dispatch that waits is in
-one slot and the P3 operation is in the other, and nothing outranks that operation's
-reads, so it leaves P3 within three cycles. The next operation needs the waiting
-dispatch's slot, so it cannot read on its own, and the write-back then goes ahead. The
-P3 operation does not wait for this dispatch either, since it already has its slot. For
-example, an older FMA that finds the buffer full while the next operation reads three
-sources from bank 2 waits while bank 2 holds the oldest written entry, and dispatches
-in the cycle after the third read. The younger operation reaches P5 in the cycle after
-that, as it would have anyway. When the younger operation takes a source from the
-buffer in that bank instead, the older dispatch waits one cycle for it, and the younger
-one, which must dispatch after it, is one edge later than it would be alone.
+Rules 3 and 7 keep every bank read of a P3 operation that reads on its own ahead of
+the forced write-back, so such an operation is not slowed by an older one's write-back
+(case S5 of *Elko-ORF design review*). Usually the candidate lies outside its banks and
+the dispatch goes ahead at once. The wait is short when it happens. A dispatch that
+waits is in one slot and the P3 operation is in the other, and nothing outranks that
+operation's reads, so it leaves P3 within three cycles. The next operation needs the
+waiting dispatch's slot, so it cannot read on its own, and the write-back then goes
+ahead. The P3 operation does not wait for this dispatch either, since it already has
+its slot. For example, let an older FMA find the buffer full while the next operation
+reads three sources from bank 2. If any written entry lies outside bank 2, the oldest
+of those is forced out and the FMA dispatches in that cycle. If every written entry lies
+in bank 2, the FMA waits and dispatches in the cycle after the third read, and the
+younger operation reaches P5 in the cycle after that, as it would have anyway. When the
+younger operation takes a source from the buffer in bank 2 instead, the older dispatch
+waits one cycle for it, and the younger one, which must dispatch after it, is one edge
+later than it would be alone.
 
-The rule does not help an operation that starts P3 in the slot which the forcing
-dispatch frees in the same cycle. Holding that dispatch would deadlock, since each
-would wait for the other, so the forced write-back takes its bank and the operation
-loses one edge (case L2 of *Elko-ORF design review*, an open miss).
+An operation that starts P3 in the slot which the forcing dispatch frees in the same
+cycle does not read on its own, so rule 3 does not hold that dispatch. Holding it would
+deadlock, since the operation waits for that slot. The candidate still avoids the
+operation's banks, because they are the banks of the P3 operation whether it has started
+or not, so the forced write-back takes one of its reads only when every written entry
+lies in those banks. The operation then loses one edge. For example, with eight entries
+taken and every written one in bank 0, an FMA that starts in the freed slot with three
+sources in bank 0, none of them buffered, loses its first read and reaches its FMA
+inputs 8 edges after it entered the port register (case L2 of *Elko-ORF design review*,
+an open miss).
 
 A dispatch that waits under rule 3 does not hold back an early write-back. Because the
 wait also counts a source that the P3 operation takes from the buffer, the bank can be
-idle in that cycle, and the oldest written entry is then written back under rule 4 and
-is free in the next cycle.
+idle in that cycle, and the candidate is then written back under rule 4 and is free in
+the next cycle.
+
+The candidate's choice also serves early write-backs. A candidate outside the P3
+operation's banks finds its bank idle more often, so write-backs keep up with traffic
+that reads three banks and writes the fourth, but a younger entry written back early
+may still have a read to come, which then goes to the bank. *Protocol and performance
+models* gives the figures.
 
 Top level
 ---------
@@ -247,6 +269,22 @@ result enters the buffer, and matches it in P3 in the next cycle.
 A load destination is released at the second edge after all four partitions report
 its return written (the top registers the report first), so its dependent issues
 three edges after the bank write at the earliest.
+
+The sequencer holds 6 load-store credits, one for each beat of a partition's
+load-store queue. A load or store leaves T1 only when the credits cover its beats (one
+for a load, two for a store), and takes them at that edge. The partitions pop a beat at
+the edge at which the load-store output stage takes it, and the sequencer adds the
+credit back at that same edge. It looks at partition 0's ``lsu_valid`` and pop alone,
+which sit nearest to it, since the partitions run in lockstep. A credit taken at edge I
+can be taken again at I + 5 at the earliest, by a load whose address is a value or a
+buffer hit: the load enters its queue at I + 3 and its beat leaves at I + 4. A bank read
+adds one edge and a bank conflict one more. A stream of stores with immediate sources
+leaves one beat an edge (the top unit test sends eight). Stores that read banks hold
+their credits one or two edges longer, so a long stream of them, or four stores in a
+row among other operations, waits at T1 now and then for beats to leave, and the
+operations behind wait with it. Eight beats would avoid most of those waits, but they
+raised the partition's placed utilization to 67%, against the floorplan's 63% (run
+part-signoff-7). The sequencer counts as idle only with every credit back.
 
 A load return goes from the top's input register straight to the partitions when they
 hold a credit and the load-return buffer is empty. Otherwise it is written into the

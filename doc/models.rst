@@ -89,9 +89,12 @@ bank. The buffer holds at most one entry per register, because a dispatch drops 
 older entry with its tag, so with four registers it must have fewer than four entries
 to fill at all. Three is the largest size at which it does. A dispatch forces a
 write-back when it finds no free entry, and early write-backs run while at most one
-entry is free. At full size these fire with four reserved entries beside four written
-ones, and in the model with anywhere from none to three reserved, so both kinds of
-write-back meet reads of the same bank in every timing.
+entry is free. Both take the candidate of the microarchitecture's rule 3, the oldest
+written entry outside the banks that the P3 operation still reads, or the oldest
+written entry when every written entry lies in those banks. At full size these fire
+with four reserved entries beside four written ones, and in the model with anywhere
+from none to three reserved, so both kinds of write-back meet reads of the same bank in
+every timing.
 
 At full size four reservations never fill eight entries, so a dispatch always finds a
 free entry or a written one to force out. With three entries all can be reserved at
@@ -137,14 +140,28 @@ uniform registers and the register port (T1 only), the T0 skid buffer, the value
 of the issue packet, the FMA arithmetic, the power controller and resets, and more than
 one partition. The latency bound therefore rests on the interface specification's
 argument, not on the model, for uniform reads and the register port at T1, for load-
-return writes, which come after P3 reads at every bank, and for loads and stores waiting
-for room in the load-store queue. Two-register sources were tried and had passed 2.9
-million states without an error when they were stopped at 77 s, far from done.
+return writes, which come after P3 reads at every bank, and for loads and stores, which
+take their load-store credits at T1 and never wait for room at dispatch. Two-register
+sources were tried and had passed 2.9 million states without an error when they were
+stopped at 77 s, far from done.
 
-The model cannot show the open cases L1 and L2 of *Elko-ORF design review*. It has no
-loads or stores, and with two queue credits no three operations issue back to back, so
-an operation never starts P3 in the slot that a forcing dispatch frees. At two entries
-an operation that meets a fully reserved buffer also drops out of the bound.
+Case L1 of *Elko-ORF design review* concerned loads and stores, which the model does
+not hold. It cannot show the remaining case L2 either, so it has no planted fault for
+the write-back candidate. With two queue credits no three operations issue back to
+back, so an operation never starts P3 in the slot that a forcing dispatch frees, and at
+two entries an operation that meets a fully reserved buffer drops out of the bound.
+The candidate does change what the model explores. The two runs reach 4,059,299 and
+2,313,574 states, against 4,059,087 and 2,304,610 when every write-back takes the
+oldest written entry, and no check fails under either rule.
+
+We also ran scratch copies in which an older operation that leaves P3 at the arrival
+edge counts as an empty queue, as the testbench reads condition 2. At two entries they
+passed with either candidate (2,372,670 and 2,369,632 states), and at two entries with
+three queue credits they passed with the old candidate (5,951,064 states in 218 s).
+The case does arise with three credits, but the two dispatches ahead of the operation
+then hold both entries, so the one right ahead of it finds every entry reserved and the
+operation drops out of the bound. At three entries and three credits the old candidate
+ran for 600 s and about 13 million states without an error and was stopped.
 
 Load-path model
 ---------------
@@ -175,8 +192,8 @@ single steps in any order, which covers every order the arbiter can choose.
      - 6
      - 2
    * - load-store queue
-     - 4
-     - 1
+     - 6 beats
+     - 1 load
    * - top input register, load-return buffer
      - 1, 64
      - 1, 1
@@ -210,6 +227,12 @@ nothing, the order of beats on the load-store port, the RTL's pause of ``lr_read
 while the load-return buffer drains, and livelocks in which a return waits for a bank
 that reads keep busy.
 
+A load in the model waits at dispatch while its one-entry queue is taken, where the
+design holds it at T1 until the load-store credits cover its beat. That adds orders of
+events and removes none. Forced and early write-backs in this model still take the
+oldest written entry. The design may now write a younger entry back first, which the
+pipeline model covers under FMA traffic and this model does not.
+
 Results
 -------
 
@@ -228,28 +251,30 @@ setting that matches no constant of the model.
      - time
      - result
    * - pipeline
-     - 4,059,087
-     - 17,255,594
-     - 135 s
+     - 4,059,299
+     - 17,274,758
+     - 129 s
      - no error, no deadlock
    * - pipeline, two entries
-     - 2,304,610
-     - 9,549,062
-     - 72 s
+     - 2,313,574
+     - 9,601,626
+     - 70 s
      - no error, no deadlock
    * - load path
      - 4,910,112
      - 18,172,536
-     - 26 s
+     - 24 s
      - no error, no deadlock
 
-Times were taken on the shared 15-core machine at load averages from 5 to 8, where the
-whole of ``make model`` took 272 s, compilation and the performance model included.
-Before the latency bound, the three-entry run had 3,964,241 states and took 107 to
-120 s, and the whole target 146 to 166 s. The earlier single model, in the same
-FMA-only configuration, had one rule per combination of opcode, sources and
-``lsu_ready`` and packed states, and took 553 s for 3.4 million states. With six times
-fewer rule instances per state it took 143 s, and with unpacked states 101 s.
+Times were taken on the shared 15-core machine at load averages from 18 to 22, where
+the whole of ``make model`` took 275 s, compilation and the performance model included.
+With every write-back taken from the oldest written entry, the two pipeline runs took
+135 and 72 s at load averages from 5 to 8. Before the latency bound, the three-entry
+run had 3,964,241 states and took 107 to 120 s, and the whole target 146 to 166 s. The
+earlier single model, in the same FMA-only configuration, had one rule per combination
+of opcode, sources and ``lsu_ready`` and packed states, and took 553 s for 3.4 million
+states. With six times fewer rule instances per state it took 143 s, and with unpacked
+states 101 s.
 
 A livelock, in which states keep changing without the pipeline draining, is not
 caught. Rumur's liveness pass had not finished after several minutes on the earlier
@@ -262,8 +287,8 @@ Each fault is a boolean constant of its model, false in the repository. ``make m
 faults`` sets one at a time in a copy, with ``ENTRIES`` at 2 for ``FORCED_OVER_READ``,
 and fails unless that run reports an error within 300 s. Rumur searches breadth first,
 so the traces are short. With four threads the state count at the first error, and in
-one case which check fires first, change a little from run to run. The table gives one
-run of the whole target, which took 86 s.
+one case which check fires first, change from run to run. The table gives one run of
+the whole target, which took 132 s at load averages from 18 to 22.
 
 .. list-table::
    :header-rows: 1
@@ -279,60 +304,61 @@ run of the whole target, which took 86 s.
      - pipeline
      - a dispatch keeps older entries with its tag (no rule 1 drop)
      - two entries hold one register
-     - 216,451
-     - 2 s
-     - 11 steps
+     - 705,863
+     - 13 s
+     - 10 steps
    * - ``FREE_OVER_RESERVE``
      - pipeline
      - a free in the same cycle overrides the dispatch's reservation
      - F4 result lost its entry
-     - 602,013
-     - 11 s
+     - 1,578,145
+     - 33 s
      - 13 steps
    * - ``EARLY_RELEASE``
      - pipeline
      - the scoreboard clears an FMA destination one edge after dispatch
      - P3 matched an entry whose result is not written
-     - 15,547
-     - below 1 s
+     - 67,581
+     - 1 s
      - 8 steps
    * - ``FORCED_OVER_READ``
      - pipeline, two entries
      - the forced write-back goes ahead of the reads of a P3 operation that reads on its
        own, as before review case S5
      - an operation held to the bound misses it
-     - 404,748
-     - 4 s
-     - 14 steps
+     - 651,627
+     - 12 s
+     - 13 steps
    * - ``NO_RETURN_DROP``
      - load path
      - a return written to its bank keeps the buffer entry of its register (no rule 5
        drop)
      - value lost when drained, or a stale value read from the buffer
-     - 48,853
-     - 1 s
-     - 12 steps
+     - 76,064
+     - below 1 s
+     - 18 steps
    * - ``EARLY_LOAD_CLEAR``
      - load path
      - the return is reported when the top sends it, before the bank write
      - load return written with no load outstanding
-     - 4,189
+     - 4,897
      - below 1 s
      - 11 steps
    * - ``LOST_RETURN_CREDIT``
      - load path
      - the top does not get its load-return credit back
      - deadlock
-     - 3,260,985
-     - 13 s
-     - 23 steps
+     - 2,992,216
+     - 11 s
+     - 27 steps
 
 With three entries ``FORCED_OVER_READ`` is not caught: the run matches the correct
 model state for state, because the case cannot arise at that size. Its trace at two
-entries is review case S5 at the model's size. An FMA to 0:1 dispatches with both
-entries taken, a reserved 1:0 and a written 1:1 in bank 0, and forces 1:1 out. In that
-cycle ``FMA 0:0 = 0:0 * ... + 0:0`` is alone in P3 with both sources in bank 0, loses
-its first read to the write-back, and reaches P5 a cycle late.
+entries is review case S5 at the model's size. An FMA to 1:1 dispatches with both
+entries taken, a reserved 0:0 and a written 0:1 in bank 1. The written entry lies in
+the P3 operation's bank, but it is the only one, so it is the candidate and is forced
+out. In that cycle ``FMA 1:0 = 1:0 * ... + 1:0`` is alone in P3 with both sources in
+bank 1, loses its first read to the write-back, and reaches P5 a cycle late.
 
 The ``NO_RETURN_DROP`` trace is the directed test "load over a buffered value" below.
 An FMA result for r0 is left unread in the buffer, a load to r0 returns and is written
@@ -382,7 +408,7 @@ Registers are given as warp:register.
      - both are written one per cycle in arrival order after the reads, and their
        dependents issue within 6 edges of the return once the bank is free
    * - forced write-back under a lone P3 operation
-     - fill all eight entries with unread results, the oldest in bank 0, then an FMA
+     - fill all eight entries with unread results, every one in bank 0, then an FMA
        to one of the buffered registers, whose dispatch finds the buffer full and also
        drops that register's entry (rule 1), then an idle cycle and
        ``FMA 0:4 = 0:0 * 0:8 + 0:12`` (three sources in bank 0, none buffered)
@@ -446,17 +472,21 @@ the text says otherwise.
        harmless. It costs one bank write, only when eight entries are taken. Both
        models now follow the RTL.
    * - 6. At most one write-back is granted per cycle, forced or early, and it is always
-       the oldest written entry. The early write-back's free count is taken at the
-       start of the cycle.
-     - Matches. There is one write-back candidate, the oldest written entry, and the
-       early request uses the free count of the registered valid bits.
+       the candidate of rule 3: the oldest written entry outside the banks that the P3
+       operation still reads, or the oldest written entry when every written entry lies
+       in them. The early write-back's free count is taken at the start of the cycle.
+     - Matches. ``orf_bypass_tags`` has one write-back candidate, chosen with the
+       ``avoid_bank`` mask that ``orf_part`` builds from the queue head's registered
+       bank numbers and ``p3_done``, and the early request uses the free count of the
+       registered valid bits.
    * - 7. An entry taken by a dispatch is reserved for it, even when a last read, a
        write-back or a drop frees the entry's old contents in the same cycle.
      - Matches. Allocation has priority over every release in the same cycle.
    * - 8. A dispatch to the load-store queue counts the free entries at the start of
        the cycle.
      - Matches. ``room_one`` and ``room_two`` come from the registered count, so a pop
-       in the same cycle is not counted.
+       in the same cycle is not counted. With the sequencer's load-store credits the
+       check never fails.
    * - 9. The top sends the oldest buffered return first. A return in the input
        register goes straight to the partitions only when the load-return buffer is
        empty and a credit is held, and otherwise is written into the buffer in the
@@ -481,20 +511,23 @@ Performance model
 -----------------
 
 ``model/perf.py`` runs the full-size pipeline cycle by cycle: the T0 skid buffer, the T1
-scoreboard with uniform-SRAM holds and the partition credit, the six-entry instruction
-queue, P3 with one access per bank per cycle in the arbiter's order, P4, P5 with buffer
-allocation and the load-store queue, F1 to F4, forced and early write-backs, the
-load-store output stage, the LSU, and the top's return path with the direct route and
-the load-return buffer. Scoreboard releases follow the Latency section of the interface
-specification. It uses the standard library only and runs in about 9 s.
+scoreboard with uniform-SRAM holds, the partition credit and the load-store credits,
+the six-entry instruction queue, P3 with one access per bank per cycle in the arbiter's
+order, P4, P5 with buffer allocation and the six-beat load-store queue, F1 to F4,
+forced and early write-backs, the load-store output stage, the LSU, and the top's
+return path with the direct route and the load-return buffer. Scoreboard releases
+follow the Latency section of the interface specification, and a load-store credit
+comes back at the edge at which its beat leaves the queue, as in the RTL. It uses the
+standard library only and runs in about 20 s.
 
-Four switches restore the rules that the design review replaced:
+Six switches restore rules that the design review replaced, and one tries another
+rule. The queue depth is a setting of its own (``lsq_depth``, 6 unless a row says 4 or 8).
 
 .. list-table::
    :header-rows: 1
 
    * - switch
-     - old rule
+     - rule
    * - ``old_threshold``
      - early write-back while fewer than four entries are free
    * - ``old_forced``
@@ -506,12 +539,24 @@ Four switches restore the rules that the design review replaced:
    * - ``forced_first``
      - a full buffer's forced write-back goes ahead of the P3 reads in every case, as
        before review case S5
+   * - ``old_candidate``
+     - every write-back takes the oldest written entry, whatever banks the P3
+       operation reads, as before review case L2
+   * - ``no_credits``
+     - loads and stores issue without load-store credits and wait in P5 for room in
+       the queue, as before review case L1
+   * - ``early_oldest``
+     - early write-backs take the oldest written entry, and forced ones the candidate
+       of rule 3
 
 The workloads are the sustained workload, uncorrelated FMAs with three bank sources at
 random registers whose results are never read, a 16-warp loop of a load and an FMA that
-uses it (loads return 20 or 4 cycles after their beat), and FMAs whose three bank
-sources fall in three different banks and whose result goes to the fourth. The table
-gives 20,000 cycles after 2,000 of warm-up.
+uses it (loads return 20 or 4 cycles after their beat), FMAs whose three bank sources
+fall in three different banks and whose result goes to the fourth, and store bursts, in
+which four stores with address and data in two banks alternate with four FMAs that
+keep their chains in the buffer. The table gives 20,000 cycles after 2,000 of warm-up.
+Load-store waits count the cycles in which a load or store in P5 finds too little
+room in its queue.
 
 .. list-table::
    :header-rows: 1
@@ -522,138 +567,282 @@ gives 20,000 cycles after 2,000 of warm-up.
      - bank accesses per op
      - forced per op
      - early per op
+     - load-store waits per op
      - bank accesses per cycle, each bank
    * - sustained
      - current
-     - 0.963
+     - 0.951
+     - 1.32
+     - 0
+     - 0.11
+     - 0
+     - 0.31 to 0.32
+   * - sustained
+     - old candidate
+     - 0.962
      - 1.27
      - 0
      - 0.09
+     - 0
      - 0.30 to 0.31
+   * - sustained
+     - early oldest
+     - 0.962
+     - 1.27
+     - 0
+     - 0.09
+     - 0
+     - 0.30 to 0.31
+   * - sustained
+     - 4-beat queue
+     - 0.940
+     - 1.33
+     - 0
+     - 0.12
+     - 0
+     - 0.31
+   * - sustained
+     - no credits, 4-beat queue
+     - 0.952
+     - 1.32
+     - 0
+     - 0.11
+     - 0
+     - 0.31 to 0.32
    * - sustained
      - forced first
-     - 0.963
-     - 1.27
+     - 0.951
+     - 1.32
      - 0
-     - 0.09
-     - 0.30 to 0.31
+     - 0.11
+     - 0
+     - 0.31 to 0.32
    * - sustained
      - old threshold
-     - 0.890
-     - 1.91
+     - 0.807
+     - 2.32
      - 0
-     - 0.50
-     - 0.43
+     - 0.62
+     - 0
+     - 0.46 to 0.47
+   * - sustained
+     - old threshold and forced
+     - 0.807
+     - 2.32
+     - 0
+     - 0.62
+     - 0
+     - 0.46 to 0.47
    * - uncorrelated
      - current
+     - 0.592
+     - 3.99
+     - 0.07
+     - 0.92
+     - 0
+     - 0.58 to 0.60
+   * - uncorrelated
+     - forced first
+     - 0.591
+     - 3.99
+     - 0.07
+     - 0.93
+     - 0
+     - 0.58 to 0.60
+   * - uncorrelated
+     - old candidate
      - 0.556
      - 3.99
      - 0.49
      - 0.50
+     - 0
      - 0.55 to 0.56
    * - uncorrelated
-     - forced first
-     - 0.546
-     - 4.00
-     - 0.35
-     - 0.64
-     - 0.54 to 0.55
+     - early oldest
+     - 0.588
+     - 3.99
+     - 0.47
+     - 0.53
+     - 0
+     - 0.58 to 0.59
    * - uncorrelated
      - old forced
-     - 0.455
-     - 3.97
-     - 0.97
+     - 0.487
+     - 3.98
+     - 0.98
      - 0
-     - 0.45
+     - 0
+     - 0.48 to 0.49
    * - uncorrelated
      - old threshold and forced
-     - 0.533
+     - 0.592
      - 4.00
-     - 0.25
-     - 0.74
-     - 0.53 to 0.54
+     - 0.01
+     - 0.99
+     - 0
+     - 0.59 to 0.60
    * - load loop, LSU 20 cycles
      - current
      - 0.574
      - 2.50
-     - 0.26
-     - 0.24
+     - 0.09
+     - 0.41
+     - 0
      - 0.36
    * - load loop, LSU 20 cycles
      - old return
      - 0.508
      - 2.50
-     - 0.03
-     - 0.47
+     - 0
+     - 0.50
+     - 0
      - 0.32
    * - load loop, LSU 4 cycles
      - current
-     - 0.775
+     - 0.771
      - 2.50
-     - 0.34
-     - 0.16
+     - 0.12
+     - 0.38
+     - 0
      - 0.48
    * - load loop, LSU 4 cycles
      - old return
      - 0.674
      - 2.50
-     - 0.05
-     - 0.45
+     - 0
+     - 0.50
+     - 0
      - 0.42
+   * - load loop, LSU 20 cycles
+     - no credits, 4-beat queue
+     - 0.574
+     - 2.50
+     - 0.09
+     - 0.41
+     - 0
+     - 0.36
    * - three banks
      - current
+     - 1.000
+     - 4.00
+     - 0
+     - 1.00
+     - 0
+     - 1.00
+   * - three banks
+     - forced first
+     - 1.000
+     - 4.00
+     - 0
+     - 1.00
+     - 0
+     - 1.00
+   * - three banks
+     - old candidate
      - 0.667
      - 4.00
      - 1.00
+     - 0
      - 0
      - 0.67
    * - three banks
-     - forced first
-     - 0.667
+     - early oldest
+     - 1.000
      - 4.00
      - 1.00
      - 0
-     - 0.67
+     - 0
+     - 1.00
    * - three banks
      - old threshold and forced
      - 1.000
      - 4.00
      - 0
      - 1.00
+     - 0
      - 1.00
+   * - store bursts
+     - current
+     - 0.667
+     - 1.50
+     - 0
+     - 0
+     - 0
+     - 0.25
+   * - store bursts
+     - 8-beat queue
+     - 0.889
+     - 1.50
+     - 0
+     - 0
+     - 0
+     - 0.33
+   * - store bursts
+     - 4-beat queue
+     - 0.572
+     - 1.50
+     - 0
+     - 0
+     - 0
+     - 0.21
+   * - store bursts
+     - no credits, 4-beat queue
+     - 0.800
+     - 1.50
+     - 0
+     - 0
+     - 0.25
+     - 0.30
 
-The sustained workload reaches 0.96. Its FMA reads one bank register, takes its chain
+The sustained workload reaches 0.95. Its FMA reads one bank register, takes its chain
 operand from the buffer and leaves its result there for the warp's next operation, so
 it needs about 1.3 bank accesses per operation. With the old threshold the results are
-written back early and read from the banks again, which costs 1.9 accesses per operation
-and brings it down to 0.89. The design review's figure of about four accesses per FMA
-holds for FMAs with three bank sources, and the uncorrelated and three-bank rows show
-exactly four.
+written back early and read from the banks again, which costs 2.3 accesses per
+operation and brings it down to 0.81. The design review's figure of about four accesses
+per FMA holds for FMAs with three bank sources, and the uncorrelated and three-bank rows
+show exactly four.
 
-On uncorrelated traffic the same-cycle hand-over of rule 3 is worth 0.10 (0.455 against
-0.556). Both figures are below the review's 0.61 to 0.73, because P3 serves one
+The write-back candidate of rule 3 costs the sustained workload 0.011 (0.951 against
+0.962 with the old candidate). Its forced write-backs are rare, but its early ones now
+often take a younger entry outside the P3 operation's bank, whose value the warp's next
+operation would have read from the buffer. Buffer hits fall from 0.77 to 0.74 per
+operation and bank accesses rise from 1.27 to 1.32. On traffic whose results must all
+be written back the candidate gains: early write-backs find an idle bank outside the P3
+operation's, so forced write-backs fall from 0.49 to 0.07 per operation on uncorrelated
+traffic (0.592 against 0.556), and the three-bank workload runs at 1.0 instead of 0.667.
+
+On uncorrelated traffic the same-cycle hand-over of rule 3 is worth 0.10 (0.487 against
+0.592). Both figures are below the review's 0.61 to 0.73, because P3 serves one
 operation at a time: three random bank sources alone need 1.69 cycles on average, which
-bounds the rate at 0.59 whatever the write-back rules are.
+bounds the rate at 0.59 whatever the write-back rules are. The current rules reach that
+bound.
 
 The wait of rule 3 for the P3 operation's banks (review case S5) leaves the sustained
-workload at 0.963, because that workload forces no write-back. It gains 0.01 on
-uncorrelated traffic and 0.005 to 0.009 on the load loop, since a forced write-back no
-longer pushes a P3 read back by a cycle, and the dispatch that waits instead is not on
-the critical path. The rows marked forced first give the figures of the earlier rule.
+workload at 0.951, because that workload forces no write-back, and moves uncorrelated
+traffic by 0.001, since the candidate now seldom lies in the P3 operation's banks. The
+rows marked forced first give the figures of the earlier rule.
 
 The direct return path gains 0.07 to 0.10 on the load loop. Its absolute rate is set by
 the load-to-use time, since a warp's use comes 16 slots after its load and issue is in
 order. With 20-cycle returns every use waits. The review's 0.67 to 0.84 through the SRAM
 matches the 4-cycle case (0.674).
 
+The load-store credits with six-beat queues cost the sustained workload nothing that
+the model can see (0.951 against 0.952 without credits and with the old four-beat
+queue), and no load or store waits in P5 under them. Store bursts pay: they run at
+0.667 against 0.800 without credits, because four stores need eight credits and the
+fourth waits at T1, with the FMAs behind it, until two beats have left. Eight-beat
+queues would give 0.889, but the partition's placed utilization then rose to 67%,
+outside the floorplan's 63% with its 3 points of tolerance (run part-signoff-7). Credits
+with four-beat queues would cost 0.01 on the sustained workload (0.940) and hold store
+bursts to 0.572, because a credit is away for 5 to 7 edges.
+
 Open points
 ~~~~~~~~~~~
 
-The three-bank workload runs at 0.667 under the current rules and at 1.0 under the old
-threshold. Its results are never read, so every one must be written back, and the banks
-are busy with reads in three cycles of four. Early write-backs wait until at most one
-entry is free and then find their bank taken, so every dispatch forces a write-back.
-The wait of rule 3 does not change the figure, which is 0.667 with the forced
-write-back first as well. With early write-backs starting at two free entries the model
-gives 1.0 on this workload and 0.937 on the sustained one. The threshold is a trade
-between these two workloads and is left to the microarchitecture.
+The candidate serves early write-backs as well as forced ones, and that costs the
+sustained workload 0.011. With early write-backs of the oldest written entry and the
+candidate for forced write-backs only (``early_oldest``), the model gives 0.962 on the
+sustained workload, 0.588 on uncorrelated traffic and 1.0 on the three-bank workload,
+so it keeps the gains without the cost. The buffer would then need a second candidate
+beside the one that rule 3's wait looks at. This is left to the microarchitecture.

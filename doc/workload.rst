@@ -143,15 +143,15 @@ The cycle-level performance model gives the figures below for 20,000 cycles afte
    * - figure
      - model
    * - operations issued per cycle
-     - 0.96
+     - 0.95
    * - bank accesses per cycle, each of banks 0 to 3
-     - 0.30 to 0.31
+     - 0.31 to 0.32
    * - bank accesses per operation
-     - 1.27
+     - 1.32
    * - buffer hits per operation
-     - 0.77
+     - 0.74
    * - early write-backs per operation
-     - 0.09
+     - 0.11
    * - forced write-backs per operation
      - 0
 

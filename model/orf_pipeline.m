@@ -29,6 +29,7 @@ type
   entry_t: 0..ENTRIES-1;
   slot_t: -1..ENTRIES-1;
   value_t: 0..1;
+  bank_set_t: array [bank_t] of boolean;
   state_t: enum { FREE, RESERVED, WRITTEN };
 
   source_t: record
@@ -117,16 +118,30 @@ begin
   return n;
 end;
 
-function oldest_written(): slot_t;
-var best: slot_t;
+-- The write-back candidate is the oldest written entry outside the avoided banks, or the
+-- oldest written entry when every written entry lies in them
+function writeback_candidate(avoid: bank_set_t): slot_t;
+var
+  best: slot_t;
+  outside: boolean;
 begin
+  outside := false;
+  for e: entry_t do
+    if buffer[e].state = WRITTEN then
+      if !avoid[bank_of(buffer[e].warp, buffer[e].reg)] then
+        outside := true;
+      endif;
+    endif;
+  endfor;
   best := -1;
   for e: entry_t do
     if buffer[e].state = WRITTEN then
-      if best = -1 then
-        best := e;
-      elsif buffer[e].age < buffer[best].age then
-        best := e;
+      if !outside | !avoid[bank_of(buffer[e].warp, buffer[e].reg)] then
+        if best = -1 then
+          best := e;
+        elsif buffer[e].age < buffer[best].age then
+          best := e;
+        endif;
       endif;
     endif;
   endfor;
@@ -236,11 +251,12 @@ end;
 
 procedure tick(operation: op_t; result: value_t);
 var
-  busy: array [bank_t] of boolean;
-  needed: array [bank_t] of boolean;
+  busy: bank_set_t;
+  needed: bank_set_t;
+  avoid: bank_set_t;
   arrives_alone: boolean;
   freed: array [entry_t] of boolean;
-  oldest: slot_t;
+  candidate: slot_t;
   reserve: slot_t;
   forced: slot_t;
   early: slot_t;
@@ -261,25 +277,30 @@ begin
   for i: bank_t do
     busy[i] := false;
     needed[i] := false;
+    avoid[i] := false;
   endfor;
   for e: entry_t do
     freed[e] := false;
   endfor;
-  oldest := oldest_written();
   reserve := -1;
   forced := -1;
   early := -1;
   clear_tag(new_report);
   arrives_alone := !queue[0].valid;
 
-  -- banks that a P3 operation reading without this dispatch still needs, hits included
-  if queue[0].valid & !(p4.valid & p5.valid) then
+  -- banks that the P3 operation still needs, hits included, whether or not it reads
+  -- without this dispatch
+  if queue[0].valid then
     for s := 0 to SOURCES-1 do
       if queue[0].src[s].used & !queue[0].src[s].done then
-        needed[bank_of(queue[0].warp, queue[0].src[s].reg)] := true;
+        avoid[bank_of(queue[0].warp, queue[0].src[s].reg)] := true;
       endif;
     endfor;
+    if !(p4.valid & p5.valid) then
+      needed := avoid;
+    endif;
   endif;
+  candidate := writeback_candidate(avoid);
 
   -- P5 entry choice. A dispatch that finds no free entry waits on its own account, and its
   -- forced write-back waits while the P3 operation still needs that bank.
@@ -293,11 +314,11 @@ begin
     endfor;
     if reserve = -1 then
       release_bound(p5);
-      if oldest != -1 then
-        b := bank_of(buffer[oldest].warp, buffer[oldest].reg);
+      if candidate != -1 then
+        b := bank_of(buffer[candidate].warp, buffer[candidate].reg);
         if FORCED_OVER_READ | !needed[b] then
-          forced := oldest;
-          reserve := oldest;
+          forced := candidate;
+          reserve := candidate;
           busy[b] := true;
         endif;
       else
@@ -356,11 +377,11 @@ begin
   endif;
 
   -- early write-back into an idle bank
-  if forced = -1 & oldest != -1 & free_entries() <= 1 then
-    b := bank_of(buffer[oldest].warp, buffer[oldest].reg);
+  if forced = -1 & candidate != -1 & free_entries() <= 1 then
+    b := bank_of(buffer[candidate].warp, buffer[candidate].reg);
     if !busy[b] then
       busy[b] := true;
-      early := oldest;
+      early := candidate;
     endif;
   endif;
 

@@ -11,7 +11,7 @@ ENTRIES = 8
 FMA_DEPTH = 4
 SKID_DEPTH = 2
 QUEUE_DEPTH = 6
-LSQ_DEPTH = 4
+LSQ_DEPTH = 6
 RETURN_QUEUE_DEPTH = 4
 RETURN_BUFFER_DEPTH = 64
 RELEASE_DELAY = 2
@@ -124,23 +124,46 @@ def three_bank(seed):
             yield Op(FMA, warp, dest, sources)
 
 
+def store_burst(seed):
+    """8 warps in turn, four STOREs and then four FMAs that keep their chains in the buffer."""
+    chain = [0] * 8
+    n = 0
+    while True:
+        warp = n % 8
+        k = n // 8
+        if (n // 4) % 2 == 0:
+            yield Op(STORE, warp, None, [(BANK, 32 + 4 * (k % 2), False), (BANK, 33, False)])
+        else:
+            current = chain[warp]
+            chain[warp] ^= 1
+            sources = [(BANK, current, True), (UNIFORM, k % 32, False), (BANK, 16, False)]
+            yield Op(FMA, warp, chain[warp], sources)
+        n += 1
+
+
 WORKLOADS = {
     "sustained": (sustained, 20),
     "uncorrelated": (uncorrelated, 20),
     "load-loop": (load_loop, 20),
     "three-bank": (three_bank, 20),
+    "store-burst": (store_burst, 20),
 }
 
 
 class Model:
-    def __init__(self, program, lsu_latency, old_threshold=False, old_forced=False,
-                 old_return=False, forced_first=False):
+    def __init__(self, program, lsu_latency, lsq_depth=LSQ_DEPTH, old_threshold=False,
+                 old_forced=False, old_return=False, forced_first=False, old_candidate=False,
+                 early_oldest=False, no_credits=False):
         self.program = program
         self.lsu_latency = lsu_latency
+        self.lsq_depth = lsq_depth
         self.old_threshold = old_threshold
         self.old_forced = old_forced
         self.old_return = old_return
         self.forced_first = forced_first
+        self.old_candidate = old_candidate
+        self.early_oldest = early_oldest
+        self.no_credits = no_credits
 
         # top
         self.skid = deque()
@@ -148,6 +171,8 @@ class Model:
         self.issue = None
         self.credits = QUEUE_DEPTH
         self.credit_pulse = False
+        self.lsq_credits = lsq_depth
+        self.beat_taken = False
         self.pending = set()
         self.releases = {}
         self.port_beat = None
@@ -177,32 +202,46 @@ class Model:
         self.hits = 0
         self.forced = 0
         self.early = 0
+        self.lsq_waits = 0
 
     def holds(self, e, tag):
         return self.state[e] != "free" and self.tag[e] == tag
 
-    def oldest_written(self):
+    def oldest_written(self, avoid=()):
         best = None
         for e in range(ENTRIES):
-            if self.state[e] == "written" and (best is None or self.age[e] < self.age[best]):
+            if self.state[e] != "written" or bank_of(*self.tag[e]) in avoid:
+                continue
+            if best is None or self.age[e] < self.age[best]:
                 best = e
         return best
+
+    def beats(self, op):
+        return {LOAD: 1, STORE: 2}.get(op.kind, 0)
 
     def step(self):
         busy = [False] * BANKS
         freed = set()
-        oldest = self.oldest_written()
         free = self.state.count("free")
         pending = set(self.pending)
         skid_room = len(self.skid) < SKID_DEPTH
 
-        # Banks still needed by a P3 operation that reads without this cycle's dispatch
-        needed = set()
-        if self.queue and (self.p4 is None or self.p5 is None):
+        # Banks still needed by the P3 operation, and by one that reads without this
+        # cycle's dispatch
+        avoid = set()
+        if self.queue:
             head = self.queue[0]
             for s, (kind, reg, last) in enumerate(head.sources):
                 if kind == BANK and not head.done[s]:
-                    needed.add(bank_of(head.warp, reg))
+                    avoid.add(bank_of(head.warp, reg))
+        needed = avoid if self.p4 is None or self.p5 is None else set()
+
+        # Write-back candidate, outside the P3 operation's banks where one is written
+        candidate = None
+        if not self.old_candidate:
+            candidate = self.oldest_written(avoid)
+        if candidate is None:
+            candidate = self.oldest_written()
 
         # P5 dispatch decision
         reserve = None
@@ -216,19 +255,19 @@ class Model:
                     if self.state[e] == "free" or self.holds(e, tag):
                         reserve = e
                         break
-                blocked = (oldest is not None and not self.forced_first
-                           and bank_of(*self.tag[oldest]) in needed)
-                if reserve is None and oldest is not None and not blocked:
-                    forced = oldest
+                blocked = (candidate is not None and not self.forced_first
+                           and bank_of(*self.tag[candidate]) in needed)
+                if reserve is None and candidate is not None and not blocked:
+                    forced = candidate
                     # the old rule frees the entry at this edge and dispatches a cycle later
                     if not self.old_forced:
-                        reserve = oldest
+                        reserve = candidate
                 if forced is not None:
                     busy[bank_of(*self.tag[forced])] = True
                 dispatch = reserve is not None
             else:
-                need = 1 if op.kind == LOAD else 2
-                dispatch = LSQ_DEPTH - len(self.lsq) >= need
+                dispatch = self.lsq_depth - len(self.lsq) >= self.beats(op)
+                self.lsq_waits += not dispatch
 
         # P3 tag match and bank reads, frozen while P5 holds
         p4_go = self.p4 is not None and (self.p5 is None or dispatch)
@@ -269,11 +308,12 @@ class Model:
         early = None
         limit = 3 if self.old_threshold else 1
         early_allowed = not self.old_forced or self.old_threshold
-        if forced is None and oldest is not None and free <= limit and early_allowed:
-            b = bank_of(*self.tag[oldest])
+        early_candidate = self.oldest_written() if self.early_oldest else candidate
+        if forced is None and early_candidate is not None and free <= limit and early_allowed:
+            b = bank_of(*self.tag[early_candidate])
             if not busy[b]:
                 busy[b] = True
-                early = oldest
+                early = early_candidate
 
         # buffer updates
         for e in (forced, early):
@@ -306,6 +346,7 @@ class Model:
             if kind == "load":
                 self.lsu.append((self.cycle + self.lsu_latency, tag))
             self.port_beat = None
+        self.beat_taken = bool(self.lsq)
         if self.lsq:
             self.port_beat = self.lsq.popleft()
 
@@ -367,12 +408,14 @@ class Model:
         if self.return_in is None and self.lsu and self.lsu[0][0] <= self.cycle:
             self.return_in = self.lsu.popleft()[1]
 
-        # T1 issue and T0 skid buffer
+        # T1 issue and T0 skid buffer. A load-store queue credit comes back at the edge
+        # after its beat left the queue.
         if self.issue is not None:
             self.queue.append(self.issue)
             self.issue = None
         next_credits = self.credits + (1 if self.credit_pulse else 0)
         self.credit_pulse = leave
+        next_lsq_credits = self.lsq_credits + (1 if self.beat_taken else 0)
         if self.skid:
             op = self.skid[0]
             uniform_regs = [reg % 2 for kind, reg, last in op.sources if kind == UNIFORM]
@@ -380,7 +423,8 @@ class Model:
             banked = [(op.warp, reg) for kind, reg, last in op.sources if kind == BANK]
             if op.dest is not None:
                 banked.append((op.warp, op.dest))
-            if any(tag in pending for tag in banked) or self.credits == 0:
+            lsq_short = not self.no_credits and self.lsq_credits < self.beats(op)
+            if any(tag in pending for tag in banked) or self.credits == 0 or lsq_short:
                 pass
             elif self.uniform_hold < extra:
                 self.uniform_hold += 1
@@ -391,8 +435,11 @@ class Model:
                     self.pending.add((op.warp, op.dest))
                 self.issue = op
                 next_credits -= 1
+                if not self.no_credits:
+                    next_lsq_credits -= self.beats(op)
                 self.issued += 1
         self.credits = next_credits
+        self.lsq_credits = next_lsq_credits
         if skid_room:
             self.skid.append(next(self.program))
         self.cycle += 1
@@ -404,7 +451,7 @@ def run(name, cycles, warmup, seed, **switches):
     for _ in range(warmup):
         model.step()
     issued, reads, writes = model.issued, list(model.reads), list(model.writes)
-    forced, early, hits = model.forced, model.early, model.hits
+    forced, early, hits, lsq_waits = model.forced, model.early, model.hits, model.lsq_waits
     for _ in range(cycles):
         model.step()
     issued = model.issued - issued
@@ -416,25 +463,39 @@ def run(name, cycles, warmup, seed, **switches):
         "forced": (model.forced - forced) / issued,
         "early": (model.early - early) / issued,
         "hits": (model.hits - hits) / issued,
+        "lsq_waits": (model.lsq_waits - lsq_waits) / issued,
     }
 
 
 CASES = [
     ("sustained", {}),
+    ("sustained", {"old_candidate": True}),
+    ("sustained", {"early_oldest": True}),
+    ("sustained", {"lsq_depth": 4}),
+    ("sustained", {"no_credits": True, "lsq_depth": 4}),
     ("sustained", {"forced_first": True}),
     ("sustained", {"old_threshold": True}),
     ("sustained", {"old_threshold": True, "old_forced": True}),
     ("uncorrelated", {}),
     ("uncorrelated", {"forced_first": True}),
+    ("uncorrelated", {"old_candidate": True}),
+    ("uncorrelated", {"early_oldest": True}),
     ("uncorrelated", {"old_forced": True}),
     ("uncorrelated", {"old_threshold": True, "old_forced": True}),
     ("load-loop", {}),
     ("load-loop", {"old_return": True}),
     ("load-loop", {"lsu_latency": 4}),
     ("load-loop", {"lsu_latency": 4, "old_return": True}),
+    ("load-loop", {"no_credits": True, "lsq_depth": 4}),
     ("three-bank", {}),
     ("three-bank", {"forced_first": True}),
+    ("three-bank", {"old_candidate": True}),
+    ("three-bank", {"early_oldest": True}),
     ("three-bank", {"old_threshold": True, "old_forced": True}),
+    ("store-burst", {}),
+    ("store-burst", {"lsq_depth": 8}),
+    ("store-burst", {"lsq_depth": 4}),
+    ("store-burst", {"no_credits": True, "lsq_depth": 4}),
 ]
 
 
@@ -448,16 +509,19 @@ def main():
     args = parser.parse_args()
 
     print(f"{'workload':14} {'rules':26} {'IPC':>6} {'acc/op':>7} {'forced':>7} {'early':>7}"
-          f" {'hits':>6}  bank accesses per cycle")
+          f" {'hits':>6} {'lsq':>6}  bank accesses per cycle")
     sustained_ipc = None
     for name, switches in CASES:
         result = run(name, args.cycles, args.warmup, args.seed, **dict(switches))
         rules = ",".join(k for k in switches if switches[k] is True) or "current"
         if "lsu_latency" in switches:
             rules += f",lsu {switches['lsu_latency']}"
+        if "lsq_depth" in switches:
+            rules += f",lsq {switches['lsq_depth']}"
         banks = " ".join(f"{x:.2f}" for x in result["bank"])
         print(f"{name:14} {rules:26} {result['ipc']:6.3f} {result['per_op']:7.2f}"
-              f" {result['forced']:7.3f} {result['early']:7.3f} {result['hits']:6.2f}  {banks}")
+              f" {result['forced']:7.3f} {result['early']:7.3f} {result['hits']:6.2f}"
+              f" {result['lsq_waits']:6.3f}  {banks}")
         if name == "sustained" and not switches:
             sustained_ipc = result["ipc"]
     if args.check and sustained_ipc < 0.9:
