@@ -184,7 +184,10 @@ A second reading of the plan found five more cases.
        model-faults``). With the old priority the partition's assertion that such an
        operation loses a read only to its own earlier source fails in the partition
        unit test and in bench run ``latency``. An operation that starts in the slot
-       freed by the dispatch is still exposed (L2).
+       freed by the dispatch is still exposed (L2). Since the write-back candidate
+       changed for L2, the S5 stream's write-back goes to bank 2 and no longer meets
+       the wait. The wait is reached by the L2 remainder case in run ``latency`` and by
+       run ``banks``, and both fail with the wait taken out.
 
 Review of the latency-bound change
 ----------------------------------
@@ -231,14 +234,18 @@ model gives 0.963 operations per cycle with either priority.
        traffic, the sustained workload included, give the same 8 edges, and random
        partition traffic reaches 9 with a register-port take.
      - serious
-     - None yet. The port takes one beat a cycle and a store has two, so a burst of
-       stores must back up. The bound should leave out every operation behind a load or
-       store that waits for room, or the latency section should state the larger
-       figure.
-     - Open miss, listed in ``signoff/pending``. *Elko-ORF interface*, section Latency,
-       now leaves an operation that waits for load-store room, or is behind one, out of
-       the bound and says that it can take 8 or 9 edges. The bench's end-of-test store
-       streams give 8 edges, and the bound assertion counts them apart.
+     - A load or store takes credits for its beats when it leaves T1, and leaves only
+       while enough are left, so it never waits for room at dispatch and never holds a
+       younger operation there (commit 50b9ea3). One that finds too few credits waits
+       in the port register on its own account, and the operations behind it wait in
+       the skid buffer, where their count has not started. The load-store queue grew
+       from 4 to 6 beats and a credit comes back at the edge that takes its beat, so
+       that a burst of stores with immediate sources still leaves one beat an edge
+       (commit d9cf4dd). Bursts of stores that read banks lose some throughput (store
+       bursts 0.667 in the performance model, 0.800 before).
+     - Fixed. The bound check fails any dispatch that waits for room and no longer
+       leaves out operations behind a load or store. Bench run ``latency`` has the
+       store burst of this case.
    * - L2
      - A stream of MOVs keeps the buffer full, and an FMA with its three sources in
        bank 0 is accepted right behind the last MOV, so it is written into the queue at
@@ -250,13 +257,15 @@ model gives 0.963 operations per cycle with either priority.
        out of the bound, and with it every operation that issues right behind another,
        although R4's condition and the requirement include it.
      - minor
-     - None yet. Rule 3 cannot also hold this dispatch, since the FMA waits for its
-       slot and each would wait for the other. A fix has to keep the forced write-back
-       out of the starting operation's banks, for example by taking the oldest written
-       entry outside them. Keeping the strict reading leaves the bound narrower than R4
-       set it.
-     - Open miss, listed in ``signoff/pending``. The interface and the
-       microarchitecture state it. No bench run has the stream yet.
+     - The write-back candidate is the oldest written entry outside the banks that the
+       P3 operation still reads, whether it reads on its own or starts in the freed
+       slot (commit 50b9ea3). When every written entry lies in those banks the forced
+       write-back still takes one of them. A deferred write-back and a holding register
+       were tried for that remainder and each moved the miss to another stream (run
+       l2-attempts).
+     - Open miss after three attempts, listed in ``signoff/pending`` with 8 edges.
+       Bench run ``latency`` has the stream of this case, which now takes 7 edges, and
+       the remainder, which takes 8 and is counted apart as the listed miss.
    * - L3
      - Condition 3 requires a free entry when the operation dispatches. An FMA that
        found the buffer full, waited under rule 3 and then took an entry freed by an
@@ -286,3 +295,62 @@ model gives 0.963 operations per cycle with either priority.
      - Fixed in the wording of *Protocol and performance models*. ``make model`` passes
        and the fault FORCED_OVER_READ is caught in 3 s at two entries, so the model does
        hold rule 3 to the bound where the interface specification states it.
+
+Review of the load-store credits and the write-back candidate
+-------------------------------------------------------------
+
+The fixes for L1 and L2 (commit 50b9ea3, with the queues at eight beats and the credit
+back an edge after its beat) were reviewed against the requirements, the plan and the
+changed specification. Cases were worked through the RTL and run in scratch testbenches
+of the top level: store streams with both sources in one bank, 24 of them with
+``lsu_ready`` at 1; mixed traffic of 70% loads and stores with ``lsu_ready`` at 45%,
+a DRAIN cancelled by ``pwr_req`` and a reset of ``rst_n`` with every credit taken, for
+five seeds; and operation streams under the bench's looser reading of condition 2, with
+register-port accesses at every phase. Timing, the models, netlists and other lane
+counts were not looked at.
+
+The credit count came back to eight at the end of every run, with no load or store
+waiting for room in P5 and none issued without credits. A flush, a DRAIN and a reset
+clear or drain the credits together with the queues and the output stage. A load or
+store that waits for credits holds only operations in the skid buffer's second entry
+or at the pins. The candidate keeps the order of writes to a register, since one entry
+holds each tag, and it does not break rule 3's argument against deadlock or a load
+return's drop. An entry whose bank P3 keeps reading can stay in the buffer for a long
+time, which is harmless because it stays readable. The remainder of L2 is stated
+correctly, and under the interface's strict reading of condition 2 an operation always
+starts P3 on its own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - finding
+     - failing case
+     - severity
+     - fix or decision
+     - status
+   * - L5
+     - A stream of stores whose address and data lie in one bank, with ``lsu_ready``
+       at 1, left 48 beats in 53 cycles, one idle cycle after every eight. Such a store
+       enters its load-store queue five edges after issue and its beats leave at six
+       and seven, so two credits come back for reuse only after nine edges. The
+       microarchitecture claimed one beat an edge for such a stream, and the interface
+       one store every two cycles.
+     - minor
+     - The queues were cut to six beats for the floorplan's utilization (run
+       part-signoff-7), and a credit now comes back at the edge that takes its beat
+       (commit d9cf4dd). The texts now claim one beat an edge only for stores with
+       immediate sources and say that stores that read banks wait at T1 now and then.
+     - Fixed in the wording. Store bursts in the performance model run at 0.667.
+   * - L6
+     - Under the bench's looser reading of condition 2, an operation without bank
+       reads whose own count is already 7 edges (three uniform sources in one SRAM and
+       a register-port take) is written into the queue at the edge at which an older
+       FMA with bank sources leaves P3. It is complete after one P3 cycle, but it
+       dispatches after the older one, which is still in P4, and reaches its inputs 8
+       edges after its port register. The bench's bound check fails it (13 times in a
+       sweep of the register port's timing).
+     - minor
+     - None yet. Dispatch is in order, so the operation waits for the older one's
+       bank data. Under the interface's strict reading it is outside the bound.
+     - Open miss, listed in ``signoff/pending``. No bench run reaches it.

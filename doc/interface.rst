@@ -211,8 +211,10 @@ load or store always finds room when it is dispatched.
 
 With ``lsu_ready`` and ``lr_valid`` at 1 and nothing else in the way, the operation
 port accepts one operation per cycle and the load-return port one return per cycle.
-The load-store port then takes one beat per cycle, so a stream of stores issues at
-one store every two cycles.
+The load-store port then takes one beat per cycle, so a stream of stores with
+immediate sources issues at one store every two cycles. Stores that read banks hold
+their load-store credits longer and issue somewhat less often (*Elko-ORF
+microarchitecture*, section Top level).
 
 Register port
 -------------
@@ -398,14 +400,17 @@ waits until the operation has collected its sources there (*Elko-ORF
 microarchitecture*, section Bypass buffer and banks, rules 3 and 7). A load or store
 never waits for room at dispatch, so it holds no younger operation in the partition.
 
-One case misses the requirement's 7 cycles and is listed as an open miss (case L2 of
-*Elko-ORF design review*). An operation that is written into the queue at the edge at
+Two cases miss the requirement's 7 cycles and are listed as open misses (cases L2 and
+L6 of *Elko-ORF design review*). An operation that is written into the queue at the edge at
 which the one ahead leaves P3 can start P3 in the collector slot that a forcing dispatch
 frees in the same cycle. When the buffer is full and every written entry lies in its
 banks, that forced write-back takes one of its bank reads. The operation then loses one
 edge, and it reaches its FMA inputs 8 edges after it entered the port register when its
 own count is already 7 (for example three bank sources in one bank, none of them in the
-buffer).
+buffer). The same way of arriving costs an operation without bank reads an edge when
+the older operation still waits for its bank data, since dispatch is in order. It
+reaches its inputs after 8 edges when its own count is already 7 (three uniform sources
+in one SRAM and a register-port take).
 
 The first beat of a load or store is on the load-store port one edge after it enters
 the load-store queue, so ``lsu_valid`` is 1 after edge 5 at the earliest.

@@ -115,13 +115,13 @@ outputs fall with the reset pin, that a beat is held until it is taken, that
        *Elko-ORF interface*, section Latency, states it, including buffer-hit
        addresses, one, two and three sources in one bank, and streams without hazards
        (even uniform sources in A, B or C) accepted one operation a cycle; prints the
-       worst latency of the other operations as ``FIGURE worst_latency``; then the S5
-       case below, and a load of a register that was written back early, which must
-       read its bank
-     - R4, S5
+       worst latency of the other operations as ``FIGURE worst_latency``; then the
+       cases S5, L1 and L2 below, and a load of a register that was written back early,
+       which must read its bank
+     - R4, S5, L1, L2
    * - ``workload``
      - the stream of *Elko-ORF workload*, 1,000 operations of warm-up and 9,000
-       measured; prints ``FIGURE ipc`` (0.965), fails below 0.9, and gives the activity
+       measured; prints ``FIGURE ipc`` (0.954), fails below 0.9, and gives the activity
        for the power analysis
      - R1, R11
 
@@ -153,6 +153,33 @@ the FMA's acceptance. When d12's forced write-back outranks the FMA's first read
 FMA loses one cycle in P3, reaches its inputs after 8 edges and the beat comes after 15.
 The bound check below marks the same operation and names the forced write-back.
 
+Since the write-back candidate changed for review case L2, d12's write-back goes to
+an entry in bank 2, outside the FMA's bank, so the case no longer meets rule 3's wait.
+The wait is still reached by the L2 remainder below and by run ``banks``, and a scratch
+copy of the RTL without the wait fails both.
+
+Review cases L1 and L2
+----------------------
+
+The L1 case sends four stores back to back, the first with its data in bank 0, then a
+store whose address and data are even uniform registers, and then an FMA with three
+sources in bank 0, with ``lsu_ready`` at 1. The fifth store finds too few load-store
+credits at T1 and waits there on its own account, and the FMA waits behind it in the
+skid buffer. The case checks that the stores were accepted back to back, that the FMA
+met the bound's conditions and reached its inputs within 7 edges of its port register
+(7 on the current RTL, 8 on the RTL before the credits), and that the stores' beats left
+on consecutive edges.
+
+The L2 case sends twelve MOVs that keep the buffer full and the FMA with three sources
+in bank 0 right behind the last one. It checks that the FMA really starts P3 in the
+slot that a forcing dispatch frees, so that it cannot stop testing L2 unnoticed. It runs
+twice. In the first run the buffer holds a written entry in bank 2, the write-back goes
+there, and the FMA must reach its inputs within 7 edges, seen by the bound check and at
+the port through a dependent load (7 now, 8 on the RTL before the candidate change). In
+the second run every written entry lies in bank 0, which is the remainder of L2 that
+``signoff/pending`` lists. The FMA takes 8 edges there, and the case requires that the
+bound check counts it as the listed miss.
+
 Latency bound
 -------------
 
@@ -176,82 +203,133 @@ flight.
    * - enters the port register
      - the edge at which the skid buffer's head takes it from the pins or from the
        second entry
-     - ``op_valid``, ``op_ready``, and ``head_valid``, ``head_pop`` and
+     - ``op_valid``, ``op_ready``, and ``head_valid``, ``head_pop``, ``head_data`` and
        ``spare_valid`` of ``u_sequencer.u_skid``
    * - its bank sources and its destination are not pending
      - its first cycle in T1, with the destination set at the edge at which it entered
      - ``u_sequencer.u_scoreboard.pending``, ``u_sequencer.set_valid`` and
        ``set_tag``
+   * - for a load or store, load-store credits for its beats
+     - its first cycle in T1
+     - the check's own count: 6 at reset, less one for a load and two for a store that
+       leave T1, plus one at each edge at which a beat leaves the partitions
+       (``u_lsu.enter``)
    * - the instruction queue is empty when it arrives (the operation ahead may leave
        P3 at that edge)
      - the edge at which it is written into the queue
      - ``push``, ``pop`` and ``u_queue.count`` of ``u_part0.u_iq``
    * - for FMA, MUL, ADD and MOV, a free buffer entry
-     - its dispatch cycle
+     - the first cycle in which it is ready to dispatch
      - ``u_part0.u_bypass_tags.full``
-   * - no load or store, this one or an older one, waits in P5 for room in its
-       load-store queue
-     - from its entry to its dispatch
-     - ``dispatch_ready``, ``dispatch`` and ``dispatch_op`` of ``u_part0.u_collector``
    * - reaches its inputs
      - the edge at which ``dispatch`` is 1 for it
      - ``u_part0.u_collector.dispatch``
 
-The first three conditions are the interface's, and the last is the load-store wait
-that the interface leaves out of the bound (review finding L1, an open miss). The check
-reads the second condition more loosely than the interface does: an operation that
-arrives at the edge at which the one ahead leaves P3 is still checked. The looser
-reading holds more operations to the bound, and every run passes with it.
+The check reads the second condition more loosely than the interface does: an
+operation that arrives at the edge at which the one ahead leaves P3 is still checked.
+The looser reading holds more operations to the bound, and it is the reading under
+which the remainder of review case L2 occurs.
+
+The check also fails a run on two events that the credits must prevent: a load or store
+that leaves T1 without credits for its beats, and a load or store that waits in P5 for
+room in its load-store queue. It keeps its own credit count rather than reading the
+sequencer's. On the RTL of commit 50b9ea3 (eight beats, the credit back an edge later)
+that count was compared with ``u_sequencer.lsq_credits`` at every edge of all 12 runs
+in a scratch copy and always equalled it; the comparison was not repeated on the
+current RTL.
+
+An operation over the bound fails the run, with one exception. When it lost a bank read
+in its first P3 cycle, while it was not alone there (``u_part0.p3_alone`` at 0), to a
+forced write-back, and every written buffer entry lay in the banks that it still
+reads, it is the remainder of review case L2. It is counted apart as the listed miss
+when it took exactly 8 edges, and printed with ``listed miss``. At 9 or more it fails as
+well.
 
 Each run prints one line, ``latency bound: N operations checked, worst W edges``, with
-the number left out by each condition, and one error line for each operation over the
-bound. The line gives the operation's time to the queue, its cycles in P3, the cycles
-in which it or an older operation waited for load-store queue room, and whether a
-forced write-back took a bank that it was reading. A run with such an operation fails
-at its end. The sign-off command runs the testbench without this module, because its
-bench may not reach inside the design and also runs on netlists, where these names are
-gone.
+the listed misses and their worst latency, the number left out by each condition, the
+dispatch waits for room and the issues without credits. Each operation over the bound
+gets an error line with its time to the queue, its cycles in P3 and whether a forced
+write-back took a bank that it was reading. The sign-off command runs the testbench
+without this module, because its bench may not reach inside the design and also runs
+on netlists, where these names are gone.
 
-Every run passes, with 67 to 2,573 operations checked and the worst at 6 or 7 edges.
-The stores that the interface leaves out are the reason for the last condition. Each
-store puts two beats into its load-store queue, and the port takes one beat a cycle, so
-stores sent one a cycle fill the queue although ``lsu_ready`` takes every beat. Each
-store then waits a cycle for room, the next operation waits for its collector slot and
-for its turn to dispatch, and a store that found the instruction queue empty reaches
-the load-store queue 8 edges after it entered the port register. The end of every test
-sends such a stream to store the live registers. With the last condition read only
-while ``lsu_ready`` had refused a beat, the check failed seven runs on such stores:
+On the RTL of commit d9cf4dd every run passes, with no dispatch wait for room and no
+issue without credits:
 
 .. list-table::
    :header-rows: 1
 
    * - run
      - checked
-     - over 7 edges
+     - worst (edges)
+     - listed miss
+     - left out: pending, queue busy, buffer full, no credits
    * - ``directed``
-     - 595
-     - 7 stores at 8
+     - 622
+     - 6
+     - 0
+     - 192, 90, 8, 159
+   * - ``random``
+     - 3,041
+     - 7
+     - 0
+     - 86, 667, 70, 425
+   * - ``scan``
+     - 2,907
+     - 7
+     - 0
+     - 81, 797, 58, 424
+   * - ``banks``
+     - 130
+     - 6
+     - 0
+     - 160, 1,441, 0, 83
+   * - ``lr_stream``
+     - 154
+     - 6
+     - 0
+     - 1, 6, 0, 176
+   * - ``uniform``
+     - 603
+     - 6
+     - 0
+     - 600, 0, 0, 63
+   * - ``reset_clk``
+     - 494
+     - 7
+     - 0
+     - 76, 159, 3, 100
+   * - ``reset_cfg``
+     - 923
+     - 7
+     - 0
+     - 108, 328, 6, 100
+   * - ``power``
+     - 1,335
+     - 7
+     - 0
+     - 192, 459, 14, 126
+   * - ``order``
+     - 296
+     - 6
+     - 0
+     - 42, 34, 0, 504
    * - ``latency``
-     - 713
-     - 3 stores at 8
+     - 802
+     - 7
+     - 1 at 8 edges
+     - 101, 63, 12, 115
    * - ``workload``
-     - 74
-     - 2 stores at 8
-   * - ``lr_stream``, ``uniform``, ``reset_clk``, ``reset_cfg``
-     - 150, 606, 514, 718
-     - 1 store at 8 each
-   * - ``random``, ``scan``, ``banks``, ``power``, ``order``
-     - 2,565, 2,577, 130, 1,051, 137
-     - none
+     - 318
+     - 6
+     - 0
+     - 439, 9,296, 0, 86
 
-On the RTL before the S5 fix, the check also failed the S5 case in ``latency`` and two
-FMAs in the random traffic of ``scan``. Each reached its inputs after 8 edges, with a
-read lost to a forced write-back.
-
-Review finding L2, an operation that starts P3 in the slot that a forcing dispatch
-frees, has no directed case. It is the S5 stream without the idle cycle before the FMA,
-takes 8 edges, and lies outside the bound under the interface's reading of the second
-condition, so it is an open miss that no run measures.
+On the RTL before the credits and the candidate change (ff97d67), run ``latency``
+fails: the L1 and L2 cases reach 8 edges, and the check reports 7 operations over the
+bound, 119 dispatch waits for room and 11 issues without credits (that RTL has no
+credits, so the check's count is only nominal there). The random traffic of
+the other runs never reaches the remainder of L2; only the directed stream does.
 
 Sign-off checks
 ---------------
