@@ -5,8 +5,10 @@
 # is the top's own layer over the partitions, between the straps.
 set route_adjustments {M2 0.5 M3 0.3 M4 0.2 M5 0.2 M6 0.2 M7 0.2}
 # Routed repair aims well above zero: at 5 ps the port paths into the load-return
-# buffer (lr_valid's fanout, lr_data at FF) ended within 9 to 15 ps of their budgets.
-set route_setup_margin 25
+# buffer (lr_valid's fanout, lr_data at FF) ended within 9 to 15 ps of their budgets,
+# and at 25 an op_data path into the odd uniform SRAM, which carries three of the SRAM's
+# hold buffers, ended at +19.9 ps.
+set route_setup_margin 40
 set route_hold_margin 12
 set route_rounds 3
 # An INVx1 in the strip drove 140 um of wire at 0.53 ns of slew on a net that no timed
