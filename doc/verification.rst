@@ -180,6 +180,11 @@ the second run every written entry lies in bank 0, which is the remainder of L2 
 ``signoff/pending`` lists. The FMA takes 8 edges there, and the case requires that the
 bound check counts it as the listed miss.
 
+The bench itself sees only the ports, so it names the case's operation, its limit and
+how it must be judged (``expect_bound``), and the bound check judges it when it
+dispatches and fails the run when a named case is judged otherwise or never seen.
+Sign-off's bench runs without the check, so there only the port measurements apply.
+
 Latency bound
 -------------
 

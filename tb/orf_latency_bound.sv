@@ -83,12 +83,11 @@ module orf_latency_bound (
   int room_waits = 0;
   int overdrawn = 0;
 
-  // Latency of each operation by operation word, -1 for one that the bound leaves out,
-  // and the operations that started P3 in the slot of a forcing dispatch, kept while the
-  // bench's own cases ask for them
-  bit keep_outcomes = 0;
-  int outcomes[logic [95:0]];
-  bit started_forced[logic [95:0]];
+  // The bench's directed cases name one operation at a time, with the most edges that it
+  // may take and how it must be judged. The bench sees only the ports, so it reads
+  // nothing here and this module checks the case.
+  int expected_seen = 0;
+  int expected_failed = 0;
 
   function automatic logic [2:0] bank_reads(logic [95:0] op);
     logic [2:0] reads;
@@ -142,6 +141,36 @@ module orf_latency_bound (
         return 1;
     return op[3:0] inside {4'd1, 4'd2, 4'd3, 4'd4, 4'd5} && is_pending(op[7:4], op[13:8]);
   endfunction
+
+  function automatic bit left_out(record_t entry);
+    return entry.pending || entry.queue_taken || entry.full_when_ready || entry.no_room;
+  endfunction
+
+  // A directed case of the bench: the operation must be judged by the bound, within the
+  // bench's limit, started in the slot of a forcing dispatch where the case says so, and
+  // counted as the listed miss exactly where the case expects it
+  task automatic judge_expected(record_t entry, int latency);
+    string problem;
+    bit listed_miss;
+    expected_seen++;
+    listed_miss = !left_out(entry) && entry.start_lost && latency == BOUND + 1;
+    problem = "";
+    if (left_out(entry))
+      problem = "the bound left it out";
+    else if (latency > tb_elko_orf.bound_expect_max)
+      problem = $sformatf("more than %0d edges", tb_elko_orf.bound_expect_max);
+    else if (tb_elko_orf.bound_expect_slot && !entry.forced_at_start)
+      problem = "it did not start P3 in the slot of a forcing dispatch";
+    else if (listed_miss != tb_elko_orf.bound_expect_listed)
+      problem = listed_miss ? "it was counted as the listed miss" : "it was not counted as the listed miss";
+    $display("latency bound: %s: op %h at its inputs %0d edges after it entered the port register%s",
+             tb_elko_orf.bound_expect_name, entry.op[40:0], latency,
+             problem == "" ? "" : {", ", problem});
+    if (problem != "") begin
+      expected_failed++;
+      $display("ERROR at %0t: latency bound: %s: %s", $time, tb_elko_orf.bound_expect_name, problem);
+    end
+  endtask
 
   function automatic bit read_lost();
     for (int s = 0; s < 3; s++)
@@ -232,11 +261,8 @@ module orf_latency_bound (
         records.delete(next_dispatch);
         next_dispatch++;
         latency = int'(edge_count - entry.entered);
-        if (keep_outcomes) begin
-          outcomes[entry.op] = -1;
-          if (entry.forced_at_start)
-            started_forced[entry.op] = 1;
-        end
+        if (tb_elko_orf.bound_expect_count > expected_seen && entry.op == tb_elko_orf.bound_expect_op)
+          judge_expected(entry, latency);
         if (entry.pending)
           skipped_pending++;
         else if (entry.queue_taken)
@@ -251,14 +277,10 @@ module orf_latency_bound (
           listed++;
           if (latency > worst_listed)
             worst_listed = latency;
-          if (keep_outcomes)
-            outcomes[entry.op] = latency;
           $display("latency bound at %0t: listed miss, op %h at its inputs %0d edges after it entered the port register, every written buffer entry in its banks when it started P3",
                    $time, entry.op[40:0], latency);
         end else begin
           checked++;
-          if (keep_outcomes)
-            outcomes[entry.op] = latency;
           if (latency > worst)
             worst = latency;
           if (latency > BOUND) begin
@@ -314,9 +336,12 @@ module orf_latency_bound (
     $display("latency bound: %0d operations checked, worst %0d edges, %0d over %0d; listed miss L2: %0d over %0d with every written buffer entry in their banks at their start in P3, worst %0d edges; not checked: %0d with a pending source or destination, %0d finding the queue busy, %0d finding the buffer full, %0d loads and stores finding too few load-store queue credits; %0d dispatch waits for load-store queue room, %0d issues without credits",
              checked, worst, violations, BOUND, listed, BOUND, worst_listed, skipped_pending,
              skipped_queue, skipped_full, skipped_room, room_waits, overdrawn);
-    assert (violations == 0 && room_waits == 0 && overdrawn == 0)
-      else $error("latency bound: %0d operations over %0d edges, %0d dispatch waits for load-store queue room, %0d issues without credits",
-                  violations, BOUND, room_waits, overdrawn);
+    assert (violations == 0 && room_waits == 0 && overdrawn == 0 && expected_failed == 0
+            && expected_seen == tb_elko_orf.bound_expect_count)
+      else $error("latency bound: %0d operations over %0d edges, %0d dispatch waits for load-store queue room, %0d issues without credits, %0d of %0d directed cases failed or not seen",
+                  violations, BOUND, room_waits, overdrawn,
+                  expected_failed + tb_elko_orf.bound_expect_count - expected_seen,
+                  tb_elko_orf.bound_expect_count);
   end
 
 endmodule

@@ -1575,13 +1575,23 @@ module tb_elko_orf;
     end
   endtask
 
-  // Latency that the bound check measured for an operation, -1 where the bound left it
-  // out and -2 where it did not dispatch. The operation words of one case must differ.
-  function automatic int bound_latency(logic [95:0] op);
-    if (!dut.u_latency_bound.outcomes.exists(op))
-      return -2;
-    return dut.u_latency_bound.outcomes[op];
-  endfunction
+  // One directed case at a time for the latency bound check, which tests/bench/run binds
+  // into the design and which reads these. Sign-off's bench runs without it.
+  logic [95:0] bound_expect_op = '0;
+  int          bound_expect_max = 0;
+  bit          bound_expect_slot = 0;
+  bit          bound_expect_listed = 0;
+  string       bound_expect_name = "";
+  int          bound_expect_count = 0;
+
+  task automatic expect_bound(logic [95:0] op, int max, bit slot, bit listed, string name);
+    bound_expect_op = op;
+    bound_expect_max = max;
+    bound_expect_slot = slot;
+    bound_expect_listed = listed;
+    bound_expect_name = name;
+    bound_expect_count++;
+  endtask
 
   // Review case L1. Four stores back to back, the first with its data in a bank, take all
   // eight load-store queue credits. The fifth store, whose address and data are even
@@ -1593,7 +1603,6 @@ module tb_elko_orf;
     int warp = 3;
     logic [95:0] burst[$];
     logic [95:0] fma;
-    int edges;
 
     write_uniform(warp, 0, normal_value());
     write_uniform(warp, 2, normal_value());
@@ -1612,8 +1621,7 @@ module tb_elko_orf;
     fma = make_op(OP_FMA, warp, 20, bank_source(5), bank_source(9), bank_source(13), 32'h0);
 
     u_lsu.ready_percent = 100;
-    dut.u_latency_bound.outcomes.delete();
-    dut.u_latency_bound.keep_outcomes = 1;
+    expect_bound(fma, 7, 0, 0, "L1 FMA");
     store_beat_log.delete();
     log_store_beats = 1;
     accept_log.delete();
@@ -1622,20 +1630,12 @@ module tb_elko_orf;
       generator.send(burst[k]);
     generator.send(fma);
     wait_quiet();
-    dut.u_latency_bound.keep_outcomes = 0;
     log_store_beats = 0;
     log_accepts = 0;
 
-    edges = bound_latency(fma);
-    $display("L1: fifth store %0d, FMA %0d edges after the port register; store beats at cycles %p",
-             bound_latency(burst[4]), edges, store_beat_log);
+    $display("L1: store beats at cycles %p", store_beat_log);
     if (accept_log.size() != 6 || accept_log[4] - accept_log[0] != 4)
       fail("L1: the stores were not accepted back to back");
-    else if (edges < 0)
-      fail($sformatf("L1: the bound left the FMA out (%0d)", edges));
-    else if (edges > 7)
-      fail($sformatf("L1: the FMA reached its inputs %0d edges after the port register, more than 7",
-                     edges));
     if (store_beat_log.size() != 10 || store_beat_log[7] - store_beat_log[0] != 7)
       fail("L1: the four stores' beats did not leave one an edge");
   endtask
@@ -1655,34 +1655,26 @@ module tb_elko_orf;
     int warp = 2;
     logic [95:0] fma;
     int edges;
-    int measured;
-    int listed;
 
     empty_buffer(warp);
 
     latency_log.delete();
     accept_log.delete();
-    dut.u_latency_bound.outcomes.delete();
-    dut.u_latency_bound.started_forced.delete();
-    dut.u_latency_bound.keep_outcomes = 1;
-    listed = dut.u_latency_bound.listed;
     measure_latency = 1;
     log_accepts = 1;
     foreach (stream_dest[k])
       generator.send(make_op(OP_MOV, warp, stream_dest[k], bank_source(k == 9 ? 2 : 3),
                              9'd0, 9'd0, 32'h0));
     fma = make_op(OP_FMA, warp, 38, bank_source(2), bank_source(6), bank_source(10), 32'h0);
+    expect_bound(fma, residual ? 8 : 7, 1, residual, what);
     generator.send(fma);
     generator.send(make_op(OP_LOAD, warp, 60, bank_source(38), 9'd0, 9'd0, 32'h0));
     wait_quiet();
     measure_latency = 0;
     log_accepts = 0;
-    dut.u_latency_bound.keep_outcomes = 0;
-    listed = dut.u_latency_bound.listed - listed;
 
     // The FMA enters the port register when it is accepted, and its dependent load shows
     // at the port as in dependent_case
-    measured = bound_latency(fma);
     if (latency_log.size() != 1 || accept_log.size() != 14) begin
       fail($sformatf("%s: %0d beats and %0d acceptances", what, latency_log.size(),
                      accept_log.size()));
@@ -1690,20 +1682,13 @@ module tb_elko_orf;
       fail($sformatf("%s: the MOVs and the FMA were not accepted one a cycle", what));
     end else begin
       edges = latency_log[0] + int'(accept_log[13] - accept_log[12]) - 7;
-      $display("%s: FMA at its inputs %0d edges after acceptance, bound check %0d", what,
-               edges, measured);
-      if (measured < 0)
-        fail($sformatf("%s: the bound left the FMA out (%0d)", what, measured));
-      else if (!dut.u_latency_bound.started_forced.exists(fma))
-        fail($sformatf("%s: the FMA did not start P3 in the slot of a forcing dispatch", what));
-      else if (!residual && (edges > 7 || measured > 7))
+      $display("%s: FMA at its inputs %0d edges after acceptance", what, edges);
+      if (!residual && edges > 7)
         fail($sformatf("%s: the FMA reached its inputs after %0d edges, more than 7", what,
                        edges));
-      else if (residual && (edges > 8 || measured > 8))
+      else if (residual && edges > 8)
         fail($sformatf("%s: the FMA reached its inputs after %0d edges, more than 8", what,
                        edges));
-      else if (residual && measured == 8 && listed != 1)
-        fail($sformatf("%s: the bound did not count the FMA as the listed miss", what));
     end
   endtask
 
