@@ -351,6 +351,9 @@ starts P3 on its own.
        edges after its port register. The bench's bound check fails it (13 times in a
        sweep of the register port's timing).
      - minor
-     - None yet. Dispatch is in order, so the operation waits for the older one's
-       bank data. Under the interface's strict reading it is outside the bound.
+     - None landed. Three attempts were made on scratch branches (run l6-attempts): a
+       later register-port take and a later issue do not close it, and overtaking at
+       dispatch closes the reviewed case but gives up dispatch in order and leaves a
+       case open by hand count. Under the interface's strict reading it is outside the
+       bound.
      - Open miss, listed in ``signoff/pending``. No bench run reaches it.
