@@ -180,6 +180,12 @@ the second run every written entry lies in bank 0, which is the remainder of L2 
 ``signoff/pending`` lists. The FMA takes 8 edges there, and the case requires that the
 bound check counts it as the listed miss.
 
+A third run of the same residual stream has a NOP ahead of the FMA, the S5 timing, so
+that the FMA starts P3 in a slot of its own in d12's dispatch cycle. d12 must then wait
+under rule 3 from the FMA's first cycle, and the FMA must take 7 edges, measured at the
+port. It catches the two mutants that sign-off's draw left alive in the partition's
+``p3_alone`` (run part-signoff-8), which give it 8.
+
 The bench itself sees only the ports, so it names the case's operation, its limit and
 how it must be judged (``expect_bound``), and the bound check judges it when it
 dispatches and fails the run when a named case is judged otherwise or never seen.

@@ -1651,10 +1651,14 @@ module tb_elko_orf;
   // first cycle of reads (8 edges, a listed miss), and d12 waits under rule 3 until the
   // FMA has read bank 0. d12 writes d5's register again, so its dispatch drops d5 and the
   // FMA finds a free entry.
-  task automatic l2_case(int stream_dest[12], bit residual, string what);
+  // With a NOP ahead of the FMA (the S5 timing) the FMA starts P3 in a slot of its own, in
+  // d12's dispatch cycle. In the residual stream d12 must then wait under rule 3 from the
+  // FMA's first cycle, so the FMA keeps its reads and takes 7 edges.
+  task automatic l2_case(int stream_dest[12], bit residual, bit gap, string what);
     int warp = 2;
     logic [95:0] fma;
     int edges;
+    int first;
 
     empty_buffer(warp);
 
@@ -1665,8 +1669,10 @@ module tb_elko_orf;
     foreach (stream_dest[k])
       generator.send(make_op(OP_MOV, warp, stream_dest[k], bank_source(k == 9 ? 2 : 3),
                              9'd0, 9'd0, 32'h0));
+    if (gap)
+      generator.send(make_op(OP_NOP, warp, 0, 9'd0, 9'd0, 9'd0, 32'h0));
     fma = make_op(OP_FMA, warp, 38, bank_source(2), bank_source(6), bank_source(10), 32'h0);
-    expect_bound(fma, residual ? 8 : 7, 1, residual, what);
+    expect_bound(fma, residual && !gap ? 8 : 7, !gap, residual && !gap, what);
     generator.send(fma);
     generator.send(make_op(OP_LOAD, warp, 60, bank_source(38), 9'd0, 9'd0, 32'h0));
     wait_quiet();
@@ -1675,18 +1681,19 @@ module tb_elko_orf;
 
     // The FMA enters the port register when it is accepted, and its dependent load shows
     // at the port as in dependent_case
-    if (latency_log.size() != 1 || accept_log.size() != 14) begin
+    first = 12 + int'(gap);
+    if (latency_log.size() != 1 || accept_log.size() != 14 + int'(gap)) begin
       fail($sformatf("%s: %0d beats and %0d acceptances", what, latency_log.size(),
                      accept_log.size()));
-    end else if (accept_log[12] - accept_log[0] != 12) begin
+    end else if (accept_log[first] - accept_log[0] != first) begin
       fail($sformatf("%s: the MOVs and the FMA were not accepted one a cycle", what));
     end else begin
-      edges = latency_log[0] + int'(accept_log[13] - accept_log[12]) - 7;
+      edges = latency_log[0] + int'(accept_log[first + 1] - accept_log[first]) - 7;
       $display("%s: FMA at its inputs %0d edges after acceptance", what, edges);
-      if (!residual && edges > 7)
+      if ((!residual || gap) && edges > 7)
         fail($sformatf("%s: the FMA reached its inputs after %0d edges, more than 7", what,
                        edges));
-      else if (residual && edges > 8)
+      else if (edges > 8)
         fail($sformatf("%s: the FMA reached its inputs after %0d edges, more than 8", what,
                        edges));
     end
@@ -1777,8 +1784,9 @@ module tb_elko_orf;
     $display("FIGURE worst_latency %0d", worst);
     s5_case();
     l1_case();
-    l2_case('{14, 18, 22, 0, 4, 8, 12, 16, 20, 24, 28, 32}, 0, "L2");
-    l2_case('{14, 18, 22, 26, 30, 34, 42, 46, 0, 4, 8, 30}, 1, "L2 residual");
+    l2_case('{14, 18, 22, 0, 4, 8, 12, 16, 20, 24, 28, 32}, 0, 0, "L2");
+    l2_case('{14, 18, 22, 26, 30, 34, 42, 46, 0, 4, 8, 30}, 1, 0, "L2 residual");
+    l2_case('{14, 18, 22, 26, 30, 34, 42, 46, 0, 4, 8, 30}, 1, 1, "rule 3, first cycle");
     early_writeback_case();
     finish_test();
   endtask
