@@ -235,8 +235,8 @@ and corner pair in about 15 s, where the whole targets took 73 s and 98 s.
        input (found through pin A, so that no layout net name is needed) made HB4xp67
        delay cells in the netlist that the flat session reads. With the routed
        repair's larger margins one delay cell alone no longer failed the path
-     - ``FAIL elko_orf.flat.setup.func.SS worst -176.3 ps, TNS -112868.2 ps, 1048
-       failing endpoints``
+     - ``FAIL elko_orf.flat.setup.func.SS worst -247.7 ps, TNS -172642.6 ps, 1054
+       failing endpoints`` (run top-signoff-5)
    * - elko_orf, ``part_lvt_as_slvt``
      - ``make check-vt``
      - every LVT cell of the partition named by its SLVT twin, as a repair that tried

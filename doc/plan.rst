@@ -31,7 +31,7 @@ the three reset synchronizers.
 Each partition contains a six-entry instruction queue, four register banks of two SRAMs
 each, the bypass buffer (eight entries of 32 bits per lane, with tags shared by the
 lanes), the bank arbiter, the bank-to-collector crossbar, the operand collectors, four
-FP32 FMA lanes, a four-entry load-store queue and a four-entry load-return queue.
+FP32 FMA lanes, a six-beat load-store queue and a four-entry load-return queue.
 
 An operation enters on the west edge and passes two stages in the top. The issue
 packet then runs east along the top strip and is written into the instruction queue of
@@ -381,10 +381,16 @@ counting cells, taps and macros over the core area. Every figure in this section
 from the build of commit d1adf84, whose databases are the layouts signed off in runs
 part-signoff-4 and top-signoff-2. The change for review case S5 and the routed repair's
 larger margins moved the counts a little without changing the outline, the pins or the
-chains. In the layouts of part-signoff-6 and top-signoff-4 the partition has 39,566
-cells after synthesis and 44,995 at the final database, the top 17,612 and 26,793, and
-the whole block 175,270 after synthesis and 206,773 at the final database, against the
-estimate of about 310,000.
+chains. The load-store credits of review case L1 grew the partition's load-store queue
+from four to six beats (280 flip-flops) and moved more. In the layouts of
+part-signoff-8 and top-signoff-5 the partition has 41,556 cells after synthesis, 6,861
+flip-flops and 48,344 cells at the final database, the top 17,463 and 26,579, and the
+whole block 183,687 after synthesis and 219,955 at the final database, against the
+estimate of about 310,000. The partition's placed utilization is 65.6% after repair,
+within the floorplan check's 3 points of the 63% target, and 67.1% at the final
+database. Its scan chains are 1,715 or 1,716 flip-flops long, and the top's clk chain has
+4,307. An eight-beat queue took the placed utilization to 67.0% and was given up (run
+part-signoff-7).
 
 Cell counts
 ~~~~~~~~~~~

@@ -380,6 +380,27 @@ with seven MOVs into an empty buffer whose oldest result, r7 of warp 2, lies in 
 With one entry free it is written back early, so a load of r7 must read the bank and
 leave after exactly 6 edges, where a buffer hit leaves after 5.
 
+The draw of run part-signoff-8, after the load-store credits and the new write-back
+candidate, kept two mutants of ``p3_alone`` in the partition (the P3 slot's busy bit
+stuck at 1, and the slot index stuck at 1). The S5 stream's write-back no longer lies in
+the FMA's bank, so no run reached rule 3's wait from an operation's first P3 cycle.
+``latency`` now runs the L2 remainder's stream with a NOP ahead of the FMA, and both
+mutants make that FMA 8 edges late at the port. The function checks at commit c00425f
+catch 30 of 30 and 20 of 20.
+
+The draw of run top-signoff-5 kept, besides the ``path_empty`` mutant below, one that
+loads the collector slot's opcode in every cycle in which the slot is the P3 slot, not
+only when an operation starts there (``orf_collector.sv``, ``fill_start`` stuck at 1 in
+the load of ``op``). It cannot reach the ports either. The opcode is then rewritten while
+the slot still holds an operation only if that operation waits to dispatch after the
+P3 operation ahead of the next one has left P3. It cannot wait then: it is complete, the
+operation before it has dispatched (its slot was taken by the P3 operation), rule 3
+holds a dispatch only while the P3 operation has a slot of its own, and since the
+load-store credits no load or store waits for room. Before the credits a load or store
+that waited for room did hold its slot, which is why earlier draws caught this mutant.
+The argument was not proved; the mutant survives all 12 bench runs and 10 more seeds of
+random traffic.
+
 The draw changes a little between runs. The control survivor of the last draw drops the
 pending buffer read from the load-return path's empty test (``orf_lr_path.sv``,
 ``path_empty``). It cannot reach the ports, so no test can catch it. ``path_empty`` is

@@ -230,6 +230,40 @@ the stage did not measure the figure.
      - 3,643
      - :doc:`top-signoff-4`
 
+   * - part-signoff-7
+     - ``orf_part``
+     - 50b9ea3
+     - eight-beat load-store queues, whole sign-off, SIGNOFF FAIL (faults: placed utilization 67.0%; record)
+     - +58.7
+     - 0
+     - +14.2 (FF)
+     - 0
+     - 0
+     - 7,159
+     - :doc:`part-signoff-7`
+   * - part-signoff-8
+     - ``orf_part``
+     - a7ad333
+     - six-beat queues, whole sign-off with ``--record``, SIGNOFF PASS (29 passed)
+     - +65.4
+     - 0
+     - +14.1 (FF)
+     - 0
+     - 0
+     - 6,912
+     - :doc:`part-signoff-8`
+   * - top-signoff-5
+     - ``elko_orf``
+     - 583c8fb
+     - on part-signoff-8, routed repair at 40 ps, whole sign-off with ``--record``, SIGNOFF PASS (30 passed)
+     - +27.9
+     - 0
+     - +11.9 (FF)
+     - 0
+     - 0
+     - 3,659
+     - :doc:`top-signoff-5`
+
 Runs of the project's own checks and stages outside the layout table:
 
 - :doc:`flat-signoff-3`, flat timing on the layouts of part-signoff-4 and
@@ -240,3 +274,7 @@ Runs of the project's own checks and stages outside the layout table:
   stage and CI.
 - :doc:`eco-1`, the ECO stage on copies of the same layouts: nothing to fix at either
   level (93fd999).
+- :doc:`l2-attempts`, three attempts at review case L2 on the RTL and on scratch
+  branches: the remainder stays an open miss at 8 edges (50b9ea3).
+- :doc:`l6-attempts`, three attempts at review case L6 on scratch branches: overtaking
+  at dispatch closes the reviewed case but has not landed (fb22868).

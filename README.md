@@ -11,68 +11,67 @@ GPU rail, which can be removed, and the top on the SoC logic rail.
 
 ![Routed top level: four partitions over the strip](doc/images/elko_orf_routed.png)
 
-The picture is the routed top level of run top-signoff-4 (`make elko_orf-picture
+The picture is the routed top level of run top-signoff-5 (`make elko_orf-picture
 PICTURE_STAGE=final`): the four partitions in a row along the north edge, drawn as
 their abstracts under the top's M7 to M9 grid, over the strip that holds the top's logic
-and its four SRAMs. doc/images/orf_part_routed.png shows one routed partition of run part-signoff-6 with its
-two SRAM columns and the reserved square at its north-east corner, and
-doc/images/elko_orf_placed.png the placed top of run top-place-1.
+and its four SRAMs. doc/images/orf_part_routed.png shows one routed partition of run
+part-signoff-8 with its two SRAM columns and the reserved square at its north-east
+corner, and doc/images/elko_orf_placed.png the placed top of run top-place-1.
 
-**Both levels sign off.** The partition ended SIGNOFF PASS in run part-signoff-6 and
-the top, with the four partitions merged into its GDS, in run top-signoff-4, on the
-layouts of commit ac9d63e, with the planted faults of the project's own checks caught
-at both levels. Review case S5 is fixed. Two cases of the 7-cycle latency bound remain
-open misses and stand in `signoff/pending` under the project's own keys (review L1 and
-L2, doc/design_review.rst), and the cell counts lie below the estimates, as the table
-says.
+**Both levels sign off.** The partition ended SIGNOFF PASS in run part-signoff-8 and
+the top, with the four partitions merged into its GDS, in run top-signoff-5, on the
+layouts of commit d9cf4dd with the top's routed repair of 583c8fb, and the project's own
+checks pass on those layouts. Since release 1.0 the load-store queues take credits at
+issue (review case L1 fixed) and the bypass buffer writes back outside the banks that
+the starting operation reads (review case L2, closed but for a remainder). Two cases of
+the 7-cycle latency bound remain open misses and stand in `signoff/pending` under the
+project's own keys: the remainder of L2, after three attempts, and L6, which a review of
+the change found and which the best of three attempts closes only on a scratch branch
+(doc/design_review.rst). The cell counts lie below the estimates, as the table says.
 
 ## Release 1.0
 
-Release 1.0 is commit 71260d6 (tag v1.0). From a clean checkout, every step of
-`make signoff` with the release bars, `make handoff`, the ECO stage at both levels and
-the CI command passed, and both levels ended SIGNOFF PASS under `signoff run
---release` (runs/release-1.0.rst gives the commands, verdicts and figures).
-
-Closed with it: review case S5, the outline goals, the top's scan-gate mutant survivor,
-the mixed-corner flat runs judging every path, the plan's sizes as built, the hand-off
-of databases, numeric constraints and whole-read UPF, the ECO stage and the planted
-faults of the project's own checks. Open: the two cases of the latency bound (review L1
-and L2), which `signoff/pending` lists under the project's own keys, the cell counts
-below the estimates, and the limitations that doc/integration.rst and
-doc/verification.rst list (the layout tool's UPF reader, the sensor square in the top's
-abstract, a control mutant that cannot reach the ports).
+Release 1.0 is commit 71260d6 (tag v1.0), before the changes for L1 and L2. From a clean
+checkout, every step of `make signoff` with the release bars, `make handoff`, the ECO
+stage at both levels and the CI command passed, and both levels ended SIGNOFF PASS under
+`signoff run --release` (runs/release-1.0.rst gives the commands, verdicts and figures).
+The current layouts have not been through a release run.
 
 ## Targets
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| main clock at SS, 0.63 V, 100 C, 5% OCV, 27 ps setup uncertainty | 909 ps | signed-off timing: partition setup +61.9 ps at SS, hold +14.1 ps at FF; top setup +43.8 ps, hold +11.6 ps; flat across the hierarchy at one corner and with the rails at opposite corners, every path judged (`make flat-timing`, `make flat-mixed`, run release-1.0) | part-signoff-6, top-signoff-4 |
-| sustained throughput | at least 0.9 operations per cycle | 0.965 (bench run `workload`, the stream of doc/workload.rst; sign-off goal `bench_ipc` passes) | top-signoff-4 |
-| operation to FMA inputs | within 7 cycles of its port register | 4 or 5 edges, at most 7 with its own conflicts; case S5 fixed (bench run `latency`, the bound assertion in every run of `tests/bench/run`, the pipeline model's invariant). **Open misses** (signoff/pending): 8 to 9 edges behind a load or store that waits for load-store queue room (review L1), 8 edges for an operation that starts P3 in the slot that a forcing dispatch frees (review L2) | 2f8190d |
+| main clock at SS, 0.63 V, 100 C, 5% OCV, 27 ps setup uncertainty | 909 ps | signed-off timing: partition setup +65.4 ps at SS, hold +14.1 ps at FF; top setup +27.9 ps, hold +11.9 ps; flat across the hierarchy at one corner (setup +23.8 ps, hold +12.1 ps) and with the rails at opposite corners (hold +12.1 and +13.4 ps), every path judged (`make flat-timing`, `make flat-mixed`) | part-signoff-8, top-signoff-5 |
+| sustained throughput | at least 0.9 operations per cycle | 0.954 (bench run `workload`, the stream of doc/workload.rst; sign-off goal `bench_ipc` passes); store bursts that read banks run slower than before the load-store credits (0.667 against 0.800 in the performance model) | top-signoff-5 |
+| operation to FMA inputs | within 7 cycles of its port register | 4 or 5 edges, at most 7 with its own conflicts; cases S5 and L1 fixed, L2's stream fixed (bench run `latency`, the bound check in every run of `tests/bench/run`, the pipeline model's invariant). **Open misses** (signoff/pending): 8 edges for an operation that starts P3 in the slot of a forcing dispatch while every written buffer entry lies in its banks (review L2, after three attempts), and 8 edges for an operation without bank reads behind an older one's bank data at in-order dispatch (review L6, the best attempt not landed) | d9cf4dd |
 | dependent issue after its producer's result | the cycle after the result is written | a dependent reaches tag match in the cycle after the write; 6 edges between dependent issues in a buffer chain (bench run `directed`) | e41703d |
-| cells per partition, `LANES` = 4 | about 70,000 | 39,566 after synthesis, 44,995 at the final database (below the estimate, reported as is; `LANES` is at its maximum) | part-signoff-6 |
-| cells in the top | about 30,000 | 17,612 after synthesis, 26,793 at the final database (below the estimate, reported as is); the whole block 175,270 after synthesis against about 310,000 | top-signoff-4 |
-| outline | about 1.4:1, long side east-west | 390 x 274 um, 1.42:1; goals `die_area_um2` pass (19,440 um2 against 20,000 for the partition, 106,860 against 110,000 for the top) | top-place-1, part-signoff-6, top-signoff-4 |
-| partition utilization | 63% | 63.3% placed, 64.7% at the final database | part-place-2, part-signoff-6 |
+| cells per partition, `LANES` = 4 | about 70,000 | 41,556 after synthesis, 48,344 at the final database (below the estimate, reported as is; `LANES` is at its maximum) | part-signoff-8 |
+| cells in the top | about 30,000 | 17,463 after synthesis, 26,579 at the final database (below the estimate, reported as is); the whole block 183,687 after synthesis and 219,955 at the final database against about 310,000 | top-signoff-5 |
+| outline | about 1.4:1, long side east-west | 390 x 274 um, 1.42:1; goals `die_area_um2` pass (19,440 um2 against 20,000 for the partition, 106,860 against 110,000 for the top) | top-place-1, part-signoff-8, top-signoff-5 |
+| partition utilization | 63% | 65.6% after placement and repair (the floorplan check allows 3 points), 67.1% at the final database | part-signoff-8 |
 | channels between partitions | at most 12 um | 10 um | top-place-1 |
-| routing layers | partitions M6, top M7 | partition routed on M2 to M6, top on M2 to M7; no router violation, and sign-off's routing and DRC checks pass | part-signoff-6, top-signoff-4 |
-| SLVT share | at most 25% of cells | 10.5% partition, 3.3% top, 9.6% whole design (`make check-vt` on the layouts of part-signoff-6 and top-signoff-4) | ac9d63e |
-| static IR drop per rail at 1.25 x peak | 3% (2.25% top, 0.75% partition) | at workload power, against 0.6% and 1.8%: partition 0.34% (VDD) and 0.45% (VSS); top from the bumps 0.87% (VDD), 1.08% (VDD_GPU), 1.31% (VSS) | part-signoff-6, top-signoff-4 |
-| power cycle on the final netlist, partition outputs unknown | no top output unknown | 10 of 10 checks pass on the routed netlists of both levels (`make power-cycle`) | 69c7161 |
-| sign-off at both levels | SIGNOFF PASS | partition: SIGNOFF PASS, 29 checks (part-signoff-6); top: SIGNOFF PASS, 30 checks (top-signoff-4); mutants caught at the partition 30 of 30 and 20 of 20, at the top 30 of 30 and 19 of 20; coverage 100% of lines and branches at both levels; planted faults 2 of 2 and 9 of 9 | part-signoff-6, top-signoff-4 |
+| routing layers | partitions M6, top M7 | partition routed on M2 to M6, top on M2 to M7; no router violation, and sign-off's routing and DRC checks pass | part-signoff-8, top-signoff-5 |
+| SLVT share | at most 25% of cells | 14.3% partition, 11.3% top, 14.0% whole design (`make check-vt` on the layouts of part-signoff-8 and top-signoff-5) | 583c8fb |
+| static IR drop per rail at 1.25 x peak | 3% (2.25% top, 0.75% partition) | at workload power, against 0.6% and 1.8%: partition 0.37% (VDD) and 0.47% (VSS); top from the bumps 0.90% (VDD), 1.08% (VDD_GPU), 1.28% (VSS) | part-signoff-8, top-signoff-5 |
+| power cycle on the final netlist, partition outputs unknown | no top output unknown | 10 of 10 checks pass on the routed netlists of both levels (`make power-cycle`) | 583c8fb |
+| sign-off at both levels | SIGNOFF PASS | partition: SIGNOFF PASS, 29 checks (part-signoff-8); top: SIGNOFF PASS, 30 checks (top-signoff-5); mutants caught at the partition 29 of 30 and 19 of 20 in that run and 30 of 30 and 20 of 20 with the bench of c00425f, at the top 30 of 30 and 18 of 20 (two control survivors argued unreachable in doc/verification.rst); coverage 100% of lines and branches at both levels; planted faults 2 of 2 and 9 of 9 | part-signoff-8, top-signoff-5 |
 
 ## RTL freeze
 
 The RTL is frozen at commit e7fc017. From there on, CI also holds both levels to
 sign-off's coverage bars, and an RTL change needs a reason from a report, a review
-finding or a failing test, given in its commit. Two changes have been made since. The
+finding or a failing test, given in its commit. Three changes have been made since. The
 design's assertions skip time zero, because sign-off's gate-level simulation from a
 random start clocked the start state there and failed the load-store queue's
 assertion in all 12 runs of the top's synthesis netlist (seed 1); the synthesized logic
 was unchanged. And for review case S5 (commit 2f8190d), a dispatch that finds the
 buffer full waits while the P3 operation still reads from the bank of the entry that
 it would force out, so that an older operation's forced write-back no longer costs a
-younger one an edge of the 7-cycle bound.
+younger one an edge of the 7-cycle bound. For review cases L1 and L2 (commits 50b9ea3
+and d9cf4dd), loads and stores take load-store queue credits at issue, so that none
+waits for room at dispatch, the queues grow from four to six beats, and the forced
+write-back takes the oldest written entry outside the banks that the P3 operation still
+reads.
 
 ## Using it
 
