@@ -46,11 +46,11 @@ repaired partition is then at 65.6%.
    * - setup at SS (ps)
      - +61.9
      - +58.7
-     - \\-
+     - \-
    * - hold at FF (ps)
      - +14.1
      - +14.2
-     - \\-
+     - \-
 
 Its setup, hold, IR drop, DRC and LVS all passed, so the 8-beat queue was feasible
 electrically; only the floorplan's utilization target ruled it out. The store-burst
