@@ -509,12 +509,15 @@ with the case analysis on ``scan_mode`` and ``scan_en`` lifted, which took the n
 0.246 ns (run top-signoff-2).
 
 The routed repair on extracted wires aims above zero: 40 ps of setup and 12 ps of hold
-in the partition, 25 and 12 ps in the top (``route_setup_margin`` and
+in the partition, 40 and 12 ps in the top (``route_setup_margin`` and
 ``route_hold_margin`` in ``eco.tcl``). With 5 ps at both levels the margins left at
 sign-off followed placement, and the change for review case S5 cost the partition
 10 ps of setup in FMA paths that it did not touch. The larger margins cost 1.2% of
 cells in the partition and 3.6% of cell area in the top (runs part-signoff-5 and
-top-signoff-3). Filler is
+top-signoff-3). The top's aim went from 25 to 40 ps after the load-store credits, when
+an ``op_data`` path into the odd uniform SRAM, which carries the SRAM's hold buffers,
+ended at +19.9 ps; at 40 it ends at +22.5 ps for 44 um2 of cells (run top-signoff-5).
+Filler is
 ``FILLER`` and ``FILLERxp5`` in each flavour, and the final stage checks all three supply
 nets and the router's rules again before it writes the database. M8 and M9 get the
 extraction rules' resistance there (``upper_layer_resistance``), since the platform
