@@ -7,7 +7,7 @@ into one of the operation's banks. The operation loses a read, and when its own 
 is already 7 edges (three bank sources in one bank, for example) it reaches the FMA
 inputs after 8. Holding the dispatch would deadlock, since the operation waits for the
 dispatch's slot. We made three attempts at it. None closes it, so it stays listed in
-``signoff/pending`` under ``bound:latency:slot_freed`` with its best figure, 8 edges.
+``signoff/pending`` under ``latency_bound_slot_freed`` with its best figure, 8 edges.
 
 Attempts
 --------
