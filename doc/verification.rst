@@ -246,8 +246,12 @@ that leaves T1 without credits for its beats, and a load or store that waits in 
 room in its load-store queue. It keeps its own credit count rather than reading the
 sequencer's. On the RTL of commit 50b9ea3 (eight beats, the credit back an edge later)
 that count was compared with ``u_sequencer.lsq_credits`` at every edge of all 12 runs
-in a scratch copy and always equalled it; the comparison was not repeated on the
-current RTL.
+in a scratch copy and always equalled it. The comparison was repeated on the current RTL
+(commit ff5370c, six beats with the credit back at the edge that takes its beat): the two
+counts were equal at every edge after reset in all 12 runs (75,580 edges), and a copy
+whose credit return missed the cycles in which partition 1's queue is popped as well
+gave a mismatch 1,261 ns into run ``directed``. The comparison is not part of the
+bench, because the check keeps its own count to stay independent of the sequencer.
 
 An operation over the bound fails the run, with one exception. When it lost a bank read
 in its first P3 cycle, while it was not alone there (``u_part0.p3_alone`` at 0), to a
