@@ -13,14 +13,14 @@ SIGNOFF := signoff
 LEVELS := orf_part elko_orf
 FMA_VECTORS ?= 50000
 
-.PHONY: signoff equivalence netlist-sims ci units bench bench-four-state function early check-floorplan check-flow flow
+.PHONY: signoff equivalence netlist-sims ci units formal bench bench-four-state function early check-floorplan check-flow flow
 
 # The last stage that CI reaches at each level: both are routed, the top against the
 # routed partition's views
 LAST_STAGE_orf_part := final
 LAST_STAGE_elko_orf := final
 
-ci: units bench function flow check-flow early check-floorplan equivalence netlist-sims
+ci: units formal bench function flow check-flow early check-floorplan equivalence netlist-sims
 
 # The project's own netlist simulations
 netlist-sims: scan-shift reset-x power-cycle
@@ -30,6 +30,10 @@ units:
 	$(MAKE) -C tests/fma COUNT=$(FMA_VECTORS)
 	tests/part/run
 	tests/top/run
+
+# Property proofs of the load-return path, the collector opcode and the sequencer credits
+formal:
+	BUILD=$(BUILD) tests/formal/run
 
 # The top-level testbench in both simulators
 bench:

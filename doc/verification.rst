@@ -402,20 +402,101 @@ operation before it has dispatched (its slot was taken by the P3 operation), rul
 holds a dispatch only while the P3 operation has a slot of its own, and since the
 load-store credits no load or store waits for room. Before the credits a load or store
 that waited for room did hold its slot, which is why earlier draws caught this mutant.
-The argument was not proved; the mutant survives all 12 bench runs and 10 more seeds of
-random traffic.
+The mutant survives all 12 bench runs and 10 more seeds of random traffic, and the
+argument is proved below.
 
 The draw changes a little between runs. The control survivor of the last draw drops the
 pending buffer read from the load-return path's empty test (``orf_lr_path.sv``,
 ``path_empty``). It cannot reach the ports, so no test can catch it. ``path_empty`` is
 used only when a return is accepted, and ``lr_ready`` is registered from the cycle's
 ``buffer_read`` being 0, while ``read_pending`` is that same ``buffer_read`` registered.
-``lr_ready`` is therefore 0 in every cycle in which ``read_pending`` is 1. A
-k-induction proof of that property in a scratch copy passed, and failed once the
-``buffer_read`` guard was removed; the proof is not kept in the project.
+``lr_ready`` is therefore 0 in every cycle in which ``read_pending`` is 1.
 
 Coverage reaches 100% of lines and branches at both levels. It joins CI at RTL freeze,
 with gate-level simulation, and the whole run at each level is recorded in runs/.
+
+Proofs for the two survivors
+----------------------------
+
+Both survivors of run top-signoff-5 are proved unable to change a port. ``make formal``
+runs three SymbiYosys jobs from tests/formal/ (k-induction with smtbmc and Yices) in
+about 35 s, and CI runs it. Each job starts with one reset cycle, and reset is free after
+it. Each proof is also run on a copy of one RTL file that sed changes in the build
+folder, and that run must fail. The survivors themselves pass the proofs, as any mutant
+that changes no port must, so each changed copy instead removes the guard that its
+argument rests on.
+
+.. list-table::
+   :header-rows: 1
+
+   * - job
+     - unit
+     - proved
+     - depth
+     - changed copy
+     - result on the copy
+   * - ``lr_path``
+     - ``orf_lr_path``
+     - ``read_pending`` implies ``!lr_ready``, and ``path_empty`` equals the survivor's
+       whenever a return is accepted
+     - 12
+     - ``!buffer_read`` dropped from ``lr_ready``
+     - both fail at step 8
+   * - ``collector_op``
+     - ``orf_part``
+     - the survivor's ``op`` equals the collector's in every cycle with
+       ``dispatch_ready`` at 1
+     - 8
+     - ``LSQ_DEPTH`` 4 instead of 6
+     - ``older_dispatches`` fails at step 6, ``op_kept`` at step 7
+   * - ``sequencer_credits``
+     - ``orf_sequencer``
+     - the issue and load-store credits that ``collector_op`` assumes
+     - 8
+     - ``lsq_room`` stuck at 1
+     - ``beat_credit_held`` fails at step 7
+
+``path_empty`` is read only through ``direct``, and ``direct`` only together with
+``accept``, so with the second property the survivor computes the same next state as the
+RTL in every cycle.
+
+For the collector we keep a copy of the ``op`` register that loads as the survivor does,
+in every cycle in which the slot is the P3 slot. The partition reads ``dispatch_op`` only
+while ``dispatch_ready`` is 1 (``dispatch_room`` is 0 otherwise, and every other use
+waits for ``dispatch``), so the survivor's partition has the same state and outputs as
+long as both registers agree there. The collector alone cannot show this, because
+whether its slot still holds an operation is kept in ``slot_busy`` and ``p3_started`` of
+the partition. The lemmas that make the proof inductive are the argument above, cycle by
+cycle. A busy slot's ``op`` equals the copy. When the second of two operations has left
+P3 and no third one has started, the older one is complete and is the dispatch slot, and
+it dispatches in that cycle (``older_dispatches``). The beats in the load-store queue,
+those of loads and stores in the instruction queue and the collector, and the credits
+add up to 6. A cover task reaches that cycle with a load and with a store in the older
+slot. The induction closes at depth 2 for the collector and at depth 1 for the other two
+jobs. The depths are set so that the changed copies fail in the base case.
+
+The FMA lanes and the SRAM macros are black boxes whose outputs are free in every cycle,
+so the proof holds for any results and read data, and the sequencer's scoreboard is a
+black box in the same way, so any pattern of hazards is allowed. The partition job
+leaves out the RTL's own concurrent checks, because the SystemVerilog reader cannot
+elaborate ``$time``. They still run in simulation.
+
+``collector_op`` assumes the top's credits at the partition pins. An issue packet comes
+only while one of 6 issue credits is held, and each ``iss_credit`` pulse returns one. A
+load or store comes only while the beat credits cover its beats (one or two of 6), and
+each beat popped returns one. ``sequencer_credits`` proves both at the sequencer's issue
+register, assuming in turn that the partition returns only credits that it holds, which
+``collector_op`` proves (``credit_returned``). Both sides drive these signals from
+flip-flops, so the two proofs together hold from reset on.
+
+Three links were not proved and rest on reading the code. Partition 0's ``iss_credit``,
+``lsu_valid`` and ``lsu_pop`` must reach the sequencer unchanged, which holds while the
+clamps are open and the partitions run in lockstep (the top checks the lockstep in
+simulation only). The sequencer's flush and the partitions' reset must restart both
+counts together at a power cycle. The two statements that a signal is read only under a
+condition (``dispatch_op`` only while ``dispatch_ready`` is 1, ``path_empty`` only
+through ``direct`` with ``accept``) were read from the RTL, not checked formally. The
+partition's load-return inputs are not constrained.
 
 Netlists
 --------

@@ -54,7 +54,7 @@ The current layouts have not been through a release run.
 | SLVT share | at most 25% of cells | 14.3% partition, 11.3% top, 14.0% whole design (`make check-vt` on the layouts of part-signoff-8 and top-signoff-5) | 583c8fb |
 | static IR drop per rail at 1.25 x peak | 3% (2.25% top, 0.75% partition) | at workload power, against 0.6% and 1.8%: partition 0.37% (VDD) and 0.47% (VSS); top from the bumps 0.90% (VDD), 1.08% (VDD_GPU), 1.28% (VSS) | part-signoff-8, top-signoff-5 |
 | power cycle on the final netlist, partition outputs unknown | no top output unknown | 10 of 10 checks pass on the routed netlists of both levels (`make power-cycle`) | 583c8fb |
-| sign-off at both levels | SIGNOFF PASS | partition: SIGNOFF PASS, 29 checks (part-signoff-8); top: SIGNOFF PASS, 30 checks (top-signoff-5); mutants caught at the partition 29 of 30 and 19 of 20 in that run and 30 of 30 and 20 of 20 with the bench of c00425f, at the top 30 of 30 and 18 of 20 (two control survivors argued unreachable in doc/verification.rst); coverage 100% of lines and branches at both levels; planted faults 2 of 2 and 9 of 9 | part-signoff-8, top-signoff-5 |
+| sign-off at both levels | SIGNOFF PASS | partition: SIGNOFF PASS, 29 checks (part-signoff-8); top: SIGNOFF PASS, 30 checks (top-signoff-5); mutants caught at the partition 29 of 30 and 19 of 20 in that run and 30 of 30 and 20 of 20 with the bench of c00425f, at the top 30 of 30 and 18 of 20 (the two control survivors are proved unable to reach a port, `make formal`, doc/verification.rst); coverage 100% of lines and branches at both levels; planted faults 2 of 2 and 9 of 9 | part-signoff-8, top-signoff-5 |
 
 ## RTL freeze
 
@@ -77,12 +77,13 @@ reads.
 
 The tools that the project needs are the sign-off command `signoff`, the synthesis,
 layout, simulation and equivalence tools named in [tools/README.rst](tools/README.rst),
-OpenROAD (for pictures), Verilator, make, Python 3 and Tcl. The test command, which CI
+OpenROAD (for pictures), Verilator, SymbiYosys with Yosys and Yices, make, Python 3 and Tcl. The test command, which CI
 runs, is
 
     make ci
 
-It runs the unit tests, the top-level testbench, sign-off's function checks (lock,
+It runs the unit tests, the property proofs (`make formal`, SymbiYosys), the top-level
+testbench, sign-off's function checks (lock,
 design, bench, coverage, mutants) at both levels, the layout flow at full size (both
 levels through detailed routing to the final database, the top against the routed
 partition's views), the slack and router violations of each level's last stage,
@@ -104,7 +105,7 @@ The flow writes everything under `build/`.
 | `doc/` | the specification (interface, microarchitecture, plan), the workload, the models, the flow, verification, the review table and integration notes |
 | `rtl/` | the SystemVerilog RTL, one module per file |
 | `tb/` | the top-level testbench, its reference model and the simulation models of the SRAMs and kit cells |
-| `tests/` | unit tests of the FMA lane, the partition and the top; test inputs |
+| `tests/` | unit tests of the FMA lane, the partition and the top; property proofs; test inputs |
 | `model/` | the Murphi model and the performance model |
 | `constraints/` | SDC by level and mode |
 | `flow/` | the Tcl flow library, per-level settings and stage scripts, driven by make |
