@@ -101,7 +101,7 @@ The self-contained constraints of the hand-off time the port paths exactly as th
 project's constraints do on inputs, and up to 51.9 ps worse on outputs at SS, because a
 fixed number cannot take the clock-path credit that a reference register gives.
 
-Open at this release, as the README and doc/design_review.rst list them: the latency
+Open at this release, as the README and *Elko-ORF design review* list them: the latency
 bound's cases L1 and L2 (``signoff/pending``, project keys), the cell counts below the
 estimates, the top's control mutant that cannot reach the ports, the layout tool's
 UPF reader that refuses the isolation strategies naming existing clamps, the sensor

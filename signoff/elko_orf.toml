@@ -92,7 +92,7 @@ sources.VDD = [["M9", 17.58, 22.0], ["M9", 17.58, 29.0], ["M9", 17.58, 36.0], ["
 sources.VDD_GPU = [["M9", 67.58, 72.0], ["M9", 67.58, 79.0], ["M9", 67.58, 86.0], ["M9", 73.83, 72.0], ["M9", 73.83, 79.0], ["M9", 73.83, 86.0], ["M9", 167.58, 72.0], ["M9", 167.58, 79.0], ["M9", 167.58, 86.0], ["M9", 173.83, 72.0], ["M9", 173.83, 79.0], ["M9", 173.83, 86.0], ["M9", 267.58, 72.0], ["M9", 267.58, 79.0], ["M9", 267.58, 86.0], ["M9", 273.83, 72.0], ["M9", 273.83, 79.0], ["M9", 273.83, 86.0], ["M9", 367.58, 72.0], ["M9", 367.58, 79.0], ["M9", 367.58, 86.0], ["M9", 373.83, 72.0], ["M9", 373.83, 79.0], ["M9", 373.83, 86.0], ["M9", 17.58, 122.0], ["M9", 17.58, 129.0], ["M9", 17.58, 136.0], ["M9", 23.83, 122.0], ["M9", 23.83, 129.0], ["M9", 23.83, 136.0], ["M9", 117.58, 122.0], ["M9", 117.58, 129.0], ["M9", 117.58, 136.0], ["M9", 123.83, 122.0], ["M9", 123.83, 129.0], ["M9", 123.83, 136.0], ["M9", 217.58, 122.0], ["M9", 217.58, 129.0], ["M9", 217.58, 136.0], ["M9", 223.83, 122.0], ["M9", 223.83, 129.0], ["M9", 223.83, 136.0], ["M9", 317.58, 122.0], ["M9", 317.58, 129.0], ["M9", 317.58, 136.0], ["M9", 323.83, 122.0], ["M9", 323.83, 129.0], ["M9", 323.83, 136.0], ["M9", 67.58, 172.0], ["M9", 67.58, 179.0], ["M9", 67.58, 186.0], ["M9", 73.83, 172.0], ["M9", 73.83, 179.0], ["M9", 73.83, 186.0], ["M9", 167.58, 172.0], ["M9", 167.58, 179.0], ["M9", 167.58, 186.0], ["M9", 173.83, 172.0], ["M9", 173.83, 179.0], ["M9", 173.83, 186.0], ["M9", 267.58, 172.0], ["M9", 267.58, 179.0], ["M9", 267.58, 186.0], ["M9", 273.83, 172.0], ["M9", 273.83, 179.0], ["M9", 273.83, 186.0], ["M9", 367.58, 172.0], ["M9", 367.58, 179.0], ["M9", 367.58, 186.0], ["M9", 373.83, 172.0], ["M9", 373.83, 179.0], ["M9", 373.83, 186.0], ["M9", 17.58, 222.0], ["M9", 17.58, 229.0], ["M9", 17.58, 236.0], ["M9", 23.83, 222.0], ["M9", 23.83, 229.0], ["M9", 23.83, 236.0], ["M9", 117.58, 222.0], ["M9", 117.58, 229.0], ["M9", 117.58, 236.0], ["M9", 123.83, 222.0], ["M9", 123.83, 229.0], ["M9", 123.83, 236.0], ["M9", 217.58, 222.0], ["M9", 217.58, 229.0], ["M9", 217.58, 236.0], ["M9", 223.83, 222.0], ["M9", 223.83, 229.0], ["M9", 223.83, 236.0], ["M9", 317.58, 222.0], ["M9", 317.58, 229.0], ["M9", 317.58, 236.0], ["M9", 323.83, 222.0], ["M9", 323.83, 229.0], ["M9", 323.83, 236.0]]
 sources.VSS = [["M9", 64.455, 22.0], ["M9", 64.455, 29.0], ["M9", 64.455, 36.0], ["M9", 70.705, 22.0], ["M9", 70.705, 29.0], ["M9", 70.705, 36.0], ["M9", 76.955, 22.0], ["M9", 76.955, 29.0], ["M9", 76.955, 36.0], ["M9", 164.455, 22.0], ["M9", 164.455, 29.0], ["M9", 164.455, 36.0], ["M9", 170.705, 22.0], ["M9", 170.705, 29.0], ["M9", 170.705, 36.0], ["M9", 176.955, 22.0], ["M9", 176.955, 29.0], ["M9", 176.955, 36.0], ["M9", 264.455, 22.0], ["M9", 264.455, 29.0], ["M9", 264.455, 36.0], ["M9", 270.705, 22.0], ["M9", 270.705, 29.0], ["M9", 270.705, 36.0], ["M9", 276.955, 22.0], ["M9", 276.955, 29.0], ["M9", 276.955, 36.0], ["M9", 364.455, 22.0], ["M9", 364.455, 29.0], ["M9", 364.455, 36.0], ["M9", 370.705, 22.0], ["M9", 370.705, 29.0], ["M9", 370.705, 36.0], ["M9", 376.955, 22.0], ["M9", 376.955, 29.0], ["M9", 376.955, 36.0], ["M9", 14.455, 72.0], ["M9", 14.455, 79.0], ["M9", 14.455, 86.0], ["M9", 20.705, 72.0], ["M9", 20.705, 79.0], ["M9", 20.705, 86.0], ["M9", 26.955, 72.0], ["M9", 26.955, 79.0], ["M9", 26.955, 86.0], ["M9", 114.455, 72.0], ["M9", 114.455, 79.0], ["M9", 114.455, 86.0], ["M9", 120.705, 72.0], ["M9", 120.705, 79.0], ["M9", 120.705, 86.0], ["M9", 126.955, 72.0], ["M9", 126.955, 79.0], ["M9", 126.955, 86.0], ["M9", 214.455, 72.0], ["M9", 214.455, 79.0], ["M9", 214.455, 86.0], ["M9", 220.705, 72.0], ["M9", 220.705, 79.0], ["M9", 220.705, 86.0], ["M9", 226.955, 72.0], ["M9", 226.955, 79.0], ["M9", 226.955, 86.0], ["M9", 314.455, 72.0], ["M9", 314.455, 79.0], ["M9", 314.455, 86.0], ["M9", 320.705, 72.0], ["M9", 320.705, 79.0], ["M9", 320.705, 86.0], ["M9", 326.955, 72.0], ["M9", 326.955, 79.0], ["M9", 326.955, 86.0], ["M9", 64.455, 122.0], ["M9", 64.455, 129.0], ["M9", 64.455, 136.0], ["M9", 70.705, 122.0], ["M9", 70.705, 129.0], ["M9", 70.705, 136.0], ["M9", 76.955, 122.0], ["M9", 76.955, 129.0], ["M9", 76.955, 136.0], ["M9", 164.455, 122.0], ["M9", 164.455, 129.0], ["M9", 164.455, 136.0], ["M9", 170.705, 122.0], ["M9", 170.705, 129.0], ["M9", 170.705, 136.0], ["M9", 176.955, 122.0], ["M9", 176.955, 129.0], ["M9", 176.955, 136.0], ["M9", 264.455, 122.0], ["M9", 264.455, 129.0], ["M9", 264.455, 136.0], ["M9", 270.705, 122.0], ["M9", 270.705, 129.0], ["M9", 270.705, 136.0], ["M9", 276.955, 122.0], ["M9", 276.955, 129.0], ["M9", 276.955, 136.0], ["M9", 364.455, 122.0], ["M9", 364.455, 129.0], ["M9", 364.455, 136.0], ["M9", 370.705, 122.0], ["M9", 370.705, 129.0], ["M9", 370.705, 136.0], ["M9", 376.955, 122.0], ["M9", 376.955, 129.0], ["M9", 376.955, 136.0], ["M9", 14.455, 172.0], ["M9", 14.455, 179.0], ["M9", 14.455, 186.0], ["M9", 20.705, 172.0], ["M9", 20.705, 179.0], ["M9", 20.705, 186.0], ["M9", 26.955, 172.0], ["M9", 26.955, 179.0], ["M9", 26.955, 186.0], ["M9", 114.455, 172.0], ["M9", 114.455, 179.0], ["M9", 114.455, 186.0], ["M9", 120.705, 172.0], ["M9", 120.705, 179.0], ["M9", 120.705, 186.0], ["M9", 126.955, 172.0], ["M9", 126.955, 179.0], ["M9", 126.955, 186.0], ["M9", 214.455, 172.0], ["M9", 214.455, 179.0], ["M9", 214.455, 186.0], ["M9", 220.705, 172.0], ["M9", 220.705, 179.0], ["M9", 220.705, 186.0], ["M9", 226.955, 172.0], ["M9", 226.955, 179.0], ["M9", 226.955, 186.0], ["M9", 314.455, 172.0], ["M9", 314.455, 179.0], ["M9", 314.455, 186.0], ["M9", 320.705, 172.0], ["M9", 320.705, 179.0], ["M9", 320.705, 186.0], ["M9", 326.955, 172.0], ["M9", 326.955, 179.0], ["M9", 326.955, 186.0], ["M9", 64.455, 222.0], ["M9", 64.455, 229.0], ["M9", 64.455, 236.0], ["M9", 70.705, 222.0], ["M9", 70.705, 229.0], ["M9", 70.705, 236.0], ["M9", 76.955, 222.0], ["M9", 76.955, 229.0], ["M9", 76.955, 236.0], ["M9", 164.455, 222.0], ["M9", 164.455, 229.0], ["M9", 164.455, 236.0], ["M9", 170.705, 222.0], ["M9", 170.705, 229.0], ["M9", 170.705, 236.0], ["M9", 176.955, 222.0], ["M9", 176.955, 229.0], ["M9", 176.955, 236.0], ["M9", 264.455, 222.0], ["M9", 264.455, 229.0], ["M9", 264.455, 236.0], ["M9", 270.705, 222.0], ["M9", 270.705, 229.0], ["M9", 270.705, 236.0], ["M9", 276.955, 222.0], ["M9", 276.955, 229.0], ["M9", 276.955, 236.0], ["M9", 364.455, 222.0], ["M9", 364.455, 229.0], ["M9", 364.455, 236.0], ["M9", 370.705, 222.0], ["M9", 370.705, 229.0], ["M9", 370.705, 236.0], ["M9", 376.955, 222.0], ["M9", 376.955, 229.0], ["M9", 376.955, 236.0]]
 
-# Reserved operation bits (doc/interface.rst, Operation format) are read by nothing
+# Reserved operation bits (*Elko-ORF interface*, section Operation format) are read by nothing
 [[allow]]
 what = "unread_input"
 names = ["op_data[41]", "op_data[42]", "op_data[43]", "op_data[44]", "op_data[45]", "op_data[46]", "op_data[47]", "op_data[48]", "op_data[49]", "op_data[50]", "op_data[51]", "op_data[52]", "op_data[53]", "op_data[54]", "op_data[55]", "op_data[56]", "op_data[57]", "op_data[58]", "op_data[59]", "op_data[60]", "op_data[61]", "op_data[62]", "op_data[63]"]

@@ -20,7 +20,7 @@ name = "fakeram_256x64"
 model = ["tb/models/fakeram_256x64.v"]
 
 # The partition's pins face top flops across the strip: inputs arrive 250 ps into
-# the cycle and outputs must be there 300 ps before the edge (doc/plan.rst)
+# the cycle and outputs must be there 300 ps before the edge (*Elko-ORF plan*)
 [[timing.port]]
 name = ["*"]
 input_ns = [0.04, 0.25]
