@@ -1,4 +1,4 @@
-# Team tools, included by flow/flow.mk; versions and steps in tools/README.rst
+# Team tools, included by flow/flow.mk, with versions and steps in *Team tools*
 
 SYNTH_TOOL := gatesyn
 LAYOUT_TOOL := laypnr
