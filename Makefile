@@ -1,4 +1,4 @@
-# Elko-ORF: make ci runs what continuous integration checks; see README.md
+# Elko-ORF: make ci runs what continuous integration checks (*Elko-ORF*, section Using it)
 
 include flow/flow.mk
 include flow/backend.mk
@@ -20,7 +20,7 @@ FMA_VECTORS ?= 50000
 LAST_STAGE_orf_part := final
 LAST_STAGE_elko_orf := final
 
-ci: units formal bench function flow check-flow early check-floorplan equivalence netlist-sims
+ci: units formal bench bench-four-state function flow check-flow early check-floorplan equivalence netlist-sims
 
 # The project's own netlist simulations
 netlist-sims: scan-shift reset-x power-cycle
@@ -90,7 +90,7 @@ signoff:
 	$(MAKE) $(foreach l,$(LEVELS),$(l)-$(SIGNOFF_STAGE_$(l)))
 	$(MAKE) $(CHECK_STAGES) netlists flat-netlists
 	$(MAKE) $(foreach l,$(LEVELS),signoff-$(l))
-	$(MAKE) $(CHECK_STAGES) netlist-sims flat-timing flat-mixed check-vt
+	$(MAKE) $(CHECK_STAGES) bench netlist-sims flat-timing flat-mixed check-vt
 
 signoff-orf_part: orf_part-$(SIGNOFF_STAGE_orf_part)
 	nice $(SIGNOFF) run signoff/orf_part.toml $(SIGNOFF_FLAGS)

@@ -49,6 +49,7 @@ module orf_latency_bound (
     bit          pending;
     bit          no_room;
     bit          queue_taken;
+    bit          beside_leaving;
     bit          ready_seen;
     bit          full_when_ready;
     bit          bank_lost;
@@ -76,6 +77,7 @@ module orf_latency_bound (
   int violations = 0;
   int listed = 0;
   int worst_listed = 0;
+  int listed_order = 0;
   int skipped_pending = 0;
   int skipped_queue = 0;
   int skipped_full = 0;
@@ -146,6 +148,19 @@ module orf_latency_bound (
     return entry.pending || entry.queue_taken || entry.full_when_ready || entry.no_room;
   endfunction
 
+  // The two listed misses, each one edge over the bound. Case L2: a forced write-back
+  // took a read in the operation's first P3 cycle while every written entry lay in its
+  // banks. Case L6: an operation without bank reads arrived at the edge at which the one
+  // ahead left P3, and dispatch in order held it behind that one's bank data.
+  function automatic bit slot_freed_miss(record_t entry, int latency);
+    return !left_out(entry) && entry.start_lost && latency == BOUND + 1;
+  endfunction
+
+  function automatic bit in_order_miss(record_t entry, int latency);
+    return !left_out(entry) && !entry.start_lost && entry.beside_leaving &&
+           bank_reads(entry.op) == '0 && latency == BOUND + 1;
+  endfunction
+
   // A directed case of the bench: the operation must be judged by the bound, within the
   // bench's limit, started in the slot of a forcing dispatch where the case says so, and
   // counted as the listed miss exactly where the case expects it
@@ -153,10 +168,10 @@ module orf_latency_bound (
     string problem;
     bit listed_miss;
     expected_seen++;
-    listed_miss = !left_out(entry) && entry.start_lost && latency == BOUND + 1;
+    listed_miss = slot_freed_miss(entry, latency) || in_order_miss(entry, latency);
     problem = "";
     if (left_out(entry))
-      problem = "the bound left it out";
+      problem = $sformatf("the bound left it out (pending %0b, queue busy %0b, buffer full %0b, no room %0b)", entry.pending, entry.queue_taken, entry.full_when_ready, entry.no_room);
     else if (latency > tb_elko_orf.bound_expect_max)
       problem = $sformatf("more than %0d edges", tb_elko_orf.bound_expect_max);
     else if (tb_elko_orf.bound_expect_slot && !entry.forced_at_start)
@@ -271,13 +286,17 @@ module orf_latency_bound (
           skipped_full++;
         else if (entry.no_room)
           skipped_room++;
-        else if (entry.start_lost && latency == BOUND + 1) begin
-          // Listed miss (case L2): the forced write-back had no written entry outside the
-          // banks that the operation still read
+        else if (slot_freed_miss(entry, latency)) begin
           listed++;
           if (latency > worst_listed)
             worst_listed = latency;
-          $display("latency bound at %0t: listed miss, op %h at its inputs %0d edges after it entered the port register, every written buffer entry in its banks when it started P3",
+          $display("latency bound at %0t: listed miss latency_bound_slot_freed, op %h at its inputs %0d edges after it entered the port register, every written buffer entry in its banks when it started P3",
+                   $time, entry.op[40:0], latency);
+        end else if (in_order_miss(entry, latency)) begin
+          listed_order++;
+          if (latency > worst_listed)
+            worst_listed = latency;
+          $display("latency bound at %0t: listed miss latency_bound_in_order_wait, op %h at its inputs %0d edges after it entered the port register, without bank reads, behind the operation that left P3 as it arrived",
                    $time, entry.op[40:0], latency);
         end else begin
           checked++;
@@ -311,6 +330,7 @@ module orf_latency_bound (
       if (queue_push === 1'b1 && records.exists(next_arrival)) begin
         records[next_arrival].arrived = edge_count;
         records[next_arrival].queue_taken = (queue_count - 3'(queue_pop === 1'b1)) != 0;
+        records[next_arrival].beside_leaving = queue_count != 0 && queue_pop === 1'b1;
         next_arrival++;
       end
     end
@@ -333,8 +353,8 @@ module orf_latency_bound (
   end
 
   final begin
-    $display("latency bound: %0d operations checked, worst %0d edges, %0d over %0d; listed miss L2: %0d over %0d with every written buffer entry in their banks at their start in P3, worst %0d edges; not checked: %0d with a pending source or destination, %0d finding the queue busy, %0d finding the buffer full, %0d loads and stores finding too few load-store queue credits; %0d dispatch waits for load-store queue room, %0d issues without credits",
-             checked, worst, violations, BOUND, listed, BOUND, worst_listed, skipped_pending,
+    $display("latency bound: %0d operations checked, worst %0d edges, %0d over %0d; listed misses: latency_bound_slot_freed %0d, latency_bound_in_order_wait %0d, worst %0d edges; not checked: %0d with a pending source or destination, %0d finding the queue busy, %0d finding the buffer full, %0d loads and stores finding too few load-store queue credits; %0d dispatch waits for load-store queue room, %0d issues without credits",
+             checked, worst, violations, BOUND, listed, listed_order, worst_listed, skipped_pending,
              skipped_queue, skipped_full, skipped_room, room_waits, overdrawn);
     assert (violations == 0 && room_waits == 0 && overdrawn == 0 && expected_failed == 0
             && expected_seen == tb_elko_orf.bound_expect_count)

@@ -562,7 +562,7 @@ module tb_elko_orf;
                            bank_source(42, 1), 32'h0));
   endtask
 
-  // A chain of dependent FMAs in one warp must be accepted once every 7 cycles
+  // A chain of dependent FMAs in one warp must be accepted once every 6 cycles
   task automatic test_chain();
     int warp = 5;
     int intervals[$];
@@ -1593,12 +1593,12 @@ module tb_elko_orf;
     bound_expect_count++;
   endtask
 
-  // Review case L1. Four stores back to back, the first with its data in a bank, take all
-  // eight load-store queue credits. The fifth store, whose address and data are even
-  // uniform registers, then waits at T1 on its own account, and the FMA behind it waits
-  // in the skid buffer. Once in the port register, the FMA, which reads three sources from
-  // bank 0, must reach its inputs within 7 edges, and the burst's beats must still leave
-  // one an edge.
+  // Review case L1. Four stores back to back, the first with its data in a bank, take the
+  // six load-store queue credits faster than their beats return them. The fifth store,
+  // whose address and data are even uniform registers, can then wait at T1 on its own
+  // account, and the FMA behind it waits in the skid buffer. Once in the port register,
+  // the FMA, which reads three sources from bank 0, must reach its inputs within 7 edges,
+  // and the burst's beats must still leave one an edge.
   task automatic l1_case();
     int warp = 3;
     logic [95:0] burst[$];
@@ -1699,6 +1699,50 @@ module tb_elko_orf;
     end
   endtask
 
+  // Review case L6. Z reads three even uniform registers, so its own count is already 6
+  // edges, and a register-port read that has waited four cycles takes the SRAM for one of
+  // its reads. NOPs keep the SRAM busy ahead of it. Y, right ahead, reads two sources from
+  // bank 1 and leaves P3 at the edge at which Z is written into the queue. Z is complete
+  // after one P3 cycle but dispatches behind Y, 8 edges after its port register (the listed
+  // miss latency_bound_in_order_wait).
+  task automatic l6_case(int nops, int port_delay, bit listed, string what);
+    int warp = 0;
+    logic [95:0] w_op;
+    logic [95:0] y_op;
+    logic [95:0] z_op;
+    logic [31:0] unused;
+    int waited;
+
+    generator.send(make_op(OP_MOV, warp, 4, immediate_source(), 9'd0, 9'd0, 32'h3F80_0000));
+    generator.send(make_op(OP_MOV, warp, 8, immediate_source(), 9'd0, 9'd0, 32'h4000_0000));
+    generator.send(make_op(OP_MOV, warp, 1, immediate_source(), 9'd0, 9'd0, 32'h4040_0000));
+    generator.send(make_op(OP_MOV, warp, 5, immediate_source(), 9'd0, 9'd0, 32'h4080_0000));
+    generator.send(make_op(OP_MOV, warp, 12, immediate_source(), 9'd0, 9'd0, 32'h40A0_0000));
+    empty_buffer(warp);
+    wait_quiet();
+
+    w_op = make_op(OP_FMA, warp, 20, bank_source(4), bank_source(8), bank_source(12),
+                   32'h3F80_0000);
+    y_op = make_op(OP_FMA, warp, 21, uniform_source(6), bank_source(1), bank_source(5), 32'h0);
+    z_op = make_op(OP_FMA, warp, 22, uniform_source(0), uniform_source(2), uniform_source(4),
+                   32'h0);
+    expect_bound(z_op, 8, 0, listed, what);
+    fork
+      begin
+        for (int n = 0; n < nops; n++)
+          generator.send(make_op(OP_NOP, warp, 0, 9'd0, 9'd0, 9'd0, 32'(n)));
+        generator.send(w_op);
+        generator.send(y_op);
+        generator.send(z_op);
+      end
+      begin
+        clocks(port_delay);
+        cfg_access(0, 12'(32*5 + 10), 32'h0, unused, waited);
+      end
+    join
+    wait_quiet();
+  endtask
+
   task automatic test_latency();
     int worst = 0;
     logic [95:0] stream[$];
@@ -1788,6 +1832,12 @@ module tb_elko_orf;
     l2_case('{14, 18, 22, 26, 30, 34, 42, 46, 0, 4, 8, 30}, 1, 0, "L2 residual");
     l2_case('{14, 18, 22, 26, 30, 34, 42, 46, 0, 4, 8, 30}, 1, 1, "rule 3, first cycle");
     early_writeback_case();
+
+    // Of 40 offsets between the NOPs and the register-port read, 13 give Z 8 edges. Which
+    // ones also depends on the phase of cfg_clk, so the offset is fixed for this point of
+    // the run.
+    setup_uniforms(0, 0, 8);
+    l6_case(34, 24, 1, "L6");
     finish_test();
   endtask
 
