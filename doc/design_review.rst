@@ -68,7 +68,8 @@ Findings
      - A reset enters OFF, which is left only through RESTORE (rail good, partition
        reset, then clamps open). DRAIN is entered on the level of ``pwr_req``.
      - bench runs ``reset_clk`` and ``power``, and the power-cycle simulation on the
-       final netlists (``make power-cycle``, 10 of 10 at release 1.0)
+       final netlists (``make power-cycle``, 10 of 10 in release 1.1 on the layouts
+       of runs part-signoff-8 and top-signoff-5)
    * - R7
      - With synchronous resets, a fall of ``rst_n`` reached the ready registers only
        at the third edge, so three operations and three returns were accepted during
@@ -85,8 +86,8 @@ Findings
      - minor
      - Force unknowns only while the clamps are closed, from their closing until the
        partition reset ends in RESTORE.
-     - power-cycle simulation on the final netlists (``make power-cycle``, 10 of 10 at
-       release 1.0)
+     - power-cycle simulation on the final netlists (``make power-cycle``, 10 of 10 in
+       release 1.1 on the layouts of runs part-signoff-8 and top-signoff-5)
    * - R9
      - SRAM power was counted twice (Liberty figure plus stated figure), and the IR
        split gave the top too little. The top's grid alone was expected to drop 1.5
@@ -137,12 +138,13 @@ A second reading of the plan found five more cases.
        boundary budgets.
      - Fixed in the top's repair. Paths into a partition are repaired with 50 ps more
        hold uncertainty at its clock pin, and paths out of it with a 50 ps minimum
-       delay from its clock pin. ``make flat-mixed`` (*Elko-ORF flat timing*) times the
-       boundary of the routed levels at opposite corners: hold passes with the top at
-       SS and the partitions at FF (+9.5 ps, where it missed by 7.8 ps on 34 paths
-       from the partitions' load-store queue before the minimum delay) and in the
-       reverse case, and setup passes both ways. Signoff's ``slack`` check times each
-       level alone and cannot see this case.
+       delay from its clock pin. ``make flat-mixed``
+       (*Flat timing and the SLVT share*) times the boundary of the routed levels at
+       opposite corners: hold passes with the top at SS and the partitions at FF
+       (+9.5 ps, where it missed by 7.8 ps on 34 paths from the partitions' load-store
+       queue before the minimum delay) and in the reverse case, and setup passes both
+       ways. Signoff's ``slack`` check times each level alone and cannot see this
+       case.
    * - S2
      - With collectors dispatching out of order, a later load could overtake an
        earlier store to the same address on the load-store port.
@@ -356,4 +358,6 @@ starts P3 on its own.
        dispatch closes the reviewed case but gives up dispatch in order and leaves a
        case open by hand count. Under the interface's strict reading it is outside the
        bound.
-     - Open miss, listed in ``signoff/pending``. No bench run reaches it.
+     - Open miss, listed in ``signoff/pending`` as ``latency_bound_in_order_wait``.
+       The last case of run ``latency`` reaches it, and the bound check counts it as
+       that listed miss at 8 edges.

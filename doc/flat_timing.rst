@@ -33,17 +33,16 @@ on four threads.
 Port delays
 -----------
 
-The top's port delays count from the mean clock arrival at its registers, which the
-SDC asks of ``at_mean_arrival clk`` from the sign-off's installation. That helper takes
-the register nearest the mean of every register in the session. When the sign-off times
-the top alone these are the top's own registers, but in a flat session most of them
-belong to the partitions (26,356 of the 30,667 on ``clk``), and in a mixed session those
-sit at the other corner. The
-script therefore reads the constraints twice. After the first reading it measures the
-top's port registers (every top register on a path from an input or to an output) at
-the top's corner, and for the second one it puts the register nearest their mean in
-place of ``at_mean_arrival``, one for each clock. Each session prints what it used, for
-example:
+The top's port delays count from the mean clock arrival at its registers, which the SDC
+asks of ``at_mean_arrival clk``, the sign-off command's SDC procedure. That procedure
+takes the register nearest the mean of every register in the session. When the sign-off
+times the top alone these are the top's own registers, but in a flat session most of
+them belong to the partitions (26,356 of the 30,667 on ``clk``), and in a mixed session
+those sit at the other corner. The script therefore reads the constraints twice. After
+the first reading it measures the top's port registers (every top register on a path
+from an input or to an output) at the top's corner, and for the second one it puts the
+register nearest their mean in place of ``at_mean_arrival``, one for each clock. Each
+session prints what it used, for example:
 
 .. code-block:: text
 
@@ -55,7 +54,7 @@ for a clock that reaches none of the top's port registers. The sign-off averages
 4,311 of the top's registers on ``clk``, not only the 2,955 on port paths, but the two
 means lie within 0.6 ps of each other at both corners.
 
-With the session's own mean, the helper picked a partition register. In ``func`` at SS
+With the session's own mean, the procedure picked a partition register. In ``func`` at SS
 it was 2.6 ps early (410.3 ps against 412.9 ps), which is small, but with the top at FF
 and the partitions at SS it was 63.6 ps late (313.5 ps against 249.9 ps), which made the
 top's own output paths miss hold. The top's reference is now used in every session.
@@ -222,7 +221,9 @@ SLVT share
 ``scripts/check_vt.py`` counts the cells of each level's netlist by their flavour
 (``_SL``, ``_L`` and ``_R`` at the end of the name), leaving out taps, filler, decaps and
 macros, and fails where SLVT is above 25% of the cells. The whole design counts the top's
-own cells and four times the partition's.
+own cells and four times the partition's. The figures below are those of release 1.1
+(``make check-vt``) on the final databases of the current layouts, those of runs
+part-signoff-8 and top-signoff-5.
 
 .. list-table::
    :header-rows: 1
@@ -234,19 +235,19 @@ own cells and four times the partition's.
      - LVT, RVT
    * - ``orf_part.slvt.level``
      - final
-     - 43,938
-     - 10.0%
-     - 28.9%, 61.1%
+     - 48,344
+     - 14.3%
+     - 33.2%, 52.5%
    * - ``elko_orf.slvt.level``
      - final
-     - 25,314
-     - 2.2%
-     - 23.3%, 74.5%
+     - 26,579
+     - 11.3%
+     - 20.8%, 67.9%
    * - ``elko_orf.slvt.whole``
      - both
-     - 201,066
-     - 9.0%
-     - 28.2%, 62.8%
+     - 219,955
+     - 14.0%
+     - 31.7%, 54.3%
 
 Seen to fail
 ------------

@@ -1,7 +1,8 @@
 Layout flow
 ===========
 
-Each hardened level is built by a small Tcl library that make drives, from RTL to a placed
+Each hardened level is built by a small Tcl library that make drives, from RTL through
+detailed routing to the final database and its GDS, with an ECO stage on the routed
 database. Synthesis writes a netlist, and then each layout stage reads the database of the
 stage before, does one job with plain OpenROAD commands and writes its own database and a
 DEF under ``build/BLOCK/``. The tools that run the steps are named only in ``tools/``.
@@ -324,16 +325,17 @@ takes every scan flop on ``clk`` and chain 17 every one on ``cfg_clk``. Each is 
 like a partition stripe. The reset synchronizers stay plain (``scan_skip``), and no chain
 ends on a synchronizer's first stage. Chains 0 to 15 run through the partitions, whose
 ``scan_in`` pins the RTL already connects, and leave through the clamps. Chain 16 holds
-4,298 flops, which is over the 4,000 that the partitions keep to, so its limit is set to
-4,500.
+4,307 flops in the layout of run top-signoff-5, which is over the 4,000 that the
+partitions keep to, so its limit is set to 4,500.
 
 Constraints
 -----------
 
 ``constraints/`` holds one file for each clock group and interface of each level, and one
-file for each mode that sources them in the order that the sign-off's port helper needs
-(clocks, case analysis, loads, delays). ``constraints/ocv.sdc`` gives both levels 5% early
-and late derates on cells and nets and 10% on the SRAMs, which have a typical view only.
+file for each mode that sources them in the order that the sign-off command's SDC
+procedure for port delays needs (clocks, case analysis, loads, delays).
+``constraints/ocv.sdc`` gives both levels 5% early and late derates on cells and nets
+and 10% on the SRAMs, which have a typical view only.
 
 The partition's input and output delays (250 and 300 ps from the mean clock edge) stand
 for the top's side of each boundary path. They are derived, and compared with the routed
@@ -392,8 +394,8 @@ To see it fail, move one cell into the corner in a copy of the DEF (its ``PLACED
 First placed run
 ----------------
 
-On the partition at SS, with scan flops, OCV, 27 ps of uncertainty and ideal clocks
-(estimated wires, no clock tree yet):
+Run part-place-1 timed the partition at SS, with scan flops, OCV, 27 ps of uncertainty
+and ideal clocks (estimated wires, no clock tree yet):
 
 .. list-table::
    :header-rows: 1
@@ -424,8 +426,8 @@ tree stage on.
 First placed run of the top
 ---------------------------
 
-On the top at SS, with the partitions timed by their placed views, scan flops, OCV, 27 ps
-of uncertainty and ideal clocks:
+Run top-place-1 timed the top at SS, with the partitions timed by their placed views,
+scan flops, OCV, 27 ps of uncertainty and ideal clocks:
 
 .. list-table::
    :header-rows: 1

@@ -185,13 +185,13 @@ Its sign is otherwise that of the product, or that of C when ``C - P`` was kept.
 Timing
 ------
 
-The split puts about the same depth into every register stage. We synthesized the
-lane alone at the slow corner (SS, 0.63 V, 100 C) with RVT and LVT cells only,
-against the 909 ps clock with 127 ps of uncertainty (the 27 ps of the requirements
-plus 100 ps of margin), inputs 60 ps after the edge and 150 ps left after F4 for the
-partition's own logic. The estimate of the layout then meets the clock with 5 ps to
-spare at 4,956 cells, 499 of them registers. The worst path of each stage by that
-estimate is listed below.
+The split puts about the same depth into every register stage. We synthesized the lane
+alone at commit 7e48bcd, whose lane RTL is the current one, at the slow corner
+(SS, 0.63 V, 100 C) with RVT and LVT cells only, against the 909 ps clock with 127 ps of
+uncertainty (the 27 ps of the requirements plus 100 ps of margin), inputs 60 ps after
+the edge and 150 ps left after F4 for the partition's own logic. The estimate of the
+layout then meets the clock with 5 ps to spare at 4,956 cells, 499 of them registers.
+The worst path of each stage by that estimate is listed below.
 
 .. list-table::
    :header-rows: 1

@@ -113,7 +113,9 @@ would be counted into every arc of the model. The models hold timing and pin
 capacitance, and no power.
 
 The insertion delay that the routed models give at the clock pins
-(``max_clock_tree_path``, over the models' range of input slew):
+(``max_clock_tree_path``, over the models' range of input slew), as ``make handoff``
+wrote them in release 1.1 from the final databases of runs part-signoff-8 and
+top-signoff-5:
 
 .. list-table::
    :header-rows: 1
@@ -125,19 +127,19 @@ The insertion delay that the routed models give at the clock pins
      - FF (ps)
    * - ``orf_part``
      - ``clk``
-     - 206 to 264
-     - 160 to 212
-     - 135 to 180
+     - 201 to 260
+     - 158 to 210
+     - 134 to 179
    * - ``elko_orf``
      - ``clk``
-     - 398 to 467
-     - 309 to 366
-     - 259 to 309
+     - 405 to 481
+     - 317 to 380
+     - 267 to 323
    * - ``elko_orf``
      - ``cfg_clk``
-     - 50 to 106
-     - 38 to 86
-     - 32 to 72
+     - 56 to 112
+     - 44 to 91
+     - 36 to 76
 
 The SRAMs have a typical view only, which serves every corner. No port path of either
 level passes through an SRAM, since every port is registered on the level's side, so the
@@ -152,34 +154,35 @@ Constraints as numbers
 ----------------------
 
 The project's SDC counts every port budget from its clock's arrival at a reference
-register, the register nearest the mean arrival of the level's registers, by a helper of
-the sign-off command that an integration team does not have. For each mode and corner
-the hand-off therefore writes the constraints again from the routed level, with its
-clocks propagated through the tree and its wires extracted. The mode's SDC is first read
-as if there were no tree, so every budget counts from the clock's edge. The reference
-register's arrival is then measured and added: its late arrival to an input's ``-max``
-delay and its early arrival to the ``-min`` one, and for an output, whose budget is what
-the outside register needs before its edge, the early arrival is taken off ``-max`` and
-the late one off ``-min``. ``write_sdc`` writes the result, and a comment at the head of
-the file gives each clock's reference register, its late and early arrival and the mean of
-all its registers, and every budget with the number that it became.
+register, the register nearest the mean arrival of the level's registers, by an SDC
+procedure of the sign-off command that an integration team does not have. For each mode
+and corner the hand-off therefore writes the constraints again from the routed level,
+with its clocks propagated through the tree and its wires extracted. The mode's SDC is
+first read as if there were no tree, so every budget counts from the clock's edge. The
+reference register's arrival is then measured and added: its late arrival to an input's
+``-max`` delay and its early arrival to the ``-min`` one, and for an output, whose
+budget is what the outside register needs before its edge, the early arrival is taken
+off ``-max`` and the late one off ``-min``. ``write_sdc`` writes the result, and a
+comment at the head of the file gives each clock's reference register, its late and
+early arrival and the mean of all its registers, and every budget with the number that
+it became.
 
-For example, at SS in ``func`` the top's ``clk`` reaches its reference register 439.9 ps
-(late) or 384.8 ps (early) after the ``clk`` pin, so the 410 ps input budget of
-``op_data`` is written as 849.9 ps and the 455 ps output budget of ``lsu_data`` as
-70.2 ps.
+For example, at SS in ``func`` on the layout of run top-signoff-5 (release 1.1), the
+top's ``clk`` reaches its reference register 424.2 ps (late) or 370.2 ps (early) after
+the ``clk`` pin, so the 410 ps input budget of ``op_data`` is written as 834.2 ps and
+the 455 ps output budget of ``lsu_data`` as 84.8 ps.
 
 The bounds between the asynchronous inputs and the outputs need one more line. The path
 from ``rst_n`` to ``op_ready``, ``lr_ready`` and ``lsu_valid`` is bounded by a
 ``set_max_delay -ignore_clock_latency`` of 909 ps, which takes an output delay as it
 stands. With the arrival taken off the output delay, that path gets a bound of its own,
-909 ps less the same arrival (524.2 ps at SS), so that it keeps 454 ps as before, and
+909 ps less the same arrival (538.8 ps at SS), so that it keeps 454 ps as before, and
 likewise ``cfg_rst_n`` to ``cfg_ack``. The file's head lists these bounds too.
 
 Each session then reads the project's SDC again with the tree built, as the sign-off
 reads it, and times every port both ways. An input's worst path and an output's worst
 path from each launching clock must not be looser in the written file, and the session
-fails otherwise. On the layouts of release 1.0 (runs part-signoff-6 and top-signoff-4):
+fails otherwise. In release 1.1, on the layouts of runs part-signoff-8 and top-signoff-5:
 
 .. list-table::
    :header-rows: 1
@@ -193,12 +196,12 @@ fails otherwise. On the layouts of release 1.0 (runs part-signoff-6 and top-sign
      - ``func``, ``shift``
      - 898, 896
      - the same
-     - 31.3, 14.7, 11.9 ps
+     - 20.3, 16.1, 19.1 ps
    * - ``elko_orf``
      - ``func``, ``shift``, ``lanes_off``
      - 2,454, 2,490, 2,454
      - the same
-     - 51.9, 37.8, 30.5 ps
+     - 53.3, 38.7, 32.2 ps
 
 Inputs time exactly as with the project's constraints. Outputs come out worse, because
 with a reference pin the timer credits the clock path that the launching register shares

@@ -118,11 +118,13 @@ Every budget counts from the arrival of its clock at the top level's registers, 
 the clock pin, and the partitions' registers are balanced to those. The project's
 constraints take the register whose arrival lies nearest the mean of the top level's
 registers as the reference, and count an input's setup budget from its late arrival and
-its hold budget from its early one (for an output the other way round). At SS the ``clk``
-edge reaches the top level's registers 412 ps after the ``clk`` pin on average, so
-``op_data`` must reach its pin by 410 ps after the reference's late arrival, 850 ps after
-the edge at the pin. The chip's own registers on these ports should therefore be clocked as
-late as the block's, which the timing model's insertion delay at the ``clk`` pin gives.
+its hold budget from its early one (for an output the other way round). On the layout
+of run top-signoff-5 at SS, the ``clk`` edge reaches the top level's registers 397 ps
+after the ``clk`` pin on average, so ``op_data`` must reach its pin by 410 ps after the
+reference's late arrival, 834 ps after the edge at the pin. The chip's own registers on
+these ports should therefore be clocked as late as the block's, which the timing model's
+insertion delay at the ``clk`` pin gives. The table gives the arrivals that ``make
+handoff`` measured in release 1.1 on the final database of run top-signoff-5.
 
 .. list-table::
    :header-rows: 1
@@ -134,39 +136,40 @@ late as the block's, which the timing model's insertion delay at the ``clk`` pin
      - mean of the registers (ps)
    * - ``clk``
      - SS
-     - 439.9
-     - 384.8
-     - 412.4
+     - 424.2
+     - 370.2
+     - 397.2
    * - ``clk``
      - TT
-     - 328.3
-     - 288.1
-     - 308.2
+     - 323.0
+     - 283.2
+     - 303.1
    * - ``clk``
      - FF
-     - 265.7
-     - 233.4
-     - 249.6
+     - 266.6
+     - 233.5
+     - 250.0
    * - ``cfg_clk``
      - SS
-     - 66.8
-     - 56.2
-     - 61.5
+     - 79.4
+     - 67.4
+     - 73.4
    * - ``cfg_clk``
      - TT
-     - 48.8
-     - 41.3
-     - 45.0
+     - 57.9
+     - 49.3
+     - 53.6
    * - ``cfg_clk``
      - FF
-     - 39.1
-     - 33.3
-     - 36.2
+     - 46.2
+     - 39.5
+     - 42.8
 
 The hand-off holds these constraints in two forms. The project's own SDC needs the
-sign-off command's helper to find the reference. The files ``<mode>_<corner>.sdc`` were
-written by the timer from the routed block with the arrivals above already in every
-delay, so they need nothing else and can be read by any SDC reader.
+sign-off command's SDC procedure to find the reference. The files
+``<mode>_<corner>.sdc`` were written by the timer from the routed block with the
+arrivals above already in every delay, so they need nothing else and can be read by any
+SDC reader.
 
 Keep-out and reserved squares
 -----------------------------
@@ -468,7 +471,9 @@ Test
 ----
 
 The block has 18 scan chains. Every scan flip-flop has a QN output only, so each stage of
-a chain inverts, and a chain of odd length returns its input inverted.
+a chain inverts, and a chain of odd length returns its input inverted. The lengths are
+those of the current layouts (runs part-signoff-8 and top-signoff-5), as the scan-shift
+run of release 1.1 measured them.
 
 .. list-table::
    :header-rows: 1
@@ -481,17 +486,17 @@ a chain inverts, and a chain of odd length returns its input inverted.
    * - 4p, 4p + 1, 4p + 2
      - partition p
      - ``clk``, through the partition's clock gate
-     - 1,645 each
+     - 1,715 each
      - inverted
    * - 4p + 3
      - partition p
      - ``clk``, through the partition's clock gate
-     - 1,646
+     - 1,716
      - not inverted
    * - 16
      - top
      - ``clk``
-     - 4,303
+     - 4,307
      - inverted
    * - 17
      - top
@@ -502,7 +507,7 @@ a chain inverts, and a chain of odd length returns its input inverted.
 Chain i runs from ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 15 leave each partition
 through its clamps, and every ``scan_out`` passes an AND gate with ``scan_mode``, so it
 is 0 outside test. The reset synchronizers stay off the chains. The longest chain, 16,
-sets a scan load at 4,303 shift cycles, 43 us at 100 MHz.
+sets a scan load at 4,307 shift cycles, 43 us at 100 MHz.
 
 .. list-table::
    :header-rows: 1

@@ -355,6 +355,10 @@ Where requests meet
      - the older entry is dropped when the return is written, and is never written back
    * - a register-port write and a read of the same uniform register
      - see the register port; the order is the one in which they take the SRAM
+   * - a register-port write to ``ISSUED`` and an operation issued in the ``clk``
+       cycle in which the write takes effect
+     - ``ISSUED`` holds the written value afterwards, and that operation is not
+       counted. Operations issued after that cycle count up from the written value
    * - two load returns for different registers in one bank
      - written one per cycle in arrival order
    * - a load and an earlier store to the same address

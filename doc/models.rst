@@ -240,7 +240,8 @@ Both models are compiled with ``-O2 -mcx16`` and run with four threads, unpacked
 states and stuttering deadlock detection. Each run compiles a copy under ``model/`` in
 the build folder, with its settings made in the copy. ``make model`` fails on an error,
 a deadlock, a run past 300 s (``MODEL_TIMEOUT``), a log without ``No error found``, or a
-setting that matches no constant of the model.
+setting that matches no constant of the model. The figures below are those of ``make
+model`` at commit fb22868, whose models are the current ones.
 
 .. list-table::
    :header-rows: 1

@@ -57,9 +57,11 @@ The simulation copy of each netlist differs from the layout's in two ways:
 Results
 -------
 
-Run on the final databases of both levels, the layouts that signed off in runs
-part-signoff-4 and top-signoff-2 (commit 69c7161). The same three runs passed on the
-placed databases before the back end, with the same chains.
+The counts below are those of release 1.1, on the final databases of the current
+layouts (runs part-signoff-8 and top-signoff-5). The times are those of the first run on
+final databases, the layouts of runs part-signoff-4 and top-signoff-2 (commit 69c7161),
+which gave the same counts. The same three runs had also passed on the placed databases
+before the back end.
 
 .. list-table::
    :header-rows: 1
@@ -77,7 +79,7 @@ placed databases before the back end, with the same chains.
      - 10 passed, 0 failed
      - 4 s
 
-The measured chains agree with the database and with the flow's log:
+The chains measured in release 1.1 agree with the database and with the flow's log:
 
 .. list-table::
    :header-rows: 1
@@ -86,13 +88,13 @@ The measured chains agree with the database and with the flow's log:
      - flops
      - output
    * - 4p, 4p+1, 4p+2 (partition chains 0 to 2)
-     - 1,645
+     - 1,715
      - inverted
    * - 4p+3 (partition chain 3)
-     - 1,646
+     - 1,716
      - not inverted
    * - 16 (``clk`` flops of the top)
-     - 4,303
+     - 4,307
      - inverted
    * - 17 (``cfg_clk`` flops)
      - 81
@@ -261,7 +263,7 @@ and corner pair in about 15 s, where the whole targets took 73 s and 98 s.
    * - elko_orf, ``top_clamp_open``
      - ``make power-cycle``
      - the clamp enable of ``u_part1`` driven by a tie-high cell
-     - none, the run hangs (see below)
+     - ``FAIL clamps closed before pwr_ack rose`` (see below)
    * - elko_orf, ``top_hold_buffers_removed``
      - ``make flat-mixed``, func with the top at FF and the partitions at SS
      - the top's 945 hold buffers in front of the partition pins bypassed in the

@@ -87,19 +87,22 @@ Pipeline
      - FP32 fused multiply-add, F4's register being the buffer entry
 
 Counting edges from the one at which ``op_ready`` and ``op_valid`` accept an operation
-(edge 0), the issue register is loaded at edge 1, the queue at edge 2 and the FMA
-inputs at edge 5. The result is in the buffer at edge 9. A dependent operation can be
-loaded into the issue register at edge 8, reaches P3 right after edge 9 and finds the
-result there. A chain of dependent FMAs in one warp therefore runs at one every seven
-cycles, and seven or more warps in turn keep the lanes busy. Own conflicts (three
-sources in one bank, or two or three uniform sources in one uniform SRAM) add up to
-two cycles, which gives the bound of 7 edges to the FMA inputs. The exact conditions of
-that bound are stated in *Elko-ORF interface*, section Latency.
+(edge 0), the issue register is loaded at edge 1, the queue at edge 2 and the FMA inputs
+at edge 5. The result is in the buffer at edge 9. A dependent operation can be loaded
+into the issue register at edge 8, reaches P3 right after edge 9 and finds the result
+there. An operation whose sources are all values or buffer hits skips P4 and reaches its
+FMA inputs at edge 4, so a chain of dependent FMAs in one warp, each taking its
+predecessor from the buffer, runs at one every six cycles, and six or more warps in turn
+keep the lanes busy. Own conflicts (three sources in one bank, or two or three uniform
+sources in one uniform SRAM) add up to two cycles, which gives the bound of 7 edges to
+the FMA inputs. The exact conditions of that bound are stated in *Elko-ORF interface*,
+section Latency.
 
 The sustained workload must reach 0.9 instructions per cycle. Every result that is not
 killed by a last read costs a bank write and every buffer miss a bank read, so the rate
-depends on the operation mix. The mix is given in *Elko-ORF workload*, and the
-cycle-level performance model described in *Elko-ORF models* shows the target on it.
+depends on the operation mix. The mix is given in *Sustained workload*, and the
+cycle-level performance model described in *Protocol and performance models* shows the
+target on it.
 
 Stage budgets
 ~~~~~~~~~~~~~
@@ -158,7 +161,7 @@ starts at an SRAM has 909 - 27 - 240 - 25 = 617 ps.
    * - F1 to F4
      - one FMA stage
      - 822
-     - the split of the FMA is given in *Elko-ORF FMA*
+     - the split of the FMA is given in *FMA lane*
    * - top
      - ``lr_data`` pin to input register (input delay 365 ps)
      - 492
@@ -735,8 +738,10 @@ from a bump to a partition cell is the top's drop to the partition's M6 pins plu
 partition's own, so the 3% is shared between the levels. We give the top 2.25% and the
 partition 0.75%, because the top's M8 and M9 carry each bump's current sideways for up
 to 25 um while the partition's own grid is dense and short. Static drop scales with
-current, and peak power is the power of the sustained workload, which keeps every bank
-busy. At the workload's own power the limits are therefore
+current, and peak power is the sustained workload with every bank busy. We take the
+logic at the workload's activity and every SRAM at no less than its stated power, which
+is its power when accessed in every cycle (below), although the workload reads each bank
+about one cycle in three. At that power the limits are therefore
 
    2.25% / 1.25 = 1.8% for the top and 0.75% / 1.25 = 0.6% for the partition,
 
@@ -784,8 +789,9 @@ Every functional flip-flop is a scan flip-flop with a synchronous reset, and clo
 take ``scan_en`` on their test pin. Each partition has four chains, one for each stripe
 of flip-flops of equal count across its width, and the top has one chain on ``clk`` and
 one on ``cfg_clk``, 18 in all. The six flip-flops of the three reset synchronizers stay
-off the chains. The lengths below are those of the build of commit d1adf84, as the scan
-stitching and the floorplan check report them.
+off the chains. The lengths below are those of the current layouts (runs part-signoff-8
+and top-signoff-5), as the scan stitching and the floorplan check report them and as the
+scan-shift run of release 1.1 measured them.
 
 .. list-table::
    :header-rows: 1
@@ -795,15 +801,15 @@ stitching and the floorplan check report them.
      - flip-flops
    * - 0 to 15, four in each partition
      - ``orf_part``
-     - 1,645, 1,645, 1,645 and 1,646 (6,581 a partition)
+     - 1,715, 1,715, 1,715 and 1,716 (6,861 a partition)
    * - 16, on ``clk``
      - ``elko_orf``
-     - 4,303
+     - 4,307
    * - 17, on ``cfg_clk``
      - ``elko_orf``
      - 81
 
-The longest chain is the top's ``clk`` chain, so one scan load takes 4,303 shift cycles,
+The longest chain is the top's ``clk`` chain, so one scan load takes 4,307 shift cycles,
 43 us at 100 MHz. The partition chains stay far below the 4,000 flip-flops that we allow a
-chain. The top's ``clk`` chain takes every ``clk`` flip-flop of the top and is 303 over
+chain. The top's ``clk`` chain takes every ``clk`` flip-flop of the top and is 307 over
 that figure, and its own bound in the floorplan check is 4,500.

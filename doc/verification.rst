@@ -6,7 +6,7 @@ the top on their own. The top-level testbench checks the whole block against a
 reference model through its ports only. The sign-off command then runs that testbench
 on RTL and netlists, measures coverage and injects mutants. Two models, a Murphi model
 of the buffer and bank protocol and a cycle-level performance model, were run before
-the RTL was trusted (*Elko-ORF models*).
+the RTL was trusted (*Protocol and performance models*).
 
 Unit tests
 ----------
@@ -116,11 +116,11 @@ outputs fall with the reset pin, that a beat is held until it is taken, that
        addresses, one, two and three sources in one bank, and streams without hazards
        (even uniform sources in A, B or C) accepted one operation a cycle; prints the
        worst latency of the other operations as ``FIGURE worst_latency``; then the
-       cases S5, L1 and L2 below, and a load of a register that was written back early,
-       which must read its bank
-     - R4, S5, L1, L2
+       cases S5, L1, L2 and L6 below, and a load of a register that was written back
+       early, which must read its bank
+     - R4, S5, L1, L2, L6
    * - ``workload``
-     - the stream of *Elko-ORF workload*, 1,000 operations of warm-up and 9,000
+     - the stream of *Sustained workload*, 1,000 operations of warm-up and 9,000
        measured; prints ``FIGURE ipc`` (0.954), fails below 0.9, and gives the activity
        for the power analysis
      - R1, R11
@@ -158,8 +158,8 @@ an entry in bank 2, outside the FMA's bank, so the case no longer meets rule 3's
 The wait is still reached by the L2 remainder below and by run ``banks``, and a scratch
 copy of the RTL without the wait fails both.
 
-Review cases L1 and L2
-----------------------
+Review cases L1, L2 and L6
+--------------------------
 
 The L1 case sends four stores back to back, the first with its data in bank 0, then a
 store whose address and data are even uniform registers, and then an FMA with three
@@ -185,6 +185,20 @@ that the FMA starts P3 in a slot of its own in d12's dispatch cycle. d12 must th
 under rule 3 from the FMA's first cycle, and the FMA must take 7 edges, measured at the
 port. It catches the two mutants that sign-off's draw left alive in the partition's
 ``p3_alone`` (run part-signoff-8), which give it 8.
+
+The L6 case ends the run. After five MOVs and the buffer emptied, NOPs keep the even
+uniform SRAM busy while a register-port read of a uniform register waits for it. W, an
+FMA with three sources in bank 0, then Y, an FMA with one uniform and two bank 1
+sources, and Z, an FMA whose three sources are even uniform registers, follow. Z's own
+count is 6 edges from its uniform reads, and the register-port read, which has waited
+four cycles by then, takes the SRAM for one of them, which makes 7. Z is written into the queue at the
+edge at which Y leaves P3, and it dispatches after Y, 8 edges after its port register.
+The case requires the bound check to count it as the listed miss
+``latency_bound_in_order_wait``. In a sweep of 40 offsets between the NOPs and the
+register-port read, made while this case was written, 13 gave Z 8 edges and every one of
+them was counted so, with no other operation over the bound. Which offsets do so also
+depends on the phase of ``cfg_clk``, so the case fixes the offset for its point in the
+run.
 
 The bench itself sees only the ports, so it names the case's operation, its limit and
 how it must be judged (``expect_bound``), and the bound check judges it when it
@@ -239,7 +253,7 @@ flight.
 The check reads the second condition more loosely than the interface does: an
 operation that arrives at the edge at which the one ahead leaves P3 is still checked.
 The looser reading holds more operations to the bound, and it is the reading under
-which the remainder of review case L2 occurs.
+which the remainder of review case L2 and case L6 occur.
 
 The check also fails a run on two events that the credits must prevent: a load or store
 that leaves T1 without credits for its beats, and a load or store that waits in P5 for
@@ -253,12 +267,31 @@ whose credit return missed the cycles in which partition 1's queue is popped as 
 gave a mismatch 1,261 ns into run ``directed``. The comparison is not part of the
 bench, because the check keeps its own count to stay independent of the sequencer.
 
-An operation over the bound fails the run, with one exception. When it lost a bank read
-in its first P3 cycle, while it was not alone there (``u_part0.p3_alone`` at 0), to a
-forced write-back, and every written buffer entry lay in the banks that it still
-reads, it is the remainder of review case L2. It is counted apart as the listed miss
-when it took exactly 8 edges, and printed with ``listed miss``. At 9 or more it fails as
-well.
+An operation over the bound fails the run, with two exceptions, which are the listed
+misses of ``signoff/pending``. Each is counted apart when it took exactly 8 edges, and
+printed with ``listed miss`` and its key. At 9 or more it fails as well.
+
+.. list-table::
+   :header-rows: 1
+
+   * - key
+     - review case
+     - the operation
+   * - ``latency_bound_slot_freed``
+     - remainder of L2
+     - lost a bank read in its first P3 cycle, while it was not alone there
+       (``u_part0.p3_alone`` at 0), to a forced write-back, and every written buffer
+       entry lay in the banks that it still reads
+   * - ``latency_bound_in_order_wait``
+     - L6
+     - has no bank reads (every source a value or uniform), was written into the queue
+       at the edge at which the operation ahead left P3, and lost no read to a forced
+       write-back
+
+After its runs, ``tests/bench/run`` fails when a run prints a listed miss whose key does
+not stand in ``signoff/pending``, and, when every run was made, when a key of the bound
+check stands there that no run printed. Both were seen to fail, with the L6 row taken
+out of the pending list and with a made-up row added.
 
 Each run prints one line, ``latency bound: N operations checked, worst W edges``, with
 the listed misses and their worst latency, the number left out by each condition, the
@@ -268,8 +301,8 @@ write-back took a bank that it was reading. The sign-off command runs the testbe
 without this module, because its bench may not reach inside the design and also runs
 on netlists, where these names are gone.
 
-On the RTL of commit d9cf4dd every run passes, with no dispatch wait for room and no
-issue without credits:
+With the bench of this change, on the RTL of commit d9cf4dd, every run passes, with no
+dispatch wait for room and no issue without credits:
 
 .. list-table::
    :header-rows: 1
@@ -330,10 +363,10 @@ issue without credits:
      - 0
      - 42, 34, 0, 504
    * - ``latency``
-     - 802
+     - 839
      - 7
-     - 1 at 8 edges
-     - 101, 63, 12, 115
+     - 2 at 8 edges, one of each key
+     - 102, 64, 16, 123
    * - ``workload``
      - 318
      - 6
@@ -344,7 +377,7 @@ On the RTL before the credits and the candidate change (ff97d67), run ``latency`
 fails: the L1 and L2 cases reach 8 edges, and the check reports 7 operations over the
 bound, 119 dispatch waits for room and 11 issues without credits (that RTL has no
 credits, so the check's count is only nominal there). The random traffic of
-the other runs never reaches the remainder of L2; only the directed stream does.
+the other runs reaches neither listed miss; only the directed streams do.
 
 Sign-off checks
 ---------------
@@ -353,7 +386,9 @@ Sign-off checks
 where it stands, as the four instances of the top, and its mutants are drawn from the
 partition's RTL. CI runs the lock, design, bench and mutants checks at both levels on
 every change. The partition's mutants are all caught (30 of 30 and 20 of 20). At the top,
-all 30 mutants and 19 of the 20 control mutants are caught, which meets the bars.
+all 30 mutants and 18 of the 20 control mutants are caught (runs top-signoff-5 and
+release-1.1), which meets the bars, and the two survivors are proved unable to reach a
+port (section Proofs for the two survivors).
 
 The sign-off's bench allows twelve runs, so ``scan`` takes the place of the second
 random seed and keeps its traffic. The partition's configuration keeps ``random`` with

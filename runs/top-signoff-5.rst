@@ -32,9 +32,9 @@ floor.
 
 The control survivor in the collector is new. Before the credits a load or store that
 waited for room held its collector slot, and the draw caught the mutant through that
-wait. *Verification*, section Sign-off checks, argues that it cannot reach the ports
-now; it survives all 12 bench runs and 10 more seeds of random traffic, and it was not
-proved.
+wait. *Elko-ORF verification*, section Sign-off checks, argues that it cannot reach the
+ports now; it survives all 12 bench runs and 10 more seeds of random traffic, and it was
+not proved.
 
 .. list-table::
    :header-rows: 1

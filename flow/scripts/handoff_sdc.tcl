@@ -7,9 +7,9 @@ read_views $corner
 read_db $::env(DATABASE)
 
 # Mode constraints, kept as they are set
-# Read before clock_tree_built is set, the helper gives no reference pin, so every port
-# budget counts from its clock's edge. Port delays and path delays are also kept here, to
-# be set again once the tree's arrivals are known.
+# Read before clock_tree_built is set, the sign-off's SDC procedure gives no reference
+# pin, so every port budget counts from its clock's edge. Port delays and path delays are
+# also kept here, to be set again once the tree's arrivals are known.
 set recorded {}
 set kept {set_input_delay set_output_delay set_max_delay set_min_delay}
 foreach command $kept {
@@ -67,9 +67,10 @@ proc is_port {object} {
 # The project's constraints count each port budget from its clock's arrival at the
 # register nearest the mean arrival of the level's registers, taken as a reference pin:
 # the late arrival for setup and the early one for hold. Those arrivals are put into the
-# numbers here, so the file needs neither the helper nor a reference pin. An output's
-# budget is what the outside register needs before its edge, so the arrival that its
-# check compares with is taken off: the early one for setup, the late one for hold.
+# numbers here, so the file needs neither the sign-off's SDC procedure nor a reference
+# pin. An output's budget is what the outside register needs before its edge, so the
+# arrival that its check compares with is taken off: the early one for setup, the late
+# one for hold.
 set reference [dict create]
 set budgets [dict create]
 set output_reference [dict create]
