@@ -81,9 +81,9 @@ stage = "layout"
 reason = "the layout flow swaps every flop for its scan twin and stitches the top's chains by location after synthesis"
 
 [power]
-# Each partition counts at its own sign-off's workload power (part-signoff-1), since
+# Each partition counts at its own sign-off's workload power (part-signoff-8), since
 # its timing model carries none.
-macro_mw = { orf_part = 44.9 }
+macro_mw = { orf_part = 45.8 }
 # Bumps at a 50 um pitch, x = 20 + 50i and y = 29 + 50j um: VDD and VSS over the strip
 # (j = 0), VDD_GPU and VSS over the partitions. Each bump feeds every M9 strap of its net
 # that lies wholly under its 16 um pad, at three points along the strap. The lines are
@@ -174,8 +174,8 @@ command = "make power-cycle -o build/netlist/orf_part_sim.v -o build/netlist/elk
 says = "unknown output (scan_out[5])"
 needs = ["build/netlist/orf_part_sim.v", "build/netlist/elko_orf_sim.v"]
 
-# The power-cycle testbench waits for the clamps' first opening without a bound, so a
-# clamp held open keeps it running until the 60 s limit ends it.
+# The power-cycle testbench bounds each wait at 400 cycles, so a clamp held open ends in
+# its checks. The 60 s limit only guards against a hang.
 [[fault]]
 name = "top_clamp_open"
 build = "python3 tests/faults/netlist_fault.py build/netlist/elko_orf_sim.v tie-driver 'g_part[1].u_clamp.open' 1"
