@@ -361,3 +361,49 @@ starts P3 on its own.
      - Open miss, listed in ``signoff/pending`` as ``latency_bound_in_order_wait``.
        The last case of run ``latency`` reaches it, and the bound check counts it as
        that listed miss at 8 edges.
+
+Review of the six-beat queues
+-----------------------------
+
+The queues of six beats with the credit back at the edge that takes its beat (commit
+d9cf4dd) were reviewed against the requirements and the changed specification. A
+scratch checker was bound into the top, which required at every edge with the clamps
+open that the sequencer's credits, each partition's queue count and the beats issued but
+not yet in its queue add up to exactly six, that every partition pops with partition 0,
+and that no load or store waits in P5 for room. It ran with the 12 bench runs, run
+``random`` with seeds 3 to 14, and a scratch run that switches ``lsu_ready`` between 0
+and 100% under 70% loads and stores, resets ``rst_n`` with every credit taken and a
+full queue, cancels a DRAIN with full queues, drains to OFF and drops the rail in ON
+with no credit left. Timing of the credit path, netlists, the models, other lane counts
+and a reset of ``rst_n`` during DRAIN or RESTORE were not looked at.
+
+The sum held in every partition at every checked edge, no dispatch waited for room, and
+the credits were six at the end of every run, with a credit returned and reused at the
+same edge up to 1,872 times in a run. Partition 0 stands for all four only while they
+run in lockstep, which the bench checks in simulation, as before the change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - finding
+     - failing case
+     - severity
+     - fix or decision
+     - status
+   * - L7
+     - *Elko-ORF microarchitecture* said that stores which read banks, or four stores
+       in a row among other operations, wait at T1 now and then. Four stores with
+       immediate sources in a row also wait, because their eight beats exceed six
+       credits (the fourth spent 3 cycles at T1 in a scratch run).
+     - minor
+     - State that any four stores in a row wait for two beats to leave, and that stores
+       which read banks also wait now and then in a long stream.
+     - Fixed in the wording.
+   * - L8
+     - The change raises the partition's placed utilization to 65.6% against 63%. Six
+       beats is the smallest queue that keeps stores with immediate sources at one beat
+       an edge with the credit back at the same edge.
+     - minor
+     - Keep six beats and list the utilization.
+     - Open, listed in ``signoff/pending`` as ``partition_utilization``.

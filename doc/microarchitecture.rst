@@ -279,10 +279,10 @@ which sit nearest to it, since the partitions run in lockstep. A credit taken at
 can be taken again at I + 5 at the earliest, by a load whose address is a value or a
 buffer hit: the load enters its queue at I + 3 and its beat leaves at I + 4. A bank read
 adds one edge and a bank conflict one more. A stream of stores with immediate sources
-leaves one beat an edge (the top unit test sends eight). Stores that read banks hold
-their credits one or two edges longer, so a long stream of them, or four stores in a
-row among other operations, waits at T1 now and then for beats to leave, and the
-operations behind wait with it. Eight beats would avoid most of those waits, but they
+leaves one beat an edge (the top unit test sends eight). Any four stores in a row need
+eight credits, so the fourth waits at T1 until two beats have left, and the operations
+behind it wait with it. Stores that read banks hold their credits one or two edges
+longer, so a long stream of them also waits at T1 now and then. Eight beats would avoid most of those waits, but they
 raised the partition's placed utilization to 67%, against the floorplan's 63% (run
 part-signoff-7). The sequencer counts as idle only with every credit back.
 

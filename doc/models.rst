@@ -268,7 +268,9 @@ model`` at commit fb22868, whose models are the current ones.
      - no error, no deadlock
 
 Times were taken on the shared 15-core machine at load averages from 18 to 22, where
-the whole of ``make model`` took 275 s, compilation and the performance model included.
+the whole of ``make model`` took 275 s, compilation and the performance model included. A
+second ``make model`` at commit b4b2f0c, on a fresh install of the model checker, gave
+the same states and rules in 140, 80 and 27 s, and 301 s in all.
 With every write-back taken from the oldest written entry, the two pipeline runs took
 135 and 72 s at load averages from 5 to 8. Before the latency bound, the three-entry
 run had 3,964,241 states and took 107 to 120 s, and the whole target 146 to 166 s. The

@@ -236,10 +236,11 @@ run with both levels at one corner passes. We therefore make two rules:
   slice, ``lsu_pop``, the scan chains) are fixed for hold with 58 ps of margin, the
   8 ps hold uncertainty plus the skew.
 
-The mixed-corner run on the signed-off layouts (run flat-signoff-2) clocked the
-partitions' registers 70 to 80 ps away from the top's port registers, more than the
-50 ps reserve. The boundary still passes both ways, with hold at +23.8 ps (top at FF)
-and +36.0 ps (top at SS) and setup at +212.1 ps and +101.8 ps. The top's repair keeps
+The mixed-corner run on the layouts of part-signoff-3 and top-signoff-2 (run
+flat-signoff-2) clocked the partitions' registers 70 to 80 ps away from the top's port
+registers, more than the 50 ps reserve. On the current layouts (``make flat-mixed`` in
+release 1.1) the boundary passes both ways, with hold at +25.5 ps (top at FF) and
++13.5 ps (top at SS) and setup at +234.1 ps and +24.1 ps. The top's repair keeps
 the 58 ps hold window at the partitions' clock pins and a 50 ps minimum delay on the
 paths out of the partitions, and the boundary paths have the setup slack given under
 Boundary budgets.
@@ -704,8 +705,8 @@ take up to 475 ps on the input side and 519 ps on the output side, and the load-
 takes up to 368 ps through its clamp into the output stage. Every one of these paths
 still passes, with at least +70.6 ps (``lsu_valid`` of ``u_part3`` into the load-store
 output stage), because the partition's side of its port paths is far shorter than its
-share. The flat run of both routed levels (flat-signoff-2) finds +61.6 ps of setup on the
-paths that cross the partitions' pins at SS.
+share. The flat run of both routed levels (``make flat-timing`` in release 1.1) finds
++44.2 ps of setup on the paths that cross the partitions' pins at SS.
 
 The 250 and 300 ps of the partition's constraints therefore do not bound the top as
 built. The boundary is held by the top's sign-off, which times the partitions through

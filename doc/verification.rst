@@ -261,7 +261,8 @@ room in its load-store queue. It keeps its own credit count rather than reading 
 sequencer's. On the RTL of commit 50b9ea3 (eight beats, the credit back an edge later)
 that count was compared with ``u_sequencer.lsq_credits`` at every edge of all 12 runs
 in a scratch copy and always equalled it. The comparison was repeated on the current RTL
-(commit ff5370c, six beats with the credit back at the edge that takes its beat): the two
+(commit ff5370c, whose RTL is that of d9cf4dd, six beats with the credit back at the
+edge that takes its beat): the two
 counts were equal at every edge after reset in all 12 runs (75,580 edges), and a copy
 whose credit return missed the cycles in which partition 1's queue is popped as well
 gave a mismatch 1,261 ns into run ``directed``. The comparison is not part of the

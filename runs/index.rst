@@ -266,12 +266,18 @@ the stage did not measure the figure.
 
 Runs of the project's own checks and stages outside the layout table:
 
+- flat-signoff-2, flat timing on the layouts of part-signoff-3 and top-signoff-2 with
+  each mixed session's own mean as the port reference. It has no record of its own; its
+  figures stand in *Flat timing and the SLVT share* and the plan as they were printed.
 - :doc:`flat-signoff-3`, flat timing on the layouts of part-signoff-4 and
   top-signoff-2 with the port delays counted from the top's port registers: 12 of 12
   and 8 of 8 (4e686f6).
 - :doc:`release-1.0`, release 1.0 at 71260d6 from a clean checkout: both levels
   SIGNOFF PASS under ``--release``, the project's own checks, the hand-off, the ECO
   stage and CI.
+- :doc:`release-1.1`, release 1.1 at 0d53a49 from a clean checkout: both levels
+  SIGNOFF PASS under ``--release`` with the recorded figures, the project's own checks,
+  the hand-off, the ECO stage and CI.
 - :doc:`eco-1`, the ECO stage on copies of the same layouts: nothing to fix at either
   level (93fd999).
 - :doc:`l2-attempts`, three attempts at review case L2 on the RTL and on scratch
