@@ -263,6 +263,28 @@ the stage did not measure the figure.
      - 0
      - 3,659
      - :doc:`top-signoff-5`
+   * - part-signoff-9
+     - ``orf_part``
+     - db80890
+     - clean build, whole sign-off with ``--record``, SIGNOFF PASS (29 passed); figures unchanged
+     - +65.4
+     - 0
+     - +14.1 (FF)
+     - 0
+     - 0
+     - 6,912
+     - :doc:`part-signoff-9`
+   * - top-signoff-6
+     - ``elko_orf``
+     - db80890
+     - on part-signoff-9, partition power 45.8 mW for IR, whole sign-off with ``--record``, SIGNOFF PASS (30 passed)
+     - +27.9
+     - 0
+     - +11.9 (FF)
+     - 0
+     - 0
+     - 3,659
+     - :doc:`top-signoff-6`
 
 Runs of the project's own checks and stages outside the layout table:
 

@@ -11,7 +11,7 @@ elko_orf,exceptions,15
 elko_orf,hold_slack_ns,0.011916
 elko_orf,max_delays_ns,5.909
 elko_orf,period_ns,0.909
-elko_orf,power_mw,204.167
+elko_orf,power_mw,207.767
 elko_orf,setup_slack_ns,0.027873
 elko_orf,synth_cells,17463
 elko_orf,timed_endpoints,33235
