@@ -75,8 +75,10 @@ load_ff = 5.0
 top_layer = "M7"
 
 [power]
-# The 64x256 is stated at 4 mW for IR; its Liberty gives 3.09 mW at 1.1 GHz
-macro_mw = { fakeram7_64x256 = 1.0 }
+# The 64x256 is stated at 4 mW for IR. Its Liberty gives 3.09 mW with the clock running
+# in every cycle and 0.13 mW of leakage with the clock stopped, so 3.9 mW added keeps it
+# at 4 mW or more whatever its clock does.
+macro_mw = { fakeram7_64x256 = 3.9 }
 
 # Sustained workload throughput, from the bench line 'FIGURE ipc'
 [[goal]]
