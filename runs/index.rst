@@ -306,3 +306,7 @@ Runs of the project's own checks and stages outside the layout table:
   branches: the remainder stays an open miss at 8 edges (50b9ea3).
 - :doc:`l6-attempts`, three attempts at review case L6 on scratch branches: overtaking
   at dispatch closes the reviewed case but has not landed (fb22868).
+- :doc:`power-1`, power and area of release 1.1 by group, module and cell kind, from its
+  layouts and sign-off power runs: SRAMs 54.5% of the partition's 45.75 mW at 17% access,
+  flip-flops 23.3%, 99% of them with a load enable that is active in 26% of the cycles
+  (0d53a49).
