@@ -53,6 +53,13 @@ if {[llength $kept]} {
 }
 puts "synthesis: [llength $kept] instances kept whole"
 
+# Registers that share a load enable get a clock gate of the kit in place of their hold
+# multiplexers, where the block names the gate. The gates' test pins are tied low here and
+# go to scan_en in layout.
+if {[info exists clock_gate_cell]} {
+    set_clock_gating -cells $clock_gate_cell -min_bits $clock_gate_min_bits
+}
+
 synthesize -stages $reports/stages
 report_results > $reports/synth_results.txt
 report_cell_usage > $reports/synth_cells.txt
