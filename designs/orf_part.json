@@ -5,6 +5,7 @@
     "rtl/orf_bank_sram.sv",
     "rtl/orf_bypass_data.sv",
     "rtl/orf_bypass_tags.sv",
+    "rtl/orf_clock_gate.sv",
     "rtl/orf_collector.sv",
     "rtl/orf_crossbar.sv",
     "rtl/orf_fma.sv",

@@ -191,6 +191,7 @@ module elko_orf (
 
   orf_ureg u_ureg (
     .clk(clk),
+    .scan_en(scan_en),
     .rst_n(reset_n),
     .op_want(ureg_want),
     .op_address(ureg_address),
@@ -244,6 +245,7 @@ module elko_orf (
 
   orf_lr_path u_lr (
     .clk(clk),
+    .scan_en(scan_en),
     .rst_n(reset_n),
     .flush(flush),
     .accept_enable_next(lr_accept_next),

@@ -1,4 +1,4 @@
-// Partition clock gate
+// Clock gate of the kit, with its test enable for scan shift
 module orf_clock_gate (
   input  logic clk,
   input  logic enable,

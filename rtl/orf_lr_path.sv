@@ -6,6 +6,7 @@
 // it in the following cycle, either to the partitions or into the buffer.
 module orf_lr_path (
   input  logic         clk,
+  input  logic         scan_en,
   input  logic         rst_n,
   input  logic         flush,
   input  logic         accept_enable_next,
@@ -111,6 +112,7 @@ module orf_lr_path (
   for (genvar m = 0; m < 2; m++) begin : g_sram
     orf_lr_sram u_sram (
       .clk(clk),
+      .test_enable(scan_en),
       .chip_enable(buffer_write || buffer_read),
       .write_enable(buffer_write),
       .address(buffer_write ? write_pointer : read_pointer),

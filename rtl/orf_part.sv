@@ -367,6 +367,7 @@ module orf_part #(
     for (genvar m = 0; m < SRAMS; m++) begin : g_sram
       orf_bank_sram u_sram (
         .clk        (clk),
+        .test_enable(scan_en),
         .enable     (bank_enable[b]),
         .write      (bank_write[b]),
         .address    (bank_address[b]),

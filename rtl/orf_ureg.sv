@@ -4,6 +4,7 @@
 // it; after four blocked edges it takes the SRAM anyway and the sequencer's read waits.
 module orf_ureg (
   input  logic            clk,
+  input  logic            scan_en,
   input  logic            rst_n,
   input  logic [1:0]      op_want,
   input  logic [1:0][7:0] op_address,
@@ -45,6 +46,7 @@ module orf_ureg (
   for (genvar b = 0; b < 2; b++) begin : g_bank
     orf_ureg_sram u_sram (
       .clk(clk),
+      .test_enable(scan_en),
       .chip_enable(op_want[b] || (cfg_pending && cfg_bank == b[0])),
       .write_enable(cfg_take_bank[b] && cfg_write),
       .address(cfg_take_bank[b] ? cfg_address : op_address[b]),

@@ -74,8 +74,10 @@ if {[info exists partition]} {
     }
     set subject ""
 }
+# The specification's 63% may be exceeded by half a point, and an outline more than three
+# points below it is too large.
 set utilization [expr {100.0 * $used / $core_area}]
-judge utilization [expr {abs($utilization - 63.0) <= 3.0}] [format "%s%.1f%% of a %.0f um2 core (63 +-3)" $subject $utilization $core_area]
+judge utilization [expr {$utilization >= 60.0 && $utilization <= 63.5}] [format "%s%.1f%% of a %.0f um2 core (60 to 63.5)" $subject $utilization $core_area]
 
 # Outline and channels of a parent: the ratio with the long side east-west, and channels
 # between partitions narrow and free of top cells

@@ -8,11 +8,10 @@ set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_max_skew 30
 set clock_max_slew 60
 
-# The SRAMs' clock pins hang on the register tree after it is built, as in the partitions.
-# The partitions' clock pins sit behind their clock gates. Their timing views carry the
-# insertion delay of their own trees, which the tree builder balances the top's
-# registers against.
-set clock_detached_masters {fakeram7_256x32 fakeram7_64x256}
+# The SRAMs' clock pins sit behind their own clock gates, and the partitions' behind
+# theirs. The partitions' timing views carry the insertion delay of their own trees, which
+# the tree builder balances the top's registers against.
+set clock_detached_masters {}
 set clock_macro_pin clk
 
 ## Repair after the tree

@@ -14,6 +14,11 @@ set flow_sdc constraints/elko_orf/func.sdc
 set vt_order {LVT RVT SLVT}
 set kept_instances {*u_clamp *u_gate u_scan_gate}
 
+# Registers that share a load enable of four bits or more are clock gated. Below that a
+# gate costs more area than the multiplexers it replaces.
+set clock_gate_cell ICGx1_ASAP7_75t_R
+set clock_gate_min_bits 4
+
 ## Floorplan
 set partition orf_part
 set partition_layout build/orf_part/repair.def

@@ -46,6 +46,27 @@ proc swap_scan_flops {enable} {
         incr swapped
     }
     puts "scan: $swapped flops swapped to their scan twins"
+
+    # Clock gates that synthesis tied closed in test open with scan_en, so that shift
+    # clocks every flop behind them
+    set opened 0
+    foreach inst [[block] getInsts] {
+        set test_pin [$inst findITerm SE]
+        if {$test_pin eq "NULL" || [$inst findITerm GCLK] eq "NULL"} continue
+        set old [$test_pin getNet]
+        if {$old eq $enable_net} continue
+        $test_pin disconnect
+        $test_pin connect $enable_net
+        if {$old ne "NULL"} {
+            foreach driver [$old getITerms] {
+                if {[$driver isOutputSignal]} {
+                    remove_if_unread [$driver getInst]
+                }
+            }
+        }
+        incr opened
+    }
+    puts "scan: $opened clock gates take scan_en on their test pins"
     return $swapped
 }
 
@@ -163,6 +184,17 @@ proc centre {inst} {
     list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
+# The clock net of a flop above any clock gates in front of it
+proc root_clock_net {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    while {$net ne "NULL"} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || [[$driver getInst] findITerm GCLK] eq "NULL"} break
+        set net [[[$driver getInst] findITerm CLK] getNet]
+    }
+    return $net
+}
+
 # Chains by location: the flops are cut into vertical stripes of equal count, west to
 # east, one chain a stripe, and each stripe is walked in rows of rising y, alternately
 # east and west. Chain i runs from scan_in[i] to scan_out[i], or where scan_tail_gate
@@ -170,9 +202,38 @@ proc centre {inst} {
 # level with several clocks gives clocks, a list of chain and clock port, and then each
 # chain takes the flops of its clock alone.
 proc stitch_scan_chains {chains max_length input output buffer {clocks {}}} {
+    # Flops behind one clock gate take the gate group's mean place, so that they follow
+    # each other on the chain. Their shift paths then see no skew between gates, which
+    # would otherwise cost a hold buffer on many of them.
+    set flops [scan_flops]
+    set groups {}
+    foreach inst $flops {
+        set clock [[$inst findITerm CLK] getNet]
+        set driver [expr {$clock eq "NULL" ? "NULL" : [$clock getFirstOutput]}]
+        if {$driver ne "NULL" && [[$driver getInst] findITerm GCLK] ne "NULL"} {
+            dict lappend groups $clock $inst
+        }
+    }
+    set group_centre {}
+    dict for {clock members} $groups {
+        set sum_x 0
+        set sum_y 0
+        foreach inst $members {
+            lassign [centre $inst] x y
+            incr sum_x $x
+            incr sum_y $y
+        }
+        set count [llength $members]
+        dict set group_centre $clock [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+    }
     set placed {}
-    foreach inst [scan_flops] {
-        lassign [centre $inst] x y
+    foreach inst $flops {
+        set clock [[$inst findITerm CLK] getNet]
+        if {[dict exists $group_centre $clock]} {
+            lassign [dict get $group_centre $clock] x y
+        } else {
+            lassign [centre $inst] x y
+        }
         lappend placed [list $inst $x $y]
     }
     set placed [lsort -integer -index 1 $placed]
@@ -182,7 +243,7 @@ proc stitch_scan_chains {chains max_length input output buffer {clocks {}}} {
         foreach {chain clock} $clocks {
             set clock_net [[[block] findBTerm $clock] getNet]
             dict set stripes $chain [lsearch -all -inline -exact -index 3 \
-                [lmap item $placed {concat $item [[[lindex $item 0] findITerm CLK] getNet]}] $clock_net]
+                [lmap item $placed {concat $item [root_clock_net [lindex $item 0]]}] $clock_net]
         }
         set found [tcl::mathop::+ {*}[lmap stripe [dict values $stripes] {llength $stripe}]]
         if {$found != $total} {

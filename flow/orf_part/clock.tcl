@@ -8,10 +8,9 @@ set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_max_skew 30
 set clock_max_slew 60
 
-# The fakeram clock pins are taken off the net while the tree is built and hung on the
-# register tree after it, so that the SRAMs do not get a macro tree of their own that
-# runs early against the flops.
-set clock_detached_masters $macros
+# Each fakeram clock pin sits behind its own clock gate, which is a sink of the register
+# tree like a flop, so no pins are taken off the net while the tree is built.
+set clock_detached_masters {}
 set clock_macro_pin clk
 
 ## Repair after the tree

@@ -11,7 +11,12 @@ set flow_sdc constraints/orf_part/func.sdc
 ## Synthesis
 # The first flavour gives the flops and the clock buffers
 set vt_order {LVT RVT SLVT}
-set kept_instances {}
+set kept_instances {*u_gate}
+
+# Registers that share a load enable of four bits or more are clock gated. Below that a
+# gate costs more area than the multiplexers it replaces.
+set clock_gate_cell ICGx1_ASAP7_75t_R
+set clock_gate_min_bits 4
 
 ## Floorplan
 set die_width 90.0
