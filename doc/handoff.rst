@@ -7,7 +7,7 @@ views written from it. ``make handoff`` writes them for both levels, and
 ``build/handoff/<level>/`` (``HANDOFF_DIR`` moves the whole tree), together with
 ``contents.sha256``, which lists every file with its checksum. The logs of the sessions
 that wrote them are kept in ``build/handoff/logs/<level>/``. Both levels take about
-three and a half minutes on four threads.
+four minutes on four threads.
 
 The target never starts the layout flow. It reads the databases that the flow has left,
 and it hands off a level only if that level's database is the one that the checkout
@@ -68,8 +68,10 @@ Views
      - the layout, standard cells merged in, and the partitions too in the top's
      - ``build/<level>/final.gds``, or ``eco.gds``
    * - ``<level>.lef``
-     - abstract: outline, pins and obstructions
-     - ``write_abstract_lef`` on the database
+     - abstract: outline, pins and obstructions, in the top's with the sensor square open
+       below M8
+     - ``write_abstract_lef`` on the database, then ``flow/scripts/handoff_lef.tcl`` for
+       the top
    * - ``<level>_SS.lib``, ``<level>_TT.lib``, ``<level>_FF.lib``
      - timing models at the slow, typical and fast corners
      - ``write_timing_model``, one layout session a corner
@@ -93,6 +95,54 @@ Views
 The partition's models and abstract are written by the script that gives the top its
 views, from the same database, so they are the files that the top was built against.
 In the hand-off of the signed-off layouts they compare equal to ``build/orf_part/views/``.
+
+Abstract
+--------
+
+The abstract holds the outline as ``SIZE`` (the die, from the origin), every port as a
+pin with its shapes, and on each layer from the implants to M9 the block's own shapes,
+merged into rectangles, as obstructions. The keep-out obstructions of the floorplan and
+the obstructions of the partitions' abstracts are merged in with them.
+
+In the top's abstract the sensor square (*Elko-ORF integration notes*, section Keep-out
+and reserved squares) is then opened. ``flow/scripts/handoff_lef.tcl`` reads the
+technology LEF for the order of its layers and cuts every obstruction rectangle on a layer
+below ``OPEN_BELOW`` (M8) out of the square, splitting it into up to four rectangles. It
+stops the hand-off on a pin below M8 in the square, or on any other shape there that it
+cannot cut, and it reads the result back. The levels that get this are listed in
+``OPEN_KEEPOUT`` in ``flow/handoff.mk``, the top alone. The abstract as written is kept as
+``logs/elko_orf/elko_orf.whole.lef``. On the top's final database as built from this
+checkout, 75 rectangles on M1 to M7 were cut into 60, and nothing else changed.
+
+``scripts/check_sensor_square.py`` then reads the handed-off abstract, the top's DEF and
+the partition's DEF of the stage that the top rests on, with KLayout, and fails the
+hand-off (deleting the abstract) unless every item below passes. It takes about half a
+minute.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - rule
+   * - ``abstract_open``
+     - no obstruction or pin on a layer below M8 overlaps the square
+   * - ``abstract_straps``
+     - obstructions on M8 and M9 still cover part of the square
+   * - ``abstract_rest``
+     - on every layer, the abstract equals the one as written less the square below M8
+   * - ``elko_orf_keepout``
+     - a placement blockage and a blockage on every routing layer below M8 cover the
+       square in the top's DEF
+   * - ``elko_orf_cells``
+     - no cell outline overlaps the square, except the partition whose own north-east
+       corner lies on the die's
+   * - ``elko_orf_metal``
+     - no wire, via, special wire or pin of the top below M8 overlaps the square
+   * - ``orf_part_keepout``, ``orf_part_cells``, ``orf_part_metal``
+     - the same in the partition's DEF, for its own corner square
+
+The square is the level's ``keepout`` setting at the north-east corner of the outline.
+Shapes that only touch its edges pass.
 
 Timing models
 -------------
@@ -295,10 +345,23 @@ whose build folder held the signed-off layouts or copies of their stamps.
        fails and its file is deleted
    * - ``elko_orf.upf`` in its earlier order, with the strategies before the states
      - ``foreach refused`` and seven states after a refused command, exit 1
+   * - the top's abstract as written, not cut, given to the square check
+     - ``abstract_open`` fails on M1 to M7, exit 1
+   * - the cut abstract less one M4 rectangle outside the square and the M8 rectangle over
+       it, and a copy of the top's DEF with an inverter moved into the square, the M3
+       blockage over it removed and an M4 wire added in it
+     - ``abstract_straps``, ``abstract_rest``, ``elko_orf_keepout``, ``elko_orf_cells``
+       and ``elko_orf_metal`` fail, exit 1
+   * - an M4 shape of the pin ``clk`` moved into the square, in the abstract as written
+     - the cut stops with ``pin clk on M4 lies in the keep-out``
+   * - ``OPEN_BELOW=M9`` given to make
+     - M8 is cut too, ``abstract_straps`` fails, and so do the layout items on the M8
+       straps and their vias, the hand-off stops and its abstract is deleted
 
-The same copies passed once undone. The partition was also handed off at ``route``, and
-at ``eco`` from an ECO made in a scratch build, where its GDS and database are
-``eco.gds`` and ``eco.odb``. A top handed off at ``eco`` was not run. Each of the 15
-written constraint files was read back in a fresh layout session, with the same worst
-port slack as in the check (for example +15.8 ps for the top in ``func`` at SS). No
-other SDC reader was tried.
+The last four rows were run on the top's final database as built from this checkout by
+``make elko_orf-final``. The same copies passed once undone. The partition was also
+handed off at ``route``, and at ``eco`` from an ECO made in a scratch build, where its
+GDS and database are ``eco.gds`` and ``eco.odb``. A top handed off at ``eco`` was not
+run. Each of the 15 written constraint files was read back in a fresh layout session,
+with the same worst port slack as in the check (for example +15.8 ps for the top in
+``func`` at SS). No other SDC reader was tried.

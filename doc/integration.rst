@@ -19,8 +19,10 @@ channels of about 10 um between them, and the top level fills a 58 um strip alon
 south edge. All coordinates in these notes are in um from the block's south-west corner.
 
 The partitions route signals on M2 to M6 and the top on M2 to M7. M8 and M9 carry the
-supply grid over the whole block. The abstract (``elko_orf.lef``) obstructs every layer
-from M1 to M9 over the whole outline, so chip signals must be routed around the block.
+supply grid over the whole block. The abstract (``elko_orf.lef``) obstructs M1 to M9 over
+the block's shapes and its keep-outs, and chip signals must be routed around the block.
+The one exception is the sensor square, which is open below M8 (see Keep-out and reserved
+squares).
 
 Pins
 ----
@@ -177,22 +179,44 @@ Keep-out and reserved squares
 A 30 um by 30 um square at the north-east corner (x from 360 to 390, y from 244 to 274)
 holds the core's thermal sensor and process monitor. The block places no cells there and
 draws no metal below M8 in it. The routed layout has neither, and the floorplan check
-holds the placed layout of both levels to it. The block's M8 and M9 supply straps do
-cross the square. Where the sensor's own connections need M8 or M9 tracks over the
-block, the chip must tell us which, and we leave them free. Since the square meets the
-north and east edges, its wires can also leave it sideways on any layer.
+holds the placed layout of both levels to it. The block's supply straps do cross the
+square: ten on M8 (1.8 um wide, east-west) and nine on M9 (1.6 um wide, north-south),
+all of them partition straps on ``VDD_GPU`` and ``VSS`` in turn.
 
-In the abstract the square is not a hole. It is covered by the block's own obstructions
-on M1 to M7, which keep the block's tools out, and by the M8 and M9 grid. A chip tool that
-places by the abstract therefore sees the square as part of the block, and the sensor
-must be placed into it as an allowed overlap.
+The abstract leaves the square open below M8. Every obstruction on a layer below M8 (M1
+to M7, the vias between them and the implant layers) is cut back to the square's edges,
+and no pin lies in it, so a chip tool sees the square as free on those layers. The
+obstructions on M8 and M9, which stand for the block's straps, still cover it. We cut the
+obstructions rather than give the block a rectilinear outline, because a LEF 5.8 outline
+needs an OVERLAP layer, which the kit's technology LEF does not define, and the chip
+reads that file as it is. The block's ``SIZE`` therefore stays 390 x 274 um, and a chip
+placer that checks overlaps by the outline alone must be told that the sensor may overlap
+the block, for example by placing it as a fixed macro.
+
+The chip places the sensor as follows:
+
+- The sensor macro and every shape of it lie within the square.
+- It may use M1 to M7 anywhere in the square, for its own metal and its wires.
+- Its wires leave the square across its north or east edge, which are the block's own
+  edges, on any layer from M1 to M7. They must not cross the west or south edge, where
+  the block's metal begins.
+- It must not draw on M8 or M9 over the square, or connect to the block's straps there.
+  The GPU rail is removed whenever the GPU idles, so the sensor takes its supply from
+  the chip.
+- Where the sensor needs M8 or M9 tracks over the square, the chip must tell us which,
+  and we free them in the block's grid.
+
+Every hand-off of the top checks both sides of this: the abstract has no shape below M8
+in the square, and the top's DEF, and the DEF of the partition whose corner lies under
+it, have the keep-out over it and no cell, wire, via or pin below M8 in it (*Hand-off
+views*, section Abstract).
 
 Every partition keeps the same square free at its own north-east corner, because the
-partitions are identical, and ``orf_part.lef`` carries an obstruction on M7 over it
+partitions are identical, and ``orf_part.lef`` carries obstructions on M1 to M7 over it
 (x from 60 to 90, y from 186 to 216 within the partition). That keeps the top's M7 grid
-out. In the block these squares lie at x = 100p + 60 to 100p + 90, y from 244 to 274, and
-only the one of ``u_part3`` is the sensor keep-out. The other three are inside the block
-and not free for the chip.
+out, so the partition's abstract is handed off whole. In the block these squares lie at
+x = 100p + 60 to 100p + 90, y from 244 to 274, and only the one of ``u_part3`` is the
+sensor keep-out. The other three are inside the block and not free for the chip.
 
 Supplies and power domains
 --------------------------

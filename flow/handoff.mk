@@ -11,6 +11,12 @@ HANDOFF_CORNERS := SS TT FF
 HANDOFF_MODES_orf_part := func shift
 HANDOFF_MODES_elko_orf := func shift lanes_off
 
+# The chip places its sensor in the top's corner keep-out, so the top's abstract leaves the
+# square open on every layer below OPEN_BELOW. The partition's stays whole, since the top's
+# own layout reads it.
+OPEN_KEEPOUT := elko_orf
+OPEN_BELOW := M8
+
 # Stage handed off, for both levels (HANDOFF_STAGE) or one (HANDOFF_STAGE_orf_part).
 # The routed stages are route, final and, where one was made, eco.
 HANDOFF_STAGE ?= final
@@ -84,6 +90,7 @@ $(1)-handoff: stamps = $(HANDOFF_DIR)/stamps/$(1)
 $(1)-handoff: database = $(BUILD)/$(1)/$$(stage).odb
 $(1)-handoff: routed = $$(filter route final eco,$$(stage))
 $(1)-handoff: views_stage = $$(if $$(filter eco,$$(stage)),final,$$(stage))
+$(1)-handoff: below_def_stage = $$(if $$(call gds_stamp,$$(stage)),$$(call below_gds_stage,$$(stage)),$(VIEWS_FROM))
 $(1)-handoff:
 	@test -n "$$(filter-out synth,$$(filter $$(stage),$(HANDOFF_STAGES)))" \
 	    || { echo "handoff: no stage '$$(stage)' with a database to hand off"; exit 1; }
@@ -110,6 +117,15 @@ $(1)-handoff:
 	        || { tail -20 $$(logs)/views_$$$$corner.log; exit 1; }; \
 	done
 	@mv $$(work)/views/* $$(out)/
+
+	@# Sensor square cut out of the abstract, the abstract as written kept in the logs
+	@if [ -n "$(filter $(1),$(OPEN_KEEPOUT))" ]; then \
+	    BLOCK=$(1) BLOCK_DIR=flow/$(1) BUILD_DIR=$(BUILD)/$(1) OPEN_BELOW=$(OPEN_BELOW) \
+	        LEF=$$(out)/$(1).lef WHOLE_LEF=$$(logs)/$(1).whole.lef \
+	        $$(LAYOUT) -log $$(logs)/lef.log flow/scripts/handoff_lef.tcl > $$(logs)/lef.out 2>&1 \
+	        || { grep -h "^handoff:\|^Error" $$(logs)/lef.log | tail -20; rm -f $$(out)/$(1).lef; exit 1; }; \
+	    grep -h "^handoff:" $$(logs)/lef.log; \
+	fi
 
 	@# Netlist
 	@BLOCK=$(1) BLOCK_DIR=flow/$(1) BUILD_DIR=$(BUILD)/$(1) DATABASE=$$(database) NETLIST=$$(out)/$(1).v \
@@ -161,6 +177,17 @@ $(1)-handoff:
 	@grep -h "refused\|^upf: $(1).upf" $$(logs)/upf.log
 	@mkdir -p $$(out)/upf
 	@cp $(foreach level,$(1) $($(1)_BELOW),upf/$(level).upf) $$(out)/upf/
+
+	@# The square open in the abstract and kept out in the layout of the level and of the
+	@# level below whose own corner lies under it
+	@if [ -n "$(filter $(1),$(OPEN_KEEPOUT))" ]; then \
+	    $(PYTHON_EXE) scripts/check_sensor_square.py --level $(1) --open-below $(OPEN_BELOW) \
+	        --lef $$(out)/$(1).lef --whole $$(logs)/$(1).whole.lef --def $$(out)/$(1).def \
+	        $(foreach b,$($(1)_BELOW),--below $(b)=$(BUILD)/$(b)/$$(below_def_stage).def) \
+	        > $$(logs)/sensor_square.log 2>&1 \
+	        || { tail -20 $$(logs)/sensor_square.log; rm -f $$(out)/$(1).lef; exit 1; }; \
+	    grep -h "^PASS\|^check_sensor_square" $$(logs)/sensor_square.log; \
+	fi
 
 	@rm -rf $$(work)
 	@cd $$(out) && find . -type f | sort | xargs sha256sum > ../$(1).sha256 && mv ../$(1).sha256 contents.sha256
