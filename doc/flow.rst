@@ -320,13 +320,20 @@ rising y, alternately east and west. Chain i runs from ``scan_in[i]`` to a buffe
 off the chains, and those in ``scan_not_last`` (first stages of synchronizers, at the top)
 never end a chain. Placement then runs again from the first result.
 
-The top has its own two chains, by clock. Chain 16 (``scan_in[16]`` to ``scan_out[16]``)
-takes every scan flop on ``clk`` and chain 17 every one on ``cfg_clk``. Each is walked
-like a partition stripe. The reset synchronizers stay plain (``scan_skip``), and no chain
-ends on a synchronizer's first stage. Chains 0 to 15 run through the partitions, whose
-``scan_in`` pins the RTL already connects, and leave through the clamps. Chain 16 holds
-4,307 flops in the layout of run top-signoff-5, which is over the 4,000 that the
-partitions keep to, so its limit is set to 4,500.
+The top stitches by clock. ``scan_chain_clocks`` gives chains 0 to 16 the ``clk`` flops
+and chain 17 the ``cfg_clk`` flops. Chains 0 to 15 enter the partitions, whose ``scan_in``
+pins the RTL connects to the top's ports, and leave through the clamps. Each of them is
+given a share of the top's ``clk`` flops ahead of its partition chain, so that the 17
+``clk`` chains come out even. The stitching reads the partition chains' lengths from the
+partition's placed DEF (``partition_layout``), sizes each share to bring its chain to the
+mean, and fills the shares nearest first, by the distance from each flop to the
+partition pin that the chain enters, over all 16 pins at once. A share is walked like a
+stripe, so it ends on its north side, below the pin, and its last flop drives the pin
+in place of the port. Chain 16 takes the ``clk`` flops that are left and chain 17 every
+``cfg_clk`` flop. The reset synchronizers stay plain (``scan_skip``), and neither a chain
+nor a share ends on a synchronizer's first stage. The place log prints each share and
+every chain's length. In run top-scan-1 the shares were 151 to 153 flops and the clk
+chains 1,867 or 1,868 long, so their limit is 2,000.
 
 Constraints
 -----------
@@ -372,7 +379,7 @@ floorplan and scan targets, and ends with a line ``check_floorplan: N passed, N 
      - every macro fixed, with its pins facing the middle of the core
    * - scan_chains
      - each chain traced from ``scan_in[i]`` to ``scan_out[i]``, every scan flop on one, none
-       over 4,000
+       longer than ``scan_max_length`` (4,000 in the partition, 2,000 at the top)
    * - routing_layers
      - the flow's top layer and every signal pin within the level's limit (M6, the top M7)
    * - outline_ratio (top)
@@ -384,8 +391,11 @@ At the top, ``utilization`` judges the partition, from the cells in its placed D
 ``keepout_cells`` leaves out the partitions, which carry the square themselves.
 ``signal_pins`` holds the west ports to the west edge on M4 within the strip and the rest
 to the south edge on M5, each data bit under its partition, and ``supply_pins`` holds
-``VDD``, ``VSS`` and ``VDD_GPU`` to M9. ``scan_chains`` traces chains 16 and 17 and checks
-that chains 0 to 15 enter and leave a partition.
+``VDD``, ``VSS`` and ``VDD_GPU`` to M9. ``scan_chains`` traces every chain through the top's
+flops into a partition pin, counts the partition chain behind that pin from the
+partition's placed DEF, and goes on from the partition's ``scan_out`` pin through the
+clamp. Every partition chain must be entered exactly once, and the last top flop ahead of
+a partition is held to ``scan_not_last`` as a chain's end is.
 
 To see it fail, move one cell into the corner in a copy of the DEF (its ``PLACED`` point to
 75000 200000) and run the check on that copy with ``LAYOUT`` set to it:

@@ -41,9 +41,10 @@ netlist when its database has changed. Output goes to ``build/netlist/``.
 
 The same step walks every scan chain in the database, from ``scan_in[i]`` through the
 flops' SI and QN pins and any buffers, inverters and AND gates to ``scan_out[i]``. In the
-top, the walk continues through the partition's own chains, so chain 4p+k of the top
-carries partition p's chain k. The AND gates are the clamps and the top's scan output
-gates, which pass a chain while ``scan_mode`` is 1.
+top, chain 4p+k runs through its share of the top's flops to partition p's ``scan_in[k]``
+pin, and the walk adds that partition's chain k, from the partition's own trace, and
+goes on from its ``scan_out[k]`` pin. The AND gates are the clamps and the top's scan
+output gates, which pass a chain while ``scan_mode`` is 1.
 
 The simulation copy of each netlist differs from the layout's in two ways:
 
@@ -79,7 +80,10 @@ before the back end.
      - 10 passed, 0 failed
      - 4 s
 
-The chains measured in release 1.1 agree with the database and with the flow's log:
+The scan-shift run was repeated on the balanced chains of run top-scan-1, on the final
+databases of both levels, with 36 passed, 0 failed in 4 s. The chains that it measured
+agree with the database and with the flow's log. Each of chains 0 to 15 holds 151 to 153
+of the top's flops and then a partition chain of 1,715 or 1,716.
 
 .. list-table::
    :header-rows: 1
@@ -87,15 +91,12 @@ The chains measured in release 1.1 agree with the database and with the flow's l
    * - chains
      - flops
      - output
-   * - 4p, 4p+1, 4p+2 (partition chains 0 to 2)
-     - 1,715
+   * - 0, 3, 6, 10, 13
+     - 1,867
      - inverted
-   * - 4p+3 (partition chain 3)
-     - 1,716
+   * - 1, 2, 4, 5, 7, 8, 9, 11, 12, 14, 15, 16
+     - 1,868
      - not inverted
-   * - 16 (``clk`` flops of the top)
-     - 4,307
-     - inverted
    * - 17 (``cfg_clk`` flops)
      - 81
      - inverted
@@ -229,8 +230,8 @@ and corner pair in about 15 s, where the whole targets took 73 s and 98 s.
      - SE of the flop ``u_lsu_queue.head_valid`` tied to 0 in the partition's
        simulation netlist, so it loads its data pin while the chain shifts. The chain
        trace in the database cannot see this, because SI and QN are still stitched
-     - ``FAIL chain 2: 4415 flops shifted, 1645 expected``, and the same in chains 6, 10
-       and 14
+     - ``FAIL chain 1: 1293 flops shifted, 1868 expected``, and the same in chains 5, 9
+       and 13 (run top-scan-1)
    * - elko_orf, ``part_slow_output``
      - ``make flat-timing``, func at SS
      - the partition's output buffer on ``lsu_valid`` and the cell that drives its
@@ -249,7 +250,9 @@ and corner pair in about 15 s, where the whole targets took 73 s and 98 s.
      - the test enable of ``u_part2``'s clock gate tied to 0, so during shift the
        partition's clock is gated by the power controller's enable flop, which holds
        shifted data
-     - ``FAIL chain 8: 4381 flops shifted, 1645 expected``, and chains 9 to 11
+     - ``FAIL chain 8: 0 flops shifted, 1868 expected``, and chains 9 to 11 (run
+       top-scan-1). The partition's flops never leave their unknown start, so its
+       chains never turn known at ``scan_out``
    * - elko_orf, ``top_lsu_store_reset``
      - ``make reset-x``
      - the head register behind ``lsu_store`` (``u_lsu.head[522]``) keeps its own value

@@ -392,8 +392,8 @@ flip-flops and 48,344 cells at the final database, the top 17,463 and 26,579, an
 whole block 183,687 after synthesis and 219,955 at the final database, against the
 estimate of about 310,000. The partition's placed utilization is 65.6% after repair,
 within the floorplan check's 3 points of the 63% target, and 67.1% at the final
-database. Its scan chains are 1,715 or 1,716 flip-flops long, and the top's clk chain has
-4,307. An eight-beat queue took the placed utilization to 67.0% and was given up (run
+database. Its scan chains are 1,715 or 1,716 flip-flops long. Since run top-scan-1 each of them
+follows 151 to 153 of the top's flip-flops, and the top's own clk chain has 1,868. An eight-beat queue took the placed utilization to 67.0% and was given up (run
 part-signoff-7).
 
 Cell counts
@@ -787,30 +787,46 @@ Scan chains
 -----------
 
 Every functional flip-flop is a scan flip-flop with a synchronous reset, and clock gates
-take ``scan_en`` on their test pin. Each partition has four chains, one for each stripe
-of flip-flops of equal count across its width, and the top has one chain on ``clk`` and
-one on ``cfg_clk``, 18 in all. The six flip-flops of the three reset synchronizers stay
-off the chains. The lengths below are those of the current layouts (runs part-signoff-8
-and top-signoff-5), as the scan stitching and the floorplan check report them and as the
-scan-shift run of release 1.1 measured them.
+take ``scan_en`` on their test pin. The block has 18 chains. Each partition stitches four
+chains, one for each stripe of flip-flops of equal count across its width. In the top,
+chains 0 to 15 start on the top's own ``clk`` flip-flops and then run through one
+partition chain each (``scan_in[4p + k]`` reaches partition p's chain k). Chain 16 takes
+the remaining ``clk`` flip-flops of the top and chain 17 every ``cfg_clk`` flip-flop. The
+six flip-flops of the three reset synchronizers stay off the chains.
+
+A scan load takes as many shift cycles as the longest chain has flip-flops. Until release
+1.1 the top's ``clk`` flip-flops formed one chain of 4,307, which set the load at 43 us at
+100 MHz while the partition chains needed 17 us. We now share those flip-flops out. The
+``clk`` side holds 4 x 6,861 partition flip-flops and 4,307 top flip-flops, 31,751 in all,
+or 1,867.7 a chain over 17 chains. So chains 0 to 15 get 151 to 153 top flip-flops ahead
+of their partition chain, and chain 16 keeps 1,868. Each share is taken from the
+flip-flops nearest the partition pin that its chain enters, in the strip right below
+that partition, so that the wire into the partition stays short. The figures below come
+from run top-scan-1 (the stitching's log, the floorplan check and the scan-shift run on
+the routed netlists).
 
 .. list-table::
    :header-rows: 1
 
-   * - chains
-     - level
-     - flip-flops
-   * - 0 to 15, four in each partition
-     - ``orf_part``
-     - 1,715, 1,715, 1,715 and 1,716 (6,861 a partition)
-   * - 16, on ``clk``
-     - ``elko_orf``
+   * - figure
+     - release 1.1
+     - top-scan-1
+   * - chains 0 to 15
+     - 1,715 or 1,716 (partition only)
+     - 1,867 or 1,868 (151 to 153 top, then 1,715 or 1,716)
+   * - chain 16, ``clk``
      - 4,307
-   * - 17, on ``cfg_clk``
-     - ``elko_orf``
+     - 1,868
+   * - chain 17, ``cfg_clk``
      - 81
+     - 81
+   * - shift cycles a scan load
+     - 4,307
+     - 1,868
+   * - scan load at 100 MHz
+     - 43.1 us
+     - 18.7 us
 
-The longest chain is the top's ``clk`` chain, so one scan load takes 4,307 shift cycles,
-43 us at 100 MHz. The partition chains stay far below the 4,000 flip-flops that we allow a
-chain. The top's ``clk`` chain takes every ``clk`` flip-flop of the top and is 307 over
-that figure, and its own bound in the floorplan check is 4,500.
+The floorplan check bounds each top chain at 2,000 flip-flops (``scan_max_length``), the
+balanced length plus about 7%, so that a change which unbalances the chains fails there
+before it lengthens the shift. The partitions keep their own bound of 4,000.

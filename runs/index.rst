@@ -285,6 +285,17 @@ the stage did not measure the figure.
      - 0
      - 3,659
      - :doc:`top-signoff-6`
+   * - top-scan-1
+     - ``elko_orf``
+     - ffb1cfc with the balanced scan chains
+     - final database; sign-off's slack and electrical checks only
+     - +15.5
+     - 0
+     - +11.7 (FF)
+     - \-
+     - 0
+     - 3,628
+     - :doc:`top-scan-1`
 
 Runs of the project's own checks and stages outside the layout table:
 

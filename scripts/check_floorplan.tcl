@@ -304,14 +304,28 @@ foreach inst [$block getInsts] {
 judge macro_orientation [expr {$count && ![llength $outward]}] \
     "$count macros, [llength $outward] not fixed or facing outward [lrange $outward 0 3]"
 
-# Scan chains from scan_in to scan_out, through SI and QN
+# Scan chains from scan_in to scan_out, through SI and QN, and at a parent through the
+# partition chain behind each partition scan_in pin that a chain reaches
 set scan_total 0
 foreach inst [$block getInsts] {
     if {[$inst findITerm SI] ne "NULL"} {
         incr scan_total
     }
 }
-# The next flop on a chain, or "end" at the scan output, through repair buffers and inverters
+set lower {}
+set lower_pins 0
+if {[info exists partition]} {
+    source flow/lib/scan.tcl
+    set lower [lower_chain_lengths $partition_layout]
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] eq $partition} {
+            incr lower_pins [dict size $lower]
+        }
+    }
+}
+
+# The next stop on a chain, through repair buffers, inverters and the AND gates of the
+# clamps and scan outputs: {flop INST}, {partition INST INDEX}, end, or "" where it breaks
 proc next_link {net end} {
     set frontier [list $net]
     for {set depth 0} {$depth < 16 && [llength $frontier]} {incr depth} {
@@ -323,10 +337,13 @@ proc next_link {net end} {
             foreach iterm [$net getITerms] {
                 if {![$iterm isInputSignal]} continue
                 set inst [$iterm getInst]
-                if {[[$iterm getMTerm] getName] eq "SI"} {
-                    return $inst
+                set pin [[$iterm getMTerm] getName]
+                if {$pin eq "SI"} {
+                    return [list flop $inst]
                 }
-                # The top's scan outputs pass an AND2 with scan_mode
+                if {[[$inst getMaster] isBlock] && [regexp {^scan_in\[(\d+)\]$} $pin -> index]} {
+                    return [list partition $inst $index]
+                }
                 if {[regexp {^(BUF|INV|HB|AND2)} [[$inst getMaster] getName]]} {
                     foreach out [$inst getITerms] {
                         if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
@@ -341,98 +358,63 @@ proc next_link {net end} {
     return ""
 }
 
-# Nets that a net reaches forward through cells of one output (buffers and clamps)
-proc nets_after {net {depth 16}} {
-    set reached [list $net]
-    set frontier [list $net]
-    for {set level 0} {$level < $depth && [llength $frontier]} {incr level} {
-        set next {}
-        foreach net $frontier {
-            foreach iterm [$net getITerms] {
-                set inst [$iterm getInst]
-                if {![$iterm isInputSignal] || [[$inst getMaster] isBlock] || [$inst findITerm SI] ne "NULL"} continue
-                foreach out [$inst getITerms] {
-                    if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
-                        lappend next [$out getNet]
-                        lappend reached [$out getNet]
-                    }
-                }
-            }
+proc barred {inst} {
+    foreach pattern $::scan_not_last {
+        if {$inst ne "" && [string match $pattern [$inst getName]]} {
+            return 1
         }
-        set frontier $next
     }
-    return $reached
+    return 0
 }
 
-# A parent's own chains are those of its clocks, and the partitions' chains pass through
-# the partitions from scan_in to scan_out.
-if {[info exists scan_chain_clocks]} {
-    set own [dict keys $scan_chain_clocks]
-} else {
-    set own {}
-    for {set chain 0} {$chain < $scan_chains} {incr chain} {
-        lappend own $chain
-    }
-}
 set lengths {}
 set broken {}
 set tails {}
-foreach chain $own {
-    set link [next_link [[$block findBTerm "scan_in\[$chain\]"] getNet] [[$block findBTerm "scan_out\[$chain\]"] getNet]]
+set entered {}
+set stitched 0
+set bound [expr {$scan_total + [tcl::mathop::+ 0 {*}[dict values $lower]]}]
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set end [[$block findBTerm "scan_out\[$chain\]"] getNet]
+    set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
     set length 0
     set last ""
-    while {$link ne "" && $link ne "end" && $length <= $scan_total} {
-        incr length
-        set last $link
-        set link [next_link [[$link findITerm QN] getNet] $end]
+    set link ""
+    while {$length <= $bound} {
+        set link [next_link $net $end]
+        if {[lindex $link 0] eq "flop"} {
+            set last [lindex $link 1]
+            incr length
+            incr stitched
+            set net [[$last findITerm QN] getNet]
+        } elseif {[lindex $link 0] eq "partition" && [dict exists $lower [lindex $link 2]]} {
+            lassign $link - inst index
+            if {[barred $last]} {
+                lappend tails [$last getName]
+            }
+            set last ""
+            incr length [dict get $lower $index]
+            lappend entered "[$inst getName]/scan_in\[$index\]"
+            set net [[$inst findITerm "scan_out\[$index\]"] getNet]
+        } else {
+            break
+        }
     }
     if {$link ne "end"} {
         lappend broken $chain
     }
-    foreach pattern $scan_not_last {
-        if {$last ne "" && [string match $pattern [$last getName]]} {
-            lappend tails [$last getName]
-        }
+    if {[barred $last]} {
+        lappend tails [$last getName]
     }
     lappend lengths $length
 }
-set passing 0
-for {set chain 0} {$chain < $scan_chains} {incr chain} {
-    if {$chain in $own} continue
-    set entered 0
-    foreach net [nets_after [[$block findBTerm "scan_in\[$chain\]"] getNet]] {
-        foreach iterm [$net getITerms] {
-            if {[[[$iterm getInst] getMaster] isBlock] && [string match {scan_in*} [[$iterm getMTerm] getName]]} {
-                set entered 1
-            }
-        }
-    }
-    set left 0
-    set end [[$block findBTerm "scan_out\[$chain\]"] getNet]
-    foreach inst [$block getInsts] {
-        if {![[$inst getMaster] isBlock]} continue
-        foreach iterm [$inst getITerms] {
-            if {[string match {scan_out*} [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL" \
-                && $end in [nets_after [$iterm getNet]]} {
-                set left 1
-            }
-        }
-    }
-    if {$entered && $left} {
-        incr passing
-    } else {
-        lappend broken $chain
-    }
-}
-set stitched [tcl::mathop::+ {*}$lengths]
 set detail "lengths [join $lengths {, }] (at most $scan_max_length), $stitched of $scan_total scan flops on chains,"
-if {[info exists scan_chain_clocks]} {
-    append detail " $passing through partitions,"
+if {[info exists partition]} {
+    append detail " [llength [lsort -unique $entered]] of $lower_pins partition chains entered,"
 }
 append detail " ending on a synchronizer: [expr {[llength $tails] ? $tails : {none}}],"
 append detail " broken: [expr {[llength $broken] ? $broken : {none}}]"
 judge scan_chains [expr {![llength $broken] && ![llength $tails] && $stitched == $scan_total && $scan_total > 0 \
+    && [llength $entered] == $lower_pins && [llength [lsort -unique $entered]] == $lower_pins \
     && [tcl::mathfunc::max {*}$lengths] <= $scan_max_length}] $detail
 
 # Routing layers against the level's limit

@@ -68,11 +68,17 @@ set grid_cut_pitch {{M5 M6} 0.078 {M6 M7} 0.078 {M8 M9} 0.114}
 ## Scan
 set scan_enable scan_en
 set scan_buffer BUFx2_ASAP7_75t_R
-# Chain number and the clock port whose flops it takes
-set scan_chain_clocks {16 clk 17 cfg_clk}
+# Chain number and the clock port whose flops it takes. Chains 0 to 15 lead a share of
+# the clk flops into a partition chain, so that the 17 clk chains come out even.
+set scan_chain_clocks {}
+for {set chain 0} {$chain < 17} {incr chain} {
+    lappend scan_chain_clocks $chain clk
+}
+lappend scan_chain_clocks 17 cfg_clk
 set scan_chains 18
-# The clk chain holds every clk flop of the top, a few hundred over the partitions' 4,000
-set scan_max_length 4500
+# The balanced clk chains hold about 1,870 flops each, and 2,000 leaves room for growth
+# without letting one chain set the shift time again.
+set scan_max_length 2000
 # Reset synchronizers stay off the chains, and no chain ends on a synchronizer's first stage
 set scan_skip {*_rst_sync.*}
 set scan_not_last {*_sync.stage1*}

@@ -178,9 +178,9 @@ proc remove_if_unread {inst} {
     }
 }
 
-# Centre of an instance in dbu
-proc centre {inst} {
-    set box [$inst getBBox]
+# Centre of an instance or a pin in dbu
+proc centre {object} {
+    set box [$object getBBox]
     list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
@@ -195,27 +195,31 @@ proc root_clock_net {inst} {
     return $net
 }
 
-# Chains by location: the flops are cut into vertical stripes of equal count, west to
-# east, one chain a stripe, and each stripe is walked in rows of rising y, alternately
-# east and west. Chain i runs from scan_in[i] to scan_out[i], or where scan_tail_gate
-# names a wrapper and pin, to that pin of the wrapper's gate in front of scan_out[i]. A
-# level with several clocks gives clocks, a list of chain and clock port, and then each
-# chain takes the flops of its clock alone.
-proc stitch_scan_chains {chains max_length input output buffer {clocks {}}} {
+# Chains by location. Without clocks, the flops are cut into vertical stripes of equal
+# count, west to east, one chain a stripe. A level with several clocks gives clocks, a
+# list of chain and clock port, and each chain takes flops of its clock alone. Where a
+# chain's scan_in port feeds a scan_in pin of a hardened level, the chain takes the flops
+# of its clock nearest that pin, as many as bring it to the clock's mean length with the
+# level's own chain behind them (lower gives those lengths by pin index), and then enters
+# the pin. The clock's other chains share the remaining flops in stripes. Each group is
+# walked in 5 um rows of rising y, alternately east and west. A chain that enters no
+# lower level ends on scan_out[i], or where scan_tail_gate names a wrapper and pin, on
+# that pin of the wrapper's gate in front of scan_out[i].
+proc stitch_scan_chains {chains max_length input output buffer {clocks {}} {lower {}}} {
     # Flops behind one clock gate take the gate group's mean place, so that they follow
     # each other on the chain. Their shift paths then see no skew between gates, which
     # would otherwise cost a hold buffer on many of them.
     set flops [scan_flops]
-    set groups {}
+    set gated {}
     foreach inst $flops {
         set clock [[$inst findITerm CLK] getNet]
         set driver [expr {$clock eq "NULL" ? "NULL" : [$clock getFirstOutput]}]
         if {$driver ne "NULL" && [[$driver getInst] findITerm GCLK] ne "NULL"} {
-            dict lappend groups $clock $inst
+            dict lappend gated $clock $inst
         }
     }
-    set group_centre {}
-    dict for {clock members} $groups {
+    set gate_centre {}
+    dict for {clock members} $gated {
         set sum_x 0
         set sum_y 0
         foreach inst $members {
@@ -224,13 +228,13 @@ proc stitch_scan_chains {chains max_length input output buffer {clocks {}}} {
             incr sum_y $y
         }
         set count [llength $members]
-        dict set group_centre $clock [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+        dict set gate_centre $clock [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
     }
     set placed {}
     foreach inst $flops {
         set clock [[$inst findITerm CLK] getNet]
-        if {[dict exists $group_centre $clock]} {
-            lassign [dict get $group_centre $clock] x y
+        if {[dict exists $gate_centre $clock]} {
+            lassign [dict get $gate_centre $clock] x y
         } else {
             lassign [centre $inst] x y
         }
@@ -238,14 +242,24 @@ proc stitch_scan_chains {chains max_length input output buffer {clocks {}}} {
     }
     set placed [lsort -integer -index 1 $placed]
     set total [llength $placed]
-    set stripes {}
+    set groups {}
+    set entries {}
     if {[llength $clocks]} {
-        foreach {chain clock} $clocks {
+        set found 0
+        foreach clock [lsort -unique [dict values $clocks]] {
             set clock_net [[[block] findBTerm $clock] getNet]
-            dict set stripes $chain [lsearch -all -inline -exact -index 3 \
+            set pool [lsearch -all -inline -exact -index 3 \
                 [lmap item $placed {concat $item [root_clock_net [lindex $item 0]]}] $clock_net]
+            incr found [llength $pool]
+            set members [lsort -integer [dict keys [dict filter $clocks value $clock]]]
+            foreach chain $members {
+                set entry [lower_scan_pin [port_net "$input\[$chain\]"]]
+                if {$entry ne ""} {
+                    dict set entries $chain $entry
+                }
+            }
+            set groups [dict merge $groups [share_by_location $pool $members $entries $lower]]
         }
-        set found [tcl::mathop::+ {*}[lmap stripe [dict values $stripes] {llength $stripe}]]
         if {$found != $total} {
             puts "Warning: [expr {$total - $found}] scan flops are on no chain's clock"
         }
@@ -253,31 +267,18 @@ proc stitch_scan_chains {chains max_length input output buffer {clocks {}}} {
         for {set chain 0} {$chain < $chains} {incr chain} {
             set first [expr {$chain * $total / $chains}]
             set last [expr {($chain + 1) * $total / $chains - 1}]
-            dict set stripes $chain [lrange $placed $first $last]
+            dict set groups $chain [lrange $placed $first $last]
         }
     }
 
-    set row [microns 5.0]
     set lengths {}
-    dict for {chain stripe} $stripes {
-        set stripe [lsort -integer -index 2 $stripe]
-        set ordered {}
-        set band {}
-        set band_y ""
-        set east 1
-        foreach item $stripe {
-            set y [expr {[lindex $item 2] / $row}]
-            if {$band_y ne "" && $y != $band_y} {
-                lappend ordered {*}[lsort -integer -index 1 [expr {$east ? "-increasing" : "-decreasing"}] $band]
-                set band {}
-                set east [expr {!$east}]
-            }
-            set band_y $y
-            lappend band $item
+    set leads {}
+    foreach chain [lsort -integer [dict keys $groups]] {
+        set level ""
+        if {[dict exists $entries $chain]} {
+            set level [[lindex [dict get $entries $chain] 0] getInst]
         }
-        lappend ordered {*}[lsort -integer -index 1 [expr {$east ? "-increasing" : "-decreasing"}] $band]
-        set ordered [lmap item $ordered {lindex $item 0}]
-        set ordered [keep_off_tail $ordered]
+        set ordered [keep_off_tail [walk_rows [dict get $groups $chain]] $level]
 
         set previous [port_net "$input\[$chain\]"]
         foreach inst $ordered {
@@ -292,29 +293,228 @@ proc stitch_scan_chains {chains max_length input output buffer {clocks {}}} {
                 [$inst findITerm QN] connect $previous
             }
         }
-        if {[info exists ::scan_tail_gate]} {
+
+        set length [llength $ordered]
+        if {[dict exists $entries $chain]} {
+            lassign [dict get $entries $chain] pin index
+            set old [$pin getNet]
+            $pin disconnect
+            $pin connect $previous
+            foreach driver [$old getITerms] {
+                if {[$driver isOutputSignal]} {
+                    remove_if_unread [$driver getInst]
+                }
+            }
+            incr length [dict get $lower $index]
+            lappend leads "$chain [llength $ordered]"
+        } elseif {[info exists ::scan_tail_gate]} {
             drive_gate "$output\[$chain\]" $previous {*}$::scan_tail_gate
         } else {
             drive_port "$output\[$chain\]" $previous $buffer
         }
-        lappend lengths [llength $ordered]
-        if {[llength $ordered] > $max_length} {
-            puts "Warning: scan chain $chain holds [llength $ordered] flops, over $max_length"
+        lappend lengths $length
+        if {$length > $max_length} {
+            puts "Warning: scan chain $chain holds $length flops, over $max_length"
         }
+    }
+    if {[llength $leads]} {
+        puts "scan: flops ahead of the lower level's chains (chain and count) [join $leads {, }]"
     }
     puts "scan: chains of [join $lengths {, }] flops"
     return $lengths
 }
 
-# A flop named in scan_not_last (the first stage of a synchronizer) never ends a chain
-proc keep_off_tail {ordered} {
+# The scan_in pin of a hardened level behind a net, through any buffers that placement
+# put in front of it, with its chain index, or an empty string
+proc lower_scan_pin {net} {
+    for {set depth 0} {$depth < 8 && $net ne "NULL"} {incr depth} {
+        set next NULL
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {[[$inst getMaster] isBlock] && [regexp {^scan_in\[(\d+)\]$} [[$iterm getMTerm] getName] -> index]} {
+                return [list $iterm $index]
+            }
+            if {[regexp {^BUF} [[$inst getMaster] getName]]} {
+                set next [[$inst findITerm Y] getNet]
+            }
+        }
+        set net $next
+    }
+    return ""
+}
+
+# One clock's flops shared among its chains. Each chain that enters a lower level gets a
+# group sized to the clock's mean length, filled nearest first over all pins at once so
+# that no pin takes its neighbour's flops. The other chains split what is left in
+# stripes of equal count, west to east.
+proc share_by_location {pool members entries lower} {
+    set sum [llength $pool]
+    foreach chain $members {
+        if {[dict exists $entries $chain]} {
+            incr sum [dict get $lower [lindex [dict get $entries $chain] 1]]
+        }
+    }
+
+    set room {}
+    set pairs {}
+    set count [llength $members]
+    foreach chain $members {
+        if {![dict exists $entries $chain]} continue
+        set position [lsearch $members $chain]
+        set mean [expr {($position + 1) * $sum / $count - $position * $sum / $count}]
+        set own [expr {$mean - [dict get $lower [lindex [dict get $entries $chain] 1]]}]
+        dict set room $chain [expr {max($own, 0)}]
+        lassign [centre [lindex [dict get $entries $chain] 0]] pin_x pin_y
+        for {set i 0} {$i < [llength $pool]} {incr i} {
+            lassign [lindex $pool $i] - x y
+            lappend pairs [list [expr {abs($x - $pin_x) + abs($y - $pin_y)}] $i $chain]
+        }
+    }
+
+    set groups {}
+    foreach chain $members {
+        dict set groups $chain {}
+    }
+    set taken {}
+    foreach pair [lsort -integer -index 0 $pairs] {
+        lassign $pair - i chain
+        if {[dict exists $taken $i] || [dict get $room $chain] == 0} continue
+        dict set taken $i 1
+        dict incr room $chain -1
+        dict lappend groups $chain [lindex $pool $i]
+    }
+
+    set rest {}
+    for {set i 0} {$i < [llength $pool]} {incr i} {
+        if {![dict exists $taken $i]} {
+            lappend rest [lindex $pool $i]
+        }
+    }
+    set others {}
+    foreach chain $members {
+        if {![dict exists $entries $chain]} {
+            lappend others $chain
+        }
+    }
+    if {[llength $rest] && ![llength $others]} {
+        error "scan: [llength $rest] flops are left over with no chain to take them"
+    }
+    for {set k 0} {$k < [llength $others]} {incr k} {
+        set first [expr {$k * [llength $rest] / [llength $others]}]
+        set last [expr {($k + 1) * [llength $rest] / [llength $others] - 1}]
+        dict set groups [lindex $others $k] [lrange $rest $first $last]
+    }
+    return $groups
+}
+
+# Flops of one group in the order of the chain: rows of 5 um by rising y, alternately
+# east and west, so that a chain into a lower level ends at the group's north side,
+# nearest the level's pins
+proc walk_rows {items} {
+    set row [microns 5.0]
+    set ordered {}
+    set band {}
+    set band_y ""
+    set east 1
+    foreach item [lsort -integer -index 2 $items] {
+        set y [expr {[lindex $item 2] / $row}]
+        if {$band_y ne "" && $y != $band_y} {
+            lappend ordered {*}[lsort -integer -index 1 [expr {$east ? "-increasing" : "-decreasing"}] $band]
+            set band {}
+            set east [expr {!$east}]
+        }
+        set band_y $y
+        lappend band $item
+    }
+    lappend ordered {*}[lsort -integer -index 1 [expr {$east ? "-increasing" : "-decreasing"}] $band]
+    return [lmap item $ordered {lindex $item 0}]
+}
+
+# Chain lengths inside a hardened level, by scan_in index, walked in its DEF from each
+# scan_in pin through SI and QN, buffers and inverters to scan_out
+proc lower_chain_lengths {def_file} {
+    set masters {}
+    set members {}
+    set pins {}
+    set section ""
+    set statement ""
+    set file [open $def_file]
+    while {[gets $file line] >= 0} {
+        if {[regexp {^(COMPONENTS|NETS|END) } $line -> word]} {
+            set section $word
+        } elseif {$section eq "COMPONENTS" && [regexp {^\s+- (\S+) (\S+)} $line -> inst master]} {
+            dict set masters $inst $master
+        } elseif {$section eq "NETS"} {
+            append statement " " $line
+            if {[string index [string trimright $line] end] ne ";"} continue
+            regexp {^\s*- (\S+)([^+;]*)} $statement -> net connections
+            foreach {- inst pin} [regexp -all -inline {\( (\S+) (\S+) \)} $connections] {
+                dict lappend members $net [list $inst $pin]
+                dict set pins $inst $pin $net
+            }
+            set statement ""
+        }
+    }
+    close $file
+
+    set lengths {}
+    for {set chain 0} {[dict exists $pins PIN "scan_in\[$chain\]"]} {incr chain} {
+        set net [dict get $pins PIN "scan_in\[$chain\]"]
+        set end [dict get $pins PIN "scan_out\[$chain\]"]
+        set flops 0
+        while {$net ne $end && $flops <= [dict size $masters]} {
+            set front [list $net]
+            set net ""
+            for {set depth 0} {$depth < 16 && $net eq "" && [llength $front]} {incr depth} {
+                set deeper {}
+                foreach item $front {
+                    if {$item eq $end} {
+                        set net $end
+                        break
+                    }
+                    if {![dict exists $members $item]} continue
+                    foreach member [dict get $members $item] {
+                        lassign $member inst pin
+                        if {$pin eq "SI" && [dict exists $pins $inst QN]} {
+                            incr flops
+                            set net [dict get $pins $inst QN]
+                            break
+                        }
+                        if {$pin eq "A" && [regexp {^(BUF|HB|INV)} [dict get $masters $inst]]
+                                && [dict exists $pins $inst Y]} {
+                            lappend deeper [dict get $pins $inst Y]
+                        }
+                    }
+                    if {$net ne ""} break
+                }
+                set front $deeper
+            }
+            if {$net eq ""} break
+        }
+        if {$net ne $end} {
+            error "scan: chain $chain of $def_file breaks after $flops flops"
+        }
+        dict set lengths $chain $flops
+    }
+    return $lengths
+}
+
+# A flop named in scan_not_last (the first stage of a synchronizer) never ends a chain.
+# Where the chain enters a hardened level (level, its instance), neither does a flop that
+# drives a pin of that level, directly or through buffers. The level would then see one
+# net on a functional pin and on scan_in, which its timing model cannot follow.
+proc keep_off_tail {ordered {level ""}} {
     for {set i [expr {[llength $ordered] - 1}]} {$i >= 0} {incr i -1} {
-        set name [[lindex $ordered $i] getName]
+        set inst [lindex $ordered $i]
         set barred 0
         foreach pattern $::scan_not_last {
-            if {[string match $pattern $name]} {
+            if {[string match $pattern [$inst getName]]} {
                 set barred 1
             }
+        }
+        if {$level ne "" && [reaches $inst $level]} {
+            set barred 1
         }
         if {!$barred} break
     }
@@ -323,4 +523,27 @@ proc keep_off_tail {ordered} {
     }
     set tail [lindex $ordered $i]
     return [concat [lreplace $ordered $i $i] [list $tail]]
+}
+
+# Whether a flop's QN reaches the instance target through at most four buffers or inverters
+proc reaches {flop target} {
+    set frontier [list [[$flop findITerm QN] getNet]]
+    for {set depth 0} {$depth < 5 && [llength $frontier]} {incr depth} {
+        set next {}
+        foreach net $frontier {
+            if {$net eq "NULL"} continue
+            foreach iterm [$net getITerms] {
+                set inst [$iterm getInst]
+                if {![$iterm isInputSignal]} continue
+                if {[$inst getName] eq [$target getName]} {
+                    return 1
+                }
+                if {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+                    lappend next [[$inst findITerm Y] getNet]
+                }
+            }
+        }
+        set frontier $next
+    }
+    return 0
 }

@@ -9,7 +9,8 @@ set_dont_use $layout_dont_use
 global_placement -timing_driven -density $place_density
 
 if {[info exists scan_chain_clocks]} {
-    stitch_scan_chains $scan_chains $scan_max_length scan_in scan_out $scan_buffer $scan_chain_clocks
+    stitch_scan_chains $scan_chains $scan_max_length scan_in scan_out $scan_buffer $scan_chain_clocks \
+        [lower_chain_lengths $partition_layout]
 } else {
     stitch_scan_chains $scan_chains $scan_max_length scan_in scan_out $scan_buffer
 }

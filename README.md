@@ -53,7 +53,7 @@ release-1.0).
 |---|---|---|---|
 | main clock at SS, 0.63 V, 100 C, 5% OCV; 27 ps setup and 8 ps hold uncertainty | 909 ps | signed-off timing in every mode: partition setup +65.4 ps at SS, hold +14.1 ps at FF; top setup +27.9 ps, hold +11.9 ps (paths through the SRAMs are estimates from typical views); flat across the hierarchy at one corner (setup +23.8 ps, hold +12.1 ps) and with the rails at opposite corners (setup +23.9 ps, hold +12.1 and +13.4 ps), every path judged (`make flat-timing`, `make flat-mixed`); sign-off's constraint checks hold the period and both uncertainties at every corner | part-signoff-9, top-signoff-6 |
 | register port and power handshake | 200 MHz, asynchronous to the main clock | `cfg_clk` at 5 ns timed in every mode and corner; in sign-off's crossings check the register port's request and `pwr_rail_good` pass through synchronizers, the port's command and read data are qualified, and no crossing is unlisted | top-signoff-6 |
-| scan shift | 100 MHz | shift mode timed at 10 ns at three corners (top setup +264.8 ps, hold +11.9 ps); all 18 chains shift on the routed netlists (`make scan-shift`, 36 of 36) | top-signoff-6 |
+| scan shift | 100 MHz | 18 chains of at most 1,868 flip-flops (4,307 in release 1.1), so a scan load takes 18.7 us; shift mode timed at 10 ns at three corners (top setup +249.6 ps, hold +11.7 ps); all 18 chains shift on the routed netlists (`make scan-shift`, 36 of 36) | top-scan-1 |
 | modes | functional, scan shift (clamps open), lanes off | all three timed by sign-off at SS, TT and FF, and flat in `make flat-timing` (12 of 12) | top-signoff-6 |
 | port delays | inputs 410 ps (operations) and 365 ps (load return), outputs 455 ps, register port 2.5 ns each way | in the constraints of each mode, held by sign-off's constraint checks at every corner; top output setup +166.1 ps at SS | top-signoff-6 |
 | sustained throughput | at least 0.9 operations per cycle | 0.954 (bench run `workload`, the stream of *Sustained workload*; sign-off goal `bench_ipc` passes); store bursts that read banks run slower than before the load-store credits (0.667 against 0.800 in the performance model) | top-signoff-6 |
