@@ -300,3 +300,60 @@ own ``ICGx1_ASAP7_75t_R`` in the top, enabled by the power controller and by
 flip-flops with an asynchronous clear, bypassed by ``scan_mode``. Its output gates
 ``op_ready``, ``lr_ready`` and ``lsu_valid`` (or ``cfg_ack``) directly and is the
 synchronous reset of its domain.
+
+Clock gating
+------------
+
+Every SRAM and most registers are clocked only in the cycles in which they load. The
+RTL puts each of the 36 SRAMs behind its own clock gate, an ``ICGx1_ASAP7_75t_R`` in the
+``orf_clock_gate`` wrapper, inside the SRAM's wrapper. The gate's enable is the SRAM's
+chip enable, so the SRAM sees an edge exactly in the cycles in which it is read or
+written, and its ``ce_in`` stays tied to the same signal.
+
+.. list-table::
+   :header-rows: 1
+
+   * - SRAMs
+     - enable at the gate
+     - source
+   * - 8 ``fakeram_256x64`` in each partition
+     - ``bank_enable[b]``: the forced write-back, a P3 read, a load-return write or an
+       early write-back granted to bank b
+     - the bank arbiter, from the P3 head's sources, the buffer and the load-return slice
+   * - 2 ``fakeram7_256x32`` in the top
+     - a uniform read of the operation in the port register, or the register port's
+       access to that bank
+     - ``op_data`` through the port register's decode, and the register port
+   * - 2 ``fakeram7_64x256`` in the top
+     - a load return written into the load-return buffer, or a buffered return read
+       out to the partitions
+     - the load-return path's write and read pointers
+
+The registers' gates are not written in the RTL. Synthesis replaces the hold multiplexer
+of every group of four or more flip-flops that share a load enable by one gate of the
+same cell, with that enable, and leaves smaller groups and registers without an enable
+as they are. A gate drives at most six flip-flops. That covers the bypass buffer's
+entries, the collector's operand slots, the queue entries of the instruction,
+load-store and load-return queues, the FMA pipeline stages, which load on their valid
+bits, and the top's queues and staging registers. A register with a synchronous reset
+keeps its reset, and its gate opens while the reset is asserted.
+
+Each gate is latch-based: the enable is sampled while the clock is low and the gated
+clock follows the clock while the latch holds 1. The enable must therefore settle
+before the rising edge at the gate's own clock pin, which lies ahead of the SRAM's or
+the flip-flops' pins by the gate and the buffers below it. *Elko-ORF plan*, section
+Clock gating, gives the budgets.
+
+Every gate takes ``scan_en`` on its test pin. The SRAM gates get it in the RTL, and the
+registers' gates, which synthesis ties closed, get it in layout, where the scan
+flip-flops are swapped in. In shift every gate is therefore open and every flip-flop
+shifts. The SRAMs also see every shift edge, with their chip enable set by whatever
+the chains hold, as they did without gates.
+
+In reset the SRAM enables are 0, so the SRAMs see no edge until the first access. The
+gates of registers with a reset are open while the reset is asserted. In lanes-off and
+OFF the top's partition gate stops the partition's clock, so the partition's own gates
+see no edge. After a power cycle each gate's latch starts unknown. It is loaded while the
+clock is low, and the top holds the partition's clock low until RESTORE, in which
+the partition is reset with its clock running. The registers that have a reset load
+it, and those without a reset hold data that is written before it is read.

@@ -206,10 +206,9 @@ For example, register r5 of warp 3 lies in bank (5 + 3) mod 4 = 0 at address
 3 x 16 + 3 = 51. Neighbouring registers of a warp fall in different banks, and so does
 the same register of neighbouring warps.
 
-Every SRAM sits behind a wrapper module. SRAM clocks are not gated, because the chip
-enable already stops an access. The macros have a typical view only, so every figure
-that rests on them (timing through them, their power and the IR drop they cause) is an
-estimate.
+Every SRAM sits behind a wrapper module, which also holds the SRAM's clock gate (Clocks,
+section Clock gating). The macros have a typical view only, so every figure that rests
+on them (timing through them, their power and the IR drop they cause) is an estimate.
 
 Clocks
 ------
@@ -251,6 +250,53 @@ strip, 81 flip-flops as built. It is asynchronous to ``clk``.
 In scan shift both clocks run at 100 MHz from their own pins, ``scan_en`` enables
 every clock gate and the clamps are held open. There are no generated or divided
 clocks.
+
+Clock gating
+~~~~~~~~~~~~
+
+Release 1.1 clocked every flip-flop and every SRAM in every cycle. Run power-1 measured
+where its power went at the sustained workload. Of a partition's 45.75 mW the eight bank
+SRAMs drew 24.95 mW, although each is accessed in only 17% of the cycles, because the
+SRAM's Liberty charges 1.345 pJ on every clock edge whatever the chip enable does. The
+flip-flops drew 10.66 mW, the clock tree 3.42 mW and the logic 6.73 mW. Of the 6,861
+flip-flops 6,791 have a load enable, which is active in about a quarter of the cycles,
+and their hold multiplexers took 650 um2, 3.5% of the core. The top's own power was
+24.6 mW, of which 12.4 mW in its four SRAMs, although the load-return SRAMs were never
+accessed in the workload.
+
+We therefore gate the clock of every SRAM and of every register group that shares a load
+enable, as *Elko-ORF microarchitecture*, section Clock gating, describes. The targets of
+this step follow from the measurement:
+
+- An SRAM behind its gate draws its leakage (0.129 mW) plus 2.96 mW times its access
+  rate, about 0.65 mW at 17%, which saves about 19 mW a partition. Gating the registers
+  saves most of their clock pins' power, against the gates' own. We aim at no more than
+  32 mW a partition, which leaves room for the gates, the deeper tree and the hold
+  buffers that the gates' skew costs.
+- The block draws four partitions and the top's own power. Gating the top's SRAMs takes
+  about 11 mW off its 24.6 mW, so the block comes to at most 4 x 32 + 14 = 142 mW, and
+  we aim at no more than 150 mW.
+- The gated registers lose their hold multiplexers, about 650 um2 a partition, which is
+  more than the 2.6 points of utilization above 63% that release 1.1 had after placement
+  and repair. The partition must come back to 63%, at most 63.5%, in the same outline.
+
+Power targets are the workload's own power. The IR figures below add an allowance to
+each SRAM, and the goals in the sign-off configurations subtract it again.
+
+A gate's enable is sampled by the gate's latch and must be settled before the rising
+edge at the gate's clock pin, with the gate's setup time of up to 63 ps at the slow
+corner. The gate's clock pin is reached ahead of the flip-flops behind it, by the gate's
+own delay and any buffers below it. The tree builder balances the flip-flops behind the
+gates against the others, so the gates themselves sit up to 136 ps ahead of the latest
+register in a partition. An enable that leaves a flip-flop therefore has the period
+less that lead, the gate's setup time and the uncertainty, at least 680 ps. The
+registers' enables are set by the same logic as their hold multiplexers were, so only
+those on long paths lose by it, and synthesis leaves a register ungated whose enable is
+late. The SRAM gates sit beside their SRAMs and drive a tree buffer that drives the
+SRAM's clock pin, so they run about 60 ps ahead of it at the slow corner. Their enables
+come from the bank arbiter in P3 in the partitions and from the port register's decode
+and the load-return path in the top. The uniform SRAMs' enable starts at the ``op_data``
+pins and is the tightest. Sign-off times every gate in every mode and corner.
 
 Clock-domain crossings
 ~~~~~~~~~~~~~~~~~~~~~~
