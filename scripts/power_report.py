@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Power by group, SRAM access rates, area by module and kind, and register-enable activity of a build's two levels."""
+"""Power by group, SRAM access rates, clock gates, area by module and kind, and register-enable activity of a build's levels."""
 
 import argparse
 import collections
@@ -8,6 +8,7 @@ import math
 import os
 import pathlib
 import re
+import subprocess
 import sys
 import tomllib
 
@@ -42,11 +43,22 @@ def unescape(name):
 
 # Library views
 
-def read_lef(path, cells):
-    macro = pin = None
+def read_lef(path, cells, sites=None):
+    macro = pin = site = None
     for number, line in enumerate(need(path).read_text().splitlines(), 1):
         words = line.split()
         if not words:
+            continue
+        if words[0] == "SITE" and macro is None and sites is not None:
+            site = words[1]
+        elif site and words[0] == "SIZE":
+            try:
+                sites[site] = (float(words[1]), float(words[3]))
+            except (IndexError, ValueError):
+                raise ReportError(f"{path}:{number}: unparsed SIZE line")
+        elif site and words[0] == "END":
+            site = None
+        if site:
             continue
         if words[0] == "MACRO":
             macro = {"class": None, "size": None, "pins": {}}
@@ -72,10 +84,10 @@ def read_lef(path, cells):
             pin = None
 
 
-def library(build, masters):
+def library(build, masters, sites):
     cells = {}
     for name in CELL_LEFS:
-        read_lef(PLATFORM / "lef" / name, cells)
+        read_lef(PLATFORM / "lef" / name, cells, sites)
     for master in sorted(masters - cells.keys()):
         own = pathlib.Path(build) / master / "views" / f"{master}.lef"
         read_lef(own if own.is_file() else PLATFORM / "lef" / f"{master}.lef", cells)
@@ -136,6 +148,31 @@ def read_def(path):
         if not (components if section == "COMPONENTS" else nets):
             raise ReportError(f"{path}: no {section} section")
     return components, ports, nets, clocks
+
+
+def row_box(path, sites):
+    """Bounding box of the DEF's rows in um2, which is the core"""
+    units = None
+    low_x = low_y = math.inf
+    high_x = high_y = -math.inf
+    with open(need(path)) as lines:
+        for number, line in enumerate(lines, 1):
+            words = line.split()
+            if words[:3] == ["UNITS", "DISTANCE", "MICRONS"]:
+                units = float(words[3])
+            elif words[:1] == ["ROW"]:
+                try:
+                    x, y, count, step = int(words[3]), int(words[4]), int(words[7]), int(words[11])
+                    height = sites[words[2]][1]
+                except (IndexError, ValueError, KeyError):
+                    raise ReportError(f"{path}:{number}: unparsed ROW line")
+                low_x, low_y = min(low_x, x), min(low_y, y)
+                high_x, high_y = max(high_x, x + count * step), max(high_y, y + height * units)
+            elif words[:1] == ["COMPONENTS"]:
+                break
+    if units is None or low_x == math.inf:
+        raise ReportError(f"{path}: no UNITS or no ROW lines")
+    return (high_x - low_x) * (high_y - low_y) / units ** 2
 
 
 class Layout:
@@ -245,6 +282,52 @@ def has_enable(name):
     if not found:
         return None
     return found.group(1).endswith("E")
+
+
+# Clock gates
+
+def behind_gate(layout, gate):
+    """Clock sinks that the gate's GCLK reaches through buffers and inverters, and any
+    other pins it reaches"""
+    sinks, strays = [], []
+    todo = [layout.pins[gate]["GCLK"]] if "GCLK" in layout.pins[gate] else []
+    seen = set()
+    while todo:
+        net = todo.pop()
+        if net in seen:
+            continue
+        seen.add(net)
+        for instance, pin in layout.loads[net]:
+            master = layout.components[instance]
+            if is_buffer(master) or is_inverter(master):
+                todo.extend(layout.outputs(instance))
+            elif pin in clock_pins(layout, instance):
+                sinks.append(instance)
+            else:
+                strays.append((instance, pin))
+    return sinks, strays
+
+
+def gate_kinds(layout):
+    """{gate: (kind, sinks)}, the kind by what the gated clock reaches"""
+    gates = {}
+    for instance, master in layout.components.items():
+        if not is_clock_gate(master):
+            continue
+        sinks, strays = behind_gate(layout, instance)
+        if strays:
+            raise ReportError(f"clock gate {instance} drives {strays[0][0]}.{strays[0][1]}, which is not a clock pin")
+        macros = [layout.components[sink] for sink in sinks if layout.master(sink)["class"] == "BLOCK"]
+        if any(master.startswith("fakeram") for master in macros):
+            kind = "SRAM"
+        elif macros:
+            kind = "partition"
+        elif sinks:
+            kind = "register"
+        else:
+            kind = "unloaded"
+        gates[instance] = (kind, sinks)
+    return gates
 
 
 # Hold multiplexers
@@ -410,13 +493,21 @@ def read_activity(path):
     return activity
 
 
-def counted_macros(level):
+def config_text(name, revision):
+    if revision is None:
+        return need(ROOT / name).read_text()
+    shown = subprocess.run(["git", "-C", str(ROOT), "show", f"{revision}:{name}"], capture_output=True, text=True)
+    if shown.returncode:
+        raise ReportError(f"no {name} at {revision}: {shown.stderr.strip()}")
+    return shown.stdout
+
+
+def counted_macros(level, revision=None):
     """power.macro_mw of a level's sign-off configuration and the file it includes"""
     counted = {}
-    path = need(ROOT / "signoff" / f"{level}.toml")
-    config = tomllib.loads(path.read_text())
+    config = tomllib.loads(config_text(f"signoff/{level}.toml", revision))
     if "include" in config:
-        included = tomllib.loads(need(ROOT / config["include"]).read_text())
+        included = tomllib.loads(config_text(config["include"], revision))
         counted.update(included.get("power", {}).get("macro_mw", {}))
     counted.update(config.get("power", {}).get("macro_mw", {}))
     return counted
@@ -462,30 +553,50 @@ def percent(value):
 # One level
 
 class Level:
-    def __init__(self, build, level):
+    def __init__(self, build, level, signoff=None, revision=None):
         self.name = level
         build = pathlib.Path(build)
-        signoff = build / "signoff" / level
+        signoff = pathlib.Path(signoff) if signoff else build / "signoff" / level
         report = json.loads(need(signoff / "report.json").read_text())
         try:
             self.figures = report["figures"]
-            for key in ("power_mw", "leakage_power_mw", "workload_ns", "core_area_um2", "utilisation_pct"):
+            for key in ("power_mw", "leakage_power_mw", "workload_ns"):
                 float(self.figures[key])
+            for key in ("core_area_um2", "utilisation_pct"):
+                if key in self.figures:
+                    float(self.figures[key])
         except (KeyError, TypeError, ValueError):
             raise ReportError(f"{signoff / 'report.json'}: a figure is missing")
         self.power = read_power(signoff / "power" / "instances.tsv")
         self.activity = read_activity(signoff / "activity" / "activity.tcl")
-        self.counted = counted_macros(level)
+        self.counted = counted_macros(level, revision)
         self.synthesized = synthesized_names(build / level / "synth.v")
         self.stages = {}
         for stage in STAGES:
             self.stages[stage] = read_def(build / level / f"{stage}.def")
         masters = {master for stage in self.stages.values() for master in stage[0].values()}
-        self.cells = library(build, masters)
+        sites = {}
+        self.cells = library(build, masters, sites)
+        if "core_area_um2" in self.figures:
+            self.core = float(self.figures["core_area_um2"])
+            self.core_source = "core_area_um2 of report.json"
+        else:
+            self.core = row_box(build / level / "final.def", sites)
+            self.core_source = "the bounding box of the rows in final.def, because report.json gives no core_area_um2"
         self.layouts = {stage: Layout(*parts, self.cells) for stage, parts in self.stages.items()}
         self.repaired = set(self.stages["repair"][0])
+        self.known_kinds = {}
+        self.gates = gate_kinds(self.layouts["final"])
+
+    def gated(self):
+        return any(kind in ("SRAM", "register") for kind, _ in self.gates.values())
 
     def kinds(self, stage):
+        if stage not in self.known_kinds:
+            self.known_kinds[stage] = self.find_kinds(stage)
+        return self.known_kinds[stage]
+
+    def find_kinds(self, stage):
         layout = self.layouts[stage]
         clock_cells, _ = clock_network(layout)
         flops = registers(layout)
@@ -504,6 +615,8 @@ class Level:
                 kind[instance] = "fill"
             elif instance in clock_cells:
                 kind[instance] = "clock gate" if is_clock_gate(master) else "clock tree"
+            elif is_clock_gate(master):
+                kind[instance] = "clock gate"
             elif instance in flops:
                 kind[instance] = "flip-flop"
             elif instance in mux_cells:
@@ -532,6 +645,11 @@ class Level:
         if missing:
             raise ReportError(f"{self.name}: {len(missing)} cells of final.def have no power, {missing[0]} among them")
         kind, _, _, _ = self.kinds("final")
+        self.clock_split = collections.Counter()
+        for instance, what in kind.items():
+            if what in ("clock tree", "clock gate"):
+                self.clock_split[what] += self.power[instance][4]
+                self.clock_split[f"{what} cells"] += 1
         names = {
             "clock tree": "clock network", "clock gate": "clock network",
             "flip-flop": "registers (flip-flops)",
@@ -595,6 +713,10 @@ class Level:
         figures = [("clock", "clock_power_mw"), ("sequential", "sequential_power_mw"),
                    ("combinational", "combinational_power_mw"), ("macro", "macro_power_mw"),
                    ("leakage", "leakage_power_mw")]
+        if self.gated():
+            split = self.clock_split
+            text += (f"\nThe clock network holds the {split['clock gate cells']:,} clock gates ({mw(split['clock gate'])} mW) "
+                     f"and {split['clock tree cells']:,} clock-tree buffers and inverters ({mw(split['clock tree'])} mW).\n")
         text += "\nThe power run's own groups, for reference: " + ", ".join(
             f"{label} {mw(float(self.figures.get(key, math.nan)))}" for label, key in figures) + " mW.\n"
         return text, abs(total - reported) <= TOLERANCE_MW
@@ -634,12 +756,124 @@ class Level:
                  "we_in is also high.\n")
         return text
 
+    # Clock gates
+
+    def pin_activity(self, instance, pin):
+        key = f"{instance}.{pin}"
+        if key not in self.activity:
+            raise ReportError(f"{self.name}: no activity on {key}")
+        return self.activity[key]
+
+    def cell_power(self, instance):
+        if instance not in self.power:
+            raise ReportError(f"{self.name}: no power for {instance}")
+        return self.power[instance][4]
+
+    def gate_activity(self, gate):
+        """Duty of ENA and SE, and the share of CLK's edges that reach GCLK"""
+        clock = self.pin_activity(gate, "CLK")[0]
+        passed = self.pin_activity(gate, "GCLK")[0] / clock if clock else math.nan
+        return self.pin_activity(gate, "ENA")[1], self.pin_activity(gate, "SE")[1], passed
+
+    def gate_text(self):
+        _, module, flops, _ = self.kinds("final")
+        labels = [("SRAM", "SRAM gates", "SRAMs"), ("register", "register gates", "flip-flops"),
+                  ("partition", "partition gates", "partitions"), ("unloaded", "gates without a load", "clock pins")]
+        by_kind = collections.defaultdict(collections.Counter)
+        by_module = collections.defaultdict(collections.Counter)
+        gate_of = {}
+        most_test = 0.0
+        for gate, (what, sinks) in sorted(self.gates.items()):
+            enable, test, passed = self.gate_activity(gate)
+            most_test = max(most_test, test)
+            loads = len(sinks)
+            entry = by_kind[what]
+            entry["gates"] += 1
+            entry["loads"] += loads
+            entry["most"] = max(entry["most"], loads)
+            entry["weight"] += max(loads, 1)
+            entry["open"] += enable * max(loads, 1)
+            entry["passed"] += passed * max(loads, 1)
+            entry["power"] += self.cell_power(gate)
+            if what != "register":
+                continue
+            for sink in sinks:
+                if sink not in flops:
+                    raise ReportError(f"{self.name}: register gate {gate} clocks {sink}, which is no flip-flop")
+                gate_of[sink] = gate
+            owner = collections.Counter(module[sink] for sink in sinks).most_common(1)[0][0]
+            by_module[owner]["gates"] += 1
+            by_module[owner]["gate power"] += self.cell_power(gate)
+
+        rows = []
+        for key, label, load in labels:
+            entry = by_kind[key]
+            if not entry["gates"]:
+                continue
+            rows.append([label, f"{entry['gates']:,}", f"{entry['loads']:,} {load}",
+                         f"{entry['loads'] / entry['gates']:.2f} / {entry['most']}",
+                         percent(entry["open"] / entry["weight"]), percent(entry["passed"] / entry["weight"]),
+                         mw(entry["power"])])
+        text = table(["gates", "cells", "clocking", "per gate (mean / max)", "enable open (% of cycles)",
+                      "edges passed (% of CLK)", "power (mW)"], rows)
+
+        for flop in flops:
+            entry = by_module[module[flop]]
+            entry["flops"] += 1
+            entry["enable"] += bool(has_enable(flop))
+            entry["flop power"] += self.power[flop][4] if flop in self.power else 0.0
+            if flop in gate_of:
+                entry["gated"] += 1
+                entry["gated enable"] += bool(has_enable(flop))
+                entry["open"] += self.gate_activity(gate_of[flop])[0]
+        total = collections.Counter()
+        rows = []
+        for name in sorted(by_module, key=module_order):
+            total.update(by_module[name])
+            rows.append(self.gate_row(name, by_module[name]))
+        rows.append(self.gate_row("total", total))
+        text += "\n" + table(["module", "flip-flops", "with enable", "behind gates", "gated (%)",
+                               "gate open (% of cycles)", "register gates", "gate power (mW)",
+                               "flip-flop power (mW)"], rows)
+        text += (f"\n{total['gated']:,} of {len(flops):,} flip-flops ({percent(total['gated'] / len(flops))}%) are "
+                 f"behind {by_kind['register']['gates']:,} register gates, at most {by_kind['register']['most']} to a "
+                 f"gate. Of the {total['enable']:,} flip-flops whose synthesis name marks a load enable, "
+                 f"{total['gated enable']:,} are behind a gate and {total['enable'] - total['gated enable']:,} are not, "
+                 f"and {total['gated'] - total['gated enable']:,} gated flip-flops have no enable by name. "
+                 "The gate's enable open is the duty of its ENA pin, weighted by the flip-flops behind it, and "
+                 "edges passed is GCLK's transition density over CLK's. A register gate counts under the module of "
+                 f"most of its flip-flops. SE is high in at most {percent(most_test)}% of the cycles at any gate.\n")
+
+        rows = []
+        for gate, (what, sinks) in sorted(self.gates.items()):
+            if what != "SRAM":
+                continue
+            enable, _, passed = self.gate_activity(gate)
+            for sram in sinks:
+                accessed = self.pin_activity(sram, "ce_in")[1]
+                rows.append([f"``{sram}``", percent(enable), percent(passed), percent(accessed),
+                             f"{100 * (enable - accessed):+.1f}", mw(self.cell_power(gate))])
+        if rows:
+            text += "\n" + table(["SRAM", "gate open (% of cycles)", "edges passed (% of CLK)",
+                                   "accessed (% of cycles)", "difference (points)", "gate power (mW)"], rows)
+            text += ("\nThe SRAM's access rate is the duty of its ce_in, as above, and the gate's open rate the duty "
+                     "of the ENA pin of the gate that clocks it.\n")
+        return text
+
+    @staticmethod
+    def gate_row(name, entry):
+        shown = f"``{name}``" if name.startswith(("u_", "g_")) else name
+        return [shown, f"{entry['flops']:,}", f"{entry['enable']:,}", f"{entry['gated']:,}",
+                percent(entry["gated"] / entry["flops"]) if entry["flops"] else "-",
+                percent(entry["open"] / entry["gated"]) if entry["gated"] else "-",
+                f"{entry['gates']:,}", mw(entry["gate power"]), mw(entry["flop power"])]
+
     # Area
 
     def area_text(self, stage):
         layout = self.layouts[stage]
         kind, module, flops, muxes = self.kinds(stage)
-        core = float(self.figures["core_area_um2"])
+        core = self.core
         labels = [
             ("flip-flop", "flip-flops"), ("hold mux", "hold multiplexers"),
             ("repair buffer", "buffers and inverters added by placement and repair"),
@@ -662,9 +896,12 @@ class Level:
         if count["fill"]:
             rows.append(["fill (not counted)", f"{count['fill']:,}", um2(area["fill"]), f"{100 * area['fill'] / core:.2f}"])
         text = table(["kind", "cells", "area (um2)", "of core (%)"], rows)
-        text += f"\nThe core is {um2(core)} um2 (core_area_um2 of report.json)."
+        text += f"\nThe core is {um2(core)} um2 ({self.core_source})."
         if stage == "final":
-            text += f" The sign-off's utilisation_pct is {float(self.figures['utilisation_pct']):.2f}%."
+            if "utilisation_pct" in self.figures:
+                text += f" The sign-off's utilisation_pct is {float(self.figures['utilisation_pct']):.2f}%."
+            else:
+                text += " The sign-off run gives no utilisation_pct."
             _, traced = clock_network(layout)
             traced = {net for net in traced if net in layout.driver}
             text += (f" The clock trace found {len(traced)} clock nets, {len(traced & layout.marked_clocks)} of "
@@ -757,11 +994,11 @@ class Level:
                 mw(entry["power"])]
 
 
-def report(build):
+def report(build, levels, runs, revision):
     out = []
     passed = True
-    for level in LEVELS:
-        data = Level(build, level)
+    for level in levels:
+        data = Level(build, level, runs.get(level), revision)
         out.append(heading(f"``{level}``", "-"))
         power, added_up = data.power_text()
         passed &= added_up
@@ -769,6 +1006,9 @@ def report(build):
         out.append(power)
         out.append(heading("SRAM access in the workload", "~"))
         out.append(data.sram_text())
+        if data.gated():
+            out.append(heading("Clock gates in the workload (final.def)", "~"))
+            out.append(data.gate_text())
         final = None
         for stage in STAGES:
             out.append(heading(f"Area after {'placement and repair' if stage == 'repair' else 'routing'} ({stage}.def)", "~"))
@@ -785,9 +1025,22 @@ def report(build):
 def main():
     parser = argparse.ArgumentParser(description=__doc__.strip())
     parser.add_argument("build", nargs="?", default="build")
+    parser.add_argument("--level", action="append", choices=LEVELS,
+                        help="a level to report, once for each (both by default)")
+    parser.add_argument("--run", action="append", default=[], metavar="LEVEL=DIR",
+                        help="sign-off run folder of a level (default BUILD/signoff/LEVEL)")
+    parser.add_argument("--config-at", metavar="REVISION",
+                        help="read the sign-off configurations as committed at this revision")
     args = parser.parse_args()
+    runs = {}
+    for given in args.run:
+        level, _, folder = given.partition("=")
+        if level not in LEVELS or not folder:
+            parser.error(f"--run {given}: expected LEVEL=DIR with LEVEL one of {', '.join(LEVELS)}")
+        runs[level] = folder
+    levels = [level for level in LEVELS if level in (args.level or LEVELS)]
     try:
-        passed = report(args.build)
+        passed = report(args.build, levels, runs, args.config_at)
     except (ReportError, OSError, tomllib.TOMLDecodeError, json.JSONDecodeError) as error:
         print(f"FAIL {error}", file=sys.stderr)
         return 1
