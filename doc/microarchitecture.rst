@@ -350,7 +350,9 @@ flip-flops are swapped in. In shift every gate is therefore open and every flip-
 shifts. The SRAMs also see every shift edge, with their chip enable set by whatever
 the chains hold, as they did without gates.
 
-In reset the SRAM enables are 0, so the SRAMs see no edge until the first access. The
+The SRAM enables do not depend on the reset. A bank can be accessed at the first edge of
+RESTORE with the partition's reset still asserted, as it was without the gates, and
+since the banks hold nothing after OFF this is harmless. The
 gates of registers with a reset are open while the reset is asserted. In lanes-off and
 OFF the top's partition gate stops the partition's clock, so the partition's own gates
 see no edge. After a power cycle each gate's latch starts unknown. It is loaded while the

@@ -284,19 +284,29 @@ Power targets are the workload's own power. The IR figures below add an allowanc
 each SRAM, and the goals in the sign-off configurations subtract it again.
 
 A gate's enable is sampled by the gate's latch and must be settled before the rising
-edge at the gate's clock pin, with the gate's setup time of up to 63 ps at the slow
-corner. The gate's clock pin is reached ahead of the flip-flops behind it, by the gate's
-own delay and any buffers below it. The tree builder balances the flip-flops behind the
-gates against the others, so the gates themselves sit up to 136 ps ahead of the latest
-register in a partition. An enable that leaves a flip-flop therefore has the period
-less that lead, the gate's setup time and the uncertainty, at least 680 ps. The
-registers' enables are set by the same logic as their hold multiplexers were, so only
-those on long paths lose by it, and synthesis leaves a register ungated whose enable is
-late. The SRAM gates sit beside their SRAMs and drive a tree buffer that drives the
-SRAM's clock pin, so they run about 60 ps ahead of it at the slow corner. Their enables
-come from the bank arbiter in P3 in the partitions and from the port register's decode
-and the load-return path in the top. The uniform SRAMs' enable starts at the ``op_data``
-pins and is the tightest. Sign-off times every gate in every mode and corner.
+edge at the gate's clock pin, less the gate's setup time, which reaches 82 ps at the slow
+corner with a slow clock edge. The gate's clock pin is reached ahead of the flip-flops
+behind it, by the gate's own delay and any buffers below it. The tree builder balances
+the flip-flops behind the gates against the others, so the gates themselves sit up to
+136 ps ahead of the latest register in a partition. An enable that leaves a flip-flop
+therefore has the period less that lead, the flip-flop's clock-to-output of about
+35 ps, the gate's setup time and the 27 ps of uncertainty, about 630 ps at the least.
+The registers' enables are set by the same logic as their hold multiplexers were, so
+only those on long paths lose by it, and synthesis leaves a register ungated whose
+enable is late. The SRAM gates sit beside their SRAMs and drive a tree buffer that
+drives the SRAM's clock pin, so they run about 60 ps ahead of it at the slow corner.
+Their enables come from the bank arbiter in P3 in the partitions and from the port
+register's decode and the load-return path in the top.
+
+The uniform SRAMs are the exception, because their address and enable come straight
+from the ``op_data`` and ``op_valid`` pins through the sequencer's decode, within the
+same cycle. Their input budget of 410 ps counts from the mean clock arrival of the top's
+registers, and with 5% derates the SRAM's clock at the slow corner arrives about 60 ps
+ahead of that mean, while at the fast corner it arrives about 40 ps after it, against
+the SRAM's 50 ps of hold. The address pins' setup and hold and the gate's enable are
+therefore the top's tightest paths. Hold at those pins is padded at the pins themselves,
+so that the decode that they share with the sequencer's registers stays fast. Sign-off
+times every gate in every mode and corner.
 
 Clock-domain crossings
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -799,32 +809,49 @@ SRAM power
 ~~~~~~~~~~
 
 For IR the SRAMs count at 2.5 mW per ``fakeram_256x64``, 1.5 mW per ``fakeram7_256x32``
-and 4 mW per ``fakeram7_64x256``. Each macro's Liberty already gives power with its
-clock running (the clock is never gated), 1.345 pJ on each clock edge plus 0.129 mW of
-leakage:
+and 4 mW per ``fakeram7_64x256``, their power with every bank busy. Each macro's Liberty
+charges 1.345 pJ on each clock edge, whatever the chip enable does, plus 0.129 mW of
+leakage, so an SRAM clocked in every cycle draws
 
-   2 x 1.345 pJ x 1.1 GHz + 0.129 mW = 3.09 mW.
+   2 x 1.345 pJ x 1.1 GHz + 0.129 mW = 3.09 mW,
 
-The figure is the same for all three sizes. We count every SRAM at no less than its
-stated figure and never add the two. The bank and uniform SRAMs are above theirs and
-count at 3.09 mW. Only the ``fakeram7_64x256`` falls short, by 0.91 mW, and gets
-1.0 mW added in the power analysis.
+and one behind its clock gate draws 0.129 mW plus 2.96 mW times its access rate. At the
+workload the gated SRAMs therefore lie below their stated figures, and the power analysis
+adds to each what lifts it to its figure at the workload's measured activity. We never
+count an SRAM at less than its stated figure.
 
 .. list-table::
    :header-rows: 1
 
-   * - level
-     - SRAMs
-     - power (mW)
-   * - partition
-     - 8 x 3.09
-     - 24.7
-   * - top
-     - 2 x 3.09 + 2 x (3.09 + 1.0)
-     - 14.4
-   * - block
-     - 4 x 24.7 + 14.4
-     - 113.2
+   * - SRAM
+     - accessed at the workload
+     - power at the workload (mW)
+     - added for IR (mW)
+     - counted for IR (mW)
+   * - ``fakeram_256x64``, 8 in each partition
+     - 17.0 to 17.5% of cycles
+     - 0.651 to 0.672
+     - 1.9
+     - 2.55 to 2.57
+   * - ``fakeram7_256x32``, 2 in the top
+     - 22.4%
+     - 0.802 to 0.804
+     - 0.75
+     - 1.55
+   * - ``fakeram7_64x256``, 2 in the top
+     - never
+     - 0.129
+     - 3.9
+     - 4.03
+
+The 3.9 mW of the ``fakeram7_64x256`` is the specification's own allowance and holds at
+any activity. The other two hold only at the activity that they were fitted to, so a
+workload that accesses a bank SRAM in fewer than about 16% of its cycles, or a uniform SRAM
+in fewer than about 21%, would need them raised. The workload powers are those of runs
+part-signoff-10 and top-signoff-7. The partition then counts at its workload power of
+20.9 mW plus 8 x 1.9 mW, 36.15 mW, in the top's IR analysis. The power goals in the
+sign-off configurations subtract the allowances again, so that the 32 mW and 150 mW
+targets are judged on the workload's own power.
 
 These rest on a typical-only model and are estimates. The logic's power comes from
 signoff's power check on the activity of the sustained-workload run.
