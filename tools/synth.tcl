@@ -57,7 +57,8 @@ puts "synthesis: [llength $kept] instances kept whole"
 # multiplexers, where the block names the gate. The gates' test pins are tied low here and
 # go to scan_en in layout.
 if {[info exists clock_gate_cell]} {
-    set_clock_gating -cells $clock_gate_cell -min_bits $clock_gate_min_bits
+    set_clock_gating -cells $clock_gate_cell -min_bits $clock_gate_min_bits \
+        {*}[expr {[info exists clock_gate_registers] ? $clock_gate_registers : {}}]
 }
 
 synthesize -stages $reports/stages
