@@ -24,3 +24,9 @@ set hold_margin 10
 # the skew between the two rails either way.
 set hold_uncertainty 8
 set boundary_hold_skew 50
+# The uniform SRAMs' inputs come from the op_data pins through the sequencer's decode,
+# which also feeds registers whose paths are the top's longest. Their hold, 50 ps at the
+# SRAM, is padded at the SRAM pins, so that the shared decode stays fast.
+set hold_pad_masters {fakeram7_256x32}
+set hold_pad_buffer BUFx2_ASAP7_75t_R
+set hold_pad_step 12

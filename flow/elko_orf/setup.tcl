@@ -18,6 +18,9 @@ set kept_instances {*u_clamp *u_gate u_scan_gate}
 # gate costs more area than the multiplexers it replaces.
 set clock_gate_cell ICGx1_ASAP7_75t_R
 set clock_gate_min_bits 4
+# Only the queues are gated. The sequencer's and the register port's registers lie on the
+# paths from the op_data pins, whose budget the deeper tree behind a gate would cut.
+set clock_gate_registers {u_lsu.* u_lr.*}
 
 ## Floorplan
 set partition orf_part

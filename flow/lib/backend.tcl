@@ -178,3 +178,26 @@ proc report_tree {stage corner file} {
         }
     }
 }
+
+# Hold at the input pins of the named macros is padded at each pin, a buffer for every
+# step of missing slack, ahead of timing repair. Repair would otherwise put its hold
+# buffers on logic that the pin shares with other paths and slow those as well.
+proc pad_hold_at_pins {masters margin buffer step} {
+    set padded 0
+    foreach inst [instances_of $masters] {
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+            set mterm [[$iterm getMTerm] getName]
+            if {$mterm eq $::clock_macro_pin} continue
+            set pin [get_pins "[$inst getName]/$mterm"]
+            set slack [get_property $pin slack_min]
+            if {$slack eq "INF" || $slack >= $margin} continue
+            set count [expr {int(ceil(($margin - $slack) / $step))}]
+            for {set i 0} {$i < $count} {incr i} {
+                insert_buffer -buffer_cell $buffer -load_pins $pin -buffer_name hold_pad -net_name hold_pad
+            }
+            incr padded $count
+        }
+    }
+    puts "hold: $padded buffers at the input pins of $masters"
+}

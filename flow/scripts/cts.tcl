@@ -74,6 +74,10 @@ file delete $build_dir/cts_tree.txt
 report_tree tree SS $build_dir/cts_tree.txt
 
 # Repair
+if {[info exists hold_pad_masters]} {
+    pad_hold_at_pins $hold_pad_masters $hold_margin $hold_pad_buffer $hold_pad_step
+    estimate_parasitics -placement
+}
 repair_timing -setup -setup_margin $tree_setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
