@@ -406,4 +406,183 @@ run in lockstep, which the bench checks in simulation, as before the change.
        an edge with the credit back at the same edge.
      - minor
      - Keep six beats and list the utilization.
-     - Open, listed in ``signoff/pending`` as ``partition_utilization``.
+     - Closed by the clock gating of release 1.2 (*Review of clock gating*): 61.9%
+       after placement and repair, held by the floorplan check at 60 to 63.5%.
+
+Review of clock gating
+----------------------
+
+The change puts each of the 36 SRAMs behind its own clock gate enabled by the SRAM's chip
+enable, lets synthesis gate register groups that share a load enable, and keeps the top's
+four partition gates for lanes-off and OFF. It was reviewed against the requirements,
+*Elko-ORF plan* (sections Clocks, Modes, Resets, Power domains and clamps, SRAM power,
+IR-drop split and Scan chains), *Elko-ORF microarchitecture* (sections Clock gating,
+Bypass buffer and banks and Top level) and *Elko-ORF interface*, on the RTL and on the
+layouts built from it (the partition and the top to their final databases, and the
+partition's power run at the workload).
+
+We timed the routed netlists of both levels with their parasitics at SS in the static
+timer, against the functional constraints: every path into a gate's enable, and the paths
+into and out of the SRAMs. We traced the gates' test pins, their fan-out and the reset
+logic of the gated flip-flops through both routed netlists. The 12 bench runs passed on
+the RTL, and runs ``reset_clk``, ``power`` and ``workload`` ran again with scratch probes
+bound into the partitions and the uniform-register block, which count SRAM edges while
+the logic behind them is held in reset (each run still ended with BENCH PASS). The
+project's scan shift, power-cycle and reset-from-X simulations ran on the routed netlists
+of this build, and a scratch gate-level testbench started the partition from unknown
+state, held its clock low, and then gave it the 16 reset edges of RESTORE.
+That testbench was seen to fail with the reset left out (205 of 205 reset flip-flops
+unknown). The probes and the testbench are not in the repository. Timing at the fast and
+typical corners, the shift and lanes-off modes, the flat and mixed-corner runs and the
+equivalence of the routed netlists were only read where reports existed, or not looked at
+(see below). Nothing was run in the sign-off command.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - finding
+     - failing case
+     - severity
+     - fix or decision
+     - covered by
+   * - G1
+     - The uniform SRAMs count far below their stated 1.5 mW for IR. Behind its gate a
+       ``fakeram7_256x32`` draws its leakage of 0.129 mW plus 2.96 mW times its access
+       rate. Run power-1 measured 22.4% for the workload, which gives 0.79 mW, and the top
+       adds an allowance only to the ``fakeram7_64x256``. The top's IR check would
+       therefore run with 1.42 mW less on ``VDD`` than *Elko-ORF plan*, section IR-drop
+       split, requires.
+     - serious
+     - Fixed. The top's configuration adds 0.75 mW to each ``fakeram7_256x32``, which
+       lifts the measured 0.802 mW to 1.55 mW, and its power goal subtracts it again.
+       The allowance is fitted to the workload's activity, as for the bank SRAMs (G2).
+     - The top's ``ir`` check (top-signoff-7)
+   * - G2
+     - The partition's 1.85 mW for each ``fakeram_256x64`` is fitted to this workload's
+       access rates. The lowest SRAM of the partition's power run draws 0.6508 mW
+       (``g_bank[1].g_sram[0]``), so it counts at 2.5008 mW, 0.0008 mW above its stated
+       2.5 mW. An SRAM accessed in less than about 17.6% of the cycles counts below
+       2.5 mW, and run power-1 measured banks at 17.0% to 17.5% in release 1.1. A change of
+       the operation mix or of the write-back rules can therefore break the rule with no
+       check noticing.
+     - minor
+     - Raised to 1.9 mW, which counts the lowest SRAM at 2.55 mW. The allowance stays
+       fitted to the workload's measured activity, and *Elko-ORF plan*, section SRAM
+       power, gives the access rate below which it would have to be raised. This is an
+       open weakness. No check catches a workload that falls below that rate.
+     - The partition's ``ir`` check (part-signoff-10)
+   * - G3
+     - The top still counts each partition at 45.8 mW, its ungated power from
+       part-signoff-8. The partition's power run of this change gives 20.95 mW at the
+       workload. The drop on ``VDD_GPU`` is then overstated, which is safe, but the block's
+       target of at most 150 mW (*Elko-ORF plan*, section Clock gating) cannot be shown
+       from the top's report, which starts at 4 x 45.8 = 183.2 mW before the top's own
+       power.
+     - minor
+     - Fixed. The top counts each partition at 36.15 mW, its workload power plus its
+       SRAMs' allowance, and its goal ``workload_power_mw`` subtracts every allowance.
+     - Goals ``workload_power_mw`` and the ``ir`` check (top-signoff-7)
+   * - G4
+     - *Elko-ORF plan*, section SRAM power, still says that the clock is never gated,
+       that the bank and uniform SRAMs count at 3.09 mW and that only the 64x256 gets
+       1.0 mW added. Its table (24.7, 14.4 and 113.2 mW) and finding R9 say the same. The
+       limits now add 3.9 mW to the 64x256 and the partition 1.85 mW to the 256x64, and
+       gated SRAMs at the workload lie far below 3.09 mW.
+     - minor
+     - Fixed. The section now gives each SRAM's workload power, its allowance and the
+       power counted for IR.
+     - Reading of the plan against the sign-off configurations
+   * - G5
+     - The plan's budget for an enable into a gate, "at least 680 ps", is 909 ps less the
+       136 ps lead, 63 ps of setup and 27 ps of uncertainty. It leaves out the launching
+       flip-flop's clock-to-output (35 ps in the stage budgets, 60 to 85 ps in the routed
+       paths), and the gate's setup reached 66.6 ps at the bank SRAMs' gates, 68.4 ps at
+       the uniform SRAMs' and 82.0 ps at a load-return SRAM's, against "up to 63 ps". The
+       budget is about 645 ps, not 680 ps.
+     - minor
+     - Fixed in the plan (about 630 ps with the clock-to-output and 82 ps of setup). No
+       design change, since every enable passes (below).
+     - Sign-off's ``slack`` check, which times every gate's enable
+   * - G6
+     - The top's worst setup path fell from +27.9 ps in release 1.1 (``op_data`` into
+       the odd uniform SRAM's address) to +5.0 ps in this build, from ``op_valid`` into
+       ``addr_in[3]`` of the same SRAM. That SRAM's clock now comes through its gate and
+       one buffer at 470.6 ps, 63 ps ahead of the registers' mean arrival of 533.9 ps, to
+       which the 410 ps input delay is referred. The gate's own enable from
+       ``op_data[1]`` passes with +19.0 ps. The plan names the enable as the tightest
+       path, but the address is tighter, and neither path from the pins into a uniform
+       SRAM has a budget in the stage table.
+     - minor
+     - Fixed. The stage budgets now give the paths from the pins into the uniform
+       SRAMs. Gating the sequencer's registers had deepened the tree behind them and put
+       hold buffers on the decode that these paths share, so the top gates only its
+       queues (the load-store output stage and the load-return path), and hold at the
+       uniform SRAMs' inputs is padded at their pins. The top's setup at SS came back to
+       +45.0 ps in the flow's final report.
+     - Sign-off's ``slack`` check and goal ``setup_slack_ns`` at the top
+       (top-signoff-7)
+   * - G7
+     - *Elko-ORF microarchitecture* says that the SRAM enables are 0 in reset, so the SRAMs
+       see no edge until the first access. In bench run ``power`` a probe saw both SRAMs
+       of bank 2 in every partition clocked and written at 3.64 us, at the first edge of
+       RESTORE (restore count 0) with the partition reset held. The enables of that edge
+       come from the state that the partition had when its clock stopped. After a real
+       power cycle that state is random. The bank registers are undefined after every OFF,
+       so no result is wrong.
+     - minor
+     - Wording fixed in *Elko-ORF microarchitecture*: an SRAM can be clocked, and
+       written, at the first edge of RESTORE, which is harmless because the banks are
+       undefined then. No design change.
+     - Not covered by a test. The proposed bench assertion was not added, since the
+       testbench is held at release 1.1.
+
+The enables reach their gates in time. In the routed partition at SS the worst bank SRAM
+gate enable (``g_bank[3].g_sram[1]``, from ``p3_done`` through the arbiter) has +89.0 ps
+and the worst register gate +102.9 ps, and hold at every enable has at least +151 ps. The
+gate sits 65 ps ahead of its SRAM's clock pin, and the tree report puts the gates up to
+135 ps ahead of the latest register, as the plan says. In the top the uniform SRAM gates
+have +19.0 ps and every other gate at least +68.2 ps. No path into any gate's enable
+starts at the other clock or at an asynchronous input, so no gate can clock on a
+crossing. Hold into the SRAMs, whose clocks now come later than the flip-flops', has at
+least +73 ps at SS, and no SRAM pin is among the 20 worst hold paths of either level's
+final report at FF.
+
+Every register with a reset gets its reset. In the partition 160 of the 205 flip-flops
+with a synchronous reset sit behind synthesized gates, and the enable of each such gate
+reaches ``rst_n``. In the top none of the 2,287 flip-flops with a reset is gated. From
+unknown state, with the clock held low so that each gate's latch loads its enable, the
+routed partition had all 205 reset flip-flops known and ``idle`` at 1 after the 16 reset
+edges of RESTORE. The power-cycle simulation (10 of 10) and the control outputs from
+unknown state (8 of 8) passed on the routed netlists of both levels. In OFF and lanes-off
+the top's gate holds the partition's clock pin low, so every gate inside it outputs 0 and
+no partial pulse can reach a flip-flop or an SRAM when the gate closes.
+
+Scan shift reaches every flip-flop. All 1,097 gates of the partition (1,089 for registers
+and 8 for SRAMs) and all 285 of the top (277 for registers, 4 for SRAMs and the 4
+partition gates) take ``scan_en`` on their test pin through buffers only, without an
+inversion, and each register gate drives four to six flip-flops. The scan-shift
+simulation passed all 36 checks on the routed netlists, with chains of 1,867 or 1,868
+flip-flops and 81 on ``cfg_clk``. In shift every SRAM sees every edge with the chip and
+write enables that the chains hold, as before the change, so the uniform registers do not
+survive a scan load, which the interface does not promise. In capture the gates follow
+their functional enables. The fall of ``scan_en`` before the capture edge is not timed in
+any mode, for the gates as for the flip-flops' scan enables, and was not looked at
+further.
+
+The bank traffic is unchanged. The gate's enable is the chip enable that the arbiter
+already drove, one grant per bank and cycle, so the forced write-back, the P3 read, the
+load-return write and the early write-back of rules 3 to 7, and back-to-back accesses,
+give the SRAM exactly the edges that its ``ce_in`` selected before. All 12 bench runs
+passed, with 0.954 operations per cycle in run ``workload``. Note that the SRAM models
+make the read data unknown on an edge without an access, and a gated SRAM no longer sees
+such an edge in functional simulation, so that check now fires only in shift.
+
+Not run: timing at TT and FF and in the shift and lanes-off modes (the sign-off run of the
+partition was still under way), the flat and mixed-corner runs, and equivalence. The build
+holds a proof of the partition's synthesized netlist with its 1,089 gates, none of its
+routed netlist and none of the top's.
+
+The review read the build in which the top gated 1,505 register bits behind 277 gates.
+For G6 the top's gating was then narrowed to its queues, 1,172 bits behind 217 gates, and
+the sign-off runs of release 1.2 cover that build.

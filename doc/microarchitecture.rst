@@ -335,7 +335,11 @@ same cell, with that enable, and leaves smaller groups and registers without an 
 as they are. A gate drives at most six flip-flops. That covers the bypass buffer's
 entries, the collector's operand slots, the queue entries of the instruction,
 load-store and load-return queues, the FMA pipeline stages, which load on their valid
-bits, and the top's queues and staging registers. A register with a synchronous reset
+bits, the operand staging registers in front of the lanes, and in the top the queues of
+the load-store output stage and of the load-return path. The top's sequencer, scoreboard
+and register port stay ungated. Their registers lie on the paths from the ``op_data``
+pins, and the deeper tree behind a gate cost those paths their margin (case G6 of
+*Elko-ORF design review*). A register with a synchronous reset
 keeps its reset, and its gate opens while the reset is asserted.
 
 Each gate is latch-based: the enable is sampled while the clock is low and the gated

@@ -117,7 +117,12 @@ gate costs 15 to 25 ps at the slow corner, so the RTL keeps to about 25 gate lev
 The SRAMs have a typical view only, and timing through them carries a 10% derate. Their
 Liberty gives 218 ps from clock to read data and 50 ps of setup, so we budget 240 ps
 and 55 ps. A path that ends at an SRAM has 909 - 27 - 35 - 55 = 792 ps, and one that
-starts at an SRAM has 909 - 27 - 240 - 25 = 617 ps.
+starts at an SRAM has 909 - 27 - 240 - 25 = 617 ps. From an input pin the input delay
+takes the place of the clock-to-output, so the uniform SRAMs' address has
+909 - 410 - 27 - 55 = 417 ps. Their gates' enable must settle 82 ps before the gate's
+edge, which comes about 60 ps ahead of the SRAM's, so it has about 330 ps. The input
+delay counts from the registers' mean clock arrival, and the 5% derates on the top's
+tree of about 530 ps take some 50 ps more from both.
 
 .. list-table::
    :header-rows: 1
@@ -134,6 +139,11 @@ starts at an SRAM has 909 - 27 - 240 - 25 = 617 ps.
      - head operation to uniform SRAM address
      - 792
      - source kind decode and SRAM select
+   * - T0
+     - ``op_valid`` and ``op_data`` pins to uniform SRAM address and clock gate enable
+       (input delay 410 ps)
+     - 417 (address), 330 (enable)
+     - source kind decode, first source in the SRAM, address select
    * - T1
      - uniform SRAM data to issue register
      - 617
