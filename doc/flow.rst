@@ -320,6 +320,13 @@ rising y, alternately east and west. Chain i runs from ``scan_in[i]`` to a buffe
 off the chains, and those in ``scan_not_last`` (first stages of synchronizers, at the top)
 never end a chain. Placement then runs again from the first result.
 
+The same step connects the test pin of every clock gate that synthesis made, which it
+tied low, to ``scan_en``, so that every gate is open in shift. Flops behind one gate
+take the mean place of their group in the walk, so that they follow each other on the
+chain. A shift path between two gates sees the skew between them and often needed a hold
+buffer, and in the first gated partition 2,877 of its 3,879 hold buffers sat on scan
+inputs. With the groups kept together 463 of 1,434 did.
+
 The top stitches by clock. ``scan_chain_clocks`` gives chains 0 to 16 the ``clk`` flops
 and chain 17 the ``cfg_clk`` flops. Chains 0 to 15 enter the partitions, whose ``scan_in``
 pins the RTL connects to the top's ports, and leave through the clamps. Each of them is
@@ -497,8 +504,17 @@ carry on the ``clk`` pin (``max_clock_tree_path``). The four clock gates under t
 partitions are reached first, about 310 ps before the last register at SS, so that a
 partition's flops and the top's registers see the same edge. The top's registers
 therefore sit up to 430 ps down their tree at SS, against about 190 ps to a
-partition's clock pin. The SRAMs' clock pins are taken off the net while the tree is
-built and hung on the register tree after it, each behind a buffer of its own.
+partition's clock pin. Every SRAM sits behind its own clock gate, which the tree
+builder treats as a sink and drives through a buffer of its own to the SRAM's pin. The
+partitions' and the top's trees are built through all gates. With the gates the
+partition's tree reaches its registers 213 to 301 ps after its clock pin at SS, against
+186 to 233 ps before, and the top's registers sit up to 580 ps down their tree.
+
+Before hold repair the top pads hold at the uniform SRAMs' inputs at the pins
+themselves (``hold_pad_masters`` in ``clock.tcl``), a ``BUFx2`` for every 12 ps short of
+the margin. Repair alone put its hold buffers on the decode from the ``op_data`` pins
+that these pins share with the sequencer's registers, and those paths lost their
+setup.
 
 Hold is repaired with a window of 58 ps at the partitions' clock pins instead of the
 8 ps of the constraints. The extra 50 ps stand for the skew between the logic rail and
