@@ -245,6 +245,14 @@ and corner pair in about 15 s, where the whole targets took 73 s and 98 s.
      - every LVT cell of the partition named by its SLVT twin, as a repair that tried
        SLVT first would leave it
      - ``FAIL orf_part.slvt.level SLVT 17,093 of 43,938 cells, 38.9%``
+   * - elko_orf, ``part_register_gate_test_pin_tied``
+     - ``make scan-shift``
+     - the test pin of one clock gate that synthesis put in front of partition
+       registers (``clockgate$_100``) tied to 0, as if layout had not connected it to
+       ``scan_en``
+     - ``FAIL chain 2: 0 flops shifted, 1868 expected`` in each partition's chain 2,
+       by hand on the gated build before release 1.2. The flops behind that gate do
+       not shift, so the chain never turns known at ``scan_out``
    * - elko_orf, ``top_clock_gate_test_enable``
      - ``make scan-shift``
      - the test enable of ``u_part2``'s clock gate tied to 0, so during shift the
