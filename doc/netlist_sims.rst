@@ -250,7 +250,7 @@ and corner pair in about 15 s, where the whole targets took 73 s and 98 s.
      - the test pin of one clock gate that synthesis put in front of partition
        registers (``clockgate$_100``) tied to 0, as if layout had not connected it to
        ``scan_en``
-     - ``FAIL chain 2: 0 flops shifted, 1868 expected`` in each partition's chain 2,
+     - ``FAIL chain 2: 0 flops shifted, 1868 expected``, the first failure printed,
        by hand on the gated build before release 1.2. The flops behind that gate do
        not shift, so the chain never turns known at ``scan_out``
    * - elko_orf, ``top_clock_gate_test_enable``
