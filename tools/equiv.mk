@@ -14,11 +14,6 @@ EQUIV_WALL ?= 600
 # Scan ports that the RTL ties off and layout connects
 EQUIV_SCAN_ENABLE := scan_en
 EQUIV_SCAN_OUTPUTS := scan_out
-# Scan inputs of the hardened level below, which layout feeds from the top's own chain
-# segments. With scan_en held at 0 the level ignores them, as its own proof shows, so
-# both designs tie them off.
-EQUIV_BOX_SCAN_INPUTS := scan_in
-EQUIV_BOX_SCAN_TIE := 4'b0000
 
 comma := ,
 empty :=
@@ -69,8 +64,6 @@ equiv-$(1): $(BUILD)/$(1)/$(EQUIV_STAGE).odb
 	    -o $$(folder)/in/ref.v --findings $$(folder)/ref_findings.txt \
 	    $$(call equiv_rtl,$(1)) > $$(folder)/ref.log 2>&1 \
 	    || { tail -20 $$(folder)/ref.log; exit 1; }
-	@sed -z -i $$(foreach pin,$(EQUIV_BOX_SCAN_INPUTS),-e "s/\.$$(pin)([^()]*)/.$$(pin)($(EQUIV_BOX_SCAN_TIE))/g") \
-	    $$(folder)/in/net.v $$(folder)/in/ref.v
 	@cp -r $$(hints) $$(folder)/in/stages
 
 	@sed -e "s|@TOP@|$(1)|" \
