@@ -330,17 +330,20 @@ inputs. With the groups kept together 463 of 1,434 did.
 The top stitches by clock. ``scan_chain_clocks`` gives chains 0 to 16 the ``clk`` flops
 and chain 17 the ``cfg_clk`` flops. Chains 0 to 15 enter the partitions, whose ``scan_in``
 pins the RTL connects to the top's ports, and leave through the clamps. Each of them is
-given a share of the top's ``clk`` flops ahead of its partition chain, so that the 17
+given a share of the top's ``clk`` flops behind its partition chain, so that the 17
 ``clk`` chains come out even. The stitching reads the partition chains' lengths from the
 partition's placed DEF (``partition_layout``), sizes each share to bring its chain to the
 mean, and fills the shares nearest first, by the distance from each flop to the
-partition pin that the chain enters, over all 16 pins at once. A share is walked like a
-stripe, so it ends on its north side, below the pin, and its last flop drives the pin
-in place of the port. Chain 16 takes the ``clk`` flops that are left and chain 17 every
-``cfg_clk`` flop. The reset synchronizers stay plain (``scan_skip``), and neither a chain
-nor a share ends on a synchronizer's first stage. The place log prints each share and
-every chain's length. In run top-scan-1 the shares were 151 to 153 flops and the clk
-chains 1,867 or 1,868 long, so their limit is 2,000.
+partition pin of that chain, over all 16 chains at once. A share starts at the clamp's
+output and its last flop drives the scan output gate in place of the clamp. The
+partitions' scan inputs keep the RTL's connection, so the equivalence checks see no
+difference at the partitions' pins. A first version put the shares ahead of the
+partition chains, and both equivalence checks then found the partitions' scan inputs
+changed. Chain 16 takes the ``clk`` flops that are left and chain 17 every ``cfg_clk``
+flop. The reset synchronizers stay plain (``scan_skip``), and no chain ends on a
+synchronizer's first stage. The place log prints each share and every chain's length.
+The shares are 151 to 153 flops and the clk chains 1,867 or 1,868 long, so their limit is
+2,000.
 
 Constraints
 -----------

@@ -84,3 +84,7 @@ partition through logic. The stitching keeps shares from ending on a flip-flop t
 the partition through buffers alone, which cut the warning from 7 pairs to 4. Sign-off's
 slack check passes with it. Not run: the whole sign-off, flat timing across the
 hierarchy, the equivalence check and CI.
+
+The shares later moved behind the partition chains, with the same lengths, because the
+equivalence checks of the top found the partitions' scan inputs changed in this layout
+(*Layout flow*, section Scan).

@@ -198,13 +198,13 @@ proc root_clock_net {inst} {
 # Chains by location. Without clocks, the flops are cut into vertical stripes of equal
 # count, west to east, one chain a stripe. A level with several clocks gives clocks, a
 # list of chain and clock port, and each chain takes flops of its clock alone. Where a
-# chain's scan_in port feeds a scan_in pin of a hardened level, the chain takes the flops
-# of its clock nearest that pin, as many as bring it to the clock's mean length with the
-# level's own chain behind them (lower gives those lengths by pin index), and then enters
-# the pin. The clock's other chains share the remaining flops in stripes. Each group is
-# walked in 5 um rows of rising y, alternately east and west. A chain that enters no
-# lower level ends on scan_out[i], or where scan_tail_gate names a wrapper and pin, on
-# that pin of the wrapper's gate in front of scan_out[i].
+# chain's scan_in port feeds a scan_in pin of a hardened level, the chain runs through the
+# level's own chain first and then takes the flops of its clock nearest that pin, as many
+# as bring it to the clock's mean length (lower gives the levels' lengths by pin index).
+# The clock's other chains share the remaining flops in stripes. Each group is walked in
+# 5 um rows of rising y, alternately east and west. A chain ends on scan_out[i], or where
+# scan_tail_gate names a wrapper and pin, on that pin of the wrapper's gate in front of
+# scan_out[i].
 proc stitch_scan_chains {chains max_length input output buffer {clocks {}} {lower {}}} {
     # Flops behind one clock gate take the gate group's mean place, so that they follow
     # each other on the chain. Their shift paths then see no skew between gates, which
@@ -272,15 +272,20 @@ proc stitch_scan_chains {chains max_length input output buffer {clocks {}} {lowe
     }
 
     set lengths {}
-    set leads {}
+    set trails {}
     foreach chain [lsort -integer [dict keys $groups]] {
-        set level ""
-        if {[dict exists $entries $chain]} {
-            set level [[lindex [dict get $entries $chain] 0] getInst]
-        }
-        set ordered [keep_off_tail [walk_rows [dict get $groups $chain]] $level]
+        set ordered [keep_off_tail [walk_rows [dict get $groups $chain]]]
 
-        set previous [port_net "$input\[$chain\]"]
+        # A chain that enters a lower level keeps the RTL's way from its scan_in port into
+        # that level, and its share of this level's flops follows the level's chain, from
+        # the net that leaves the level through its clamp
+        if {[dict exists $entries $chain]} {
+            lassign $::scan_tail_gate wrapper pin
+            set previous [[[port_driver "$output\[$chain\]" $wrapper] findITerm $pin] getNet]
+        } else {
+            set previous [port_net "$input\[$chain\]"]
+        }
+        set start $previous
         foreach inst $ordered {
             set si [$inst findITerm SI]
             if {[$si getNet] ne "NULL"} {
@@ -296,17 +301,11 @@ proc stitch_scan_chains {chains max_length input output buffer {clocks {}} {lowe
 
         set length [llength $ordered]
         if {[dict exists $entries $chain]} {
-            lassign [dict get $entries $chain] pin index
-            set old [$pin getNet]
-            $pin disconnect
-            $pin connect $previous
-            foreach driver [$old getITerms] {
-                if {[$driver isOutputSignal]} {
-                    remove_if_unread [$driver getInst]
-                }
-            }
-            incr length [dict get $lower $index]
-            lappend leads "$chain [llength $ordered]"
+            incr length [dict get $lower [lindex [dict get $entries $chain] 1]]
+            lappend trails "$chain [llength $ordered]"
+        }
+        if {$previous eq $start && [dict exists $entries $chain]} {
+            # an empty share leaves the clamp on the scan output gate
         } elseif {[info exists ::scan_tail_gate]} {
             drive_gate "$output\[$chain\]" $previous {*}$::scan_tail_gate
         } else {
@@ -317,8 +316,8 @@ proc stitch_scan_chains {chains max_length input output buffer {clocks {}} {lowe
             puts "Warning: scan chain $chain holds $length flops, over $max_length"
         }
     }
-    if {[llength $leads]} {
-        puts "scan: flops ahead of the lower level's chains (chain and count) [join $leads {, }]"
+    if {[llength $trails]} {
+        puts "scan: flops behind the lower level's chains (chain and count) [join $trails {, }]"
     }
     puts "scan: chains of [join $lengths {, }] flops"
     return $lengths
@@ -500,11 +499,8 @@ proc lower_chain_lengths {def_file} {
     return $lengths
 }
 
-# A flop named in scan_not_last (the first stage of a synchronizer) never ends a chain.
-# Where the chain enters a hardened level (level, its instance), neither does a flop that
-# drives a pin of that level, directly or through buffers. The level would then see one
-# net on a functional pin and on scan_in, which its timing model cannot follow.
-proc keep_off_tail {ordered {level ""}} {
+# A flop named in scan_not_last (the first stage of a synchronizer) never ends a chain
+proc keep_off_tail {ordered} {
     for {set i [expr {[llength $ordered] - 1}]} {$i >= 0} {incr i -1} {
         set inst [lindex $ordered $i]
         set barred 0
@@ -512,9 +508,6 @@ proc keep_off_tail {ordered {level ""}} {
             if {[string match $pattern [$inst getName]]} {
                 set barred 1
             }
-        }
-        if {$level ne "" && [reaches $inst $level]} {
-            set barred 1
         }
         if {!$barred} break
     }
@@ -525,25 +518,3 @@ proc keep_off_tail {ordered {level ""}} {
     return [concat [lreplace $ordered $i $i] [list $tail]]
 }
 
-# Whether a flop's QN reaches the instance target through at most four buffers or inverters
-proc reaches {flop target} {
-    set frontier [list [[$flop findITerm QN] getNet]]
-    for {set depth 0} {$depth < 5 && [llength $frontier]} {incr depth} {
-        set next {}
-        foreach net $frontier {
-            if {$net eq "NULL"} continue
-            foreach iterm [$net getITerms] {
-                set inst [$iterm getInst]
-                if {![$iterm isInputSignal]} continue
-                if {[$inst getName] eq [$target getName]} {
-                    return 1
-                }
-                if {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
-                    lappend next [[$inst findITerm Y] getNet]
-                }
-            }
-        }
-        set frontier $next
-    }
-    return 0
-}
