@@ -389,11 +389,23 @@ module elko_orf (
     assign chain_tail[4 * p +: 4] = part_scan_out[p];
   end
 
+  // Partition scan inputs pass only while shifting. The flow stitches a share of the
+  // top's own flops ahead of each partition chain, onto the gate in place of the port.
+  logic [15:0] part_scan_in;
+
+  orf_scan_gate #(
+    .WIDTH(16)
+  ) u_part_scan_gate (
+    .data_in(scan_in[15:0]),
+    .enable(scan_en),
+    .data_out(part_scan_in)
+  );
+
   orf_part u_part0 (
     .clk(gated_clk[0]),
     .rst_n(part_rst_n),
     .scan_en(scan_en),
-    .scan_in(scan_in[3:0]),
+    .scan_in(part_scan_in[3:0]),
     .scan_out(raw_scan_out[0]),
     .iss_valid(iss_valid[0]),
     .iss_op(iss_op[0]),
@@ -424,7 +436,7 @@ module elko_orf (
     .clk(gated_clk[1]),
     .rst_n(part_rst_n),
     .scan_en(scan_en),
-    .scan_in(scan_in[7:4]),
+    .scan_in(part_scan_in[7:4]),
     .scan_out(raw_scan_out[1]),
     .iss_valid(iss_valid[1]),
     .iss_op(iss_op[1]),
@@ -455,7 +467,7 @@ module elko_orf (
     .clk(gated_clk[2]),
     .rst_n(part_rst_n),
     .scan_en(scan_en),
-    .scan_in(scan_in[11:8]),
+    .scan_in(part_scan_in[11:8]),
     .scan_out(raw_scan_out[2]),
     .iss_valid(iss_valid[2]),
     .iss_op(iss_op[2]),
@@ -486,7 +498,7 @@ module elko_orf (
     .clk(gated_clk[3]),
     .rst_n(part_rst_n),
     .scan_en(scan_en),
-    .scan_in(scan_in[15:12]),
+    .scan_in(part_scan_in[15:12]),
     .scan_out(raw_scan_out[3]),
     .iss_valid(iss_valid[3]),
     .iss_op(iss_op[3]),
@@ -520,9 +532,9 @@ module elko_orf (
   orf_scan_gate #(
     .WIDTH(18)
   ) u_scan_gate (
-    .chain_tail(chain_tail),
-    .scan_mode(scan_mode),
-    .scan_out(scan_out)
+    .data_in(chain_tail),
+    .enable(scan_mode),
+    .data_out(scan_out)
   );
 
   // Lockstep of the partitions' reports. Each partition pops its load-store head on its

@@ -12,7 +12,7 @@ set flow_sdc constraints/elko_orf/func.sdc
 
 ## Synthesis
 set vt_order {LVT RVT SLVT}
-set kept_instances {*u_clamp *u_gate u_scan_gate}
+set kept_instances {*u_clamp *u_gate u_scan_gate u_part_scan_gate}
 
 # Registers that share a load enable of four bits or more are clock gated. Below that a
 # gate costs more area than the multiplexers it replaces.

@@ -198,13 +198,14 @@ proc root_clock_net {inst} {
 # Chains by location. Without clocks, the flops are cut into vertical stripes of equal
 # count, west to east, one chain a stripe. A level with several clocks gives clocks, a
 # list of chain and clock port, and each chain takes flops of its clock alone. Where a
-# chain's scan_in port feeds a scan_in pin of a hardened level, the chain runs through the
-# level's own chain first and then takes the flops of its clock nearest that pin, as many
-# as bring it to the clock's mean length (lower gives the levels' lengths by pin index).
-# The clock's other chains share the remaining flops in stripes. Each group is walked in
-# 5 um rows of rising y, alternately east and west. A chain ends on scan_out[i], or where
-# scan_tail_gate names a wrapper and pin, on that pin of the wrapper's gate in front of
-# scan_out[i].
+# chain's scan_in port feeds a scan_in pin of a hardened level, the chain takes the flops
+# of its clock nearest that pin, as many as bring it to the clock's mean length with the
+# level's own chain behind them (lower gives those lengths by pin index), and then drives
+# the pin that the port drove, the data pin of the gate in front of the level. The clock's
+# other chains share the remaining flops in stripes. Each group is walked in 5 um rows
+# of rising y, alternately east and west. A chain that enters no lower level ends on
+# scan_out[i], or where scan_tail_gate names a wrapper and pin, on that pin of the
+# wrapper's gate in front of scan_out[i].
 proc stitch_scan_chains {chains max_length input output buffer {clocks {}} {lower {}}} {
     # Flops behind one clock gate take the gate group's mean place, so that they follow
     # each other on the chain. Their shift paths then see no skew between gates, which
@@ -272,20 +273,11 @@ proc stitch_scan_chains {chains max_length input output buffer {clocks {}} {lowe
     }
 
     set lengths {}
-    set trails {}
+    set leads {}
     foreach chain [lsort -integer [dict keys $groups]] {
         set ordered [keep_off_tail [walk_rows [dict get $groups $chain]]]
 
-        # A chain that enters a lower level keeps the RTL's way from its scan_in port into
-        # that level, and its share of this level's flops follows the level's chain, from
-        # the net that leaves the level through its clamp
-        if {[dict exists $entries $chain]} {
-            lassign $::scan_tail_gate wrapper pin
-            set previous [[[port_driver "$output\[$chain\]" $wrapper] findITerm $pin] getNet]
-        } else {
-            set previous [port_net "$input\[$chain\]"]
-        }
-        set start $previous
+        set previous [port_net "$input\[$chain\]"]
         foreach inst $ordered {
             set si [$inst findITerm SI]
             if {[$si getNet] ne "NULL"} {
@@ -299,13 +291,22 @@ proc stitch_scan_chains {chains max_length input output buffer {clocks {}} {lowe
             }
         }
 
+        # A share that leads a lower level's chain drives the pin that the port drove
         set length [llength $ordered]
         if {[dict exists $entries $chain]} {
-            incr length [dict get $lower [lindex [dict get $entries $chain] 1]]
-            lappend trails "$chain [llength $ordered]"
-        }
-        if {$previous eq $start && [dict exists $entries $chain]} {
-            # an empty share leaves the clamp on the scan output gate
+            lassign [dict get $entries $chain] pin index
+            set old [$pin getNet]
+            if {$old ne $previous} {
+                $pin disconnect
+                $pin connect $previous
+                foreach driver [$old getITerms] {
+                    if {[$driver isOutputSignal]} {
+                        remove_if_unread [$driver getInst]
+                    }
+                }
+            }
+            incr length [dict get $lower $index]
+            lappend leads "$chain [llength $ordered]"
         } elseif {[info exists ::scan_tail_gate]} {
             drive_gate "$output\[$chain\]" $previous {*}$::scan_tail_gate
         } else {
@@ -316,25 +317,36 @@ proc stitch_scan_chains {chains max_length input output buffer {clocks {}} {lowe
             puts "Warning: scan chain $chain holds $length flops, over $max_length"
         }
     }
-    if {[llength $trails]} {
-        puts "scan: flops behind the lower level's chains (chain and count) [join $trails {, }]"
+    if {[llength $leads]} {
+        puts "scan: flops ahead of the lower level's chains (chain and count) [join $leads {, }]"
     }
     puts "scan: chains of [join $lengths {, }] flops"
     return $lengths
 }
 
-# The scan_in pin of a hardened level behind a net, through any buffers that placement
-# put in front of it, with its chain index, or an empty string
+# The pin that feeds a scan_in pin of a hardened level from a net, with that pin's chain
+# index and the level's pin itself, or an empty string. The search passes the buffers
+# that placement put on the net, and ends at the level's pin or at the data pin of the
+# AND gate in front of it.
 proc lower_scan_pin {net} {
     for {set depth 0} {$depth < 8 && $net ne "NULL"} {incr depth} {
         set next NULL
         foreach iterm [$net getITerms] {
             if {![$iterm isInputSignal]} continue
             set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
             if {[[$inst getMaster] isBlock] && [regexp {^scan_in\[(\d+)\]$} [[$iterm getMTerm] getName] -> index]} {
-                return [list $iterm $index]
+                return [list $iterm $index $iterm]
             }
-            if {[regexp {^BUF} [[$inst getMaster] getName]]} {
+            if {[regexp {^AND2} $master]} {
+                foreach load [[[$inst findITerm Y] getNet] getITerms] {
+                    if {[[[$load getInst] getMaster] isBlock] \
+                            && [regexp {^scan_in\[(\d+)\]$} [[$load getMTerm] getName] -> index]} {
+                        return [list $iterm $index $load]
+                    }
+                }
+            }
+            if {[regexp {^BUF} $master]} {
                 set next [[$inst findITerm Y] getNet]
             }
         }
@@ -364,7 +376,7 @@ proc share_by_location {pool members entries lower} {
         set mean [expr {($position + 1) * $sum / $count - $position * $sum / $count}]
         set own [expr {$mean - [dict get $lower [lindex [dict get $entries $chain] 1]]}]
         dict set room $chain [expr {max($own, 0)}]
-        lassign [centre [lindex [dict get $entries $chain] 0]] pin_x pin_y
+        lassign [centre [lindex [dict get $entries $chain] 2]] pin_x pin_y
         for {set i 0} {$i < [llength $pool]} {incr i} {
             lassign [lindex $pool $i] - x y
             lappend pairs [list [expr {abs($x - $pin_x) + abs($y - $pin_y)}] $i $chain]
