@@ -328,22 +328,23 @@ buffer, and in the first gated partition 2,877 of its 3,879 hold buffers sat on 
 inputs. With the groups kept together 463 of 1,434 did.
 
 The top stitches by clock. ``scan_chain_clocks`` gives chains 0 to 16 the ``clk`` flops
-and chain 17 the ``cfg_clk`` flops. Chains 0 to 15 enter the partitions, whose ``scan_in``
-pins the RTL connects to the top's ports, and leave through the clamps. Each of them is
-given a share of the top's ``clk`` flops behind its partition chain, so that the 17
-``clk`` chains come out even. The stitching reads the partition chains' lengths from the
-partition's placed DEF (``partition_layout``), sizes each share to bring its chain to the
-mean, and fills the shares nearest first, by the distance from each flop to the
-partition pin of that chain, over all 16 chains at once. A share starts at the clamp's
-output and its last flop drives the scan output gate in place of the clamp. The
-partitions' scan inputs keep the RTL's connection, so the equivalence checks see no
-difference at the partitions' pins. A first version put the shares ahead of the
-partition chains, and both equivalence checks then found the partitions' scan inputs
-changed. Chain 16 takes the ``clk`` flops that are left and chain 17 every ``cfg_clk``
-flop. The reset synchronizers stay plain (``scan_skip``), and no chain ends on a
-synchronizer's first stage. The place log prints each share and every chain's length.
-The shares are 151 to 153 flops and the clk chains 1,867 or 1,868 long, so their limit is
-2,000.
+and chain 17 the ``cfg_clk`` flops. Chains 0 to 15 enter the partitions and leave through
+the clamps. In the RTL each partition's ``scan_in`` pin is fed from the top's port
+through an AND gate with ``scan_en`` (``u_part_scan_gate``). Each chain is given a share
+of the top's ``clk`` flops ahead of its partition chain, so that the 17 ``clk`` chains
+come out even, and the share's last flop drives the gate's data pin in place of the
+port. With ``scan_en`` at 0 the partitions' scan inputs are 0 in the RTL and in the
+layout alike, so the equivalence checks see the same partition pins. A first version
+drove the partition pins straight from the shares, which both equivalence checks found
+changed, and a second put the shares behind the partition chains, which changed the
+scan outputs that the testbench checks in scan mode. The stitching reads the partition
+chains' lengths from the partition's placed DEF (``partition_layout``), sizes each share
+to bring its chain to the mean, and fills the shares nearest first, by the distance from
+each flop to the partition pin of that chain, over all 16 chains at once. Chain 16 takes
+the ``clk`` flops that are left and chain 17 every ``cfg_clk`` flop. The reset
+synchronizers stay plain (``scan_skip``), and no chain ends on a synchronizer's first
+stage. The place log prints each share and every chain's length. The shares are 151 to
+153 flops and the clk chains 1,867 or 1,868 long, so their limit is 2,000.
 
 Constraints
 -----------

@@ -496,8 +496,8 @@ Test
 
 The block has 18 scan chains, each from ``scan_in[i]`` to ``scan_out[i]``. Every scan
 flip-flop has a QN output only, so each stage of a chain inverts, and a chain of odd
-length returns its input inverted. Chains 0 to 15 pass one partition chain, leave the
-partition through its clamps and then pass about 150 of the top's flip-flops.
+length returns its input inverted. Chains 0 to 15 pass about 150 of the top's
+flip-flops and then one partition chain, and leave the partition through its clamps.
 Chains 16 and 17 hold only top flip-flops. Every ``scan_out`` passes an AND gate with
 ``scan_mode``, so it is 0 outside test. The reset synchronizers stay off the chains. The
 lengths are those of run top-scan-1, as the scan-shift simulation of the routed netlists
@@ -508,104 +508,104 @@ measured them.
 
    * - ports
      - clock
-     - partition chain
-     - then top flip-flops
+     - top flip-flops
+     - then partition chain
      - length
      - data out
    * - ``scan_in[0]``, ``scan_out[0]``
      - ``clk``
-     - ``u_part0`` chain 0, 1,715
      - 152
+     - ``u_part0`` chain 0, 1,715
      - 1,867
      - inverted
    * - ``scan_in[1]``, ``scan_out[1]``
      - ``clk``
-     - ``u_part0`` chain 1, 1,715
      - 153
+     - ``u_part0`` chain 1, 1,715
      - 1,868
      - not inverted
    * - ``scan_in[2]``, ``scan_out[2]``
      - ``clk``
-     - ``u_part0`` chain 2, 1,715
      - 153
+     - ``u_part0`` chain 2, 1,715
      - 1,868
      - not inverted
    * - ``scan_in[3]``, ``scan_out[3]``
      - ``clk``
-     - ``u_part0`` chain 3, 1,716
      - 151
+     - ``u_part0`` chain 3, 1,716
      - 1,867
      - inverted
    * - ``scan_in[4]``, ``scan_out[4]``
      - ``clk``
-     - ``u_part1`` chain 0, 1,715
      - 153
+     - ``u_part1`` chain 0, 1,715
      - 1,868
      - not inverted
    * - ``scan_in[5]``, ``scan_out[5]``
      - ``clk``
-     - ``u_part1`` chain 1, 1,715
      - 153
+     - ``u_part1`` chain 1, 1,715
      - 1,868
      - not inverted
    * - ``scan_in[6]``, ``scan_out[6]``
      - ``clk``
-     - ``u_part1`` chain 2, 1,715
      - 152
+     - ``u_part1`` chain 2, 1,715
      - 1,867
      - inverted
    * - ``scan_in[7]``, ``scan_out[7]``
      - ``clk``
-     - ``u_part1`` chain 3, 1,716
      - 152
+     - ``u_part1`` chain 3, 1,716
      - 1,868
      - not inverted
    * - ``scan_in[8]``, ``scan_out[8]``
      - ``clk``
-     - ``u_part2`` chain 0, 1,715
      - 153
+     - ``u_part2`` chain 0, 1,715
      - 1,868
      - not inverted
    * - ``scan_in[9]``, ``scan_out[9]``
      - ``clk``
-     - ``u_part2`` chain 1, 1,715
      - 153
+     - ``u_part2`` chain 1, 1,715
      - 1,868
      - not inverted
    * - ``scan_in[10]``, ``scan_out[10]``
      - ``clk``
-     - ``u_part2`` chain 2, 1,715
      - 152
+     - ``u_part2`` chain 2, 1,715
      - 1,867
      - inverted
    * - ``scan_in[11]``, ``scan_out[11]``
      - ``clk``
-     - ``u_part2`` chain 3, 1,716
      - 152
+     - ``u_part2`` chain 3, 1,716
      - 1,868
      - not inverted
    * - ``scan_in[12]``, ``scan_out[12]``
      - ``clk``
-     - ``u_part3`` chain 0, 1,715
      - 153
+     - ``u_part3`` chain 0, 1,715
      - 1,868
      - not inverted
    * - ``scan_in[13]``, ``scan_out[13]``
      - ``clk``
-     - ``u_part3`` chain 1, 1,715
      - 152
+     - ``u_part3`` chain 1, 1,715
      - 1,867
      - inverted
    * - ``scan_in[14]``, ``scan_out[14]``
      - ``clk``
-     - ``u_part3`` chain 2, 1,715
      - 153
+     - ``u_part3`` chain 2, 1,715
      - 1,868
      - not inverted
    * - ``scan_in[15]``, ``scan_out[15]``
      - ``clk``
-     - ``u_part3`` chain 3, 1,716
      - 152
+     - ``u_part3`` chain 3, 1,716
      - 1,868
      - not inverted
    * - ``scan_in[16]``, ``scan_out[16]``

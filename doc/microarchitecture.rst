@@ -293,7 +293,8 @@ which it accepts a return which way it goes. While returns are buffered and a cr
 free, ``lr_ready`` is 0 until the buffer has drained.
 
 Every partition output passes through an AND gate in the top whose other input is the
-clamp enable, so a closed clamp drives 0. The clamp enable is the power controller's
+clamp enable, so a closed clamp drives 0. Every partition scan input passes through an
+AND gate with ``scan_en``, so it is 0 outside shift. The clamp enable is the power controller's
 clamp register, forced open by ``scan_mode``. Each partition clock passes through its
 own ``ICGx1_ASAP7_75t_R`` in the top, enabled by the power controller and by
 ``scan_en``. ``rst_n`` and ``cfg_rst_n`` each pass through a two-stage synchronizer of

@@ -882,11 +882,11 @@ A scan load takes as many shift cycles as the longest chain has flip-flops. Unti
 100 MHz while the partition chains needed 17 us. We now share those flip-flops out. The
 ``clk`` side holds 4 x 6,861 partition flip-flops and 4,307 top flip-flops, 31,751 in all,
 or 1,867.7 a chain over 17 chains. So chains 0 to 15 get 151 to 153 top flip-flops
-behind their partition chain, and chain 16 keeps 1,868. Each share is taken from the
-flip-flops nearest the partition's pins of its chain, in the strip right below that
-partition, so that the wires stay short. The share follows the partition's clamp, so
-the partition's scan inputs keep their connection to the top's ports, and a proof of
-equivalence sees the same partition pins as in the RTL. The figures below come
+ahead of their partition chain, and chain 16 keeps 1,868. Each share is taken from the
+flip-flops nearest the partition pin that its chain enters, in the strip right below
+that partition, so that the wire into the partition stays short. Each partition scan
+input passes an AND gate with ``scan_en`` in the top, so that it is 0 outside shift,
+and the share drives that gate. The figures below come
 from run top-scan-1 (the stitching's log, the floorplan check and the scan-shift run on
 the routed netlists).
 

@@ -85,6 +85,7 @@ the partition through buffers alone, which cut the warning from 7 pairs to 4. Si
 slack check passes with it. Not run: the whole sign-off, flat timing across the
 hierarchy, the equivalence check and CI.
 
-The shares later moved behind the partition chains, with the same lengths, because the
-equivalence checks of the top found the partitions' scan inputs changed in this layout
-(*Layout flow*, section Scan).
+In this layout the shares drove the partitions' scan inputs directly, which both
+equivalence checks of the top found changed. Release 1.2 puts an AND gate with
+``scan_en`` in front of each partition scan input in the RTL, and the shares drive the
+gates (*Layout flow*, section Scan). The lengths are the same.

@@ -75,7 +75,7 @@ release-1.0).
 
 The RTL is frozen at commit e7fc017. From there on, CI also holds both levels to
 sign-off's coverage bars, and an RTL change needs a reason from a report, a review
-finding or a failing test, given in its commit. Three changes have been made since. The
+finding or a failing test, given in its commit. Five changes have been made since. The
 design's assertions skip time zero, because sign-off's gate-level simulation from a
 random start clocked the start state there and failed the load-store queue's
 assertion in all 12 runs of the top's synthesis netlist (seed 1); the synthesized logic
@@ -86,7 +86,13 @@ younger one an edge of the 7-cycle bound. For review cases L1 and L2 (commits 50
 and d9cf4dd), loads and stores take load-store queue credits at issue, so that none
 waits for room at dispatch, the queues grow from four to six beats, and the forced
 write-back takes the oldest written entry outside the banks that the P3 operation still
-reads.
+reads. For release 1.2 each SRAM wrapper holds a clock gate enabled by the SRAM's chip
+enable, with `scan_en` on its test pin (commit e8d7329), because run power-1 found the
+SRAMs drawing 112 mW of the block's 208 mW while accessed in at most a fifth of the
+cycles. And each partition's scan inputs pass an AND gate with `scan_en` in the top, so
+that the top's scan chains can lead into the partition chains without changing what an
+equivalence check sees at the partitions' pins. The behaviour at the ports is unchanged,
+and the testbench is the one of release 1.1.
 
 ## Using it
 
