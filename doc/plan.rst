@@ -247,9 +247,13 @@ run with both levels at one corner passes. We therefore make two rules:
 
 The mixed-corner run on the layouts of part-signoff-3 and top-signoff-2 (run
 flat-signoff-2) clocked the partitions' registers 70 to 80 ps away from the top's port
-registers, more than the 50 ps reserve. On the current layouts (``make flat-mixed`` in
-release 1.1) the boundary passes both ways, with hold at +25.5 ps (top at FF) and
-+13.5 ps (top at SS) and setup at +234.1 ps and +24.1 ps. The top's repair keeps
+registers, more than the 50 ps reserve. In release 1.1 the boundary passed both ways,
+with hold at +25.5 ps (top at FF) and +13.5 ps (top at SS). The clock gates of release
+1.2 deepen each partition's tree to about 290 ps at SS, which runs about 115 ps faster
+at FF, and with the top at SS and the partitions at FF hold misses by 18.0 ps on paths
+out of the partitions' load-store queues (run release-1.2, listed in the pending list).
+Larger reserves closed those paths but cost the top's setup on its port paths, and the
+reserve stays at 50 ps for now. The top's repair keeps
 the 58 ps hold window at the partitions' clock pins and a 50 ps minimum delay on the
 paths out of the partitions, and the boundary paths have the setup slack given under
 Boundary budgets.
@@ -271,7 +275,7 @@ SRAM's Liberty charges 1.345 pJ on every clock edge whatever the chip enable doe
 flip-flops drew 10.66 mW, the clock tree 3.42 mW and the logic 6.73 mW. Of the 6,861
 flip-flops 6,791 have a load enable, which is active in about a quarter of the cycles,
 and their hold multiplexers took 650 um2, 3.5% of the core. The top's own power was
-24.6 mW, of which 12.4 mW in its four SRAMs, although the load-return SRAMs were never
+22.6 mW, of which 12.4 mW in its four SRAMs, although the load-return SRAMs were never
 accessed in the workload.
 
 We therefore gate the clock of every SRAM and of every register group that shares a load
@@ -284,7 +288,7 @@ this step follow from the measurement:
   32 mW a partition, which leaves room for the gates, the deeper tree and the hold
   buffers that the gates' skew costs.
 - The block draws four partitions and the top's own power. Gating the top's SRAMs takes
-  about 11 mW off its 24.6 mW, so the block comes to at most 4 x 32 + 14 = 142 mW, and
+  about 10 mW off its 22.6 mW, so the block comes to at most 4 x 32 + 13 = 141 mW, and
   we aim at no more than 150 mW.
 - The gated registers lose their hold multiplexers, about 650 um2 a partition, which is
   more than the 2.6 points of utilization above 63% that release 1.1 had after placement

@@ -441,7 +441,14 @@ that waited for room did hold its slot, which is why earlier draws caught this m
 The mutant survives all 12 bench runs and 10 more seeds of random traffic, and the
 argument is proved below.
 
-The draw changes a little between runs. The control survivor of the last draw drops the
+In run top-signoff-7 of release 1.2 the top's draw catches 30 of 30 and 19 of 20. The
+one survivor is the ``fill_start`` mutant above. The command now sets the ``path_empty``
+mutant below aside, as it does ``op_want[0]`` stuck at 1 in the uniform SRAM's chip
+enable, which changes only the SRAM's pins while it is idle. The partition's draw in run
+part-signoff-10 catches 30 of 30 and 20 of 20. The clock gates of release 1.2 left the
+testbench unchanged.
+
+The draw changes a little between runs. The control survivor of an earlier draw drops the
 pending buffer read from the load-return path's empty test (``orf_lr_path.sv``,
 ``path_empty``). It cannot reach the ports, so no test can catch it. ``path_empty`` is
 used only when a return is accepted, and ``lr_ready`` is registered from the cycle's

@@ -296,6 +296,28 @@ the stage did not measure the figure.
      - 0
      - 3,628
      - :doc:`top-scan-1`
+   * - part-signoff-10
+     - ``orf_part``
+     - 7069d21
+     - clock gates on the SRAMs and the register groups, whole sign-off with ``--record``, SIGNOFF PASS (29 passed)
+     - +52.5
+     - 0
+     - +14.1 (FF)
+     - 0
+     - 0
+     - 6,507
+     - :doc:`part-signoff-10`
+   * - top-signoff-7
+     - ``elko_orf``
+     - 7069d21
+     - on part-signoff-10, gated SRAMs and queues, balanced scan chains, whole sign-off with ``--record``, SIGNOFF PASS (30 passed)
+     - +28.7
+     - 0
+     - +11.6 (FF)
+     - 0
+     - 0
+     - 3,914
+     - :doc:`top-signoff-7`
 
 Runs of the project's own checks and stages outside the layout table:
 
@@ -321,3 +343,9 @@ Runs of the project's own checks and stages outside the layout table:
   layouts and sign-off power runs: SRAMs 54.5% of the partition's 45.75 mW at 17% access,
   flip-flops 23.3%, 99% of them with a load enable that is active in 26% of the cycles
   (0d53a49).
+- :doc:`power-2`, power, clock gates and area of release 1.2: the partition at 20.95 mW
+  with 92.6% of its flip-flops gated and its SRAMs clocked in 17% of the cycles, the
+  block at 94.5 mW without the SRAMs' allowances (7069d21).
+- :doc:`release-1.2`, release 1.2 at 29a0d29 from a clean checkout: both levels SIGNOFF
+  PASS with the record and under ``--release``, the project's own checks with the
+  mixed-corner hold listed as open, the hand-off, the ECO stage and CI.
