@@ -144,7 +144,10 @@ A second reading of the plan found five more cases.
        (+9.5 ps, where it missed by 7.8 ps on 34 paths from the partitions' load-store
        queue before the minimum delay) and in the reverse case, and setup passes both
        ways. Signoff's ``slack`` check times each level alone and cannot see this
-       case.
+       case. With the clock gates of release 1.2 the partitions' trees spread 115 ps
+       between FF and SS, and the same paths missed by 18.0 ps again; since release
+       1.2.1 the top's final stage repairs hold at the mixed corners themselves, and
+       ``make flat-mixed`` passes (*Layout flow*, section Top back end).
    * - S2
      - With collectors dispatching out of order, a later load could overtake an
        earlier store to the same address on the load-store port.

@@ -51,7 +51,9 @@ Stages
      - ``route.odb``
    * - final
      - ``flow/scripts/final.tcl``
-     - filler, grid and router checks, netlist, SPEF, timing at SS, TT and FF
+     - at the top, hold repair on extracted wires at the mixed corners; filler, grid and
+       router checks, netlist, SPEF, timing at SS, TT and FF (and the mixed corners at
+       the top)
      - ``final.odb``
    * - gds
      - ``flow/scripts/gds.py``
@@ -520,12 +522,32 @@ the margin. Repair alone put its hold buffers on the decode from the ``op_data``
 that these pins share with the sequencer's registers, and those paths lost their
 setup.
 
-Hold is repaired with a window of 58 ps at the partitions' clock pins instead of the
-8 ps of the constraints. The extra 50 ps stand for the skew between the logic rail and
-the GPU rail (*Elko-ORF plan*, section Clocks), which a run with both levels at one
-corner cannot show. The window is set by the flow alone (``boundary_hold_skew`` in
-``clock.tcl``), so the sign-off still times those paths with 8 ps. Every other path is
-repaired to 10 ps of hold margin.
+Through the tree and the routing, hold is repaired with a window of 58 ps at the
+partitions' clock pins instead of the 8 ps of the constraints. The extra 50 ps stand for
+the skew between the logic rail and the GPU rail (*Elko-ORF plan*, section Clocks),
+which a run with both levels at one corner cannot show. The window is set by the flow
+alone (``boundary_hold_skew`` in ``clock.tcl``), so the sign-off still times those paths
+with 8 ps. Every other path is repaired to 10 ps of hold margin.
+
+The top's final stage then times the two rails at opposite corners itself. Its corners
+add SS_FF and FF_SS (``report_corners`` in ``eco.tcl``): the top's cells at the first
+corner and the partitions' timing views at the second, read by ``read_corner_views``
+under one corner name. Before the filler goes in, hold is repaired on extracted wires at
+all five corners to the routing's 12 ps (``final_hold_rounds``), with the boundary
+window down to 10 ps (``final_boundary_hold_skew``), an allowance for the partitions'
+views against flat timing, since the mixed corners now carry the rails' skew. For this
+repair ``scan_en`` is let free, with its own paths false (``final_free_ports``): held at
+0, as in the functional constraints, it shuts the AND gates in front of the partitions'
+scan inputs and leaves the top's chains into them untimed, and a data pin keeps its
+checks beside the scan pin, so no hold cell takes a functional path's setup. With the
+partitions' clock gates each partition's tree reaches its registers about 115 ps sooner
+at FF than at SS, which the 50 ps window no longer covered (release 1.2: hold -18.0 ps
+with the top at SS and the partitions at FF, +1.2 ps in shift the other way). The
+mixed corners stay out of the tree and the routing: with them the tree builder
+balanced the top's registers 84 ps ahead of the partitions' at SS, and the routing's
+repair, on estimated wires, padded the top's whole output stage, and both cost the top's
+setup (run mixed-corners-1). The ECO stage times the same five corners with the same
+window.
 
 The tree stage puts a buffer on every output that ``buffer_ports`` leaves out because it
 is constant in the functional mode. At the top these are the 18 scan outputs behind

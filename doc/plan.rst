@@ -244,19 +244,23 @@ run with both levels at one corner passes. We therefore make two rules:
   on each crossing. Short paths from top registers under a partition (the load-return
   slice, ``lsu_pop``, the scan chains) are fixed for hold with 58 ps of margin, the
   8 ps hold uncertainty plus the skew.
+- Since release 1.2.1 the top's final stage also times the two rails at opposite
+  corners, its own cells at one and the partitions' timing views at the other, and
+  repairs hold there on extracted wires, the chains into the partitions included.
 
 The mixed-corner run on the layouts of part-signoff-3 and top-signoff-2 (run
 flat-signoff-2) clocked the partitions' registers 70 to 80 ps away from the top's port
 registers, more than the 50 ps reserve. In release 1.1 the boundary passed both ways,
 with hold at +25.5 ps (top at FF) and +13.5 ps (top at SS). The clock gates of release
 1.2 deepen each partition's tree to about 290 ps at SS, which runs about 115 ps faster
-at FF, and with the top at SS and the partitions at FF hold misses by 18.0 ps on paths
-out of the partitions' load-store queues (run release-1.2, listed in the pending list).
-Larger reserves closed those paths but cost the top's setup on its port paths, and the
-reserve stays at 50 ps for now. The top's repair keeps
-the 58 ps hold window at the partitions' clock pins and a 50 ps minimum delay on the
-paths out of the partitions, and the boundary paths have the setup slack given under
-Boundary budgets.
+at FF, and with the top at SS and the partitions at FF hold missed by 18.0 ps on paths
+out of the partitions' load-store queues (run release-1.2). Larger reserves closed those
+paths but cost the top's setup on its port paths. The top's tree and routing therefore
+keep the 58 ps hold window at the partitions' clock pins and a 50 ps minimum delay on
+the paths out of the partitions, and its final stage times the mixed corners directly
+and repairs what is short there, with a reserve of 10 ps left for the partitions' views
+against flat timing (*Layout flow*, section Top back end). The boundary paths
+have the setup slack given under Boundary budgets.
 
 ``cfg_clk`` (200 MHz) serves only the register port's own logic at the west end of the
 strip, 81 flip-flops as built. It is asynchronous to ``clk``.

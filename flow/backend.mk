@@ -8,7 +8,7 @@ backend_default_goal := $(.DEFAULT_GOAL)
 
 PYTHON_EXE ?= python3
 
-BACKEND_COMMON := flow/lib/backend.tcl $(COMMON)
+BACKEND_COMMON := flow/lib/backend.tcl tools/layout_hooks.tcl $(COMMON)
 
 # Lines of a block's settings file under one heading (## Name)
 settings_section = awk '/^\#\# /{keep = ($$0 == "\#\# $(3)")} keep' flow/$(1)/$(2).tcl

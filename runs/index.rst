@@ -349,3 +349,8 @@ Runs of the project's own checks and stages outside the layout table:
 - :doc:`release-1.2`, release 1.2 at 29a0d29 from a clean checkout: both levels SIGNOFF
   PASS with the record and under ``--release``, the project's own checks with the
   mixed-corner hold listed as open, the hand-off, the ECO stage and CI.
+- :doc:`mixed-corners-1`, three places in the top's flow for the mixed corners, on
+  scratch clones of 03ae097: from the tree on and from global routing on both cost the
+  top's setup; in the final stage on extracted wires, with ``scan_en`` free, flat and
+  mixed runs pass (mixed hold +14.2 and +12.3 ps) with the top's sign-off setup at
+  +26.0 ps.

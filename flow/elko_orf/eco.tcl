@@ -19,7 +19,25 @@ set route_slew_margin 40
 
 ## Final
 set fill_masters {FILLER FILLERxp5}
-set report_corners {SS FF TT}
+# The final stage also times the mixed corners, the top's cells at one corner and the
+# partitions' views at the other (SS_FF, FF_SS), which is what the two rails do when they
+# drift apart (review case S1), and repairs hold there on extracted wires before the
+# filler goes in, with scan_en free so that the chains into the partitions' scan inputs
+# are timed too. With the clock gates in the partitions, their trees reach the registers
+# about 115 ps sooner at FF than at SS, and the allowance of 50 ps at the uniform corners
+# alone left 25 paths from the partitions' load-store queues into the top's output stage
+# 18 ps short of hold in the mixed-corner flat run, and the chains into the partitions
+# at +1.2 ps in shift (release 1.2). The tree and the routing keep the uniform corners:
+# given the mixed corners, the tree builder reached the top's registers 84 ps before the
+# partitions' at SS, and the routing's repair, on estimated wires that put the top's
+# registers up to 47 ps later than extraction does, found 691 registers of the output
+# stage short of hold and cost the top's setup (run mixed-corners-1).
+set report_corners {SS FF TT SS_FF FF_SS}
+set final_hold_rounds 2
+set final_free_ports {scan_en}
+# With the mixed corners timed, the boundary allowance only stands for the partitions'
+# timing models against flat timing, which reads hold a few ps worse.
+set final_boundary_hold_skew 10
 # The platform gives M8 and M9 no resistance, which stops the power grid analysis. These
 # are the extraction rules' values, in the platform's kilohm per um.
 set upper_layer_resistance {M8 8.4e-3 M9 8.9e-3}

@@ -1,9 +1,17 @@
 # Steps shared by the stages from the clock tree on: several corners, propagated clocks
 source flow/lib/flow.tcl
+source tools/layout_hooks.tcl
 source $::env(BLOCK_DIR)/clock.tcl
 
 # Every corner reads every flavour; the fakerams' one typical view serves them all, and a
-# hardened level below has a model of its own for each corner
+# hardened level below has a model of its own for each corner. A mixed corner, named
+# CELLS_BELOW such as SS_FF, takes the level's own cells at the first corner and the
+# hardened levels below at the second, as the project's mixed-corner flat timing does.
+proc corner_parts {corner} {
+    set parts [split $corner _]
+    list [lindex $parts 0] [lindex $parts end]
+}
+
 proc read_corner_views {corners} {
     define_corners {*}$corners
     read_lef $::tech_lef
@@ -14,13 +22,14 @@ proc read_corner_views {corners} {
         read_lef [macro_lef $macro]
     }
     foreach corner $corners {
+        lassign [corner_parts $corner] cell_corner below_corner
         foreach vt $::vt_order {
-            foreach lib [cell_libs $vt $corner] {
+            foreach lib [cell_libs $vt $cell_corner] {
                 read_liberty -corner $corner $lib
             }
         }
         foreach macro $::macros {
-            read_liberty -corner $corner [macro_lib $macro $corner]
+            read_liberty -corner $corner [macro_lib $macro $below_corner]
         }
     }
 }
@@ -41,6 +50,8 @@ proc read_tree_constraints {tree_built} {
     # boundary skew late or early against the top's. Paths into a partition are repaired
     # with that much more hold uncertainty at its clock pin, and paths out of it with a
     # minimum delay of that much, which the sign-off does not ask for (review case S1).
+    # Where the mixed corners are timed (final_settings), the skew is only an allowance
+    # for the partition's timing model against flat timing.
     if {[info exists ::boundary_hold_skew]} {
         foreach inst [instances_of $::partition] {
             set clock_pin [get_pins [$inst getName]/$::clock_macro_pin]
@@ -54,6 +65,15 @@ proc open_corner_stage {stage corners tree_built} {
     read_corner_views $corners
     read_db $::build_dir/$stage.odb
     read_tree_constraints $tree_built
+}
+
+# The final stage and the ECO may time more corners than the tree and the routing
+# (report_corners), with a boundary allowance of their own (final_boundary_hold_skew in
+# the level's eco.tcl).
+proc final_settings {} {
+    if {[info exists ::final_boundary_hold_skew]} {
+        set ::boundary_hold_skew $::final_boundary_hold_skew
+    }
 }
 
 # Instances named after a port bit (scan_out[0]_scan_buffer) lose the brackets, which

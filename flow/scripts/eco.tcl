@@ -1,6 +1,7 @@
 # Edits and repairs on the final database, and a new route of the nets that they touch
 source flow/lib/backend.tcl
 source $::env(BLOCK_DIR)/eco.tcl
+final_settings
 set started [clock seconds]
 open_corner_stage final $report_corners 1
 

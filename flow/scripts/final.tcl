@@ -1,8 +1,26 @@
 # Filler, checks, the final database and DEF, then timing on extracted wires
 source flow/lib/backend.tcl
 source $::env(BLOCK_DIR)/eco.tcl
+final_settings
 open_corner_stage route $report_corners 1
 set rules $platform_dir/rcx_patterns.rules
+
+# Hold on extracted wires at the report corners, for the corners that the routing's
+# repair does not time. Ports that the flow's constraints hold constant only to pick the
+# mode (final_free_ports) are let free for it, with their own paths false: scan_en at 0
+# shuts the paths that only shift opens, such as the top's chains into the partitions'
+# scan inputs through their AND gates. Left free, it keeps the data pins' checks as
+# well, so that no hold cell takes a functional path's setup; at 1 (shift's case) the
+# repair delayed functional paths, and so did shift's own constraints at their 10 ns.
+if {[info exists final_hold_rounds]} {
+    foreach port $final_free_ports {
+        unset_case_analysis [get_ports $port]
+        set_false_path -from [get_ports $port]
+    }
+    repair_on_extracted_wires $final_hold_rounds 0 $route_hold_margin $rules
+    report_corners final-hold $report_corners
+    read_tree_constraints 1
+}
 
 # Filler
 set fill_cells {}

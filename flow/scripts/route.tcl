@@ -35,8 +35,7 @@ write_db $build_dir/groute.odb
 detailed_route -output_drc $build_dir/route_drc.rpt -verbose 1
 
 # Repair on extracted wires
-repair_routed_timing -rounds $route_rounds -setup_margin $route_setup_margin \
-    -hold_margin $route_hold_margin -extract_args [list -ext_model_file $rules]
+repair_on_extracted_wires $route_rounds $route_setup_margin $route_hold_margin $rules
 global_connect
 
 extract_parasitics -ext_model_file $rules -for_timing

@@ -21,13 +21,12 @@ corner, and doc/images/elko_orf_placed.png the placed top of run top-place-1.
 **Both levels pass sign-off, but the design is not signed off.** The partition and the
 top end SIGNOFF PASS, with the four partitions merged into the top's GDS, in runs
 part-signoff-10 and top-signoff-7 of release 1.2, with every SRAM and most registers
-clock gated. Three targets stay open and stand in `signoff/pending` under the project's
+clock gated. Two targets stay open and stand in `signoff/pending` under the project's
 own keys: two cases of the 7-cycle latency bound, each at 8 edges after three attempts
-(the remainder of review case L2, and case L6), and the mixed-corner flat run's hold,
-which misses by 18.0 ps with the top at SS and the partitions at FF and is +1.2 ps in
-shift mode the other way, against a floor of +8 ps. Of four boundary allowances tried,
-none met the floor in both modes without costing the top's setup. The partition's
-utilization is back at 61.9% after placement and repair.
+(the remainder of review case L2, and case L6). The mixed-corner flat run's hold, which
+release 1.2 missed by 18.0 ps, is repaired by the top's final stage at the mixed corners
+since release 1.2.1 (run mixed-corners-1). The partition's utilization is back at 61.9%
+after placement and repair.
 The cell counts lie below the estimates, as the table says. Timing through the SRAMs
 and the SRAMs' power rest on typical-only models, so those figures are estimates. Known
 weaknesses of the project's own checks are listed with each check, for example a clamp
