@@ -15,8 +15,9 @@ the sign-off command, which runs none of them.
      - ON, DRAIN, OFF, RESTORE and back to ON, with every partition output forced
        unknown from the clamps' closing until the partition reset ends. No top output
        is unknown after the first reset, the clamps are closed when ``pwr_ack`` rises,
-       and they open only after the partition reset has been held for 16 partition
-       clock edges
+       every clamp gate reads 0 at each falling clock edge from the clamps' closing to
+       their opening, and they open only after the reset of each partition has been
+       held for exactly 16 of its clock edges
    * - ``make scan-shift``
      - all 18 chains at 100 MHz with ``scan_mode`` and ``scan_en`` at 1. Each chain's
        length and inversion are traced in the layout database, and the simulation
@@ -45,6 +46,18 @@ top, chain 4p+k runs through its share of the top's flops to partition p's ``sca
 pin, and the walk adds that partition's chain k, from the partition's own trace, and
 goes on from its ``scan_out[k]`` pin. The AND gates are the clamps and the top's scan
 output gates, which pass a chain while ``scan_mode`` is 1.
+
+The top's step also lists the clamp gates for the power-cycle testbench
+(``build/netlist/elko_orf_clamps.svh``). It follows every output pin of each partition
+through buffers to the AND gates behind it, and lists any other load, or a top port, as
+unclamped. Synthesis keeps the 676 clamps under their RTL names, but the layout's timing
+repair rebuilt five of them as cells of its own name, three in the repair stage and two
+in the clock tree stage: ``lsu_valid`` of ``u_part0`` and ``u_part3``, ``scan_out[3]``
+of ``u_part1`` and ``u_part3``, and ``scan_out[2]`` of ``u_part1`` (``remap2703``,
+``remap4241`` and ``remap4095`` to ``remap4097`` in release 1.2). The walk finds them by
+their connections, so the list held 676 gates even then. Since release 1.2.1 the top's
+final stage gives such gates their RTL names back, because the UPF names every clamp
+(*Layout flow*, section Top back end).
 
 The simulation copy of each netlist differs from the layout's in two ways:
 
@@ -104,6 +117,60 @@ of the top's flops and then a partition chain of 1,715 or 1,716.
 In the power cycle, the clamps close before ``pwr_ack`` rises, the partition reset is
 held for 16 edges, the forced unknowns reach the clamp inputs in every sample of OFF,
 and no top output is unknown in any state after the first reset.
+
+Clamp gates and the reset count
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The power-cycle run used to read the clamps only through the enables of the first gate
+of each partition, and a single gate tied open at bit 164 of ``u_part1``
+(``iss_credit``) passed all ten checks, since the top's outputs hide a single open bit.
+The testbench now reads the output of every clamp gate from the list above at each
+falling clock edge while the clamps are closed, in the first reset, OFF and RESTORE. One
+gate that is not 0 in any sample fails the check, and so does an unclamped output or a
+run with no sample in OFF or RESTORE.
+
+A partition reset released one cycle early also passed, with 16 held edges counted as
+before. We made it again by connecting the partitions' ``rst_n`` to the D pin of the
+power controller's reset flop, so that the reset falls and rises one cycle early. The
+reset then already fell in the last cycle of DRAIN, and the partition clock edge that
+enters OFF, which the clock gate still passes, saw it low. The count only started again
+at an edge with the reset high, so it ran on through OFF, where the clock stops, and
+that edge made up for the one missing in RESTORE (15 + 1). The count now starts again when the clamps close. It is taken for each
+partition's own ``clk`` and ``rst_n`` pins, since each partition has its own reset
+buffers, and must be exactly 16 at both releases, because *Elko-ORF interface*, section
+Power handshake, holds the partition reset for 16 cycles of RESTORE. The old check asked
+for at least 16, so a late release passed as well.
+
+The figures below are from the final databases of the current layouts (the top of run
+mixed-corners-1), with the testbench before and after the change on the same netlists.
+
+.. list-table::
+   :header-rows: 1
+
+   * - netlist
+     - before
+     - after
+   * - clean
+     - 10 passed, 0 failed
+     - 11 passed, 0 failed, in 4 s. Reset counts 16, 16, 16, 16, and 676 gates on 676
+       partition outputs in 95 samples (48 in OFF, 16 in RESTORE)
+   * - clamp gate of ``u_part1`` bit 164 tied open
+     - 10 passed, 0 failed
+     - ``FAIL clamp gates at 0 while closed: 676 gates on 676 partition outputs, 95
+       samples (48 in OFF, 16 in RESTORE), 1 not at 0 (u_part1.iss_credit at
+       g_part[1].u_clamp.g_bit[164].u_gate)``
+   * - every partition reset from the D pin (one cycle early)
+     - 10 passed, 0 failed, 16 edges
+     - ``FAIL clamps opened after the partition resets, held 15, 15, 15, 15 partition
+       clock edges in RESTORE (16 required)``
+   * - ``u_part1`` reset from the D pin
+     - 10 passed, 0 failed, 16 edges at ``u_part0``, the only partition read
+     - ``FAIL ... held 16, 15, 16, 16 ...``
+   * - every partition reset one cycle late
+     - 10 passed, 0 failed, 17 edges
+     - ``FAIL ... held 17, 17, 17, 17 ...``
+
+The run time stayed at 3 to 4 s.
 
 Unknown outputs and their fix
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -165,7 +232,8 @@ Faults seen
 -----------
 
 Each check was seen to fail once on a deliberately bad input in a scratch copy of the
-testbench or the chain file. The first row no longer fails since the fix above:
+testbench, a netlist, a database or the chain file. The first row no longer failed
+after the fix of the unknown outputs, and fails again with the clamp gate check:
 
 .. list-table::
    :header-rows: 1
@@ -174,9 +242,9 @@ testbench or the chain file. The first row no longer fails since the fix above:
      - result
    * - clamp enable of ``u_part0`` forced open five cycles into OFF
      - before the fix, OFF and RESTORE also showed ``lsu_data``, ``lsu_tag``,
-       ``lsu_store``, ``lsu_last`` and ``scan_out[3]`` unknown. Now the clamp's outputs
-       are unknown in 59 samples but no top output is, so this check no longer sees a
-       single open clamp (see Limits)
+       ``lsu_store``, ``lsu_last`` and ``scan_out[3]`` unknown. After it, the clamp's
+       outputs were unknown in 59 samples but no top output was. Now ``FAIL clamp gates
+       at 0 while closed: ... 169 not at 0``, every clamp of ``u_part0``
    * - no forcing, clamp enable of ``u_part1`` forced open for all of OFF, and the
        partition reset released after 8 edges of RESTORE
      - no forced unknowns at the clamp inputs, ``pwr_ack`` rises with clamps 0010, and
@@ -185,6 +253,20 @@ testbench or the chain file. The first row no longer fails since the fix above:
      - no RESTORE and no second ON, so ``pwr_ack`` stays high
    * - chain 16 expected at 4,302 flops, chain 17 marked as not inverting
      - chain 16 shifts 4,303 flops against 4,302, and every bit of chain 17 is wrong
+   * - bit 164 of ``u_part1``'s clamps with pin B tied to 1
+       (``netlist_fault.py tie``)
+     - ``FAIL clamp gates at 0 while closed: ... 1 not at 0 (u_part1.iss_credit at
+       g_part[1].u_clamp.g_bit[164].u_gate)``
+   * - the clamp gate of ``u_part2`` bit 7 made a NAND2 in the top's database, before
+       the netlist step
+     - ``FAIL clamp gates at 0 while closed: 675 gates on 676 partition outputs ...,
+       unclamped: u_part2.lr_done_tag[6] (NAND2x1_ASAP7_75t_R
+       g_part[2].u_clamp.g_bit[7].u_gate)``
+   * - ``rst_n`` of ``u_part1``, or of every partition, moved to the D pin of the flop
+       ``u_pwr.part_rst_n`` (``netlist_fault.py connect``). For a late release, a flop
+       added after it by hand
+     - ``FAIL clamps opened after the partition resets, held 16, 15, 16, 16 partition
+       clock edges in RESTORE (16 required)``, and 15 or 17 at every partition
    * - ``pwr_rail_good`` left unknown after the resets
      - ``op_ready`` and ``lr_ready`` are unknown from 45.5 ns on, and ``lsu_valid``,
        ``lsu_store`` and ``lsu_last`` from 46.4 ns
@@ -306,10 +388,15 @@ is for the sign-off command. The SRAM models read unknown data on an idle edge, 
 stricter than the macros. The testbenches use the kit's primitive tables, which
 Verilator cannot read, so they run in the four-state simulator alone.
 
-A single clamp left open in OFF no longer shows at the top outputs. The top combines the
+A single clamp left open in OFF does not show at the top outputs. The top combines the
 four partitions' valid bits with an AND, the output stage takes only valid beats and is
-cleared in OFF, and ``scan_out`` is 0 outside scan mode. The clamps themselves are
-checked only through their enables, at the first gate of each partition. A single clamp
-gate tied open at another bit (bit 164 of ``u_part1`` was tried) passes all ten checks.
-A partition reset released one cycle early also passed, with 16 held edges counted as
-before. Why the count did not change was not investigated, so this weakness is open.
+cleared in OFF, and ``scan_out`` is 0 outside scan mode. Only the clamp gate check sees
+it. Its list comes from the layout database, so a load moved around a clamp in the
+simulation netlist alone is not seen. The check samples while the enables at the first
+gate of all four partitions are 0. The edges of that window are checked only against
+``pwr_ack`` and the partition reset, not cycle by cycle against the controller's state.
+
+The held edges are counted by the testbench at each partition clock edge. A reset that
+changed in the same time step as that edge would be counted by the order of events. In
+these netlists the reset comes from a flop with the 1 ps delay, so it never does.
+``scan_mode``, which holds the clamps open, is not simulated in the power cycle.

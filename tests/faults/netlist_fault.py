@@ -106,6 +106,14 @@ def tie(netlist, args):
     netlist.connect(netlist.find(args.instance), args.pin, f"1'b{args.value}")
 
 
+def connect(netlist, args):
+    inst = netlist.find(args.instance)
+    source = netlist.find(args.source)
+    if args.pin not in inst.pins or args.source_pin not in source.pins:
+        sys.exit(f"netlist_fault: no pin {args.pin} on {inst.name} or no pin {args.source_pin} on {source.name}")
+    netlist.connect(inst, args.pin, source.pins[args.source_pin][0])
+
+
 def tie_driver(netlist, args):
     inst = netlist.driver(args.net)
     cell, pin = ("TIEHIx1_ASAP7_75t_R", "H") if args.value == "1" else ("TIELOx1_ASAP7_75t_R", "L")
@@ -180,6 +188,13 @@ def main():
     command.add_argument("pin")
     command.add_argument("value", choices=["0", "1"])
     command.set_defaults(run=tie)
+
+    command = commands.add_parser("connect", help="connect a pin of an instance to the net on a pin of another")
+    command.add_argument("instance", help="name, where * matches anything")
+    command.add_argument("pin")
+    command.add_argument("source", help="name, where * matches anything")
+    command.add_argument("source_pin")
+    command.set_defaults(run=connect)
 
     command = commands.add_parser("tie-driver", help="replace the driver of a net by a tie cell")
     command.add_argument("net")

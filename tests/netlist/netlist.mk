@@ -33,23 +33,26 @@ $(NETLIST_DIR)/$(1)_sim.v: $(NETLIST_DIR)/$(1).stamp $(2)
 	@echo "netlist: $(1) from $$(call netlist_database,$(1))"
 	@BLOCK=$(1) BLOCK_DIR=flow/$(1) BUILD_DIR=$(BUILD)/$(1) DATABASE=$$(call netlist_database,$(1)) \
 	    NETLIST=$(NETLIST_DIR)/$(1).v CHAINS=$(NETLIST_DIR)/$(1).chains LOWER_CHAINS=$(2) \
+	    PARTITION=$(3) CLAMPS=$(if $(3),$(NETLIST_DIR)/$(1)_clamps.svh) \
 	    $$(LAYOUT) tests/netlist/netlist.tcl > $(NETLIST_DIR)/$(1).log 2>&1 \
 	    || { tail -20 $(NETLIST_DIR)/$(1).log; exit 1; }
-	@grep -h "^chains:" $(NETLIST_DIR)/$(1).log
+	@grep -h "^chains:\|^clamps:" $(NETLIST_DIR)/$(1).log
 	@sed -E -e 's/_ASAP7_75t_S?L\b/_ASAP7_75t_R/g' \
 	    -e 's/^( *)((SDF[HL]|DFF[HL]QN|DFFASRHQN)x[0-9]+_ASAP7_75t_R) /\1\2_delayed /' \
 	    $(NETLIST_DIR)/$(1).v > $$@
 endef
-$(eval $(call netlist_rules,orf_part,))
-$(eval $(call netlist_rules,elko_orf,$(NETLIST_DIR)/orf_part.chains))
+# The top's step also lists the clamp gates behind the partition outputs
+$(eval $(call netlist_rules,orf_part,,))
+$(eval $(call netlist_rules,elko_orf,$(NETLIST_DIR)/orf_part.chains,orf_part))
 
 $(NETLIST_DIR)/orf_part.chains: $(NETLIST_DIR)/orf_part_sim.v
+$(NETLIST_DIR)/elko_orf_clamps.svh: $(NETLIST_DIR)/elko_orf_sim.v
 
 # Each run prints its tally last and fails on any failed check
 netlist_run = NETLIST_DIR=$(NETLIST_DIR) NETLIST_SEED=$(NETLIST_SEED) CELL_MODELS="$(CELL_MODELS)" \
     FOUR_STATE_SIM="$(FOUR_STATE_SIM)" tests/netlist/run
 
-power-cycle: netlists
+power-cycle: netlists $(NETLIST_DIR)/elko_orf_clamps.svh
 	@$(netlist_run) power_cycle
 
 scan-shift: netlists

@@ -1,4 +1,5 @@
-# Netlist of a layout database for simulation, and the length of each scan chain in it
+# Netlist of a layout database for simulation, the length of each scan chain in it and
+# the clamp gates behind the partition outputs
 source flow/scripts/write_netlist.tcl
 
 # Cells that a chain may pass between two flops: hold buffers, the port's scan buffer,
@@ -94,3 +95,70 @@ for {set chain 0} {[[block] findBTerm "scan_in\[$chain\]"] ne "NULL"} {incr chai
     puts "chains: chain $chain holds $flops flops, [expr {$inversions % 2 ? "inverting" : "not inverting"}]"
 }
 close $out
+
+# Clamp gates behind every output of the hardened partitions, as Verilog references for
+# the power-cycle testbench. An output may pass buffers on its way, and any other load,
+# or a port, is listed as unclamped.
+if {[info exists ::env(CLAMPS)] && $::env(CLAMPS) ne ""} {
+    set gates {}
+    set unclamped {}
+    set outputs 0
+    foreach part [instances_of $::env(PARTITION)] {
+        foreach iterm [$part getITerms] {
+            if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+            incr outputs
+            set output "[$part getName].[[$iterm getMTerm] getName]"
+            set reached 0
+            set unclamped_before [llength $unclamped]
+            set front [list [$iterm getNet]]
+            while {[llength $front]} {
+                set front [lassign $front net]
+                if {[llength [$net getBTerms]]} {
+                    lappend unclamped "$output (port)"
+                }
+                foreach load [$net getITerms] {
+                    if {![$load isInputSignal]} continue
+                    set inst [$load getInst]
+                    set master [[$inst getMaster] getName]
+                    foreach pin [$inst getITerms] {
+                        if {[$pin isOutputSignal]} {
+                            set driven $pin
+                        }
+                    }
+                    if {[regexp {^(BUF|HB)} $master]} {
+                        lappend front [$driven getNet]
+                    } elseif {[regexp {^AND2x} $master]} {
+                        lappend gates [list $output [string map {\\ ""} [$inst getName]] [[$driven getMTerm] getName]]
+                        incr reached
+                    } else {
+                        lappend unclamped "$output ($master [string map {\\ ""} [$inst getName]])"
+                    }
+                }
+            }
+            if {!$reached && [llength $unclamped] == $unclamped_before} {
+                lappend unclamped "$output (no gate)"
+            }
+        }
+    }
+
+    set out [open $::env(CLAMPS) w]
+    puts $out "// Clamp gates of $::env(BLOCK) from $::env(DATABASE), written by tests/netlist/netlist.tcl"
+    puts $out "localparam int CLAMPED_OUTPUTS = $outputs;"
+    puts $out "localparam int CLAMP_GATES = [llength $gates];"
+    puts $out "localparam string UNCLAMPED = \"[join $unclamped {, }]\";"
+    puts $out "wire \[CLAMP_GATES-1:0\] clamp_output;"
+    set index 0
+    foreach gate $gates {
+        lassign $gate output name pin
+        if {![regexp {^[A-Za-z_][A-Za-z0-9_$]*$} $name]} {
+            set name "\\$name "
+        }
+        puts $out "assign clamp_output\[$index\] = dut.$name.$pin;"
+        incr index
+    }
+    puts $out "string clamp_names \[CLAMP_GATES\] = '\{"
+    puts $out "  [join [lmap gate $gates {format {"%s at %s"} {*}[lrange $gate 0 1]}] ",\n  "]"
+    puts $out "\};"
+    close $out
+    puts "clamps: [llength $gates] gates on $outputs outputs of $::env(PARTITION), [llength $unclamped] unclamped"
+}

@@ -38,14 +38,18 @@ module power_cycle_tb;
 
   elko_orf dut (.*);
 
-  // Clamp enables at the first clamp gate of each partition, and the partition reset
+  // Every clamp gate's output, listed from the layout database by the netlist step
+  `include "elko_orf_clamps.svh"
+
+  // Clamp enables at the first clamp gate of each partition, and the partition resets
+  // and clocks
   wire [3:0] clamp_enable = {dut.\g_part[3].u_clamp.g_bit[0].u_gate .B,
                              dut.\g_part[2].u_clamp.g_bit[0].u_gate .B,
                              dut.\g_part[1].u_clamp.g_bit[0].u_gate .B,
                              dut.\g_part[0].u_clamp.g_bit[0].u_gate .B};
   wire       clamp_input = dut.\g_part[0].u_clamp.g_bit[0].u_gate .A;
-  wire       part_reset_n = dut.u_part0.rst_n;
-  wire       part_clk = dut.u_part0.clk;
+  wire [3:0] part_reset_n = {dut.u_part3.rst_n, dut.u_part2.rst_n, dut.u_part1.rst_n, dut.u_part0.rst_n};
+  wire [3:0] part_clk = {dut.u_part3.clk, dut.u_part2.clk, dut.u_part1.clk, dut.u_part0.clk};
 
   // Partition outputs unknown
   `define UNKNOWN_OUTPUTS(part) \
@@ -96,7 +100,7 @@ module power_cycle_tb;
     end
   end
 
-  always @(posedge part_reset_n) begin
+  always @(posedge part_reset_n[0]) begin
     if (forced) begin
       `RELEASE_OUTPUTS(u_part0)
       `RELEASE_OUTPUTS(u_part1)
@@ -114,16 +118,33 @@ module power_cycle_tb;
       phase = OFF;
   end
 
-  // Partition clock edges with its reset held, counted from the start of RESTORE
-  int held_edges = 0;
-
-  always @(posedge part_clk) begin
+  always @(posedge part_clk[0]) begin
     if (phase == OFF && rst_n)
       phase = RESTORE;
-    if (part_reset_n === 1'b0)
-      held_edges++;
-    else
-      held_edges = 0;
+  end
+
+  // Partition clock edges with the reset held. The count starts again when the clamps
+  // close, because a count that ran on through OFF would take an edge at the end of DRAIN
+  // with the reset already low as one of the 16.
+  int held_edges [4];
+  int held_at_release [4];
+
+  for (genvar p = 0; p < 4; p++) begin : g_held
+    always @(posedge clamps_closed)
+      held_edges[p] = 0;
+
+    always @(posedge part_clk[p]) begin
+      if (part_reset_n[p] === 1'b0)
+        held_edges[p]++;
+      else
+        held_edges[p] = 0;
+    end
+
+    always @(posedge part_reset_n[p]) begin
+      held_at_release[p] = held_edges[p];
+      if (held_edges[p] != RESET_EDGES)
+        $display("%t partition %0d reset released after %0d edges", $time, p, held_edges[p]);
+    end
   end
 
   // Order of clamps, acknowledge and partition reset
@@ -140,14 +161,23 @@ module power_cycle_tb;
     end
   end
 
-  int held_at_release = 0;
+  string held_counts = "no";
+
+  function automatic bit held_exactly();
+    foreach (held_at_release[p])
+      if (held_at_release[p] != RESET_EDGES)
+        return 1'b0;
+    return 1'b1;
+  endfunction
 
   always @(negedge clamps_closed) begin
     open_checks++;
-    if (part_reset_n !== 1'b1 || held_at_release < RESET_EDGES) begin
+    held_counts = $sformatf("%0d, %0d, %0d, %0d", held_at_release[0], held_at_release[1],
+                            held_at_release[2], held_at_release[3]);
+    if (part_reset_n !== 4'b1111 || !held_exactly()) begin
       open_errors++;
-      $display("%t clamps opened with the partition reset at %b after %0d edges", $time,
-               part_reset_n, held_at_release);
+      $display("%t clamps opened with the partition resets at %b after %s edges", $time,
+               part_reset_n, held_counts);
     end
     if (phase == FIRST_RESTORE)
       phase = ON;
@@ -155,11 +185,40 @@ module power_cycle_tb;
       phase = ON_AGAIN;
   end
 
-  always @(posedge part_reset_n) begin
-    held_at_release = held_edges;
-    if (held_edges < RESET_EDGES)
-      $display("%t partition reset released after %0d edges", $time, held_edges);
+  // Every clamp gate at 0 from the clamps' closing to their opening
+  int clamp_samples [PHASES];
+  bit clamp_open_seen [CLAMP_GATES];
+  int clamps_open = 0;
+
+  always @(negedge clk) begin
+    if (clamps_closed) begin
+      clamp_samples[phase]++;
+      if (clamp_output !== '0) begin
+        for (int i = 0; i < CLAMP_GATES; i++) begin
+          if (clamp_output[i] !== 1'b0 && !clamp_open_seen[i]) begin
+            clamp_open_seen[i] = 1'b1;
+            clamps_open++;
+            $display("%t %s: clamp of %s reads %b", $time, phase.name(), clamp_names[i], clamp_output[i]);
+          end
+        end
+      end
+    end
   end
+
+  // The first four open clamps by name
+  function automatic string open_clamps();
+    string names = "";
+    int count = 0;
+    foreach (clamp_open_seen[i]) begin
+      if (!clamp_open_seen[i]) continue;
+      count++;
+      if (count <= 4)
+        names = {names, count > 1 ? ", " : " (", clamp_names[i]};
+    end
+    if (count > 4)
+      names = {names, $sformatf(" and %0d more", count - 4)};
+    return count ? {names, ")"} : "";
+  endfunction
 
   // Every top output known at every falling clock edge after the initial reset
   int samples [PHASES];
@@ -325,8 +384,13 @@ module power_cycle_tb;
     end
     check(forced_seen > 0, $sformatf("forced unknowns seen at the clamp inputs in %0d samples of OFF", forced_seen));
     check(ack_checks == 1 && ack_errors == 0, "clamps closed before pwr_ack rose");
-    check(open_checks == 2 && open_errors == 0 && held_at_release >= RESET_EDGES,
-          $sformatf("clamps opened after the partition reset, held %0d partition clock edges in RESTORE", held_at_release));
+    check(open_checks == 2 && open_errors == 0,
+          $sformatf("clamps opened after the partition resets, held %s partition clock edges in RESTORE (%0d required)",
+                    held_counts, RESET_EDGES));
+    check(UNCLAMPED == "" && clamp_samples[OFF] > 0 && clamp_samples[RESTORE] > 0 && clamps_open == 0,
+          $sformatf("clamp gates at 0 while closed: %0d gates on %0d partition outputs, %0d samples (%0d in OFF, %0d in RESTORE), %0d not at 0%s%s",
+                    CLAMP_GATES, CLAMPED_OUTPUTS, clamp_samples.sum(), clamp_samples[OFF], clamp_samples[RESTORE],
+                    clamps_open, open_clamps(), UNCLAMPED == "" ? "" : {", unclamped: ", UNCLAMPED}));
     check(pwr_ack === 1'b0 && op_ready === 1'b1, "back in ON: pwr_ack low, operations accepted");
 
     if (failed)
