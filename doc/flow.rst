@@ -549,6 +549,14 @@ repair, on estimated wires, padded the top's whole output stage, and both cost t
 setup (run mixed-corners-1). The ECO stage times the same five corners with the same
 window.
 
+The UPF names every clamp gate by its RTL name, and timing repair may rebuild a gate as
+a cell of its own name (five of the 676 clamps in release 1.2, on ``lsu_valid`` and
+``scan_out`` bits). Holding the clamps fixed through repair cost the top 16 ps of setup,
+since repair then could not size them either (run mixed-corners-1). The final stage therefore finds each
+clamp whose name is gone as the one AND2 behind the net at its data input, through
+buffers, and gives it the name back (``renamed_gates`` in ``eco.tcl``), and stops if it
+finds none or several.
+
 The tree stage puts a buffer on every output that ``buffer_ports`` leaves out because it
 is constant in the functional mode. At the top these are the 18 scan outputs behind
 their AND with ``scan_mode``, which switch in shift.

@@ -91,6 +91,24 @@ Sign-off's slack on that top: setup +26.0 ps at SS (+28.7 ps in release 1.2) and
 (``final_hold_rounds``, ``final_free_ports`` and ``final_boundary_hold_skew`` in
 ``flow/elko_orf/eco.tcl``); the release that carries it is recorded on its own.
 
+Clamp names
+-----------
+
+The power-cycle netlist check, extended to read every clamp gate, found that five of
+the top's 676 clamps no longer carry their RTL names in the routed netlist: timing
+repair rebuilt them as AND2 cells of its own name (``remap2703``, ``remap4241`` and
+``remap4095`` to ``remap4097``), three in the repair stage and two after the tree, on
+the ``lsu_valid`` and ``scan_out`` bits. The UPF names every clamp. On the layout of
+attempt 3c, holding the clamps fixed from the repair stage on kept their names but left
+the flow's final setup at SS at +5.5 ps against +21.8 ps, since repair could then not
+size them either; the scan output gates, which take port buffers, had to stay free. The
+final stage instead gives each clamp whose name is gone its name back, found as the one
+AND2 behind the net at its data input (``renamed_gates`` in ``flow/elko_orf/eco.tcl``).
+On the layout of attempt 3c it named the five again, and the DEF is that of attempt 3c
+apart from those five names. Pointed at the clamps' output nets instead, on a copy of
+the routed database, the pass stopped at the first one, as it must:
+``final: 0 AND2 cells behind g_part[0].u_clamp.data_out[0], where missing_gate_0_0 was``.
+
 A side finding: the closing notes of the sign-off command say that an integrated clock
 gate whose enable or test pin is held at 1 passes no rising edge in OpenSTA, leaving
 its registers untimed. The layout tool installed here passes the edge: on the

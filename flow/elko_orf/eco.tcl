@@ -38,6 +38,9 @@ set final_free_ports {scan_en}
 # With the mixed corners timed, the boundary allowance only stands for the partitions'
 # timing models against flat timing, which reads hold a few ps worse.
 set final_boundary_hold_skew 10
+# Clamp gates that lost their names to timing repair, found by the net at their data
+# input (five in release 1.2, on lsu_valid and scan_out bits)
+set renamed_gates {{g_part\[(\d+)\]\.u_clamp\.data_in\[(\d+)\]} {g_part[%s].u_clamp.g_bit[%s].u_gate}}
 # The platform gives M8 and M9 no resistance, which stops the power grid analysis. These
 # are the extraction rules' values, in the platform's kilohm per um.
 set upper_layer_resistance {M8 8.4e-3 M9 8.9e-3}

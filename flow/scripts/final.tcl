@@ -22,6 +22,48 @@ if {[info exists final_hold_rounds]} {
     read_tree_constraints 1
 }
 
+# Gate names
+# The UPF names every clamp gate, and timing repair may rebuild one as a cell of its own
+# name. A gate whose name is gone is found again as the one AND2 behind the net at its
+# data input, through buffers, and takes its name back.
+if {[info exists renamed_gates]} {
+    lassign $renamed_gates net_pattern name_format
+    set renamed 0
+    foreach net [[block] getNets] {
+        set net_name [string map {\\ ""} [$net getName]]
+        if {![regexp "^$net_pattern\$" $net_name -> index bit]} continue
+        set name [format $name_format $index $bit]
+        if {[[block] findInst $name] ne "NULL"} continue
+        set gates {}
+        set front [list $net]
+        while {[llength $front]} {
+            set front [lassign $front driven]
+            foreach load [$driven getITerms] {
+                if {![$load isInputSignal]} continue
+                set inst [$load getInst]
+                set master [[$inst getMaster] getName]
+                if {[string match BUF* $master]} {
+                    foreach pin [$inst getITerms] {
+                        if {[$pin isOutputSignal] && [$pin getNet] ne "NULL"} {
+                            lappend front [$pin getNet]
+                        }
+                    }
+                } elseif {[string match AND2x* $master]} {
+                    lappend gates $inst
+                }
+            }
+        }
+        if {[llength $gates] != 1} {
+            error "final: [llength $gates] AND2 cells behind $net_name, where $name was"
+        }
+        set gate [lindex $gates 0]
+        puts "final: [$gate getName] named $name again"
+        $gate rename [string map {\[ \\[ \] \\]} $name]
+        incr renamed
+    }
+    puts "final: $renamed gates named again"
+}
+
 # Filler
 set fill_cells {}
 foreach vt $vt_order {
