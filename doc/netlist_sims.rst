@@ -357,6 +357,15 @@ and corner pair in about 15 s, where the whole targets took 73 s and 98 s.
      - ``make power-cycle``
      - the clamp enable of ``u_part1`` driven by a tie-high cell
      - ``FAIL clamps closed before pwr_ack rose`` (see below)
+   * - elko_orf, ``top_clamp_gate_open``
+     - ``make power-cycle``
+     - pin B of ``u_part1``'s clamp gate at bit 164 (``iss_credit``) tied to 1
+     - ``FAIL clamp gates at 0 while closed``
+   * - elko_orf, ``top_partition_reset_early``
+     - ``make power-cycle``
+     - ``u_part1``'s reset pin connected to the D pin of the power controller's
+       partition reset flop, one cycle ahead of its output
+     - ``held 16, 15, 16, 16 partition clock edges``
    * - elko_orf, ``top_hold_buffers_removed``
      - ``make flat-mixed``, func with the top at FF and the partitions at SS
      - the top's 945 hold buffers in front of the partition pins bypassed in the

@@ -197,7 +197,7 @@ name = "top_scan_out_gate_open"
 build = "python3 tests/faults/netlist_fault.py build/netlist/elko_orf_sim.v tie 'u_scan_gate.g_bit[5].u_gate' B 1"
 command = "make power-cycle -o build/netlist/orf_part_sim.v -o build/netlist/elko_orf_sim.v"
 says = "unknown output (scan_out[5])"
-needs = ["build/netlist/orf_part_sim.v", "build/netlist/elko_orf_sim.v"]
+needs = ["build/netlist/orf_part_sim.v", "build/netlist/elko_orf_sim.v", "build/netlist/elko_orf_clamps.svh"]
 
 # The power-cycle testbench bounds each wait at 400 cycles, so a clamp held open ends in
 # its checks. The 60 s limit only guards against a hang.
@@ -206,7 +206,21 @@ name = "top_clamp_open"
 build = "python3 tests/faults/netlist_fault.py build/netlist/elko_orf_sim.v tie-driver 'g_part[1].u_clamp.open' 1"
 command = "timeout 60 make power-cycle -o build/netlist/orf_part_sim.v -o build/netlist/elko_orf_sim.v"
 says = "FAIL clamps closed before pwr_ack rose"
-needs = ["build/netlist/orf_part_sim.v", "build/netlist/elko_orf_sim.v"]
+needs = ["build/netlist/orf_part_sim.v", "build/netlist/elko_orf_sim.v", "build/netlist/elko_orf_clamps.svh"]
+
+[[fault]]
+name = "top_clamp_gate_open"
+build = "python3 tests/faults/netlist_fault.py build/netlist/elko_orf_sim.v tie 'g_part[1].u_clamp.g_bit[164].u_gate' B 1"
+command = "make power-cycle -o build/netlist/orf_part_sim.v -o build/netlist/elko_orf_sim.v"
+says = "FAIL clamp gates at 0 while closed"
+needs = ["build/netlist/orf_part_sim.v", "build/netlist/elko_orf_sim.v", "build/netlist/elko_orf_clamps.svh"]
+
+[[fault]]
+name = "top_partition_reset_early"
+build = "python3 tests/faults/netlist_fault.py build/netlist/elko_orf_sim.v connect u_part1 rst_n 'u_pwr.part_rst_n*' D"
+command = "make power-cycle -o build/netlist/orf_part_sim.v -o build/netlist/elko_orf_sim.v"
+says = "held 16, 15, 16, 16 partition clock edges"
+needs = ["build/netlist/orf_part_sim.v", "build/netlist/elko_orf_sim.v", "build/netlist/elko_orf_clamps.svh"]
 
 [[fault]]
 name = "part_slow_output"
