@@ -215,6 +215,65 @@ design missed hold in the mixed sessions, and only the boundary was judged:
      - +8.9 ps
      - ``lr_data`` into ``u_lr.in_data[332]``, now +50.1 ps
 
+Release 1.2.1
+^^^^^^^^^^^^^
+
+The clock gates of release 1.2 deepened the partitions' trees, which now reach their
+registers about 115 ps sooner at FF than at SS. With the top at SS and the partitions at
+FF the partitions' registers were clocked 116 to 126 ps ahead of the top's port
+registers, and 25 paths from their load-store queues into the top's output stage missed
+hold by up to 18.0 ps. In shift mode the top's chains into the partitions' scan inputs
+had +1.2 ps the other way (run release-1.2). Since release 1.2.1 the top's final stage
+times these corners itself and repairs hold there, ``scan_en`` free so that the chains
+are timed too (*Layout flow*, section Top back end). Run release-1.2.1, on the final
+databases of that release (the partition's is that of release 1.2 byte for byte), slack
+in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - top, partitions
+     - setup worst
+     - hold worst
+     - boundary setup, hold
+   * - func
+     - SS
+     - +21.3
+     - +28.9
+     - +111.8, +174.9
+   * - func
+     - FF
+     - +192.9
+     - +12.3
+     - +445.6, +79.3
+   * - func
+     - FF, SS
+     - +42.0
+     - +12.3
+     - +255.0, +23.0
+   * - func
+     - SS, FF
+     - +21.3
+     - +14.2
+     - +161.6, +22.3
+   * - shift
+     - FF, SS
+     - +314.1
+     - +12.3
+     - +8,794.4, +23.0
+   * - shift
+     - SS, FF
+     - +177.8
+     - +14.2
+     - +8,938.4, +22.3
+
+Shift and lanes-off at one corner give the same worst hold as func, and every item
+passes (12 of 12 and 8 of 8). The tightest boundary paths run from a partition's
+load-store queue into ``u_lsu.head`` with the top at SS (+22.3 ps), and from the
+sequencer's issue values into a partition's instruction queue with the top at FF
+(+23.0 ps), both about the flow's 12 ps aim plus its 10 ps allowance.
+
 SLVT share
 ----------
 

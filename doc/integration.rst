@@ -471,9 +471,11 @@ Clamps
 ------
 
 The library has no isolation cells. Instead every partition output passes through a
-clamp in the top, an ``AND2x2_ASAP7_75t_R`` on ``VDD`` that drives 0 while the clamps
-are closed. There are 169 for each partition, 676 in all, named
-``g_part[p].u_clamp.g_bit[b].u_gate`` in the netlist. Bit b counts the partition's
+clamp in the top, an AND2 on ``VDD`` that drives 0 while the clamps are closed
+(``AND2x2_ASAP7_75t_R`` from synthesis, a few sized up or in another flavour by timing
+repair). There are 169 for each partition, 676 in all, named
+``g_part[p].u_clamp.g_bit[b].u_gate`` in the netlist. Timing repair may rebuild a clamp
+under a name of its own, and the top's final stage gives it this name back. Bit b counts the partition's
 outputs in this order, each bus from bit 0: ``idle``, ``lr_done_tag[9:0]``,
 ``lr_credit``, ``lsu_last``, ``lsu_store``, ``lsu_tag[9:0]``, ``lsu_data[127:0]``,
 ``lsu_valid``, ``disp_tag[9:0]``, ``disp_valid``, ``iss_credit``, ``scan_out[3:0]``.

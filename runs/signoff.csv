@@ -3,20 +3,20 @@ elko_orf,bench_banks_ipc,0.586
 elko_orf,bench_cycles,9438
 elko_orf,bench_ipc,0.954
 elko_orf,bench_worst_latency,33
-elko_orf,cell_area_um2,3913.51
+elko_orf,cell_area_um2,3962.19
 elko_orf,core_area_um2,21989.8
 elko_orf,die_area_um2,106860
 elko_orf,excepted_endpoints,14490
 elko_orf,exceptions,15
-elko_orf,hold_slack_ns,0.011625
+elko_orf,hold_slack_ns,0.011765
 elko_orf,max_delays_ns,5.909
 elko_orf,period_ns,0.909
-elko_orf,power_mw,164.565
-elko_orf,setup_slack_ns,0.028745
+elko_orf,power_mw,164.572
+elko_orf,setup_slack_ns,0.025961
 elko_orf,synth_cells,16022
 elko_orf,timed_endpoints,33868
-elko_orf,wire_length_um,345676
-elko_orf,workload_power_mw,94.4654
+elko_orf,wire_length_um,347802
+elko_orf,workload_power_mw,94.4723
 orf_part,bench_banks_ipc,0.586
 orf_part,bench_cycles,9438
 orf_part,bench_ipc,0.954
