@@ -51,9 +51,9 @@ Stages
      - ``route.odb``
    * - final
      - ``flow/scripts/final.tcl``
-     - at the top, hold repair on extracted wires at the mixed corners; filler, grid and
-       router checks, netlist, SPEF, timing at SS, TT and FF (and the mixed corners at
-       the top)
+     - at the top, hold repair on extracted wires at the mixed corners and the clamps'
+       RTL names; filler, grid and router checks, netlist, SPEF, timing at SS, TT and FF
+       (and the mixed corners at the top)
      - ``final.odb``
    * - gds
      - ``flow/scripts/gds.py``

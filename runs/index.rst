@@ -318,6 +318,28 @@ the stage did not measure the figure.
      - 0
      - 3,914
      - :doc:`top-signoff-7`
+   * - part-signoff-11
+     - ``orf_part``
+     - 6d1e200
+     - release 1.2.1, the layout of part-signoff-10 byte for byte, whole sign-off with ``--record``, SIGNOFF PASS (29 passed)
+     - +52.5
+     - 0
+     - +14.1 (FF)
+     - 0
+     - 0
+     - 6,507
+     - :doc:`part-signoff-11`
+   * - top-signoff-8
+     - ``elko_orf``
+     - 6d1e200
+     - on part-signoff-11, hold repaired at the mixed corners in the final stage, clamp names restored, whole sign-off with ``--record``, SIGNOFF PASS (30 passed)
+     - +26.0
+     - 0
+     - +11.8 (FF)
+     - 0
+     - 0
+     - 3,962
+     - :doc:`top-signoff-8`
 
 Runs of the project's own checks and stages outside the layout table:
 
@@ -354,3 +376,7 @@ Runs of the project's own checks and stages outside the layout table:
   top's setup; in the final stage on extracted wires, with ``scan_en`` free, flat and
   mixed runs pass (mixed hold +14.2 and +12.3 ps) with the top's sign-off setup at
   +26.0 ps.
+- :doc:`release-1.2.1`, release 1.2.1 at 6d1e200 from a clean checkout: both levels
+  SIGNOFF PASS with the record and under ``--release``, the project's own checks with
+  the mixed-corner runs passing and nothing pending but the two latency misses, the
+  hand-off, the ECO stage and CI.

@@ -11,7 +11,7 @@ GPU rail, which can be removed, and the top on the SoC logic rail.
 
 ![Routed top level: four partitions over the strip](doc/images/elko_orf_routed.png)
 
-The picture is the routed top level of run top-signoff-7 (`make elko_orf-picture
+The picture is the routed top level of run top-signoff-8 (`make elko_orf-picture
 PICTURE_STAGE=final`): the four partitions in a row along the north edge, drawn as
 their abstracts under the top's M7 to M9 grid, over the strip that holds the top's logic
 and its four SRAMs. doc/images/orf_part_routed.png shows one routed partition of run
@@ -20,12 +20,13 @@ corner, and doc/images/elko_orf_placed.png the placed top of run top-place-1.
 
 **Both levels pass sign-off, but the design is not signed off.** The partition and the
 top end SIGNOFF PASS, with the four partitions merged into the top's GDS, in runs
-part-signoff-10 and top-signoff-7 of release 1.2, with every SRAM and most registers
+part-signoff-11 and top-signoff-8 of release 1.2.1, with every SRAM and most registers
 clock gated. Two targets stay open and stand in `signoff/pending` under the project's
 own keys: two cases of the 7-cycle latency bound, each at 8 edges after three attempts
 (the remainder of review case L2, and case L6). The mixed-corner flat run's hold, which
 release 1.2 missed by 18.0 ps, is repaired by the top's final stage at the mixed corners
-since release 1.2.1 (run mixed-corners-1). The partition's utilization is back at 61.9%
+since release 1.2.1 and passes with at least +12.3 ps (runs mixed-corners-1 and
+release-1.2.1). The partition's utilization is back at 61.9%
 after placement and repair.
 The cell counts lie below the estimates, as the table says. Timing through the SRAMs
 and the SRAMs' power rest on typical-only models, so those figures are estimates. Known
@@ -35,6 +36,15 @@ gate tied open at a single bit, which the power-cycle simulation does not see
 the workload's access rates (*Elko-ORF plan*, section SRAM power).
 
 ## Releases
+
+Release 1.2.1 is commit 6d1e200. Its top's final stage times the two rails at opposite
+corners and repairs hold there, gives clamp gates that timing repair renamed their RTL
+names back, and the power-cycle check reads every clamp gate and each partition's reset
+count. From a clean checkout both levels were built and signed off with `--record`,
+`signoff run --release` passed at both levels, and the project's own checks, `make
+handoff`, the ECO stage and the CI command passed, all at 6d1e200 (run record
+release-1.2.1). The partition is that of release 1.2 byte for byte. Every margin floor
+of the release 1.2 job is met, and only the two latency misses stay open.
 
 Release 1.2 is commit 29a0d29, with clock gates on every SRAM and on the register
 groups that share a load enable, balanced scan chains and the top's abstract open over
@@ -60,26 +70,26 @@ release-1.0).
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| main clock at SS, 0.63 V, 100 C, 5% OCV; 27 ps setup and 8 ps hold uncertainty | 909 ps; margins of at least +20 ps setup and +8 ps hold at every level, mode and corner | signed-off timing in every mode: partition setup +52.5 ps at SS, hold +14.1 ps at FF; top setup +28.7 ps, hold +11.6 ps (paths through the SRAMs are estimates from typical views), sign-off goals `setup_slack_ns` and `hold_slack_ns` pass at both levels; clock gates timed by sign-off in every mode and corner; flat across the hierarchy at one corner (setup +23.5 ps, hold +12.1 ps, `make flat-timing`, 12 of 12). **Open** (signoff/pending): with the rails at opposite corners (`make flat-mixed`) hold misses by 18.0 ps with the top at SS and the partitions at FF, and is +1.2 ps in shift mode the other way, against the +8 ps floor | part-signoff-10, top-signoff-7, release-1.2 |
+| main clock at SS, 0.63 V, 100 C, 5% OCV; 27 ps setup and 8 ps hold uncertainty | 909 ps; margins of at least +20 ps setup and +8 ps hold at every level, mode and corner | signed-off timing in every mode: partition setup +52.5 ps at SS, hold +14.1 ps at FF; top setup +26.0 ps, hold +11.8 ps (paths through the SRAMs are estimates from typical views), sign-off goals `setup_slack_ns` and `hold_slack_ns` pass at both levels; clock gates timed by sign-off in every mode and corner; flat across the hierarchy at one corner (setup +21.3 ps, hold +12.3 ps, `make flat-timing`, 12 of 12) and with the rails at opposite corners (hold +14.2 ps with the top at SS and the partitions at FF, +12.3 ps the other way, in both modes, `make flat-mixed`, 8 of 8; release 1.2 missed by 18.0 ps) | part-signoff-11, top-signoff-8, release-1.2.1 |
 | register port and power handshake | 200 MHz, asynchronous to the main clock | `cfg_clk` at 5 ns timed in every mode and corner; in sign-off's crossings check the register port's request and `pwr_rail_good` pass through synchronizers, the port's command and read data are qualified, and no crossing is unlisted | top-signoff-7 |
-| scan shift | 100 MHz | 17 chains on `clk` of 1,867 or 1,868 flip-flops (the top's own chain held 4,307 in release 1.1) and 81 on `cfg_clk`, so a scan load takes 18.7 us; every clock gate opens with `scan_en`; shift mode timed at 10 ns at three corners; all 18 chains shift on the routed netlists (`make scan-shift`, 36 of 36) | top-signoff-7, release-1.2 |
+| scan shift | 100 MHz | 17 chains on `clk` of 1,867 or 1,868 flip-flops (the top's own chain held 4,307 in release 1.1) and 81 on `cfg_clk`, so a scan load takes 18.7 us; every clock gate opens with `scan_en`; shift mode timed at 10 ns at three corners; all 18 chains shift on the routed netlists (`make scan-shift`, 36 of 36) | top-signoff-8, release-1.2.1 |
 | modes | functional, scan shift (clamps open), lanes off | all three timed by sign-off at SS, TT and FF, and flat in `make flat-timing` (12 of 12) | top-signoff-7 |
-| port delays | inputs 410 ps (operations) and 365 ps (load return), outputs 455 ps, register port 2.5 ns each way | in the constraints of each mode, held by sign-off's constraint checks at every corner; the worst top paths run from the `op_data` pins into the uniform SRAMs (+28.7 ps) | top-signoff-7 |
+| port delays | inputs 410 ps (operations) and 365 ps (load return), outputs 455 ps, register port 2.5 ns each way | in the constraints of each mode, held by sign-off's constraint checks at every corner; the worst top paths run from `lsu_ready` into the output stage (+26.0 ps) and from the `op_data` pins into the uniform SRAMs (+28.0 ps) | top-signoff-8 |
 | sustained throughput | at least 0.9 operations per cycle | 0.954 (bench run `workload`, the stream of *Sustained workload*; sign-off goal `bench_ipc` passes); store bursts that read banks run slower than before the load-store credits (0.667 against 0.800 in the performance model) | top-signoff-7 |
-| power at the sustained workload, without the SRAMs' allowances for IR | at most 32 mW a partition and 150 mW for the block | 20.9 mW a partition (45.8 mW in release 1.1) and 94.5 mW for the block (205.8 mW), from clock gates on all 36 SRAMs and on 92.6% of a partition's flip-flops and the top's queues; sign-off goals `workload_power_mw` pass at both levels (run power-2 gives the groups and the gates' activity) | part-signoff-10, top-signoff-7, power-2 |
+| power at the sustained workload, without the SRAMs' allowances for IR | at most 32 mW a partition and 150 mW for the block | 20.9 mW a partition (45.8 mW in release 1.1) and 94.5 mW for the block (205.8 mW), from clock gates on all 36 SRAMs and on 92.6% of a partition's flip-flops and the top's queues; sign-off goals `workload_power_mw` pass at both levels (run power-2 gives the groups and the gates' activity) | part-signoff-11, top-signoff-8, power-2 |
 | operation to FMA inputs | within 7 cycles of its port register | 4 or 5 edges, at most 7 with its own conflicts; cases S5 and L1 fixed, L2's stream fixed (bench run `latency`, the bound check in every run of `tests/bench/run`, the pipeline model's invariant). **Open misses** (signoff/pending): 8 edges for an operation that starts P3 in the slot of a forcing dispatch while every written buffer entry lies in its banks (review L2, after three attempts), and 8 edges for an operation without bank reads behind an older one's bank data at in-order dispatch (review L6, after three attempts); run `latency` reaches both and counts them under their keys | 799a777 |
 | dependent issue after its producer's result | the cycle after the result is written | a dependent reaches tag match in the cycle after the write; 6 edges between dependent issues in a buffer chain (bench run `directed`) | 799a777 |
 | cells per partition, `LANES` = 4 | about 70,000 | 34,504 after synthesis (41,556 in release 1.1, before the hold multiplexers gave way to clock gates), 42,312 at the final database (below the estimate, reported as is; `LANES` is at its maximum) | part-signoff-10 |
-| cells in the top | about 30,000 | 16,022 after synthesis, 28,956 at the final database (below the estimate, reported as is); the whole block 154,038 after synthesis and 198,204 at the final database against about 310,000 | top-signoff-7 |
+| cells in the top | about 30,000 | 16,022 after synthesis, 29,816 at the final database (below the estimate, reported as is); the whole block 154,038 after synthesis and 199,064 at the final database against about 310,000 | top-signoff-8 |
 | outline | about 1.4:1, long side east-west | 390 x 274 um, 1.42:1; goals `die_area_um2` pass (19,440 um2 against 20,000 for the partition, 106,860 against 110,000 for the top) | part-signoff-10, top-signoff-7 |
 | partition utilization | 63%, at most 63.5% after placement and repair | 61.9% after placement and repair (65.6% in release 1.1), 64.9% at the final database; the floorplan check holds it to 60 to 63.5% | part-signoff-10 |
 | channels between partitions | at most 12 um | 10 um (floorplan check, every CI run) | top-signoff-6 |
 | keep-out and pin edges | 30 x 30 um at the north-east corner, no cells and no metal below M8; operations, register port and power handshake on the west edge, load-store traffic on the south | held by the floorplan check (`make check-floorplan`: keep-out cells, metal and blockage, signal and supply pins) in every CI run; the handed-off abstract leaves the square open below M8, which `make handoff` checks (*Elko-ORF integration notes*) | release-1.2 |
 | routing layers | partitions M6, top M7 | partition routed on M2 to M6, top on M2 to M7; no router violation, and sign-off's routing and DRC checks pass | part-signoff-10, top-signoff-7 |
-| SLVT share | at most 25% of cells | 13.0% partition, 7.9% top, 12.3% whole design (`make check-vt`) | release-1.2 |
-| static IR drop per rail at 1.25 x peak | 3% (2.25% top, 0.75% partition) | at peak power (the workload's logic, every SRAM at no less than its stated power through the allowances of *Elko-ORF plan*, section SRAM power), against 0.6% and 1.8%: partition 0.35% (VDD) and 0.38% (VSS); top from the bumps 0.76% (VDD), 0.87% (VDD_GPU), 1.04% (VSS); estimates, since SRAM power rests on a typical model | part-signoff-10, top-signoff-7 |
-| power cycle on the final netlist, partition outputs unknown | no top output unknown | 10 of 10 checks pass on the routed netlists of both levels (`make power-cycle`) | release-1.2 |
-| sign-off at both levels | SIGNOFF PASS | partition SIGNOFF PASS, 29 checks, and 30 under the release bars; top SIGNOFF PASS, 30 checks, and 31 under the release bars; mutants caught at the partition 30 of 30 and 20 of 20, at the top 30 of 30 and 19 of 20 (the control survivor is proved unable to reach a port, `make formal`, *Elko-ORF verification*); coverage 100% of lines and branches at both levels; planted faults 2 of 2 and 10 of 10 | part-signoff-10, top-signoff-7, release-1.2 |
+| SLVT share | at most 25% of cells | 13.0% partition, 7.6% top, 12.2% whole design (`make check-vt`) | release-1.2.1 |
+| static IR drop per rail at 1.25 x peak | 3% (2.25% top, 0.75% partition) | at peak power (the workload's logic, every SRAM at no less than its stated power through the allowances of *Elko-ORF plan*, section SRAM power), against 0.6% and 1.8%: partition 0.35% (VDD) and 0.38% (VSS); top from the bumps 0.76% (VDD), 0.87% (VDD_GPU), 1.03% (VSS); estimates, since SRAM power rests on a typical model | part-signoff-11, top-signoff-8 |
+| power cycle on the final netlist, partition outputs unknown | no top output unknown | 11 of 11 checks pass on the routed netlists of both levels (`make power-cycle`), every one of the 676 clamp gates at 0 while closed and each partition's reset held exactly 16 edges | release-1.2.1 |
+| sign-off at both levels | SIGNOFF PASS | partition SIGNOFF PASS, 29 checks, and 30 under the release bars; top SIGNOFF PASS, 30 checks, and 31 under the release bars; mutants caught at the partition 30 of 30 and 20 of 20, at the top 30 of 30 and 19 of 20 (the control survivor is proved unable to reach a port, `make formal`, *Elko-ORF verification*); coverage 100% of lines and branches at both levels; planted faults 2 of 2 and 12 of 12 | part-signoff-11, top-signoff-8, release-1.2.1 |
 
 ## RTL freeze
 
