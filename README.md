@@ -26,13 +26,13 @@ own keys: two cases of the 7-cycle latency bound, each at 8 edges after three at
 (the remainder of review case L2, and case L6). The mixed-corner flat run's hold, which
 release 1.2 missed by 18.0 ps, is repaired by the top's final stage at the mixed corners
 since release 1.2.1 and passes with at least +12.3 ps (runs mixed-corners-1 and
-release-1.2.1). The partition's utilization is back at 61.9%
-after placement and repair.
+release-1.2.1). The partition's utilization is back at 61.9% after placement and
+repair.
 The cell counts lie below the estimates, as the table says. Timing through the SRAMs
 and the SRAMs' power rest on typical-only models, so those figures are estimates. Known
-weaknesses of the project's own checks are listed with each check, for example a clamp
-gate tied open at a single bit, which the power-cycle simulation does not see
-(*Netlist simulations*, section Limits), and the SRAMs' allowances for IR hold only at
+weaknesses of the project's own checks are listed with each check, for example a load
+moved around a clamp in the simulation netlist alone, which the power-cycle simulation
+does not see (*Netlist simulations*, section Limits), and the SRAMs' allowances for IR hold only at
 the workload's access rates (*Elko-ORF plan*, section SRAM power).
 
 ## Releases
