@@ -833,10 +833,11 @@ leakage, so an SRAM clocked in every cycle draws
 
    2 x 1.345 pJ x 1.1 GHz + 0.129 mW = 3.09 mW,
 
-and one behind its clock gate draws 0.129 mW plus 2.96 mW times its access rate. At the
-workload the gated SRAMs therefore lie below their stated figures, and the power analysis
-adds to each what lifts it to its figure at the workload's measured activity. We never
-count an SRAM at less than its stated figure.
+and one behind its clock gate draws 0.129 mW plus 2.96 mW times its access rate. The
+specification's limits therefore add to each SRAM, at every level's IR analysis, the power
+that keeps it at its stated figure at any activity: a gated SRAM draws at least its
+0.129 mW of leakage, so the allowance is the stated figure less the leakage, rounded up to
+a tenth. The project's configurations add nothing of their own.
 
 .. list-table::
    :header-rows: 1
@@ -844,32 +845,38 @@ count an SRAM at less than its stated figure.
    * - SRAM
      - accessed at the workload
      - power at the workload (mW)
-     - added for IR (mW)
-     - counted for IR (mW)
+     - added for IR by the limits (mW)
+     - counted for IR at the workload (mW)
+     - counted for IR with the clock stopped (mW)
    * - ``fakeram_256x64``, 8 in each partition
      - 17.0 to 17.5% of cycles
      - 0.651 to 0.672
-     - 1.9
-     - 2.55 to 2.57
+     - 2.4
+     - 3.05 to 3.07
+     - 2.53
    * - ``fakeram7_256x32``, 2 in the top
      - 22.4%
      - 0.802 to 0.804
-     - 0.75
-     - 1.55
+     - 1.4
+     - 2.20
+     - 1.53
    * - ``fakeram7_64x256``, 2 in the top
      - never
      - 0.129
      - 3.9
      - 4.03
+     - 4.03
 
-The 3.9 mW of the ``fakeram7_64x256`` is the specification's own allowance and holds at
-any activity. The other two hold only at the activity that they were fitted to, so a
-workload that accesses a bank SRAM in fewer than about 16% of its cycles, or a uniform SRAM
-in fewer than about 21%, would need them raised. The workload powers are those of runs
-part-signoff-10 and top-signoff-7. The partition then counts at its workload power of
-20.9 mW plus 8 x 1.9 mW, 36.15 mW, in the top's IR analysis. The power goals in the
-sign-off configurations subtract the allowances again, so that the 32 mW and 150 mW
-targets are judged on the workload's own power.
+Activities and workload powers are those of runs part-signoff-11 and top-signoff-8. The
+top's IR analysis counts each partition at its own sign-off's workload power plus the
+8 x 2.4 mW of its bank SRAMs (20.95 + 19.2 = 40.15 mW in release 1.2.1), since the
+partition's timing model carries no power. The power goals in the sign-off configurations
+(``workload_power_mw``) subtract every allowance again, so that the 32 mW and 150 mW
+targets are judged on the workload's own power: 8 x 2.4 mW a partition, and
+4 x 8 x 2.4 + 2 x 3.9 + 2 x 1.4 mW for the block. Release 1.2.1 added allowances fitted
+to the workload's access rates (1.9 and 0.75 mW), which held only at that activity
+(*Elko-ORF design review*, G2); the limits' allowances hold at any activity and replace
+them.
 
 These rest on a typical-only model and are estimates. The logic's power comes from
 signoff's power check on the activity of the sustained-workload run.

@@ -75,10 +75,11 @@ load_ff = 5.0
 top_layer = "M7"
 
 [power]
-# The 64x256 is stated at 4 mW for IR. Its Liberty gives 3.09 mW with the clock running
-# in every cycle and 0.13 mW of leakage with the clock stopped, so 3.9 mW added keeps it
-# at 4 mW or more whatever its clock does.
-macro_mw = { fakeram7_64x256 = 3.9 }
+# The 64x256 is stated at 4 mW and the 256x32 at 1.5 mW for IR. Each one's Liberty gives
+# 3.09 mW with the clock running in every cycle and 0.13 mW of leakage with the clock
+# stopped, so 3.9 mW and 1.4 mW added keep them at 4 mW and 1.5 mW or more whatever
+# their clock gates do.
+macro_mw = { fakeram7_64x256 = 3.9, fakeram7_256x32 = 1.4 }
 
 # Sustained workload throughput, from the bench line 'FIGURE ipc'
 [[goal]]

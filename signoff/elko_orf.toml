@@ -81,11 +81,11 @@ stage = "layout"
 reason = "the layout flow swaps every flop for its scan twin and stitches the top's chains by location after synthesis"
 
 [power]
-# Each partition counts at its own sign-off's power (part-signoff-10), with its SRAMs'
-# allowance for IR, since its timing model carries none. Each uniform SRAM draws 0.802
-# to 0.804 mW at the workload behind its clock gate, so 0.75 mW added lifts it to the
-# 1.5 mW that the specification states for IR (*Elko-ORF plan*, section SRAM power).
-macro_mw = { orf_part = 36.15, fakeram7_256x32 = 0.75 }
+# Each partition counts at its own sign-off's workload power plus the 8 x 2.4 mW that the
+# specification's limits add to its bank SRAMs for IR (20.95 + 19.2 mW, part-signoff-11),
+# since its timing model carries none. The limits add 3.9 mW to each load-return SRAM and
+# 1.4 mW to each uniform SRAM (*Elko-ORF plan*, section SRAM power).
+macro_mw = { orf_part = 40.15 }
 # Bumps at a 50 um pitch, x = 20 + 50i and y = 29 + 50j um: VDD and VSS over the strip
 # (j = 0), VDD_GPU and VSS over the partitions. Each bump feeds every M9 strap of its net
 # that lies wholly under its 16 um pad, at three points along the strap. The lines are
@@ -94,11 +94,11 @@ sources.VDD = [["M9", 17.58, 22.0], ["M9", 17.58, 29.0], ["M9", 17.58, 36.0], ["
 sources.VDD_GPU = [["M9", 67.58, 72.0], ["M9", 67.58, 79.0], ["M9", 67.58, 86.0], ["M9", 73.83, 72.0], ["M9", 73.83, 79.0], ["M9", 73.83, 86.0], ["M9", 167.58, 72.0], ["M9", 167.58, 79.0], ["M9", 167.58, 86.0], ["M9", 173.83, 72.0], ["M9", 173.83, 79.0], ["M9", 173.83, 86.0], ["M9", 267.58, 72.0], ["M9", 267.58, 79.0], ["M9", 267.58, 86.0], ["M9", 273.83, 72.0], ["M9", 273.83, 79.0], ["M9", 273.83, 86.0], ["M9", 367.58, 72.0], ["M9", 367.58, 79.0], ["M9", 367.58, 86.0], ["M9", 373.83, 72.0], ["M9", 373.83, 79.0], ["M9", 373.83, 86.0], ["M9", 17.58, 122.0], ["M9", 17.58, 129.0], ["M9", 17.58, 136.0], ["M9", 23.83, 122.0], ["M9", 23.83, 129.0], ["M9", 23.83, 136.0], ["M9", 117.58, 122.0], ["M9", 117.58, 129.0], ["M9", 117.58, 136.0], ["M9", 123.83, 122.0], ["M9", 123.83, 129.0], ["M9", 123.83, 136.0], ["M9", 217.58, 122.0], ["M9", 217.58, 129.0], ["M9", 217.58, 136.0], ["M9", 223.83, 122.0], ["M9", 223.83, 129.0], ["M9", 223.83, 136.0], ["M9", 317.58, 122.0], ["M9", 317.58, 129.0], ["M9", 317.58, 136.0], ["M9", 323.83, 122.0], ["M9", 323.83, 129.0], ["M9", 323.83, 136.0], ["M9", 67.58, 172.0], ["M9", 67.58, 179.0], ["M9", 67.58, 186.0], ["M9", 73.83, 172.0], ["M9", 73.83, 179.0], ["M9", 73.83, 186.0], ["M9", 167.58, 172.0], ["M9", 167.58, 179.0], ["M9", 167.58, 186.0], ["M9", 173.83, 172.0], ["M9", 173.83, 179.0], ["M9", 173.83, 186.0], ["M9", 267.58, 172.0], ["M9", 267.58, 179.0], ["M9", 267.58, 186.0], ["M9", 273.83, 172.0], ["M9", 273.83, 179.0], ["M9", 273.83, 186.0], ["M9", 367.58, 172.0], ["M9", 367.58, 179.0], ["M9", 367.58, 186.0], ["M9", 373.83, 172.0], ["M9", 373.83, 179.0], ["M9", 373.83, 186.0], ["M9", 17.58, 222.0], ["M9", 17.58, 229.0], ["M9", 17.58, 236.0], ["M9", 23.83, 222.0], ["M9", 23.83, 229.0], ["M9", 23.83, 236.0], ["M9", 117.58, 222.0], ["M9", 117.58, 229.0], ["M9", 117.58, 236.0], ["M9", 123.83, 222.0], ["M9", 123.83, 229.0], ["M9", 123.83, 236.0], ["M9", 217.58, 222.0], ["M9", 217.58, 229.0], ["M9", 217.58, 236.0], ["M9", 223.83, 222.0], ["M9", 223.83, 229.0], ["M9", 223.83, 236.0], ["M9", 317.58, 222.0], ["M9", 317.58, 229.0], ["M9", 317.58, 236.0], ["M9", 323.83, 222.0], ["M9", 323.83, 229.0], ["M9", 323.83, 236.0]]
 sources.VSS = [["M9", 64.455, 22.0], ["M9", 64.455, 29.0], ["M9", 64.455, 36.0], ["M9", 70.705, 22.0], ["M9", 70.705, 29.0], ["M9", 70.705, 36.0], ["M9", 76.955, 22.0], ["M9", 76.955, 29.0], ["M9", 76.955, 36.0], ["M9", 164.455, 22.0], ["M9", 164.455, 29.0], ["M9", 164.455, 36.0], ["M9", 170.705, 22.0], ["M9", 170.705, 29.0], ["M9", 170.705, 36.0], ["M9", 176.955, 22.0], ["M9", 176.955, 29.0], ["M9", 176.955, 36.0], ["M9", 264.455, 22.0], ["M9", 264.455, 29.0], ["M9", 264.455, 36.0], ["M9", 270.705, 22.0], ["M9", 270.705, 29.0], ["M9", 270.705, 36.0], ["M9", 276.955, 22.0], ["M9", 276.955, 29.0], ["M9", 276.955, 36.0], ["M9", 364.455, 22.0], ["M9", 364.455, 29.0], ["M9", 364.455, 36.0], ["M9", 370.705, 22.0], ["M9", 370.705, 29.0], ["M9", 370.705, 36.0], ["M9", 376.955, 22.0], ["M9", 376.955, 29.0], ["M9", 376.955, 36.0], ["M9", 14.455, 72.0], ["M9", 14.455, 79.0], ["M9", 14.455, 86.0], ["M9", 20.705, 72.0], ["M9", 20.705, 79.0], ["M9", 20.705, 86.0], ["M9", 26.955, 72.0], ["M9", 26.955, 79.0], ["M9", 26.955, 86.0], ["M9", 114.455, 72.0], ["M9", 114.455, 79.0], ["M9", 114.455, 86.0], ["M9", 120.705, 72.0], ["M9", 120.705, 79.0], ["M9", 120.705, 86.0], ["M9", 126.955, 72.0], ["M9", 126.955, 79.0], ["M9", 126.955, 86.0], ["M9", 214.455, 72.0], ["M9", 214.455, 79.0], ["M9", 214.455, 86.0], ["M9", 220.705, 72.0], ["M9", 220.705, 79.0], ["M9", 220.705, 86.0], ["M9", 226.955, 72.0], ["M9", 226.955, 79.0], ["M9", 226.955, 86.0], ["M9", 314.455, 72.0], ["M9", 314.455, 79.0], ["M9", 314.455, 86.0], ["M9", 320.705, 72.0], ["M9", 320.705, 79.0], ["M9", 320.705, 86.0], ["M9", 326.955, 72.0], ["M9", 326.955, 79.0], ["M9", 326.955, 86.0], ["M9", 64.455, 122.0], ["M9", 64.455, 129.0], ["M9", 64.455, 136.0], ["M9", 70.705, 122.0], ["M9", 70.705, 129.0], ["M9", 70.705, 136.0], ["M9", 76.955, 122.0], ["M9", 76.955, 129.0], ["M9", 76.955, 136.0], ["M9", 164.455, 122.0], ["M9", 164.455, 129.0], ["M9", 164.455, 136.0], ["M9", 170.705, 122.0], ["M9", 170.705, 129.0], ["M9", 170.705, 136.0], ["M9", 176.955, 122.0], ["M9", 176.955, 129.0], ["M9", 176.955, 136.0], ["M9", 264.455, 122.0], ["M9", 264.455, 129.0], ["M9", 264.455, 136.0], ["M9", 270.705, 122.0], ["M9", 270.705, 129.0], ["M9", 270.705, 136.0], ["M9", 276.955, 122.0], ["M9", 276.955, 129.0], ["M9", 276.955, 136.0], ["M9", 364.455, 122.0], ["M9", 364.455, 129.0], ["M9", 364.455, 136.0], ["M9", 370.705, 122.0], ["M9", 370.705, 129.0], ["M9", 370.705, 136.0], ["M9", 376.955, 122.0], ["M9", 376.955, 129.0], ["M9", 376.955, 136.0], ["M9", 14.455, 172.0], ["M9", 14.455, 179.0], ["M9", 14.455, 186.0], ["M9", 20.705, 172.0], ["M9", 20.705, 179.0], ["M9", 20.705, 186.0], ["M9", 26.955, 172.0], ["M9", 26.955, 179.0], ["M9", 26.955, 186.0], ["M9", 114.455, 172.0], ["M9", 114.455, 179.0], ["M9", 114.455, 186.0], ["M9", 120.705, 172.0], ["M9", 120.705, 179.0], ["M9", 120.705, 186.0], ["M9", 126.955, 172.0], ["M9", 126.955, 179.0], ["M9", 126.955, 186.0], ["M9", 214.455, 172.0], ["M9", 214.455, 179.0], ["M9", 214.455, 186.0], ["M9", 220.705, 172.0], ["M9", 220.705, 179.0], ["M9", 220.705, 186.0], ["M9", 226.955, 172.0], ["M9", 226.955, 179.0], ["M9", 226.955, 186.0], ["M9", 314.455, 172.0], ["M9", 314.455, 179.0], ["M9", 314.455, 186.0], ["M9", 320.705, 172.0], ["M9", 320.705, 179.0], ["M9", 320.705, 186.0], ["M9", 326.955, 172.0], ["M9", 326.955, 179.0], ["M9", 326.955, 186.0], ["M9", 64.455, 222.0], ["M9", 64.455, 229.0], ["M9", 64.455, 236.0], ["M9", 70.705, 222.0], ["M9", 70.705, 229.0], ["M9", 70.705, 236.0], ["M9", 76.955, 222.0], ["M9", 76.955, 229.0], ["M9", 76.955, 236.0], ["M9", 164.455, 222.0], ["M9", 164.455, 229.0], ["M9", 164.455, 236.0], ["M9", 170.705, 222.0], ["M9", 170.705, 229.0], ["M9", 170.705, 236.0], ["M9", 176.955, 222.0], ["M9", 176.955, 229.0], ["M9", 176.955, 236.0], ["M9", 264.455, 222.0], ["M9", 264.455, 229.0], ["M9", 264.455, 236.0], ["M9", 270.705, 222.0], ["M9", 270.705, 229.0], ["M9", 270.705, 236.0], ["M9", 276.955, 222.0], ["M9", 276.955, 229.0], ["M9", 276.955, 236.0], ["M9", 364.455, 222.0], ["M9", 364.455, 229.0], ["M9", 364.455, 236.0], ["M9", 370.705, 222.0], ["M9", 370.705, 229.0], ["M9", 370.705, 236.0], ["M9", 376.955, 222.0], ["M9", 376.955, 229.0], ["M9", 376.955, 236.0]]
 
-# Power at the workload without the IR allowances: 8 x 1.9 mW in each partition, 3.9 mW
-# on each load-return SRAM and 0.75 mW on each uniform SRAM
+# Power at the workload without the IR allowances: 8 x 2.4 mW in each partition, 3.9 mW
+# on each load-return SRAM and 1.4 mW on each uniform SRAM
 [[goal]]
 figure = "workload_power_mw"
-value = "power_mw - 4 * 8 * 1.9 - 2 * 3.9 - 2 * 0.75"
+value = "power_mw - 4 * 8 * 2.4 - 2 * 3.9 - 2 * 1.4"
 max = 150
 
 # Margins at every mode and corner

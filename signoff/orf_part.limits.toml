@@ -42,6 +42,12 @@ load_ff = 10.0
 [routing]
 top_layer = "M6"
 
+[power]
+# The 256x64 is stated at 2.5 mW for IR with every bank busy. Its Liberty gives 3.09 mW
+# with the clock running in every cycle and 0.13 mW of leakage with the clock stopped, so
+# 2.4 mW added keeps it at 2.5 mW or more whatever its clock gate does.
+macro_mw = { fakeram_256x64 = 2.4 }
+
 # Outline at 63% utilization: about 11,900 um2 of placed cells and SRAMs over 0.63 gives
 # a 90 x 216 um partition (19,440 um2); the bound leaves 3% for late logic
 [[goal]]

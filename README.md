@@ -32,8 +32,11 @@ The cell counts lie below the estimates, as the table says. Timing through the S
 and the SRAMs' power rest on typical-only models, so those figures are estimates. Known
 weaknesses of the project's own checks are listed with each check, for example a load
 moved around a clamp in the simulation netlist alone, which the power-cycle simulation
-does not see (*Netlist simulations*, section Limits), and the SRAMs' allowances for IR hold only at
-the workload's access rates (*Elko-ORF plan*, section SRAM power).
+does not see (*Netlist simulations*, section Limits). For IR every SRAM counts at no less
+than its stated power at any activity, by the allowances that the specification's limits
+add (2.4 mW on each bank SRAM, 1.4 mW on each uniform SRAM, 3.9 mW on each load-return
+SRAM; *Elko-ORF plan*, section SRAM power); the project's configurations add none of their
+own.
 
 ## Releases
 
