@@ -84,7 +84,7 @@ $(BUILD)/$(1)/scan.stamp: $(BUILD)/$(1)/pdn.stamp FORCE
 	$$(call update_stamp,$$< flow/scripts/scan.tcl flow/lib/scan.tcl $$(COMMON),$$(call setup_section,$(1),Scan))
 
 $(BUILD)/$(1)/place.stamp: $(BUILD)/$(1)/scan.stamp FORCE
-	$$(call update_stamp,$$< flow/scripts/place.tcl flow/lib/scan.tcl $$($(1)_SDC) $$(COMMON),$$(call setup_section,$(1),Scan); $$(call setup_section,$(1),Placement))
+	$$(call update_stamp,$$< flow/scripts/place.tcl flow/lib/scan.tcl flow/lib/spares.tcl $$($(1)_SDC) $$(COMMON),$$(call setup_section,$(1),Scan); $$(call setup_section,$(1),Spare cells); $$(call setup_section,$(1),Placement))
 
 $(BUILD)/$(1)/repair.stamp: $(BUILD)/$(1)/place.stamp FORCE
 	$$(call update_stamp,$$< flow/scripts/repair.tcl $$($(1)_SDC) $$(COMMON),$$(call setup_section,$(1),Placement))

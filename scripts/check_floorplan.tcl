@@ -51,13 +51,18 @@ if {[info exists partition]} {
     set def [open $partition_layout]
     set rows {}
     set used 0.0
+    set spare_area 0.0
     while {[gets $def line] >= 0} {
         if {[regexp {^ROW \S+ \S+ (\d+) (\d+) \S+ DO (\d+) BY 1 STEP (\d+)} $line -> x y count step]} {
             lappend rows [list $x $y [expr {$x + $count * $step}] [expr {$y + round($row_height * $dbu)}]]
-        } elseif {[regexp {^\s+- \S+ (\S+) } $line -> name]} {
+        } elseif {[regexp {^\s+- (\S+) (\S+) } $line -> inst_name name]} {
             set master [[ord::get_db] findMaster $name]
             if {$master ne "NULL"} {
-                set used [expr {$used + [$master getWidth] * [$master getHeight] / $dbu / $dbu}]
+                set area [expr {[$master getWidth] * [$master getHeight] / $dbu / $dbu}]
+                set used [expr {$used + $area}]
+                if {[string match spare_g* $inst_name]} {
+                    set spare_area [expr {$spare_area + $area}]
+                }
             }
         }
     }
@@ -68,16 +73,23 @@ if {[info exists partition]} {
 } else {
     set core_area [expr {[$core dx] * [$core dy] / $dbu / $dbu}]
     set used 0.0
+    set spare_area 0.0
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
-        set used [expr {$used + [$master getWidth] * [$master getHeight] / $dbu / $dbu}]
+        set area [expr {[$master getWidth] * [$master getHeight] / $dbu / $dbu}]
+        set used [expr {$used + $area}]
+        if {[string match spare_g* [$inst getName]]} {
+            set spare_area [expr {$spare_area + $area}]
+        }
     }
     set subject ""
 }
 # The specification's 63% may be exceeded by half a point, and an outline more than three
 # points below it is too large.
+# Spares count in; the figure without them is printed beside it.
 set utilization [expr {100.0 * $used / $core_area}]
-judge utilization [expr {$utilization >= 60.0 && $utilization <= 63.5}] [format "%s%.1f%% of a %.0f um2 core (60 to 63.5)" $subject $utilization $core_area]
+judge utilization [expr {$utilization >= 60.0 && $utilization <= 63.5}] [format "%s%.1f%% of a %.0f um2 core (60 to 63.5), %.1f%% without the %.1f um2 of spare cells" \
+    $subject $utilization $core_area [expr {100.0 * ($used - $spare_area) / $core_area}] $spare_area]
 
 # Outline and channels of a parent: the ratio with the long side east-west, and channels
 # between partitions narrow and free of top cells
@@ -306,10 +318,16 @@ judge macro_orientation [expr {$count && ![llength $outward]}] \
 
 # Scan chains from scan_in to scan_out, through SI and QN, and at a parent through the
 # partition chain behind each partition scan_in pin that a chain reaches
+# Spare flops stay off the chains and are counted apart.
 set scan_total 0
+set spare_flops {}
 foreach inst [$block getInsts] {
     if {[$inst findITerm SI] ne "NULL"} {
-        incr scan_total
+        if {[string match spare_g* [$inst getName]]} {
+            lappend spare_flops $inst
+        } else {
+            incr scan_total
+        }
     }
 }
 set lower {}
@@ -368,6 +386,7 @@ proc barred {inst} {
 }
 
 set lengths {}
+set spares_on_chains {}
 set broken {}
 set tails {}
 set entered {}
@@ -383,6 +402,9 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
         set link [next_link $net $end]
         if {[lindex $link 0] eq "flop"} {
             set last [lindex $link 1]
+            if {$last in $spare_flops} {
+                lappend spares_on_chains [$last getName]
+            }
             incr length
             incr stitched
             set net [[$last findITerm QN] getNet]
@@ -412,8 +434,10 @@ if {[info exists partition]} {
     append detail " [llength [lsort -unique $entered]] of $lower_pins partition chains entered,"
 }
 append detail " ending on a synchronizer: [expr {[llength $tails] ? $tails : {none}}],"
-append detail " broken: [expr {[llength $broken] ? $broken : {none}}]"
+append detail " broken: [expr {[llength $broken] ? $broken : {none}}],"
+append detail " [llength $spare_flops] spare flops, [llength $spares_on_chains] of them on chains"
 judge scan_chains [expr {![llength $broken] && ![llength $tails] && $stitched == $scan_total && $scan_total > 0 \
+    && ![llength $spares_on_chains] \
     && [llength $entered] == $lower_pins && [llength [lsort -unique $entered]] == $lower_pins \
     && [tcl::mathfunc::max {*}$lengths] <= $scan_max_length}] $detail
 

@@ -88,6 +88,20 @@ set scan_not_last {*_sync.stage1*}
 # Chains 16 and 17 end on the data pin of their scan_out gate, found under this wrapper
 set scan_tail_gate {u_scan_gate A}
 
+## Spare cells
+set spare_groups 32
+set spare_radius 25.0
+set spare_anchors {
+    u_lsu.* centre
+    g_part*0*.u_clamp.* centre
+    g_part*1*.u_clamp.* centre
+    g_part*2*.u_clamp.* centre
+    g_part*3*.u_clamp.* centre
+    u_pwr.* centre
+    u_ureg.g_bank*.u_sram.u_gate.u_icg each
+    u_lr.g_sram*.u_sram.u_gate.u_icg each
+}
+
 ## Placement
 set routing_layers M2-M7
 set clock_layers M4-M7

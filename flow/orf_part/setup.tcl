@@ -53,6 +53,22 @@ set scan_max_length 4000
 set scan_skip {}
 set scan_not_last {}
 
+## Spare cells
+# Groups of one spare of each kind, about 1.5% of the final cells (*Layout flow*, section
+# Spare cells). Anchored groups come first, then each new group goes to the row point
+# farthest from the groups so far.
+set spare_groups 45
+set spare_radius 25.0
+set spare_anchors {
+    g_bank*.u_sram.u_gate.u_icg each
+    u_collector.* centre
+    g_lane*0*.u_fma.* centre
+    g_lane*1*.u_fma.* centre
+    g_lane*2*.u_fma.* centre
+    g_lane*3*.u_fma.* centre
+    u_lsu_queue.* centre
+}
+
 ## Placement
 set routing_layers M2-M6
 set clock_layers M4-M6

@@ -1,6 +1,7 @@
 # Placement: global placement, chains by location, placement again, legal rows
 source flow/lib/flow.tcl
 source flow/lib/scan.tcl
+source flow/lib/spares.tcl
 open_stage scan
 
 set_routing_layers -signal $routing_layers -clock $clock_layers
@@ -17,9 +18,13 @@ if {[info exists scan_chain_clocks]} {
 global_connect
 global_placement -incremental -timing_driven -density $place_density
 
+# Spares go in after the chains are stitched, so that no spare flop joins a chain
+insert_spares $spare_anchors $spare_groups
+
 estimate_parasitics -placement
 repair_design_every_mode read_constraints
 detailed_placement
+fix_spares
 check_placement
 
 report_stage place
