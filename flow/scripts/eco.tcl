@@ -1,6 +1,14 @@
 # Edits and repairs on the final database, and a new route of the nets that they touch
 source flow/lib/backend.tcl
 source $::env(BLOCK_DIR)/eco.tcl
+# A functional ECO brings settings of its own: its edit script, and whether it may touch
+# the base layers at all
+set eco_metal_only 0
+set eco_stage eco
+if {[info exists ::env(ECO_SETTINGS)]} {
+    source $::env(ECO_SETTINGS)
+    set eco_stage $::env(ECO_STAGE)
+}
 final_settings
 set started [clock seconds]
 open_corner_stage final $report_corners 1
@@ -9,7 +17,7 @@ set_routing_layers -signal $routing_layers -clock $clock_layers
 set_dont_use $layout_dont_use
 set rules $platform_dir/rcx_patterns.rules
 set eco_report {}
-file delete $build_dir/eco_changes.txt $build_dir/eco_route_drc.rpt
+file delete $build_dir/${eco_stage}_changes.txt $build_dir/${eco_stage}_nets.txt $build_dir/${eco_stage}_route_drc.rpt
 
 # Each corner reads the final stage's parasitics on its own, as in the sign-off's sessions.
 foreach corner $report_corners {
@@ -126,6 +134,77 @@ proc count_violations {report} {
     return $count
 }
 
+# Nets whose wires come within margin (um) of the pins of the named nets: each one's
+# wire is detached and its shapes stand in as special wires, which the router keeps.
+proc hold_wires {names margin} {
+    set grow [microns $margin]
+    set boxes {}
+    foreach name $names {
+        set net [[block] findNet $name]
+        set xs {}
+        set ys {}
+        foreach iterm [$net getITerms] {
+            set box [$iterm getBBox]
+            lappend xs [$box xMin] [$box xMax]
+            lappend ys [$box yMin] [$box yMax]
+        }
+        if {![llength $xs]} continue
+        lappend boxes [list [expr {[tcl::mathfunc::min {*}$xs] - $grow}] [expr {[tcl::mathfunc::min {*}$ys] - $grow}] \
+            [expr {[tcl::mathfunc::max {*}$xs] + $grow}] [expr {[tcl::mathfunc::max {*}$ys] + $grow}]]
+    }
+    set skip [dict create]
+    foreach name $names {
+        dict set skip $name 1
+    }
+    set held {}
+    set shape [odb::new_dbShape]
+    foreach net [[block] getNets] {
+        if {[$net getSigType] in {POWER GROUND} || [dict exists $skip [$net getName]]} continue
+        set wire [$net getWire]
+        if {$wire eq "NULL"} continue
+        set bbox [$wire getBBox]
+        set near 0
+        foreach box $boxes {
+            lassign $box x0 y0 x1 y1
+            if {[$bbox xMin] <= $x1 && [$bbox xMax] >= $x0 && [$bbox yMin] <= $y1 && [$bbox yMax] >= $y0} {
+                set near 1
+                break
+            }
+        }
+        if {!$near} continue
+        set swire [odb::dbSWire_create $net ROUTED]
+        set shapes [odb::new_dbWireShapeItr]
+        $shapes begin $wire
+        while {[$shapes next $shape]} {
+            if {[$shape isVia]} {
+                lassign [$shape getViaXY] x y
+                if {[$shape getTechVia] ne "NULL"} {
+                    odb::dbSBox_create $swire [$shape getTechVia] $x $y NONE
+                } else {
+                    odb::dbSBox_create $swire [$shape getVia] $x $y NONE
+                }
+            } else {
+                odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
+            }
+        }
+        odb::delete_dbWireShapeItr $shapes
+        odb::dbWire_detach $wire
+        $net setSpecial
+        lappend held [list $net $wire $swire]
+    }
+    odb::delete_dbShape $shape
+    return $held
+}
+
+proc release_wires {held} {
+    foreach item $held {
+        lassign $item net wire swire
+        odb::dbSWire_destroy $swire
+        $net clearSpecial
+        odb::dbWire_attach $wire $net
+    }
+}
+
 set before [timing_summary]
 note "before: [describe $before]"
 foreach corner $report_corners {
@@ -137,8 +216,11 @@ set failing [failing $before]
 if {$eco_edit_script eq "" && ![tcl::mathop::+ {*}[dict values $failing]]} {
     note "nothing to fix: [describe $before]"
 } else {
-    # Fillers come out for the edit and go back after the route.
-    remove_fillers
+    # Fillers come out for the edit and go back after the route. A metal-only ECO keeps
+    # them, and every other cell, where they are.
+    if {!$eco_metal_only} {
+        remove_fillers
+    }
     set cells_before [cell_state]
     set pins_before [net_pins]
     global_route -start_incremental
@@ -154,6 +236,15 @@ if {$eco_edit_script eq "" && ![tcl::mathop::+ {*}[dict values $failing]]} {
 
     # Repairs
     # Cells are not moved for timing, since each moved cell costs its nets a new route.
+    # A metal-only ECO repairs nothing: any cell added, resized or moved stops it.
+    if {$eco_metal_only} {
+        set failing [dict create limits 0 setup 0 hold 0]
+        set changes [cell_changes $cells_before [cell_state]]
+        set changed [concat [touched_cells $changes] [dict get $changes removed]]
+        if {[llength $changed]} {
+            error "eco: a metal-only edit changed [llength $changed] cells, such as [lrange $changed 0 4]"
+        }
+    }
     if {[dict get $failing limits]} {
         repair_design_every_mode {read_tree_constraints 1}
     }
@@ -176,7 +267,9 @@ if {$eco_edit_script eq "" && ![tcl::mathop::+ {*}[dict values $failing]]} {
             lappend locked $inst
         }
     }
-    detailed_placement
+    if {!$eco_metal_only} {
+        detailed_placement
+    }
     foreach inst $locked {
         $inst setPlacementStatus PLACED
     }
@@ -197,7 +290,7 @@ if {$eco_edit_script eq "" && ![tcl::mathop::+ {*}[dict values $failing]]} {
         [llength [concat [touched_cells $changes] [dict get $changes removed]]] \
         [llength [dict get $changes added]] [llength [dict get $changes resized]] \
         [llength [dict get $changes moved]] [llength [dict get $changes removed]]]
-    set handle [open $build_dir/eco_changes.txt w]
+    set handle [open $build_dir/${eco_stage}_changes.txt w]
     foreach kind {added resized moved removed} {
         foreach name [dict get $changes $kind] {
             if {$kind eq "removed"} {
@@ -213,14 +306,26 @@ if {$eco_edit_script eq "" && ![tcl::mathop::+ {*}[dict values $failing]]} {
     # Incremental route
     set reroute [touched_nets $pins_before $changes]
     note "[llength $reroute] nets routed again"
+    set handle [open $build_dir/${eco_stage}_nets.txt w]
+    puts $handle [join $reroute \n]
+    close $handle
     destroy_wires $reroute
     global_route -end_incremental
+
+    # A metal-only ECO holds the wires of every other net near the ones that it routes
+    # again: the router moves sound wires to make way, so those nets turn special for the
+    # route, with their shapes as special wires, and get their own wires back after it.
+    set held {}
+    if {$eco_metal_only} {
+        set held [hold_wires $reroute $eco_hold_margin]
+        note "[llength $held] nearby nets held as special wires during the route"
+    }
 
     # The router can stop on a pin that it finds no way into, on a net that the ECO did
     # not touch. The wires of the nets whose pins its error names are destroyed, and it
     # runs once more.
     if {[llength $reroute]} {
-        if {[catch {detailed_route -output_drc $build_dir/eco_route_drc.rpt -verbose 1} message]} {
+        if {[catch {detailed_route -output_drc $build_dir/${eco_stage}_route_drc.rpt -verbose 1} message]} {
             set stuck {}
             foreach word [regexp -all -inline {[^\s:,'"()]+/[^\s:,'"()]+} $message] {
                 set iterm [[block] findITerm $word]
@@ -235,19 +340,25 @@ if {$eco_edit_script eq "" && ![tcl::mathop::+ {*}[dict values $failing]]} {
             global_route -start_incremental
             destroy_wires $stuck
             global_route -end_incremental
-            detailed_route -output_drc $build_dir/eco_route_drc.rpt -verbose 1
+            detailed_route -output_drc $build_dir/${eco_stage}_route_drc.rpt -verbose 1
         }
-        note "router violations after the incremental route: [count_violations $build_dir/eco_route_drc.rpt]"
+        note "router violations after the incremental route: [count_violations $build_dir/${eco_stage}_route_drc.rpt]"
     }
+    release_wires $held
 
     # Filler
+    if {$eco_metal_only} {
+        set fill_masters {}
+    }
     set fill_cells {}
     foreach vt $vt_order {
         foreach master $fill_masters {
             lappend fill_cells $master[vt_suffix $vt]
         }
     }
-    filler_placement $fill_cells
+    if {[llength $fill_cells]} {
+        filler_placement $fill_cells
+    }
     global_connect
     check_placement
 }
@@ -261,26 +372,26 @@ if {[info exists upper_layer_resistance]} {
 foreach net [list $supply_net $ground_net {*}[expr {[info exists partition_supply] ? $partition_supply : ""}]] {
     check_power_grid -net $net
 }
-detailed_route -check_only -output_drc $build_dir/eco_drc.rpt
-note "router violations in the final check: [count_violations $build_dir/eco_drc.rpt]"
+detailed_route -check_only -output_drc $build_dir/${eco_stage}_drc.rpt
+note "router violations in the final check: [count_violations $build_dir/${eco_stage}_drc.rpt]"
 note "antenna violations: [check_antennas]"
 
 # The database and DEF go out before extraction, which drops the router's patches.
-save_stage eco
-write_verilog $build_dir/eco.v
+save_stage $eco_stage
+write_verilog $build_dir/$eco_stage.v
 
 # Extracted timing
 extract_parasitics -ext_model_file $rules
-write_spef $build_dir/eco.spef
+write_spef $build_dir/$eco_stage.spef
 foreach corner $report_corners {
-    read_spef -corner $corner $build_dir/eco.spef
+    read_spef -corner $corner $build_dir/$eco_stage.spef
 }
 report_checks -path_delay max -group_path_count 20 -format full_clock_expanded \
-    -fields {slew cap fanout} > $build_dir/eco_paths.txt
+    -fields {slew cap fanout} > $build_dir/${eco_stage}_paths.txt
 report_checks -path_delay min -group_path_count 20 -format full_clock_expanded \
-    > $build_dir/eco_hold.txt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $build_dir/eco_limits.txt
-report_corners eco $report_corners
+    > $build_dir/${eco_stage}_hold.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $build_dir/${eco_stage}_limits.txt
+report_corners $eco_stage $report_corners
 
 set after [timing_summary]
 foreach corner $report_corners {
@@ -293,6 +404,6 @@ if {[tcl::mathop::+ {*}[dict values [failing $after]]]} {
 }
 note "run time [expr {[clock seconds] - $started}] s"
 
-set handle [open $build_dir/eco_report.txt w]
+set handle [open $build_dir/${eco_stage}_report.txt w]
 puts $handle [join $eco_report \n]
 close $handle

@@ -3,6 +3,9 @@ source flow/lib/flow.tcl
 set corner $::env(CORNER)
 set stage $::env(VIEWS_FROM)
 set views_dir $build_dir/views
+if {[info exists ::env(VIEWS_DIR)]} {
+    set views_dir $::env(VIEWS_DIR)
+}
 file mkdir $views_dir
 
 # One corner a session, since a model written with several corners loaded takes the slow
@@ -20,7 +23,7 @@ rename set_driving_cell_unused set_driving_cell
 
 # A routed level is timed through its own clock tree on extracted wires, so that the
 # model carries the real insertion delay at the clock pin. A placed one has no tree yet.
-if {$stage in {route final}} {
+if {$stage ni {place repair cts}} {
     set_propagated_clock [all_clocks]
     extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
 } else {

@@ -1,0 +1,106 @@
+{
+  "top": "orf_part",
+  "files": [
+    "build/eco/g7/rtl/orf_arbiter.sv",
+    "build/eco/g7/rtl/orf_bank_sram.sv",
+    "build/eco/g7/rtl/orf_bypass_data.sv",
+    "build/eco/g7/rtl/orf_bypass_tags.sv",
+    "build/eco/g7/rtl/orf_clock_gate.sv",
+    "build/eco/g7/rtl/orf_collector.sv",
+    "build/eco/g7/rtl/orf_crossbar.sv",
+    "build/eco/g7/rtl/orf_fma.sv",
+    "build/eco/g7/rtl/orf_fma_booth.sv",
+    "build/eco/g7/rtl/orf_fma_compress.sv",
+    "build/eco/g7/rtl/orf_fma_csa.sv",
+    "build/eco/g7/rtl/orf_fma_lzc.sv",
+    "build/eco/g7/rtl/orf_fma_unpack.sv",
+    "build/eco/g7/rtl/orf_iq.sv",
+    "build/eco/g7/rtl/orf_lr_queue.sv",
+    "build/eco/g7/rtl/orf_lsu_queue.sv",
+    "build/eco/g7/rtl/orf_part.sv",
+    "build/eco/g7/rtl/orf_queue.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.909,
+      "target_ns": 0.909
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "tb_elko_orf",
+    "files": [
+      "tb/models/AND2x2_ASAP7_75t_R.v",
+      "tb/models/ICGx1_ASAP7_75t_R.v",
+      "tb/models/fakeram7_256x32.v",
+      "tb/models/fakeram7_64x256.v",
+      "tb/models/fakeram_256x64.v",
+      "build/eco/g7/rtl/elko_orf.sv",
+      "build/eco/g7/rtl/orf_cfg_port.sv",
+      "build/eco/g7/rtl/orf_cfg_target.sv",
+      "build/eco/g7/rtl/orf_clamp.sv",
+      "build/eco/g7/rtl/orf_clock_gate.sv",
+      "build/eco/g7/rtl/orf_lr_path.sv",
+      "build/eco/g7/rtl/orf_lr_sram.sv",
+      "build/eco/g7/rtl/orf_lsu_out.sv",
+      "build/eco/g7/rtl/orf_port_skid.sv",
+      "build/eco/g7/rtl/orf_pwr_ctrl.sv",
+      "build/eco/g7/rtl/orf_reset_sync.sv",
+      "build/eco/g7/rtl/orf_scan_gate.sv",
+      "build/eco/g7/rtl/orf_scoreboard.sv",
+      "build/eco/g7/rtl/orf_sequencer.sv",
+      "build/eco/g7/rtl/orf_sync.sv",
+      "build/eco/g7/rtl/orf_ureg.sv",
+      "build/eco/g7/rtl/orf_ureg_sram.sv",
+      "tb/orf_ref_model.sv",
+      "tb/orf_program.sv",
+      "tb/orf_lsu_model.sv",
+      "tb/orf_port_checker.sv",
+      "tb/tb_elko_orf.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=directed",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=banks",
+      "+test=lr_stream",
+      "+test=uniform",
+      "+test=reset_clk",
+      "+test=reset_cfg",
+      "+test=power",
+      "+test=order",
+      "+test=latency",
+      "+test=workload"
+    ],
+    "instance": "dut.u_part0"
+  },
+  "spec": "doc/interface.rst",
+  "model": "tb/orf_ref_model.sv",
+  "macros": [
+    "fakeram_256x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/orf_part/setup.tcl",
+    "sdc": [
+      "constraints/orf_part/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
