@@ -20,7 +20,7 @@ FMA_VECTORS ?= 50000
 LAST_STAGE_orf_part := final
 LAST_STAGE_elko_orf := final
 
-ci: units formal bench bench-four-state function flow check-flow early check-floorplan equivalence netlist-sims
+ci: units formal bench bench-four-state function flow check-flow early check-floorplan check-spares equivalence netlist-sims
 
 # The project's own netlist simulations
 netlist-sims: scan-shift reset-x power-cycle
@@ -90,7 +90,7 @@ signoff:
 	$(MAKE) $(foreach l,$(LEVELS),$(l)-$(SIGNOFF_STAGE_$(l)))
 	$(MAKE) $(CHECK_STAGES) netlists flat-netlists
 	$(MAKE) $(foreach l,$(LEVELS),signoff-$(l))
-	$(MAKE) $(CHECK_STAGES) bench netlist-sims flat-timing flat-mixed check-vt
+	$(MAKE) $(CHECK_STAGES) bench netlist-sims flat-timing flat-mixed check-vt check-spares
 
 signoff-orf_part: orf_part-$(SIGNOFF_STAGE_orf_part)
 	nice $(SIGNOFF) run signoff/orf_part.toml $(SIGNOFF_FLAGS)

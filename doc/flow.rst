@@ -35,7 +35,8 @@ Stages
      - ``scan.odb``
    * - place
      - ``flow/scripts/place.tcl``
-     - global placement, chains stitched by location, placement again, buffering, legal rows
+     - global placement, chains stitched by location, placement again, spare cells,
+       buffering, legal rows
      - ``place.odb``
    * - repair
      - ``flow/scripts/repair.tcl``
@@ -347,6 +348,34 @@ the ``clk`` flops that are left and chain 17 every ``cfg_clk`` flop. The reset
 synchronizers stay plain (``scan_skip``), and no chain ends on a synchronizer's first
 stage. The place log prints each share and every chain's length. The shares are 151 to
 153 flops and the clk chains 1,867 or 1,868 long, so their limit is 2,000.
+
+Spare cells
+-----------
+
+The place stage puts the spare cells in (``flow/lib/spares.tcl``), after the chains are
+stitched and the second global placement, so that no spare flop joins a chain. The
+settings are under the heading Spare cells of ``flow/BLOCK/setup.tcl``: the number of
+groups, the radius that every row point must have a group within, and the anchors. An
+anchor names instances by pattern and asks for a group beside each one (``each``) or one
+at the centre of them all (``centre``). The remaining groups go one by one to the row
+point farthest from the groups so far, sampled a micron apart on every row, outside
+placement blockages. The mix, the amount and the anchors are derived in *Elko-ORF plan*,
+section Spare cells.
+
+A group's two tie cells and 14 spares are set in two short rows about its centre, their
+inputs on the group's tie nets, and every cell and both nets are marked dont-touch before
+the design repair. The legalizer then puts them on sites, and they are set FIRM, so that
+no later legalization moves them. A group that falls in one of the top's slice bands joins
+that band's region. The stage's log gives the groups and the farthest row point::
+
+    spares: 45 groups, 14 anchored, farthest row point 15.0 um from a group centre
+    spares: 630 spare cells in 45 groups
+
+``make check-spares`` reads each level's final DEF and counts the spares by kind, checks
+that every unused spare has its inputs on its tie nets and its output unloaded, that no
+spare lies in the keep-out square, and gives the largest distance from a row point to its
+nearest group. The floorplan check counts spare flip-flops apart from the chains and
+prints the partition's utilization with and without the spares.
 
 Constraints
 -----------

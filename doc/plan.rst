@@ -521,6 +521,112 @@ came out as estimated (5,516 um2 of logic for 39,581 synthesized cells, 0.139 um
 cell), so the estimate was high in count and not in area. ``LANES`` is already at its
 maximum of 4, and we report the count as it is.
 
+Spare cells
+~~~~~~~~~~~
+
+Both levels carry spare cells, so that a late logic fix can be made in metal with the
+base layers frozen. The fixes that we expect in this design are small: an enable or a
+select gated by one more term (an SRAM enable held in reset, a queue write held while a
+partition is off), a polarity turned, a register stage added to a late signal, a long net
+buffered, or a clock gate added in front of a few registers. Each needs one to four
+gates, a register or a clock gate close to the logic that it changes. The spares come in
+groups, one spare of each kind to a group, so that a fix finds every kind within one
+group's reach.
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - cell (RVT)
+     - used for
+   * - two-input NAND, NOR, AND, OR
+     - ``NAND2x1``, ``NOR2x1``, ``AND2x2``, ``OR2x2``
+     - an enable, select or reset term added to a signal
+   * - inverter, two strengths
+     - ``INVx2``, ``INVx4``
+     - a polarity turned, a select inverted for the multiplexer
+   * - buffer, two strengths
+     - ``BUFx2``, ``BUFx4``
+     - a long or newly loaded net driven again, a hold delay
+   * - AOI and OAI
+     - ``AOI21x1``, ``OAI21x1``
+     - a two-level term in one cell
+   * - 2:1 multiplexer
+     - ``AO22x1``, with a spare inverter for the select
+     - a value chosen by a new select; the kit has no multiplexer cell
+   * - scan flip-flop without reset
+     - ``SDFHx1``
+     - a register stage, with a reset gate from the same group where it needs one
+   * - flip-flop with reset
+     - ``DFFASRHQNx1``
+     - a register with an asynchronous reset; the kit has no scan flip-flop with a reset
+   * - clock gate
+     - ``ICGx1``
+     - a gated clock for a few registers, with its test pin on ``scan_en``
+
+The cells are RVT, the flavour that most cells of both levels use (23,688 of 42,312
+cells in the partition and 22,308 of 30,002 in the top in release 1.2.1). Each group
+also holds one low and one high tie cell, which drive every spare input of the group.
+
+We size the spares at about 1.5% of a level's final cells, the share that a block of
+this size usually sets aside for fixes after the layout freeze. A group holds 14 spares,
+so the partition's 42,312 final cells give 635 / 14, about 45 groups (630 spares), and
+the top's 30,002 give 450 / 14, about 32 groups (448 spares). The whole block then holds
+4 x 630 + 448 = 2,968 spares. The count follows the level's size and not its free area,
+and the spares add 95.8 um2, 0.5 points of the partition's utilization.
+
+Groups are placed so that every point of a row has a group within 25 um, which keeps a
+fix's new wires short against the 909 ps cycle. Groups with a purpose come first:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - groups placed beside
+   * - partition
+     - each of the eight SRAM clock gates; the collector; each lane's FMA; the load-store
+       queue at the south pins
+   * - top
+     - the load-store output stage; each partition's clamps; the power controller; the
+       clock gates of the two uniform and the two load-return SRAMs
+
+The remaining groups fill the rows, each at the row point farthest from the groups so
+far, and none lies in the keep-out square. In release 1.3 the farthest row point is
+15.0 um from a group in the partition.
+
+Spare inputs sit on the tie nets of their group, never straight on a rail, so that a
+metal edit can cut any one of them loose. Outputs are left unloaded. The spare
+flip-flops have their clock and data on the low tie, and ``DFFASRHQNx1`` its reset
+asserted and set released, so none is in a scan chain or on a clock tree. Every spare
+and tie cell is named ``spare_gNN_KIND`` (``spare_g07_and2``), and the tie nets
+``spare_gNN_lo`` and ``spare_gNN_hi``. Spares and tie nets are marked dont-touch, so that
+no repair, sizing, buffering or removal reaches them, and they are fixed in place after
+placement.
+
+The checks treat the spares as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - what it makes of the spares
+   * - floorplan and scan check
+     - counts the spare flip-flops apart, fails if one is on a chain, and prints the
+       utilization with and without the spares
+   * - spare check (``make check-spares``)
+     - counts the spares of each level by kind, checks their connections and gives the
+       largest distance from a row point to its nearest group
+   * - scan shift
+     - the chains hold no spare, so a load of every chain passes them by
+   * - power cycle
+     - the spares' outputs reach nothing, so no output of the top can follow them
+   * - equivalence, ours and sign-off's
+     - the spares are registers and gates that no output or register reads; see
+       *Layout flow*, section Spare cells, for the results
+   * - sign-off's logic check
+     - the spare outputs are constant and unread, listed under ``[[allow]]`` with the
+       reason
+
 Partition
 ~~~~~~~~~
 

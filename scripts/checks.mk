@@ -1,4 +1,4 @@
-# Project checks outside the sign-off command: make flat-timing, flat-mixed, check-vt
+# Project checks outside the sign-off command: make flat-timing, flat-mixed, check-vt, check-spares
 checks_default_goal := $(.DEFAULT_GOAL)
 ifeq ($(origin update_stamp),undefined)
 include flow/flow.mk
@@ -28,7 +28,7 @@ TOP_SPEF := $(wildcard $(BUILD)/elko_orf/$(TOP_STAGE).spef)
 FLAT_LOGS := $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(FLAT_DIR)/$(mode).$(corner).log))
 MIXED_LOGS := $(foreach mode,$(FLAT_MIXED_MODES),$(foreach pair,$(FLAT_MIXED),$(FLAT_DIR)/$(mode).$(pair).log))
 
-.PHONY: flat-timing flat-mixed check-vt flat-netlists
+.PHONY: flat-timing flat-mixed check-vt flat-netlists check-spares orf_part-spares elko_orf-spares
 
 # The netlists that the flat sessions and the threshold-voltage check read
 flat-netlists: $(PART_NETLIST) $(TOP_NETLIST)
@@ -53,6 +53,19 @@ flat-mixed: $(MIXED_LOGS)
 
 check-vt: $(PART_NETLIST) $(TOP_NETLIST)
 	python3 scripts/check_vt.py --top elko_orf $^
+
+# Spare groups of each level's stage against its settings, read from the DEF that the
+# stage left, so nothing is built first. After a metal change, PART_STAGE=eco or
+# TOP_STAGE=eco with SPARE_OPTIONS=--allow-used (or --used NAMES) lists the spares taken.
+SPARE_OPTIONS ?=
+
+check-spares: orf_part-spares elko_orf-spares
+
+orf_part-spares:
+	python3 scripts/check_spares.py --level orf_part $(SPARE_OPTIONS) $(BUILD)/orf_part/$(or $(PART_STAGE),final).def
+
+elko_orf-spares:
+	python3 scripts/check_spares.py --level elko_orf $(SPARE_OPTIONS) $(BUILD)/elko_orf/$(or $(TOP_STAGE),final).def
 
 # Netlists of the stages, without taps and filler
 define netlist_rule

@@ -18,7 +18,9 @@ set spare_kinds {
     icg   ICGx1   {}
 }
 
-# Row points about a micron apart, outside placement blockages
+# Row points a micron apart on every row, outside placement blockages. Short rows matter:
+# every fourth row missed the three rows between the east SRAMs and the keep-out, which
+# left a point 25.0 um from its group.
 proc spare_row_points {} {
     set dbu [[block] getDbUnitsPerMicron]
     set step [microns 1.0]
@@ -27,10 +29,7 @@ proc spare_row_points {} {
         lappend blocked [[$blockage getBBox] getBox]
     }
     set points {}
-    set row_index 0
     foreach row [[block] getRows] {
-        incr row_index
-        if {$row_index % 4} continue
         set box [$row getBBox]
         set y [expr {([$box yMin] + [$box yMax]) / 2}]
         for {set x [expr {[$box xMin] + $step / 2}]} {$x < [$box xMax]} {incr x $step} {
