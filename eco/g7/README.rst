@@ -1,0 +1,31 @@
+SRAM enables closed under reset
+===============================
+
+This ECO gates each bank's SRAM enable with the partition's reset, so no bank SRAM is
+clocked or selected while ``rst_n`` is low (case G7 of *Elko-ORF design review*). In
+``orf_part`` one two-input AND per bank (``sram_enable[b] = bank_enable[b] && rst_n``)
+drives the enable of both SRAM wrappers of the bank, which feeds the clock gate's enable
+and the SRAM's ``ce_in``. Four spare gates therefore cover the eight SRAMs. The change is
+made as a metal-only ECO on the routed partition, and the released RTL stays as it is.
+
+.. list-table::
+   :header-rows: 1
+
+   * - patch
+     - contents
+   * - ``rtl.patch``
+     - the four AND gates and the check on every bank SRAM
+   * - ``assertion.patch``
+     - the check alone, for the released RTL
+
+The check is a concurrent assertion at the end of ``orf_part.sv``. At every edge with
+``rst_n`` low, the gate's enable must be 0 unless its test enable is 1, and ``ce_in``
+must be 0. Unlike the partition's other checks it is not disabled by the reset, only at
+time zero.
+
+Either patch applies with ``patch -p1`` in a folder that holds a copy of ``rtl/``, and
+the testbench runs on such a copy when ``RTL_FILES`` lists its files.
+``tests/eco/g7_mutants`` does this in the build folder. The check alone must fail run
+``power``, the whole patch must pass every run, and each hand mutant of the new gating
+must fail run ``power``: the AND made an OR, the enable stuck at 1, the reset inverted,
+and the gating left off the chip enable or off the gate alone.
