@@ -25,7 +25,7 @@ time zero.
 
 Either patch applies with ``patch -p1`` in a folder that holds a copy of ``rtl/``, and
 the testbench runs on such a copy when ``RTL_FILES`` lists its files.
-``tests/eco/g7_mutants`` does this in the build folder. The check alone must fail run
+``tests/eco/g7_mutants`` does this in the build folder (``build/eco/g7_mutants``). The check alone must fail run
 ``power``, the whole patch must pass every run, and each hand mutant of the new gating
 must fail run ``power``: the AND made an OR, the enable stuck at 1, the reset inverted,
 and the gating left off the chip enable or off the gate alone.

@@ -4,7 +4,7 @@ set -euo pipefail
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
 cd "$root"
-work=${BUILD:-build}/eco/g7
+work=${BUILD:-build}/eco/g7_mutants
 rm -rf "$work"
 mkdir -p "$work"
 failed=0
