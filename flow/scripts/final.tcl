@@ -17,7 +17,7 @@ if {[info exists final_hold_rounds]} {
         unset_case_analysis [get_ports $port]
         set_false_path -from [get_ports $port]
     }
-    repair_on_extracted_wires $final_hold_rounds 0 $route_hold_margin $rules
+    repair_on_extracted_wires $final_hold_rounds $final_setup_margin $route_hold_margin $rules
     report_corners final-hold $report_corners
     read_tree_constraints 1
 }
@@ -54,7 +54,11 @@ if {[info exists renamed_gates]} {
             }
         }
         if {[llength $gates] != 1} {
-            error "final: [llength $gates] AND2 cells behind $net_name, where $name was"
+            set seen {}
+            foreach load [$net getITerms] {
+                lappend seen "[[$load getInst] getName]/[[$load getMTerm] getName] ([[[$load getInst] getMaster] getName])"
+            }
+            error "final: [llength $gates] AND2 cells behind $net_name, where $name was; the net reaches [join $seen {, }]"
         }
         set gate [lindex $gates 0]
         puts "final: [$gate getName] named $name again"
