@@ -92,6 +92,32 @@ proc spare_group_centres {anchors count} {
     foreach point $points {
         lappend nearest 1e18
     }
+
+    # No group goes next to a clock port, whose sites the tree's root buffer takes
+    set clear_boxes {}
+    if {[info exists ::spare_clear_ports]} {
+        set clear [microns $::spare_clear_radius]
+        foreach name $::spare_clear_ports {
+            foreach pin [[[block] findBTerm $name] getBPins] {
+                set box [$pin getBBox]
+                lappend clear_boxes [list [expr {[$box xMin] - $clear}] [expr {[$box yMin] - $clear}] \
+                    [expr {[$box xMax] + $clear}] [expr {[$box yMax] + $clear}]]
+            }
+        }
+    }
+    set cleared {}
+    foreach point $points {
+        lassign $point px py
+        set inside 0
+        foreach box $clear_boxes {
+            lassign $box x0 y0 x1 y1
+            if {$px >= $x0 && $px <= $x1 && $py >= $y0 && $py <= $y1} {
+                set inside 1
+                break
+            }
+        }
+        lappend cleared $inside
+    }
     set added $centres
     while {1} {
         foreach centre $added {
@@ -111,7 +137,7 @@ proc spare_group_centres {anchors count} {
         set worst -1.0
         set index 0
         foreach distance $nearest {
-            if {$distance > $worst} {
+            if {$distance > $worst && ![lindex $cleared $index]} {
                 set worst $distance
                 set farthest $index
             }

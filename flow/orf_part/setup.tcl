@@ -59,6 +59,8 @@ set scan_not_last {}
 # farthest from the groups so far.
 set spare_groups 45
 set spare_radius 25.0
+set spare_clear_ports {clk}
+set spare_clear_radius 10.0
 set spare_anchors {
     g_bank*.u_sram.u_gate.u_icg each
     u_collector.* centre
