@@ -34,6 +34,9 @@ set fill_masters {FILLER FILLERxp5}
 # stage short of hold and cost the top's setup (run mixed-corners-1).
 set report_corners {SS FF TT SS_FF FF_SS}
 set final_hold_rounds 2
+# The repair keeps this much setup while it pads hold. At 0 it took the top's worst
+# paths, op_data into a uniform SRAM, from +20.1 ps at routing to +9.1 ps.
+set final_setup_margin 30
 set final_free_ports {scan_en}
 # With the mixed corners timed, the boundary allowance only stands for the partitions'
 # timing models against flat timing, which reads hold a few ps worse.
