@@ -100,10 +100,14 @@ Port budgets
      - ``cfg_clk``
      -
      - 2,500
-   * - ``scan_en``, ``scan_in[16:0]``, ``scan_out[16:0]``
+   * - ``scan_in[16:0]``, ``scan_out[16:0]``
      - ``clk``
      - 410
      - 455
+   * - ``scan_en``
+     - ``clk`` and ``cfg_clk``
+     - 4,000 in shift
+     -
    * - ``scan_in[17]``, ``scan_out[17]``
      - ``cfg_clk``
      - 410

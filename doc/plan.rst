@@ -383,18 +383,20 @@ Modes
        port budgets, and the partitions timed through their views with the clamps open
    * - top
      - ``shift``
-     - both clocks at 10 ns, ``scan_en`` and ``scan_mode`` 1, so the clamps are open,
-       the reset synchronizers are bypassed and every partition clock gate is on
+     - both clocks at 10 ns, ``scan_mode`` 1, so the clamps are open and the reset
+       synchronizers are bypassed, and ``scan_en`` timed from its pin with 4 ns of
+       input delay on each clock
    * - top
      - ``lanes_off``
      - as ``func``, but the clamp register is set to closed by case analysis, so every
        clamp output is 0 and the partition outputs are not timed
    * - partition
      - ``func``
-     - ``clk`` at 909 ps, ``scan_en`` 0, the boundary shares as input and output delays
+     - ``clk`` at 909 ps, the boundary shares as input and output delays, ``scan_en``
+       among the inputs
    * - partition
      - ``shift``
-     - ``clk`` at 10 ns, ``scan_en`` 1
+     - ``clk`` at 10 ns, ``scan_en`` timed from its pin with 5 ns of input delay
 
 Resets
 ------
@@ -1036,3 +1038,13 @@ the routed netlists).
 The floorplan check bounds each top chain at 2,000 flip-flops (``scan_max_length``), the
 balanced length plus about 7%, so that a change which unbalances the chains fails there
 before it lengthens the shift. The partitions keep their own bound of 4,000.
+
+``scan_en`` is timed in the shift mode of both levels, from its pin to every scan enable
+and every clock gate's test pin, so that its fall before the capture edge is checked at
+the shift clock. The tester may move it up to 4 ns into the 10 ns cycle, which leaves
+6 ns for the buffers of both levels. The top gives it that budget on ``clk`` and on
+``cfg_clk``, so that the 81 ``cfg_clk`` flip-flops are timed against their own clock.
+The partition's budget is 5 ns, the top's 4 ns and up to 1 ns through the top's buffers
+(851 ps to ``u_part2`` at SS). The layout flow buffers the net at both levels with its
+slew and fanout repair: 416 buffers and inverters for the 7,958 test pins of a
+partition, 220 in the top for its 4,613 test pins and the four partition pins.

@@ -10,7 +10,7 @@ set rules $platform_dir/rcx_patterns.rules
 # mode (final_free_ports) are let free for it, with their own paths false: scan_en at 0
 # shuts the paths that only shift opens, such as the top's chains into the partitions'
 # scan inputs through their AND gates. Left free, it keeps the data pins' checks as
-# well, so that no hold cell takes a functional path's setup; at 1 (shift's case) the
+# well, so that no hold cell takes a functional path's setup; held at 1 instead, the
 # repair delayed functional paths, and so did shift's own constraints at their 10 ns.
 if {[info exists final_hold_rounds]} {
     foreach port $final_free_ports {

@@ -41,7 +41,7 @@ proc parse_words {command words} {
             -max - -min {
                 dict lappend parsed sides [string range $word 1 end]
             }
-            -rise - -fall - -ignore_clock_latency {
+            -rise - -fall - -ignore_clock_latency - -add_delay {
                 dict lappend parsed flags $word
             }
             default {
