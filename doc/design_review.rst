@@ -589,3 +589,203 @@ routed netlist and none of the top's.
 The review read the build in which the top gated 1,505 register bits behind 277 gates.
 For G6 the top's gating was then narrowed to its queues, 1,172 bits behind 217 gates, and
 the sign-off runs of release 1.2 cover that build.
+
+Review of the spare cells and change G7
+---------------------------------------
+
+Release 1.3 puts spare cells into both levels, and release 1.3.1 uses them for change G7, a
+metal-only edit of the routed partition that holds each bank SRAM's gate enable and chip
+enable at 0 while ``rst_n`` is low. Both were reviewed against the requirements, *Elko-ORF
+plan* (sections Spare cells, Resets and SRAM power), *Layout flow* (sections Spare cells
+and ECO stage) and *Elko-ORF microarchitecture* (sections Bypass buffer and banks, Top
+level and Clock gating), on layouts built from commit b6db96f.
+
+We built the partition to its GDS and ran the G7 edit on that final database, so that the
+pair is consistent. The partition's stages, its G7 stage and the top's stages were compared
+spare by spare and tie net by tie net. We timed the G7 stage at SS, TT and FF with its
+extracted parasitics against the functional constraints, as the ECO stage does, and ran the
+spare check and the floorplan check on it and on planted variants. Two scratch metal-only
+edits ran on the final database as stages of their own, one clocking a spare flop from an
+SRAM gate's leaf net and one stitching a spare flop into a chain. The power-cycle,
+reset-from-X and scan-shift simulations ran on the G7 partition netlist with the top's
+release 1.3 netlist. The power cycle ran again with a scratch probe that counts SRAM clock
+edges while a partition's reset is low, on the G7 and on the release 1.3 partition netlist.
+Bench run ``power`` ran on the patched RTL and on a variant without the AND. The
+equivalence checker compared the G7 netlist with the patched RTL and with the frozen RTL.
+The probe, the edits and the variant are not in the repository.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - finding
+     - failing case
+     - severity
+     - fix or decision
+     - covered by
+   * - E1
+     - After a rebuild of the partition at b6db96f, the G7 stage ends at +18.7 ps setup at
+       SS, against the sign-off goal of +20 ps. The worst path runs from ``rst_n`` through
+       the reset net that also feeds the NAND2s of banks 0 and 2 (45 loads, 218 ps of
+       slew), the NAND2 (100 ps) and INVx4 of group g38 and the enable's own buffer into
+       the gate of ``g_bank[1].g_sram[1]``, whose enable had +84.6 ps before the edit.
+       Every bank gate enable lost 59 to 76 ps, and every chip enable 61 to 80 ps. The
+       setup at FF fell from +328.2 to +279.9 ps and at TT from +247.5 to +193.7 ps. The
+       stage's own figure after the edit, on estimated wires, was +31.4 ps. The +33.9 ps
+       given for the change came from an earlier final database, on which the edit chose
+       groups g01, g44, g37 and g28 (now g01, g38, g20 and g28), so the result moves by
+       about 15 ps with the placement. The stage notes a miss only below 0 ps.
+     - serious
+     - Open. The edit should judge its candidate groups and reset taps by timing after
+       routing, starting from the group anchored beside each gate, and not by distance
+       alone. A metal-only ECO stage should fail when it ends below the sign-off goals of
+       +20 ps setup and +8 ps hold. The G7 sign-off must run on a consistent pair of final
+       and G7 databases.
+     - Sign-off goal ``setup_slack_ns`` of the G7 partition configuration (not run here),
+       and the G7 stage's report once it judges the goals
+   * - E2
+     - The edit takes the NAND2's second input from the nearest net that carries ``rst_n``
+       through buffers and inverter pairs. Only six such nets exist (127 loads), and the
+       nearest of their pins lies 121.8 um from bank 0's group g01 (122.1 um on the earlier
+       database). The branch raised the wire capacitance of that reset net from 9.9 to
+       45.2 fF (27.3 to 65.4 fF in all at SS). Its 42 other loads still have about +200 ps,
+       but the branch is on the path of E1.
+     - minor
+     - Open. The reset tap should count in the choice of group, and a long branch should be
+       driven from a spare buffer of a group beside the tap, so that the reset net's own
+       loads do not carry the wire. The edit should stop above a set distance (the spare
+       radius of 25 um).
+     - The G7 stage's log, which gives the tap and its distance for each bank
+   * - E3
+     - The design assertion checks the gate's enable and ``ce_in``, which the patch defines
+       as ``bank_enable && rst_n``, so it can fire only when that AND is missing, and it
+       does not look at the SRAM's clock. Without the AND it did fire in bench run
+       ``power`` (``u_part0``, ``g_sram_check[2].g_sram[0]``, at 3.64 us), and with the
+       patch the run passes. It is not in the netlists, and the power-cycle simulation has
+       no check on the SRAM clocks. With the scratch probe, the release 1.3 netlist gave 32
+       SRAM clock edges in RESTORE with the reset held (every SRAM, at the first edge of
+       the first RESTORE, with ``ce_in`` unknown) and the G7 netlist none, and both passed
+       11 of 11 checks. The second RESTORE reaches no SRAM edge in either netlist, because
+       the simulation keeps the partitions' state through OFF, where they stopped idle. At
+       the first clock edge of the simulation, before the power controller has loaded its
+       reset, both netlists clock all 32 SRAMs with ``rst_n`` and ``ce_in`` unknown.
+       Neither the change nor the assertion covers that edge, and the assertion holds there
+       without checking anything.
+     - minor
+     - Open. The power-cycle simulation should fail when an SRAM clock pin rises while its
+       partition's reset is low, force the partitions' registers unknown in OFF so that the
+       second RESTORE starts from a random state, and run on the G7 netlist as part of
+       ``make eco-g7``. The edge before the first reset is harmless, since the banks are
+       undefined after power-up, and should be stated as such.
+     - Bench run ``power`` on the patched RTL. No netlist check yet.
+   * - E4
+     - ``make equivalence`` proves only the final stage against the frozen RTL, and no rule
+       proves the G7 stage. With the frozen synthesis's stage hints, the G7 netlist against
+       the patched RTL was inconclusive when its 600 s budget ran out, with 1,224 registers
+       unpaired. With the patched synthesis's hints it was proved equivalent in 29 s, and
+       against the frozen RTL it was found different in 86 s at
+       ``g_bank[0].g_sram[0].u_ram.ce_in``, as it should be.
+     - minor
+     - Open. A rule for each functional ECO should prove its stage's netlist against the
+       patched RTL with the patched synthesis's hints, and expect the proof against the
+       frozen RTL to fail.
+     - Sign-off's equivalence in the G7 partition configuration (not run here), and the
+       proposed rule
+   * - E5
+     - *Elko-ORF microarchitecture*, section Clock gating, still says that the SRAM enables
+       do not depend on the reset and that a bank can be accessed at the first edge of
+       RESTORE, and G7 above says that no design change was made and no test covers the
+       case. *Layout flow*, section ECO stage, does not describe the metal-only mode, the
+       held wires, ``make eco-g7`` or the G7 stage. The G7 settings say that wires within
+       3 um of the edited pins are held, but every net whose wires meet the box of an
+       edited net's pins, grown by 3 um, is held. With the 24.5 x 135.5 um box of the
+       tapped reset net that was 21,153 of 44,738 nets.
+     - minor
+     - Open. The texts should describe release 1.3.1 and the metal-only mode as built.
+     - Reading of the documents against the G7 stage
+   * - C1
+     - A fix that needs a flop beside an SRAM gate finds one. Every bank SRAM gate has a
+       spare ``SDFHx1`` within 0.9 to 5.4 um and a ``DFFASRHQNx1`` within 0.8 to 4.1 um in
+       its anchored group. A scratch edit clocked ``spare_g00_sdff`` from the leaf net of
+       ``g_bank[0].g_sram[0]``'s gate (7 sinks, leaf buffer 4.3 um away), with its D on the
+       gate's enable and QN into the group's INVx2. It routed with no violation, moved the
+       gate's clock by +0.3 ps and the SRAM's by +1.0 ps at SS, and left the worst slack at
+       +55.3 ps setup and +14.4 ps hold. Such an edit routes a clock net again, which a
+       configuration that keeps ``clock_tree`` frozen, as G7's does, is meant to refuse
+       (sign-off was not run on it). The ``SDFHx1`` has no reset, the nearest net with
+       ``rst_n`` uninverted lies 121.8 um from group g01 (E2), and the ``DFFASRHQNx1``
+       would take the synchronous ``rst_n`` on an asynchronous pin. A used spare flop stays
+       off the chains, so no scan load reaches it, and no check reports it.
+     - minor
+     - Open. *Elko-ORF plan*, section Spare cells, should say how a flop fix is wired (its
+       clock from the leaf of the logic that it serves, its reset term from the same
+       group), that its configuration leaves ``clock_tree`` out of the frozen list with the
+       reason, and that its flop is not scan-tested.
+     - The scratch edit only
+   * - C2
+     - The spare check has three gaps. First, ``--allow-used`` and ``--used`` accept a used
+       spare with an input on no net: with ``spare_g01_nand2/B`` taken off its net the G7
+       DEF still passed 9 of 9 (the list shows ``B on no net``). Second, the distance is
+       measured to every group whatever it has left: after G7 the farthest row point from a
+       free NAND2 or INVx4 is 24.0 um (at 43.4, 58.2 um), against the 16.1 um that the
+       check reports, so one more such fix nearby breaks the 25 um radius unseen. Third,
+       the ECO'd DEF is checked only by hand with
+       ``PART_STAGE=g7 SPARE_OPTIONS=--allow-used``. The plan's 15.0 um is the insertion's
+       estimate (15.3 um in this build). The check, on the legalized groups, gives 16.1 um.
+     - minor
+     - Open. Fail a used spare with a floating input, give the distance for each kind over
+       its free spares, run the check on the G7 stage in ``make eco-g7``, and quote the
+       check's figure in the plan.
+     - ``tests/spares/run`` once it plants the floating input and a used kind
+   * - C3
+     - The floorplan check finds a spare flop on a chain, but only at placement. A scratch
+       edit stitched ``spare_g00_sdff`` between two flops of chain 0 in metal. It routed
+       clean, and the check on that database failed with 1 spare flop on a chain and the
+       chain at 1,716. The check reads only the repair stage, and on a final or ECO stage
+       its utilization fails on the filler (89.7%), so it is never run there. The netlist
+       step walks the chains itself, so the scan-shift simulation would take the longer
+       chain rather than fail (not run on that database).
+     - minor
+     - Open. The scan part of the floorplan check should also run on every ECO stage.
+     - The planted edit only
+   * - C4
+     - At the top, the power controller's anchor takes the centre of its 14 flops, which
+       are spread from x = 42.9 to 220.4 um because the clamp-open copies sit beside each
+       partition. Group g05 lies 24.1 um from the nearest of them and about 46 um from the
+       state and restore count at about (44, 14) um, whose nearest group is g01 (partition
+       0's clamps) at 9.5 um. The load-store anchor's 1,055 cells span the whole width in
+       the same way.
+     - minor
+     - Open. Anchor on the state register (``u_pwr.state*``) and on compact parts of the
+       load-store stage.
+     - Reading of the top's placed DEF
+
+No stage after placement touched a spare. In the partition's place, repair, clock-tree,
+route and final DEFs of one build, all 720 spare and tie cells keep their masters and
+places, are fixed, and the 90 tie nets keep their pins with no other pin on them. The top's
+DEFs from placement to the final stage show the same for its 512 cells and 64 tie nets. The
+G7 stage changed no cell and routed 18 nets again, and the wires of every other net are as
+in the final DEF, so the held wires did their job. The router and the antenna check found
+nothing.
+
+The tie nets stay correct when an edit takes spares off them. After G7, ``spare_g01_lo``
+carries 29 inputs on its ``TIELOx1`` instead of 32 and was routed again, and the spare
+check passes with ``--allow-used``, listing the eight spares taken. A fix that needs a
+constant can put its pin on the group's tie net, and the check then lists the tie cell as
+used (planted, it passed). Moving the tie cell onto a net of its own would leave the
+group's other inputs undriven, and the check fails that (planted, ``ties`` failed).
+
+Hold on the new enables is safe. At FF the branch from ``rst_n`` through the NAND2 has at
+least +66.0 ps (bank 3, at ``ce_in``) and the enable's own branch at least +61.4 ps,
+against the goal of +8 ps. The edit added 17 to 22 ps of hold at every gate enable and chip
+enable. Only setup is short (E1). The G7 partition netlist passed the power-cycle
+simulation (11 of 11), the control outputs from unknown state (8 of 8) and the scan shift
+(36 of 36) with the top's release 1.3 netlist. The spares cannot join a chain, since they
+go in after the stitching, and the floorplan check counts 45 spare flops and none on a
+chain.
+
+Not run: the sign-off command on either G7 configuration, flat timing and the mixed corners
+(the flat-timing script stopped with a timer error on an empty object, with the release 1.3
+and with the G7 partition netlist alike, which we did not pursue), the shift and lanes-off
+modes of the G7 stage, the top's G7 configuration and GDS, and the bench runs other than
+``power`` on the patched RTL.
