@@ -1,8 +1,11 @@
-# G7: each bank's SRAM enable held at 0 while rst_n is low. A spare NAND2 and a spare
-# INVx4 of one group go between the enable's driver and its loads (both clock gates and
-# both chip enables of the bank), the NAND2's second input on a branch of the rst_n tree.
-# An AND2x2 alone drove the bank's four loads 50 um apart with a 155 ps slew, which cost
-# the clock gates' enable 25 ps of setup.
+# G7: each bank's SRAM enable held at 0 while rst_n is low, by spares of one group between
+# the enable's logic and its loads (both clock gates and both chip enables of the bank).
+# Where the enable comes from an OR2, a spare OAI21 and INVx4 take over the OR2's inputs
+# and leave it unloaded, so that the gating costs about one stage; otherwise a spare NAND2
+# and INVx4 follow the driver. The third input takes rst_n from the nearest pin of the
+# reset tree. A NAND2 behind the OR2 cost bank 0's gate enables 78 ps and left +9.8 ps;
+# an AND2 beside each clock gate, with rst_n brought north by spare buffers from the port,
+# took 400 ps to reach the northern gates, since the spares are RVT (review E1).
 
 proc g7_centre {iterms} {
     set sum_x 0.0
@@ -86,7 +89,11 @@ proc g7_free_spares {kind} {
     set free {}
     foreach inst [[block] getInsts] {
         if {[string match "spare_g*_$kind" [$inst getName]]} {
-            set net [[$inst findITerm A] getNet]
+            set first [$inst findITerm A]
+            if {$first eq "NULL"} {
+                set first [$inst findITerm A1]
+            }
+            set net [$first getNet]
             if {$net ne "NULL" && [string match spare_g*_lo [$net getName]]} {
                 lappend free $inst
             }
@@ -140,14 +147,16 @@ foreach bank {0 1 2 3} {
         }
     }
     set loads [g7_centre $load_pins]
+    set or_driver [string match OR2x* [[[$driver getInst] getMaster] getName]]
+    set kind [expr {$or_driver ? "oai21" : "nand2"}]
     set free_inverters [dict create]
     foreach inst [g7_free_spares inv4] {
         dict set free_inverters [string map {_inv4 {}} [$inst getName]] $inst
     }
     set gate ""
     set best 1e9
-    foreach inst [g7_free_spares nand2] {
-        set group [string map {_nand2 {}} [$inst getName]]
+    foreach inst [g7_free_spares $kind] {
+        set group [string map [list _$kind {}] [$inst getName]]
         if {![dict exists $free_inverters $group]} continue
         set centre [g7_inst_centre $inst]
         set cost [expr {[g7_distance $centre $source] + [g7_distance $centre $loads]}]
@@ -158,7 +167,7 @@ foreach bank {0 1 2 3} {
         }
     }
     if {$gate eq ""} {
-        error "g7: no group with a free NAND2 and INVx4 for bank $bank"
+        error "g7: no group with a free [string toupper $kind] and INVx4 for bank $bank"
     }
     set centre [g7_inst_centre $gate]
     set tap ""
@@ -173,14 +182,21 @@ foreach bank {0 1 2 3} {
         }
     }
 
-    set enable [odb::dbNet_create [block] "g7_bank${bank}_enable"]
     set enable_n [odb::dbNet_create [block] "g7_bank${bank}_enable_n"]
-    foreach net [list $enable $enable_n] {
-        $net setSigType SIGNAL
+    $enable_n setSigType SIGNAL
+    if {$or_driver} {
+        set or_gate [$driver getInst]
+        g7_connect [$gate findITerm A1] [[$or_gate findITerm A] getNet]
+        g7_connect [$gate findITerm A2] [[$or_gate findITerm B] getNet]
+        g7_connect [$gate findITerm B] $tap
+        $driver disconnect
+    } else {
+        set enable [odb::dbNet_create [block] "g7_bank${bank}_enable"]
+        $enable setSigType SIGNAL
+        g7_connect $driver $enable
+        g7_connect [$gate findITerm A] $enable
+        g7_connect [$gate findITerm B] $tap
     }
-    g7_connect $driver $enable
-    g7_connect [$gate findITerm A] $enable
-    g7_connect [$gate findITerm B] $tap
     g7_connect [$gate findITerm Y] $enable_n
     g7_connect [$inverter findITerm A] $enable_n
     g7_connect [$inverter findITerm Y] $root

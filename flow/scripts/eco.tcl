@@ -402,6 +402,23 @@ note "after: [describe $after]"
 if {[tcl::mathop::+ {*}[dict values [failing $after]]]} {
     note "not closed: [describe $after]"
 }
+# A metal-only ECO repairs nothing, so it stops where it ends below the margins that its
+# settings name (eco_setup_goal, eco_hold_goal, in ps); its outputs stay for a look.
+if {$eco_metal_only && [info exists eco_setup_goal]} {
+    set short {}
+    if {[dict get $after setup] < $eco_setup_goal} {
+        lappend short [format "setup %+.1f ps under %+.1f ps" [dict get $after setup] $eco_setup_goal]
+    }
+    if {[dict get $after hold] < $eco_hold_goal} {
+        lappend short [format "hold %+.1f ps under %+.1f ps" [dict get $after hold] $eco_hold_goal]
+    }
+    if {[llength $short]} {
+        set handle [open $build_dir/${eco_stage}_report.txt w]
+        puts $handle [join $eco_report \n]
+        close $handle
+        error "eco: [join $short {, }]"
+    }
+}
 note "run time [expr {[clock seconds] - $started}] s"
 
 set handle [open $build_dir/${eco_stage}_report.txt w]
