@@ -147,6 +147,34 @@ module power_cycle_tb;
     end
   end
 
+  // SRAM clock edges with the partition's reset held low. With +sram_reset_check each one
+  // fails, for a netlist that has change G7; without it the count is only printed.
+  int sram_edges_in_reset = 0;
+  string sram_edge_first = "";
+
+  `define SRAM_EDGE(part, index, ram) \
+    always @(posedge dut.part.ram .clk) \
+      if (part_reset_n[index] === 1'b0) begin \
+        sram_edges_in_reset++; \
+        if (sram_edge_first == "") \
+          sram_edge_first = $sformatf("%s at %0t ps in %s", `"part`", $time, phase.name()); \
+      end
+
+  `define SRAM_EDGES(part, index) \
+    `SRAM_EDGE(part, index, \g_bank[0].g_sram[0].u_sram.u_ram ) \
+    `SRAM_EDGE(part, index, \g_bank[0].g_sram[1].u_sram.u_ram ) \
+    `SRAM_EDGE(part, index, \g_bank[1].g_sram[0].u_sram.u_ram ) \
+    `SRAM_EDGE(part, index, \g_bank[1].g_sram[1].u_sram.u_ram ) \
+    `SRAM_EDGE(part, index, \g_bank[2].g_sram[0].u_sram.u_ram ) \
+    `SRAM_EDGE(part, index, \g_bank[2].g_sram[1].u_sram.u_ram ) \
+    `SRAM_EDGE(part, index, \g_bank[3].g_sram[0].u_sram.u_ram ) \
+    `SRAM_EDGE(part, index, \g_bank[3].g_sram[1].u_sram.u_ram )
+
+  `SRAM_EDGES(u_part0, 0)
+  `SRAM_EDGES(u_part1, 1)
+  `SRAM_EDGES(u_part2, 2)
+  `SRAM_EDGES(u_part3, 3)
+
   // Order of clamps, acknowledge and partition reset
   int ack_checks = 0;
   int ack_errors = 0;
@@ -392,6 +420,13 @@ module power_cycle_tb;
                     CLAMP_GATES, CLAMPED_OUTPUTS, clamp_samples.sum(), clamp_samples[OFF], clamp_samples[RESTORE],
                     clamps_open, open_clamps(), UNCLAMPED == "" ? "" : {", unclamped: ", UNCLAMPED}));
     check(pwr_ack === 1'b0 && op_ready === 1'b1, "back in ON: pwr_ack low, operations accepted");
+    if ($test$plusargs("sram_reset_check"))
+      check(sram_edges_in_reset == 0,
+            $sformatf("no SRAM clock edge with the partition's reset held: %0d edges%s", sram_edges_in_reset,
+                      sram_edge_first == "" ? "" : {", the first in ", sram_edge_first}));
+    else
+      $display("note: %0d SRAM clock edges with the partition's reset held (not judged without +sram_reset_check)",
+               sram_edges_in_reset);
 
     if (failed)
       $error("power cycle failed");
