@@ -13,17 +13,23 @@ SIGNOFF := signoff
 LEVELS := orf_part elko_orf
 FMA_VECTORS ?= 50000
 
-.PHONY: signoff equivalence netlist-sims ci units formal bench bench-four-state function early check-floorplan check-flow flow
+.PHONY: eco signoff equivalence netlist-sims ci units formal bench bench-four-state function early check-floorplan check-flow flow
 
 # The last stage that CI reaches at each level: both are routed, the top against the
 # routed partition's views
 LAST_STAGE_orf_part := final
 LAST_STAGE_elko_orf := final
 
-ci: units formal bench bench-four-state function flow check-flow early check-floorplan check-spares equivalence netlist-sims
+ci: units formal bench bench-four-state function flow check-flow early check-floorplan check-spares equivalence netlist-sims eco
 
 # The project's own netlist simulations
 netlist-sims: scan-shift reset-x power-cycle
+
+# Change G7 as a metal-only ECO on the partition just built: its stage, sign-off's frozen
+# and equivalence checks of it, and the power cycle of its netlist with the SRAM check
+eco: eco-g7
+	$(SIGNOFF) run signoff/orf_part_g7.toml --only frozen,equiv --out $(BUILD)/signoff/orf_part_g7.eco
+	$(MAKE) NETLIST_STAGE_orf_part=g7 NETLIST_STAGE_elko_orf=final POWER_CYCLE_ARGS=+sram_reset_check power-cycle
 
 # Unit tests of the FMA lane, the partition and the top
 units:

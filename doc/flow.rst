@@ -696,3 +696,30 @@ clean. Repair does not recover a miss far beyond the rest: ten wide buffers on o
 (-204 ps) stayed at -276.7 ps, and the report ends with ``eco: not closed``. The
 router's retry after a stop on a pin without access was tried only with a stand-in
 error, since no real stop occurred.
+
+Metal-only ECOs
+~~~~~~~~~~~~~~~
+
+A functional change after the layout freeze is made in metal alone, on the spare cells.
+Each such change has a folder ``eco/NAME`` of its own: the RTL change as a patch
+(``rtl.patch``), the partition's ECO settings (``orf_part.tcl``) and their edit script.
+``make eco-NAME`` copies ``rtl/`` and applies the patch, synthesizes the copy with the
+partition's settings (``build/eco/NAME/synth.v``, the netlist that equivalence proves the
+edit against), runs the ECO stage on the partition's final database as a stage ``NAME``
+beside ``final`` (``build/orf_part/NAME.odb``, ``.def``, ``.v``, ``.spef``), and writes
+its GDS, its views (``build/orf_part/NAME_views``) and the top's final layout with it
+merged (``build/elko_orf/NAME.gds``). The project's checks read the stage with
+``PART_STAGE=NAME`` or ``NETLIST_STAGE_orf_part=NAME``.
+
+With ``eco_metal_only`` set, the ECO stage keeps every cell and the filler where they are
+and repairs nothing. It stops if the edit added, removed, moved or resized a cell, and if
+it ends below the margins in ``eco_setup_goal`` and ``eco_hold_goal``. The router moves
+sound wires of other nets to make way for the edited ones: on G7 it moved ten, a clock
+trunk among them. So every net whose wires reach into the box round an edited net's
+pins, grown by ``eco_hold_margin``, is turned special for the route, with its shapes as
+special wires, and gets its own wire back afterwards. ``scripts/eco_diff.py`` compares
+the DEFs before and after: cells added, removed, moved or resized, the nets whose wires
+changed with their layers, and any net changed beyond the stage's own list
+(``NAME_nets.txt``). Sign-off's ``frozen`` check in the change's own configuration
+(``signoff/orf_part_NAME.toml``) holds the base layers, placement, pins and clock tree
+against the final database.

@@ -133,15 +133,18 @@ bench, coverage, mutants) at both levels, the layout flow at full size (both lev
 through detailed routing to the final database, the top against the routed partition's
 views), the slack and router violations of each level's last stage, sign-off's early
 checks on each placed level (constraints, unconstrained endpoints, exceptions that match
-nothing, and taps), the floorplan and scan checks, the equivalence of each level's last
-netlist with the RTL, and the netlist simulations (scan shift, control outputs from X,
-power cycle). Outside CI, `make signoff` rebuilds every level and runs the whole
+nothing, and taps), the floorplan and scan checks, the spare check, the equivalence of
+each level's last netlist with the RTL, the netlist simulations (scan shift, control
+outputs from X, power cycle), and change G7 as a metal-only ECO on the partition just
+built (`make eco`: the edit, sign-off's `frozen` and `equiv` checks of its configuration,
+and the power cycle of its netlist with the SRAM check). Outside CI, `make signoff` rebuilds every level and runs the whole
 sign-off of each, with the planted faults of the project's own checks, and then the
 testbench with the latency bound check, the netlist simulations, and the flat-timing and
 threshold-voltage checks (`make signoff SIGNOFF_FLAGS=--record` renews runs/signoff.csv
 after a change that moves the recorded figures). `make handoff` writes the hand-off views
 of the final stage (*Hand-off views*), `make LEVEL-eco` runs the ECO stage on a routed
-level (*Layout flow*, section ECO stage), and `make model` runs the Murphi models. The
+level and `make eco-NAME` a metal-only change of `eco/NAME` (*Layout flow*, section ECO
+stage), and `make model` runs the Murphi models. The
 flow writes everything under `build/`.
 
 ## Where things are
