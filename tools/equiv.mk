@@ -24,7 +24,8 @@ close_paren := )
 design_list = $(shell python3 -c 'import json; d = json.load(open("designs/$(1).json")); print(" ".join($(2)))')
 setup_query = $(shell printf '%s\n' 'source flow/lib/platform.tcl' 'source flow/$(1)/setup.tcl' '$(2)' | tclsh)
 
-equiv_rtl = $(call design_list,$(1),d["files"])
+# EQUIV_DESIGN names another design file of the level, such as a functional ECO's
+equiv_rtl = $(call design_list,$(or $(EQUIV_DESIGN),$(1)),d["files"])
 equiv_clocks = $(call design_list,$(1),c["port"] for c in d["clocks"])
 equiv_macros = $(call setup_query,$(1),puts $$macros)
 # Hardened levels below are black boxes, so only the platform's macros bring a library
@@ -42,7 +43,7 @@ equiv: $(addprefix equiv-,$(EQUIV_BLOCKS))
 # The checker refuses a path through a symbolic link and inputs in its own folder, so it
 # runs in the real folder and reads everything from in/ below it.
 define equiv_rules
-equiv-$(1): private folder = $$(realpath $(BUILD)/$(1))/equiv
+equiv-$(1): private folder = $$(realpath $(BUILD)/$(1))/equiv$(if $(EQUIV_DESIGN),_$(EQUIV_DESIGN))
 equiv-$(1): private hints = $$(call EQUIV_HINTS,$(1))
 equiv-$(1): private libraries = $$(call equiv_libraries,$(1))
 equiv-$(1): private clocks = $$(call equiv_clocks,$(1))
