@@ -57,12 +57,17 @@ $(foreach b,$(BLOCKS),$(eval $(call eco_rules,$(b))))
 FUNCTIONAL_ECOS := $(patsubst eco/%/rtl.patch,%,$(wildcard eco/*/rtl.patch))
 ECO_CORNERS := SS TT FF
 
-.PHONY: $(foreach e,$(FUNCTIONAL_ECOS),eco-$(e) eco-$(e)-rtl eco-$(e)-synth)
+.PHONY: $(foreach e,$(FUNCTIONAL_ECOS),eco-$(e) eco-$(e)-rtl eco-$(e)-synth eco-$(e)-equiv)
 
 define functional_eco_rules
 eco-$(1): $(BUILD)/orf_part/$(1).gds $(BUILD)/orf_part/$(1)_views/orf_part.lef $(BUILD)/elko_orf/$(1).gds
 eco-$(1)-rtl: $(BUILD)/eco/$(1)/rtl/orf_part.sv
 eco-$(1)-synth: $(BUILD)/eco/$(1)/synth.v
+
+# The ECO'd partition's netlist against the patched RTL, with the patched synthesis's
+# stages as hints
+eco-$(1)-equiv: $(BUILD)/eco/$(1)/synth.v $(BUILD)/orf_part/$(1).odb
+	$$(MAKE) equiv-orf_part EQUIV_STAGE=$(1) EQUIV_DESIGN=orf_part_$(1) EQUIV_HINTS=$(BUILD)/eco/$(1)/stages
 
 # The RTL folder copied and patched
 $(BUILD)/eco/$(1)/rtl.stamp: FORCE
