@@ -318,9 +318,11 @@ written, and its ``ce_in`` stays tied to the same signal.
      - enable at the gate
      - source
    * - 8 ``fakeram_256x64`` in each partition
-     - ``bank_enable[b]``: the forced write-back, a P3 read, a load-return write or an
-       early write-back granted to bank b
-     - the bank arbiter, from the P3 head's sources, the buffer and the load-return slice
+     - ``sram_enable[b]``, which is ``bank_enable[b]`` (the forced write-back, a P3 read,
+       a load-return write or an early write-back granted to bank b) ANDed with
+       ``rst_n``
+     - the bank arbiter, from the P3 head's sources, the buffer and the load-return
+       slice, and the partition's reset
    * - 2 ``fakeram7_256x32`` in the top
      - a uniform read of the operation in the port register, or the register port's
        access to that bank
@@ -355,9 +357,29 @@ flip-flops are swapped in. In shift every gate is therefore open and every flip-
 shifts. The SRAMs also see every shift edge, with their chip enable set by whatever
 the chains hold, as they did without gates.
 
-The SRAM enables do not depend on the reset. A bank can be accessed at the first edge of
-RESTORE with the partition's reset still asserted, as it was without the gates, and
-since the banks hold nothing after OFF this is harmless. The
+The reset closes every bank SRAM (change G7, release 1.3.1). Each bank's enable passes
+through one two-input AND with ``rst_n`` (``sram_enable[b] = bank_enable[b] && rst_n``),
+which drives both the gate's enable and ``ce_in`` of the bank's two SRAMs. The AND
+matters at the first edge of RESTORE. The top starts the partition's clock with
+``rst_n`` already low, but the arbiter still drives the enables that the partition held
+when its clock stopped, which are random after a real power cycle. A reset of ``clk``
+alone leads to the same edge. Without the AND an SRAM could be clocked and written at
+that edge (*Elko-ORF design review*, G7). The banks are undefined after OFF anyway, so
+nothing changes at the ports. The change is a metal-only ECO on spare cells of the
+routed partition of release 1.3 (``eco/g7``): where a bank's enable comes from an OR2,
+a spare OAI21 and INVx4 take the OR2's inputs and ``rst_n``, otherwise a spare NAND2 and
+INVx4 follow the driver. The RTL in ``rtl/`` is that of release 1.3, and
+``eco/g7/rtl.patch`` holds the change, which the next full layout takes into ``rtl/``.
+In shift the test pin still opens every gate, and ``ce_in`` follows the chains' bank
+enables only while ``rst_n`` is high.
+
+The partition asserts the rule for each of its eight SRAMs. At every edge of ``clk`` at
+which ``rst_n`` is low, the gate's enable must be 0 unless its test enable is 1, and the
+SRAM's ``ce_in`` must be 0. Unlike the partition's other checks, it is not disabled by
+the reset, because the edge that it guards comes with the reset held. On the logic of
+release 1.3 it fails in bench run ``power`` at 3,640 ns, for both SRAMs of bank 2 in
+every partition. The edge at time zero, with every enable still unknown, is left out
+as for the other checks, since the banks are undefined after power-up. The
 gates of registers with a reset are open while the reset is asserted. In lanes-off and
 OFF the top's partition gate stops the partition's clock, so the partition's own gates
 see no edge. After a power cycle each gate's latch starts unknown. It is loaded while the

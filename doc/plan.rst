@@ -575,7 +575,8 @@ this size usually sets aside for fixes after the layout freeze. A group holds 14
 so the partition's 42,312 final cells give 635 / 14, about 45 groups (630 spares), and
 the top's 30,002 give 450 / 14, about 32 groups (448 spares). The whole block then holds
 4 x 630 + 448 = 2,968 spares. The count follows the level's size and not its free area,
-and the spares add 95.8 um2, 0.5 points of the partition's utilization.
+and the spares add 95.8 um2, 0.6 points of the partition's utilization (62.4% after
+placement and repair, 61.8% without them, in release 1.3).
 
 Groups are placed so that every point of a row has a group within 25 um, which keeps a
 fix's new wires short against the 909 ps cycle. Groups with a purpose come first:
@@ -593,8 +594,14 @@ fix's new wires short against the 909 ps cycle. Groups with a purpose come first
        clock gates of the two uniform and the two load-return SRAMs
 
 The remaining groups fill the rows, each at the row point farthest from the groups so
-far, and none lies in the keep-out square. In release 1.3 the farthest row point is
-15.0 um from a group in the partition.
+far, and none lies in the keep-out square, nor within 10 um of the partition's clock
+port, whose sites the tree's root buffer takes. In release 1.3 the farthest row site
+lies 16.1 um from a group in the partition and 24.3 um in the top (``make
+check-spares``, run release-1.3). The top's power-controller group stands at the centre
+of all the controller's registers, which spread along the strip, about 46 um from its
+state machine (*Elko-ORF design review*, C4); anchored at the state machine instead, the
+top's placement moved and its setup fell from +20.6 to +9.7 ps in the flow, so release
+1.3 keeps the wider anchor.
 
 Spare inputs sit on the tie nets of their group, never straight on a rail, so that a
 metal edit can cut any one of them loose. Outputs are left unloaded. The spare
@@ -623,11 +630,14 @@ The checks treat the spares as follows.
    * - power cycle
      - the spares' outputs reach nothing, so no output of the top can follow them
    * - equivalence, ours and sign-off's
-     - the spares are registers and gates that no output or register reads; see
-       *Layout flow*, section Spare cells, for the results
+     - the spares are registers and gates that no output or register reads, and both
+       proofs pass with them at both levels
    * - sign-off's logic check
-     - the spare outputs are constant and unread, listed under ``[[allow]]`` with the
-       reason
+     - finds nothing in the spares at either level: no latch, loop, constant output,
+       unread input, undriven net or fighting driver, since their inputs are on tie
+       cells and their outputs drive no net. An ``[[allow]]`` that names them fails the
+       check as a name that matches no finding (a trial run on the partition), so the
+       configurations list none
 
 Partition
 ~~~~~~~~~
