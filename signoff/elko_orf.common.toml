@@ -29,6 +29,13 @@ model = ["tb/models/fakeram7_64x256.v"]
 name = ["scan_in*"]
 input_ns = [0.0, 0.41]
 
+# scan_en switches between shift and capture, and is timed in shift from the tester's
+# 4 ns into the 10 ns cycle; the other modes hold it at 0
+[[timing.port]]
+name = ["scan_en"]
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+
 [[timing.port]]
 name = ["scan_out*"]
 output_ns = [0.0, 0.455]

@@ -11,14 +11,10 @@ source constraints/elko_orf/interface.sdc
 
 # Scan enable
 # scan_en switches between shift and capture, so it is timed to every scan and clock gate
-# test pin at the shift clocks. The tester moves it up to 4 ns into the 10 ns cycle, which
-# leaves the buffers of both levels 6 ns. It has that budget on both clocks, so that the
-# test pins on cfg_clk are timed against their own clock as well.
+# test pin at the shift clock. The tester moves it up to 4 ns into the 10 ns cycle, which
+# leaves the buffers of both levels 6 ns.
 set_input_delay {*}$main -max 4000 [get_ports scan_en]
-set_input_delay {*}$register -max 4000 -add_delay [get_ports scan_en]
-set_input_delay {*}$register -min 0 -add_delay [get_ports scan_en]
-# The tester gives both shift clocks one timing, so scan_en's budget on one clock is
-# the same edge as on the other. A test pin is timed against its own clock's budget
-# only, and the other pairing is not a path.
-set_false_path -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks cfg_clk]
-set_false_path -from [get_clocks cfg_clk] -through [get_ports scan_en] -to [get_clocks clk]
+# The 81 cfg_clk flip-flops and their gates take it across clocks, which the functional
+# bound of 909 ps between them would judge against the 4 ns from the tester. Both clocks
+# share one shift timing, so it must settle within the shift cycle there as well.
+set_max_delay -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks cfg_clk] 10000
