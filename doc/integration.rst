@@ -105,7 +105,7 @@ Port budgets
      - 410
      - 455
    * - ``scan_en``
-     - ``clk`` and ``cfg_clk``
+     - ``clk`` (``cfg_clk`` flip-flops within 10 ns of the pin)
      - 4,000 in shift
      -
    * - ``scan_in[17]``, ``scan_out[17]``

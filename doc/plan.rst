@@ -385,7 +385,7 @@ Modes
      - ``shift``
      - both clocks at 10 ns, ``scan_mode`` 1, so the clamps are open and the reset
        synchronizers are bypassed, and ``scan_en`` timed from its pin with 4 ns of
-       input delay on each clock
+       input delay on ``clk``
    * - top
      - ``lanes_off``
      - as ``func``, but the clamp register is set to closed by case analysis, so every
@@ -1052,8 +1052,9 @@ before it lengthens the shift. The partitions keep their own bound of 4,000.
 ``scan_en`` is timed in the shift mode of both levels, from its pin to every scan enable
 and every clock gate's test pin, so that its fall before the capture edge is checked at
 the shift clock. The tester may move it up to 4 ns into the 10 ns cycle, which leaves
-6 ns for the buffers of both levels. The top gives it that budget on ``clk`` and on
-``cfg_clk``, so that the 81 ``cfg_clk`` flip-flops are timed against their own clock.
+6 ns for the buffers of both levels. The top gives it that budget on ``clk``, and the 81
+``cfg_clk`` flip-flops and their gates, which take it across clocks, must see it within
+the shift cycle (a maximum delay of 10 ns from the pin).
 The partition's budget is 5 ns, the top's 4 ns and up to 1 ns through the top's buffers
 (851 ps to ``u_part2`` at SS). The layout flow buffers the net at both levels with its
 slew and fanout repair: 416 buffers and inverters for the 7,958 test pins of a
