@@ -609,6 +609,10 @@ def check_connections(layout, groups, listed, allow_used, judge):
           f"{len(tie_faults)} tie cells off their net{sample(tie_faults, '; ')}, "
           f"{len(foreign)} other pins on the tie nets{sample(foreign, '; ')}")
 
+    # A spare that a metal change took must have every input on a net
+    floating = [f"{name}/{pin}" for name, (wrong, _) in sorted(taken.items()) for pin, net in wrong if not net]
+    judge("floating", not floating, f"{len(floating)} inputs of used spares on no net{sample(floating, '; ')}")
+
     if taken:
         print(f"used: {len(taken)} spares taken by a metal change")
     for name, (wrong, driven) in sorted(taken.items()):

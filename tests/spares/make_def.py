@@ -141,7 +141,7 @@ def main():
     parser.add_argument("--keepout", type=float, nargs=2, default=(30.0, 30.0))
     parser.add_argument("--case", default="good",
                         choices=["good", "hole", "no_kind", "keepout", "functional", "clock", "master",
-                                 "load", "tie", "use"])
+                                 "load", "tie", "use", "float"])
     args = parser.parse_args()
 
     units, die, rows, blockages, nets, clocks = survey(args.source)
@@ -208,7 +208,7 @@ def main():
     elif args.case == "master":
         components["spare_g01_buf4"][0] = "BUFx2" + SUFFIX
         note = "spare_g01_buf4 on BUFx2"
-    elif args.case in ("load", "tie", "use"):
+    elif args.case in ("load", "tie", "use", "float"):
         net, pins = next(item for item in nets[1:] if any(pin in LOAD_PINS for _, pin in item[1]))
         load = next(pin for pin in pins if pin[1] in LOAD_PINS)
         removed[net] = load
@@ -219,6 +219,9 @@ def main():
             connections[("spare_g01_inv2", "Y")] = "spare_g01_eco"
             added["spare_g01_eco"] = [load]
             note = f"{load[0]}/{load[1]} moved from {net} to spare_g01_inv2/Y"
+            if args.case == "float":
+                connections.pop(("spare_g01_inv2", "A"))
+                note += ", spare_g01_inv2/A on no net"
             if args.case == "use":
                 source, _ = nets[0]
                 connections[("spare_g01_inv2", "A")] = source
@@ -233,18 +236,40 @@ def main():
         if net.startswith("spare_g"):
             spare_nets.setdefault(net, []).extend(pins)
 
-    with open(args.source) as source, open(args.output, "w") as output:
+    # Spares that the source layout already holds are left out, with their tie nets
+    old_cells = old_nets = 0
+    with open(args.source) as source:
         section = None
         for line in source:
+            if re.match(r"^(COMPONENTS|NETS) \d+ ;", line):
+                section = line.split()[0]
+            elif line.startswith("END "):
+                section = None
+            elif section and line.startswith("    - spare_g"):
+                if section == "COMPONENTS":
+                    old_cells += 1
+                else:
+                    old_nets += 1
+
+    with open(args.source) as source, open(args.output, "w") as output:
+        section = None
+        skipping = False
+        for line in source:
+            if skipping:
+                skipping = not line.rstrip().endswith(";")
+                continue
+            if section in ("COMPONENTS", "NETS") and line.startswith("    - spare_g"):
+                skipping = not line.rstrip().endswith(";")
+                continue
             if line.startswith("COMPONENTS "):
                 section = "COMPONENTS"
-                output.write(f"COMPONENTS {int(line.split()[1]) + len(components)} ;\n")
+                output.write(f"COMPONENTS {int(line.split()[1]) - old_cells + len(components)} ;\n")
                 for name, (master, x, y, orient) in components.items():
                     output.write(f"    - {name} {master} + SOURCE DIST + PLACED ( {x} {y} ) {orient} ;\n")
                 continue
             if line.startswith("NETS "):
                 section = "NETS"
-                output.write(f"NETS {int(line.split()[1]) + len(spare_nets)} ;\n")
+                output.write(f"NETS {int(line.split()[1]) - old_nets + len(spare_nets)} ;\n")
                 for net, pins in spare_nets.items():
                     # Long pin lists go over several lines, as the layout tool writes them
                     text = [f"( {name} {pin} )" for name, pin in pins]
