@@ -534,11 +534,14 @@ equivalence of the routed netlists were only read where reports existed, or not 
        power cycle that state is random. The bank registers are undefined after every OFF,
        so no result is wrong.
      - minor
-     - Wording fixed in *Elko-ORF microarchitecture*: an SRAM can be clocked, and
-       written, at the first edge of RESTORE, which is harmless because the banks are
-       undefined then. No design change.
-     - Not covered by a test. The proposed bench assertion was not added, since the
-       testbench is held at release 1.1.
+     - Fixed in release 1.3.1 by change G7, a metal-only ECO on spare cells: each bank's
+       enable is ANDed with ``rst_n`` before the SRAMs' gates and chip enables
+       (*Elko-ORF microarchitecture*, section Clock gating). A design assertion guards it,
+       since the testbench is held at release 1.1.
+     - The assertion, which fails bench run ``power`` on the release 1.3 RTL; the power
+       cycle's SRAM check (``+sram_reset_check``), which fails on the release 1.3 netlists
+       and passes on G7's; ``tests/eco/g7_mutants`` (*Elko-ORF verification*, section
+       Change G7)
 
 The enables reach their gates in time. In the routed partition at SS the worst bank SRAM
 gate enable (``g_bank[3].g_sram[1]``, from ``p3_done`` through the arbiter) has +89.0 ps
@@ -636,13 +639,17 @@ The probe, the edits and the variant are not in the repository.
        groups g01, g44, g37 and g28 (now g01, g38, g20 and g28), so the result moves by
        about 15 ps with the placement. The stage notes a miss only below 0 ps.
      - serious
-     - Open. The edit should judge its candidate groups and reset taps by timing after
-       routing, starting from the group anchored beside each gate, and not by distance
-       alone. A metal-only ECO stage should fail when it ends below the sign-off goals of
-       +20 ps setup and +8 ps hold. The G7 sign-off must run on a consistent pair of final
-       and G7 databases.
-     - Sign-off goal ``setup_slack_ns`` of the G7 partition configuration (not run here),
-       and the G7 stage's report once it judges the goals
+     - Fixed. Where a bank's enable comes from an OR2 (banks 0, 1 and 3), the edit now
+       takes the OR2's inputs into a spare OAI21 with ``rst_n`` and drives the loads from
+       a spare INVx4, so that the gating costs about one stage; bank 2 keeps the NAND2 and
+       INVx4. On the release 1.3 partition that ends at +31.3 ps in the stage and +39.2 ps
+       in sign-off, where the NAND2 form ended at +9.8 ps. An AND2 beside each clock gate
+       was tried too: rst_n, which reaches the partition 250 ps into the cycle, could not
+       be brought north through the RVT spares in time (-32.3 ps). A metal-only stage now
+       fails below ``eco_setup_goal`` and ``eco_hold_goal`` (+20 and +8 ps for G7), and
+       the G7 stage is redone whenever the final stage changes.
+     - Sign-off goal ``setup_slack_ns`` of the G7 configurations (run release-1.3.1), and
+       the stage's own goals, seen to fail with a goal of +40 ps
    * - E2
      - The edit takes the NAND2's second input from the nearest net that carries ``rst_n``
        through buffers and inverter pairs. Only six such nets exist (127 loads), and the
@@ -651,10 +658,10 @@ The probe, the edits and the variant are not in the repository.
        45.2 fF (27.3 to 65.4 fF in all at SS). Its 42 other loads still have about +200 ps,
        but the branch is on the path of E1.
      - minor
-     - Open. The reset tap should count in the choice of group, and a long branch should be
-       driven from a spare buffer of a group beside the tap, so that the reset net's own
-       loads do not carry the wire. The edit should stop above a set distance (the spare
-       radius of 25 um).
+     - Open for bank 0. The OAI21 form takes rst_n on its fastest input, so the branch is
+       off the critical paths (bank 0's gate enables end at +36.0 ps), but bank 0's group
+       still takes rst_n over 109 um of new wire on the reset tree. A spare buffer at the
+       tap was tried in the AND2 form and was too slow on RVT spares.
      - The G7 stage's log, which gives the tap and its distance for each bank
    * - E3
      - The design assertion checks the gate's enable and ``ce_in``, which the patch defines
@@ -672,12 +679,13 @@ The probe, the edits and the variant are not in the repository.
        Neither the change nor the assertion covers that edge, and the assertion holds there
        without checking anything.
      - minor
-     - Open. The power-cycle simulation should fail when an SRAM clock pin rises while its
-       partition's reset is low, force the partitions' registers unknown in OFF so that the
-       second RESTORE starts from a random state, and run on the G7 netlist as part of
-       ``make eco-g7``. The edge before the first reset is harmless, since the banks are
-       undefined after power-up, and should be stated as such.
-     - Bench run ``power`` on the patched RTL. No netlist check yet.
+     - Partly fixed. With ``+sram_reset_check`` the power cycle fails on any SRAM clock
+       edge with a partition's reset held: 32 on the release 1.3 netlists, none on G7's,
+       and CI's ``eco`` step runs it on the G7 netlist. The edge before the first reset is
+       left out, since the banks are undefined after power-up. Open: the simulation does
+       not yet force the partitions' registers unknown in OFF, so the second RESTORE still
+       starts from the idle state.
+     - Bench run ``power`` on the patched RTL; the power cycle with ``+sram_reset_check``
    * - E4
      - ``make equivalence`` proves only the final stage against the frozen RTL, and no rule
        proves the G7 stage. With the frozen synthesis's stage hints, the G7 netlist against
@@ -686,11 +694,10 @@ The probe, the edits and the variant are not in the repository.
        against the frozen RTL it was found different in 86 s at
        ``g_bank[0].g_sram[0].u_ram.ce_in``, as it should be.
      - minor
-     - Open. A rule for each functional ECO should prove its stage's netlist against the
-       patched RTL with the patched synthesis's hints, and expect the proof against the
-       frozen RTL to fail.
-     - Sign-off's equivalence in the G7 partition configuration (not run here), and the
-       proposed rule
+     - Fixed. ``make eco-g7-equiv`` proves the G7 netlist against the patched RTL with the
+       patched synthesis's hints (equivalent in 48 s), and CI's ``eco`` step runs it; the
+       same netlist against the released RTL is not equivalent (164 s).
+     - Sign-off's ``equiv`` in the G7 configuration (6 of 6) and ``make eco-g7-equiv``
    * - E5
      - *Elko-ORF microarchitecture*, section Clock gating, still says that the SRAM enables
        do not depend on the reset and that a bank can be accessed at the first edge of
@@ -701,7 +708,8 @@ The probe, the edits and the variant are not in the repository.
        edited net's pins, grown by 3 um, is held. With the 24.5 x 135.5 um box of the
        tapped reset net that was 21,153 of 44,738 nets.
      - minor
-     - Open. The texts should describe release 1.3.1 and the metal-only mode as built.
+     - Fixed: *Elko-ORF microarchitecture* (Clock gating), the G7 row above, *Layout
+       flow* (Metal-only ECOs) and the G7 settings' comment now say what is built and held.
      - Reading of the documents against the G7 stage
    * - C1
      - A fix that needs a flop beside an SRAM gate finds one. Every bank SRAM gate has a
@@ -717,10 +725,10 @@ The probe, the edits and the variant are not in the repository.
        would take the synchronous ``rst_n`` on an asynchronous pin. A used spare flop stays
        off the chains, so no scan load reaches it, and no check reports it.
      - minor
-     - Open. *Elko-ORF plan*, section Spare cells, should say how a flop fix is wired (its
-       clock from the leaf of the logic that it serves, its reset term from the same
-       group), that its configuration leaves ``clock_tree`` out of the frozen list with the
-       reason, and that its flop is not scan-tested.
+     - Open, and written down here: a flop fix takes its clock from the leaf net of the
+       logic that it serves and a reset term from a gate of the same group, its
+       configuration must leave ``clock_tree`` out of the frozen list with the reason, and
+       the used flop is not scan-tested. G7 needs no flop.
      - The scratch edit only
    * - C2
      - The spare check has three gaps. First, ``--allow-used`` and ``--used`` accept a used
@@ -733,10 +741,11 @@ The probe, the edits and the variant are not in the repository.
        ``PART_STAGE=g7 SPARE_OPTIONS=--allow-used``. The plan's 15.0 um is the insertion's
        estimate (15.3 um in this build). The check, on the legalized groups, gives 16.1 um.
      - minor
-     - Open. Fail a used spare with a floating input, give the distance for each kind over
-       its free spares, run the check on the G7 stage in ``make eco-g7``, and quote the
-       check's figure in the plan.
-     - ``tests/spares/run`` once it plants the floating input and a used kind
+     - Partly fixed. A used spare with an input on no net now fails (``floating``), CI's
+       ``eco`` step runs the check on the G7 stage, and the plan quotes the check's 16.1
+       and 24.3 um. Open: the distance is still measured to every group, not for each kind
+       over its free spares.
+     - ``tests/spares/run`` (case ``float_allowed``, 38 of 38)
    * - C3
      - The floorplan check finds a spare flop on a chain, but only at placement. A scratch
        edit stitched ``spare_g00_sdff`` between two flops of chain 0 in metal. It routed
@@ -746,7 +755,8 @@ The probe, the edits and the variant are not in the repository.
        step walks the chains itself, so the scan-shift simulation would take the longer
        chain rather than fail (not run on that database).
      - minor
-     - Open. The scan part of the floorplan check should also run on every ECO stage.
+     - Open. G7 takes no spare flop; a change that does must run the scan part of the
+       floorplan check on its stage.
      - The planted edit only
    * - C4
      - At the top, the power controller's anchor takes the centre of its 14 flops, which
@@ -756,8 +766,9 @@ The probe, the edits and the variant are not in the repository.
        0's clamps) at 9.5 um. The load-store anchor's 1,055 cells span the whole width in
        the same way.
      - minor
-     - Open. Anchor on the state register (``u_pwr.state*``) and on compact parts of the
-       load-store stage.
+     - Open. Anchored on ``u_pwr.state*`` the top was placed anew and its setup fell from
+       +20.6 to +9.7 ps in the flow, against the +20 ps margin, so release 1.3 keeps the
+       wide anchor; the state machine's nearest group is g01 at 9.5 um.
      - Reading of the top's placed DEF
 
 No stage after placement touched a spare. In the partition's place, repair, clock-tree,
