@@ -987,7 +987,8 @@ a tenth. The project's configurations add nothing of their own.
 
 Activities and workload powers are those of runs part-signoff-11 and top-signoff-8. The
 top's IR analysis counts each partition at its own sign-off's workload power plus the
-8 x 2.4 mW of its bank SRAMs (20.95 + 19.2 = 40.15 mW in release 1.2.1), since the
+8 x 2.4 mW of its bank SRAMs (20.689 + 19.2 = 39.889 mW in release 1.3, run
+part-signoff-12), since the
 partition's timing model carries no power. The power goals in the sign-off configurations
 (``workload_power_mw``) subtract every allowance again, so that the 32 mW and 150 mW
 targets are judged on the workload's own power: 8 x 2.4 mW a partition, and

@@ -76,10 +76,10 @@ reason = "the layout flow swaps every flop for its scan twin and stitches the to
 
 [power]
 # Each partition counts at its own sign-off's workload power plus the 8 x 2.4 mW that the
-# specification's limits add to its bank SRAMs for IR (20.95 + 19.2 mW, part-signoff-11),
+# specification's limits add to its bank SRAMs for IR (20.689 + 19.2 mW, part-signoff-12),
 # since its timing model carries none. The limits add 3.9 mW to each load-return SRAM and
 # 1.4 mW to each uniform SRAM (*Elko-ORF plan*, section SRAM power).
-macro_mw = { orf_part = 40.15 }
+macro_mw = { orf_part = 39.889 }
 # Bumps at a 50 um pitch, x = 20 + 50i and y = 29 + 50j um: VDD and VSS over the strip
 # (j = 0), VDD_GPU and VSS over the partitions. Each bump feeds every M9 strap of its net
 # that lies wholly under its 16 um pad, at three points along the strap. The lines are
