@@ -60,7 +60,9 @@ ECO_CORNERS := SS TT FF
 .PHONY: $(foreach e,$(FUNCTIONAL_ECOS),eco-$(e) eco-$(e)-rtl eco-$(e)-synth eco-$(e)-equiv)
 
 define functional_eco_rules
-eco-$(1): $(BUILD)/orf_part/$(1).gds $(BUILD)/orf_part/$(1)_views/orf_part.lef $(BUILD)/elko_orf/$(1).gds
+# The ECO'd layouts, views and GDS, with the patched RTL and its synthesis that the ECO's
+# sign-off configurations name
+eco-$(1): $(BUILD)/eco/$(1)/synth.v $(BUILD)/orf_part/$(1).gds $(BUILD)/orf_part/$(1)_views/orf_part.lef $(BUILD)/elko_orf/$(1).gds
 eco-$(1)-rtl: $(BUILD)/eco/$(1)/rtl/orf_part.sv
 eco-$(1)-synth: $(BUILD)/eco/$(1)/synth.v
 
