@@ -212,6 +212,10 @@ proc clock_pins {} {
     set parts {}
     set top {}
     foreach pin [all_registers -clock_pins] {
+        # Spare flip-flops have their clock pin tied, so no clock reaches them
+        if {[llength [get_property $pin clocks]] == 0} {
+            continue
+        }
         set name [get_full_name $pin]
         set owner ""
         foreach inst $::partitions {
