@@ -658,11 +658,13 @@ The probe, the edits and the variant are not in the repository.
        45.2 fF (27.3 to 65.4 fF in all at SS). Its 42 other loads still have about +200 ps,
        but the branch is on the path of E1.
      - minor
-     - Open for bank 0. The OAI21 form takes rst_n on its fastest input, so the branch is
-       off the critical paths (bank 0's gate enables end at +36.0 ps), but bank 0's group
-       still takes rst_n over 109 um of new wire on the reset tree. A spare buffer at the
-       tap was tried in the AND2 form and was too slow on RVT spares.
-     - The G7 stage's log, which gives the tap and its distance for each bank
+     - Fixed in release 1.3.1 (see E6). The gates no longer tap the reset tree: a spare
+       BUFx4 behind the partition's input buffer serves banks 1 to 3, and bank 0's gate,
+       121 um away, takes ``rst_n`` through a spare INVx4 beside the input net and a spare
+       INVx2 beside the gate. A second BUFx4 in the middle of bank 0's wire was tried and
+       was slower (-32.6 ps in the flat run).
+     - The G7 stage's log, which gives each branch and its distances; flat timing on the
+       G7 netlist (run release-1.3.1)
    * - E3
      - The design assertion checks the gate's enable and ``ce_in``, which the patch defines
        as ``bank_enable && rst_n``, so it can fire only when that AND is missing, and it
@@ -770,6 +772,26 @@ The probe, the edits and the variant are not in the repository.
        +20.6 to +9.7 ps in the flow, against the +20 ps margin, so release 1.3 keeps the
        wide anchor; the state machine's nearest group is g01 at 9.5 um.
      - Reading of the top's placed DEF
+   * - E6
+     - Found after the review, by the project's flat timing of the G7 partition netlist
+       in the top's release 1.3 netlist: the form with taps on the reset tree missed setup
+       at SS by 18.1 ps at ``u_part1``'s bank 1 gate (nine endpoints below 0). The top's
+       ``rst_n`` for each partition leaves ``u_pwr.part_rst_n`` and passes two hold cells
+       and two buffers of the top's mixed-corner hold repair, so it reaches the partition
+       about 125 ps later than the partition's port budget of 250 ps, which the partition's
+       own sign-off assumes (+39.2 ps there). Behind the port, the taps sat behind two
+       inverters and a reset net of 43 loads (85 ps, with a slow edge that cost the OAI21
+       104 ps).
+     - serious
+     - Fixed before release 1.3.1: the branches of E2, chosen with their distance from
+       the input net counted twice, since that wire slows every reset path of the
+       partition (a buffer 34.7 um from it left a load-store queue reset path at
+       +15.0 ps). Flat timing of the G7 netlist is then +19.0 ps, the release 1.3 top's
+       own worst path, with every G7 and reset path at +25.9 ps or more. Tried on the way:
+       one BUFx4 for all four gates (+4.3 ps), a chain of two (-7.4 ps), a BUFx4 for bank 0
+       alone (+8.2 ps) and a repeater in its wire (-32.6 ps). The top's layout is frozen in
+       this ECO, so its hold cells on ``rst_n`` stay.
+     - ``make flat-timing`` on the G7 netlists (run release-1.3.1)
 
 No stage after placement touched a spare. In the partition's place, repair, clock-tree,
 route and final DEFs of one build, all 720 spare and tie cells keep their masters and

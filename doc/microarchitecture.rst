@@ -368,7 +368,10 @@ that edge (*Elko-ORF design review*, G7). The banks are undefined after OFF anyw
 nothing changes at the ports. The change is a metal-only ECO on spare cells of the
 routed partition of release 1.3 (``eco/g7``): where a bank's enable comes from an OR2,
 a spare OAI21 and INVx4 take the OR2's inputs and ``rst_n``, otherwise a spare NAND2 and
-INVx4 follow the driver. The RTL in ``rtl/`` is that of release 1.3, and
+INVx4 follow the driver. The gates take ``rst_n`` from spares of their own behind the
+partition's input buffer, ahead of the reset tree's inverters: a BUFx4 for banks 1 to 3
+and, for bank 0 at the far end, an INVx4 beside the input buffer and an INVx2 beside the
+gate. The RTL in ``rtl/`` is that of release 1.3, and
 ``eco/g7/rtl.patch`` holds the change, which the next full layout takes into ``rtl/``.
 In shift the test pin still opens every gate, and ``ce_in`` follows the chains' bank
 enables only while ``rst_n`` is high.

@@ -380,3 +380,7 @@ Runs of the project's own checks and stages outside the layout table:
   SIGNOFF PASS with the record and under ``--release``, the project's own checks with
   the mixed-corner runs passing and nothing pending but the two latency misses, the
   hand-off, the ECO stage and CI.
+- :doc:`release-1.3`, release 1.3 at 92ead6e from a clean checkout: spare cells at both
+  levels; both levels SIGNOFF PASS with the record (part-signoff-12, top-signoff-9) and
+  under ``--release``, the project's own checks, the hand-off and the ECO stage; flat
+  timing at +19.0 ps misses the +20 ps margin on the top's own paths.

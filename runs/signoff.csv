@@ -3,34 +3,34 @@ elko_orf,bench_banks_ipc,0.586
 elko_orf,bench_cycles,9438
 elko_orf,bench_ipc,0.954
 elko_orf,bench_worst_latency,33
-elko_orf,cell_area_um2,3962.19
+elko_orf,cell_area_um2,4082.5
 elko_orf,core_area_um2,21989.8
 elko_orf,die_area_um2,106860
-elko_orf,excepted_endpoints,14490
+elko_orf,excepted_endpoints,14729
 elko_orf,exceptions,15
-elko_orf,hold_slack_ns,0.011765
-elko_orf,max_delays_ns,5.909
+elko_orf,hold_slack_ns,0.011304
+elko_orf,max_delays_ns,15.909
 elko_orf,period_ns,0.909
-elko_orf,power_mw,164.572
-elko_orf,setup_slack_ns,0.025961
-elko_orf,synth_cells,16022
-elko_orf,timed_endpoints,33868
-elko_orf,wire_length_um,347802
-elko_orf,workload_power_mw,94.4723
+elko_orf,power_mw,180.886
+elko_orf,setup_slack_ns,0.023966
+elko_orf,synth_cells,15986
+elko_orf,timed_endpoints,38483
+elko_orf,wire_length_um,344559
+elko_orf,workload_power_mw,93.4856
 orf_part,bench_banks_ipc,0.586
 orf_part,bench_cycles,9438
 orf_part,bench_ipc,0.954
 orf_part,bench_worst_latency,33
-orf_part,cell_area_um2,6507
+orf_part,cell_area_um2,6501.95
 orf_part,core_area_um2,18787.6
 orf_part,die_area_um2,19440
 orf_part,excepted_endpoints,0
-orf_part,exceptions,1
-orf_part,hold_slack_ns,0.014141
+orf_part,exceptions,0
+orf_part,hold_slack_ns,0.014177
 orf_part,period_ns,0.909
-orf_part,power_mw,36.145
-orf_part,setup_slack_ns,0.052513
+orf_part,power_mw,39.8887
+orf_part,setup_slack_ns,0.048081
 orf_part,synth_cells,34504
-orf_part,timed_endpoints,38862
-orf_part,wire_length_um,306033
-orf_part,workload_power_mw,20.945
+orf_part,timed_endpoints,46820
+orf_part,wire_length_um,305656
+orf_part,workload_power_mw,20.6887

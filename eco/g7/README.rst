@@ -8,6 +8,15 @@ drives the enable of both SRAM wrappers of the bank, which feeds the clock gate'
 and the SRAM's ``ce_in``. Four spare gates therefore cover the eight SRAMs. The change is
 made as a metal-only ECO on the routed partition, and the released RTL stays as it is.
 
+``edit.tcl`` makes the AND of each bank from spares of one group: where the enable comes
+from an OR2, a spare OAI21 takes the OR2's inputs and ``rst_n`` and a spare INVx4 drives
+the loads, and the OR2 is left unloaded; otherwise a spare NAND2 and INVx4 follow the
+driver. ``rst_n`` reaches the four gates on spares of their own behind the partition's
+input buffer: a BUFx4 for the gates within 50 um of it, and for a farther gate an INVx4
+beside the input net with an INVx2 beside the gate. ``orf_part.tcl`` holds the ECO
+stage's settings: metal only, the wires held round the edit, and the stage's goals of
++20 ps setup and +8 ps hold.
+
 .. list-table::
    :header-rows: 1
 
