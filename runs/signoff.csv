@@ -34,3 +34,20 @@ orf_part,synth_cells,34504
 orf_part,timed_endpoints,46820
 orf_part,wire_length_um,305656
 orf_part,workload_power_mw,20.6887
+orf_part_g7,bench_banks_ipc,0.586
+orf_part_g7,bench_cycles,9438
+orf_part_g7,bench_ipc,0.954
+orf_part_g7,bench_worst_latency,33
+orf_part_g7,cell_area_um2,6501.95
+orf_part_g7,core_area_um2,18787.6
+orf_part_g7,die_area_um2,19440
+orf_part_g7,excepted_endpoints,0
+orf_part_g7,exceptions,0
+orf_part_g7,hold_slack_ns,0.014177
+orf_part_g7,period_ns,0.909
+orf_part_g7,power_mw,39.8943
+orf_part_g7,setup_slack_ns,0.047293
+orf_part_g7,synth_cells,35230
+orf_part_g7,timed_endpoints,46820
+orf_part_g7,wire_length_um,305958
+orf_part_g7,workload_power_mw,20.6943

@@ -40,6 +40,22 @@ own.
 
 ## Releases
 
+Release 1.3 is commit 92ead6e (tag v1.3). It adds spare cells to both levels (630 in the
+partition, 448 at the top; *Elko-ORF plan*, section Spare cells), times `scan_en` in
+shift mode and takes the specification's SRAM allowances for IR. From a clean checkout
+both levels signed off with `--record` and under `signoff run --release`, and the own
+checks, `make handoff` and the ECO stage passed (run record release-1.3). Flat timing at
+SS is +19.0 ps, 1 ps short of the +20 ps margin, on the top's own paths into the uniform
+SRAMs; it stands open.
+
+Release 1.3.1 (change G7 as a metal-only ECO of release 1.3's partition, in `eco/g7`) is
+not released yet: the partition's ECO configuration passes sign-off with the record and
+under `--release`, and the own checks pass on the ECO'd netlists, but the top's ECO
+configuration fails `frozen`, which sign-off cannot judge on a top whose layout is
+unchanged (a 'tool:' row in `signoff/pending`; run record release-1.3.1). The current
+hand-off is release 1.3's databases until 1.3.1 is recorded, and the next full layout
+takes the change into `rtl/`.
+
 Release 1.2.1 is commit 6d1e200. Its top's final stage times the two rails at opposite
 corners and repairs hold there, gives clamp gates that timing repair renamed their RTL
 names back, and the power-cycle check reads every clamp gate and each partition's reset
@@ -73,7 +89,7 @@ release-1.0).
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| main clock at SS, 0.63 V, 100 C, 5% OCV; 27 ps setup and 8 ps hold uncertainty | 909 ps; margins of at least +20 ps setup and +8 ps hold at every level, mode and corner | signed-off timing in every mode: partition setup +52.5 ps at SS, hold +14.1 ps at FF; top setup +26.0 ps, hold +11.8 ps (paths through the SRAMs are estimates from typical views), sign-off goals `setup_slack_ns` and `hold_slack_ns` pass at both levels; clock gates timed by sign-off in every mode and corner; flat across the hierarchy at one corner (setup +21.3 ps, hold +12.3 ps, `make flat-timing`, 12 of 12) and with the rails at opposite corners (hold +14.2 ps with the top at SS and the partitions at FF, +12.3 ps the other way, in both modes, `make flat-mixed`, 8 of 8; release 1.2 missed by 18.0 ps) | part-signoff-11, top-signoff-8, release-1.2.1 |
+| main clock at SS, 0.63 V, 100 C, 5% OCV; 27 ps setup and 8 ps hold uncertainty | 909 ps; margins of at least +20 ps setup and +8 ps hold at every level, mode and corner | signed-off timing in every mode: partition setup +48.1 ps at SS, hold +14.2 ps at FF; top setup +24.0 ps, hold +11.3 ps (release 1.3; flat setup +19.0 ps misses the +20 ps margin, release-1.3) (paths through the SRAMs are estimates from typical views), sign-off goals `setup_slack_ns` and `hold_slack_ns` pass at both levels; clock gates timed by sign-off in every mode and corner; flat across the hierarchy at one corner (setup +21.3 ps, hold +12.3 ps, `make flat-timing`, 12 of 12) and with the rails at opposite corners (hold +14.2 ps with the top at SS and the partitions at FF, +12.3 ps the other way, in both modes, `make flat-mixed`, 8 of 8; release 1.2 missed by 18.0 ps) | part-signoff-11, top-signoff-8, release-1.2.1 |
 | register port and power handshake | 200 MHz, asynchronous to the main clock | `cfg_clk` at 5 ns timed in every mode and corner; in sign-off's crossings check the register port's request and `pwr_rail_good` pass through synchronizers, the port's command and read data are qualified, and no crossing is unlisted | top-signoff-7 |
 | scan shift | 100 MHz | 17 chains on `clk` of 1,867 or 1,868 flip-flops (the top's own chain held 4,307 in release 1.1) and 81 on `cfg_clk`, so a scan load takes 18.7 us; every clock gate opens with `scan_en`; shift mode timed at 10 ns at three corners; all 18 chains shift on the routed netlists (`make scan-shift`, 36 of 36) | top-signoff-8, release-1.2.1 |
 | modes | functional, scan shift (clamps open), lanes off | all three timed by sign-off at SS, TT and FF, and flat in `make flat-timing` (12 of 12) | top-signoff-7 |
