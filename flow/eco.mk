@@ -103,7 +103,8 @@ $(BUILD)/orf_part/$(1).odb $(BUILD)/orf_part/$(1).def $(BUILD)/orf_part/$(1).v $
 	    || { tail -20 $(BUILD)/orf_part/$(1).log; exit 1; }
 	@grep -h "^eco:" $(BUILD)/orf_part/$(1).log
 
-# Its GDS, and the top's final layout with it merged; the GDS step reads BUILD_DIR/final.def
+# Its GDS, and the top's final layout with it merged (its DEF is written with final.odb,
+# which make knows as the target); the GDS step reads BUILD_DIR/final.def
 # and the levels below from beside it, so each runs in a folder of links
 $(BUILD)/orf_part/$(1).gds: $(BUILD)/orf_part/$(1).def flow/scripts/gds.py flow/lib/platform.tcl
 	@rm -rf $(BUILD)/eco/$(1)/gds_part
@@ -115,7 +116,7 @@ $(BUILD)/orf_part/$(1).gds: $(BUILD)/orf_part/$(1).def flow/scripts/gds.py flow/
 	@mv $(BUILD)/eco/$(1)/gds_part/orf_part/final.gds $$@
 	@grep -h "^stage" $(BUILD)/eco/$(1)/gds_part.log
 
-$(BUILD)/elko_orf/$(1).gds: $(BUILD)/orf_part/$(1).gds $(BUILD)/elko_orf/final.def flow/scripts/gds.py flow/lib/platform.tcl
+$(BUILD)/elko_orf/$(1).gds: $(BUILD)/orf_part/$(1).gds $(BUILD)/elko_orf/final.odb flow/scripts/gds.py flow/lib/platform.tcl
 	@rm -rf $(BUILD)/eco/$(1)/gds_top
 	@mkdir -p $(BUILD)/eco/$(1)/gds_top/elko_orf $(BUILD)/eco/$(1)/gds_top/orf_part
 	@ln -s $$(abspath $(BUILD)/elko_orf/final.def) $(BUILD)/eco/$(1)/gds_top/elko_orf/final.def
