@@ -7,6 +7,9 @@ hierarchy, flat, at one corner and at mixed corners, and the share of SLVT cells
 prints one line for each item it judges and ends with ``N passed, M failed``. An item
 that fails but is listed in ``signoff/pending`` under its key (a key without a colon,
 such as ``elko_orf.flat.hold.func.SS``) is printed as ``PEND`` and does not fail the run.
+Where the row's reason starts with a figure in ps (``+19.0 ps ...``), the item stays
+pending only at that figure or better (0.05 ps of rounding allowed), so a path that gets
+worse than the listed miss fails again.
 
 .. code-block:: sh
 
@@ -26,7 +29,11 @@ where the stage has them. The partition's SPEF is read once for each instance wi
 its 5% derates and the SRAMs' 10%, and every clock is propagated.
 
 The script judges setup and hold on every path of the whole design (worst slack, TNS
-and failing endpoints), and prints the same figures for the paths that cross a
+and failing endpoints) against the top's own sign-off goals, the specification's margins
+of +20 ps setup and +8 ps hold (the goals ``setup_slack_ns`` and ``hold_slack_ns`` in
+``signoff/elko_orf.common.toml``, read by the script; a session without them stops with
+an error). Until release 1.3 it judged against zero, so that a worst setup of +19.0 ps
+passed although it misses the margin. It prints the same figures for the paths that cross a
 partition's pins as information. With today's 194,000 cells a session takes 10 to 15 s
 on four threads.
 
@@ -321,6 +328,13 @@ on 526 endpoints) and ``elko_orf.flat.hold.func.SS-FF`` (-13.7 ps on 21), printe
 ``2 passed, 2 failed`` for func and exited 1. It had also failed on the design before
 the top's minimum delay on the paths out of the partitions, as above. A pending row for
 ``elko_orf.flat.hold.func.SS`` turned that item into ``PEND`` and the run exited 0.
+Judged against the margins, the release 1.3 layouts (final stages, built from a clean
+clone at 1b5885f) failed ``elko_orf.flat.setup.func.SS`` and
+``elko_orf.flat.setup.lanes_off.SS`` at +19.0 ps, printed ``10 passed, 2 failed`` and
+exited 1, and ``flat-mixed`` failed ``elko_orf.flat.setup.func.SS-FF`` at +19.0 ps; with
+the three rows in ``signoff/pending`` they print ``PEND``. The planted fault
+``part_slow_output`` (the partition's ``lsu_valid`` driven through two hold cells) still
+fails ``elko_orf.flat.setup.func.SS`` with -296.0 ps, below the listed +19.0 ps.
 
 What is left out
 ----------------

@@ -11,7 +11,8 @@ FLAT_DIR := $(CHECKS_DIR)/flat
 newest_stage = $(firstword $(foreach stage,final route cts repair,$(if $(wildcard $(BUILD)/$(1)/$(stage).odb),$(stage))))
 PART_STAGE ?= $(call newest_stage,orf_part)
 TOP_STAGE ?= $(call newest_stage,elko_orf)
-TREE_STAGES := cts route final
+# Stages whose top has its own clock tree (the ECO stage starts from the final one)
+TREE_STAGES := cts route final eco
 
 FLAT_MODES := func shift lanes_off
 FLAT_CORNERS := SS FF

@@ -334,6 +334,9 @@ proc reported_number {command} {
     error "flat: no figure in the report of '$command': [string trim $text]"
 }
 
+# Rows of signoff/pending without a level's name: each key with the figure that its
+# reason starts with, if any. A listed item stays pending only at that figure or better,
+# so that a path that gets worse still fails.
 proc pending_keys {} {
     set keys {}
     if {![file exists signoff/pending]} {
@@ -341,9 +344,12 @@ proc pending_keys {} {
     }
     set channel [open signoff/pending]
     foreach line [split [read $channel] \n] {
-        set key [lindex [regexp -inline {^\S+} [string trim $line]] 0]
+        set line [string trim $line]
+        set key [lindex [regexp -inline {^\S+} $line] 0]
         if {$key ne "" && ![string match #* $key] && [string first : $key] < 0} {
-            lappend keys $key
+            set floor ""
+            regexp {^\S+\s+([-+][0-9.]+) ps\M} $line -> floor
+            lappend keys [list $key $floor]
         }
     }
     close $channel
@@ -351,21 +357,36 @@ proc pending_keys {} {
 }
 set pending [pending_keys]
 
-proc judge {key worst tns failing} {
+# Each side is judged against the top's own sign-off goal, the specification's margin
+# (setup_slack_ns and hold_slack_ns in signoff/elko_orf.common.toml), not against zero
+proc goal_margin {figure} {
+    set channel [open signoff/elko_orf.common.toml]
+    set text [read $channel]
+    close $channel
+    if {![regexp "figure = \"$figure\"\\s*\nmin = (\[0-9.\]+)" $text -> value]} {
+        error "flat: no goal min for $figure in signoff/elko_orf.common.toml"
+    }
+    expr {$value * 1000.0}
+}
+set margins [dict create setup [goal_margin setup_slack_ns] hold [goal_margin hold_slack_ns]]
+
+proc judge {key worst tns failing margin} {
     set listed 0
-    foreach pattern $::pending {
-        if {[string match $pattern $key]} {
+    foreach row $::pending {
+        lassign $row pattern floor
+        if {[string match $pattern $key] && ($floor eq "" || $worst >= $floor - 0.05)} {
             set listed 1
         }
     }
-    if {$worst >= 0} {
+    if {$worst >= $margin} {
         set verdict PASS
     } elseif {$listed} {
         set verdict PEND
     } else {
         set verdict FAIL
     }
-    puts [format "%s %s worst %.1f ps, TNS %.1f ps, %d failing endpoints" $verdict $key $worst $tns $failing]
+    puts [format "%s %s worst %.1f ps against a margin of %+.1f ps, TNS %.1f ps, %d failing endpoints" \
+        $verdict $key $worst $margin $tns $failing]
     if {$listed && $verdict eq "PASS"} {
         puts "note: $key passes but is still listed in signoff/pending"
     }
@@ -398,7 +419,7 @@ foreach {check side} {setup max hold min} {
     set tns [reported_number [list report_tns -$side -digits 2]]
     set failing [sta::endpoint_violation_count $side]
     lassign [through_slack $side $boundary] boundary_worst boundary_tns boundary_failing
-    judge elko_orf.flat.$check.$mode.$label $worst $tns $failing
+    judge elko_orf.flat.$check.$mode.$label $worst $tns $failing [dict get $margins $check]
     puts [format "info elko_orf.flat.%s.%s.%s boundary paths worst %.1f ps, TNS %.1f ps, %d failing endpoints" \
         $check $mode $label $boundary_worst $boundary_tns $boundary_failing]
 }

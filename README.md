@@ -89,10 +89,10 @@ release-1.0).
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| main clock at SS, 0.63 V, 100 C, 5% OCV; 27 ps setup and 8 ps hold uncertainty | 909 ps; margins of at least +20 ps setup and +8 ps hold at every level, mode and corner | signed-off timing in every mode: partition setup +48.1 ps at SS, hold +14.2 ps at FF; top setup +24.0 ps, hold +11.3 ps (release 1.3; flat setup +19.0 ps misses the +20 ps margin, release-1.3) (paths through the SRAMs are estimates from typical views), sign-off goals `setup_slack_ns` and `hold_slack_ns` pass at both levels; clock gates timed by sign-off in every mode and corner; flat across the hierarchy at one corner (setup +21.3 ps, hold +12.3 ps, `make flat-timing`, 12 of 12) and with the rails at opposite corners (hold +14.2 ps with the top at SS and the partitions at FF, +12.3 ps the other way, in both modes, `make flat-mixed`, 8 of 8; release 1.2 missed by 18.0 ps) | part-signoff-11, top-signoff-8, release-1.2.1 |
+| main clock at SS, 0.63 V, 100 C, 5% OCV; 27 ps setup and 8 ps hold uncertainty | 909 ps; margins of at least +20 ps setup and +8 ps hold at every level, mode and corner | signed-off timing in every mode: partition setup +48.1 ps at SS, hold +14.2 ps at FF; top setup +24.0 ps, hold +11.3 ps (release 1.3) (paths through the SRAMs are estimates from typical views), sign-off goals `setup_slack_ns` and `hold_slack_ns` pass at both levels; clock gates timed by sign-off in every mode and corner; flat across the hierarchy at one corner, judged against the same margins (hold +12.3 ps; setup **+19.0 ps, 1 ps short of the margin**, on the top's `op_data` paths into the uniform SRAMs, pending after three attempts; `make flat-timing`, 10 of 12 and 2 pending) and with the rails at opposite corners (hold +14.3 ps with the top at SS and the partitions at FF, +12.3 ps the other way; setup +19.0 ps pending with the top at SS; `make flat-mixed`, 7 of 8 and 1 pending) | part-signoff-12, top-signoff-9, release-1.3, flat-attempts |
 | register port and power handshake | 200 MHz, asynchronous to the main clock | `cfg_clk` at 5 ns timed in every mode and corner; in sign-off's crossings check the register port's request and `pwr_rail_good` pass through synchronizers, the port's command and read data are qualified, and no crossing is unlisted | top-signoff-7 |
 | scan shift | 100 MHz | 17 chains on `clk` of 1,867 or 1,868 flip-flops (the top's own chain held 4,307 in release 1.1) and 81 on `cfg_clk`, so a scan load takes 18.7 us; every clock gate opens with `scan_en`; shift mode timed at 10 ns at three corners; all 18 chains shift on the routed netlists (`make scan-shift`, 36 of 36) | top-signoff-8, release-1.2.1 |
-| modes | functional, scan shift (clamps open), lanes off | all three timed by sign-off at SS, TT and FF, and flat in `make flat-timing` (12 of 12) | top-signoff-7 |
+| modes | functional, scan shift (clamps open), lanes off | all three timed by sign-off at SS, TT and FF, and flat in `make flat-timing` (every mode judged; the setup margin at SS pending in func and lanes_off) | top-signoff-9, flat-attempts |
 | port delays | inputs 410 ps (operations) and 365 ps (load return), outputs 455 ps, register port 2.5 ns each way | in the constraints of each mode, held by sign-off's constraint checks at every corner; the worst top paths run from `lsu_ready` into the output stage (+26.0 ps) and from the `op_data` pins into the uniform SRAMs (+28.0 ps) | top-signoff-8 |
 | sustained throughput | at least 0.9 operations per cycle | 0.954 (bench run `workload`, the stream of *Sustained workload*; sign-off goal `bench_ipc` passes); store bursts that read banks run slower than before the load-store credits (0.667 against 0.800 in the performance model) | top-signoff-7 |
 | power at the sustained workload, without the SRAMs' allowances for IR | at most 32 mW a partition and 150 mW for the block | 20.9 mW a partition (45.8 mW in release 1.1) and 94.5 mW for the block (205.8 mW), from clock gates on all 36 SRAMs and on 92.6% of a partition's flip-flops and the top's queues; sign-off goals `workload_power_mw` pass at both levels (run power-2 gives the groups and the gates' activity) | part-signoff-11, top-signoff-8, power-2 |
