@@ -385,3 +385,7 @@ Runs of the project's own checks and stages outside the layout table:
   under ``--release``, the project's own checks, the hand-off and the ECO stage; flat
   timing at +19.0 ps misses the +20 ps margin on the top's own paths.
 - :doc:`release-1.3.1`, change G7 as a metal-only ECO at 650dddb: the partition's ECO configuration SIGNOFF PASS with the record and under ``--release``, the top's ECO configuration failing ``frozen`` alone (a 'tool:' row), own checks on the ECO'd netlists passing; not yet released.
+- :doc:`flat-attempts`, three attempts at the flat setup margin of release 1.3 on scratch
+  clones of 1b5885f (SRAM pins padded first, hold repair kept off long paths, hold
+  buffers taken out by an ECO): none closes it without losing hold, and +19.0 ps stays
+  pending.
