@@ -723,3 +723,18 @@ changed with their layers, and any net changed beyond the stage's own list
 (``NAME_nets.txt``). Sign-off's ``frozen`` check in the change's own configuration
 (``signoff/orf_part_NAME.toml``) holds the base layers, placement, pins and clock tree
 against the final database.
+
+The top's own layout is the base release's, so its configuration
+(``signoff/elko_orf_NAME.toml``) names the top's final DEF both as its layout and as the
+start of ``frozen``, and sign-off refuses that comparison ("frozen.start is the final
+layout itself", a row with a 'tool:' reason in ``signoff/pending``). ``make
+eco-NAME-top-frozen`` stands in for it: ``scripts/check_top_frozen.py`` reads the top's
+final GDS and the top's GDS with the ECO'd partition merged, and compares every cell but
+``orf_part`` and the cells found only under it, each cell's own shapes on every layer (by
+an XOR of the two) and its placements of other cells. On G7 it compared 273 cells and
+found none changed. It failed once on a bad input, a copy of ``g7.gds`` with one box added
+to the top cell on layer 20 and one partition placement moved by 36 database units
+(``elko_orf: placements differ``, ``own shapes differ on layers [(20, 0)]``, exit 1), and
+without ``--changed orf_part`` it reports the partition cell itself as changed. It reads
+the GDS alone: the top's netlist, which the GDS does not carry, is the one that sign-off's
+``equiv`` and ``netlist`` checks read in the same configuration.

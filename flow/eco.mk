@@ -57,7 +57,7 @@ $(foreach b,$(BLOCKS),$(eval $(call eco_rules,$(b))))
 FUNCTIONAL_ECOS := $(patsubst eco/%/rtl.patch,%,$(wildcard eco/*/rtl.patch))
 ECO_CORNERS := SS TT FF
 
-.PHONY: $(foreach e,$(FUNCTIONAL_ECOS),eco-$(e) eco-$(e)-rtl eco-$(e)-synth eco-$(e)-equiv)
+.PHONY: $(foreach e,$(FUNCTIONAL_ECOS),eco-$(e) eco-$(e)-rtl eco-$(e)-synth eco-$(e)-equiv eco-$(e)-top-frozen)
 
 define functional_eco_rules
 # The ECO'd layouts, views and GDS, with the patched RTL and its synthesis that the ECO's
@@ -70,6 +70,12 @@ eco-$(1)-synth: $(BUILD)/eco/$(1)/synth.v
 # stages as hints
 eco-$(1)-equiv: $(BUILD)/eco/$(1)/synth.v $(BUILD)/orf_part/$(1).odb
 	$$(MAKE) equiv-orf_part EQUIV_STAGE=$(1) EQUIV_DESIGN=orf_part_$(1) EQUIV_HINTS=$(BUILD)/eco/$(1)/stages
+
+# The top's GDS with the ECO'd partition merged against the base release's: every cell
+# but the partition's own must be unchanged. It stands in for sign-off's frozen check of
+# the top, which refuses a top whose layout is the base release's own (signoff/pending).
+eco-$(1)-top-frozen: $(BUILD)/elko_orf/$(1).gds $(BUILD)/elko_orf/final.gds
+	$(PYTHON_EXE) scripts/check_top_frozen.py $(BUILD)/elko_orf/final.gds $(BUILD)/elko_orf/$(1).gds --changed orf_part
 
 # The RTL folder copied and patched
 $(BUILD)/eco/$(1)/rtl.stamp: FORCE
