@@ -792,6 +792,19 @@ The probe, the edits and the variant are not in the repository.
        alone (+8.2 ps) and a repeater in its wire (-32.6 ps). The top's layout is frozen in
        this ECO, so its hold cells on ``rst_n`` stay.
      - ``make flat-timing`` on the G7 netlists (run release-1.3.1)
+   * - E7
+     - Found after the review, while reading the flat run of release 1.3: ``make
+       flat-timing`` and ``make flat-mixed`` judged each mode and corner against zero,
+       so the top's +19.0 ps at SS, 1 ps short of the +20 ps margin, printed ``PASS``. A
+       flat run with ``TOP_STAGE=eco`` also timed the top with ideal clocks, since the
+       stages with a clock tree left out ``eco`` (setup -119.0 ps on a scratch ECO).
+     - moderate
+     - Fixed after release 1.3: the script judges against the top's sign-off goals
+       (+20 ps setup, +8 ps hold) and the miss stands in ``signoff/pending`` at +19.0 ps
+       with its figure, below which it fails again; ``eco`` counts as a stage with a
+       tree. Three attempts at the margin itself missed it (run flat-attempts).
+     - ``make flat-timing`` and ``flat-mixed`` on release 1.3 (*Flat timing and the SLVT
+       share*, section Seen to fail)
 
 No stage after placement touched a spare. In the partition's place, repair, clock-tree,
 route and final DEFs of one build, all 720 spare and tie cells keep their masters and
