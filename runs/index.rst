@@ -384,7 +384,11 @@ Runs of the project's own checks and stages outside the layout table:
   levels; both levels SIGNOFF PASS with the record (part-signoff-12, top-signoff-9) and
   under ``--release``, the project's own checks, the hand-off and the ECO stage; flat
   timing at +19.0 ps misses the +20 ps margin on the top's own paths.
-- :doc:`release-1.3.1`, change G7 as a metal-only ECO at 650dddb: the partition's ECO configuration SIGNOFF PASS with the record and under ``--release``, the top's ECO configuration failing ``frozen`` alone (a 'tool:' row), own checks on the ECO'd netlists passing; not yet released.
+- :doc:`release-1.3.1`, release 1.3.1 (change G7 as a metal-only ECO) from a clean clone
+  at 1b5885f, own checks at c1e433f, tagged v1.3.1: the partition's ECO configuration
+  SIGNOFF PASS with the record and under ``--release``; the top's SIGNOFF OPEN on
+  ``frozen`` alone (a 'tool:' row), with the project's comparison of the top's GDS
+  standing in; own checks on the ECO'd netlists passing, flat setup +19.0 ps pending.
 - :doc:`flat-attempts`, three attempts at the flat setup margin of release 1.3 on scratch
   clones of 1b5885f (SRAM pins padded first, hold repair kept off long paths, hold
   buffers taken out by an ECO): none closes it without losing hold, and +19.0 ps stays

@@ -17,6 +17,24 @@ elko_orf,synth_cells,15986
 elko_orf,timed_endpoints,38483
 elko_orf,wire_length_um,344559
 elko_orf,workload_power_mw,93.4856
+elko_orf_g7,bench_banks_ipc,0.586
+elko_orf_g7,bench_cycles,9438
+elko_orf_g7,bench_ipc,0.954
+elko_orf_g7,bench_worst_latency,33
+elko_orf_g7,cell_area_um2,4082.5
+elko_orf_g7,core_area_um2,21989.8
+elko_orf_g7,die_area_um2,106860
+elko_orf_g7,excepted_endpoints,14729
+elko_orf_g7,exceptions,15
+elko_orf_g7,hold_slack_ns,0.011304
+elko_orf_g7,max_delays_ns,15.909
+elko_orf_g7,period_ns,0.909
+elko_orf_g7,power_mw,180.886
+elko_orf_g7,setup_slack_ns,0.023966
+elko_orf_g7,synth_cells,15986
+elko_orf_g7,timed_endpoints,38483
+elko_orf_g7,wire_length_um,344559
+elko_orf_g7,workload_power_mw,93.4856
 orf_part,bench_banks_ipc,0.586
 orf_part,bench_cycles,9438
 orf_part,bench_ipc,0.954

@@ -18,16 +18,19 @@ and its four SRAMs. doc/images/orf_part_routed.png shows one routed partition of
 part-signoff-10 with its two SRAM columns and the reserved square at its north-east
 corner, and doc/images/elko_orf_placed.png the placed top of run top-place-1.
 
-**Both levels pass sign-off, but the design is not signed off.** The partition and the
-top end SIGNOFF PASS, with the four partitions merged into the top's GDS, in runs
-part-signoff-11 and top-signoff-8 of release 1.2.1, with every SRAM and most registers
-clock gated. Two targets stay open and stand in `signoff/pending` under the project's
-own keys: two cases of the 7-cycle latency bound, each at 8 edges after three attempts
-(the remainder of review case L2, and case L6). The mixed-corner flat run's hold, which
-release 1.2 missed by 18.0 ps, is repaired by the top's final stage at the mixed corners
-since release 1.2.1 and passes with at least +12.3 ps (runs mixed-corners-1 and
-release-1.2.1). The partition's utilization is back at 61.9% after placement and
-repair.
+**Both levels pass sign-off, but the design is not signed off.** In release 1.3 the
+partition and the top end SIGNOFF PASS, with the four partitions merged into the top's
+GDS (runs part-signoff-12 and top-signoff-9), with every SRAM and most registers clock
+gated. Release 1.3.1 changes the partition in metal (change G7); its partition passes
+sign-off, and the top, whose own layout is release 1.3's, ends SIGNOFF OPEN because
+sign-off refuses to compare that layout with itself (`frozen`, a row with a 'tool:'
+reason in `signoff/pending`; `make eco-g7-top-frozen` stands in, see below). Three
+targets stay open and stand in `signoff/pending` under the project's own keys: two cases
+of the 7-cycle latency bound, each at 8 edges after three attempts (the remainder of
+review case L2, and case L6), and flat timing's setup at SS, +19.0 ps against the
++20 ps margin on the top's `op_data` paths into the uniform SRAMs, after three attempts
+(run flat-attempts). The partition's utilization is 62.4% after placement and repair
+with the spares (61.8% without).
 The cell counts lie below the estimates, as the table says. Timing through the SRAMs
 and the SRAMs' power rest on typical-only models, so those figures are estimates. Known
 weaknesses of the project's own checks are listed with each check, for example a load
@@ -46,15 +49,23 @@ shift mode and takes the specification's SRAM allowances for IR. From a clean ch
 both levels signed off with `--record` and under `signoff run --release`, and the own
 checks, `make handoff` and the ECO stage passed (run record release-1.3). Flat timing at
 SS is +19.0 ps, 1 ps short of the +20 ps margin, on the top's own paths into the uniform
-SRAMs; it stands open.
+SRAMs; three attempts on scratch layouts did not close it without losing hold, so it
+stands in `signoff/pending` (run record flat-attempts).
 
 Release 1.3.1 (change G7 as a metal-only ECO of release 1.3's partition, in `eco/g7`) is
-not released yet: the partition's ECO configuration passes sign-off with the record and
-under `--release`, and the own checks pass on the ECO'd netlists, but the top's ECO
-configuration fails `frozen`, which sign-off cannot judge on a top whose layout is
-unchanged (a 'tool:' row in `signoff/pending`; run record release-1.3.1). The current
-hand-off is release 1.3's databases until 1.3.1 is recorded, and the next full layout
-takes the change into `rtl/`.
+tagged v1.3.1. From a clean checkout the partition's ECO configuration signed off with
+`--record` and under `signoff run --release`, and the own checks passed on the ECO'd
+netlists (run record release-1.3.1). The top's ECO configuration ends SIGNOFF OPEN, and
+fails under `--release`, on `frozen` alone: its layout is release 1.3's own top, unchanged
+by design, and sign-off will not compare a frozen start with the same layout, even as a
+copy. In its place, `make eco-g7-top-frozen` compares every cell of the top's GDS with
+the ECO'd partition merged against release 1.3's top GDS, all but the partition's own,
+and finds none changed (*Layout flow*, section Metal-only ECOs). **The current hand-off is
+release 1.3.1's databases**: the partition's G7 stage (`build/orf_part/g7.*` and its
+views in `build/orf_part/g7_views`) under release 1.3's top, merged in
+`build/elko_orf/g7.gds`. `make handoff` still writes the stages of release 1.3 (final or
+eco) and has no rule for the G7 stage, so release 1.3.1's hand-off is those files as
+built. The next full layout takes the change into `rtl/` from `eco/g7/rtl.patch`.
 
 Release 1.2.1 is commit 6d1e200. Its top's final stage times the two rails at opposite
 corners and repairs hold there, gives clamp gates that timing repair renamed their RTL
@@ -153,7 +164,10 @@ nothing, and taps), the floorplan and scan checks, the spare check, the equivale
 each level's last netlist with the RTL, the netlist simulations (scan shift, control
 outputs from X, power cycle), and change G7 as a metal-only ECO on the partition just
 built (`make eco`: the edit, sign-off's `frozen` and `equiv` checks of its configuration,
-and the power cycle of its netlist with the SRAM check). Outside CI, `make signoff` rebuilds every level and runs the whole
+the project's own equivalence proof, the top's GDS against the base release's, which
+stands in for sign-off's `frozen` check of the unchanged top that sign-off refuses, the
+spare check of the G7 stage, and the power cycle of its netlist with the SRAM check).
+Outside CI, `make signoff` rebuilds every level and runs the whole
 sign-off of each, with the planted faults of the project's own checks, and then the
 testbench with the latency bound check, the netlist simulations, and the flat-timing and
 threshold-voltage checks (`make signoff SIGNOFF_FLAGS=--record` renews runs/signoff.csv
