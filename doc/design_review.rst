@@ -743,11 +743,17 @@ The probe, the edits and the variant are not in the repository.
        ``PART_STAGE=g7 SPARE_OPTIONS=--allow-used``. The plan's 15.0 um is the insertion's
        estimate (15.3 um in this build). The check, on the legalized groups, gives 16.1 um.
      - minor
-     - Partly fixed. A used spare with an input on no net now fails (``floating``), CI's
+     - Fixed. A used spare with an input on no net now fails (``floating``), CI's
        ``eco`` step runs the check on the G7 stage, and the plan quotes the check's 16.1
-       and 24.3 um. Open: the distance is still measured to every group, not for each kind
-       over its free spares.
-     - ``tests/spares/run`` (case ``float_allowed``, 38 of 38)
+       and 24.3 um. After release 1.3.1 the check also measures each kind over the groups
+       where it is still free (``free``). On the G7 stage that fails: the edit took five
+       of the 45 INVx4, and a row site at (41.8, 57.1) um lies 25.13 um from the nearest
+       free one (NAND2 18.0, OAI21 19.0, BUFx4 22.6 um), so it stands in
+       ``signoff/pending``. The plan should have held a second INVx4 in the groups beside
+       the SRAM gates, where a gating fix needs a driver for the gate's enable.
+     - ``tests/spares/run`` (cases ``float_allowed``, ``drain_allowed`` and
+       ``use_reach``, 42 of 42); ``make PART_STAGE=g7 SPARE_OPTIONS=--allow-used
+       orf_part-spares``
    * - C3
      - The floorplan check finds a spare flop on a chain, but only at placement. A scratch
        edit stitched ``spare_g00_sdff`` between two flops of chain 0 in metal. It routed

@@ -621,6 +621,42 @@ def check_connections(layout, groups, listed, allow_used, judge):
         print(f"used  {name}: {moved}; {drives}")
     for name in sorted(listed & set(layout.spares) - set(taken)):
         print(f"note  {name} is listed as used but still tied")
+    return taken
+
+
+def check_free_reach(layout, masters, sites, centres, groups, taken, keepout, radius, judge):
+    """Reach of each kind over the groups where a spare of that kind is still free, so
+    that a fix that takes the last free one of a kind nearby is seen. Before any edit
+    every kind is free in every group and this equals the group distance."""
+    dbu = layout.dbu
+    skip = list(layout.blockages) + [keepout]
+    for _, master, place in layout.macros:
+        skip.append(cell_box(place, masters[master][1:], dbu))
+    measured = {}
+    worst = None
+    lacking = []
+    for kind in KINDS:
+        free = tuple(number for number, members in groups.items()
+                     if number in centres and kind in members and members[kind] not in taken)
+        if not free:
+            lacking.append(kind)
+            continue
+        if free not in measured:
+            measured[free] = reach(layout, [centres[n] for n in free], sites, skip)[0]
+        distance, (x, y, row, owner) = measured[free]
+        if len(free) < len(centres):
+            print(f"free  {kind}: {len(free)} of {len(centres)} groups, farthest row site "
+                  f"{distance / dbu:.2f} um from one, at ({x / dbu:.3f}, {y / dbu:.3f})")
+        if worst is None or distance > worst[0]:
+            worst = (distance, kind, x, y, free[owner], len(free))
+    if worst is None:
+        judge("free", False, "no free spare of any kind")
+        return
+    distance, kind, x, y, number, count = worst
+    judge("free", distance <= radius * dbu and not lacking,
+          f"largest distance from a row site to a free spare of its kind {distance / dbu:.2f} um "
+          f"(at most {radius:g}), {kind} at ({x / dbu:.3f}, {y / dbu:.3f}), nearest free in g{number}, "
+          f"{count} groups with one free; {len(lacking)} kinds with none free{sample(lacking)}")
 
 
 def main():
@@ -653,7 +689,8 @@ def main():
     centres = check_placement(layout, masters, groups, misnamed, keepout, judge)
     check_reach(layout, masters, sites, centres, keepout, args.radius, judge)
     listed = set(re.split(r"[,\s]+", args.used.strip())) - {""}
-    check_connections(layout, groups, listed, args.allow_used, judge)
+    taken = check_connections(layout, groups, listed, args.allow_used, judge)
+    check_free_reach(layout, masters, sites, centres, groups, taken, keepout, args.radius, judge)
     return judge.finish()
 
 

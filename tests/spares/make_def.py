@@ -141,7 +141,7 @@ def main():
     parser.add_argument("--keepout", type=float, nargs=2, default=(30.0, 30.0))
     parser.add_argument("--case", default="good",
                         choices=["good", "hole", "no_kind", "keepout", "functional", "clock", "master",
-                                 "load", "tie", "use", "float"])
+                                 "load", "tie", "use", "float", "drain"])
     args = parser.parse_args()
 
     units, die, rows, blockages, nets, clocks = survey(args.source)
@@ -208,6 +208,22 @@ def main():
     elif args.case == "master":
         components["spare_g01_buf4"][0] = "BUFx2" + SUFFIX
         note = "spare_g01_buf4 on BUFx2"
+    elif args.case == "drain":
+        # The inverter of the group whose loss leaves the widest hole is taken by a fix:
+        # every group stays, but no free INVx2 is left near that one
+        centres = [spot[2] for spot in spots]
+        lonely = max(range(len(spots)), key=lambda k: min(math.dist(centres[k], centres[m])
+                                                          for m in range(len(spots)) if m != k))
+        name = f"spare_g{lonely + 1:02d}_inv2"
+        net, pins = next(item for item in nets[1:] if any(pin in LOAD_PINS for _, pin in item[1]))
+        load = next(pin for pin in pins if pin[1] in LOAD_PINS)
+        removed[net] = load
+        source, _ = nets[0]
+        connections[(name, "Y")] = f"spare_g{lonely + 1:02d}_eco"
+        added[f"spare_g{lonely + 1:02d}_eco"] = [load]
+        connections[(name, "A")] = source
+        added[source] = [(name, "A")]
+        note = f"{name} takes {load[0]}/{load[1]} from {net}, its input on {source}"
     elif args.case in ("load", "tie", "use", "float"):
         net, pins = next(item for item in nets[1:] if any(pin in LOAD_PINS for _, pin in item[1]))
         load = next(pin for pin in pins if pin[1] in LOAD_PINS)

@@ -29,7 +29,9 @@ targets stay open and stand in `signoff/pending` under the project's own keys: t
 of the 7-cycle latency bound, each at 8 edges after three attempts (the remainder of
 review case L2, and case L6), and flat timing's setup at SS, +19.0 ps against the
 +20 ps margin on the top's `op_data` paths into the uniform SRAMs, after three attempts
-(run flat-attempts). The partition's utilization is 62.4% after placement and repair
+(run flat-attempts). After G7, the spare check finds the partition's nearest free
+INVx4 25.13 um from one row site, against 25 um; that stands pending too (*Elko-ORF
+design review*, C2). The partition's utilization is 62.4% after placement and repair
 with the spares (61.8% without).
 The cell counts lie below the estimates, as the table says. Timing through the SRAMs
 and the SRAMs' power rest on typical-only models, so those figures are estimates. Known
