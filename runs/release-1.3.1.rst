@@ -85,7 +85,12 @@ current (no stamp changed), and the project's own checks ran there.
        +25.9 ps or more
    * - spares
      - ``make PART_STAGE=g7 SPARE_OPTIONS=--allow-used orf_part-spares``
-     - 10 of 10, 11 spares listed as taken
+     - 10 of 10, 11 spares listed as taken (at c1e433f; the check's later measure of each
+       kind over its free spares finds the free INVx4 25.13 um from one row site, pending
+       in ``signoff/pending``)
+   * - CI, in another clean clone with an empty ``HOME``
+     - ``env -i HOME=/tmp/cihome PATH=$PATH bash .ci/run`` at c1e433f
+     - 13 of 13 steps in 18 min 35 s
 
 Frozen figures
 --------------
