@@ -763,9 +763,14 @@ The probe, the edits and the variant are not in the repository.
        step walks the chains itself, so the scan-shift simulation would take the longer
        chain rather than fail (not run on that database).
      - minor
-     - Open. G7 takes no spare flop; a change that does must run the scan part of the
-       floorplan check on its stage.
-     - The planted edit only
+     - Fixed after release 1.3.1: ``make CHECK_STAGE=NAME LEVEL-check`` runs the check on
+       any stage and skips utilization there, saying so (it counts the placed stage's
+       cells and the routed stages hold filler); CI's ``eco`` step runs it on the G7
+       stage (8 passed, 1 skipped). On a copy of the G7 database with
+       ``spare_g00_sdff`` put in chain 1 ahead of ``disp_tag[1]``, ``scan_chains``
+       failed (6,862 of 6,861 scan flops on chains, 1 spare flop on a chain) and the
+       check exited 1.
+     - The planted edit; ``make CHECK_STAGE=g7 orf_part-check``
    * - C4
      - At the top, the power controller's anchor takes the centre of its 14 flops, which
        are spread from x = 42.9 to 220.4 um because the clamp-open copies sit beside each

@@ -6,6 +6,8 @@ flow_default_goal := $(.DEFAULT_GOAL)
 
 BLOCKS := orf_part elko_orf
 STAGES := floorplan pdn scan place repair
+# Stage that the floorplan and scan check reads (make LEVEL-check)
+CHECK_STAGE ?= repair
 BUILD := build
 
 # Hardened levels and the parents that place them. A hardened level gives its parent an
@@ -46,10 +48,14 @@ $(1)_SDC := $$(wildcard constraints/$(1)/*.sdc)
 
 $(1): $(1)-repair
 
-# Floorplan and scan targets on the placed database
-$(1)-check: $(BUILD)/$(1)/repair.odb
-	BLOCK=$(1) LAYOUT=$$< $$(LAYOUT) scripts/check_floorplan.tcl > $(BUILD)/$(1)/check_floorplan.log 2>&1; \
-	    status=$$$$?; grep "^PASS\|^FAIL\|check_floorplan:" $(BUILD)/$(1)/check_floorplan.log; exit $$$$status
+# Floorplan and scan targets on the placed database, or with CHECK_STAGE on a later one,
+# where the filler and the tree's cells leave utilization to the placed stage
+$(1)-check: $(BUILD)/$(1)/$(CHECK_STAGE).odb
+	BLOCK=$(1) LAYOUT=$$< $(if $(filter repair,$(CHECK_STAGE)),,FLOORPLAN_SKIP=utilization \
+	    FLOORPLAN_SKIP_REASON="which counts the placed stage's cells and holds filler here") \
+	    $$(LAYOUT) scripts/check_floorplan.tcl > $(BUILD)/$(1)/check_floorplan$(if $(filter repair,$(CHECK_STAGE)),,_$(CHECK_STAGE)).log 2>&1; \
+	    status=$$$$?; grep "^PASS\|^FAIL\|^SKIP\|check_floorplan:" \
+	        $(BUILD)/$(1)/check_floorplan$(if $(filter repair,$(CHECK_STAGE)),,_$(CHECK_STAGE)).log; exit $$$$status
 $(1)-synth: $(BUILD)/$(1)/synth.v
 $(foreach s,$(STAGES),$(1)-$(s): $(BUILD)/$(1)/$(s).odb
 )

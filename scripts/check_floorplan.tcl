@@ -18,10 +18,17 @@ if {[file extension $::env(LAYOUT)] eq ".def"} {
 set block [ord::get_db_block]
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
 
+# Checks that a later stage cannot judge, named in FLOORPLAN_SKIP with the reason in
+# FLOORPLAN_SKIP_REASON, are printed as skipped and counted apart
+set skip [expr {[info exists ::env(FLOORPLAN_SKIP)] ? $::env(FLOORPLAN_SKIP) : {}}]
 set passed 0
 set failed 0
+set skipped 0
 proc judge {name ok detail} {
-    if {$ok} {
+    if {$name in $::skip} {
+        incr ::skipped
+        puts "SKIP  $name: not judged on this stage, $::env(FLOORPLAN_SKIP_REASON) ($detail)"
+    } elseif {$ok} {
         incr ::passed
         puts "PASS  $name: $detail"
     } else {
@@ -460,5 +467,5 @@ foreach bterm [$block getBTerms] {
 judge routing_layers [expr {[layer_level $highest] <= [layer_level $top_layer] && ![llength $high_pins]}] \
     "signals route up to $highest, limit $top_layer, [llength $high_pins] signal pins above it"
 
-puts "check_floorplan: $passed passed, $failed failed"
-exit [expr {$failed > 0}]
+puts "check_floorplan: $passed passed, $failed failed, $skipped skipped"
+exit [expr {$failed > 0 || $passed == 0}]

@@ -168,7 +168,8 @@ outputs from X, power cycle), and change G7 as a metal-only ECO on the partition
 built (`make eco`: the edit, sign-off's `frozen` and `equiv` checks of its configuration,
 the project's own equivalence proof, the top's GDS against the base release's, which
 stands in for sign-off's `frozen` check of the unchanged top that sign-off refuses, the
-spare check of the G7 stage, and the power cycle of its netlist with the SRAM check).
+spare check and the scan part of the floorplan check on the G7 stage, and the power cycle
+of its netlist with the SRAM check).
 Outside CI, `make signoff` rebuilds every level and runs the whole
 sign-off of each, with the planted faults of the project's own checks, and then the
 testbench with the latency bound check, the netlist simulations, and the flat-timing and
