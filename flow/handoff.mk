@@ -20,7 +20,11 @@ OPEN_BELOW := M8
 # Stage handed off, for both levels (HANDOFF_STAGE) or one (HANDOFF_STAGE_orf_part).
 # The routed stages are route, final and, where one was made, eco.
 HANDOFF_STAGE ?= final
-handoff_stage = $(or $(HANDOFF_STAGE_$(1)),$(HANDOFF_STAGE))
+# A functional ECO of the partition (eco/NAME) is handed off with HANDOFF_ECO=NAME: the
+# partition at its stage NAME, and the top at its final stage with that partition's views
+# and the GDS that merges it (NAME.gds).
+HANDOFF_ECO ?=
+handoff_stage = $(or $(HANDOFF_STAGE_$(1)),$(if $(HANDOFF_ECO),$(if $(filter orf_part,$(1)),$(HANDOFF_ECO),final)),$(HANDOFF_STAGE))
 
 # Stage check
 # A level is handed off only if every stage up to the one handed off, and every stage of
@@ -31,7 +35,8 @@ HANDOFF_STAGES := synth floorplan pdn scan place repair cts route final eco
 
 # The list $(2) cut after stage $(1)
 stages_through = $(if $(2),$(if $(filter $(1),$(lastword $(2))),$(2),$(call stages_through,$(1),$(wordlist 2,$(words $(2)),x $(2)))))
-level_stamps = $(foreach s,$(call stages_through,$(2),$(HANDOFF_STAGES)),$(BUILD)/$(1)/$(s).stamp)
+# A functional ECO's stage rests on the final stage
+level_stamps = $(if $(filter $(FUNCTIONAL_ECOS),$(2)),$(call level_stamps,$(1),final) $(BUILD)/$(1)/$(2).stamp,$(foreach s,$(call stages_through,$(2),$(HANDOFF_STAGES)),$(BUILD)/$(1)/$(s).stamp))
 
 # The GDS of a stage, its stamp, and the stage of a level below whose GDS it takes in
 ECO_BELOW_FROM ?= final
@@ -44,8 +49,19 @@ below_stamps = $(if $(call gds_stamp,$(2)), \
         $(call level_stamps,$(1),$(call below_gds_stage,$(2))) $(BUILD)/$(1)/views.stamp \
         $(BUILD)/$(1)/$(call gds_stamp,$(call below_gds_stage,$(2))), \
     $(call level_stamps,$(1),$(VIEWS_FROM)) $(BUILD)/$(1)/views.stamp)
-handoff_stamps = $(foreach b,$($(1)_BELOW),$(call below_stamps,$(b),$(2))) \
+handoff_stamps = $(foreach b,$($(1)_BELOW),$(call below_stamps,$(b),$(2)) \
+        $(if $(HANDOFF_ECO),$(BUILD)/$(b)/$(HANDOFF_ECO).stamp)) \
     $(call level_stamps,$(1),$(2)) $(addprefix $(BUILD)/$(1)/,$(call gds_stamp,$(2)))
+
+# Under HANDOFF_ECO the files that the ECO's make rules write, which have no stamp of their
+# own, each with the files it is made from: a file older than one of them fails the
+# hand-off
+eco_products_orf_part = $(BUILD)/orf_part/$(HANDOFF_ECO).gds:$(BUILD)/orf_part/$(HANDOFF_ECO).def
+eco_products_elko_orf = $(BUILD)/orf_part/$(HANDOFF_ECO)_views/orf_part.lef:$(BUILD)/orf_part/$(HANDOFF_ECO).odb \
+    $(BUILD)/elko_orf/$(HANDOFF_ECO).gds:$(BUILD)/orf_part/$(HANDOFF_ECO).gds \
+    $(BUILD)/elko_orf/$(HANDOFF_ECO).gds:$(BUILD)/elko_orf/final.odb
+# Views of the levels below for a parent's timing, where an ECO replaces them
+handoff_below_views = $(if $(HANDOFF_ECO),$(if $($(1)_BELOW),HARDENED_VIEWS="$(foreach b,$($(1)_BELOW),$(b) $(BUILD)/$(b)/$(HANDOFF_ECO)_views)"))
 
 # Files that the stamps of a parent hash, which the second make must not remake
 handoff_old_files = $(foreach b,$($(1)_BELOW),-o $(BUILD)/$(b)/views/$(b).lef \
@@ -88,17 +104,22 @@ $(1)-handoff: work = $(HANDOFF_DIR)/logs/$(1)/work
 $(1)-handoff: logs = $(HANDOFF_DIR)/logs/$(1)
 $(1)-handoff: stamps = $(HANDOFF_DIR)/stamps/$(1)
 $(1)-handoff: database = $(BUILD)/$(1)/$$(stage).odb
-$(1)-handoff: routed = $$(filter route final eco,$$(stage))
-$(1)-handoff: views_stage = $$(if $$(filter eco,$$(stage)),final,$$(stage))
-$(1)-handoff: below_def_stage = $$(if $$(call gds_stamp,$$(stage)),$$(call below_gds_stage,$$(stage)),$(VIEWS_FROM))
+$(1)-handoff: routed = $$(filter route final eco $$(FUNCTIONAL_ECOS),$$(stage))
+$(1)-handoff: views_stage = $$(if $$(filter eco $$(FUNCTIONAL_ECOS),$$(stage)),final,$$(stage))
+$(1)-handoff: below_def_stage = $$(or $(HANDOFF_ECO),$$(if $$(call gds_stamp,$$(stage)),$$(call below_gds_stage,$$(stage)),$(VIEWS_FROM)))
 $(1)-handoff:
-	@test -n "$$(filter-out synth,$$(filter $$(stage),$(HANDOFF_STAGES)))" \
+	@test -n "$$(filter-out synth,$$(filter $$(stage),$(HANDOFF_STAGES) $$(FUNCTIONAL_ECOS)))" \
 	    || { echo "handoff: no stage '$$(stage)' with a database to hand off"; exit 1; }
 	@rm -rf $$(stamps)
 	@$$(MAKE) --no-print-directory -f flow/handoff.mk HANDOFF_STAMPS=$$(stamps) \
 	    $(call handoff_old_files,$(1)) $$(call handoff_stamps,$(1),$$(stage)) \
 	    || { echo "handoff: $(1) is not handed off, since its $$(stage) database is missing or not built from this checkout"; exit 1; }
-	@echo "handoff: $(1) from $$(database), which this checkout builds"
+	@for pair in $(if $(HANDOFF_ECO),$(eco_products_$(1))); do \
+	    file=$$$${pair%%:*}; source=$$$${pair#*:}; \
+	    test -e $$$$file -a ! $$$$source -nt $$$$file || { \
+	        echo "handoff: $$$$file is missing or older than $$$$source: run make eco-$(HANDOFF_ECO)"; exit 1; }; \
+	done
+	@echo "handoff: $(1) from $$(database), which this checkout builds$(if $(HANDOFF_ECO), (change $(HANDOFF_ECO)))"
 	@rm -rf $$(out) $$(logs)
 	@mkdir -p $$(out) $$(work) $$(logs)
 	@mv $$(stamps) $$(logs)/stamps
@@ -112,7 +133,7 @@ $(1)-handoff:
 	@# stage, so an ECO database is linked in as final.
 	@ln -s $$(abspath $$(database)) $$(work)/$$(views_stage).odb
 	@for corner in $(HANDOFF_CORNERS); do \
-	    BLOCK=$(1) BLOCK_DIR=flow/$(1) BUILD_DIR=$$(work) CORNER=$$$$corner VIEWS_FROM=$$(views_stage) \
+	    BLOCK=$(1) BLOCK_DIR=flow/$(1) BUILD_DIR=$$(work) CORNER=$$$$corner VIEWS_FROM=$$(views_stage) $(call handoff_below_views,$(1)) \
 	        $$(LAYOUT) -log $$(logs)/views_$$$$corner.log flow/scripts/views.tcl > $$(logs)/views_$$$$corner.out 2>&1 \
 	        || { tail -20 $$(logs)/views_$$$$corner.log; exit 1; }; \
 	done
@@ -141,8 +162,11 @@ $(1)-handoff:
 	    echo "handoff: $(1) is not routed, so no SPEF"; \
 	fi
 
-	@# GDS of the final or ECO database, which the stage check has tied to it
-	@if [ -n "$$(call gds_stamp,$$(stage))" ]; then \
+	@# GDS of the final or ECO database, which the stage check has tied to it, or under
+	@# HANDOFF_ECO the ECO's own
+	@if [ -n "$(HANDOFF_ECO)" ]; then \
+	    cp $(BUILD)/$(1)/$(HANDOFF_ECO).gds $$(out)/$(1).gds; \
+	elif [ -n "$$(call gds_stamp,$$(stage))" ]; then \
 	    cp $(BUILD)/$(1)/$$(stage).gds $$(out)/$(1).gds; \
 	else \
 	    echo "handoff: $(1) is handed off at $$(stage), so no GDS"; \
@@ -159,6 +183,7 @@ $(1)-handoff:
 	    for mode in $(HANDOFF_MODES_$(1)); do \
 	        for corner in $(HANDOFF_CORNERS); do \
 	            BLOCK=$(1) BLOCK_DIR=flow/$(1) BUILD_DIR=$(BUILD)/$(1) DATABASE=$$(database) MODE=$$$$mode CORNER=$$$$corner \
+	                $(call handoff_below_views,$(1)) \
 	                SDC=$$(out)/constraints/$(1)/$$$${mode}_$$$$corner.sdc \
 	                $$(LAYOUT) -log $$(logs)/sdc_$$$${mode}_$$$$corner.log flow/scripts/handoff_sdc.tcl \
 	                > $$(logs)/sdc_$$$${mode}_$$$$corner.out 2>&1 \

@@ -1,5 +1,10 @@
 # Constraints of one mode and corner as the timer holds them on the routed level
 source flow/lib/flow.tcl
+# The hand-off of a functional ECO times a parent against the ECO'd level's views, named
+# as a list of level and folder in HARDENED_VIEWS
+if {[info exists ::env(HARDENED_VIEWS)]} {
+    set hardened $::env(HARDENED_VIEWS)
+}
 set mode $::env(MODE)
 set corner $::env(CORNER)
 set sdc $::env(SDC)

@@ -1,5 +1,10 @@
 # Views of a hardened level for its parent: a timing model of one corner, and the abstract
 source flow/lib/flow.tcl
+# The hand-off of a functional ECO times a parent against the ECO'd level's views, named
+# as a list of level and folder in HARDENED_VIEWS
+if {[info exists ::env(HARDENED_VIEWS)]} {
+    set hardened $::env(HARDENED_VIEWS)
+}
 set corner $::env(CORNER)
 set stage $::env(VIEWS_FROM)
 set views_dir $build_dir/views

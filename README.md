@@ -65,9 +65,8 @@ the ECO'd partition merged against release 1.3's top GDS, all but the partition'
 and finds none changed (*Layout flow*, section Metal-only ECOs). **The current hand-off is
 release 1.3.1's databases**: the partition's G7 stage (`build/orf_part/g7.*` and its
 views in `build/orf_part/g7_views`) under release 1.3's top, merged in
-`build/elko_orf/g7.gds`. `make handoff` still writes the stages of release 1.3 (final or
-eco) and has no rule for the G7 stage, so release 1.3.1's hand-off is those files as
-built. The next full layout takes the change into `rtl/` from `eco/g7/rtl.patch`.
+`build/elko_orf/g7.gds`, which `make handoff HANDOFF_ECO=g7` writes out with their views
+(*Hand-off views*; plain `make handoff` writes release 1.3's). The next full layout takes the change into `rtl/` from `eco/g7/rtl.patch`.
 
 Release 1.2.1 is commit 6d1e200. Its top's final stage times the two rails at opposite
 corners and repairs hold there, gives clamp gates that timing repair renamed their RTL
@@ -175,7 +174,8 @@ sign-off of each, with the planted faults of the project's own checks, and then 
 testbench with the latency bound check, the netlist simulations, and the flat-timing and
 threshold-voltage checks (`make signoff SIGNOFF_FLAGS=--record` renews runs/signoff.csv
 after a change that moves the recorded figures). `make handoff` writes the hand-off views
-of the final stage (*Hand-off views*), `make LEVEL-eco` runs the ECO stage on a routed
+of the final stage, and `make handoff HANDOFF_ECO=g7` those of release 1.3.1 (*Hand-off
+views*), `make LEVEL-eco` runs the ECO stage on a routed
 level and `make eco-NAME` a metal-only change of `eco/NAME` (*Layout flow*, section ECO
 stage), and `make model` runs the Murphi models. The
 flow writes everything under `build/`.
