@@ -88,6 +88,12 @@ current (no stamp changed), and the project's own checks ran there.
      - 10 of 10, 11 spares listed as taken (at c1e433f; the check's later measure of each
        kind over its free spares finds the free INVx4 25.13 um from one row site, pending
        in ``signoff/pending``)
+   * - hand-off of release 1.3.1
+     - ``make handoff HANDOFF_ECO=g7``, at 13132e3 in the same clone (the partition's
+       views were made once more by the changed views script, with the same content, and
+       no other stage ran)
+     - both levels written in 1 min 26 s: the partition from its G7 stage, the top from
+       its final stage against the G7 views, with ``g7.gds``; the sensor-square check 9 of 9
    * - CI, in another clean clone with an empty ``HOME``
      - ``env -i HOME=/tmp/cihome PATH=$PATH bash .ci/run`` at c1e433f
      - 13 of 13 steps in 18 min 35 s
@@ -126,7 +132,7 @@ Targets
   (at most 150); IR 0.33% and 1.24% (0.6% and 1.8%); utilization and SLVT as release 1.3.
 
 The hand-off is release 1.3.1's partition (``build/orf_part/g7.*`` and its views) under
-release 1.3's top. The next full layout takes the change into ``rtl/`` from
+release 1.3's top, as ``make handoff HANDOFF_ECO=g7`` writes it. The next full layout takes the change into ``rtl/`` from
 ``eco/g7/rtl.patch``.
 
 Earlier runs of this release
