@@ -28,12 +28,14 @@ netlist-sims: scan-shift reset-x power-cycle
 # Change G7 as a metal-only ECO on the partition just built: its stage, sign-off's frozen
 # and equivalence checks of it, its own equivalence proof, the top's GDS against the base
 # release's, the spare check of its stage, the scan part of the floorplan check on it, and
-# the power cycle of its netlist with the SRAM check
+# the power cycle of its netlist with the SRAM check, at a second seed whose random
+# partition state after the rail's drop opens SRAM gates in the unchanged netlist
 eco: eco-g7 eco-g7-equiv eco-g7-top-frozen
 	$(SIGNOFF) run signoff/orf_part_g7.toml --only frozen,equiv --out $(BUILD)/signoff/orf_part_g7.eco
 	$(MAKE) PART_STAGE=g7 SPARE_OPTIONS=--allow-used orf_part-spares
 	$(MAKE) CHECK_STAGE=g7 orf_part-check
 	$(MAKE) NETLIST_STAGE_orf_part=g7 NETLIST_STAGE_elko_orf=final POWER_CYCLE_ARGS=+sram_reset_check power-cycle
+	$(MAKE) NETLIST_SEED=2 NETLIST_STAGE_orf_part=g7 NETLIST_STAGE_elko_orf=final POWER_CYCLE_ARGS=+sram_reset_check power-cycle
 
 # Unit tests of the FMA lane, the partition and the top
 units:

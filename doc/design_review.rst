@@ -681,12 +681,15 @@ The probe, the edits and the variant are not in the repository.
        Neither the change nor the assertion covers that edge, and the assertion holds there
        without checking anything.
      - minor
-     - Partly fixed. With ``+sram_reset_check`` the power cycle fails on any SRAM clock
+     - Fixed. With ``+sram_reset_check`` the power cycle fails on any SRAM clock
        edge with a partition's reset held: 32 on the release 1.3 netlists, none on G7's,
        and CI's ``eco`` step runs it on the G7 netlist. The edge before the first reset is
-       left out, since the banks are undefined after power-up. Open: the simulation does
-       not yet force the partitions' registers unknown in OFF, so the second RESTORE still
-       starts from the idle state.
+       left out, since the banks are undefined after power-up. After release 1.3.1 the
+       partitions' flops take random values while the rail is off (*Netlist
+       simulations*, section Partition state lost with the rail): at seeds 2 and 4 the
+       release 1.3 netlist then clocks eight SRAMs at the first edge of the second
+       RESTORE, and the G7 netlist none at seeds 1 to 5; CI runs G7
+       at seeds 1 and 2.
      - Bench run ``power`` on the patched RTL; the power cycle with ``+sram_reset_check``
    * - E4
      - ``make equivalence`` proves only the final stage against the frozen RTL, and no rule

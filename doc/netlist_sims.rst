@@ -172,6 +172,44 @@ mixed-corners-1), with the testbench before and after the change on the same net
 
 The run time stayed at 3 to 4 s.
 
+Partition state lost with the rail
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Until release 1.3.1 the partitions kept their flops' state through OFF, so the second
+RESTORE started from the idle state in which they had stopped, and no run could show
+what a real power cycle leaves in them (*Elko-ORF design review*, finding E3). The
+wrappers of the kit's flops in ``tests/netlist/flops.v`` now lose their state when the
+power-cycle testbench takes ``pwr_rail_good`` low: each flop inside a partition
+(``u_part0`` to ``u_part3`` in its instance path) reads a value drawn at random from the
+simulation's seed, from then until its next active clock edge, or for a reset
+synchronizer stage its reset. The top's flops keep their state, as the top's rail stays
+up. The other benches never take the rail down, so nothing changes for them. A new
+check counts the partition flops at a drawn value when the rail comes back and fails if
+there are none, so a wrapper that stopped losing state would be seen.
+
+On release 1.3's netlists all 27,804 partition flops lost their state in each run. With
+``+sram_reset_check``, the SRAM clock edges under a held partition reset were:
+
+.. list-table::
+   :header-rows: 1
+
+   * - seed
+     - release 1.3's partition
+     - the partition of change G7
+   * - 1, 3, 5
+     - 32 in the first RESTORE, none in the second
+     - none
+   * - 2, 4
+     - 32 in the first RESTORE, 8 in the second
+     - none
+
+At seeds 2 and 4 the drawn values opened clock gates inside the partitions (1,876 flops
+were still at their drawn values at the end of the run, against 11,236 at the other
+seeds), and the drawn bank enables clocked eight SRAMs at the first edge of the second
+RESTORE: the case of change G7. CI's ``eco`` step runs the G7 netlist at seeds 1 and 2.
+These figures come from a scratch copy of the project at fb33c63 with this testbench, on
+the layouts of the release 1.3.1 record.
+
 Unknown outputs and their fix
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 

@@ -110,6 +110,18 @@ module power_cycle_tb;
     end
   end
 
+  // The partitions' flops lose their state while the rail is off (tests/netlist/flops.v)
+  int lost_at_rail_on = 0;
+  int still_lost_at_rail_on = 0;
+
+  always @(pwr_rail_good) begin
+    netlist_power::part_off = pwr_rail_good === 1'b0 ? 4'b1111 : 4'b0000;
+    if (pwr_rail_good === 1'b1 && phase == OFF) begin
+      lost_at_rail_on = netlist_power::lost_flops;
+      still_lost_at_rail_on = netlist_power::still_lost;
+    end
+  end
+
   // Phase, from the testbench's own requests and the clamps
   phase_t phase = RESET;
 
@@ -150,12 +162,14 @@ module power_cycle_tb;
   // SRAM clock edges with the partition's reset held low. With +sram_reset_check each one
   // fails, for a netlist that has change G7; without it the count is only printed.
   int sram_edges_in_reset = 0;
+  int sram_edges_by_phase [PHASES];
   string sram_edge_first = "";
 
   `define SRAM_EDGE(part, index, ram) \
     always @(posedge dut.part.ram .clk) \
       if (part_reset_n[index] === 1'b0) begin \
         sram_edges_in_reset++; \
+        sram_edges_by_phase[phase]++; \
         if (sram_edge_first == "") \
           sram_edge_first = $sformatf("%s at %0t ps in %s", `"part`", $time, phase.name()); \
       end
@@ -411,6 +425,9 @@ module power_cycle_tb;
                       unknown[i], unknown[i] ? {" (", unknown_names[i].substr(1, unknown_names[i].len() - 1), ")"} : ""));
     end
     check(forced_seen > 0, $sformatf("forced unknowns seen at the clamp inputs in %0d samples of OFF", forced_seen));
+    check(lost_at_rail_on > 0 && still_lost_at_rail_on == lost_at_rail_on,
+          $sformatf("partition flops at random values when the rail came back: %0d of %0d that lost their state, %0d still drawn at the end",
+                    still_lost_at_rail_on, lost_at_rail_on, netlist_power::still_lost));
     check(ack_checks == 1 && ack_errors == 0, "clamps closed before pwr_ack rose");
     check(open_checks == 2 && open_errors == 0,
           $sformatf("clamps opened after the partition resets, held %s partition clock edges in RESTORE (%0d required)",
@@ -422,11 +439,12 @@ module power_cycle_tb;
     check(pwr_ack === 1'b0 && op_ready === 1'b1, "back in ON: pwr_ack low, operations accepted");
     if ($test$plusargs("sram_reset_check"))
       check(sram_edges_in_reset == 0,
-            $sformatf("no SRAM clock edge with the partition's reset held: %0d edges%s", sram_edges_in_reset,
+            $sformatf("no SRAM clock edge with the partition's reset held: %0d edges (%0d in FIRST_RESTORE, %0d in RESTORE after the rail was off)%s",
+                      sram_edges_in_reset, sram_edges_by_phase[FIRST_RESTORE], sram_edges_by_phase[RESTORE],
                       sram_edge_first == "" ? "" : {", the first in ", sram_edge_first}));
     else
-      $display("note: %0d SRAM clock edges with the partition's reset held (not judged without +sram_reset_check)",
-               sram_edges_in_reset);
+      $display("note: %0d SRAM clock edges with the partition's reset held, %0d in FIRST_RESTORE and %0d in RESTORE after the rail was off (not judged without +sram_reset_check)",
+               sram_edges_in_reset, sram_edges_by_phase[FIRST_RESTORE], sram_edges_by_phase[RESTORE]);
 
     if (failed)
       $error("power cycle failed");
