@@ -11,12 +11,14 @@ GPU rail, which can be removed, and the top on the SoC logic rail.
 
 ![Routed top level: four partitions over the strip](doc/images/elko_orf_routed.png)
 
-The picture is the routed top level of run top-signoff-8 (`make elko_orf-picture
-PICTURE_STAGE=final`): the four partitions in a row along the north edge, drawn as
-their abstracts under the top's M7 to M9 grid, over the strip that holds the top's logic
-and its four SRAMs. doc/images/orf_part_routed.png shows one routed partition of run
-part-signoff-10 with its two SRAM columns and the reserved square at its north-east
-corner, and doc/images/elko_orf_placed.png the placed top of run top-place-1.
+The picture is the routed top level of release 1.3, whose layout release 1.3.1 keeps
+(run release-1.3.1, `make elko_orf-picture PICTURE_STAGE=final`): the four partitions in
+a row along the north edge, drawn as their abstracts under the top's M7 to M9 grid, over
+the strip that holds the top's logic and its four SRAMs. doc/images/orf_part_g7.png shows
+one partition of release 1.3.1 after change G7 (`make orf_part-picture
+PICTURE_STAGE=g7`, same run) with its two SRAM columns and the reserved square at its
+north-east corner, doc/images/orf_part_routed.png the routed partition of run
+part-signoff-10, and doc/images/elko_orf_placed.png the placed top of run top-place-1.
 
 **Both levels pass sign-off, but the design is not signed off.** In release 1.3 the
 partition and the top end SIGNOFF PASS, with the four partitions merged into the top's
