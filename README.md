@@ -109,20 +109,20 @@ release-1.0).
 | modes | functional, scan shift (clamps open), lanes off | all three timed by sign-off at SS, TT and FF, and flat in `make flat-timing` (every mode judged; the setup margin at SS pending in func and lanes_off) | top-signoff-9, flat-attempts |
 | port delays | inputs 410 ps (operations) and 365 ps (load return), outputs 455 ps, register port 2.5 ns each way | in the constraints of each mode, held by sign-off's constraint checks at every corner; the worst top paths run from `lsu_ready` into the output stage (+26.0 ps) and from the `op_data` pins into the uniform SRAMs (+28.0 ps) | top-signoff-8 |
 | sustained throughput | at least 0.9 operations per cycle | 0.954 (bench run `workload`, the stream of *Sustained workload*; sign-off goal `bench_ipc` passes); store bursts that read banks run slower than before the load-store credits (0.667 against 0.800 in the performance model) | top-signoff-7 |
-| power at the sustained workload, without the SRAMs' allowances for IR | at most 32 mW a partition and 150 mW for the block | 20.9 mW a partition (45.8 mW in release 1.1) and 94.5 mW for the block (205.8 mW), from clock gates on all 36 SRAMs and on 92.6% of a partition's flip-flops and the top's queues; sign-off goals `workload_power_mw` pass at both levels (run power-2 gives the groups and the gates' activity) | part-signoff-11, top-signoff-8, power-2 |
+| power at the sustained workload, without the SRAMs' allowances for IR | at most 32 mW a partition and 150 mW for the block | 20.689 mW a partition (20.694 mW after change G7; 45.8 mW in release 1.1) and 93.486 mW for the block (205.8 mW in release 1.1), from clock gates on all 36 SRAMs and on 92.6% of a partition's flip-flops and the top's queues; sign-off goals `workload_power_mw` pass at both levels (run power-2 gives the groups and the gates' activity) | part-signoff-12, top-signoff-9, release-1.3.1, power-2 |
 | operation to FMA inputs | within 7 cycles of its port register | 4 or 5 edges, at most 7 with its own conflicts; cases S5 and L1 fixed, L2's stream fixed (bench run `latency`, the bound check in every run of `tests/bench/run`, the pipeline model's invariant). **Open misses** (signoff/pending): 8 edges for an operation that starts P3 in the slot of a forcing dispatch while every written buffer entry lies in its banks (review L2, after three attempts), and 8 edges for an operation without bank reads behind an older one's bank data at in-order dispatch (review L6, after three attempts); run `latency` reaches both and counts them under their keys | 799a777 |
 | dependent issue after its producer's result | the cycle after the result is written | a dependent reaches tag match in the cycle after the write; 6 edges between dependent issues in a buffer chain (bench run `directed`) | 799a777 |
 | cells per partition, `LANES` = 4 | about 70,000 | 34,504 after synthesis (41,556 in release 1.1, before the hold multiplexers gave way to clock gates), 42,312 at the final database (below the estimate, reported as is; `LANES` is at its maximum) | part-signoff-10 |
 | cells in the top | about 30,000 | 16,022 after synthesis, 29,816 at the final database (below the estimate, reported as is); the whole block 154,038 after synthesis and 199,064 at the final database against about 310,000 | top-signoff-8 |
 | outline | about 1.4:1, long side east-west | 390 x 274 um, 1.42:1; goals `die_area_um2` pass (19,440 um2 against 20,000 for the partition, 106,860 against 110,000 for the top) | part-signoff-10, top-signoff-7 |
-| partition utilization | 63%, at most 63.5% after placement and repair | 61.9% after placement and repair (65.6% in release 1.1), 64.9% at the final database; the floorplan check holds it to 60 to 63.5% | part-signoff-10 |
+| partition utilization | 63%, at most 63.5% after placement and repair | 62.4% after placement and repair with the 630 spare cells, 61.8% without them (65.6% in release 1.1); the floorplan check holds it to 60 to 63.5% | release-1.3 |
 | channels between partitions | at most 12 um | 10 um (floorplan check, every CI run) | top-signoff-6 |
 | keep-out and pin edges | 30 x 30 um at the north-east corner, no cells and no metal below M8; operations, register port and power handshake on the west edge, load-store traffic on the south | held by the floorplan check (`make check-floorplan`: keep-out cells, metal and blockage, signal and supply pins) in every CI run; the handed-off abstract leaves the square open below M8, which `make handoff` checks (*Elko-ORF integration notes*) | release-1.2 |
 | routing layers | partitions M6, top M7 | partition routed on M2 to M6, top on M2 to M7; no router violation, and sign-off's routing and DRC checks pass | part-signoff-10, top-signoff-7 |
-| SLVT share | at most 25% of cells | 13.0% partition, 7.6% top, 12.2% whole design (`make check-vt`) | release-1.2.1 |
-| static IR drop per rail at 1.25 x peak | 3% (2.25% top, 0.75% partition) | at peak power (the workload's logic, every SRAM at no less than its stated power through the allowances of *Elko-ORF plan*, section SRAM power), against 0.6% and 1.8%: partition 0.35% (VDD) and 0.38% (VSS); top from the bumps 0.76% (VDD), 0.87% (VDD_GPU), 1.03% (VSS); estimates, since SRAM power rests on a typical model | part-signoff-11, top-signoff-8 |
-| power cycle on the final netlist, partition outputs unknown | no top output unknown | 11 of 11 checks pass on the routed netlists of both levels (`make power-cycle`), every one of the 676 clamp gates at 0 while closed and each partition's reset held exactly 16 edges | release-1.2.1 |
-| sign-off at both levels | SIGNOFF PASS | partition SIGNOFF PASS, 29 checks, and 30 under the release bars; top SIGNOFF PASS, 30 checks, and 31 under the release bars; mutants caught at the partition 30 of 30 and 20 of 20, at the top 30 of 30 and 19 of 20 (the control survivor is proved unable to reach a port, `make formal`, *Elko-ORF verification*); coverage 100% of lines and branches at both levels; planted faults 2 of 2 and 12 of 12 | part-signoff-11, top-signoff-8, release-1.2.1 |
+| SLVT share | at most 25% of cells | 11.7% partition, 7.1% top, 11.0% whole design (`make check-vt`) | release-1.3 |
+| static IR drop per rail at 1.25 x peak | 3% (2.25% top, 0.75% partition) | at peak power (the workload's logic, every SRAM at no less than its stated power through the allowances of *Elko-ORF plan*, section SRAM power), against 0.6% and 1.8%: worst rail 0.33% in the partition and 1.24% at the top from the bumps (release 1.3, and the same in release 1.3.1); estimates, since SRAM power rests on a typical model | release-1.3, release-1.3.1 |
+| power cycle on the final netlist, partition outputs unknown | no top output unknown | every check passes on the routed netlists of both levels (`make power-cycle`): every one of the 676 clamp gates at 0 while closed and each partition's reset held exactly 16 edges; on release 1.3.1's netlists also no SRAM clock edge under a partition's reset, with the partitions' flops at random values after the rail's drop (seeds 1 to 5), where release 1.3's netlists clock 32 SRAMs at the first RESTORE and, at seeds 2 and 4, eight more at the second (*Netlist simulations*) | release-1.3.1 |
+| sign-off at both levels | SIGNOFF PASS | release 1.3: partition SIGNOFF PASS, 29 checks, and 30 under the release bars; top SIGNOFF PASS, 30 checks, and 31 under the release bars. Release 1.3.1: partition SIGNOFF PASS, 29 and 30; top **SIGNOFF OPEN** on `frozen` alone, which sign-off refuses on an unchanged top ('tool:' row; `make eco-g7-top-frozen` stands in), and FAIL on it under the release bars. Release 1.2.1: mutants caught at the partition 30 of 30 and 20 of 20, at the top 30 of 30 and 19 of 20 (the control survivor is proved unable to reach a port, `make formal`, *Elko-ORF verification*); coverage 100% of lines and branches at both levels; planted faults 2 of 2 and 12 of 12 | part-signoff-11, top-signoff-8, release-1.2.1 |
 
 ## RTL freeze
 
