@@ -122,7 +122,7 @@ release-1.0).
 | SLVT share | at most 25% of cells | 11.7% partition, 7.1% top, 11.0% whole design (`make check-vt`) | release-1.3 |
 | static IR drop per rail at 1.25 x peak | 3% (2.25% top, 0.75% partition) | at peak power (the workload's logic, every SRAM at no less than its stated power through the allowances of *Elko-ORF plan*, section SRAM power), against 0.6% and 1.8%: worst rail 0.33% in the partition and 1.24% at the top from the bumps (release 1.3, and the same in release 1.3.1); estimates, since SRAM power rests on a typical model | release-1.3, release-1.3.1 |
 | power cycle on the final netlist, partition outputs unknown | no top output unknown | every check passes on the routed netlists of both levels (`make power-cycle`): every one of the 676 clamp gates at 0 while closed and each partition's reset held exactly 16 edges; on release 1.3.1's netlists also no SRAM clock edge under a partition's reset, with the partitions' flops at random values after the rail's drop (seeds 1 to 5), where release 1.3's netlists clock 32 SRAMs at the first RESTORE and, at seeds 2 and 4, eight more at the second (*Netlist simulations*) | release-1.3.1 |
-| sign-off at both levels | SIGNOFF PASS | release 1.3: partition SIGNOFF PASS, 29 checks, and 30 under the release bars; top SIGNOFF PASS, 30 checks, and 31 under the release bars. Release 1.3.1: partition SIGNOFF PASS, 29 and 30; top **SIGNOFF OPEN** on `frozen` alone, which sign-off refuses on an unchanged top ('tool:' row; `make eco-g7-top-frozen` stands in), and FAIL on it under the release bars. Release 1.2.1: mutants caught at the partition 30 of 30 and 20 of 20, at the top 30 of 30 and 19 of 20 (the control survivor is proved unable to reach a port, `make formal`, *Elko-ORF verification*); coverage 100% of lines and branches at both levels; planted faults 2 of 2 and 12 of 12 | part-signoff-11, top-signoff-8, release-1.2.1 |
+| sign-off at both levels | SIGNOFF PASS | release 1.3: partition SIGNOFF PASS, 29 checks, and 30 under the release bars; top SIGNOFF PASS, 30 checks, and 31 under the release bars. Release 1.3.1: partition SIGNOFF PASS, 29 and 30; top **SIGNOFF OPEN** on `frozen` alone, which sign-off refuses on an unchanged top ('tool:' row; `make eco-g7-top-frozen` stands in), and FAIL on it under the release bars. Release 1.2.1: mutants caught at the partition 30 of 30 and 20 of 20, at the top 30 of 30 and 19 of 20 (the control survivor is proved unable to reach a port, `make formal`, *Elko-ORF verification*); coverage 100% of lines and branches at both levels; planted faults 2 of 2 and 12 of 12 (12 of 12 at the top in release 1.3) | release-1.3, release-1.3.1, part-signoff-11, top-signoff-8, release-1.2.1 |
 
 ## RTL freeze
 
