@@ -94,6 +94,15 @@ current (no stamp changed), and the project's own checks ran there.
        no other stage ran)
      - both levels written in 1 min 26 s: the partition from its G7 stage, the top from
        its final stage against the G7 views, with ``g7.gds``; the sensor-square check 9 of 9
+   * - the own checks again, as one target
+     - ``make signoff-g7 SIGNOFF=true`` at 1f55ae3 in the same clone (the sign-off runs
+       above left out; the partitions' flops now take random values while the rail is
+       off, and the spare check measures each kind's free reach)
+     - all passed in 2 min 14 s: equivalence proved, the top's GDS unchanged but the
+       partition (273 cells), scan shift 36 of 36, control outputs from X 8 of 8, power
+       cycle 13 of 13 at seeds 1 and 2, flat 10 passed and 2 pending, mixed 7 passed and
+       1 pending, spares 10 passed and 1 pending (``free``, 25.13 um), floorplan and scan
+       check on the G7 stage 8 passed and utilization skipped
    * - CI, in another clean clone with an empty ``HOME``
      - ``env -i HOME=/tmp/cihome PATH=$PATH bash .ci/run`` at c1e433f
      - 13 of 13 steps in 18 min 35 s
