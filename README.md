@@ -178,9 +178,9 @@ threshold-voltage checks (`make signoff SIGNOFF_FLAGS=--record` renews runs/sign
 after a change that moves the recorded figures). `make handoff` writes the hand-off views
 of the final stage, and `make handoff HANDOFF_ECO=g7` those of release 1.3.1 (*Hand-off
 views*), `make LEVEL-eco` runs the ECO stage on a routed
-level and `make eco-NAME` a metal-only change of `eco/NAME`, `make signoff-g7` the steps of
-release 1.3.1's record (*Layout flow*, section ECO
-stage), and `make model` runs the Murphi models. The
+level and `make eco-NAME` a metal-only change of `eco/NAME` (*Layout flow*, section ECO
+stage), `make signoff-g7` runs the steps of release 1.3.1's record, and `make model` runs
+the Murphi models. The
 flow writes everything under `build/`.
 
 ## Where things are
