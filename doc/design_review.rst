@@ -849,3 +849,10 @@ Not run: the sign-off command on either G7 configuration, flat timing and the mi
 and with the G7 partition netlist alike, which we did not pursue), the shift and lanes-off
 modes of the G7 stage, the top's G7 configuration and GDS, and the bench runs other than
 ``power`` on the patched RTL.
+
+Since the review, run release-1.3.1 has run both G7 configurations through sign-off (the
+partition's SIGNOFF PASS, the top's SIGNOFF OPEN on ``frozen`` alone), flat timing and the
+mixed corners on the G7 netlists in every mode, the top's G7 GDS against release 1.3's,
+and the netlist simulations; the flat-timing error above was the spare flops' tied clock
+pins, fixed before release 1.3. The bench runs other than ``power`` on the patched RTL
+run in sign-off's ``bench`` check of the partition's G7 configuration.
