@@ -855,4 +855,5 @@ partition's SIGNOFF PASS, the top's SIGNOFF OPEN on ``frozen`` alone), flat timi
 mixed corners on the G7 netlists in every mode, the top's G7 GDS against release 1.3's,
 and the netlist simulations; the flat-timing error above was the spare flops' tied clock
 pins, fixed before release 1.3. The bench runs other than ``power`` on the patched RTL
-run in sign-off's ``bench`` check of the partition's G7 configuration.
+run in sign-off's ``bench`` check of the partition's G7 configuration, whose design is
+the patched RTL (15 of 15 items).
