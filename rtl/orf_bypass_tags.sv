@@ -4,6 +4,8 @@
 // oldest written entry when every written entry lies in those banks. It is forced when a
 // dispatch finds no free entry.
 // A dispatch takes the lowest free entry, or the write-back candidate when none is free.
+// An entry released while it waits for its result is reported, so that the result in
+// flight is cancelled and can write neither the freed entry nor its next owner.
 module orf_bypass_tags #(
   parameter int ENTRIES = 8
 ) (
@@ -25,6 +27,7 @@ module orf_bypass_tags #(
   output logic [ENTRIES-1:0] allocate_select,
   output logic               full,
   output logic               nearly_full,
+  output logic [ENTRIES-1:0] released,
 
   input  logic               result_valid,
   input  logic [ENTRIES-1:0] result_select,
@@ -110,6 +113,7 @@ module orf_bypass_tags #(
   end
 
   assign release_mask = kill | drop_match | same_tag | ({ENTRIES{writeback_grant}} & writeback_select);
+  assign released     = release_mask;
 
   // State update, allocation last so that it wins over a release of the same entry
   always_ff @(posedge clk) begin

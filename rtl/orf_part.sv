@@ -135,6 +135,7 @@ module orf_part #(
   logic [ENTRIES-1:0] allocate_select;
   logic               buffer_full;
   logic               buffer_nearly_full;
+  logic [ENTRIES-1:0] released;
   logic               result_valid;
   logic [ENTRIES-1:0] result_select;
   logic               writeback_valid;
@@ -173,6 +174,7 @@ module orf_part #(
     .allocate_select  (allocate_select),
     .full             (buffer_full),
     .nearly_full      (buffer_nearly_full),
+    .released         (released),
     .result_valid     (result_valid),
     .result_select    (result_select),
     .writeback_valid  (writeback_valid),
@@ -353,8 +355,13 @@ module orf_part #(
   logic [SRAMS*64-1:0] bank_write_data [4];
   logic [SRAMS*64-1:0] bank_read_data [4];
   logic [LANES*32-1:0] bank_lane_data [4];
+  logic [3:0]          sram_enable;
 
   for (genvar b = 0; b < 4; b++) begin : g_bank
+    // The reset closes the SRAMs' gates and chip enables. At the first edge of RESTORE
+    // the arbiter still drives the enables that the partition held when its clock stopped.
+    assign sram_enable[b] = bank_enable[b] && rst_n;
+
     always_comb begin
       bank_write_data[b] = '0;
       for (int l = 0; l < LANES; l++) begin
@@ -368,7 +375,7 @@ module orf_part #(
       orf_bank_sram u_sram (
         .clk        (clk),
         .test_enable(scan_en),
-        .enable     (bank_enable[b]),
+        .enable     (sram_enable[b]),
         .write      (bank_write[b]),
         .address    (bank_address[b]),
         .write_data (bank_write_data[b][64*m +: 64]),
@@ -515,9 +522,10 @@ module orf_part #(
         fma_c[l] <= dispatch_data[2][32*l +: 32];
       end
     end
+    // A result whose entry is released on the way is dropped
     stage_select[0] <= allocate_select;
     for (int i = 1; i < 4; i++) begin
-      stage_select[i] <= stage_select[i-1];
+      stage_select[i] <= stage_select[i-1] & ~released;
     end
   end
 
@@ -587,6 +595,17 @@ module orf_part #(
       p3_alone && read_request[s] && !read_grant[s]
       |-> (s > 0 && read_request[0] && read_bank[0] == read_bank[s])
           || (s > 1 && read_request[1] && read_bank[1] == read_bank[s]));
+  end
+
+  // No SRAM is clocked or selected while the reset is asserted. The reset must not disable
+  // this check, since the first edge of RESTORE comes with the reset held.
+  for (genvar b = 0; b < 4; b++) begin : g_sram_check
+    for (genvar m = 0; m < SRAMS; m++) begin : g_sram
+      assert property (@(posedge clk) disable iff ($time == 0)
+        !rst_n |-> !(g_bank[b].g_sram[m].u_sram.u_gate.enable
+                     && !g_bank[b].g_sram[m].u_sram.u_gate.test_enable)
+                   && !g_bank[b].g_sram[m].u_sram.u_ram.ce_in);
+    end
   end
 
 endmodule
