@@ -54,6 +54,7 @@ module elko_orf (
   logic reset_n;
   logic port_reset_n;
   logic cfg_reset_n;
+  logic cfg_main_reset_n;
 
   orf_reset_sync u_rst_sync (
     .clk(clk),
@@ -76,6 +77,14 @@ module elko_orf (
     .rst_sync_n(cfg_reset_n)
   );
 
+  // rst_n on cfg_clk, for the register port's view of a clk reset
+  orf_reset_sync u_cfg_main_rst_sync (
+    .clk(cfg_clk),
+    .rst_n(rst_n),
+    .scan_mode(scan_mode),
+    .rst_sync_n(cfg_main_reset_n)
+  );
+
   // Power controller
   logic       pwr_req_sync;
   logic       rail_good_sync;
@@ -87,6 +96,7 @@ module elko_orf (
   logic       part_rst_n;
   logic       drained;
   logic       flush;
+  logic       rail_off;
   logic       op_accept_next;
   logic       lr_accept_next;
 
@@ -115,6 +125,7 @@ module elko_orf (
 
   assign clamp_enable   = clamp_open | {4{scan_mode}};
   assign flush          = (power_state_next == STATE_OFF);
+  assign rail_off       = (power_state == STATE_OFF);
   assign op_accept_next = (power_state_next == STATE_ON);
   assign lr_accept_next = (power_state_next == STATE_ON) || (power_state_next == STATE_DRAIN);
 
@@ -176,6 +187,7 @@ module elko_orf (
   logic [1:0]       ureg_want;
   logic [1:0][7:0]  ureg_address;
   logic [1:0]       ureg_busy;
+  logic [1:0]       ureg_hold;
   logic [1:0]       ureg_granted;
   logic [1:0][31:0] ureg_data;
   logic             cfg_ureg_pending;
@@ -188,6 +200,9 @@ module elko_orf (
   logic             issued;
   logic             sequencer_idle;
   logic             lsq_beat_return;
+  logic             load_sent;
+  logic [9:0]       load_sent_tag;
+  logic             load_returned;
 
   orf_ureg u_ureg (
     .clk(clk),
@@ -196,6 +211,7 @@ module elko_orf (
     .op_want(ureg_want),
     .op_address(ureg_address),
     .op_busy(ureg_busy),
+    .op_hold(ureg_hold),
     .op_granted(ureg_granted),
     .cfg_pending(cfg_ureg_pending),
     .cfg_write(cfg_ureg_write),
@@ -210,6 +226,7 @@ module elko_orf (
     .clk(clk),
     .rst_n(reset_n),
     .flush(flush),
+    .rail_off(rail_off),
     .accept_enable_next(op_accept_next),
     .op_valid(op_valid),
     .op_data(op_data),
@@ -217,6 +234,7 @@ module elko_orf (
     .ureg_want(ureg_want),
     .ureg_address(ureg_address),
     .ureg_busy(ureg_busy),
+    .ureg_hold(ureg_hold),
     .ureg_granted(ureg_granted),
     .ureg_data(ureg_data),
     .credit_return(credit_return),
@@ -225,6 +243,10 @@ module elko_orf (
     .disp_tag(part_disp_tag[0]),
     .load_done(load_done),
     .load_done_tag(part_lr_done_tag[0]),
+    .load_sent(load_sent),
+    .load_sent_tag(load_sent_tag),
+    .load_returned(load_returned),
+    .load_returned_tag(part_lr_tag),
     .iss_valid(iss_valid),
     .iss_op(iss_op),
     .iss_warp(iss_warp),
@@ -271,7 +293,7 @@ module elko_orf (
   ) u_lsu (
     .clk(clk),
     .rst_n(reset_n),
-    .flush(flush),
+    .rail_off(rail_off),
     .part_valid(lsu_beat_valid),
     .part_data(part_lsu_data),
     .part_tag(part_lsu_tag[0]),
@@ -292,6 +314,20 @@ module elko_orf (
   // A beat leaves the load-store queues at this edge. Partition 0 alone is looked at, near
   // the sequencer, since the partitions run in lockstep.
   assign lsq_beat_return = lsu_pop[0] && part_lsu_valid[0];
+
+  // Loads that leave the partitions, and returns taken at the port, for the scoreboard's
+  // record of the loads that survive a rail loss. The load-return path keeps the tag of a
+  // taken return in its input register for the following cycle.
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      load_sent     <= 1'b0;
+      load_returned <= 1'b0;
+    end else begin
+      load_sent     <= lsq_beat_return && !part_lsu_store[0];
+      load_returned <= lr_valid && lr_ready_raw;
+    end
+    load_sent_tag <= part_lsu_tag[0];
+  end
 
   // Drain detection; nothing may be in flight for two cycles in a row
   logic quiet;
@@ -323,6 +359,7 @@ module elko_orf (
   orf_cfg_port u_cfg_port (
     .cfg_clk(cfg_clk),
     .rst_n(cfg_reset_n),
+    .target_rst_n(cfg_main_reset_n),
     .cfg_req(cfg_req),
     .cfg_write(cfg_write),
     .cfg_addr(cfg_addr),

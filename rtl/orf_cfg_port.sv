@@ -2,9 +2,12 @@
 // A host request is captured and passed to the clk domain as a request level; the
 // acknowledge level comes back through a synchronizer, with the read data held stable
 // behind it. A new request starts only once the clk side has dropped its acknowledge.
+// A reset of the clk domain clears the acknowledge synchronizer and holds the access until
+// that reset is released, since the clk side then carries the access out again.
 module orf_cfg_port (
   input  logic        cfg_clk,
   input  logic        rst_n,
+  input  logic        target_rst_n,
 
   input  logic        cfg_req,
   input  logic        cfg_write,
@@ -25,7 +28,7 @@ module orf_cfg_port (
 
   orf_sync u_acknowledge_sync (
     .clk(cfg_clk),
-    .rst_n(rst_n),
+    .rst_n(rst_n && target_rst_n),
     .data_in(acknowledge),
     .data_out(acknowledge_sync)
   );
@@ -39,7 +42,7 @@ module orf_cfg_port (
       if (!cfg_req)
         cfg_ack <= 1'b0;
     end else if (request) begin
-      if (acknowledge_sync) begin
+      if (acknowledge_sync && target_rst_n) begin
         request   <= 1'b0;
         cfg_ack   <= 1'b1;
         cfg_rdata <= read_data;

@@ -3,6 +3,8 @@
 // registers wait for their SRAM. The acknowledge level rises only while the request is
 // still up and falls when it drops, so an access abandoned by a cfg_clk reset is never
 // acknowledged to the next one. Holds the ISSUED counter.
+// The read data has no reset, so that it keeps the access's value while a reset of this
+// domain reaches the cfg_clk side.
 module orf_cfg_target (
   input  logic        clk,
   input  logic        rst_n,
@@ -78,7 +80,6 @@ module orf_cfg_target (
     if (!rst_n) begin
       state       <= IDLE;
       acknowledge <= 1'b0;
-      read_data   <= '0;
     end else begin
       case (state)
         IDLE: begin

@@ -1,15 +1,17 @@
-// Load-store output stage: a two-entry FIFO whose head drives the port from flops.
+// Load-store output stage: a three-entry FIFO whose head drives the port from flops.
 // The partitions pop their queue heads at every edge at which the room flop is 1, and
-// a beat that they report at that edge is written here. Room for the next edge is
-// decided from this stage's own state, so the pop never waits on the partitions.
-// Only valid beats are written, and reset clears both entries, so the port reads 0
-// until the first beat.
+// a beat that they report at that edge is written here. A store's address beat is offered
+// only once its data beat is here too, so that a rail loss, which empties the partitions,
+// never leaves half a store on the port. Beats here are on the logic rail and are sent in
+// every power state; in OFF a trailing address beat whose data beat was lost is dropped.
+// Only valid beats are written, and reset clears the head, so the port reads 0 until the
+// first beat.
 module orf_lsu_out #(
   parameter int PARTS = 4
 ) (
   input  logic             clk,
   input  logic             rst_n,
-  input  logic             flush,
+  input  logic             rail_off,
 
   input  logic             part_valid,
   input  logic [511:0]     part_data,
@@ -28,33 +30,74 @@ module orf_lsu_out #(
   output logic             idle
 );
 
-  localparam int BEAT = 524;
+  localparam int BEAT  = 524;
+  localparam int STORE = 522;
+  localparam int LAST  = 523;
 
   logic            room;
   logic            room_next;
   logic            enter;
-  logic            spare_valid;
-  logic [BEAT-1:0] spare;
-  logic [BEAT-1:0] head;
+  logic [2:0]      valid;
+  logic [BEAT-1:0] entry [3];
   logic [BEAT-1:0] incoming;
-  logic [BEAT-1:0] head_next;
-  logic [BEAT-1:0] head_if_free;
-  logic [BEAT-1:0] head_if_busy;
-  logic            head_free;
-  logic            clear;
+  logic [2:0]      tail;
+  logic            lone_address;
+  logic            drop;
+  logic [2:0]      kept;
 
-  assign clear     = !rst_n || flush;
-  assign incoming  = {part_last, part_store, part_tag, part_data};
-  assign enter     = room && part_valid;
-  assign head_free = !lsu_valid || lsu_ready;
+  assign incoming = {part_last, part_store, part_tag, part_data};
+  assign enter    = room && part_valid;
+
+  // Trailing address beat without its data beat, dropped in OFF
+  assign tail         = valid & ~{1'b0, valid[2:1]};
+  assign lone_address = ((tail[0] && entry[0][STORE] && !entry[0][LAST])
+                         || (tail[1] && entry[1][STORE] && !entry[1][LAST])
+                         || (tail[2] && entry[2][STORE] && !entry[2][LAST]));
+  assign drop         = rail_off && lone_address;
+  assign kept         = drop ? valid & ~tail : valid;
+
+  // Next state with and without a transfer; lsu_ready picks between them last
+  logic [2:0]      valid_if_pop;
+  logic [2:0]      valid_if_hold;
+  logic [BEAT-1:0] entry_if_pop [3];
+  logic [BEAT-1:0] entry_if_hold [3];
+  logic            offer_if_pop;
+  logic            offer_if_hold;
+
+  always_comb begin
+    valid_if_hold = kept;
+    valid_if_pop  = {1'b0, kept[2:1]};
+    for (int i = 0; i < 3; i++) begin
+      entry_if_hold[i] = entry[i];
+      entry_if_pop[i]  = (i < 2) ? entry[i + 1] : entry[i];
+    end
+
+    if (enter) begin
+      for (int i = 2; i >= 0; i--) begin
+        if (!valid_if_hold[i] && (i == 0 || valid_if_hold[i - 1])) begin
+          valid_if_hold[i] = 1'b1;
+          entry_if_hold[i] = incoming;
+        end
+        if (!valid_if_pop[i] && (i == 0 || valid_if_pop[i - 1])) begin
+          valid_if_pop[i] = 1'b1;
+          entry_if_pop[i] = incoming;
+        end
+      end
+    end
+
+    offer_if_pop  = valid_if_pop[0] && (!entry_if_pop[0][STORE] || entry_if_pop[0][LAST]
+                                        || valid_if_pop[1]);
+    offer_if_hold = valid_if_hold[0] && (!entry_if_hold[0][STORE] || entry_if_hold[0][LAST]
+                                         || valid_if_hold[1]);
+  end
 
   // Room for the next edge. A pop offered now is counted as a beat that enters, whether
   // or not the partitions have one, to keep their lsu_valid out of this flop.
-  assign room_next = !lsu_valid || lsu_ready || (!spare_valid && !room);
+  assign room_next = (lsu_valid && lsu_ready) || !valid[1] || (!valid[2] && !room);
 
   // One copy of the room flop for each partition, so that each can sit near its pin
   always_ff @(posedge clk) begin
-    if (clear) begin
+    if (!rst_n) begin
       room     <= 1'b0;
       part_pop <= '0;
     end else begin
@@ -64,41 +107,44 @@ module orf_lsu_out #(
   end
 
   always_ff @(posedge clk) begin
-    if (clear) begin
-      lsu_valid   <= 1'b0;
-      spare_valid <= 1'b0;
-    end else if (head_free) begin
-      lsu_valid   <= spare_valid || enter;
-      spare_valid <= 1'b0;
-    end else if (enter) begin
-      spare_valid <= 1'b1;
+    if (!rst_n) begin
+      valid     <= '0;
+      lsu_valid <= 1'b0;
+    end else if (lsu_valid && lsu_ready) begin
+      valid     <= valid_if_pop;
+      lsu_valid <= offer_if_pop;
+    end else begin
+      valid     <= valid_if_hold;
+      lsu_valid <= offer_if_hold;
     end
   end
 
-  // lsu_ready arrives late and reaches only the head's final select and the room
-  // flops. Both values that it selects between, reset and the choice of beat included,
-  // are settled before it arrives.
-  assign head_next    = spare_valid ? spare : incoming;
-  assign head_if_free = clear ? '0 : (spare_valid || enter) ? head_next : head;
-  assign head_if_busy = clear ? '0 : head;
-
+  // Entries
   always_ff @(posedge clk) begin
-    head <= head_free ? head_if_free : head_if_busy;
+    if (!rst_n)
+      entry[0] <= '0;
+    else if (lsu_valid && lsu_ready)
+      entry[0] <= entry_if_pop[0];
+    else
+      entry[0] <= entry_if_hold[0];
   end
 
-  always_ff @(posedge clk) begin
-    if (clear)
-      spare <= '0;
-    else if (enter)
-      spare <= incoming;
+  for (genvar i = 1; i < 3; i++) begin : g_entry
+    always_ff @(posedge clk) begin
+      if (lsu_valid && lsu_ready)
+        entry[i] <= entry_if_pop[i];
+      else
+        entry[i] <= entry_if_hold[i];
+    end
   end
 
-  assign {lsu_last, lsu_store, lsu_tag, lsu_data} = head;
+  assign {lsu_last, lsu_store, lsu_tag, lsu_data} = entry[0];
 
-  assign idle = !lsu_valid && !spare_valid;
+  assign idle = !valid[0];
 
   // No check at time zero: a simulation from a random start can clock the state it
   // started with there, before any edge has written it or the reset has reached it.
-  assert property (@(posedge clk) disable iff (!rst_n || $time == 0) enter |-> !spare_valid);
+  assert property (@(posedge clk) disable iff (!rst_n || $time == 0) enter |-> !valid[2]);
+  assert property (@(posedge clk) disable iff (!rst_n || $time == 0) enter |-> !drop);
 
 endmodule

@@ -3,6 +3,7 @@
 // both already synchronized. OFF closes the clamps, stops the partition clocks and holds
 // the partition reset; RESTORE runs the clocks with the reset held for 16 cycles, opens
 // the clamps one cycle after the release and enters ON one cycle later. A reset enters OFF.
+// Once pwr_ack is up it stays up until ON, even if the rail is lost again in RESTORE.
 module orf_pwr_ctrl (
   input  logic       clk,
   input  logic       rst_n,
@@ -85,7 +86,7 @@ module orf_pwr_ctrl (
         OFF: begin
           clamp_open <= '0;
           part_rst_n <= 1'b0;
-          pwr_ack    <= (state == OFF) && pwr_req;
+          pwr_ack    <= pwr_ack || ((state == OFF) && pwr_req);
         end
         default: begin
           clamp_open <= {4{restore_count_next >= OPEN_CYCLE[4:0]}};

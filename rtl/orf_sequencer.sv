@@ -12,6 +12,7 @@ module orf_sequencer (
   input  logic             clk,
   input  logic             rst_n,
   input  logic             flush,
+  input  logic             rail_off,
   input  logic             accept_enable_next,
 
   input  logic             op_valid,
@@ -21,6 +22,7 @@ module orf_sequencer (
   output logic [1:0]       ureg_want,
   output logic [1:0][7:0]  ureg_address,
   output logic [1:0]       ureg_busy,
+  output logic [1:0]       ureg_hold,
   input  logic [1:0]       ureg_granted,
   input  logic [1:0][31:0] ureg_data,
 
@@ -30,6 +32,10 @@ module orf_sequencer (
   input  logic [9:0]       disp_tag,
   input  logic             load_done,
   input  logic [9:0]       load_done_tag,
+  input  logic             load_sent,
+  input  logic [9:0]       load_sent_tag,
+  input  logic             load_returned,
+  input  logic [9:0]       load_returned_tag,
 
   output logic [3:0]       iss_valid,
   output logic [3:0][2:0]  iss_op,
@@ -95,6 +101,13 @@ module orf_sequencer (
         first_in_bank[s] = 1'b1;
         found = 1'b1;
       end
+    end
+  endfunction
+
+  function automatic logic [2:0] in_bank(input logic [2:0] mask, input logic [95:0] op,
+                                         input logic bank);
+    for (int s = 0; s < 3; s++) begin
+      in_bank[s] = mask[s] && (source_field(op, s)[0] == bank);
     end
   endfunction
 
@@ -194,6 +207,10 @@ module orf_sequencer (
       end
     end
 
+    // The head is between two reads of this SRAM, from registers only
+    assign ureg_hold[b] = serve_head && (head_pick != '0)
+                          && ((read_done & in_bank(uniform_sources(head), head, b[0])) != '0);
+
     // Early and conservative form of the want, from registers and op_valid only, for the
     // register port's decision; an operation arriving from the pins may read either SRAM
     always_comb begin
@@ -279,6 +296,7 @@ module orf_sequencer (
     .clk(clk),
     .rst_n(rst_n),
     .flush(flush),
+    .rail_off(rail_off),
     .load_row(head_load),
     .load_from_spare(spare_valid),
     .spare_warp(spare[7:4]),
@@ -291,6 +309,10 @@ module orf_sequencer (
     .result_clear_tag(result_clear_tag),
     .load_clear_valid(load_clear_valid),
     .load_clear_tag(load_clear_tag),
+    .sent_valid(load_sent),
+    .sent_tag(load_sent_tag),
+    .returned_valid(load_returned),
+    .returned_tag(load_returned_tag),
     .empty(scoreboard_empty)
   );
 

@@ -2,6 +2,8 @@
 // register port. Even registers are in SRAM 0 and odd ones in SRAM 1, at {warp, reg[4:1]}.
 // A register-port access takes its SRAM at an edge at which the sequencer cannot want
 // it; after four blocked edges it takes the SRAM anyway and the sequencer's read waits.
+// It never takes an SRAM between two reads of one operation, so that every source of an
+// operation sees the same contents.
 module orf_ureg (
   input  logic            clk,
   input  logic            scan_en,
@@ -9,6 +11,7 @@ module orf_ureg (
   input  logic [1:0]      op_want,
   input  logic [1:0][7:0] op_address,
   input  logic [1:0]      op_busy,
+  input  logic [1:0]      op_hold,
   output logic [1:0]      op_granted,
   input  logic            cfg_pending,
   input  logic            cfg_write,
@@ -27,7 +30,7 @@ module orf_ureg (
 
   // The decision uses the sequencer's early busy signal, so the pins' decode stays off
   // the SRAM write enable and address select
-  assign cfg_blocked = op_busy[cfg_bank] && (wait_count != MAX_WAIT[2:0]);
+  assign cfg_blocked = (op_busy[cfg_bank] && (wait_count != MAX_WAIT[2:0])) || op_hold[cfg_bank];
   assign cfg_take    = cfg_pending && !cfg_blocked;
 
   assign cfg_take_bank[0] = cfg_take && !cfg_bank;
@@ -39,7 +42,7 @@ module orf_ureg (
   always_ff @(posedge clk) begin
     if (!rst_n || !cfg_pending || cfg_take)
       wait_count <= '0;
-    else
+    else if (wait_count != MAX_WAIT[2:0])
       wait_count <= wait_count + 3'd1;
   end
 

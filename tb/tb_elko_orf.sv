@@ -1756,17 +1756,17 @@ module tb_elko_orf;
     latency_case(make_op(OP_LOAD, 0, 20, immediate_source(), 9'd0, 9'd0, 32'h310), 5, 5,
                  "load, immediate address");
     latency_case(make_op(OP_STORE, 0, 0, immediate_source(), immediate_source(), 9'd0,
-                         32'h311), 5, 5, "store, immediates");
+                         32'h311), 6, 6, "store, immediates");
     latency_case(make_op(OP_LOAD, 0, 21, bank_source(2), 9'd0, 9'd0, 32'h0), 6, 6,
                  "load, bank address");
-    latency_case(make_op(OP_STORE, 0, 0, bank_source(3), bank_source(10), 9'd0, 32'h0), 6, 6,
+    latency_case(make_op(OP_STORE, 0, 0, bank_source(3), bank_source(10), 9'd0, 32'h0), 7, 7,
                  "store, bank address and buffered data");
-    latency_case(make_op(OP_STORE, 0, 0, bank_source(1), bank_source(5), 9'd0, 32'h0), 7, 7,
+    latency_case(make_op(OP_STORE, 0, 0, bank_source(1), bank_source(5), 9'd0, 32'h0), 8, 8,
                  "store, two sources in bank 1");
     latency_case(make_op(OP_STORE, 0, 0, uniform_source(0), uniform_source(2), 9'd0, 32'h0),
-                 6, 6, "store, two even uniform sources");
+                 7, 7, "store, two even uniform sources");
     latency_case(make_op(OP_STORE, 0, 0, uniform_source(0), uniform_source(1), 9'd0, 32'h0),
-                 5, 5, "store, even and odd uniform sources");
+                 6, 6, "store, even and odd uniform sources");
     latency_case(make_op(OP_LOAD, 1, 22, uniform_source(3), 9'd0, 9'd0, 32'h0), 5, 5,
                  "load, uniform address");
     latency_case(make_op(OP_LOAD, 1, 22, uniform_source(2), 9'd0, 9'd0, 32'h0), 5, 5,
@@ -1775,7 +1775,7 @@ module tb_elko_orf;
     // r10 of warp 0 stays buffered while six entries are free, so it costs no bank read
     latency_case(make_op(OP_LOAD, 0, 23, bank_source(10), 9'd0, 9'd0, 32'h0), 5, 5,
                  "load, buffered address");
-    latency_case(make_op(OP_STORE, 0, 0, bank_source(2), bank_source(10), 9'd0, 32'h0), 6, 6,
+    latency_case(make_op(OP_STORE, 0, 0, bank_source(2), bank_source(10), 9'd0, 32'h0), 7, 7,
                  "store, bank address and buffered data in one bank");
 
     // Operations that each read one even uniform register are accepted one per cycle,
@@ -1833,11 +1833,11 @@ module tb_elko_orf;
     l2_case('{14, 18, 22, 26, 30, 34, 42, 46, 0, 4, 8, 30}, 1, 1, "rule 3, first cycle");
     early_writeback_case();
 
-    // Of 40 offsets between the NOPs and the register-port read, 13 give Z 8 edges. Which
-    // ones also depends on the phase of cfg_clk, so the offset is fixed for this point of
-    // the run.
+    // Of the offsets 16 to 34 between the NOPs and the register-port read, 19 to 23 give
+    // Z 8 edges. Which ones also depends on the phase of cfg_clk, so the offset is fixed
+    // for this point of the run.
     setup_uniforms(0, 0, 8);
-    l6_case(34, 24, 1, "L6");
+    l6_case(34, 21, 1, "L6");
     finish_test();
   endtask
 

@@ -3,6 +3,7 @@ module orf_scoreboard (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        flush,
+  input  logic        rail_off,
   input  logic        load_row,
   input  logic        load_from_spare,
   input  logic [3:0]  spare_warp,
@@ -15,6 +16,10 @@ module orf_scoreboard (
   input  logic [9:0]  result_clear_tag,
   input  logic        load_clear_valid,
   input  logic [9:0]  load_clear_tag,
+  input  logic        sent_valid,
+  input  logic [9:0]  sent_tag,
+  input  logic        returned_valid,
+  input  logic [9:0]  returned_tag,
   output logic        empty
 );
 endmodule
