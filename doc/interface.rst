@@ -143,6 +143,7 @@ Each 9-bit source field holds ``reg`` (bits 5:0), ``kind`` (bits 7:6) and ``last
 ``reg[4:0]`` of the warp (``reg[5]`` is ignored), kind 2 is the immediate, and kind 3
 is reserved and reads as 0.0 (0x00000000). ``last`` marks the last read of a bank
 register. It is ignored on other kinds and on sources that the opcode does not read.
+When an operation reads one register in several sources, the mark may be on any of them.
 
 .. list-table::
    :header-rows: 1
@@ -183,7 +184,8 @@ the FMA's rules (for example, MUL of -0.0 by +1.0 gives -0.0, and ADD of +0.0 an
 A register whose last read has been issued is dead. Its value is undefined until it is
 written again, so a program must not read it before that. The scoreboard holds an
 operation at issue while one of its bank sources, or its destination, is waiting for a
-result. Programs therefore need no spacing between dependent operations.
+result. STORE, NOP and the reserved opcodes have no destination, so their ``dest`` field
+is not checked. Programs therefore need no spacing between dependent operations.
 
 Load-store port
 ---------------
