@@ -201,12 +201,18 @@ A load return carries ``lr_tag`` = ``{warp, dest}`` of its load and one word per
 in ``lr_data``. The load-store unit may return loads in any order. The scoreboard keeps
 one load outstanding per register at most, so a tag is never shared by two outstanding
 loads. A return with a tag that no outstanding load has is still written to that
-register, and clears that register's pending state. The integration must not send one.
+register, and clears that register's pending state. If an operation that writes that
+register is still in flight, the register then holds either the returned data or that
+operation's result, and keeps it. The integration must not send one.
 
 Each partition holds up to 6 beats in its load-store queue. The top issues a load or
 store only while the queues have room for its beats, counted together with the beats of
 the loads and stores that have issued but not yet left the queues. Room for a beat
-is counted free again at the edge at which the beat leaves the queues. A load or
+is counted free again at the edge at which the beat leaves the queues, which is the edge
+at which it enters the top's output stage. That stage holds three beats in front of the
+port. With ``lsu_ready`` at 0, up to nine beats' worth of loads and stores therefore
+issue, for example nine loads, or four stores, since a store needs room for both of its
+beats. A load or
 store that finds too little room waits at issue, in the port register, and the
 operations behind it wait in the skid buffer or at the operation port. Once issued, a
 load or store always finds room when it is dispatched.
