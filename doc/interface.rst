@@ -231,8 +231,10 @@ The register port runs on ``cfg_clk`` with a four-phase handshake. The host rais
 ``cfg_req`` with ``cfg_write``, ``cfg_addr`` and ``cfg_wdata``, and holds them until
 ``cfg_ack`` rises. ``cfg_rdata`` is valid while ``cfg_ack`` is 1. The host then lowers
 ``cfg_req``, and the block lowers ``cfg_ack``. A new request may start only when
-``cfg_ack`` is 0. An access takes about 8 ``cfg_clk`` cycles, since it is carried out in
-the ``clk`` domain. The port works in every power state.
+``cfg_ack`` is 0. An access is carried out in the ``clk`` domain. At the rated clocks it
+takes at most 7 ``cfg_clk`` cycles from the rise of ``cfg_req`` to the rise of ``cfg_ack``,
+and at most 5 for ``ID``, ``STATUS`` and ``ISSUED``, which need no SRAM. The port works in
+every power state.
 
 .. list-table::
    :header-rows: 1
@@ -258,20 +260,29 @@ the ``clk`` domain. The port works in every power state.
    * - 0x808
      - ``ISSUED``
      - read, write
-     - operations issued by the sequencer (every accepted operation counts once, NOP
-       too), 32 bits, wrapping; a write sets it; reset to 0
+     - operations issued by the sequencer (NOP and reserved opcodes too, but not the
+       operations lost before issue at a rail loss), 32 bits, wrapping; a write sets it;
+       reset to 0
    * - other
      -
      -
      - reads 0, writes are ignored
 
-A register-port write to a uniform register and an operation that reads the same
-uniform register in the same cycle are ordered as follows: the operation reads the old
-value if it passed issue before the write took the uniform SRAM, and the new value
-otherwise. The write waits for a cycle in which no issuing operation reads that SRAM,
-and after four cycles of waiting it holds issue for one cycle, so it never waits longer.
-A host that needs an exact order must write the register before it sends the operations
-that read it, and wait for ``cfg_ack`` in between.
+An operation reads its uniform sources while it is at the head of the port register,
+before its scoreboard check, and keeps those values while it waits at issue. A
+register-port write to a uniform register and an operation that reads the same register
+are therefore ordered by that read. The operation reads the old value if it read that
+SRAM before the write took it, and the new value otherwise. For example, a STORE whose
+source A is a pending bank register and whose source B is uniform register 2 reads
+register 2 and then waits at issue for source A. If the host writes register 2 during
+that wait and sees ``cfg_ack``, the STORE still issues with the old value.
+
+A register-port access takes a uniform SRAM in a cycle in which no operation reads it,
+and never between two reads of one operation, so all sources of an operation see the
+same contents. After four cycles of waiting it takes the SRAM at the first cycle in which
+no operation is between two reads of it, so it waits at most six ``clk`` cycles. A host that
+needs an exact order must write the register before it sends the operations that read
+it, and wait for ``cfg_ack`` in between.
 
 Power handshake
 ---------------
@@ -348,7 +359,7 @@ Where requests meet
    * - two or three bank sources of one operation in one bank
      - read one per cycle in the order A, B, C; each conflict adds one cycle
    * - two or three uniform sources in one uniform SRAM
-     - read one per cycle at issue; each conflict adds one cycle
+     - read one per cycle at the head of the port register; each conflict adds one cycle
    * - a source that hits a buffer entry in the cycle in which that entry's write-back
        takes the bank
      - the source reads the buffer; the write-back goes ahead. If the source carries the
@@ -362,7 +373,7 @@ Where requests meet
    * - a load return and an older buffer entry with the same register
      - the older entry is dropped when the return is written, and is never written back
    * - a register-port write and a read of the same uniform register
-     - see the register port; the order is the one in which they take the SRAM
+     - the order in which they take the SRAM (see Register port)
    * - a register-port write to ``ISSUED`` and an operation issued in the ``clk``
        cycle in which the write takes effect
      - ``ISSUED`` holds the written value afterwards, and that operation is not
