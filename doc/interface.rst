@@ -280,9 +280,9 @@ that wait and sees ``cfg_ack``, the STORE still issues with the old value.
 A register-port access takes a uniform SRAM in a cycle in which no operation reads it,
 and never between two reads of one operation, so all sources of an operation see the
 same contents. After four cycles of waiting it takes the SRAM at the first cycle in which
-no operation is between two reads of it, so it waits at most six ``clk`` cycles. A host that
-needs an exact order must write the register before it sends the operations that read
-it, and wait for ``cfg_ack`` in between.
+no operation is between two reads of it, so it waits at most six ``clk`` cycles. A host
+that needs an exact order must write the register before it sends the operations that
+read it, and wait for ``cfg_ack`` in between.
 
 Power handshake
 ---------------
@@ -303,25 +303,47 @@ power controller has four states.
      - from ON when ``pwr_req`` is 1
      - ``op_ready`` 0; returns and beats still flow. Back to ON if ``pwr_req`` falls.
        On to OFF when nothing is in flight: no operation in the pipeline, no
-       outstanding load, no beat waiting to leave, and the load-return buffer empty
+       outstanding load, no beat waiting to leave, and the load-return buffer empty.
+       A fall of ``pwr_req`` that meets the end of DRAIN can find the block already in
+       OFF. It then passes through RESTORE to ON without raising ``pwr_ack``, and the
+       bank registers are undefined, as after any power-down
    * - OFF
      - from DRAIN when drained, on any reset of ``clk``, and from ON, DRAIN or RESTORE
        when ``pwr_rail_good`` falls
-     - ``op_ready``, ``lr_ready`` and ``lsu_valid`` 0. The clamps close in the first
-       cycle, the partition clocks stop and the partition reset is held. ``pwr_ack``
-       rises in any later cycle of OFF in which ``pwr_req`` is 1, and then stays 1
-       until the state is ON again
+     - ``op_ready`` and ``lr_ready`` 0. Beats already in the top's output stage are
+       still offered on the load-store port. The clamps close in the first cycle, the
+       partition clocks stop and the partition reset is held. ``pwr_ack`` rises in any
+       later cycle of OFF in which ``pwr_req`` is 1, and then stays 1 until the state is
+       ON again, also when the rail is lost in RESTORE and the block re-enters OFF
    * - RESTORE
      - from OFF when ``pwr_req`` is 0 and ``pwr_rail_good`` is 1
-     - partition clocks run with the partition reset held for 16 cycles, then the clamps
-       open, then ``pwr_ack`` falls as the state becomes ON
+     - ``op_ready`` and ``lr_ready`` 0. The partition clocks run with the partition reset
+       held for 16 cycles, then the clamps open, then ``pwr_ack`` falls as the state
+       becomes ON
 
 The PMIC must keep ``pwr_req`` at 1 until the rail is either back (``pwr_rail_good`` 1
 and stable) or was never removed. If ``pwr_rail_good`` falls in ON, DRAIN or RESTORE,
-the controller closes the clamps in the next cycle and enters OFF. Everything in the
-partitions is lost, and so are the operations that the top had accepted but not yet
-issued. Bank registers are undefined after every OFF. Uniform registers
-keep their values.
+the controller closes the clamps in the next cycle and enters OFF. Bank registers are
+undefined after every OFF. Uniform registers keep their values.
+
+A rail loss does not touch the top's load-store output stage, which is on the logic rail
+and holds up to three beats. The stage offers a store's address beat only once the
+store's data beat is in it too, and it offers its beats in every power state, OFF and
+RESTORE included, with ``lsu_valid`` held at 1 until each transfers. Across a rail loss
+the ports therefore behave as follows:
+
+- A load whose beat had entered the output stage stays outstanding. ``lr_ready`` stays 0
+  in OFF and RESTORE, and the block takes the return once the state is ON again and
+  writes it to the load's bank register. An operation that reads or writes that register
+  waits at issue until then. ``STATUS`` idle stays 0 while such loads are outstanding,
+  and a later DRAIN waits for their returns.
+- A store is sent whole or not at all. One whose data beat was still in a partition is
+  not sent.
+- The loads and stores still in the partitions, the operations that the top had accepted
+  but not yet issued, and the returns that it had taken but not yet written are lost.
+
+The load-store unit must therefore keep its outstanding loads across a rail loss, and
+drop them only at ``rst_n``.
 
 Reset
 -----
