@@ -349,19 +349,31 @@ Reset
 -----
 
 ``rst_n`` and ``cfg_rst_n`` are asserted asynchronously and released synchronously by
-two-stage synchronizers. ``op_ready``, ``lr_ready`` and ``lsu_valid`` fall as soon as
-``rst_n`` falls, and ``cfg_ack`` as soon as ``cfg_rst_n`` falls, so no port transfers
-while the logic behind it is in reset.
+two-stage synchronizers. The register port's ``cfg_clk`` side also sees ``rst_n``,
+through a synchronizer of its own on ``cfg_clk``. ``op_ready``, ``lr_ready`` and
+``lsu_valid`` fall as soon as ``rst_n`` falls, and ``cfg_ack`` as soon as ``cfg_rst_n``
+falls, so no port transfers while the logic behind it is in reset.
 
 A reset of ``clk`` alone (``rst_n``) clears the pipeline, the scoreboard, the
-load-return buffer, the outstanding loads and ``ISSUED``, and puts the power controller
-in OFF. The operations, beats and returns in flight are lost. Operations are accepted
-again after RESTORE, at the earliest 20 cycles after the release of ``rst_n``, if
-``pwr_req`` is 0 and ``pwr_rail_good`` is 1. Bank registers are undefined afterwards and
-uniform registers keep their values. The load-store unit must be reset by the same
-``rst_n``: it drops every outstanding load of this core and any store whose data beat
-has not arrived. A register-port access that was under way completes once the ``clk``
-domain is out of reset. A write is then carried out once or twice, with the same effect.
+load-return buffer, the load-store output stage, the outstanding loads and ``ISSUED``,
+and puts the power controller in OFF. The operations, beats and returns in flight are
+lost. With ``pwr_req`` at 0 and ``pwr_rail_good`` at 1, the block enters RESTORE at the
+fifth rising edge of ``clk`` after the release of ``rst_n``, and the first operation is
+accepted at the 24th. With ``pwr_req`` at 1 it stays in OFF. ``pwr_ack`` falls at the
+first edge of ``clk`` in the reset, and with ``pwr_req`` at 1 it rises again at the fifth
+edge after the release. Bank registers are undefined afterwards and uniform registers
+keep their values. The load-store unit must be reset by the same ``rst_n``: it drops
+every outstanding load of this core and any store whose data beat has not arrived.
+
+A register-port access that is under way when ``rst_n`` falls is held on the
+``cfg_clk`` side until the ``clk`` domain is out of reset, and the ``clk`` side then
+carries it out again. A read therefore returns the value that the register holds after
+the reset (``ID`` 0x454C4B01, ``ISSUED`` counting from 0, a uniform register its
+unchanged value). A write is carried out once or twice, with the same effect. A write of
+``ISSUED`` that the reset cuts before ``cfg_ack`` rises leaves ``ISSUED`` at the written
+value plus the operations issued since. Such an access has ``cfg_ack`` at 1 after the
+fifth rising edge of ``cfg_clk`` after the release of ``rst_n`` at the latest. An access
+whose ``cfg_ack`` rises as ``rst_n`` falls counts as completed before the reset.
 
 A reset of ``cfg_clk`` alone (``cfg_rst_n``) ends a register-port access under way.
 ``cfg_ack`` falls at once. A write that was under way is either carried out or dropped,
