@@ -445,8 +445,8 @@ its partition's load-store queue) 5 edges after it enters the port register when
 reads a bank, and 4 edges after when every source is a value or a buffer hit (5 when
 one of those hits lies in the bank of a forced write-back that waits for it). Its own
 bank or uniform-SRAM conflicts add one edge each. A register-port access that has
-waited four cycles for a uniform SRAM takes it for one cycle and can delay the
-operation's uniform read by one edge. That happens at most once, because the next
+waited four cycles for a uniform SRAM takes it for one cycle, never between two reads of
+one operation, and can delay the operation's uniform reads by one edge. That happens at most once, because the next
 access needs a new handshake. Each bank source that misses the buffer and each uniform
 source adds at most one edge, so the operation is there at most 7 edges after it
 entered the port register, whatever older operations do. Load-return writes and early
@@ -469,8 +469,10 @@ the older operation still waits for its bank data, since dispatch is in order. I
 reaches its inputs after 8 edges when its own count is already 7 (three uniform sources
 in one SRAM and a register-port take).
 
-The first beat of a load or store is on the load-store port one edge after it enters
-the load-store queue, so ``lsu_valid`` is 1 after edge 5 at the earliest.
+The beat of a load is on the load-store port one edge after it enters the load-store
+queue, and the address beat of a store two edges after, because the output stage offers
+it only together with the data beat. ``lsu_valid`` is therefore 1 after edge 5 at the
+earliest for a load and after edge 6 for a store.
 
 An FMA result is written to the bypass buffer 4 edges after its operation is loaded
 into the FMA inputs, and a dependent operation issues 3 edges after that load at the
