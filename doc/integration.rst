@@ -392,9 +392,10 @@ A power-up runs as follows, counting from edge R, the third edge after the later
    * - R + 17
      - the clamps open
    * - R + 18
-     - ON, ``pwr_ack`` falls, operations are accepted again
+     - ON, ``pwr_ack`` falls and ``op_ready`` rises, so the first operation is accepted
+       at R + 19
 
-Operations are thus accepted again about 20 cycles after the fall of ``pwr_req``.
+With the rail already good, R + 19 is the 22nd edge after the fall of ``pwr_req``.
 
 The PMIC must keep to these rules:
 
@@ -408,7 +409,17 @@ The PMIC must keep to these rules:
   the bank registers are lost. Until that edge the partition outputs still reach the
   top, so ``pwr_rail_good`` should fall at least three cycles (2.7 ns) before the rail
   leaves its range.
-- A fall of ``pwr_req`` during DRAIN returns the block to ON without a power-down.
+- A fall of ``pwr_req`` during DRAIN returns the block to ON without a power-down. A
+  fall that meets the end of DRAIN can find the block already in OFF. It then passes
+  through RESTORE to ON without raising ``pwr_ack``, and the bank registers are
+  undefined, as after any power-down.
+
+A rail loss empties the partitions, but the load-store output stage in the top is on
+``VDD`` and keeps its beats, which it still sends in OFF and RESTORE. Loads whose beats
+had left the partitions stay outstanding, and the block takes their returns once it is
+ON again. The load-store unit must therefore keep accepting beats and keep its
+outstanding loads across a rail loss. Stores are sent whole or not at all. *Elko-ORF
+interface*, section Power handshake, lists what is kept and what is lost.
 
 The register port works in every state. The uniform registers are on ``VDD`` and keep
 their values through a power-down, while the bank registers are undefined after it.
