@@ -444,9 +444,10 @@ while the logic behind it is in reset.
      - the pipeline, the scoreboard, the load-return buffer, the outstanding loads and
        ``ISSUED``. Operations, beats and returns in flight are lost, bank registers are
        undefined, uniform registers keep their values. The power controller goes to OFF
-     - operations from about 20 cycles after the release, through RESTORE, if
-       ``pwr_req`` is 0 and ``pwr_rail_good`` is 1. With ``pwr_req`` at 1 the block stays
-       in OFF with ``pwr_ack`` at 1
+     - operations from the 24th ``clk`` edge after the release, through RESTORE from
+       the fifth, if ``pwr_req`` is 0 and ``pwr_rail_good`` is 1. With ``pwr_req`` at 1
+       the block stays in OFF, and ``pwr_ack``, which the reset clears, is 1 again from
+       the fifth edge
    * - ``cfg_rst_n`` alone
      - a register-port access under way. A write under way is either carried out or
        dropped, so the host must repeat it. The ``clk`` domain keeps running
@@ -457,16 +458,17 @@ while the logic behind it is in reset.
      - everything above
      - as for each alone
 
-A register-port access that is under way when ``rst_n`` alone is asserted completes once
-the ``clk`` domain is out of reset, and a write is then carried out once or twice, with
-the same effect.
+A register-port access that is under way when ``rst_n`` alone is asserted completes
+after the reset, by the fifth ``cfg_clk`` edge after the release (*Elko-ORF interface*,
+section Reset).
 
 The load-store unit must be reset by the same ``rst_n`` as the block. During that
 reset it drops every outstanding load of this core and every store whose data beat has
 not arrived. Otherwise an old return could be taken for a new load with the same tag,
-or a store could be split across the reset. A cold boot with the GPU rail off is safe,
-because the block comes out of reset in OFF. The uniform registers are never reset and
-must be written through the register port before use.
+or a store could be split across the reset. A rail loss is no reason to drop them
+(see Power handshake with the PMIC). A cold boot with the GPU rail off is safe, because
+the block comes out of reset in OFF. The uniform registers are never reset and must be
+written through the register port before use.
 
 The partitions have no reset pin of their own. The power controller holds their reset
 in OFF and for the first 16 cycles of RESTORE.
@@ -475,10 +477,14 @@ Clocks
 ------
 
 ``clk`` is the 1.1 GHz main clock (909 ps), and ``cfg_clk`` the 200 MHz register port
-clock, asynchronous to it. Both enter on the west edge. The block's clock trees,
-including the gates that stop the partition clocks in OFF, are inside it, and each
-timing model gives the insertion delay from its pins (at SS 398 to 467 ps at ``clk`` and
-50 to 106 ps at ``cfg_clk``, by input slew). The chip balances its own tree to the
+clock, asynchronous to it. Both enter on the west edge. Each domain is reset at the
+rising edges of its own clock, and its synchronizer holds the reset for the first two
+edges after the release, which complete it. Neither clock therefore needs to run while
+its reset pin is low, but until its first edge the domain's registers keep their values,
+``pwr_ack`` among them. The block's clock trees, including the gates that stop the
+partition clocks in OFF, are inside it, and each timing model gives the insertion delay
+from its pins (at SS 398 to 467 ps at ``clk`` and 50 to 106 ps at ``cfg_clk``, by input
+slew). The chip balances its own tree to the
 ``clk`` pin with that delay. Timing is closed with 27 ps of setup and 8 ps of hold
 uncertainty and 5% OCV.
 
