@@ -196,6 +196,9 @@ and age state across the lanes, and each lane has its own 32-bit data.
    which its bank has no other access. An entry stays readable until its write-back is
    granted.
 5. A load return that is written to its bank drops every buffer entry with its tag.
+   A result whose entry is released before it arrives, under this rule or rule 1, is
+   dropped in the FMA pipeline, so it writes neither that entry nor the entry's next
+   owner.
 6. Each bank serves one access per cycle, granted in this order: the forced
    write-back, the read of the P3 operation, a load-return write, an early write-back.
    Under rule 3 the forced write-back meets a read only of a P3 operation that starts in
@@ -268,7 +271,11 @@ result enters the buffer, and matches it in P3 in the next cycle.
 
 A load destination is released at the second edge after all four partitions report
 its return written (the top registers the report first), so its dependent issues
-three edges after the bank write at the earliest.
+three edges after the bank write at the earliest. The scoreboard keeps a second bit for
+each register, set when a load's beat leaves the partitions and cleared when its return
+is taken at the port. A rail loss loses everything in the partitions, so in OFF the
+pending bits follow these bits alone, and only the loads outside the
+partitions stay pending until their returns are written after RESTORE.
 
 The sequencer holds 6 load-store credits, one for each beat of a partition's
 load-store queue. A load or store leaves T1 only when the credits cover its beats (one
@@ -286,6 +293,14 @@ longer, so a long stream of them also waits at T1 now and then. Eight beats woul
 raised the partition's placed utilization to 67%, against the floorplan's 63% (run
 part-signoff-7). The sequencer counts as idle only with every credit back.
 
+The load-store output stage is a three-entry queue on the logic rail, and its head
+drives the port from flip-flops. It pops the partitions' queues while it has room, and
+it offers a store's address beat only once the data beat is in it too, so a rail loss
+never leaves half a store on the port. That costs a store's first beat one edge against
+a load's. The stage keeps its beats across a rail loss and sends them in every power
+state. In OFF it drops a trailing address beat whose data beat was lost with the
+partitions.
+
 A load return goes from the top's input register straight to the partitions when they
 hold a credit and the load-return buffer is empty. Otherwise it is written into the
 load-return buffer, which is drained in arrival order. The top decides at the edge at
@@ -300,7 +315,9 @@ own ``ICGx1_ASAP7_75t_R`` in the top, enabled by the power controller and by
 ``scan_en``. ``rst_n`` and ``cfg_rst_n`` each pass through a two-stage synchronizer of
 flip-flops with an asynchronous clear, bypassed by ``scan_mode``. Its output gates
 ``op_ready``, ``lr_ready`` and ``lsu_valid`` (or ``cfg_ack``) directly and is the
-synchronous reset of its domain.
+synchronous reset of its domain. ``rst_n`` also passes through a synchronizer on
+``cfg_clk``, which clears the register port's acknowledge synchronizer and holds an
+access on the ``cfg_clk`` side until the ``clk`` domain is out of reset.
 
 Clock gating
 ------------
