@@ -274,8 +274,8 @@ its return written (the top registers the report first), so its dependent issues
 three edges after the bank write at the earliest. The scoreboard keeps a second bit for
 each register, set when a load's beat leaves the partitions and cleared when its return
 is taken at the port. A rail loss loses everything in the partitions, so in OFF the
-pending bits follow these bits alone, and only the loads outside the
-partitions stay pending until their returns are written after RESTORE.
+pending bits follow these bits alone, and only the loads outside the partitions stay
+pending until their returns are written after RESTORE.
 
 The sequencer holds 6 load-store credits, one for each beat of a partition's
 load-store queue. A load or store leaves T1 only when the credits cover its beats (one
