@@ -446,8 +446,8 @@ reads a bank, and 4 edges after when every source is a value or a buffer hit (5 
 one of those hits lies in the bank of a forced write-back that waits for it). Its own
 bank or uniform-SRAM conflicts add one edge each. A register-port access that has
 waited four cycles for a uniform SRAM takes it for one cycle, never between two reads of
-one operation, and can delay the operation's uniform reads by one edge. That happens at most once, because the next
-access needs a new handshake. Each bank source that misses the buffer and each uniform
+one operation, and can delay the operation's uniform reads by one edge. That happens at
+most once, because the next access needs a new handshake. Each bank source that misses the buffer and each uniform
 source adds at most one edge, so the operation is there at most 7 edges after it
 entered the port register, whatever older operations do. Load-return writes and early
 write-backs come after its reads. A forced write-back for an older operation goes to a
