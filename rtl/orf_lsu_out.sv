@@ -56,7 +56,10 @@ module orf_lsu_out #(
   assign drop         = rail_off && lone_address;
   assign kept         = drop ? valid & ~tail : valid;
 
-  // Next state with and without a transfer; lsu_ready picks between them last
+  // Next state with and without a transfer; lsu_ready picks between them last. The head
+  // takes the incoming beat only when one enters, so that it holds its last beat while
+  // the stage is empty. The entries behind it take the incoming bits whenever they are
+  // free, which keeps the partitions' lsu_valid off their 1,048 enables.
   logic [2:0]      valid_if_pop;
   logic [2:0]      valid_if_hold;
   logic [BEAT-1:0] entry_if_pop [3];
@@ -67,23 +70,17 @@ module orf_lsu_out #(
   always_comb begin
     valid_if_hold = kept;
     valid_if_pop  = {1'b0, kept[2:1]};
-    for (int i = 0; i < 3; i++) begin
-      entry_if_hold[i] = entry[i];
-      entry_if_pop[i]  = (i < 2) ? entry[i + 1] : entry[i];
+    if (enter) begin
+      valid_if_hold = {kept[1], kept[0], 1'b1};
+      valid_if_pop  = {kept[2], kept[1], 1'b1};
     end
 
-    if (enter) begin
-      for (int i = 2; i >= 0; i--) begin
-        if (!valid_if_hold[i] && (i == 0 || valid_if_hold[i - 1])) begin
-          valid_if_hold[i] = 1'b1;
-          entry_if_hold[i] = incoming;
-        end
-        if (!valid_if_pop[i] && (i == 0 || valid_if_pop[i - 1])) begin
-          valid_if_pop[i] = 1'b1;
-          entry_if_pop[i] = incoming;
-        end
-      end
-    end
+    entry_if_hold[0] = (!kept[0] && enter) ? incoming : entry[0];
+    entry_if_pop[0]  = kept[1] ? entry[1] : enter ? incoming : entry[0];
+    entry_if_hold[1] = kept[1] ? entry[1] : incoming;
+    entry_if_pop[1]  = kept[2] ? entry[2] : incoming;
+    entry_if_hold[2] = kept[2] ? entry[2] : incoming;
+    entry_if_pop[2]  = incoming;
 
     offer_if_pop  = valid_if_pop[0] && (!entry_if_pop[0][STORE] || entry_if_pop[0][LAST]
                                         || valid_if_pop[1]);
