@@ -112,6 +112,7 @@ set place_density 0.60
 set slew_case_ports {scan_mode scan_en}
 set layout_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF* DHL* DLL*}
 set setup_margin 0
-# The repair on the placement once merged a clamp gate and the AND2 behind it into one
-# AND3, so the clamp left the netlist that the UPF names; later stages only size them.
+# Timing repair has merged a clamp gate and the gate behind it into one cell (an AND3 on
+# the placement, an AND4 after the clock tree), so the clamp left the netlist that the
+# UPF names. Every repair holds them.
 set repair_held_cells {g_part*.u_clamp.g_bit*.u_gate}

@@ -103,3 +103,28 @@ proc report_stage {stage} {
         puts [format "%s, WNS %.1f ps, TNS %.1f ps" $line [sta::worst_slack -max] [sta::total_negative_slack -max]]
     }
 }
+
+# Cells that timing repair must keep as they are (repair_held_cells of the block's
+# settings), held for one repair and released after it, so later stages may size them
+proc hold_cells {} {
+    set held {}
+    if {![info exists ::repair_held_cells]} {
+        return $held
+    }
+    foreach inst [[ord::get_db_block] getInsts] {
+        foreach pattern $::repair_held_cells {
+            if {[string match $pattern [$inst getName]] && ![$inst isDoNotTouch]} {
+                $inst setDoNotTouch 1
+                lappend held $inst
+                break
+            }
+        }
+    }
+    return $held
+}
+
+proc release_cells {held} {
+    foreach inst $held {
+        $inst setDoNotTouch 0
+    }
+}

@@ -78,8 +78,10 @@ if {[info exists hold_pad_masters]} {
     pad_hold_at_pins $hold_pad_masters $hold_margin $hold_pad_buffer $hold_pad_step
     estimate_parasitics -placement
 }
+set held_cells [hold_cells]
 repair_timing -setup -setup_margin $tree_setup_margin
 repair_timing -hold -hold_margin $hold_margin
+release_cells $held_cells
 detailed_placement
 check_placement
 global_connect

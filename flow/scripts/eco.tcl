@@ -248,12 +248,14 @@ if {$eco_edit_script eq "" && ![tcl::mathop::+ {*}[dict values $failing]]} {
     if {[dict get $failing limits]} {
         repair_design_every_mode {read_tree_constraints 1}
     }
+    set held_cells [hold_cells]
     if {[dict get $failing setup]} {
         repair_timing -setup -setup_margin $route_setup_margin -skip_cell_moves
     }
     if {[dict get $failing hold]} {
         repair_timing -hold -hold_margin $route_hold_margin -skip_cell_moves
     }
+    release_cells $held_cells
 
     # Legalize the touched cells alone
     set touched [dict create]

@@ -17,7 +17,9 @@ if {[info exists final_hold_rounds]} {
         unset_case_analysis [get_ports $port]
         set_false_path -from [get_ports $port]
     }
+    set held_cells [hold_cells]
     repair_on_extracted_wires $final_hold_rounds $final_setup_margin $route_hold_margin $rules
+    release_cells $held_cells
     report_corners final-hold $report_corners
     read_tree_constraints 1
 }

@@ -5,25 +5,10 @@ open_stage place
 set_routing_layers -signal $routing_layers -clock $clock_layers
 set_dont_use $layout_dont_use
 
-# Cells that the repair keeps as they are, and that later stages may size again
-set held_cells {}
-if {[info exists repair_held_cells]} {
-    foreach inst [[block] getInsts] {
-        foreach pattern $repair_held_cells {
-            if {[string match $pattern [$inst getName]] && ![$inst isDoNotTouch]} {
-                $inst setDoNotTouch 1
-                lappend held_cells $inst
-                break
-            }
-        }
-    }
-}
-
 estimate_parasitics -placement
+set held_cells [hold_cells]
 repair_timing -setup -setup_margin $setup_margin
-foreach inst $held_cells {
-    $inst setDoNotTouch 0
-}
+release_cells $held_cells
 detailed_placement
 check_placement
 global_connect

@@ -20,8 +20,10 @@ report_corners groute $timing_corners
 if {[info exists route_slew_margin]} {
     repair_design_every_mode {read_tree_constraints 1} -slew_margin $route_slew_margin
 }
+set held_cells [hold_cells]
 repair_timing -setup -setup_margin $route_setup_margin
 repair_timing -hold -hold_margin $route_hold_margin
+release_cells $held_cells
 detailed_placement
 check_placement
 global_connect
