@@ -13,7 +13,7 @@ SIGNOFF := signoff
 LEVELS := orf_part elko_orf
 FMA_VECTORS ?= 50000
 
-.PHONY: eco signoff signoff-g7 equivalence netlist-sims ci units formal bench bench-four-state function early check-floorplan check-flow flow
+.PHONY: eco signoff equivalence netlist-sims ci units formal bench bench-four-state function early check-floorplan check-flow flow
 
 # The last stage that CI reaches at each level: both are routed, the top against the
 # routed partition's views
@@ -22,20 +22,14 @@ LAST_STAGE_elko_orf := final
 
 ci: units formal bench bench-four-state function flow check-flow early check-floorplan check-spares equivalence netlist-sims eco
 
-# The project's own netlist simulations
+# The project's own netlist simulations. The power cycle runs again at a second seed,
+# whose random partition state after the rail's drop would open SRAM gates in a partition
+# without the reset on its SRAM enables.
 netlist-sims: scan-shift reset-x power-cycle
+	$(MAKE) NETLIST_SEED=2 power-cycle
 
-# Change G7 as a metal-only ECO on the partition just built: its stage, sign-off's frozen
-# and equivalence checks of it, its own equivalence proof, the top's GDS against the base
-# release's, the spare check of its stage, the scan part of the floorplan check on it, and
-# the power cycle of its netlist with the SRAM check, at a second seed whose random
-# partition state after the rail's drop opens SRAM gates in the unchanged netlist
-eco: eco-g7 eco-g7-equiv eco-g7-top-frozen
-	$(SIGNOFF) run signoff/orf_part_g7.toml --only frozen,equiv --out $(BUILD)/signoff/orf_part_g7.eco
-	$(MAKE) PART_STAGE=g7 SPARE_OPTIONS=--allow-used orf_part-spares
-	$(MAKE) CHECK_STAGE=g7 orf_part-check
-	$(MAKE) NETLIST_STAGE_orf_part=g7 NETLIST_STAGE_elko_orf=final POWER_CYCLE_ARGS=+sram_reset_check power-cycle
-	$(MAKE) NETLIST_SEED=2 NETLIST_STAGE_orf_part=g7 NETLIST_STAGE_elko_orf=final POWER_CYCLE_ARGS=+sram_reset_check power-cycle
+# ECO stage of both levels on their routed databases
+eco: $(foreach l,$(LEVELS),$(l)-eco)
 
 # Unit tests of the FMA lane, the partition and the top
 units:
@@ -103,22 +97,6 @@ signoff:
 	$(MAKE) $(CHECK_STAGES) netlists flat-netlists
 	$(MAKE) $(foreach l,$(LEVELS),signoff-$(l))
 	$(MAKE) $(CHECK_STAGES) bench netlist-sims flat-timing flat-mixed check-vt check-spares
-
-# Release 1.3.1: change G7 on the partition just built, the sign-off of both levels' G7
-# configurations (the top's ends SIGNOFF OPEN on its 'tool:' row), and the project's own
-# checks on the G7 netlists, whose flat runs keep a folder of their own
-G7_CHECKS := CHECKS_DIR=$(BUILD)/checks_g7 PART_STAGE=g7 TOP_STAGE=final \
-    NETLIST_STAGE_orf_part=g7 NETLIST_STAGE_elko_orf=final POWER_CYCLE_ARGS=+sram_reset_check
-
-signoff-g7:
-	$(MAKE) $(foreach l,$(LEVELS),$(l)-$(SIGNOFF_STAGE_$(l))) eco-g7
-	nice $(SIGNOFF) run signoff/orf_part_g7.toml $(SIGNOFF_FLAGS)
-	nice $(SIGNOFF) run signoff/elko_orf_g7.toml $(SIGNOFF_FLAGS)
-	$(MAKE) eco-g7-equiv eco-g7-top-frozen
-	$(MAKE) $(G7_CHECKS) netlist-sims flat-timing flat-mixed
-	$(MAKE) $(G7_CHECKS) NETLIST_SEED=2 power-cycle
-	$(MAKE) PART_STAGE=g7 SPARE_OPTIONS=--allow-used orf_part-spares
-	$(MAKE) CHECK_STAGE=g7 orf_part-check
 
 signoff-orf_part: orf_part-$(SIGNOFF_STAGE_orf_part)
 	nice $(SIGNOFF) run signoff/orf_part.toml $(SIGNOFF_FLAGS)

@@ -52,8 +52,9 @@ $(NETLIST_DIR)/elko_orf_clamps.svh: $(NETLIST_DIR)/elko_orf_sim.v
 netlist_run = NETLIST_DIR=$(NETLIST_DIR) NETLIST_SEED=$(NETLIST_SEED) CELL_MODELS="$(CELL_MODELS)" \
     FOUR_STATE_SIM="$(FOUR_STATE_SIM)" tests/netlist/run
 
-# POWER_CYCLE_ARGS takes plusargs, such as +sram_reset_check for a netlist with change G7
-POWER_CYCLE_ARGS ?=
+# POWER_CYCLE_ARGS takes plusargs; +sram_reset_check fails on an SRAM clock edge under the
+# partition's reset
+POWER_CYCLE_ARGS ?= +sram_reset_check
 
 power-cycle: netlists $(NETLIST_DIR)/elko_orf_clamps.svh
 	@$(netlist_run) power_cycle $(POWER_CYCLE_ARGS)
