@@ -129,7 +129,7 @@ reason = "the request's command is held stable from before the request level ris
 [[crossing]]
 scheme = "qualified"
 from = ["u_cfg_target.read_data"]
-reason = "the read data is held stable while the acknowledge level is high, and is taken in the cfg_clk domain only after the synchronized acknowledge"
+reason = "the read data has no reset and changes only while the acknowledge level is low or at the edge at which it rises, and the cfg_clk side takes it only after the synchronized acknowledge; a reset of clk clears that synchronizer and holds the access through the port's own synchronizer of rst_n, so an acknowledge from before the reset is never used"
 
 # The synchronizers' outputs fall with the pins through their asynchronous clear, so
 # that the ready outputs close at once (review finding R7), and serve as the domains'
@@ -139,9 +139,16 @@ reason = "the read data is held stable while the acknowledge level is high, and 
 [[crossing]]
 scheme = "other"
 modes = ["func", "lanes_off"]
-from = ["rst_n", "cfg_rst_n"]
-to = ["u_sequencer*", "u_lsu*", "u_cfg_target*", "u_cfg_port*", "u_lr*", "u_pwr*", "u_ureg*", "quiet_seen", "drained"]
-reason = "assertion of the domains' synchronous resets through the reset synchronizers' asynchronous clear; the release is synchronized"
+from = ["rst_n"]
+to = ["u_sequencer*", "u_lsu*", "u_cfg_target*", "u_lr*", "u_pwr*", "u_ureg*", "quiet_seen", "drained", "load_sent*", "load_returned*"]
+reason = "assertion of the clk domain's synchronous reset through its reset synchronizers' asynchronous clear; the release is synchronized"
+
+[[crossing]]
+scheme = "other"
+modes = ["func", "lanes_off"]
+from = ["cfg_rst_n"]
+to = ["u_cfg_port*"]
+reason = "assertion of the cfg_clk domain's synchronous reset through its reset synchronizer's asynchronous clear; the release is synchronized"
 
 [[crossing]]
 scheme = "reset"

@@ -39,7 +39,7 @@ needs = ["build/netlist/orf_part_sim.v", "build/netlist/elko_orf_sim.v"]
 
 [[fault]]
 name = "top_lsu_store_reset"
-build = "python3 tests/faults/netlist_fault.py build/netlist/elko_orf_sim.v drop-reset 'u_lsu.head[522]*' rst_n"
+build = "python3 tests/faults/netlist_fault.py build/netlist/elko_orf_sim.v drop-reset 'u_lsu.entry[0][522]*' rst_n"
 command = "make reset-x -o build/netlist/orf_part_sim.v -o build/netlist/elko_orf_sim.v"
 says = "FAIL lsu_store:"
 needs = ["build/netlist/orf_part_sim.v", "build/netlist/elko_orf_sim.v"]
