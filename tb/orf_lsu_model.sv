@@ -34,6 +34,10 @@ module orf_lsu_model (
   bit drop_all = 0;
   bit in_order = 0;
 
+  // Driven by a test that sets the ready pattern itself
+  bit ready_by_test = 0;
+  bit ready_from_test = 0;
+
   load_t outstanding[$];
   logic [511:0] store_address;
   bit store_open = 0;
@@ -48,6 +52,15 @@ module orf_lsu_model (
     lr_data = '0;
     lr_tag = '0;
   end
+
+  // A return that the test sends at a time of its choosing, with or without a load
+  function void send_return(logic [9:0] tag, logic [511:0] data);
+    load_t load;
+    load.data = data;
+    load.tag = tag;
+    load.due = cycle;
+    outstanding.push_back(load);
+  endfunction
 
   function void protocol_error(string message);
     errors++;
@@ -91,6 +104,7 @@ module orf_lsu_model (
         end else begin
           if (store_open)
             protocol_error("load beat between the two beats of a store");
+          store_open = 0;
           if (!lsu_last)
             protocol_error("load beat without lsu_last");
           for (int t = 0; t < 16; t++)
@@ -123,7 +137,10 @@ module orf_lsu_model (
       end
     end
 
-    lsu_ready <= ($urandom_range(99) < ready_percent);
+    if (ready_by_test)
+      lsu_ready <= ready_from_test;
+    else
+      lsu_ready <= ($urandom_range(99) < ready_percent);
   end
 
 endmodule
