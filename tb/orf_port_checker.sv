@@ -33,6 +33,9 @@ module orf_port_checker (
   logic cfg_req_before = 0;
   int request_low = 100;
   logic pwr_ack_before = 0;
+  bit rail_lost = 0;
+  bit store_open = 0;
+  logic [9:0] store_tag;
 
   function void fail(string message);
     errors++;
@@ -62,8 +65,13 @@ module orf_port_checker (
         fail($sformatf("scan_out %h while scan_mode is 0", scan_out));
     end
 
-    // Nothing moves while powered down
-    if (pwr_ack === 1'b1 && (op_ready !== 1'b0 || lsu_valid !== 1'b0))
+    // Nothing moves while powered down. A beat that waited when the rail was lost is
+    // still sent, since a source must hold valid until the transfer.
+    if (pwr_rail_good === 1'b0 && pwr_ack !== 1'b1)
+      rail_lost = 1;
+    else if (op_ready === 1'b1)
+      rail_lost = 0;
+    if (pwr_ack === 1'b1 && (op_ready !== 1'b0 || (lsu_valid !== 1'b0 && !rail_lost)))
       fail($sformatf("op_ready %b or lsu_valid %b while pwr_ack is 1", op_ready, lsu_valid));
 
     // pwr_ack answers pwr_req only; the synchronizers give it three edges of delay
@@ -72,8 +80,9 @@ module orf_port_checker (
     pwr_ack_before <= pwr_ack;
     request_low <= (pwr_req === 1'b1) ? 0 : request_low + 1;
 
-    // A beat stays until it is taken
-    if (beat_held && rst_n === 1'b1 && pwr_rail_good === 1'b1) begin
+    // A beat stays until it is taken, across a loss of the rail too. Only rst_n may
+    // withdraw it, because it also resets the load-store unit.
+    if (beat_held && rst_n === 1'b1) begin
       if (lsu_valid !== 1'b1)
         fail("lsu_valid fell before the beat was taken");
       else if ({lsu_data, lsu_tag, lsu_store, lsu_last} !== held_beat)
@@ -81,6 +90,17 @@ module orf_port_checker (
     end
     beat_held <= (lsu_valid === 1'b1) && (lsu_ready !== 1'b1) && (rst_n === 1'b1);
     held_beat <= {lsu_data, lsu_tag, lsu_store, lsu_last};
+
+    // The data beat of a store follows its address beat
+    if (rst_n !== 1'b1) begin
+      store_open = 0;
+    end else if (lsu_valid === 1'b1 && lsu_ready === 1'b1) begin
+      if (store_open && (lsu_store !== 1'b1 || lsu_last !== 1'b1 || lsu_tag !== store_tag))
+        fail($sformatf("beat tag %h store %b last %b after the address beat of store tag %h",
+                       lsu_tag, lsu_store, lsu_last, store_tag));
+      store_open = (lsu_store === 1'b1) && (lsu_last === 1'b0);
+      store_tag = lsu_tag;
+    end
   end
 
   // Register port
