@@ -33,7 +33,7 @@ Unit tests
        operations end to end, with the real partitions
    * - top-level testbench
      - ``tests/bench/run``
-     - the twelve runs below, in the two-state simulator; ``make bench-four-state``
+     - the thirteen runs below, in the two-state simulator; ``make bench-four-state``
        runs them four-state
 
 Top-level testbench
@@ -47,6 +47,13 @@ are visible only through stores, so every run ends by storing every live registe
 every warp it used. A load-store model answers loads after random delays and in
 random order, applies stores at their data beats, and drops its outstanding loads
 when ``rst_n`` is asserted, as *Elko-ORF interface*, section Reset, requires.
+
+Where the interface leaves the outcome open, the model keeps both values. A return for a
+register that has no outstanding load can meet a result for the same register, and
+either may be the one that stays. The register then holds both candidates until a beat
+shows one of them, and every later read must show the same one. Stores whose address or
+data depends on such a register reach the model's memory only when the choice is
+settled, so a test must not load from them before that.
 
 Port checkers assert in every run that no operation, load return, load-store beat or
 register-port access completes while its domain's reset pin is low, that the ready
@@ -110,6 +117,13 @@ outputs fall with the reset pin, that a beat is held until it is taken, that
    * - ``order``
      - store and load pairs to the same address under back-pressure
      - S2
+   * - ``stray_return``
+     - a return for a register of warp 3 that has no outstanding load, sent 0 to 5 edges
+       after a MOV to that register is accepted, with four registers and values at each
+       point. Either value may stay, but the store after the return and the store after
+       nine results of warp 5 have pushed the MOV's entry out of the buffer must show
+       the same one
+     -
    * - ``latency``
      - the latency bound for operations that meet its conditions, exactly as
        *Elko-ORF interface*, section Latency, states it, including buffer-hit
@@ -392,7 +406,8 @@ release-1.1), which meets the bars, and the two survivors are proved unable to r
 port (section Proofs for the two survivors).
 
 The sign-off's bench allows twelve runs, so ``scan`` takes the place of the second
-random seed and keeps its traffic. The partition's configuration keeps ``random`` with
+random seed and keeps its traffic, and ``stray_return`` runs only in
+``tests/bench/run``. The partition's configuration keeps ``random`` with
 seed 2 and has no ``scan`` run, because in its netlist simulations the partition's own
 chains are stitched and drive its ``scan_out``.
 

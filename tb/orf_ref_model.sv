@@ -25,11 +25,15 @@ package orf_ref_model;
 
   typedef logic [FIXED_WIDTH-1:0] fixed_t;
 
+  // A beat read from a register whose value is still open carries both candidates, and
+  // the open choice that they belong to (0 for none)
   typedef struct {
     logic [511:0] data;
     logic [9:0] tag;
     logic store;
     logic last;
+    logic [511:0] other;
+    int choice;
   } beat_t;
 
   // Single rounding, round to nearest even, subnormals flushed on input and output
@@ -268,14 +272,71 @@ package orf_ref_model;
     beat_t expected[$];
     int errors;
 
+    // Open choice: a register may hold either of two values until a beat shows which
+    bit open[16][64];
+    logic [31:0] other[16][64][16];
+    int choice = 0;
+    int settled_choice = 0;
+    bit settled_other = 0;
+    beat_t open_stores[$];
+
     function new();
       memory = new();
       clear_registers();
     endfunction
 
     function void clear_registers();
-      foreach (defined[w, r])
+      foreach (defined[w, r]) begin
         defined[w][r] = 0;
+        open[w][r] = 0;
+      end
+    endfunction
+
+    // A return without a load meets a result for the same register, and either of them
+    // can be the one that stays
+    function void open_register(int warp, int number, logic [511:0] data);
+      foreach (open[w, r])
+        open[w][r] = 0;
+      choice++;
+      for (int t = 0; t < 16; t++)
+        other[warp][number][t] = data[32*t +: 32];
+      open[warp][number] = 1;
+      if (!defined[warp][number])
+        report($sformatf("choice opened on undefined w%0d r%0d", warp, number));
+    endfunction
+
+    // The first beat that tells the two values apart settles the choice. Stores that
+    // depended on it reach the memory only now, so a load accepted while the choice
+    // was open must not read what they wrote.
+    function void settle(int which_choice, bit take_other);
+      logic [511:0] address;
+      if (which_choice != choice || settled_choice == choice)
+        return;
+      settled_choice = choice;
+      settled_other = take_other;
+      foreach (open[w, r])
+        if (open[w][r]) begin
+          if (take_other)
+            bank[w][r] = other[w][r];
+          open[w][r] = 0;
+        end
+      foreach (open_stores[k]) begin
+        if (!open_stores[k].last) begin
+          address = take_other ? open_stores[k].other : open_stores[k].data;
+        end else begin
+          for (int t = 0; t < 16; t++)
+            memory.write(t, address[32*t +: 32],
+                         take_other ? open_stores[k].other[32*t +: 32]
+                                    : open_stores[k].data[32*t +: 32]);
+        end
+      end
+      open_stores.delete();
+    endfunction
+
+    // Which value a beat of a settled choice must show
+    function bit settled_to_other(int which_choice, output bit other_value);
+      other_value = settled_other;
+      return which_choice == settled_choice;
     endfunction
 
     function void write_uniform(int warp, int number, logic [31:0] value);
@@ -288,7 +349,8 @@ package orf_ref_model;
       $display("ERROR: reference model: %s", message);
     endfunction
 
-    function logic [31:0] source_value(logic [95:0] op, int index, int thread);
+    function logic [31:0] source_value(logic [95:0] op, int index, int thread,
+                                       bit take_other = 0);
       logic [8:0] source;
       int warp;
       warp = op[7:4];
@@ -297,6 +359,8 @@ package orf_ref_model;
         KIND_BANK: begin
           if (!defined[warp][source[5:0]])
             report($sformatf("op %h reads undefined w%0d r%0d", op, warp, source[5:0]));
+          if (take_other && open[warp][source[5:0]])
+            return other[warp][source[5:0]][thread];
           return bank[warp][source[5:0]][thread];
         end
         KIND_UNIFORM: begin
@@ -318,17 +382,32 @@ package orf_ref_model;
       logic [31:0] value_c[16];
       logic [31:0] result[16];
       logic [2:0] reads;
+      logic [31:0] other_a[16];
+      logic [31:0] other_b[16];
+      bit reads_open;
       beat_t beat;
 
       opcode = op[3:0];
       warp = op[7:4];
       dest = op[13:8];
       reads = sources_read(opcode);
+      reads_open = 0;
+      for (int s = 0; s < 3; s++) begin
+        logic [8:0] source;
+        source = op_source(op, s);
+        if (reads[s] && source[7:6] == KIND_BANK && open[warp][source[5:0]])
+          reads_open = 1;
+      end
       for (int t = 0; t < 16; t++) begin
         value_a[t] = reads[0] ? source_value(op, 0, t) : 32'h0;
         value_b[t] = reads[1] ? source_value(op, 1, t) : 32'h0;
         value_c[t] = reads[2] ? source_value(op, 2, t) : 32'h0;
+        other_a[t] = reads[0] ? source_value(op, 0, t, 1) : 32'h0;
+        other_b[t] = reads[1] ? source_value(op, 1, t, 1) : 32'h0;
       end
+      beat.choice = reads_open ? choice : 0;
+      if (reads_open && opcode != OP_STORE)
+        report($sformatf("op %h reads a register whose value is still open", op));
 
       // Results and beats
       case (opcode)
@@ -346,14 +425,21 @@ package orf_ref_model;
         end
         OP_STORE: begin
           foreach (value_a[t]) beat.data[32*t +: 32] = value_a[t];
+          foreach (other_a[t]) beat.other[32*t +: 32] = other_a[t];
           beat.tag = {4'(warp), 6'(dest)};
           beat.store = 1;
           beat.last = 0;
           expected.push_back(beat);
+          if (reads_open)
+            open_stores.push_back(beat);
           foreach (value_b[t]) beat.data[32*t +: 32] = value_b[t];
+          foreach (other_b[t]) beat.other[32*t +: 32] = other_b[t];
           beat.last = 1;
           expected.push_back(beat);
-          foreach (value_a[t]) memory.write(t, value_a[t], value_b[t]);
+          if (reads_open)
+            open_stores.push_back(beat);
+          else
+            foreach (value_a[t]) memory.write(t, value_a[t], value_b[t]);
         end
         default: ;
       endcase
@@ -368,6 +454,7 @@ package orf_ref_model;
       if (writes_dest(opcode)) begin
         foreach (result[t]) bank[warp][dest][t] = result[t];
         defined[warp][dest] = 1;
+        open[warp][dest] = 0;
       end
     endfunction
   endclass

@@ -190,6 +190,8 @@ module tb_elko_orf;
           last_store_beat = cycle;
         if (race_active && beat.tag == RACE_TAG && beat.last)
           beat.data = race_beat(op_accepted_at);
+        if (beat.choice != 0)
+          beat.data = choice_beat(beat);
         if (lsu_tag !== beat.tag || lsu_store !== beat.store || lsu_last !== beat.last)
           fail($sformatf("beat %0d: tag %h store %b last %b, expected tag %h store %b last %b",
                          beats_checked, lsu_tag, lsu_store, lsu_last, beat.tag, beat.store,
@@ -207,6 +209,33 @@ module tb_elko_orf;
       head_first_valid = -1;
     end
   end
+
+  // A beat that reads an open register shows one of its two values, and once one has
+  // been seen every later beat of the same choice must show it too
+  function automatic logic [511:0] choice_beat(beat_t beat);
+    bit take_other;
+    if (beat.data === beat.other)
+      return beat.data;
+    if (model.settled_to_other(beat.choice, take_other)) begin
+      if (lsu_data === (take_other ? beat.data : beat.other)) begin
+        fail($sformatf("beat %0d tag %h %s: shows the %s after the %s was seen", beats_checked,
+                       beat.tag, beat.last ? "data" : "address",
+                       take_other ? "result" : "returned data",
+                       take_other ? "returned data" : "result"));
+        return lsu_data;
+      end
+      return take_other ? beat.other : beat.data;
+    end
+    if (lsu_data === beat.data) begin
+      model.settle(beat.choice, 0);
+      return beat.data;
+    end
+    if (lsu_data === beat.other) begin
+      model.settle(beat.choice, 1);
+      return beat.other;
+    end
+    return beat.data;
+  endfunction
 
   // The data beat of a racing store holds the old value or the new one, all threads alike.
   // Once the new one is seen the old one must not come back, and an operation accepted
@@ -1397,6 +1426,62 @@ module tb_elko_orf;
       fail($sformatf("rail fell in %s: pwr_ack %b", what, pwr_ack));
   endtask
 
+  // A return with no load outstanding meets a MOV to the same register, sent before the
+  // MOV's result is in the buffer. Either value may stay, but once a store has shown one,
+  // later stores must show it too. Nine results in warp 5 with their last reads then
+  // push the MOV's entry out of the buffer before the register is stored again.
+  task automatic test_stray_return();
+    int number;
+    int returns_before;
+    int waited;
+    logic [31:0] value;
+    logic [511:0] data;
+    for (int r = 0; r < 64; r++)
+      generator.send(make_op(OP_LOAD, 3, r, immediate_source(), 9'd0, 9'd0, 32'h6300 + r));
+    wait_quiet();
+    for (int edges = 0; edges <= 5; edges++)
+      for (int attempt = 0; attempt < 4; attempt++) begin
+        number = $urandom_range(63);
+        value = normal_value();
+        for (int t = 0; t < 16; t++)
+          data[32*t +: 32] = normal_value();
+
+        // The MOV, and the return a set number of edges after its acceptance
+        accept_log.delete();
+        log_accepts = 1;
+        generator.send(make_op(OP_MOV, 3, number, immediate_source(), 9'd0, 9'd0, value));
+        while (accept_log.size() == 0)
+          @(posedge clk);
+        log_accepts = 0;
+        clocks(edges);
+        returns_before = u_lsu.returns_taken;
+        u_lsu.send_return({4'd3, 6'(number)}, data);
+        waited = 0;
+        while (u_lsu.returns_taken == returns_before && waited < 100) begin
+          @(posedge clk);
+          waited++;
+        end
+        if (u_lsu.returns_taken == returns_before)
+          fail($sformatf("return for w3 r%0d without a load not taken", number));
+        model.open_register(3, number, data);
+        $display("w3 r%0d: MOV %h, return %h in thread 0, %0d edges after the MOV", number,
+                 value, data[31:0], edges);
+
+        // Store, push the entry out, store again
+        generator.send(make_op(OP_STORE, 3, 0, bank_source(number), immediate_source(), 9'd0,
+                               32'h6400));
+        for (int r = 0; r < 9; r++)
+          generator.send(make_op(OP_MOV, 5, r, immediate_source(), 9'd0, 9'd0, normal_value()));
+        for (int r = 0; r < 9; r++)
+          generator.send(make_op(OP_STORE, 5, 0, immediate_source(), bank_source(r, 1), 9'd0,
+                                 32'h6410 + r));
+        generator.send(make_op(OP_STORE, 3, 0, bank_source(number), immediate_source(), 9'd0,
+                               32'h6401));
+        wait_quiet();
+      end
+    finish_test();
+  endtask
+
   // Stores followed by loads of the same address, with back-pressure
   task automatic test_order();
     int warp;
@@ -1952,6 +2037,7 @@ module tb_elko_orf;
       "reset_cfg": test_reset_cfg();
       "power": test_power();
       "order": test_order();
+      "stray_return": test_stray_return();
       "latency": test_latency();
       "workload": test_workload();
       default: begin
