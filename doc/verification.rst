@@ -33,7 +33,7 @@ Unit tests
        operations end to end, with the real partitions
    * - top-level testbench
      - ``tests/bench/run``
-     - the thirteen runs below, in the two-state simulator; ``make bench-four-state``
+     - the fourteen runs below, in the two-state simulator; ``make bench-four-state``
        runs them four-state
 
 Top-level testbench
@@ -46,7 +46,18 @@ load-store port, which the bench compares in order, all 16 threads at a time. Va
 are visible only through stores, so every run ends by storing every live register of
 every warp it used. A load-store model answers loads after random delays and in
 random order, applies stores at their data beats, and drops its outstanding loads
-when ``rst_n`` is asserted, as *Elko-ORF interface*, section Reset, requires.
+when ``rst_n`` is asserted, as *Elko-ORF interface*, section Reset, requires. It is not
+told when the block loses its rail, so it keeps the loads that it owes and answers them
+later. A test can also set its ``lsu_ready`` pattern and send a return of its own at a
+time of its choosing.
+
+After a loss of the rail the model takes every bank register as undefined, except the
+destinations of the loads that the load-store unit still owes. Those are written when
+their returns arrive, and the scoreboard holds every later operation on them until then,
+so the model gives them the loaded data at once. Beats that had left the partitions can
+still come, in order and ahead of any new beat. The bench therefore compares each beat
+after the loss with the oldest of the beats still expected from before it, and drops all
+of those at the first beat that is not the same.
 
 Where the interface leaves the outcome open, the model keeps both values. A return for a
 register that has no outstanding load can meet a result for the same register, and
@@ -59,7 +70,9 @@ Port checkers assert in every run that no operation, load return, load-store bea
 register-port access completes while its domain's reset pin is low, that the ready
 outputs fall with the reset pin, that a beat is held until it is taken, that
 ``cfg_ack`` rises only after ``cfg_req``, and that ``scan_out`` is 0 while
-``scan_mode`` is 0.
+``scan_mode`` is 0. A waiting beat is also held across a loss of the rail, since only
+``rst_n`` resets the load-store unit, and may then still be sent while ``pwr_ack`` is 1.
+The data beat of a store must be the next beat after its address beat, with the same tag.
 
 .. list-table::
    :header-rows: 1
@@ -111,12 +124,21 @@ outputs fall with the reset pin, that a beat is held until it is taken, that
      - R7
    * - ``power``
      - a full power cycle under traffic, ``pwr_req`` falling in DRAIN, and
-       ``pwr_rail_good`` falling in ON, DRAIN and RESTORE (ports closed within 3 edges,
-       clamps closed, registers undefined afterwards)
+       ``pwr_rail_good`` falling in ON, DRAIN and RESTORE (``op_ready`` and ``lr_ready``
+       closed within 3 edges, clamps closed, registers undefined afterwards except those
+       of loads still owed, and ``STATUS`` not idle in OFF while loads are owed)
      - R6, S4
    * - ``order``
      - store and load pairs to the same address under back-pressure
      - S2
+   * - ``rail_loss``
+     - ``pwr_rail_good`` falls in ON at 32 points over six stores whose beats are taken
+       on every other edge, and every store must send both its beats or neither. The return
+       of a load owed across a rail loss must not overwrite a later MOV to its
+       register, and the MOV's two stores must both show its value. A beat that waits
+       with ``lsu_ready`` at 0 must stay on the port through the loss, the owed loads
+       must be taken once the state is ON, and a normal power-down must then drain
+     -
    * - ``stray_return``
      - a return for a register of warp 3 that has no outstanding load, sent 0 to 5 edges
        after a MOV to that register is accepted, with four registers and values at each
@@ -406,7 +428,7 @@ release-1.1), which meets the bars, and the two survivors are proved unable to r
 port (section Proofs for the two survivors).
 
 The sign-off's bench allows twelve runs, so ``scan`` takes the place of the second
-random seed and keeps its traffic, and ``stray_return`` runs only in
+random seed and keeps its traffic, and ``rail_loss`` and ``stray_return`` run only in
 ``tests/bench/run``. The partition's configuration keeps ``random`` with
 seed 2 and has no ``scan`` run, because in its netlist simulations the partition's own
 chains are stitched and drive its ``scan_out``.

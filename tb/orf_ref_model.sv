@@ -292,6 +292,16 @@ package orf_ref_model;
       end
     endfunction
 
+    // A load that had left the block when the rail was lost is still answered, and the
+    // scoreboard holds every later operation on its register until then
+    function void answer_load(int warp, int number, logic [511:0] data);
+      if (defined[warp][number])
+        return;
+      for (int t = 0; t < 16; t++)
+        bank[warp][number][t] = data[32*t +: 32];
+      defined[warp][number] = 1;
+    endfunction
+
     // A return without a load meets a result for the same register, and either of them
     // can be the one that stays
     function void open_register(int warp, int number, logic [511:0] data);

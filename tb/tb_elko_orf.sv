@@ -120,6 +120,13 @@ module tb_elko_orf;
   int lr_busy_cycles = 0;
   int lr_stall_cycles = 0;
   int beats_checked = 0;
+  int address_beats = 0;
+  int data_beats = 0;
+  bit last_beat_address = 0;
+  beat_t stale[$];
+  logic [511:0] stale_address;
+  int stale_beats = 0;
+  bit ready_alternate = 0;
 
   function void fail(string message);
     errors++;
@@ -176,7 +183,16 @@ module tb_elko_orf;
       head_first_valid = cycle;
     if (lsu_valid === 1'b1 && lsu_ready === 1'b1) begin
       beats_checked++;
-      if (model.expected.size() == 0) begin
+      address_beats += (lsu_store === 1'b1 && lsu_last === 1'b0);
+      data_beats += (lsu_store === 1'b1 && lsu_last === 1'b1);
+      last_beat_address = (lsu_store === 1'b1 && lsu_last === 1'b0);
+
+      // Beats from before a rail loss come first, as far as they come at all
+      if (stale.size() > 0 && !port_shows(stale[0]))
+        stale.delete();
+      if (stale.size() > 0) begin
+        late_beat(stale.pop_front());
+      end else if (model.expected.size() == 0) begin
         fail($sformatf("unexpected beat tag %h store %b last %b", lsu_tag, lsu_store, lsu_last));
       end else begin
         beat = model.expected.pop_front();
@@ -209,6 +225,28 @@ module tb_elko_orf;
       head_first_valid = -1;
     end
   end
+
+  function automatic bit port_shows(beat_t beat);
+    return lsu_tag === beat.tag && lsu_store === beat.store && lsu_last === beat.last &&
+           lsu_data === beat.data;
+  endfunction
+
+  // A beat that had left the partitions when the rail was lost. Its store reaches the
+  // memory now, and its load is owed like the others.
+  function automatic void late_beat(beat_t beat);
+    logic [511:0] data;
+    stale_beats++;
+    if (beat.store && !beat.last) begin
+      stale_address = lsu_data;
+    end else if (beat.store) begin
+      for (int t = 0; t < 16; t++)
+        model.memory.write(t, stale_address[32*t +: 32], lsu_data[32*t +: 32]);
+    end else begin
+      for (int t = 0; t < 16; t++)
+        data[32*t +: 32] = u_lsu.memory.read(t, lsu_data[32*t +: 32]);
+      model.answer_load(int'(beat.tag[9:6]), int'(beat.tag[5:0]), data);
+    end
+  endfunction
 
   // A beat that reads an open register shows one of its two values, and once one has
   // been seen every later beat of the same choice must show it too
@@ -262,6 +300,11 @@ module tb_elko_orf;
     end
     return {16{race_new}};
   endfunction
+
+  // Ready on every other edge, for tests that drive the unit by hand
+  always @(posedge clk)
+    if (ready_alternate)
+      u_lsu.ready_from_test <= !u_lsu.ready_from_test;
 
   // Load returns in arrival order
   always @(posedge clk)
@@ -429,6 +472,21 @@ module tb_elko_orf;
     beat_op_accept.delete();
     head_first_valid = -1;
   endtask
+
+  // The rail was lost. Beats that had left the partitions may still come, ahead of the
+  // new ones, and the loads that the unit owes are still written.
+  task automatic lose_partitions();
+    stale = model.expected;
+    forget_state();
+    foreach (u_lsu.outstanding[k])
+      model.answer_load(int'(u_lsu.outstanding[k].tag[9:6]), int'(u_lsu.outstanding[k].tag[5:0]),
+                        u_lsu.outstanding[k].data);
+  endtask
+
+  // STATUS idle in OFF is 0 while the unit owes loads or a beat still waits
+  function automatic int idle_when_off();
+    return (u_lsu.outstanding.size() == 0 && lsu_valid !== 1'b1) ? 1 : 0;
+  endfunction
 
   task automatic assert_rst_n(int low_cycles);
     @(posedge clk);
@@ -1355,7 +1413,7 @@ module tb_elko_orf;
     join_none
     clocks(150);
     rail_lost(0, "ON");
-    check_status(STATE_OFF, 1, "OFF after the rail fell in ON", 1);
+    check_status(STATE_OFF, 1, "OFF after the rail fell in ON", idle_when_off());
     if (pwr_ack !== 1'b0)
       fail("pwr_ack rose without pwr_req after the rail fell in ON");
     pmic_rail(1);
@@ -1381,10 +1439,10 @@ module tb_elko_orf;
     clocks(20);
     if (pwr_ack !== 1'b1)
       fail("pwr_ack not 1 in OFF after the rail fell in DRAIN with pwr_req 1");
-    check_status(STATE_OFF, 1, "OFF after the rail fell in DRAIN", 1);
+    check_status(STATE_OFF, 1, "OFF after the rail fell in DRAIN", idle_when_off());
     pmic_rail(1);
     clocks(30);
-    check_status(STATE_OFF, 1, "OFF with the rail back and pwr_req 1", 1);
+    check_status(STATE_OFF, 1, "OFF with the rail back and pwr_req 1", idle_when_off());
     pmic_release();
     check_status(STATE_ON, 0, "ON after the rail fell in DRAIN", -1);
     traffic_stop = 0;
@@ -1392,16 +1450,18 @@ module tb_elko_orf;
     finish_test();
   endtask
 
-  // The rail falls without warning. The ports must close within the synchronizer delay
-  // and the clamps in the next cycle, and everything in flight is lost, operations that
-  // were accepted but not issued included, so ISSUED is set again afterwards.
+  // The rail falls without warning. op_ready and lr_ready must close within the
+  // synchronizer delay and the clamps in the next cycle. Everything in the partitions is
+  // lost, and so are operations that were accepted but not issued, so ISSUED is set again
+  // afterwards. A beat that already waits on the port is still sent, and the load-store
+  // unit, which sees no rail, still owes its loads.
   task automatic rail_lost(bit expect_ack, string what);
     int edges = 0;
     traffic_stop = 1;
     #(period_ns * 0.37);
     pwr_rail_good = 0;
     #(period_ns * 0.1);
-    while ((op_ready !== 1'b0 || lr_ready !== 1'b0 || lsu_valid !== 1'b0) && edges < 20) begin
+    while ((op_ready !== 1'b0 || lr_ready !== 1'b0) && edges < 20) begin
       @(posedge clk);
       #(period_ns * 0.1);
       edges++;
@@ -1411,12 +1471,11 @@ module tb_elko_orf;
       fail($sformatf("rail fell in %s: ports still open after %0d edges", what, edges));
     for (int k = 0; k < 40; k++) begin
       @(posedge clk);
-      if (op_ready !== 1'b0 || lr_ready !== 1'b0 || lsu_valid !== 1'b0)
+      if (op_ready !== 1'b0 || lr_ready !== 1'b0)
         fail($sformatf("rail fell in %s: a port reopened while the rail was off", what));
     end
     drop_offered = 1;
-    u_lsu.drop_all = 1;
-    forget_state();
+    lose_partitions();
     clocks(2);
     model.memory.copy_from(u_lsu.memory);
     cfg_write_word(ADDR_ISSUED, 32'hFFFF_FFF0);
@@ -1424,6 +1483,178 @@ module tb_elko_orf;
     check_issued({"after the rail fell in ", what});
     if (expect_ack !== pwr_ack)
       fail($sformatf("rail fell in %s: pwr_ack %b", what, pwr_ack));
+  endtask
+
+  // Power-up after a rail loss: pwr_req first, the rail 30 edges later, then pwr_req falls
+  task automatic rail_back();
+    #(period_ns * 0.41);
+    pwr_req = 1;
+    clocks(30);
+    pwr_rail_good = 1;
+    pmic_release();
+  endtask
+
+  // The two beats of a store stay together wherever the rail falls. The fall is swept
+  // over six stores whose beats are taken on every other edge, and a load follows the
+  // power-up.
+  task automatic rail_store_split();
+    int splits = 0;
+    int address_before;
+    int data_before;
+    for (int offset = 0; offset < 32; offset++) begin
+      for (int r = 0; r < 16; r++)
+        generator.send(make_op(OP_LOAD, 0, r, immediate_source(), 9'd0, 9'd0, 32'h6000 + r));
+      wait_quiet();
+
+      // Six stores, address r k and data r k+1
+      address_before = address_beats;
+      data_before = data_beats;
+      u_lsu.ready_by_test = 1;
+      ready_alternate = 1;
+      accept_log.delete();
+      log_accepts = 1;
+      for (int k = 0; k < 6; k++)
+        generator.send(make_op(OP_STORE, 0, k, bank_source(k), bank_source(k + 1), 9'd0,
+                               32'h0));
+      while (accept_log.size() == 0)
+        @(posedge clk);
+      log_accepts = 0;
+      clocks(offset);
+
+      // The block acts on the fall at the third edge
+      fork
+        rail_lost(0, $sformatf("ON, %0d edges after the first store", offset));
+        begin
+          wait (pwr_rail_good === 1'b0);
+          clocks(3);
+          #(period_ns * 0.1);
+          if (last_beat_address) begin
+            splits++;
+            $display("rail fell %0d edges after the first store, between the beats of a store",
+                     offset);
+          end
+        end
+      join
+      ready_alternate = 0;
+      u_lsu.ready_from_test = 1;
+      rail_back();
+
+      generator.send(make_op(OP_LOAD, 0, 20, immediate_source(), 9'd0, 9'd0, 32'h6100));
+      wait_quiet();
+      u_lsu.ready_by_test = 0;
+      if (address_beats - address_before != data_beats - data_before)
+        fail($sformatf("rail fell %0d edges after the first store: %0d address beats, %0d data beats",
+                       offset, address_beats - address_before, data_beats - data_before));
+    end
+    if (splits == 0)
+      fail("store split: no fall landed between the two beats of a store");
+  endtask
+
+  // A load owed across a rail loss must not overwrite a register written after it. The
+  // MOV waits at issue for the return, so the return is sent 100 edges after the store
+  // whether or not the store has left.
+  task automatic rail_old_return();
+    int returns_before;
+    int waited = 0;
+    u_lsu.hold_returns = 1;
+    generator.send(make_op(OP_LOAD, 0, 9, immediate_source(), 9'd0, 9'd0, 32'h100));
+    while (u_lsu.outstanding.size() == 0)
+      @(posedge clk);
+    clocks(5);
+    rail_lost(0, "ON with a load owed");
+    check_status(STATE_OFF, 1, "OFF with a load owed", idle_when_off());
+    rail_back();
+
+    generator.send(make_op(OP_MOV, 0, 9, immediate_source(), 9'd0, 9'd0, 32'h4040_0000));
+    generator.send(make_op(OP_STORE, 0, 0, bank_source(9), immediate_source(), 9'd0,
+                           32'h6500));
+    clocks(100);
+    returns_before = u_lsu.returns_taken;
+    u_lsu.hold_returns = 0;
+    while (u_lsu.returns_taken == returns_before && waited < 100) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (u_lsu.returns_taken == returns_before)
+      fail("the load owed across the rail loss was not taken back");
+    clocks(50);
+    generator.send(make_op(OP_STORE, 0, 0, bank_source(9), immediate_source(), 9'd0,
+                           32'h6501));
+    wait_quiet();
+  endtask
+
+  // A beat that waits with lsu_ready 0 when the rail is lost stays on the port until it
+  // is taken. The loads taken before the loss are answered once the state is ON, and the
+  // block still completes work and drains for a normal power-down.
+  task automatic rail_held_beat();
+    logic [523:0] waiting;
+    int waited = 0;
+    u_lsu.hold_returns = 1;
+    u_lsu.ready_by_test = 1;
+    u_lsu.ready_from_test = 1;
+    for (int k = 0; k < 3; k++)
+      generator.send(make_op(OP_LOAD, 1, 10 + k, immediate_source(), 9'd0, 9'd0,
+                             32'h6200 + k));
+    while (u_lsu.outstanding.size() < 3)
+      @(posedge clk);
+
+    // Beats pile up behind lsu_ready 0
+    u_lsu.ready_from_test = 0;
+    generator.send(make_op(OP_LOAD, 1, 20, immediate_source(), 9'd0, 9'd0, 32'h6210));
+    generator.send(make_op(OP_STORE, 1, 0, immediate_source(), immediate_source(), 9'd0,
+                           32'h6220));
+    generator.send(make_op(OP_LOAD, 1, 21, immediate_source(), 9'd0, 9'd0, 32'h6211));
+    while (lsu_valid !== 1'b1)
+      @(posedge clk);
+    clocks(10);
+    waiting = {lsu_data, lsu_tag, lsu_store, lsu_last};
+    rail_lost(0, "ON with a beat waiting");
+    check_status(STATE_OFF, 1, "OFF with a beat waiting", idle_when_off());
+    if (lsu_valid !== 1'b1 || {lsu_data, lsu_tag, lsu_store, lsu_last} !== waiting)
+      fail($sformatf("beat tag %h withdrawn after the rail was lost: lsu_valid %b",
+                     waiting[11:2], lsu_valid));
+    u_lsu.ready_from_test = 1;
+    u_lsu.hold_returns = 0;
+    clocks(10);
+    rail_back();
+
+    // Every owed load is taken once the state is ON
+    while (u_lsu.outstanding.size() > 0 && waited < 200) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (u_lsu.outstanding.size() > 0)
+      fail($sformatf("%0d loads owed across the rail loss not taken after ON",
+                     u_lsu.outstanding.size()));
+    u_lsu.ready_by_test = 0;
+    $display("after the rail loss with a beat waiting: %0d late beats, owed loads taken in %0d edges",
+             stale_beats, waited);
+
+    // Later work completes and a power-down drains
+    traffic_stop = 0;
+    random_traffic(200, 0, 3, 20, 25);
+    wait_quiet();
+    pmic_request_off();
+    if (model.expected.size() != 0 || u_lsu.outstanding.size() != 0)
+      fail($sformatf("OFF with %0d beats and %0d loads still due", model.expected.size(),
+                     u_lsu.outstanding.size()));
+    check_status(STATE_OFF, 1, "OFF after the drain", 1);
+    generator.clear_registers();
+    model.clear_registers();
+    pmic_rail(0);
+    clocks(20);
+    pmic_rail(1);
+    clocks(10);
+    pmic_release();
+    check_status(STATE_ON, 0, "ON after the drain", 1);
+  endtask
+
+  task automatic test_rail_loss();
+    setup_uniforms(0, 3, 4);
+    rail_store_split();
+    rail_old_return();
+    rail_held_beat();
+    finish_test();
   endtask
 
   // A return with no load outstanding meets a MOV to the same register, sent before the
@@ -2037,6 +2268,7 @@ module tb_elko_orf;
       "reset_cfg": test_reset_cfg();
       "power": test_power();
       "order": test_order();
+      "rail_loss": test_rail_loss();
       "stray_return": test_stray_return();
       "latency": test_latency();
       "workload": test_workload();
