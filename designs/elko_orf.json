@@ -89,6 +89,8 @@
       "+test=reset_cfg",
       "+test=power",
       "+test=order",
+      "+test=rail_loss",
+      "+test=stray_return",
       "+test=latency",
       "+test=workload"
     ]
