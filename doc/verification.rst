@@ -95,7 +95,11 @@ outputs fall with the reset pin, that a beat is held until it is taken, that
      - R5
    * - ``reset_clk``
      - ``rst_n`` alone in mid-traffic and while OFF, with an operation and a register
-       access in the first cycle after the reset ends
+       access in the first cycle after the reset ends. Then register-port accesses held
+       across ``rst_n`` alone: reads of ``ID``, ``STATUS``, ``ISSUED`` and a uniform
+       register with the fall after clk edges 1 to 40 of the request and 12 to 19 edges
+       low, and writes of ``ISSUED`` with the fall after edges 12 to 27 and 4 edges low
+       (see Accesses cut by a reset of clk)
      - R6, R7, S3
    * - ``reset_cfg``
      - ``cfg_rst_n`` alone in mid-access and mid-traffic, with an access in the first
@@ -128,6 +132,33 @@ outputs fall with the reset pin, that a beat is held until it is taken, that
 The RTL itself asserts that the four partitions' reports agree in every cycle, that no
 bank serves two accesses in one cycle, and that no dispatch takes an entry that is not
 free. These assertions run in every simulation of the RTL.
+
+Accesses cut by a reset of clk
+------------------------------
+
+*Elko-ORF interface*, section Reset, lets a register-port access that ``rst_n`` alone
+cuts complete once the ``clk`` domain is out of reset. The host holds ``cfg_req`` through
+the reset and waits for ``cfg_ack`` up to 60 ``cfg_clk`` cycles after the release,
+because the port may carry the access out again. ``ID`` must read 0x454C4B01 and the
+uniform register the value written before. ``STATUS`` and ``ISSUED`` are judged by when
+``cfg_ack`` rose. Before the fall, they read as the block was in ON (``STATUS`` 0x28,
+``ISSUED`` the value written before the access). After it, ``STATUS`` shows OFF or
+RESTORE with the clamps closed, the last RESTORE cycle with the clamps open, or ON if
+``op_ready`` had risen again, and ``ISSUED`` reads 0, since no operation is sent. An
+acknowledge that was already in the ``cfg_clk`` synchronizer at the fall can still rise
+up to 20 ns later, so in that window either value passes. No ``ISSUED`` read can show a
+lost access, because a lost one also reads 0.
+
+A write of ``ISSUED`` whose ``cfg_ack`` rises after the fall must hold once the access
+completes. After ``cfg_ack`` the bench sends 0 to 3 operations and then reads ``ISSUED``,
+which must be the written value plus those operations. A write acknowledged before the
+fall is cleared by the reset, so it reads as the operations alone.
+
+On the RTL of commit 32de18c, 11 of 40 reads of ``ID`` and 11 of ``STATUS`` return 0,
+with the fall after edges 11 to 21, and so do 12 reads of the uniform register, which
+also waits for its SRAM, with falls after edges 11 to 27. 10 of the 16 writes are lost
+(falls after edges 13 to 22), and 5 were acknowledged before the fall. The run fails on
+these until the port is mended.
 
 Review case S5
 --------------

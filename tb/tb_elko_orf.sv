@@ -14,6 +14,7 @@ module tb_elko_orf;
   localparam int STATE_ON = 0;
   localparam int STATE_DRAIN = 1;
   localparam int STATE_OFF = 2;
+  localparam int STATE_RESTORE = 3;
 
   // Ports
   logic         clk = 0;
@@ -1121,7 +1122,198 @@ module tb_elko_orf;
     random_traffic(300, 0, 3, 20, 25);
     wait_quiet();
     check_issued("after rst_n in OFF");
+    test_reset_cut_reads();
+    test_reset_cut_writes();
     finish_test();
+  endtask
+
+  // Times of the last cfg_ack rise and rst_n fall
+  realtime cfg_ack_rise_time = 0;
+  realtime rst_n_fall_time = 0;
+
+  always @(posedge cfg_ack)
+    cfg_ack_rise_time = $realtime;
+
+  always @(negedge rst_n)
+    rst_n_fall_time = $realtime;
+
+  // A register-port access held by the host while rst_n alone falls after clk edge
+  // offset + 1. The time-out counts from the release, because the cfg_clk side may wait
+  // for the clk domain and carry the access out again, so cfg_ack can come late.
+  // ack_delay is the time from the fall to the rise of cfg_ack, negative when cfg_ack
+  // rose first.
+  task automatic reset_cut_access(input bit write, input logic [11:0] address,
+                                  input logic [31:0] wdata, input int offset,
+                                  input int low_edges, output logic [31:0] rdata,
+                                  output real ack_delay, output bit on_before);
+    bit released = 0;
+    realtime request_time;
+    realtime on_time;
+    rdata = 'x;
+    cfg_tick();
+    cfg_req = 1;
+    cfg_write = write;
+    cfg_addr = address;
+    cfg_wdata = wdata;
+    request_time = $realtime;
+    fork
+      begin
+        int waited;
+        repeat (offset) @(posedge clk);
+        assert_rst_n(low_edges);
+        release_rst_n();
+        released = 1;
+        wait_op_ready(200, waited);
+        on_time = $realtime;
+      end
+      begin
+        int after_release = 0;
+        do begin
+          cfg_tick();
+          if (released)
+            after_release++;
+        end while (cfg_ack !== 1'b1 && after_release < 60);
+        if (cfg_ack === 1'b1)
+          rdata = cfg_rdata;
+        else
+          fail($sformatf("%s of %h cut by rst_n after edge %0d: no cfg_ack 60 cfg_clk cycles after the release",
+                         write ? "write" : "read", address, offset + 1));
+        cfg_req = 0;
+        cfg_write = 0;
+        after_release = 0;
+        while (cfg_ack !== 1'b0 && after_release < 60) begin
+          cfg_tick();
+          after_release++;
+        end
+      end
+    join
+    if (cfg_ack_rise_time > request_time)
+      ack_delay = cfg_ack_rise_time - rst_n_fall_time;
+    else
+      ack_delay = 1.0e6;
+    on_before = (on_time < cfg_ack_rise_time);
+  endtask
+
+  // STATUS before and after a reset of clk alone, with the rail good, pwr_req 0 and
+  // nothing in flight. After it the block is in OFF or RESTORE behind closed clamps, in
+  // the one cycle of RESTORE with the clamps open, or in ON once op_ready has risen.
+  function automatic logic [31:0] status_word(int state, bit clamps);
+    return {26'd0, 3'b101, clamps, 2'(state)};
+  endfunction
+
+  function automatic bit status_after_reset(logic [31:0] value, bit on_before);
+    return value === status_word(STATE_OFF, 1) || value === status_word(STATE_RESTORE, 1) ||
+           value === status_word(STATE_RESTORE, 0) ||
+           (on_before && value === status_word(STATE_ON, 0));
+  endfunction
+
+  // Reads held across rst_n alone, 40 offsets each. ID and the uniform register keep their
+  // values. STATUS and ISSUED read as before the fall if cfg_ack rose first, and as after
+  // the reset otherwise, when no operation is sent. An acknowledge that was already in
+  // the cfg_clk synchronizer when rst_n fell can still rise, up to 20 ns after the fall,
+  // so there either value is taken.
+  task automatic test_reset_cut_reads();
+    logic [11:0] addresses[4] = '{ADDR_ID, ADDR_STATUS, ADDR_ISSUED, 12'(32*2 + 17)};
+    string names[4] = '{"ID", "STATUS", "ISSUED", "uniform w2 u17"};
+    logic [31:0] uniform_value;
+    logic [31:0] issued_value;
+    logic [31:0] value;
+    string expected;
+    real ack_delay;
+    bit on_before;
+    bit before_fall;
+    bit after_fall;
+    bit right;
+    int wrong;
+    int early;
+    string offsets;
+
+    wait_quiet();
+    uniform_value = normal_value();
+    write_uniform(2, 17, uniform_value);
+    foreach (addresses[r]) begin
+      wrong = 0;
+      early = 0;
+      offsets = "";
+      for (int offset = 0; offset < 40; offset++) begin
+        issued_value = 32'h0001_0000 + 32'(offset);
+        if (addresses[r] == ADDR_ISSUED)
+          cfg_write_word(ADDR_ISSUED, issued_value);
+        reset_cut_access(0, addresses[r], 32'h0, offset, 12 + offset % 8, value, ack_delay,
+                         on_before);
+        before_fall = (ack_delay < 20.0);
+        after_fall = (ack_delay > 0.0);
+        early += (ack_delay < 0.0);
+        case (addresses[r])
+          ADDR_ID: begin
+            right = (value === ID_VALUE);
+            expected = $sformatf("%h", ID_VALUE);
+          end
+          ADDR_STATUS: begin
+            right = (before_fall && value === status_word(STATE_ON, 0)) ||
+                    (after_fall && status_after_reset(value, on_before));
+            expected = "ON before the fall or a state after the reset";
+          end
+          ADDR_ISSUED: begin
+            right = (before_fall && value === issued_value) || (after_fall && value === 32'h0);
+            expected = $sformatf("%h before the fall or 0 after the reset", issued_value);
+          end
+          default: begin
+            right = (value === uniform_value);
+            expected = $sformatf("%h", uniform_value);
+          end
+        endcase
+        if (!right) begin
+          if (wrong == 0)
+            fail($sformatf("read of %s cut by rst_n after edge %0d, low %0d edges, cfg_ack %0.1f ns after the fall: %h, expected %s",
+                           names[r], offset + 1, 12 + offset % 8, ack_delay, value, expected));
+          wrong++;
+          offsets = $sformatf("%s %0d", offsets, offset + 1);
+        end
+      end
+      $display("reads of %s cut by rst_n: %0d of 40 wrong, %0d acknowledged before the fall",
+               names[r], wrong, early);
+      if (wrong > 0)
+        fail($sformatf("reads of %s cut by rst_n: %0d of 40 wrong, rst_n fell after edges%s",
+                       names[r], wrong, offsets));
+    end
+  endtask
+
+  // Writes of ISSUED cut by rst_n alone after edges 12 to 27, low 4 edges. The write
+  // holds once the access completes, and the operations sent after cfg_ack count up
+  // from it.
+  task automatic test_reset_cut_writes();
+    logic [31:0] written;
+    logic [31:0] value;
+    logic [31:0] unused;
+    real ack_delay;
+    bit on_before;
+    int wrong = 0;
+    int early = 0;
+    string offsets = "";
+
+    for (int offset = 11; offset < 27; offset++) begin
+      written = 32'hFCCF_4C71 + 32'(offset << 12);
+      reset_cut_access(1, ADDR_ISSUED, written, offset, 4, unused, ack_delay, on_before);
+      early += (ack_delay < 0.0);
+      issued_expected = (ack_delay < 0.0) ? 0 : written;
+      repeat (offset % 4)
+        generator.send(generator.safe_op(0));
+      wait_quiet();
+      cfg_read(ADDR_ISSUED, value);
+      if (value !== 32'(issued_expected)) begin
+        if (wrong == 0)
+          fail($sformatf("ISSUED write of %h cut by rst_n after edge %0d, cfg_ack %0.1f ns after the fall: read %h, expected %h",
+                         written, offset + 1, ack_delay, value, 32'(issued_expected)));
+        wrong++;
+        offsets = $sformatf("%s %0d", offsets, offset + 1);
+      end
+    end
+    $display("ISSUED writes cut by rst_n: %0d of 16 wrong, %0d acknowledged before the fall",
+             wrong, early);
+    if (wrong > 0)
+      fail($sformatf("ISSUED writes cut by rst_n: %0d of 16 wrong, rst_n fell after edges%s",
+                     wrong, offsets));
   endtask
 
   // Starts a register-port write and cuts it with cfg_rst_n
