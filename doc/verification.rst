@@ -109,7 +109,9 @@ outputs fall with the reset pin, that a beat is held until it is taken, that
    * - ``power``
      - a full power cycle under traffic, ``pwr_req`` falling in DRAIN, and
        ``pwr_rail_good`` falling in ON, DRAIN and RESTORE (ports closed within 3 edges,
-       clamps closed, registers undefined afterwards)
+       clamps closed, registers undefined afterwards). Then eight power-downs whose
+       rail falls again 5 to 12 edges into RESTORE, with ``pwr_ack`` held to 1 until ON
+       (see Acknowledge through a second OFF)
      - R6, S4
    * - ``order``
      - store and load pairs to the same address under back-pressure
@@ -159,6 +161,22 @@ with the fall after edges 11 to 21, and so do 12 reads of the uniform register, 
 also waits for its SRAM, with falls after edges 11 to 27. 10 of the 16 writes are lost
 (falls after edges 13 to 22), and 5 were acknowledged before the fall. The run fails on
 these until the port is mended.
+
+Acknowledge through a second OFF
+--------------------------------
+
+Each case runs a full power-down to OFF with ``pwr_ack`` at 1, removes the rail for 40
+edges and gives it back, and lowers ``pwr_req`` 10 edges later. RESTORE begins at the
+third edge, and after RESTORE edge 5 to 12 the rail falls again, so the block goes to
+OFF before its clamps open. The rail comes back 20 edges and one ``STATUS`` read (OFF)
+later, and the block goes through RESTORE to ON. *Elko-ORF interface*, section Power
+handshake, keeps ``pwr_ack`` at 1 from its rise until the state is ON again, so the
+bench samples it after every edge from the fall of ``pwr_req`` on. It must be 1 at every
+edge before ``op_ready`` rises, and 0 at that edge, and ``STATUS`` must then read ON.
+
+On the RTL of commit 32de18c every case fails. ``pwr_ack`` falls at the third edge
+after the second fall of the rail, the edge that enters OFF. A scratch copy of the power
+controller that keeps ``pwr_ack`` in OFF once it is 1 passes the whole run.
 
 Review case S5
 --------------

@@ -1552,7 +1552,59 @@ module tb_elko_orf;
     check_status(STATE_ON, 0, "ON after the rail fell in DRAIN", -1);
     traffic_stop = 0;
     random_traffic(300, 0, 3, 20, 25);
+    wait_quiet();
+    for (int delay = 5; delay <= 12; delay++)
+      test_ack_through_restore(delay);
     finish_test();
+  endtask
+
+  // A full power-down, then the rail falls again after RESTORE edge delay. pwr_ack must
+  // stay 1 through that OFF and the RESTORE after it, and fall at the edge at which op_ready
+  // rises with the state ON.
+  task automatic test_ack_through_restore(int delay);
+    int edges = 0;
+    int fall_edge = -1;
+    bit dropped = 0;
+
+    pmic_request_off();
+    generator.clear_registers();
+    model.clear_registers();
+    pmic_rail(0);
+    clocks(40);
+    pmic_rail(1);
+    clocks(10);
+    #(period_ns * 0.3);
+    pwr_req = 0;
+    fork
+      begin
+        while (op_ready !== 1'b1 && edges < 400) begin
+          @(posedge clk);
+          #0.1;
+          edges++;
+          if (op_ready !== 1'b1 && pwr_ack !== 1'b1 && !dropped) begin
+            dropped = 1;
+            fail($sformatf("rail fell after RESTORE edge %0d: pwr_ack fell %0d edges after the rail, before the state was ON",
+                           delay, edges - fall_edge));
+          end
+        end
+        if (op_ready !== 1'b1)
+          fail($sformatf("rail fell after RESTORE edge %0d: op_ready did not rise", delay));
+        else if (pwr_ack !== 1'b0)
+          fail($sformatf("rail fell after RESTORE edge %0d: pwr_ack still 1 in ON", delay));
+      end
+      begin
+        repeat (3 + delay) @(posedge clk);
+        #(period_ns * 0.6);
+        pwr_rail_good = 0;
+        fall_edge = edges;
+        clocks(20);
+        check_status(STATE_OFF, 1, $sformatf("OFF after the rail fell after RESTORE edge %0d",
+                                             delay), 1);
+        pmic_rail(1);
+      end
+    join
+    check_status(STATE_ON, 0, $sformatf("ON after the rail fell after RESTORE edge %0d", delay),
+                 1);
   endtask
 
   // The rail falls without warning. The ports must close within the synchronizer delay
