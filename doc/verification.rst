@@ -91,7 +91,9 @@ outputs fall with the reset pin, that a beat is held until it is taken, that
    * - ``uniform``
      - three even uniform sources and a register-port write during continuous
        uniform reads (``cfg_ack`` must arrive), and a write racing reads of the same
-       uniform register (old value, then new, never back)
+       uniform register (old value, then new, never back). Then forty writes racing
+       operations that read one uniform register in two or three sources, each of
+       which must see one value (see Uniform reads split by a write)
      - R5
    * - ``reset_clk``
      - ``rst_n`` alone in mid-traffic and while OFF, with an operation and a register
@@ -177,6 +179,32 @@ edge before ``op_ready`` rises, and 0 at that edge, and ``STATUS`` must then rea
 On the RTL of commit 32de18c every case fails. ``pwr_ack`` falls at the third edge
 after the second fall of the rail, the edge that enters OFF. A scratch copy of the power
 controller that keeps ``pwr_ack`` in OFF once it is 1 passes the whole run.
+
+Uniform reads split by a write
+------------------------------
+
+*Elko-ORF interface*, section Register port, orders a register-port write and each
+operation that reads the same uniform register, so that an operation reads either the
+old value or the new one. The bench writes u2 of warp 0 forty times with distinct
+values, each write starting once the last ``cfg_ack`` has fallen, while the even uniform
+SRAM is read in every cycle and ``lsu_ready`` is 1. In the first stream every operation
+is a store whose address is u2 and whose data is u34, which is the same register,
+because ``reg[5]`` is ignored. In the second, FMAs compute u2 * u34 + u2, reading the
+SRAM three times, and a store four FMAs later takes its address from u2 and its data
+from the result. These stores carry their own tag, and the beat checker replaces the
+model's prediction for them with these rules:
+
+- both beats of a store hold one written value in every thread, or, in the second
+  stream, the data beat holds one written value v as v * v + v;
+- the values read follow the order of the writes and never go back, and an FMA's value
+  is no later than that of the store that follows it;
+- an operation accepted after a write's ``cfg_ack`` reads that write or a later one;
+- the last write is read before the streams stop.
+
+On the RTL of commit 32de18c the first stream has 19 of 771 stores whose address beat
+holds one write and whose data beat holds the next, and the second has 21 of 387 FMA
+results that match no single write. Nothing went back and no operation read a value
+older than an acknowledged write.
 
 Review case S5
 --------------

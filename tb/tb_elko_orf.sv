@@ -113,6 +113,23 @@ module tb_elko_orf;
   int race_old_count = 0;
   int race_new_count = 0;
   longint cfg_ack_cycle = -1;
+
+  // Register-port writes to u2 of warp 0 that race operations reading it in two or three
+  // sources; the stores that show those reads carry tag SPLIT_TAG
+  localparam logic [9:0] SPLIT_TAG = 10'h03E;
+  bit split_active = 0;
+  bit split_fma = 0;
+  logic [31:0] split_values[$];
+  logic [31:0] split_results[$];
+  longint split_acks[$];
+  int split_address = 0;
+  int split_newest = 0;
+  int split_newest_fma = 0;
+  int split_stores = 0;
+  int split_mixed = 0;
+  int split_backward = 0;
+  int split_stale = 0;
+  int split_unknown = 0;
   int cfg_hold_ticks = 0;
   bit scan_bypass_check = 0;
   longint head_first_valid = -1;
@@ -191,6 +208,8 @@ module tb_elko_orf;
           last_store_beat = cycle;
         if (race_active && beat.tag == RACE_TAG && beat.last)
           beat.data = race_beat(op_accepted_at);
+        if (split_active && beat.tag == SPLIT_TAG)
+          beat.data = split_beat(beat.last, op_accepted_at);
         if (lsu_tag !== beat.tag || lsu_store !== beat.store || lsu_last !== beat.last)
           fail($sformatf("beat %0d: tag %h store %b last %b, expected tag %h store %b last %b",
                          beats_checked, lsu_tag, lsu_store, lsu_last, beat.tag, beat.store,
@@ -233,6 +252,72 @@ module tb_elko_orf;
       return {16{race_old}};
     end
     return {16{race_new}};
+  endfunction
+
+  // Index of the written value that every thread of the beat holds, or -1. With results
+  // set, the value is the FMA of a written value with itself, three times.
+  function automatic int split_index(bit results);
+    logic [31:0] word = lsu_data[31:0];
+    for (int t = 1; t < 16; t++)
+      if (lsu_data[32*t +: 32] !== word)
+        return -1;
+    for (int i = 0; i < split_values.size(); i++)
+      if (word === (results ? split_results[i] : split_values[i]))
+        return i;
+    return -1;
+  endfunction
+
+  // Each racing operation reads one value of u2 in all its sources, the values follow the
+  // write order, and an operation accepted after a write's cfg_ack reads that write or a
+  // later one. The beat's own data is returned, as these counts do the checking.
+  function automatic logic [511:0] split_beat(bit last, longint op_accepted_at);
+    int index;
+    int acknowledged = 0;
+    foreach (split_acks[k])
+      if (split_acks[k] < op_accepted_at)
+        acknowledged = k + 1;
+    index = split_index(last && split_fma);
+
+    // Address beat, source A
+    if (!last) begin
+      split_stores++;
+      if (index < 0) begin
+        split_unknown++;
+        if (split_unknown == 1)
+          fail($sformatf("uniform split: store address %h is no value written to u2", lsu_data[31:0]));
+      end else begin
+        if (index < split_newest) begin
+          split_backward++;
+          if (split_backward == 1)
+            fail($sformatf("uniform split: a store read write %0d of u2 after one had read write %0d",
+                           index, split_newest));
+        end
+        if (index < acknowledged) begin
+          split_stale++;
+          if (split_stale == 1)
+            fail($sformatf("uniform split: a store accepted after the cfg_ack of write %0d read write %0d",
+                           acknowledged, index));
+        end
+        split_newest = index > split_newest ? index : split_newest;
+      end
+      split_address = index;
+      return lsu_data;
+    end
+
+    // Data beat, source B, or the result of an earlier FMA that read u2 three times
+    if (index < 0 || (!split_fma && index != split_address) ||
+        (split_fma && (index > split_address || index < split_newest_fma))) begin
+      split_mixed++;
+      if (split_mixed == 1 && split_fma)
+        fail($sformatf("uniform split: FMA result %h stored with address write %0d is no written value of u2 used three times",
+                       lsu_data[31:0], split_address));
+      else if (split_mixed == 1)
+        fail($sformatf("uniform split: store address beat holds write %0d of u2 and its data beat %h (write %0d)",
+                       split_address, lsu_data[31:0], index));
+    end
+    if (split_fma && index > split_newest_fma)
+      split_newest_fma = index;
+    return lsu_data;
   endfunction
 
   // Load returns in arrival order
@@ -1010,7 +1095,90 @@ module tb_elko_orf;
     join
     wait_quiet();
     test_uniform_race();
+    test_uniform_split(0);
+    test_uniform_split(1);
     finish_test();
+  endtask
+
+  // Forty register-port writes to u2 of warp 0, each after the last cfg_ack fell, while
+  // every cycle reads the even uniform SRAM. Stores read u2 as source A and as u34 in
+  // source B, or, with fma set, FMAs compute u2 * u34 + u2 and a store four FMAs later
+  // takes its address from u2 and its data from the result.
+  task automatic test_uniform_split(bit fma);
+    logic [31:0] value;
+    logic [31:0] unused;
+    int waited;
+    int count = 0;
+    logic [8:0] alias_source = {1'b0, KIND_UNIFORM, 6'd34};
+    string what = "uniform split, stores";
+
+    u_lsu.ready_percent = 100;
+    split_values.delete();
+    split_results.delete();
+    split_acks.delete();
+    value = model.uniform[0][2];
+    split_values.push_back(value);
+    split_results.push_back(fp_fma(value, value, value));
+    split_fma = fma;
+    split_newest = 0;
+    split_newest_fma = 0;
+    split_stores = 0;
+    split_mixed = 0;
+    split_backward = 0;
+    split_stale = 0;
+    split_unknown = 0;
+    split_active = 1;
+    stream_stop = 0;
+    fork
+      while (!stream_stop) begin
+        if (!fma) begin
+          send_soon(make_op(OP_STORE, 0, SPLIT_TAG[5:0], uniform_source(2), alias_source, 9'd0,
+                            32'h0), 2);
+        end else begin
+          send_soon(make_op(OP_FMA, 0, 40 + count % 8, uniform_source(2), alias_source,
+                            uniform_source(2), 32'h0), 2);
+          if (count >= 4)
+            send_soon(make_op(OP_STORE, 0, SPLIT_TAG[5:0], uniform_source(2),
+                              bank_source(40 + (count - 4) % 8, 1), 9'd0, 32'h0), 2);
+        end
+        count++;
+      end
+      begin
+        clocks(20);
+        for (int n = 0; n < 40; n++) begin
+          do
+            value = normal_value();
+          while (value inside {split_values});
+          split_values.push_back(value);
+          split_results.push_back(fp_fma(value, value, value));
+          cfg_access(1, 12'(2), value, unused, waited);
+          split_acks.push_back(cfg_ack_cycle);
+        end
+        clocks(20);
+        stream_stop = 1;
+      end
+    join
+
+    // The last four results
+    if (fma)
+      for (int k = count - 4; k < count; k++)
+        generator.send(make_op(OP_STORE, 0, SPLIT_TAG[5:0], uniform_source(2),
+                               bank_source(40 + k % 8, 1), 9'd0, 32'h0));
+    wait_quiet();
+    split_active = 0;
+    model.write_uniform(0, 2, value);
+    model.memory.copy_from(u_lsu.memory);
+    if (fma)
+      what = "uniform split, FMAs";
+    $display("%s: %0d stores, last write seen %0d of 40, %0d mixing two writes, %0d going back, %0d older than an acknowledged write, %0d unknown",
+             what, split_stores, split_newest, split_mixed, split_backward, split_stale,
+             split_unknown);
+    if (split_mixed > 0)
+      fail($sformatf("%s: %0d of %0d stores mixed two writes of u2", what, split_mixed,
+                     split_stores));
+    if (split_newest != 40)
+      fail($sformatf("%s: the last write read was %0d of 40", what, split_newest));
+    cfg_read_expect(12'(2), value, "u2 after the split race");
   endtask
 
   // A register-port write to u3 of warp 1 while every operation reads it
