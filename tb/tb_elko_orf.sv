@@ -114,8 +114,7 @@ module tb_elko_orf;
   int race_new_count = 0;
   longint cfg_ack_cycle = -1;
 
-  // Register-port writes to u2 of warp 0 that race operations reading it in two or three
-  // sources; the stores that show those reads carry tag SPLIT_TAG
+  // Register-port writes racing reads of one uniform register in several sources
   localparam logic [9:0] SPLIT_TAG = 10'h03E;
   bit split_active = 0;
   bit split_fma = 0;
@@ -254,8 +253,7 @@ module tb_elko_orf;
     return {16{race_new}};
   endfunction
 
-  // Index of the written value that every thread of the beat holds, or -1. With results
-  // set, the value is the FMA of a written value with itself, three times.
+  // Written value held by every thread of the beat, or -1; with results, as v * v + v
   function automatic int split_index(bit results);
     logic [31:0] word = lsu_data[31:0];
     for (int t = 1; t < 16; t++)
@@ -267,9 +265,8 @@ module tb_elko_orf;
     return -1;
   endfunction
 
-  // Each racing operation reads one value of u2 in all its sources, the values follow the
-  // write order, and an operation accepted after a write's cfg_ack reads that write or a
-  // later one. The beat's own data is returned, as these counts do the checking.
+  // Racing store beats against the write order. The beat's own data is returned, because
+  // the model cannot know when a write takes the SRAM and these counts do the checking.
   function automatic logic [511:0] split_beat(bit last, longint op_accepted_at);
     int index;
     int acknowledged = 0;
@@ -1100,10 +1097,8 @@ module tb_elko_orf;
     finish_test();
   endtask
 
-  // Forty register-port writes to u2 of warp 0, each after the last cfg_ack fell, while
-  // every cycle reads the even uniform SRAM. Stores read u2 as source A and as u34 in
-  // source B, or, with fma set, FMAs compute u2 * u34 + u2 and a store four FMAs later
-  // takes its address from u2 and its data from the result.
+  // Forty writes of u2 in warp 0 while stores, or FMAs and stores, read it in every cycle.
+  // u34 is u2 again, since reg[5] is ignored.
   task automatic test_uniform_split(bit fma);
     logic [31:0] value;
     logic [31:0] unused;
@@ -1305,11 +1300,9 @@ module tb_elko_orf;
   always @(negedge rst_n)
     rst_n_fall_time = $realtime;
 
-  // A register-port access held by the host while rst_n alone falls after clk edge
-  // offset + 1. The time-out counts from the release, because the cfg_clk side may wait
-  // for the clk domain and carry the access out again, so cfg_ack can come late.
-  // ack_delay is the time from the fall to the rise of cfg_ack, negative when cfg_ack
-  // rose first.
+  // Register-port access held across rst_n alone, which falls after clk edge offset + 1.
+  // The time-out counts from the release, because the port may wait for the clk domain
+  // and carry the access out again. ack_delay is negative when cfg_ack rose first.
   task automatic reset_cut_access(input bit write, input logic [11:0] address,
                                   input logic [31:0] wdata, input int offset,
                                   input int low_edges, output logic [31:0] rdata,
@@ -1362,24 +1355,21 @@ module tb_elko_orf;
     on_before = (on_time < cfg_ack_rise_time);
   endtask
 
-  // STATUS before and after a reset of clk alone, with the rail good, pwr_req 0 and
-  // nothing in flight. After it the block is in OFF or RESTORE behind closed clamps, in
-  // the one cycle of RESTORE with the clamps open, or in ON once op_ready has risen.
+  // STATUS with the rail good, pwr_req 0 and nothing in flight
   function automatic logic [31:0] status_word(int state, bit clamps);
     return {26'd0, 3'b101, clamps, 2'(state)};
   endfunction
 
+  // After the reset: OFF or RESTORE, clamps closed or opening, or ON once op_ready rose
   function automatic bit status_after_reset(logic [31:0] value, bit on_before);
     return value === status_word(STATE_OFF, 1) || value === status_word(STATE_RESTORE, 1) ||
            value === status_word(STATE_RESTORE, 0) ||
            (on_before && value === status_word(STATE_ON, 0));
   endfunction
 
-  // Reads held across rst_n alone, 40 offsets each. ID and the uniform register keep their
-  // values. STATUS and ISSUED read as before the fall if cfg_ack rose first, and as after
-  // the reset otherwise, when no operation is sent. An acknowledge that was already in
-  // the cfg_clk synchronizer when rst_n fell can still rise, up to 20 ns after the fall,
-  // so there either value is taken.
+  // Reads held across rst_n alone, 40 offsets each. An acknowledge that was already in the
+  // cfg_clk synchronizer when rst_n fell can still rise up to 20 ns later, so in that
+  // window STATUS and ISSUED may read as before the fall or as after the reset.
   task automatic test_reset_cut_reads();
     logic [11:0] addresses[4] = '{ADDR_ID, ADDR_STATUS, ADDR_ISSUED, 12'(32*2 + 17)};
     string names[4] = '{"ID", "STATUS", "ISSUED", "uniform w2 u17"};
@@ -1447,9 +1437,7 @@ module tb_elko_orf;
     end
   endtask
 
-  // Writes of ISSUED cut by rst_n alone after edges 12 to 27, low 4 edges. The write
-  // holds once the access completes, and the operations sent after cfg_ack count up
-  // from it.
+  // ISSUED writes held across rst_n alone, then counted on
   task automatic test_reset_cut_writes();
     logic [31:0] written;
     logic [31:0] value;
@@ -1726,9 +1714,8 @@ module tb_elko_orf;
     finish_test();
   endtask
 
-  // A full power-down, then the rail falls again after RESTORE edge delay. pwr_ack must
-  // stay 1 through that OFF and the RESTORE after it, and fall at the edge at which op_ready
-  // rises with the state ON.
+  // Power-down, then the rail falls again after RESTORE edge delay. pwr_ack stays 1 until
+  // the edge at which op_ready rises in ON.
   task automatic test_ack_through_restore(int delay);
     int edges = 0;
     int fall_edge = -1;
