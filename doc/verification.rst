@@ -162,7 +162,9 @@ On the RTL of commit 32de18c, 11 of 40 reads of ``ID`` and 11 of ``STATUS`` retu
 with the fall after edges 11 to 21, and so do 12 reads of the uniform register, which
 also waits for its SRAM, with falls after edges 11 to 27. 10 of the 16 writes are lost
 (falls after edges 13 to 22), and 5 were acknowledged before the fall. The run fails on
-these until the port is mended.
+these until the port is mended. A scratch copy whose ``cfg_clk`` side resets its
+acknowledge synchronizer and drops its request while ``rst_n`` is low, through a
+synchronizer of ``rst_n`` on ``cfg_clk``, and then repeats the access, passes every run.
 
 Acknowledge through a second OFF
 --------------------------------
@@ -204,7 +206,11 @@ model's prediction for them with these rules:
 On the RTL of commit 32de18c the first stream has 19 of 771 stores whose address beat
 holds one write and whose data beat holds the next, and the second has 21 of 387 FMA
 results that match no single write. Nothing went back and no operation read a value
-older than an acknowledged write.
+older than an acknowledged write. A scratch copy in which a write that has waited four
+cycles still does not take the SRAM while the operation at issue has read some of its
+sources there, but not all, passes the run. That copy fails the L6 case of ``latency``,
+which depends on the cycle that the forced take falls in, so a mend of the RTL must
+check that case again.
 
 Review case S5
 --------------
