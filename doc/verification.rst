@@ -160,11 +160,12 @@ fall is cleared by the reset, so it reads as the operations alone.
 
 On the RTL of commit 32de18c, 11 of 40 reads of ``ID`` and 11 of ``STATUS`` return 0,
 with the fall after edges 11 to 21, and so do 12 reads of the uniform register, which
-also waits for its SRAM, with falls after edges 11 to 27. 10 of the 16 writes are lost
-(falls after edges 13 to 22), and 5 were acknowledged before the fall. The run fails on
+also waits for its SRAM, with falls after edges 11 to 27. Of the 16 writes, 10 are lost
+(falls after edges 13 to 22) and 5 were acknowledged before the fall. The run fails on
 these until the port is mended. A scratch copy whose ``cfg_clk`` side resets its
 acknowledge synchronizer and drops its request while ``rst_n`` is low, through a
-synchronizer of ``rst_n`` on ``cfg_clk``, and then repeats the access, passes every run.
+synchronizer of ``rst_n`` on ``cfg_clk``, and then repeats the access, passes
+``reset_clk`` and ``reset_cfg``.
 
 Acknowledge through a second OFF
 --------------------------------
