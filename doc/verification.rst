@@ -111,11 +111,17 @@ The data beat of a store must be the next beat after its address beat, with the 
    * - ``uniform``
      - three even uniform sources and a register-port write during continuous
        uniform reads (``cfg_ack`` must arrive), and a write racing reads of the same
-       uniform register (old value, then new, never back)
+       uniform register (old value, then new, never back). Then forty writes racing
+       operations that read one uniform register in two or three sources, each of
+       which must see one value (see Uniform reads split by a write)
      - R5
    * - ``reset_clk``
      - ``rst_n`` alone in mid-traffic and while OFF, with an operation and a register
-       access in the first cycle after the reset ends
+       access in the first cycle after the reset ends. Then register-port accesses held
+       across ``rst_n`` alone: reads of ``ID``, ``STATUS``, ``ISSUED`` and a uniform
+       register with the fall after clk edges 1 to 40 of the request and 12 to 19 edges
+       low, and writes of ``ISSUED`` with the fall after edges 12 to 27 and 4 edges low
+       (see Accesses cut by a reset of clk)
      - R6, R7, S3
    * - ``reset_cfg``
      - ``cfg_rst_n`` alone in mid-access and mid-traffic, with an access in the first
@@ -126,7 +132,9 @@ The data beat of a store must be the next beat after its address beat, with the 
      - a full power cycle under traffic, ``pwr_req`` falling in DRAIN, and
        ``pwr_rail_good`` falling in ON, DRAIN and RESTORE (``op_ready`` and ``lr_ready``
        closed within 3 edges, clamps closed, registers undefined afterwards except those
-       of loads still owed, and ``STATUS`` not idle in OFF while loads are owed)
+       of loads still owed, and ``STATUS`` not idle in OFF while loads are owed). Then
+       eight power-downs whose rail falls again 5 to 12 edges into RESTORE, with
+       ``pwr_ack`` held to 1 until ON (see Acknowledge through a second OFF)
      - R6, S4
    * - ``order``
      - store and load pairs to the same address under back-pressure
@@ -164,6 +172,82 @@ The data beat of a store must be the next beat after its address beat, with the 
 The RTL itself asserts that the four partitions' reports agree in every cycle, that no
 bank serves two accesses in one cycle, and that no dispatch takes an entry that is not
 free. These assertions run in every simulation of the RTL.
+
+Accesses cut by a reset of clk
+------------------------------
+
+*Elko-ORF interface*, section Reset, lets a register-port access that ``rst_n`` alone
+cuts complete once the ``clk`` domain is out of reset. The host holds ``cfg_req`` through
+the reset and waits for ``cfg_ack`` up to 60 ``cfg_clk`` cycles after the release,
+because the port may carry the access out again. ``ID`` must read 0x454C4B01 and the
+uniform register the value written before. ``STATUS`` and ``ISSUED`` are judged by when
+``cfg_ack`` rose. Before the fall, they read as the block was in ON (``STATUS`` 0x28,
+``ISSUED`` the value written before the access). After it, ``STATUS`` shows OFF or
+RESTORE with the clamps closed, the last RESTORE cycle with the clamps open, or ON if
+``op_ready`` had risen again, and ``ISSUED`` reads 0, since no operation is sent. An
+acknowledge that was already in the ``cfg_clk`` synchronizer at the fall can still rise
+up to 20 ns later, so in that window either value passes. No ``ISSUED`` read can show a
+lost access, because a lost one also reads 0.
+
+A write of ``ISSUED`` whose ``cfg_ack`` rises after the fall must hold once the access
+completes. After ``cfg_ack`` the bench sends 0 to 3 operations and then reads ``ISSUED``,
+which must be the written value plus those operations. A write acknowledged before the
+fall is cleared by the reset, so it reads as the operations alone.
+
+On the RTL of commit 32de18c, 11 of 40 reads of ``ID`` and 11 of ``STATUS`` return 0,
+with the fall after edges 11 to 21, and so do 12 reads of the uniform register, which
+also waits for its SRAM, with falls after edges 11 to 27. Of the 16 writes, 10 are lost
+(falls after edges 13 to 22) and 5 were acknowledged before the fall. The run fails on
+these until the port is mended. A scratch copy whose ``cfg_clk`` side resets its
+acknowledge synchronizer and drops its request while ``rst_n`` is low, through a
+synchronizer of ``rst_n`` on ``cfg_clk``, and then repeats the access, passes
+``reset_clk`` and ``reset_cfg``.
+
+Acknowledge through a second OFF
+--------------------------------
+
+Each case runs a full power-down to OFF with ``pwr_ack`` at 1, removes the rail for 40
+edges and gives it back, and lowers ``pwr_req`` 10 edges later. RESTORE begins at the
+third edge, and after RESTORE edge 5 to 12 the rail falls again, so the block goes to
+OFF before its clamps open. The rail comes back 20 edges and one ``STATUS`` read (OFF)
+later, and the block goes through RESTORE to ON. *Elko-ORF interface*, section Power
+handshake, keeps ``pwr_ack`` at 1 from its rise until the state is ON again, so the
+bench samples it after every edge from the fall of ``pwr_req`` on. It must be 1 at every
+edge before ``op_ready`` rises, and 0 at that edge, and ``STATUS`` must then read ON.
+
+On the RTL of commit 32de18c every case fails. ``pwr_ack`` falls at the third edge
+after the second fall of the rail, the edge that enters OFF. A scratch copy of the power
+controller that keeps ``pwr_ack`` in OFF once it is 1 passes the whole run.
+
+Uniform reads split by a write
+------------------------------
+
+*Elko-ORF interface*, section Register port, orders a register-port write and each
+operation that reads the same uniform register, so that an operation reads either the
+old value or the new one. The bench writes u2 of warp 0 forty times with distinct
+values, each write starting once the last ``cfg_ack`` has fallen, while the even uniform
+SRAM is read in every cycle and ``lsu_ready`` is 1. In the first stream every operation
+is a store whose address is u2 and whose data is u34, which is the same register,
+because ``reg[5]`` is ignored. In the second, FMAs compute u2 * u34 + u2, reading the
+SRAM three times, and a store four FMAs later takes its address from u2 and its data
+from the result. These stores carry their own tag, and the beat checker replaces the
+model's prediction for them with these rules:
+
+- both beats of a store hold one written value in every thread, or, in the second
+  stream, the data beat holds one written value v as v * v + v;
+- the values read follow the order of the writes and never go back, and an FMA's value
+  is no later than that of the store that follows it;
+- an operation accepted after a write's ``cfg_ack`` reads that write or a later one;
+- the last write is read before the streams stop.
+
+On the RTL of commit 32de18c the first stream has 19 of 771 stores whose address beat
+holds one write and whose data beat holds the next, and the second has 21 of 387 FMA
+results that match no single write. Nothing went back and no operation read a value
+older than an acknowledged write. A scratch copy in which a write that has waited four
+cycles still does not take the SRAM while the operation at issue has read some of its
+sources there, but not all, passes the run. That copy fails the L6 case of ``latency``,
+which depends on the cycle that the forced take falls in, so a mend of the RTL must
+check that case again.
 
 Review case S5
 --------------

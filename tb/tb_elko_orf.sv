@@ -14,6 +14,7 @@ module tb_elko_orf;
   localparam int STATE_ON = 0;
   localparam int STATE_DRAIN = 1;
   localparam int STATE_OFF = 2;
+  localparam int STATE_RESTORE = 3;
 
   // Ports
   logic         clk = 0;
@@ -112,6 +113,22 @@ module tb_elko_orf;
   int race_old_count = 0;
   int race_new_count = 0;
   longint cfg_ack_cycle = -1;
+
+  // Register-port writes racing reads of one uniform register in several sources
+  localparam logic [9:0] SPLIT_TAG = 10'h03E;
+  bit split_active = 0;
+  bit split_fma = 0;
+  logic [31:0] split_values[$];
+  logic [31:0] split_results[$];
+  longint split_acks[$];
+  int split_address = 0;
+  int split_newest = 0;
+  int split_newest_fma = 0;
+  int split_stores = 0;
+  int split_mixed = 0;
+  int split_backward = 0;
+  int split_stale = 0;
+  int split_unknown = 0;
   int cfg_hold_ticks = 0;
   bit scan_bypass_check = 0;
   longint head_first_valid = -1;
@@ -208,6 +225,8 @@ module tb_elko_orf;
           beat.data = race_beat(op_accepted_at);
         if (beat.choice != 0)
           beat.data = choice_beat(beat);
+        if (split_active && beat.tag == SPLIT_TAG)
+          beat.data = split_beat(beat.last, op_accepted_at);
         if (lsu_tag !== beat.tag || lsu_store !== beat.store || lsu_last !== beat.last)
           fail($sformatf("beat %0d: tag %h store %b last %b, expected tag %h store %b last %b",
                          beats_checked, lsu_tag, lsu_store, lsu_last, beat.tag, beat.store,
@@ -305,6 +324,70 @@ module tb_elko_orf;
   always @(posedge clk)
     if (ready_alternate)
       u_lsu.ready_from_test <= !u_lsu.ready_from_test;
+
+  // Written value held by every thread of the beat, or -1; with results, as v * v + v
+  function automatic int split_index(bit results);
+    logic [31:0] word = lsu_data[31:0];
+    for (int t = 1; t < 16; t++)
+      if (lsu_data[32*t +: 32] !== word)
+        return -1;
+    for (int i = 0; i < split_values.size(); i++)
+      if (word === (results ? split_results[i] : split_values[i]))
+        return i;
+    return -1;
+  endfunction
+
+  // Racing store beats against the write order. The beat's own data is returned, because
+  // the model cannot know when a write takes the SRAM and these counts do the checking.
+  function automatic logic [511:0] split_beat(bit last, longint op_accepted_at);
+    int index;
+    int acknowledged = 0;
+    foreach (split_acks[k])
+      if (split_acks[k] < op_accepted_at)
+        acknowledged = k + 1;
+    index = split_index(last && split_fma);
+
+    // Address beat, source A
+    if (!last) begin
+      split_stores++;
+      if (index < 0) begin
+        split_unknown++;
+        if (split_unknown == 1)
+          fail($sformatf("uniform split: store address %h is no value written to u2", lsu_data[31:0]));
+      end else begin
+        if (index < split_newest) begin
+          split_backward++;
+          if (split_backward == 1)
+            fail($sformatf("uniform split: a store read write %0d of u2 after one had read write %0d",
+                           index, split_newest));
+        end
+        if (index < acknowledged) begin
+          split_stale++;
+          if (split_stale == 1)
+            fail($sformatf("uniform split: a store accepted after the cfg_ack of write %0d read write %0d",
+                           acknowledged, index));
+        end
+        split_newest = index > split_newest ? index : split_newest;
+      end
+      split_address = index;
+      return lsu_data;
+    end
+
+    // Data beat, source B, or the result of an earlier FMA that read u2 three times
+    if (index < 0 || (!split_fma && index != split_address) ||
+        (split_fma && (index > split_address || index < split_newest_fma))) begin
+      split_mixed++;
+      if (split_mixed == 1 && split_fma)
+        fail($sformatf("uniform split: FMA result %h stored with address write %0d is no written value of u2 used three times",
+                       lsu_data[31:0], split_address));
+      else if (split_mixed == 1)
+        fail($sformatf("uniform split: store address beat holds write %0d of u2 and its data beat %h (write %0d)",
+                       split_address, lsu_data[31:0], index));
+    end
+    if (split_fma && index > split_newest_fma)
+      split_newest_fma = index;
+    return lsu_data;
+  endfunction
 
   // Load returns in arrival order
   always @(posedge clk)
@@ -1096,7 +1179,88 @@ module tb_elko_orf;
     join
     wait_quiet();
     test_uniform_race();
+    test_uniform_split(0);
+    test_uniform_split(1);
     finish_test();
+  endtask
+
+  // Forty writes of u2 in warp 0 while stores, or FMAs and stores, read it in every cycle.
+  // u34 is u2 again, since reg[5] is ignored.
+  task automatic test_uniform_split(bit fma);
+    logic [31:0] value;
+    logic [31:0] unused;
+    int waited;
+    int count = 0;
+    logic [8:0] alias_source = {1'b0, KIND_UNIFORM, 6'd34};
+    string what = "uniform split, stores";
+
+    u_lsu.ready_percent = 100;
+    split_values.delete();
+    split_results.delete();
+    split_acks.delete();
+    value = model.uniform[0][2];
+    split_values.push_back(value);
+    split_results.push_back(fp_fma(value, value, value));
+    split_fma = fma;
+    split_newest = 0;
+    split_newest_fma = 0;
+    split_stores = 0;
+    split_mixed = 0;
+    split_backward = 0;
+    split_stale = 0;
+    split_unknown = 0;
+    split_active = 1;
+    stream_stop = 0;
+    fork
+      while (!stream_stop) begin
+        if (!fma) begin
+          send_soon(make_op(OP_STORE, 0, SPLIT_TAG[5:0], uniform_source(2), alias_source, 9'd0,
+                            32'h0), 2);
+        end else begin
+          send_soon(make_op(OP_FMA, 0, 40 + count % 8, uniform_source(2), alias_source,
+                            uniform_source(2), 32'h0), 2);
+          if (count >= 4)
+            send_soon(make_op(OP_STORE, 0, SPLIT_TAG[5:0], uniform_source(2),
+                              bank_source(40 + (count - 4) % 8, 1), 9'd0, 32'h0), 2);
+        end
+        count++;
+      end
+      begin
+        clocks(20);
+        for (int n = 0; n < 40; n++) begin
+          do
+            value = normal_value();
+          while (value inside {split_values});
+          split_values.push_back(value);
+          split_results.push_back(fp_fma(value, value, value));
+          cfg_access(1, 12'(2), value, unused, waited);
+          split_acks.push_back(cfg_ack_cycle);
+        end
+        clocks(20);
+        stream_stop = 1;
+      end
+    join
+
+    // The last four results
+    if (fma)
+      for (int k = count - 4; k < count; k++)
+        generator.send(make_op(OP_STORE, 0, SPLIT_TAG[5:0], uniform_source(2),
+                               bank_source(40 + k % 8, 1), 9'd0, 32'h0));
+    wait_quiet();
+    split_active = 0;
+    model.write_uniform(0, 2, value);
+    model.memory.copy_from(u_lsu.memory);
+    if (fma)
+      what = "uniform split, FMAs";
+    $display("%s: %0d stores, last write seen %0d of 40, %0d mixing two writes, %0d going back, %0d older than an acknowledged write, %0d unknown",
+             what, split_stores, split_newest, split_mixed, split_backward, split_stale,
+             split_unknown);
+    if (split_mixed > 0)
+      fail($sformatf("%s: %0d of %0d stores mixed two writes of u2", what, split_mixed,
+                     split_stores));
+    if (split_newest != 40)
+      fail($sformatf("%s: the last write read was %0d of 40", what, split_newest));
+    cfg_read_expect(12'(2), value, "u2 after the split race");
   endtask
 
   // A register-port write to u3 of warp 1 while every operation reads it
@@ -1208,7 +1372,191 @@ module tb_elko_orf;
     random_traffic(300, 0, 3, 20, 25);
     wait_quiet();
     check_issued("after rst_n in OFF");
+    test_reset_cut_reads();
+    test_reset_cut_writes();
     finish_test();
+  endtask
+
+  // Times of the last cfg_ack rise and rst_n fall
+  realtime cfg_ack_rise_time = 0;
+  realtime rst_n_fall_time = 0;
+
+  always @(posedge cfg_ack)
+    cfg_ack_rise_time = $realtime;
+
+  always @(negedge rst_n)
+    rst_n_fall_time = $realtime;
+
+  // Register-port access held across rst_n alone, which falls after clk edge offset + 1.
+  // The time-out counts from the release, because the port may wait for the clk domain
+  // and carry the access out again. ack_delay is negative when cfg_ack rose first.
+  task automatic reset_cut_access(input bit write, input logic [11:0] address,
+                                  input logic [31:0] wdata, input int offset,
+                                  input int low_edges, output logic [31:0] rdata,
+                                  output real ack_delay, output bit on_before);
+    bit released = 0;
+    realtime request_time;
+    realtime on_time;
+    rdata = 'x;
+    cfg_tick();
+    cfg_req = 1;
+    cfg_write = write;
+    cfg_addr = address;
+    cfg_wdata = wdata;
+    request_time = $realtime;
+    fork
+      begin
+        int waited;
+        repeat (offset) @(posedge clk);
+        assert_rst_n(low_edges);
+        release_rst_n();
+        released = 1;
+        wait_op_ready(200, waited);
+        on_time = $realtime;
+      end
+      begin
+        int after_release = 0;
+        do begin
+          cfg_tick();
+          if (released)
+            after_release++;
+        end while (cfg_ack !== 1'b1 && after_release < 60);
+        if (cfg_ack === 1'b1)
+          rdata = cfg_rdata;
+        else
+          fail($sformatf("%s of %h cut by rst_n after edge %0d: no cfg_ack 60 cfg_clk cycles after the release",
+                         write ? "write" : "read", address, offset + 1));
+        cfg_req = 0;
+        cfg_write = 0;
+        after_release = 0;
+        while (cfg_ack !== 1'b0 && after_release < 60) begin
+          cfg_tick();
+          after_release++;
+        end
+      end
+    join
+    if (cfg_ack_rise_time > request_time)
+      ack_delay = cfg_ack_rise_time - rst_n_fall_time;
+    else
+      ack_delay = 1.0e6;
+    on_before = (on_time < cfg_ack_rise_time);
+  endtask
+
+  // STATUS with the rail good, pwr_req 0 and nothing in flight
+  function automatic logic [31:0] status_word(int state, bit clamps);
+    return {26'd0, 3'b101, clamps, 2'(state)};
+  endfunction
+
+  // After the reset: OFF or RESTORE, clamps closed or opening, or ON once op_ready rose
+  function automatic bit status_after_reset(logic [31:0] value, bit on_before);
+    return value === status_word(STATE_OFF, 1) || value === status_word(STATE_RESTORE, 1) ||
+           value === status_word(STATE_RESTORE, 0) ||
+           (on_before && value === status_word(STATE_ON, 0));
+  endfunction
+
+  // Reads held across rst_n alone, 40 offsets each. An acknowledge that was already in the
+  // cfg_clk synchronizer when rst_n fell can still rise up to 20 ns later, so in that
+  // window STATUS and ISSUED may read as before the fall or as after the reset.
+  task automatic test_reset_cut_reads();
+    logic [11:0] addresses[4] = '{ADDR_ID, ADDR_STATUS, ADDR_ISSUED, 12'(32*2 + 17)};
+    string names[4] = '{"ID", "STATUS", "ISSUED", "uniform w2 u17"};
+    logic [31:0] uniform_value;
+    logic [31:0] issued_value;
+    logic [31:0] value;
+    string expected;
+    real ack_delay;
+    bit on_before;
+    bit before_fall;
+    bit after_fall;
+    bit right;
+    int wrong;
+    int early;
+    string offsets;
+
+    wait_quiet();
+    uniform_value = normal_value();
+    write_uniform(2, 17, uniform_value);
+    foreach (addresses[r]) begin
+      wrong = 0;
+      early = 0;
+      offsets = "";
+      for (int offset = 0; offset < 40; offset++) begin
+        issued_value = 32'h0001_0000 + 32'(offset);
+        if (addresses[r] == ADDR_ISSUED)
+          cfg_write_word(ADDR_ISSUED, issued_value);
+        reset_cut_access(0, addresses[r], 32'h0, offset, 12 + offset % 8, value, ack_delay,
+                         on_before);
+        before_fall = (ack_delay < 20.0);
+        after_fall = (ack_delay > 0.0);
+        early += (ack_delay < 0.0);
+        case (addresses[r])
+          ADDR_ID: begin
+            right = (value === ID_VALUE);
+            expected = $sformatf("%h", ID_VALUE);
+          end
+          ADDR_STATUS: begin
+            right = (before_fall && value === status_word(STATE_ON, 0)) ||
+                    (after_fall && status_after_reset(value, on_before));
+            expected = "ON before the fall or a state after the reset";
+          end
+          ADDR_ISSUED: begin
+            right = (before_fall && value === issued_value) || (after_fall && value === 32'h0);
+            expected = $sformatf("%h before the fall or 0 after the reset", issued_value);
+          end
+          default: begin
+            right = (value === uniform_value);
+            expected = $sformatf("%h", uniform_value);
+          end
+        endcase
+        if (!right) begin
+          if (wrong == 0)
+            fail($sformatf("read of %s cut by rst_n after edge %0d, low %0d edges, cfg_ack %0.1f ns after the fall: %h, expected %s",
+                           names[r], offset + 1, 12 + offset % 8, ack_delay, value, expected));
+          wrong++;
+          offsets = $sformatf("%s %0d", offsets, offset + 1);
+        end
+      end
+      $display("reads of %s cut by rst_n: %0d of 40 wrong, %0d acknowledged before the fall",
+               names[r], wrong, early);
+      if (wrong > 0)
+        fail($sformatf("reads of %s cut by rst_n: %0d of 40 wrong, rst_n fell after edges%s",
+                       names[r], wrong, offsets));
+    end
+  endtask
+
+  // ISSUED writes held across rst_n alone, then counted on
+  task automatic test_reset_cut_writes();
+    logic [31:0] written;
+    logic [31:0] value;
+    logic [31:0] unused;
+    real ack_delay;
+    bit on_before;
+    int wrong = 0;
+    int early = 0;
+    string offsets = "";
+
+    for (int offset = 11; offset < 27; offset++) begin
+      written = 32'hFCCF_4C71 + 32'(offset << 12);
+      reset_cut_access(1, ADDR_ISSUED, written, offset, 4, unused, ack_delay, on_before);
+      early += (ack_delay < 0.0);
+      issued_expected = (ack_delay < 0.0) ? 0 : written;
+      repeat (offset % 4)
+        generator.send(generator.safe_op(0));
+      wait_quiet();
+      cfg_read(ADDR_ISSUED, value);
+      if (value !== 32'(issued_expected)) begin
+        if (wrong == 0)
+          fail($sformatf("ISSUED write of %h cut by rst_n after edge %0d, cfg_ack %0.1f ns after the fall: read %h, expected %h",
+                         written, offset + 1, ack_delay, value, 32'(issued_expected)));
+        wrong++;
+        offsets = $sformatf("%s %0d", offsets, offset + 1);
+      end
+    end
+    $display("ISSUED writes cut by rst_n: %0d of 16 wrong, %0d acknowledged before the fall",
+             wrong, early);
+    if (wrong > 0)
+      fail($sformatf("ISSUED writes cut by rst_n: %0d of 16 wrong, rst_n fell after edges%s",
+                     wrong, offsets));
   endtask
 
   // Starts a register-port write and cuts it with cfg_rst_n
@@ -1447,7 +1795,58 @@ module tb_elko_orf;
     check_status(STATE_ON, 0, "ON after the rail fell in DRAIN", -1);
     traffic_stop = 0;
     random_traffic(300, 0, 3, 20, 25);
+    wait_quiet();
+    for (int delay = 5; delay <= 12; delay++)
+      test_ack_through_restore(delay);
     finish_test();
+  endtask
+
+  // Power-down, then the rail falls again after RESTORE edge delay. pwr_ack stays 1 until
+  // the edge at which op_ready rises in ON.
+  task automatic test_ack_through_restore(int delay);
+    int edges = 0;
+    int fall_edge = -1;
+    bit dropped = 0;
+
+    pmic_request_off();
+    generator.clear_registers();
+    model.clear_registers();
+    pmic_rail(0);
+    clocks(40);
+    pmic_rail(1);
+    clocks(10);
+    #(period_ns * 0.3);
+    pwr_req = 0;
+    fork
+      begin
+        while (op_ready !== 1'b1 && edges < 400) begin
+          @(posedge clk);
+          #0.1;
+          edges++;
+          if (op_ready !== 1'b1 && pwr_ack !== 1'b1 && !dropped) begin
+            dropped = 1;
+            fail($sformatf("rail fell after RESTORE edge %0d: pwr_ack fell %0d edges after the rail, before the state was ON",
+                           delay, edges - fall_edge));
+          end
+        end
+        if (op_ready !== 1'b1)
+          fail($sformatf("rail fell after RESTORE edge %0d: op_ready did not rise", delay));
+        else if (pwr_ack !== 1'b0)
+          fail($sformatf("rail fell after RESTORE edge %0d: pwr_ack still 1 in ON", delay));
+      end
+      begin
+        repeat (3 + delay) @(posedge clk);
+        #(period_ns * 0.6);
+        pwr_rail_good = 0;
+        fall_edge = edges;
+        clocks(20);
+        check_status(STATE_OFF, 1, $sformatf("OFF after the rail fell after RESTORE edge %0d",
+                                             delay), 1);
+        pmic_rail(1);
+      end
+    join
+    check_status(STATE_ON, 0, $sformatf("ON after the rail fell after RESTORE edge %0d", delay),
+                 1);
   endtask
 
   // The rail falls without warning. op_ready and lr_ready must close within the
