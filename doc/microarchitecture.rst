@@ -374,35 +374,26 @@ flip-flops are swapped in. In shift every gate is therefore open and every flip-
 shifts. The SRAMs also see every shift edge, with their chip enable set by whatever
 the chains hold, as they did without gates.
 
-The reset closes every bank SRAM (change G7, release 1.3.1). Each bank's enable passes
-through one two-input AND with ``rst_n`` (``sram_enable[b] = bank_enable[b] && rst_n``),
-which drives both the gate's enable and ``ce_in`` of the bank's two SRAMs. The AND
-matters at the first edge of RESTORE. The top starts the partition's clock with
-``rst_n`` already low, but the arbiter still drives the enables that the partition held
-when its clock stopped, which are random after a real power cycle. A reset of ``clk``
-alone leads to the same edge. Without the AND an SRAM could be clocked and written at
-that edge (*Elko-ORF design review*, G7). The banks are undefined after OFF anyway, so
-nothing changes at the ports. The change is a metal-only ECO on spare cells of the
-routed partition of release 1.3 (``eco/g7``): where a bank's enable comes from an OR2,
-a spare OAI21 and INVx4 take the OR2's inputs and ``rst_n``, otherwise a spare NAND2 and
-INVx4 follow the driver. The gates take ``rst_n`` from spares of their own behind the
-partition's input buffer, ahead of the reset tree's inverters: a BUFx4 for banks 1 to 3
-and, for bank 0 at the far end, an INVx4 beside the input buffer and an INVx2 beside the
-gate. The RTL in ``rtl/`` is that of release 1.3, and
-``eco/g7/rtl.patch`` holds the change, which the next full layout takes into ``rtl/``.
+The reset closes every bank SRAM. Each bank's enable passes through a two-input AND
+with ``rst_n`` (``sram_enable[b] = bank_enable[b] && rst_n``), which drives both the
+gate's enable and ``ce_in`` of the bank's two SRAMs. The AND matters at the first edge of
+RESTORE. The top starts the partition's clock with ``rst_n`` already low, but the arbiter
+still drives the enables that the partition held when its clock stopped, which are
+random after a real power cycle. A reset of ``clk`` alone leads to the same edge.
+Without the AND an SRAM could be clocked and written at that edge (*Elko-ORF design
+review*, G7). The banks are undefined after OFF anyway, so nothing changes at the ports.
 In shift the test pin still opens every gate, and ``ce_in`` follows the chains' bank
 enables only while ``rst_n`` is high.
 
 The partition asserts the rule for each of its eight SRAMs. At every edge of ``clk`` at
 which ``rst_n`` is low, the gate's enable must be 0 unless its test enable is 1, and the
 SRAM's ``ce_in`` must be 0. Unlike the partition's other checks, it is not disabled by
-the reset, because the edge that it guards comes with the reset held. On the logic of
-release 1.3 it fails in bench run ``power`` at 3,640 ns, for both SRAMs of bank 2 in
-every partition. The edge at time zero, with every enable still unknown, is left out
-as for the other checks, since the banks are undefined after power-up. The
-gates of registers with a reset are open while the reset is asserted. In lanes-off and
-OFF the top's partition gate stops the partition's clock, so the partition's own gates
-see no edge. After a power cycle each gate's latch starts unknown. It is loaded while the
-clock is low, and the top holds the partition's clock low until RESTORE, in which
-the partition is reset with its clock running. The registers that have a reset load
+the reset, because the edge that it guards comes with the reset held. The edge at time
+zero, with every enable still unknown, is left out as for the other checks, since the
+banks are undefined after power-up. The gates of registers with a reset are open while
+the reset is asserted. In lanes-off and OFF the top's partition gate stops the
+partition's clock, so the partition's own gates see no edge. After a power cycle each
+gate's latch starts unknown. It is loaded while the clock is low, and the top holds the
+partition's clock low until RESTORE, in which the partition is reset with its clock
+running. The registers that have a reset load
 it, and those without a reset hold data that is written before it is read.
