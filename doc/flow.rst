@@ -700,15 +700,23 @@ error, since no real stop occurred.
 Metal-only ECOs
 ~~~~~~~~~~~~~~~
 
-A functional change after the layout freeze is made in metal alone, on the spare cells.
+A functional change after the layout freeze can be made in metal alone, on the spare
+cells, while the frozen RTL and scripts still rebuild the released database. Release
+1.3.1 (tag v1.3.1) made change G7 this way on release 1.3's routed partition. Its files
+are kept in ``eco/g7`` and run at that tag, where ``flow/eco.mk`` holds the rules of
+``eco/g7/eco.mk``, ``signoff/`` holds the change's two sign-off configurations and
+``scripts/`` holds ``check_top_frozen.py``. The RTL in ``rtl/`` now carries G7, so the
+next layout is built from it in full.
+
 Each such change has a folder ``eco/NAME`` of its own: the RTL change as a patch
 (``rtl.patch``), the partition's ECO settings (``orf_part.tcl``) and their edit script.
-``make eco-NAME`` copies ``rtl/`` and applies the patch, synthesizes the copy with the
-partition's settings (``build/eco/NAME/synth.v``, the netlist that equivalence proves the
-edit against), runs the ECO stage on the partition's final database as a stage ``NAME``
-beside ``final`` (``build/orf_part/NAME.odb``, ``.def``, ``.v``, ``.spef``), and writes
-its GDS, its views (``build/orf_part/NAME_views``) and the top's final layout with it
-merged (``build/elko_orf/NAME.gds``). The project's checks read the stage with
+``make eco-NAME`` (``make eco-g7`` at the tag) copies ``rtl/`` and applies the patch,
+synthesizes the copy with the partition's settings (``build/eco/NAME/synth.v``, the
+netlist that equivalence proves the edit against), runs the ECO stage on the partition's
+final database as a stage ``NAME`` beside ``final`` (``build/orf_part/NAME.odb``,
+``.def``, ``.v``, ``.spef``), and writes its GDS, its views
+(``build/orf_part/NAME_views``) and the top's final layout with it merged
+(``build/elko_orf/NAME.gds``). The project's checks read the stage with
 ``PART_STAGE=NAME`` or ``NETLIST_STAGE_orf_part=NAME``.
 
 With ``eco_metal_only`` set, the ECO stage keeps every cell and the filler where they are
@@ -721,20 +729,21 @@ special wires, and gets its own wire back afterwards. ``scripts/eco_diff.py`` co
 the DEFs before and after: cells added, removed, moved or resized, the nets whose wires
 changed with their layers, and any net changed beyond the stage's own list
 (``NAME_nets.txt``). Sign-off's ``frozen`` check in the change's own configuration
-(``signoff/orf_part_NAME.toml``) holds the base layers, placement, pins and clock tree
+(``orf_part_g7.toml`` for G7) holds the base layers, placement, pins and clock tree
 against the final database.
 
-The top's own layout is the base release's, so its configuration
-(``signoff/elko_orf_NAME.toml``) names the top's final DEF both as its layout and as the
-start of ``frozen``, and sign-off refuses that comparison ("frozen.start is the final
-layout itself", a row with a 'tool:' reason in ``signoff/pending``). ``make
-eco-NAME-top-frozen`` stands in for it: ``scripts/check_top_frozen.py`` reads the top's
+The top's own layout is the base release's, so its configuration (``elko_orf_g7.toml``)
+names the top's final DEF both as its layout and as the start of ``frozen``, and sign-off
+refuses that comparison ("frozen.start is the final layout itself"), which leaves the
+top's configuration SIGNOFF OPEN on ``frozen`` alone (run release-1.3.1).
+``make eco-NAME-top-frozen`` stands in for it: ``check_top_frozen.py`` reads the top's
 final GDS and the top's GDS with the ECO'd partition merged, and compares every cell but
 ``orf_part`` and the cells found only under it, each cell's own shapes on every layer (by
-an XOR of the two) and its placements of other cells. On G7 it compared 273 cells and
-found none changed. It failed once on a bad input, a copy of ``g7.gds`` with one box added
-to the top cell on layer 20 and one partition placement moved by 36 database units
-(``elko_orf: placements differ``, ``own shapes differ on layers [(20, 0)]``, exit 1), and
-without ``--changed orf_part`` it reports the partition cell itself as changed. It reads
-the GDS alone: the top's netlist, which the GDS does not carry, is the one that sign-off's
-``equiv`` and ``netlist`` checks read in the same configuration.
+an XOR of the two) and its placements of other cells. In run release-1.3.1 it compared
+273 cells and found none changed. It failed once on a bad input, a copy of ``g7.gds``
+with one box added to the top cell on layer 20 and one partition placement moved by 36
+database units (``elko_orf: placements differ``,
+``own shapes differ on layers [(20, 0)]``, exit 1), and without ``--changed orf_part`` it
+reports the partition cell itself as changed. It reads the GDS alone: the top's netlist,
+which the GDS does not carry, is the one that sign-off's ``equiv`` and ``netlist`` checks
+read in the same configuration.
