@@ -22,18 +22,19 @@ Any stage from ``floorplan`` to ``final`` can be named, and ``eco`` where a leve
 been through the ECO stage.
 
 A metal-only change of the partition (``eco/NAME``, *Layout flow*, section Metal-only
-ECOs) is handed off with ``HANDOFF_ECO=NAME``, which release 1.3.1 needs
-(``HANDOFF_ECO=g7``): the partition's database, views, SPEF, constraints and GDS come
-from its stage ``NAME``, and the top hands off its own final database with the timing
-views and written constraints timed against the partition's ``NAME_views`` and with
-``NAME.gds``, the GDS that merges the changed partition. The stamp check runs through
-the partition's final stage and the stamp of stage ``NAME``; the files that the change's
-make rules write without a stamp of their own (the partition's GDS and views, the top's
-merged GDS) must each be newer than what they are made from, or the hand-off stops with
-``run make eco-NAME``. The timing scripts take the views of the levels below from
-``HARDENED_VIEWS`` where it is given, which is how the top reads the changed partition.
-With ``HANDOFF_ECO=g7`` on release 1.3.1's build both levels were handed off in 1 min 35 s,
-and the top's sensor-square check passed against the G7 partition's DEF.
+ECOs) is handed off with ``HANDOFF_ECO=NAME``. It needs the change's make rules, so for
+release 1.3.1 it works at tag v1.3.1 (``HANDOFF_ECO=g7``). The partition's database,
+views, SPEF, constraints and GDS come from its stage ``NAME``, and the top hands off its
+own final database with the timing views and written constraints timed against the
+partition's ``NAME_views`` and with ``NAME.gds``, the GDS that merges the changed
+partition. The stamp check runs through the partition's final stage and the stamp of
+stage ``NAME``. The files that the change's make rules write without a stamp of their own
+(the partition's GDS and views, the top's merged GDS) must each be newer than what they
+are made from, or the hand-off stops with ``run make eco-NAME``. The timing scripts take
+the views of the levels below from ``HARDENED_VIEWS`` where it is given, which is how the
+top reads the changed partition. With ``HANDOFF_ECO=g7`` on release 1.3.1's build both
+levels were handed off in 1 min 35 s, and the top's sensor-square check passed against
+the G7 partition's DEF.
 
 Before anything is written, the flow's own stamp rules are run once more in a second
 make, with ``update_stamp`` changed so that it writes each stamp into a scratch folder of
