@@ -17,7 +17,9 @@ the sign-off command, which runs none of them.
        is unknown after the first reset, the clamps are closed when ``pwr_ack`` rises,
        every clamp gate reads 0 at each falling clock edge from the clamps' closing to
        their opening, and they open only after the reset of each partition has been
-       held for exactly 16 of its clock edges
+       held for exactly 16 of its clock edges. No SRAM of a partition may see a clock
+       edge while that partition's reset is held (``+sram_reset_check``, the default of
+       ``POWER_CYCLE_ARGS``)
    * - ``make scan-shift``
      - all 18 chains at 100 MHz with ``scan_mode`` and ``scan_en`` at 1. Each chain's
        length and inversion are traced in the layout database, and the simulation
@@ -175,17 +177,16 @@ The run time stayed at 3 to 4 s.
 Partition state lost with the rail
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-Until release 1.3.1 the partitions kept their flops' state through OFF, so the second
-RESTORE started from the idle state in which they had stopped, and no run could show
-what a real power cycle leaves in them (*Elko-ORF design review*, finding E3). The
-wrappers of the kit's flops in ``tests/netlist/flops.v`` now lose their state when the
-power-cycle testbench takes ``pwr_rail_good`` low: each flop inside a partition
-(``u_part0`` to ``u_part3`` in its instance path) reads a value drawn at random from the
-simulation's seed, from then until its next active clock edge, or for a reset
-synchronizer stage its reset. The top's flops keep their state, as the top's rail stays
-up. The other benches never take the rail down, so nothing changes for them. A new
-check counts the partition flops at a drawn value when the rail comes back and fails if
-there are none, so a wrapper that stopped losing state would be seen.
+A real power cycle leaves the partitions' flops at random values, and the second RESTORE
+starts from them (*Elko-ORF design review*, finding E3). The wrappers of the kit's flops
+in ``tests/netlist/flops.v`` therefore lose their state when the power-cycle testbench
+takes ``pwr_rail_good`` low: each flop inside a partition (``u_part0`` to ``u_part3`` in
+its instance path) reads a value drawn at random from the simulation's seed, from then
+until its next active clock edge, or for a reset synchronizer stage its reset. The top's
+flops keep their state, as the top's rail stays up. The other benches never take the rail
+down. A check counts the partition flops at a drawn value when the rail comes back and
+fails if there are none, so a wrapper that stopped losing state would be seen.
+``make netlist-sims`` runs the power cycle at seeds 1 and 2.
 
 On release 1.3's netlists all 27,804 partition flops lost their state in each run. With
 ``+sram_reset_check``, the SRAM clock edges under a held partition reset were:
@@ -195,7 +196,7 @@ On release 1.3's netlists all 27,804 partition flops lost their state in each ru
 
    * - seed
      - release 1.3's partition
-     - the partition of change G7
+     - release 1.3.1's partition, with change G7
    * - 1, 3, 5
      - 32 in the first RESTORE, none in the second
      - none
@@ -206,9 +207,9 @@ On release 1.3's netlists all 27,804 partition flops lost their state in each ru
 At seeds 2 and 4 the drawn values opened clock gates inside the partitions (1,876 flops
 were still at their drawn values at the end of the run, against 11,236 at the other
 seeds), and the drawn bank enables clocked eight SRAMs at the first edge of the second
-RESTORE: the case of change G7. CI's ``eco`` step runs the G7 netlist at seeds 1 and 2.
-These figures come from a scratch copy of the project at fb33c63 with this testbench, on
-the layouts of the release 1.3.1 record.
+RESTORE: the case of change G7, which is why ``make netlist-sims`` adds seed 2. These
+figures come from a scratch copy of the project at fb33c63 with this testbench, on the
+layouts of the release 1.3.1 record.
 
 Unknown outputs and their fix
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
