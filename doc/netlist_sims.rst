@@ -235,14 +235,14 @@ the forced partition outputs:
      - the partitions' load-store queue data is not reset, and the top's output stage
        copied the partitions' head into its own head register in every idle cycle
 
-We fixed both at the cause. Every ``scan_out`` bit now leaves through a kit AND gate
-with ``scan_mode`` (``orf_scan_gate``), so the ports read 0 in functional operation. The
-flow stitches the last flop of chains 16 and 17 to the data pin of that gate, which it
-finds under the wrapper's instance name, instead of driving the port through a buffer.
-The output stage writes its head and spare entries only with a valid beat, and reset
-clears both, so ``lsu_data``, ``lsu_tag``, ``lsu_store`` and ``lsu_last`` read 0 until
-the first beat and hold the last beat after it. ``lsu_ready`` still only selects between
-two values that are ready before it arrives.
+We fixed both at the cause. Every ``scan_out`` bit now leaves through a kit AND gate with
+``scan_mode`` (``orf_scan_gate``), so the ports read 0 in functional operation. The flow
+stitches the last flop of chains 16 and 17 to the data pin of that gate, which it finds
+under the wrapper's instance name, instead of driving the port through a buffer. The
+output stage writes its head only with a valid beat, and reset clears the head, so
+``lsu_data``, ``lsu_tag``, ``lsu_store`` and ``lsu_last`` read 0 until the first beat and
+hold the last beat after it. ``lsu_ready`` still only selects between two values that are
+ready before it arrives.
 
 .. list-table::
    :header-rows: 1
@@ -384,8 +384,8 @@ and corner pair in about 15 s, where the whole targets took 73 s and 98 s.
        chains never turn known at ``scan_out``
    * - elko_orf, ``top_lsu_store_reset``
      - ``make reset-x``
-     - the head register behind ``lsu_store`` (``u_lsu.head[522]``) keeps its own value
-       while ``rst_n`` is low, as it would without its reset term
+     - the head entry's bit behind ``lsu_store`` (``u_lsu.entry[0][522]``) keeps its
+       own value while ``rst_n`` is low, as it would without its reset term
      - ``FAIL lsu_store: 120 samples from 10010 ps after the resets fell, 21 unknown``
    * - elko_orf, ``top_scan_out_gate_open``
      - ``make power-cycle``
@@ -437,12 +437,12 @@ stricter than the macros. The testbenches use the kit's primitive tables, which
 Verilator cannot read, so they run in the four-state simulator alone.
 
 A single clamp left open in OFF does not show at the top outputs. The top combines the
-four partitions' valid bits with an AND, the output stage takes only valid beats and is
-cleared in OFF, and ``scan_out`` is 0 outside scan mode. Only the clamp gate check sees
-it. Its list comes from the layout database, so a load moved around a clamp in the
-simulation netlist alone is not seen. The check samples while the enables at the first
-gate of all four partitions are 0. The edges of that window are checked only against
-``pwr_ack`` and the partition reset, not cycle by cycle against the controller's state.
+four partitions' valid bits with an AND, the output stage takes only valid beats, and
+``scan_out`` is 0 outside scan mode. Only the clamp gate check sees it. Its list comes
+from the layout database, so a load moved around a clamp in the simulation netlist alone
+is not seen. The check samples while the enables at the first gate of all four partitions
+are 0. The edges of that window are checked only against ``pwr_ack`` and the partition
+reset, not cycle by cycle against the controller's state.
 
 The held edges are counted by the testbench at each partition clock edge. A reset that
 changed in the same time step as that edge would be counted by the order of events. In
