@@ -625,8 +625,7 @@ The checks treat the spares as follows.
    * - spare check (``make check-spares``)
      - counts the spares of each level by kind, checks their connections and gives the
        largest distance from a row point to its nearest group, and for each kind to the
-       nearest group where a spare of that kind is still free (the same before any edit;
-       after G7 the partition's INVx4 reach 25.1 um, pending)
+       nearest group where a spare of that kind is still free (the same before any edit)
    * - scan shift
      - the chains hold no spare, so a load of every chain passes them by
    * - power cycle
