@@ -24,9 +24,9 @@ from west to east. Each has ``LANES`` = 4 lanes, so partition p runs threads 4p 
 
 The top contains the operation port and its skid buffer, the issue sequencer, the
 scoreboard (one pending bit for each of the 1,024 warp registers), the uniform
-registers, the load-return input register and buffer, the load-store output register,
-the register port, the power controller, the clamps, the four partition clock gates and
-the three reset synchronizers.
+registers, the load-return input register and buffer, the load-store output stage, the
+register port, the power controller, the clamps, the four partition clock gates and the
+four reset synchronizers.
 
 Each partition contains a six-entry instruction queue, four register banks of two SRAMs
 each, the bypass buffer (eight entries of 32 bits per lane, with tags shared by the
@@ -402,16 +402,17 @@ Resets
 ------
 
 ``rst_n`` and ``cfg_rst_n`` each pass through a reset synchronizer built from two
-flip-flops with an asynchronous clear. Its output falls with the pin and rises two
-edges after the pin is released. It is the synchronous reset of every functional
-flip-flop in its domain, and it also gates ``op_ready``, ``lr_ready`` and ``lsu_valid``
-(or ``cfg_ack``) directly, so that no port transfers in the cycles before the reset
-has reached its registers. ``rst_n`` has a second synchronizer that drives only those
-port gates, because the domain reset fans out to every register and would reach the
-gates too late for the 455 ps output budget. The synchronizers stay off the scan chains
-and are bypassed by ``scan_mode``. They are the only flip-flops with an asynchronous
-clear. Every other flip-flop has a synchronous reset, because no ASAP7 scan flip-flop
-has an asynchronous one.
+flip-flops with an asynchronous clear. Its output falls with the pin and rises two edges
+after the pin is released. It is the synchronous reset of every functional flip-flop in
+its domain, and it also gates ``op_ready``, ``lr_ready`` and ``lsu_valid`` (or
+``cfg_ack``) directly, so that no port transfers in the cycles before the reset has
+reached its registers. ``rst_n`` has a second synchronizer that drives only those port
+gates, because the domain reset fans out to every register and would reach the gates too
+late for the 455 ps output budget. A fourth synchronizer brings ``rst_n`` to the register
+port's ``cfg_clk`` side. The synchronizers stay off the scan chains and are bypassed by
+``scan_mode``. They are the only flip-flops with an asynchronous clear. Every other
+flip-flop has a synchronous reset, because no ASAP7 scan flip-flop has an asynchronous
+one.
 
 The partitions have no synchronizer of their own. Their ``rst_n`` is a synchronous
 signal from the power controller, held low in OFF and for 16 cycles of running clock
@@ -1010,7 +1011,7 @@ chains, one for each stripe of flip-flops of equal count across its width. In th
 chains 0 to 15 start on the top's own ``clk`` flip-flops and then run through one
 partition chain each (``scan_in[4p + k]`` reaches partition p's chain k). Chain 16 takes
 the remaining ``clk`` flip-flops of the top and chain 17 every ``cfg_clk`` flip-flop. The
-six flip-flops of the three reset synchronizers stay off the chains.
+eight flip-flops of the four reset synchronizers stay off the chains.
 
 A scan load takes as many shift cycles as the longest chain has flip-flops. Until release
 1.1 the top's ``clk`` flip-flops formed one chain of 4,307, which set the load at 43 us at
