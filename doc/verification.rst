@@ -589,11 +589,23 @@ on the RTL.
 Change G7
 ---------
 
-Change G7 (release 1.3.1) is verified on a patched copy of the RTL, since ``rtl/`` keeps
-release 1.3 and the testbench is held by the lock. ``eco/g7/rtl.patch`` holds the AND of
-each bank's enable with ``rst_n`` and the design assertion that no SRAM gate opens and
-no chip enable is high while the reset is held; ``eco/g7/assertion.patch`` holds the
-assertion alone.
+Every bank SRAM is closed while the partition's reset is held (*Elko-ORF
+microarchitecture*, section Clock gating). The partition's assertion of that rule is not
+disabled by the reset, so every bench run checks it at each edge of ``clk`` with
+``rst_n`` low. On the layout netlists the power cycle fails on any SRAM clock edge under
+a partition's reset (``+sram_reset_check``, on by default). ``make netlist-sims`` runs it
+at seeds 1 and 2. At both seeds the first RESTORE starts with the bank enables unknown,
+and at seed 2 the partitions' random state after the rail's drop also opens SRAM gates at
+the second (*Netlist simulations*, section Partition state lost with the rail). Sign-off
+simulates its mutants without the design's assertions. A mutant of the AND that only
+changes an idle SRAM's pins or a write in reset shows at no port, so it can survive
+there.
+
+Release 1.3.1 (tag v1.3.1) made the change as a metal-only ECO on release 1.3's layout
+(*Layout flow*, section Metal-only ECOs). It was verified on copies of release 1.3's RTL
+with the patches in ``eco/g7``, whose scripts run at that tag. ``rtl.patch`` holds the
+AND of each bank's enable with ``rst_n`` and the assertion, and ``assertion.patch`` the
+assertion alone. The figures below are those of that release.
 
 .. list-table::
    :header-rows: 1
@@ -604,24 +616,19 @@ assertion alone.
      - fails at 3,640 ns, both SRAMs of bank 2 in every partition (8 failures)
    * - whole patch, every bench run, both simulators
      - 12 of 12 pass
-   * - hand mutants of the new logic (``tests/eco/g7_mutants``): AND made OR, enable
-       stuck at 1, reset inverted, gating off the chip enable, gating off the gate
+   * - hand mutants of the new logic (``eco/g7/mutants``, ``tests/eco/g7_mutants`` at
+       the tag): AND made OR, enable stuck at 1, reset inverted, gating off the chip
+       enable, gating off the gate
      - all five caught, by the assertion or by the bench's own checks
    * - sign-off's mutants in the G7 configuration
-     - at the bars; one survivor lies on the new line, ``sram_enable[2]`` stuck at 1.
-       Sign-off simulates its mutants without the design's assertions, and the fault
-       only changes an idle SRAM's pins or a write in reset, which no port shows. The
-       hand mutant "enable stuck at 1" above is caught by the assertion.
+     - at the bars. One survivor lies on the new line, ``sram_enable[2]`` stuck at 1.
+       The hand mutant "enable stuck at 1" makes the same fault and is caught by the
+       assertion
    * - power cycle of the netlists with ``+sram_reset_check``
      - the release 1.3 netlists give 32 SRAM clock edges with a partition's reset held
-       (the first in ``u_part0`` at 14,105 ps, in the first RESTORE) and fail; the G7
+       (the first in ``u_part0`` at 14,105 ps, in the first RESTORE) and fail. The G7
        netlist gives none and passes 12 of 12
    * - G7 netlist against the patched RTL (``make eco-g7-equiv``, and sign-off's
        ``equiv``)
-     - equivalent; the same netlist against the release 1.3 RTL is found not
+     - equivalent. The same netlist against the release 1.3 RTL is found not
        equivalent, as it must be
-
-The power cycle reaches the case only at the first RESTORE after the reset. The
-simulation keeps the partitions' state through OFF, where they stopped idle, so the
-second RESTORE clocks no SRAM with either netlist, and the check does not see the random
-state that a real power cycle leaves (review finding E3).
