@@ -540,7 +540,7 @@ equivalence of the routed netlists were only read where reports existed, or not 
        since the testbench is held at release 1.1.
      - The assertion, which fails bench run ``power`` on the release 1.3 RTL; the power
        cycle's SRAM check (``+sram_reset_check``), which fails on the release 1.3 netlists
-       and passes on G7's; ``tests/eco/g7_mutants`` (*Elko-ORF verification*, section
+       and passes on G7's; ``eco/g7/mutants`` (*Elko-ORF verification*, section
        Change G7)
 
 The enables reach their gates in time. In the routed partition at SS the worst bank SRAM
