@@ -653,10 +653,11 @@ final stage.
    * - ``eco_changes.txt``
      - every cell added, resized, moved or removed, with its master
 
-``make orf_part-eco`` and ``make elko_orf-eco`` run it after the final stage, and
-``python3 scripts/check_flow.py LEVEL eco`` judges its slack and its routing. The top
-merges the partition's ``final.gds``, whose views it was built against, and
-``ECO_BELOW_FROM=eco`` merges the partition's own ECO instead.
+``make orf_part-eco`` and ``make elko_orf-eco`` run it after the final stage,
+``make eco`` runs both, as CI does, and ``python3 scripts/check_flow.py LEVEL eco``
+judges its slack and its routing. The top merges the partition's ``final.gds``, whose
+views it was built against, and ``ECO_BELOW_FROM=eco`` merges the partition's own ECO
+instead.
 
 An edit goes in a Tcl script of its own, named by ``eco_edit_script`` under the ECO
 heading of ``flow/BLOCK/eco.tcl``, with its path from the top of the repository. It can
