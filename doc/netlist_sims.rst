@@ -17,7 +17,9 @@ the sign-off command, which runs none of them.
        is unknown after the first reset, the clamps are closed when ``pwr_ack`` rises,
        every clamp gate reads 0 at each falling clock edge from the clamps' closing to
        their opening, and they open only after the reset of each partition has been
-       held for exactly 16 of its clock edges
+       held for exactly 16 of its clock edges. No SRAM of a partition may see a clock
+       edge while that partition's reset is held (``+sram_reset_check``, the default of
+       ``POWER_CYCLE_ARGS``)
    * - ``make scan-shift``
      - all 18 chains at 100 MHz with ``scan_mode`` and ``scan_en`` at 1. Each chain's
        length and inversion are traced in the layout database, and the simulation
@@ -175,17 +177,16 @@ The run time stayed at 3 to 4 s.
 Partition state lost with the rail
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-Until release 1.3.1 the partitions kept their flops' state through OFF, so the second
-RESTORE started from the idle state in which they had stopped, and no run could show
-what a real power cycle leaves in them (*Elko-ORF design review*, finding E3). The
-wrappers of the kit's flops in ``tests/netlist/flops.v`` now lose their state when the
-power-cycle testbench takes ``pwr_rail_good`` low: each flop inside a partition
-(``u_part0`` to ``u_part3`` in its instance path) reads a value drawn at random from the
-simulation's seed, from then until its next active clock edge, or for a reset
-synchronizer stage its reset. The top's flops keep their state, as the top's rail stays
-up. The other benches never take the rail down, so nothing changes for them. A new
-check counts the partition flops at a drawn value when the rail comes back and fails if
-there are none, so a wrapper that stopped losing state would be seen.
+A real power cycle leaves the partitions' flops at random values, and the second RESTORE
+starts from them (*Elko-ORF design review*, finding E3). The wrappers of the kit's flops
+in ``tests/netlist/flops.v`` therefore lose their state when the power-cycle testbench
+takes ``pwr_rail_good`` low: each flop inside a partition (``u_part0`` to ``u_part3`` in
+its instance path) reads a value drawn at random from the simulation's seed, from then
+until its next active clock edge, or for a reset synchronizer stage its reset. The top's
+flops keep their state, as the top's rail stays up. The other benches never take the rail
+down. A check counts the partition flops at a drawn value when the rail comes back and
+fails if there are none, so a wrapper that stopped losing state would be seen.
+``make netlist-sims`` runs the power cycle at seeds 1 and 2.
 
 On release 1.3's netlists all 27,804 partition flops lost their state in each run. With
 ``+sram_reset_check``, the SRAM clock edges under a held partition reset were:
@@ -195,7 +196,7 @@ On release 1.3's netlists all 27,804 partition flops lost their state in each ru
 
    * - seed
      - release 1.3's partition
-     - the partition of change G7
+     - release 1.3.1's partition, with change G7
    * - 1, 3, 5
      - 32 in the first RESTORE, none in the second
      - none
@@ -206,9 +207,9 @@ On release 1.3's netlists all 27,804 partition flops lost their state in each ru
 At seeds 2 and 4 the drawn values opened clock gates inside the partitions (1,876 flops
 were still at their drawn values at the end of the run, against 11,236 at the other
 seeds), and the drawn bank enables clocked eight SRAMs at the first edge of the second
-RESTORE: the case of change G7. CI's ``eco`` step runs the G7 netlist at seeds 1 and 2.
-These figures come from a scratch copy of the project at fb33c63 with this testbench, on
-the layouts of the release 1.3.1 record.
+RESTORE: the case of change G7, which is why ``make netlist-sims`` adds seed 2. These
+figures come from a scratch copy of the project at fb33c63 with this testbench, on the
+layouts of the release 1.3.1 record.
 
 Unknown outputs and their fix
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -234,14 +235,14 @@ the forced partition outputs:
      - the partitions' load-store queue data is not reset, and the top's output stage
        copied the partitions' head into its own head register in every idle cycle
 
-We fixed both at the cause. Every ``scan_out`` bit now leaves through a kit AND gate
-with ``scan_mode`` (``orf_scan_gate``), so the ports read 0 in functional operation. The
-flow stitches the last flop of chains 16 and 17 to the data pin of that gate, which it
-finds under the wrapper's instance name, instead of driving the port through a buffer.
-The output stage writes its head and spare entries only with a valid beat, and reset
-clears both, so ``lsu_data``, ``lsu_tag``, ``lsu_store`` and ``lsu_last`` read 0 until
-the first beat and hold the last beat after it. ``lsu_ready`` still only selects between
-two values that are ready before it arrives.
+We fixed both at the cause. Every ``scan_out`` bit now leaves through a kit AND gate with
+``scan_mode`` (``orf_scan_gate``), so the ports read 0 in functional operation. The flow
+stitches the last flop of chains 16 and 17 to the data pin of that gate, which it finds
+under the wrapper's instance name, instead of driving the port through a buffer. The
+output stage writes its head only with a valid beat, and reset clears the head, so
+``lsu_data``, ``lsu_tag``, ``lsu_store`` and ``lsu_last`` read 0 until the first beat and
+hold the last beat after it. ``lsu_ready`` still only selects between two values that are
+ready before it arrives.
 
 .. list-table::
    :header-rows: 1
@@ -383,8 +384,8 @@ and corner pair in about 15 s, where the whole targets took 73 s and 98 s.
        chains never turn known at ``scan_out``
    * - elko_orf, ``top_lsu_store_reset``
      - ``make reset-x``
-     - the head register behind ``lsu_store`` (``u_lsu.head[522]``) keeps its own value
-       while ``rst_n`` is low, as it would without its reset term
+     - the head entry's bit behind ``lsu_store`` (``u_lsu.entry[0][522]``) keeps its
+       own value while ``rst_n`` is low, as it would without its reset term
      - ``FAIL lsu_store: 120 samples from 10010 ps after the resets fell, 21 unknown``
    * - elko_orf, ``top_scan_out_gate_open``
      - ``make power-cycle``
@@ -436,12 +437,12 @@ stricter than the macros. The testbenches use the kit's primitive tables, which
 Verilator cannot read, so they run in the four-state simulator alone.
 
 A single clamp left open in OFF does not show at the top outputs. The top combines the
-four partitions' valid bits with an AND, the output stage takes only valid beats and is
-cleared in OFF, and ``scan_out`` is 0 outside scan mode. Only the clamp gate check sees
-it. Its list comes from the layout database, so a load moved around a clamp in the
-simulation netlist alone is not seen. The check samples while the enables at the first
-gate of all four partitions are 0. The edges of that window are checked only against
-``pwr_ack`` and the partition reset, not cycle by cycle against the controller's state.
+four partitions' valid bits with an AND, the output stage takes only valid beats, and
+``scan_out`` is 0 outside scan mode. Only the clamp gate check sees it. Its list comes
+from the layout database, so a load moved around a clamp in the simulation netlist alone
+is not seen. The check samples while the enables at the first gate of all four partitions
+are 0. The edges of that window are checked only against ``pwr_ack`` and the partition
+reset, not cycle by cycle against the controller's state.
 
 The held edges are counted by the testbench at each partition clock edge. A reset that
 changed in the same time step as that edge would be counted by the order of events. In
