@@ -7,15 +7,18 @@ set rules $platform_dir/rcx_patterns.rules
 
 # Hold on extracted wires at the report corners, for the corners that the routing's
 # repair does not time. Ports that the flow's constraints hold constant only to pick the
-# mode (final_free_ports) are let free for it, with their own paths false: scan_en at 0
-# shuts the paths that only shift opens, such as the top's chains into the partitions'
-# scan inputs through their AND gates. Left free, it keeps the data pins' checks as
-# well, so that no hold cell takes a functional path's setup; held at 1 instead, the
-# repair delayed functional paths, and so did shift's own constraints at their 10 ns.
+# mode (final_free_ports) are let free for it, with their own paths false for setup:
+# scan_en at 0 shuts the paths that only shift opens, such as the top's chains into the
+# partitions' scan inputs through their AND gates. Left free, it keeps the data pins'
+# checks as well, so that no hold cell takes a functional path's setup; held at 1
+# instead, the repair delayed functional paths, and so did shift's own constraints at
+# their 10 ns. The port's own paths keep their hold check, from the minimum input delay
+# that the constraints give them, since sign-off times scan_en into the scan pins of
+# registers beside its pin short of hold in shift otherwise.
 if {[info exists final_hold_rounds]} {
     foreach port $final_free_ports {
         unset_case_analysis [get_ports $port]
-        set_false_path -from [get_ports $port]
+        set_false_path -setup -from [get_ports $port]
     }
     set held_cells [hold_cells]
     repair_on_extracted_wires $final_hold_rounds $final_setup_margin $route_hold_margin $rules
