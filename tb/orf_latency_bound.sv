@@ -163,14 +163,19 @@ module orf_latency_bound (
 
   // A directed case of the bench: the operation must be judged by the bound, within the
   // bench's limit, started in the slot of a forcing dispatch where the case says so, and
-  // counted as the listed miss exactly where the case expects it
+  // counted as the listed miss exactly where the case expects it. A probe only has to
+  // stay within the limit, and reports whether it was the listed miss.
   task automatic judge_expected(record_t entry, int latency);
     string problem;
     bit listed_miss;
     expected_seen++;
     listed_miss = slot_freed_miss(entry, latency) || in_order_miss(entry, latency);
     problem = "";
-    if (left_out(entry))
+    tb_elko_orf.bound_probe_missed = listed_miss;
+    if (tb_elko_orf.bound_expect_probe) begin
+      if (latency > tb_elko_orf.bound_expect_max)
+        problem = $sformatf("more than %0d edges", tb_elko_orf.bound_expect_max);
+    end else if (left_out(entry))
       problem = $sformatf("the bound left it out (pending %0b, queue busy %0b, buffer full %0b, no room %0b)", entry.pending, entry.queue_taken, entry.full_when_ready, entry.no_room);
     else if (latency > tb_elko_orf.bound_expect_max)
       problem = $sformatf("more than %0d edges", tb_elko_orf.bound_expect_max);

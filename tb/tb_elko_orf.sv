@@ -564,11 +564,15 @@ module tb_elko_orf;
     foreach (u_lsu.outstanding[k])
       model.answer_load(int'(u_lsu.outstanding[k].tag[9:6]), int'(u_lsu.outstanding[k].tag[5:0]),
                         u_lsu.outstanding[k].data);
+
+    // A return already offered is owed too, until the block takes it
+    if (u_lsu.lr_valid === 1'b1)
+      model.answer_load(int'(u_lsu.lr_tag[9:6]), int'(u_lsu.lr_tag[5:0]), u_lsu.lr_data);
   endtask
 
   // STATUS idle in OFF is 0 while the unit owes loads or a beat still waits
   function automatic int idle_when_off();
-    return (u_lsu.outstanding.size() == 0 && lsu_valid !== 1'b1) ? 1 : 0;
+    return (u_lsu.outstanding.size() == 0 && u_lsu.lr_valid !== 1'b1 && lsu_valid !== 1'b1) ? 1 : 0;
   endfunction
 
   task automatic assert_rst_n(int low_cycles);
@@ -2298,8 +2302,12 @@ module tb_elko_orf;
   bit          bound_expect_listed = 0;
   string       bound_expect_name = "";
   int          bound_expect_count = 0;
+  bit          bound_expect_probe = 0;
+  bit          bound_probe_missed = 0;
 
-  task automatic expect_bound(logic [95:0] op, int max, bit slot, bit listed, string name);
+  task automatic expect_bound(logic [95:0] op, int max, bit slot, bit listed, string name,
+                              bit probe = 0);
+    bound_expect_probe = probe;
     bound_expect_op = op;
     bound_expect_max = max;
     bound_expect_slot = slot;
@@ -2420,7 +2428,7 @@ module tb_elko_orf;
   // bank 1 and leaves P3 at the edge at which Z is written into the queue. Z is complete
   // after one P3 cycle but dispatches behind Y, 8 edges after its port register (the listed
   // miss latency_bound_in_order_wait).
-  task automatic l6_case(int nops, int port_delay, bit listed, string what);
+  task automatic l6_case(int nops, int port_delay, bit listed, string what, bit probe = 0);
     int warp = 0;
     logic [95:0] w_op;
     logic [95:0] y_op;
@@ -2441,7 +2449,7 @@ module tb_elko_orf;
     y_op = make_op(OP_FMA, warp, 21, uniform_source(6), bank_source(1), bank_source(5), 32'h0);
     z_op = make_op(OP_FMA, warp, 22, uniform_source(0), uniform_source(2), uniform_source(4),
                    32'h0);
-    expect_bound(z_op, 8, 0, listed, what);
+    expect_bound(z_op, 8, 0, listed, what, probe);
     fork
       begin
         for (int n = 0; n < nops; n++)
@@ -2548,11 +2556,21 @@ module tb_elko_orf;
     l2_case('{14, 18, 22, 26, 30, 34, 42, 46, 0, 4, 8, 30}, 1, 1, "rule 3, first cycle");
     early_writeback_case();
 
-    // Of the offsets 16 to 34 between the NOPs and the register-port read, 19 to 23 give
-    // Z 8 edges. Which ones also depends on the phase of cfg_clk, so the offset is fixed
-    // for this point of the run.
+    // Whether Z gets 8 edges depends on where the register-port take lands against Z's
+    // first read, and on Z meeting Y as Y leaves P3, which move with the phase of cfg_clk
+    // against clk. NOP counts and offsets between the NOPs and the register-port read are
+    // tried in turn until one gives the listed miss; every try must stay within 8 edges.
     setup_uniforms(0, 0, 8);
-    l6_case(34, 21, 1, "L6");
+    begin
+      bit found = 0;
+      for (int nops = 34; nops >= 32 && !found; nops--)
+        for (int offset = 16; offset <= 40 && !found; offset++) begin
+          l6_case(nops, offset, 1, $sformatf("L6, %0d NOPs, offset %0d", nops, offset), 1);
+          found = bound_probe_missed;
+        end
+      if (!found)
+        fail("latency L6: no offset from 16 to 40 after 32 to 34 NOPs gave Z the listed miss");
+    end
     finish_test();
   endtask
 
