@@ -574,8 +574,9 @@ also holds one low and one high tie cell, which drive every spare input of the g
 We size the spares at about 1.5% of a level's final cells, the share that a block of
 this size usually sets aside for fixes after the layout freeze. A group holds 14 spares,
 so the partition's 42,312 final cells give 635 / 14, about 45 groups (630 spares), and
-the top's 30,002 give 450 / 14, about 32 groups (448 spares). The whole block then holds
-4 x 630 + 448 = 2,968 spares. The count follows the level's size and not its free area,
+the top's 41,277 (run release-1.4, with the scoreboard's record of loads outside the
+partitions and the three-entry output stage) give 619 / 14, about 44 groups (616 spares).
+The whole block then holds 4 x 630 + 616 = 3,136 spares. The count follows the level's size and not its free area,
 and the spares add 95.8 um2, 0.6 points of the partition's utilization (62.4% after
 placement and repair, 61.8% without them, in release 1.3).
 

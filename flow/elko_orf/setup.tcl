@@ -89,7 +89,7 @@ set scan_not_last {*_sync.stage1*}
 set scan_tail_gate {u_scan_gate A}
 
 ## Spare cells
-set spare_groups 32
+set spare_groups 44
 set spare_radius 25.0
 set spare_anchors {
     u_lsu.* centre
