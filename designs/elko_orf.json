@@ -89,8 +89,6 @@
       "+test=reset_cfg",
       "+test=power",
       "+test=order",
-      "+test=rail_loss",
-      "+test=stray_return",
       "+test=latency",
       "+test=workload"
     ]

@@ -134,26 +134,22 @@ The data beat of a store must be the next beat after its address beat, with the 
        closed within 3 edges, clamps closed, registers undefined afterwards except those
        of loads still owed, and ``STATUS`` not idle in OFF while loads are owed). Then
        eight power-downs whose rail falls again 5 to 12 edges into RESTORE, with
-       ``pwr_ack`` held to 1 until ON (see Acknowledge through a second OFF)
+       ``pwr_ack`` held to 1 until ON (see Acknowledge through a second OFF). Then
+       load-store traffic across rail losses: ``pwr_rail_good`` falls in ON at 32
+       points over six stores whose beats are taken on every other edge, and every store
+       must send both its beats or neither. The return of a load owed across a rail loss
+       must not overwrite a later MOV to its register, and the MOV's two stores must both
+       show its value. A beat that waits with ``lsu_ready`` at 0 must stay on the port
+       through the loss, the owed loads must be taken once the state is ON, and a normal
+       power-down must then drain
      - R6, S4
    * - ``order``
-     - store and load pairs to the same address under back-pressure
+     - store and load pairs to the same address under back-pressure. Then returns for a
+       register of warp 3 that has no outstanding load, sent 0 to 5 edges after a MOV to
+       that register is accepted, with four registers and values at each point. Either
+       value may stay, but the store after the return and the store after nine results of
+       warp 5 have pushed the MOV's entry out of the buffer must show the same one
      - S2
-   * - ``rail_loss``
-     - ``pwr_rail_good`` falls in ON at 32 points over six stores whose beats are taken
-       on every other edge, and every store must send both its beats or neither. The return
-       of a load owed across a rail loss must not overwrite a later MOV to its
-       register, and the MOV's two stores must both show its value. A beat that waits
-       with ``lsu_ready`` at 0 must stay on the port through the loss, the owed loads
-       must be taken once the state is ON, and a normal power-down must then drain
-     -
-   * - ``stray_return``
-     - a return for a register of warp 3 that has no outstanding load, sent 0 to 5 edges
-       after a MOV to that register is accepted, with four registers and values at each
-       point. Either value may stay, but the store after the return and the store after
-       nine results of warp 5 have pushed the MOV's entry out of the buffer must show
-       the same one
-     -
    * - ``latency``
      - the latency bound for operations that meet its conditions, exactly as
        *Elko-ORF interface*, section Latency, states it, including buffer-hit
@@ -512,8 +508,8 @@ release-1.1), which meets the bars, and the two survivors are proved unable to r
 port (section Proofs for the two survivors).
 
 The sign-off's bench allows twelve runs, so ``scan`` takes the place of the second
-random seed and keeps its traffic, and ``rail_loss`` and ``stray_return`` run only in
-``tests/bench/run``. The partition's configuration keeps ``random`` with
+random seed and keeps its traffic, and the rail-loss cases run in ``power`` and the
+stray returns in ``order``. The partition's configuration keeps ``random`` with
 seed 2 and has no ``scan`` run, because in its netlist simulations the partition's own
 chains are stitched and drive its ``scan_out``.
 

@@ -4,8 +4,8 @@ port-faults: five faults of release 1.3.1 at the ports, and their mends
 Release 1.3.1 broke five rules of *Elko-ORF interface* at its ports. Each fault now has a
 test in the top-level testbench, written against the rules and run first on the released
 RTL (commit 3fb2524), where it failed, and then on the mended RTL (commit d73598a and
-later), where it passed. The whole testbench passes 14 of 14 runs on the mended RTL, and
-sign-off's bench takes the two new runs as well. The layout that carries the mends is
+later), where it passed. The whole testbench passes its 12 runs on the mended RTL in both
+simulators. The layout that carries the mends is
 recorded in run release-1.4.
 
 .. list-table::
@@ -38,7 +38,7 @@ recorded in run release-1.4.
    * - a rail loss split a store, let an old load return overwrite a later write, and
        withdrew a waiting beat
      - the rail falling at 32 points over six stores, an owed load against a later MOV,
-       and a beat waiting with ``lsu_ready`` at 0 (``rail_loss``)
+       and a beat waiting with ``lsu_ready`` at 0 (``power``)
      - 12 of 32 points split a store; the STORE after the MOV showed the old load's
        data; ``lsu_valid`` fell without a transfer
      - the load-store output stage keeps its beats across a rail loss, holds three, and
@@ -47,11 +47,12 @@ recorded in run release-1.4.
    * - a result wrote a bypass entry that a stray return had released, which then kept
        answering reads
      - a return without a load, 0 to 5 edges after a MOV to the same register, four
-       registers at each offset (``stray_return``)
+       registers at each offset (``order``)
      - 12 of 24 cases changed the register between two STOREs
      - a result whose entry is released on the way is dropped
 
-The first three tests went into existing runs. The port checker now holds ``lsu_valid``
+Every test went into an existing run, since sign-off's bench takes at most twelve. The
+port checker now holds ``lsu_valid``
 and its beat across a rail loss (it used to pause while ``pwr_rail_good`` was 0), and the
 load-store model no longer drops the loads that it owes when the rail falls. Before that
 change the ``power`` run had expected the faulty behaviour, so it failed on the mended RTL

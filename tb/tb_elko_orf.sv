@@ -1802,6 +1802,9 @@ module tb_elko_orf;
     wait_quiet();
     for (int delay = 5; delay <= 12; delay++)
       test_ack_through_restore(delay);
+
+    // Load-store traffic across rail losses
+    rail_loss_cases();
     finish_test();
   endtask
 
@@ -2052,19 +2055,18 @@ module tb_elko_orf;
     check_status(STATE_ON, 0, "ON after the drain", 1);
   endtask
 
-  task automatic test_rail_loss();
+  task automatic rail_loss_cases();
     setup_uniforms(0, 3, 4);
     rail_store_split();
     rail_old_return();
     rail_held_beat();
-    finish_test();
   endtask
 
   // A return with no load outstanding meets a MOV to the same register, sent before the
   // MOV's result is in the buffer. Either value may stay, but once a store has shown one,
   // later stores must show it too. Nine results in warp 5 with their last reads then
   // push the MOV's entry out of the buffer before the register is stored again.
-  task automatic test_stray_return();
+  task automatic stray_return_cases();
     int number;
     int returns_before;
     int waited;
@@ -2113,7 +2115,6 @@ module tb_elko_orf;
                                32'h6401));
         wait_quiet();
       end
-    finish_test();
   endtask
 
   // Stores followed by loads of the same address, with back-pressure
@@ -2153,6 +2154,9 @@ module tb_elko_orf;
       if (k % 2 == 0)
         send_soon(generator.random_op(warp, 0, 0));
     end
+
+    // Returns without an outstanding load against a MOV in flight
+    stray_return_cases();
     finish_test();
   endtask
 
@@ -2685,8 +2689,6 @@ module tb_elko_orf;
       "reset_cfg": test_reset_cfg();
       "power": test_power();
       "order": test_order();
-      "rail_loss": test_rail_loss();
-      "stray_return": test_stray_return();
       "latency": test_latency();
       "workload": test_workload();
       default: begin
