@@ -86,10 +86,13 @@ module orf_latency_bound (
   int overdrawn = 0;
 
   // The bench's directed cases name one operation at a time, with the most edges that it
-  // may take and how it must be judged. The bench sees only the ports, so it reads
-  // nothing here and this module checks the case.
+  // may take and how it must be judged. The bench sees only the ports, so this module
+  // checks the case, and tells the bench only that it is there and whether a probe was
+  // the listed miss.
   int expected_seen = 0;
   int expected_failed = 0;
+
+  initial tb_elko_orf.bound_checker = 1;
 
   function automatic logic [2:0] bank_reads(logic [95:0] op);
     logic [2:0] reads;
