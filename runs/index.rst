@@ -393,3 +393,11 @@ Runs of the project's own checks and stages outside the layout table:
   clones of 1b5885f (SRAM pins padded first, hold repair kept off long paths, hold
   buffers taken out by an ECO): none closes it without losing hold, and +19.0 ps stays
   pending.
+- :doc:`port-faults`, five faults of release 1.3.1 at the ports (the register port across
+  a reset of ``clk`` alone, ``pwr_ack`` in OFF, uniform reads split by a register-port
+  write, load-store traffic across a rail loss, a freed bypass entry that kept answering
+  reads): each test failed on the released RTL and passes on the mended one.
+- :doc:`release-1.4`, release 1.4 from a clean clone, tagged v1.4: both levels laid out
+  again from the mended RTL with change G7, both SIGNOFF PASS with the record and under
+  ``--release``, flat timing within its margins, the project's own checks, the hand-off,
+  the ECO stage and CI.

@@ -11,30 +11,24 @@ GPU rail, which can be removed, and the top on the SoC logic rail.
 
 ![Routed top level: four partitions over the strip](doc/images/elko_orf_routed.png)
 
-The picture is the routed top level of release 1.3, whose layout release 1.3.1 keeps
-(run release-1.3.1, `make elko_orf-picture PICTURE_STAGE=final`): the four partitions in
-a row along the north edge, drawn as their abstracts under the top's M7 to M9 grid, over
-the strip that holds the top's logic and its four SRAMs. doc/images/orf_part_g7.png shows
-one partition of release 1.3.1 after change G7 (`make orf_part-picture
-PICTURE_STAGE=g7`, same run) with its two SRAM columns and the reserved square at its
-north-east corner, doc/images/orf_part_routed.png the routed partition of run
-part-signoff-10, and doc/images/elko_orf_placed.png the placed top of run top-place-1.
+The picture is the routed top level of release 1.4 (run release-1.4, `make
+elko_orf-picture PICTURE_STAGE=final`): the four partitions in a row along the north edge,
+drawn as their abstracts under the top's M7 to M9 grid, over the strip that holds the
+top's logic and its four SRAMs. doc/images/orf_part_routed.png shows one routed partition
+of the same run with its two SRAM columns and the reserved square at its north-east
+corner, and doc/images/elko_orf_placed.png the placed top of run top-place-1.
 
-**Both levels pass sign-off, but the design is not signed off.** In release 1.3 the
-partition and the top end SIGNOFF PASS, with the four partitions merged into the top's
-GDS (runs part-signoff-12 and top-signoff-9), with every SRAM and most registers clock
-gated. Release 1.3.1 changes the partition in metal (change G7); its partition passes
-sign-off, and the top, whose own layout is release 1.3's, ends SIGNOFF OPEN because
-sign-off refuses to compare that layout with itself (`frozen`, a row with a 'tool:'
-reason in `signoff/pending`; `make eco-g7-top-frozen` stands in, see below). Three
-targets stay open and stand in `signoff/pending` under the project's own keys: two cases
-of the 7-cycle latency bound, each at 8 edges after three attempts (the remainder of
-review case L2, and case L6), and flat timing's setup at SS, +19.0 ps against the
-+20 ps margin on the top's `op_data` paths into the uniform SRAMs, after three attempts
-(run flat-attempts). After G7, the spare check finds the partition's nearest free
-INVx4 25.13 um from one row site, against 25 um; that stands pending too (*Elko-ORF
-design review*, C2). The partition's utilization is 62.4% after placement and repair
-with the spares (61.8% without).
+**Both levels pass sign-off.** In release 1.4 the partition and the top end SIGNOFF PASS,
+with the four partitions merged into the top's GDS, and both pass under the release bars
+(run release-1.4). Release 1.4 is a full layout of the RTL that mends five faults of
+release 1.3.1 at the ports (the register port across a reset of `clk` alone, `pwr_ack` in
+OFF, uniform reads split by a register-port write, load-store traffic across a rail loss,
+and a freed bypass entry that kept answering reads; run port-faults) and carries change G7,
+which release 1.3.1 made in metal. Flat timing across the hierarchy now meets its +20 ps
+setup margin (+21.8 ps at SS). Two targets stay open and stand in `signoff/pending` under
+the project's own keys: two cases of the 7-cycle latency bound, each at 8 edges after
+three attempts (the remainder of review case L2, and case L6). The partition's utilization
+is 62.4% after placement and repair with the spares (61.9% without).
 The cell counts lie below the estimates, as the table says. Timing through the SRAMs
 and the SRAMs' power rest on typical-only models, so those figures are estimates. Known
 weaknesses of the project's own checks are listed with each check, for example a load
@@ -46,6 +40,14 @@ SRAM; *Elko-ORF plan*, section SRAM power); the project's configurations add non
 own.
 
 ## Releases
+
+Release 1.4 is tagged v1.4. It lays out both levels again from the RTL that mends five
+faults of release 1.3.1 at the ports and carries change G7 (run record port-faults), with
+44 spare groups at the top for its larger cell count (*Elko-ORF plan*, section Spare
+cells). From a clean checkout both levels signed off with `--record` and under `signoff
+run --release`, and the project's own checks, `make handoff`, the ECO stage and the CI
+command passed (run record release-1.4). **The current hand-off is release 1.4's final
+databases**, which `make handoff` writes out with their views (*Hand-off views*).
 
 Release 1.3 is commit 92ead6e (tag v1.3). It adds spare cells to both levels (630 in the
 partition, 448 at the top; *Elko-ORF plan*, section Spare cells), times `scan_en` in
@@ -59,16 +61,12 @@ stands in `signoff/pending` (run record flat-attempts).
 Release 1.3.1 (change G7 as a metal-only ECO of release 1.3's partition, in `eco/g7`) is
 tagged v1.3.1. From a clean checkout the partition's ECO configuration signed off with
 `--record` and under `signoff run --release`, and the own checks passed on the ECO'd
-netlists (run record release-1.3.1). The top's ECO configuration ends SIGNOFF OPEN, and
-fails under `--release`, on `frozen` alone: its layout is release 1.3's own top, unchanged
-by design, and sign-off will not compare a frozen start with the same layout, even as a
-copy. In its place, `make eco-g7-top-frozen` compares every cell of the top's GDS with
-the ECO'd partition merged against release 1.3's top GDS, all but the partition's own,
-and finds none changed (*Layout flow*, section Metal-only ECOs). **The current hand-off is
-release 1.3.1's databases**: the partition's G7 stage (`build/orf_part/g7.*` and its
-views in `build/orf_part/g7_views`) under release 1.3's top, merged in
-`build/elko_orf/g7.gds`, which `make handoff HANDOFF_ECO=g7` writes out with their views
-(*Hand-off views*; plain `make handoff` writes release 1.3's). The next full layout takes the change into `rtl/` from `eco/g7/rtl.patch`.
+netlists (run record release-1.3.1). The top's ECO configuration ended SIGNOFF OPEN, and
+failed under `--release`, on `frozen` alone: its layout was release 1.3's own top,
+unchanged by design, and sign-off would not compare a frozen start with the same layout.
+A comparison of the top's GDS against release 1.3's, every cell but the partition's
+unchanged, stood in (*Layout flow*, section Metal-only ECOs). Its scripts and
+configurations run at that tag.
 
 Release 1.2.1 is commit 6d1e200. Its top's final stage times the two rails at opposite
 corners and repairs hold there, gives clamp gates that timing repair renamed their RTL
@@ -103,32 +101,32 @@ release-1.0).
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| main clock at SS, 0.63 V, 100 C, 5% OCV; 27 ps setup and 8 ps hold uncertainty | 909 ps; margins of at least +20 ps setup and +8 ps hold at every level, mode and corner | signed-off timing in every mode: partition setup +48.1 ps at SS, hold +14.2 ps at FF; top setup +24.0 ps, hold +11.3 ps (release 1.3) (paths through the SRAMs are estimates from typical views), sign-off goals `setup_slack_ns` and `hold_slack_ns` pass at both levels; clock gates timed by sign-off in every mode and corner; flat across the hierarchy at one corner, judged against the same margins (hold +12.3 ps; setup **+19.0 ps, 1 ps short of the margin**, on the top's `op_data` paths into the uniform SRAMs, pending after three attempts; `make flat-timing`, 10 of 12 and 2 pending) and with the rails at opposite corners (hold +14.3 ps with the top at SS and the partitions at FF, +12.3 ps the other way; setup +19.0 ps pending with the top at SS; `make flat-mixed`, 7 of 8 and 1 pending) | part-signoff-12, top-signoff-9, release-1.3, flat-attempts |
-| register port and power handshake | 200 MHz, asynchronous to the main clock | `cfg_clk` at 5 ns timed in every mode and corner; in sign-off's crossings check the register port's request and `pwr_rail_good` pass through synchronizers, the port's command and read data are qualified, and no crossing is unlisted | top-signoff-7 |
-| scan shift | 100 MHz | 17 chains on `clk` of 1,867 or 1,868 flip-flops (the top's own chain held 4,307 in release 1.1) and 81 on `cfg_clk`, so a scan load takes 18.7 us; every clock gate opens with `scan_en`; shift mode timed at 10 ns at three corners; all 18 chains shift on the routed netlists (`make scan-shift`, 36 of 36) | top-signoff-8, release-1.2.1 |
-| modes | functional, scan shift (clamps open), lanes off | all three timed by sign-off at SS, TT and FF, and flat in `make flat-timing` (every mode judged; the setup margin at SS pending in func and lanes_off) | top-signoff-9, flat-attempts |
-| port delays | inputs 410 ps (operations) and 365 ps (load return), outputs 455 ps, register port 2.5 ns each way | in the constraints of each mode, held by sign-off's constraint checks at every corner; the worst top paths run from `lsu_ready` into the output stage (+26.0 ps) and from the `op_data` pins into the uniform SRAMs (+28.0 ps) | top-signoff-8 |
-| sustained throughput | at least 0.9 operations per cycle | 0.954 (bench run `workload`, the stream of *Sustained workload*; sign-off goal `bench_ipc` passes); store bursts that read banks run slower than before the load-store credits (0.667 against 0.800 in the performance model) | top-signoff-7 |
-| power at the sustained workload, without the SRAMs' allowances for IR | at most 32 mW a partition and 150 mW for the block | 20.689 mW a partition (20.694 mW after change G7; 45.8 mW in release 1.1) and 93.486 mW for the block (205.8 mW in release 1.1), from clock gates on all 36 SRAMs and on 92.6% of a partition's flip-flops and the top's queues; sign-off goals `workload_power_mw` pass at both levels (run power-2 gives the groups and the gates' activity) | part-signoff-12, top-signoff-9, release-1.3.1, power-2 |
+| main clock at SS, 0.63 V, 100 C, 5% OCV; 27 ps setup and 8 ps hold uncertainty | 909 ps; margins of at least +20 ps setup and +8 ps hold at every level, mode and corner | signed-off timing in every mode: partition setup +57.6 ps at SS, hold +13.3 ps at FF; top setup +27.0 ps, hold +12.1 ps (paths through the SRAMs are estimates from typical views); sign-off goals `setup_slack_ns` and `hold_slack_ns` pass at both levels; clock gates timed by sign-off in every mode and corner; flat across the hierarchy at one corner, judged against the same margins (setup +21.8 ps at SS, hold +12.2 ps; `make flat-timing`, 12 of 12) and with the rails at opposite corners (setup +21.8 ps and hold +13.7 ps with the top at SS and the partitions at FF, hold +12.2 ps the other way; `make flat-mixed`, 8 of 8) | release-1.4 |
+| register port and power handshake | 200 MHz, asynchronous to the main clock | `cfg_clk` at 5 ns timed in every mode and corner; in sign-off's crossings check the register port's request and `pwr_rail_good` pass through synchronizers, the port's command and read data are qualified, each reset reaches only its own domain through its reset synchronizers (`rst_n` reaches the register port's `cfg_clk` side only through a synchronizer of its own), and no crossing is unlisted (14 of 14) | release-1.4 |
+| scan shift | 100 MHz | 17 chains on `clk` of 1,959 or 1,960 flip-flops and 81 on `cfg_clk`, so a scan load takes 19.6 us; every clock gate opens with `scan_en`; shift mode timed at 10 ns at three corners; all 18 chains shift on the routed netlists (`make scan-shift`, 36 of 36) | release-1.4 |
+| modes | functional, scan shift (clamps open), lanes off | all three timed by sign-off at SS, TT and FF, and flat in `make flat-timing`, every mode within its margins | release-1.4 |
+| port delays | inputs 410 ps (operations) and 365 ps (load return), outputs 455 ps, register port 2.5 ns each way | in the constraints of each mode, held by sign-off's constraint checks at every corner; the worst top paths run from the `op_data` pins into the uniform SRAMs (+27.0 ps) | release-1.4 |
+| sustained throughput | at least 0.9 operations per cycle | 0.954 (bench run `workload`, the stream of *Sustained workload*; sign-off goal `bench_ipc` passes); store bursts that read banks run slower than before the load-store credits (0.667 against 0.800 in the performance model) | release-1.4 |
+| power at the sustained workload, without the SRAMs' allowances for IR | at most 32 mW a partition and 150 mW for the block | 20.399 mW a partition (45.8 mW in release 1.1) and 97.991 mW for the block (93.486 mW in release 1.3, 205.8 mW in release 1.1), from clock gates on all 36 SRAMs and on 92.6% of a partition's flip-flops and the top's queues (run power-2, release 1.2); sign-off goals `workload_power_mw` pass at both levels | release-1.4, power-2 |
 | operation to FMA inputs | within 7 cycles of its port register | 4 or 5 edges, at most 7 with its own conflicts; cases S5 and L1 fixed, L2's stream fixed (bench run `latency`, the bound check in every run of `tests/bench/run`, the pipeline model's invariant). **Open misses** (signoff/pending): 8 edges for an operation that starts P3 in the slot of a forcing dispatch while every written buffer entry lies in its banks (review L2, after three attempts), and 8 edges for an operation without bank reads behind an older one's bank data at in-order dispatch (review L6, after three attempts); run `latency` reaches both and counts them under their keys | 799a777 |
 | dependent issue after its producer's result | the cycle after the result is written | a dependent reaches tag match in the cycle after the write; 6 edges between dependent issues in a buffer chain (bench run `directed`) | 799a777 |
-| cells per partition, `LANES` = 4 | about 70,000 | 34,504 after synthesis (41,556 in release 1.1, before the hold multiplexers gave way to clock gates), 42,312 at the final database (below the estimate, reported as is; `LANES` is at its maximum) | part-signoff-10 |
-| cells in the top | about 30,000 | 16,022 after synthesis, 29,816 at the final database (below the estimate, reported as is); the whole block 154,038 after synthesis and 199,064 at the final database against about 310,000 | top-signoff-8 |
+| cells per partition, `LANES` = 4 | about 70,000 | 34,356 after synthesis (41,556 in release 1.1, before the hold multiplexers gave way to clock gates), 43,146 at the final database (below the estimate, reported as is; `LANES` is at its maximum) | release-1.4 |
+| cells in the top | about 30,000 | 22,315 after synthesis, 38,061 at the final database; the whole block 159,717 after synthesis and 210,645 at the final database against about 310,000 (below the estimate, reported as is) | release-1.4 |
 | outline | about 1.4:1, long side east-west | 390 x 274 um, 1.42:1; goals `die_area_um2` pass (19,440 um2 against 20,000 for the partition, 106,860 against 110,000 for the top) | part-signoff-10, top-signoff-7 |
-| partition utilization | 63%, at most 63.5% after placement and repair | 62.4% after placement and repair with the 630 spare cells, 61.8% without them (65.6% in release 1.1); the floorplan check holds it to 60 to 63.5% | release-1.3 |
+| partition utilization | 63%, at most 63.5% after placement and repair | 62.4% after placement and repair with the 630 spare cells, 61.9% without them (65.6% in release 1.1); the floorplan check holds it to 60 to 63.5% | release-1.4 |
 | channels between partitions | at most 12 um | 10 um (floorplan check, every CI run) | top-signoff-6 |
 | keep-out and pin edges | 30 x 30 um at the north-east corner, no cells and no metal below M8; operations, register port and power handshake on the west edge, load-store traffic on the south | held by the floorplan check (`make check-floorplan`: keep-out cells, metal and blockage, signal and supply pins) in every CI run; the handed-off abstract leaves the square open below M8, which `make handoff` checks (*Elko-ORF integration notes*) | release-1.2 |
 | routing layers | partitions M6, top M7 | partition routed on M2 to M6, top on M2 to M7; no router violation, and sign-off's routing and DRC checks pass | part-signoff-10, top-signoff-7 |
-| SLVT share | at most 25% of cells | 11.7% partition, 7.1% top, 11.0% whole design (`make check-vt`) | release-1.3 |
-| static IR drop per rail at 1.25 x peak | 3% (2.25% top, 0.75% partition) | at peak power (the workload's logic, every SRAM at no less than its stated power through the allowances of *Elko-ORF plan*, section SRAM power), against 0.6% and 1.8%: worst rail 0.33% in the partition and 1.24% at the top from the bumps (release 1.3, and the same in release 1.3.1); estimates, since SRAM power rests on a typical model | release-1.3, release-1.3.1 |
-| power cycle on the final netlist, partition outputs unknown | no top output unknown | every check passes on the routed netlists of both levels (`make power-cycle`): every one of the 676 clamp gates at 0 while closed and each partition's reset held exactly 16 edges; on release 1.3.1's netlists also no SRAM clock edge under a partition's reset, with the partitions' flops at random values after the rail's drop (seeds 1 to 5), where release 1.3's netlists clock 32 SRAMs at the first RESTORE and, at seeds 2 and 4, eight more at the second (*Netlist simulations*) | release-1.3.1 |
-| sign-off at both levels | SIGNOFF PASS | release 1.3: partition SIGNOFF PASS, 29 checks, and 30 under the release bars; top SIGNOFF PASS, 30 checks, and 31 under the release bars. Release 1.3.1: partition SIGNOFF PASS, 29 and 30; top **SIGNOFF OPEN** on `frozen` alone, which sign-off refuses on an unchanged top ('tool:' row; `make eco-g7-top-frozen` stands in), and FAIL on it under the release bars. Release 1.2.1: mutants caught at the partition 30 of 30 and 20 of 20, at the top 30 of 30 and 19 of 20 (the control survivor is proved unable to reach a port, `make formal`, *Elko-ORF verification*); coverage 100% of lines and branches at both levels; planted faults 2 of 2 and 12 of 12 (12 of 12 at the top in release 1.3) | release-1.3, release-1.3.1, part-signoff-11, top-signoff-8, release-1.2.1 |
+| SLVT share | at most 25% of cells | 15.9% partition, 9.5% top, 14.8% whole design (`make check-vt`) | release-1.4 |
+| static IR drop per rail at 1.25 x peak | 3% (2.25% top, 0.75% partition) | at peak power (the workload's logic, every SRAM at no less than its stated power through the allowances of *Elko-ORF plan*, section SRAM power), against 0.6% and 1.8%: worst rail 0.39% in the partition and 1.14% at the top from the bumps; estimates, since SRAM power rests on a typical model | release-1.4 |
+| power cycle on the final netlist, partition outputs unknown | no top output unknown | every check passes on the routed netlists of both levels at seeds 1 and 2 (`make netlist-sims`): every one of the 676 clamp gates at 0 while closed, each partition's reset held exactly 16 edges, and no SRAM clock edge under a partition's reset with the partitions' flops at random values after the rail's drop (*Netlist simulations*) | release-1.4 |
+| sign-off at both levels | SIGNOFF PASS | release 1.4: partition SIGNOFF PASS, 29 checks, and 30 under the release bars; top SIGNOFF PASS, 30 checks, and 31 under the release bars. Mutants caught at the partition 96.7% and 100% of the control draw, at the top 96.7% and 95% (two survivors, *Elko-ORF verification*, section Proofs for the survivors); coverage 100% of lines and branches at both levels; planted faults 2 of 2 and 12 of 12 | release-1.4 |
 
 ## RTL freeze
 
 The RTL is frozen at commit e7fc017. From there on, CI also holds both levels to
 sign-off's coverage bars, and an RTL change needs a reason from a report, a review
-finding or a failing test, given in its commit. Five changes have been made since. The
+finding or a failing test, given in its commit. Five changes were made up to release 1.3.1. The
 design's assertions skip time zero, because sign-off's gate-level simulation from a
 random start clocked the start state there and failed the load-store queue's
 assertion in all 12 runs of the top's synthesis netlist (seed 1); the synthesized logic
@@ -144,8 +142,11 @@ enable, with `scan_en` on its test pin (commit e8d7329), because run power-1 fou
 SRAMs drawing 112 mW of the block's 208 mW while accessed in at most a fifth of the
 cycles. And each partition's scan inputs pass an AND gate with `scan_en` in the top, so
 that the top's scan chains can lead into the partition chains without changing what an
-equivalence check sees at the partitions' pins. The behaviour at the ports is unchanged,
-and the testbench is the one of release 1.1.
+equivalence check sees at the partitions' pins. Up to release 1.3.1 the behaviour at the
+ports was unchanged and the testbench was the one of release 1.1. For release 1.4 the RTL
+mends five faults at the ports, each found by a test that failed on release 1.3.1 and now
+stands in the testbench (run record port-faults), and carries change G7, the reset on
+the partition's SRAM enables (*Elko-ORF microarchitecture*, section Clock gating).
 
 ## Using it
 
@@ -165,23 +166,19 @@ views), the slack and router violations of each level's last stage, sign-off's e
 checks on each placed level (constraints, unconstrained endpoints, exceptions that match
 nothing, and taps), the floorplan and scan checks, the spare check, the equivalence of
 each level's last netlist with the RTL, the netlist simulations (scan shift, control
-outputs from X, power cycle), and change G7 as a metal-only ECO on the partition just
-built (`make eco`: the edit, sign-off's `frozen` and `equiv` checks of its configuration,
-the project's own equivalence proof, the top's GDS against the base release's, which
-stands in for sign-off's `frozen` check of the unchanged top that sign-off refuses, the
-spare check and the scan part of the floorplan check on the G7 stage, and the power cycle
-of its netlist with the SRAM check).
+outputs from X, and the power cycle at two seeds with the check that no SRAM is clocked
+under a partition's reset), and the ECO stage of both routed levels (`make eco`, which
+finds nothing to repair on a layout that met its margins).
 Outside CI, `make signoff` rebuilds every level and runs the whole
 sign-off of each, with the planted faults of the project's own checks, and then the
 testbench with the latency bound check, the netlist simulations, and the flat-timing and
 threshold-voltage checks (`make signoff SIGNOFF_FLAGS=--record` renews runs/signoff.csv
 after a change that moves the recorded figures). `make handoff` writes the hand-off views
-of the final stage, and `make handoff HANDOFF_ECO=g7` those of release 1.3.1 (*Hand-off
-views*), `make LEVEL-eco` runs the ECO stage on a routed
-level and `make eco-NAME` a metal-only change of `eco/NAME` (*Layout flow*, section ECO
-stage), `make signoff-g7` runs the steps of release 1.3.1's record, and `make model` runs
-the Murphi models. The
-flow writes everything under `build/`.
+of the final stage (*Hand-off views*), `make LEVEL-eco` runs the ECO stage on a routed
+level (*Layout flow*, section ECO stage), and `make model` runs the Murphi models. The
+flow writes everything under `build/`. The scripts, patches and sign-off configurations
+of change G7, which release 1.3.1 made in metal and the RTL now carries, stay in
+`eco/g7` and run at tag v1.3.1 (commit a3f4458), outside the build and CI.
 
 ## Where things are
 
@@ -198,3 +195,4 @@ flow writes everything under `build/`.
 | `signoff/` | the sign-off configuration of each level, the specification's limits and the pending list |
 | `scripts/` | the project's own checks (floorplan and scan, flow slack, flat timing, threshold-voltage share) and the generator of the sign-off's bump sources |
 | `runs/` | the table of runs and a record of each run that decided something |
+| `eco/` | metal-only ECOs of earlier releases, each with the release at which it runs |
