@@ -37,7 +37,8 @@ units:
 	tests/part/run
 	tests/top/run
 
-# Property proofs of the load-return path, the collector opcode and the sequencer credits
+# Property proofs of the load-return path, the collector opcode, the sequencer credits and
+# the scoreboard flush
 formal:
 	BUILD=$(BUILD) tests/formal/run
 
