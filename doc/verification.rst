@@ -505,7 +505,7 @@ partition's RTL. CI runs the lock, design, bench and mutants checks at both leve
 every change. The partition's mutants are all caught (30 of 30 and 20 of 20). At the top,
 all 30 mutants and 18 of the 20 control mutants are caught (runs top-signoff-5 and
 release-1.1), which meets the bars, and the two survivors are proved unable to reach a
-port (section Proofs for the two survivors).
+port (section Proofs for the survivors).
 
 The sign-off's bench allows twelve runs, so ``scan`` takes the place of the second
 random seed and keeps its traffic, and the rail-loss cases run in ``power`` and the
@@ -572,19 +572,27 @@ used only when a return is accepted, and ``lr_ready`` is registered from the cyc
 ``buffer_read`` being 0, while ``read_pending`` is that same ``buffer_read`` registered.
 ``lr_ready`` is therefore 0 in every cycle in which ``read_pending`` is 1.
 
+The top's draw in run release-1.4 still meets the bars and keeps one survivor:
+"survivor 18 (all): rtl/elko_orf.sv:127: bit 0 of a constant inverted in
+'power_state_next == STATE_OFF', in the logic of u_sequencer.u_scoreboard.flush". The
+scoreboard's ``flush`` then tests for RESTORE (``2'b11``) instead of OFF, while every
+other user of ``flush`` keeps the test for OFF. It cannot reach a port either, and the
+proof is below.
+
 Coverage reaches 100% of lines and branches at both levels. It joins CI at RTL freeze,
 with gate-level simulation, and the whole run at each level is recorded in runs/.
 
-Proofs for the two survivors
-----------------------------
+Proofs for the survivors
+------------------------
 
-Both survivors of run top-signoff-5 are proved unable to change a port. ``make formal``
-runs three SymbiYosys jobs from tests/formal/ (k-induction with smtbmc and Yices) in
-about 35 s, and CI runs it. Each job starts with one reset cycle, and reset is free after
-it. Each proof is also run on a copy of one RTL file that sed changes in the build
-folder, and that run must fail. The survivors themselves pass the proofs, as any mutant
-that changes no port must, so each changed copy instead removes the guard that its
-argument rests on.
+Both survivors of run top-signoff-5 and survivor 18 of run release-1.4 are proved unable
+to change a port. ``make formal`` runs four SymbiYosys jobs from tests/formal/
+(k-induction with smtbmc and Yices) in about four minutes, three of them in the
+``registers`` task of ``scoreboard_flush``, and CI runs it. Each job starts with one
+reset cycle, and reset is free after it. Each proof is also run on a copy of one RTL
+file that sed changes in the build folder, and that run must fail. The survivors
+themselves pass the proofs, as any mutant that changes no port must, so each changed
+copy instead removes the guard that its argument rests on.
 
 .. list-table::
    :header-rows: 1
@@ -615,6 +623,12 @@ argument rests on.
      - 8
      - ``lsq_room`` stuck at 1
      - ``beat_credit_held`` fails at step 7
+   * - ``scoreboard_flush``
+     - ``orf_sequencer`` twice, with ``orf_pwr_ctrl``
+     - every output of survivor 18's sequencer equals the design's in every cycle
+     - 4, and 1 for the ``registers`` task
+     - ``accept_enable_next`` dropped from the port's ``op_ready``
+     - ``no_head`` fails at step 2, ``outputs`` and ``head_row`` at step 3
 
 ``path_empty`` is read only through ``direct``, and ``direct`` only together with
 ``accept``, so with the second property the survivor computes the same next state as the
@@ -632,7 +646,7 @@ P3 and no third one has started, the older one is complete and is the dispatch s
 it dispatches in that cycle (``older_dispatches``). The beats in the load-store queue,
 those of loads and stores in the instruction queue and the collector, and the credits
 add up to 6. A cover task reaches that cycle with a load and with a store in the older
-slot. The induction closes at depth 2 for the collector and at depth 1 for the other two
+slot. The induction closes at depth 2 for the collector and at depth 1 for the other
 jobs. The depths are set so that the changed copies fail in the base case.
 
 The FMA lanes and the SRAM macros are black boxes whose outputs are free in every cycle,
@@ -640,6 +654,32 @@ so the proof holds for any results and read data, and the sequencer's scoreboard
 black box in the same way, so any pattern of hazards is allowed. The partition job
 leaves out the RTL's own concurrent checks, because the SystemVerilog reader cannot
 elaborate ``$time``. They still run in simulation.
+
+``scoreboard_flush`` runs the sequencer twice on the same free inputs. The power
+controller is included with free ``pwr_req``, ``rail_good`` and ``drained``, and
+``flush``, ``rail_off`` and ``accept_enable_next`` are made from its states as the top
+makes them. The job's script cuts the second copy's scoreboard ``flush`` from the copy's
+own and drives it from ``power_state_next == 2'b11``, which is survivor 18. Here the
+survivor is inside the proof, so the proof itself shows that it changes no output.
+Registers without a reset start with the same value in both copies.
+
+The two scoreboards differ only in ``head_row``. At the edge into OFF the survivor loads
+or updates the row where the design clears it, and in RESTORE it clears the row where
+the design loads it. Neither row can be read then. The port is flushed at the edge into
+OFF, ``rail_off`` clears the row at every edge in OFF, and ``op_ready`` stays at 0 in OFF
+and RESTORE because ``accept_enable_next`` is 0, so no operation is held there
+(``no_head``). The first operation after RESTORE loads its row at the edge at which it
+becomes the head, from pending bits that both copies share, so the rows agree whenever a
+head is checked (``head_row``). Every other register agrees (``state``), and so do the
+outputs (``outputs``). The changed copy takes operations in RESTORE, where the survivor
+clears the head's row at every edge.
+
+With two sets of 1,024 pending and sent bits the induction had not closed after nine
+minutes, so the job gives the survivor's scoreboard the design's pending and sent bits.
+The ``registers`` task shows that this loses nothing. Two scoreboards with the same
+inputs and any two ``flush`` signals keep the same pending bits, sent bits and ``empty``
+in every cycle, and the main task proves that both copies' scoreboards get the same
+inputs apart from ``flush`` (``scoreboard_inputs``).
 
 ``collector_op`` assumes the top's credits at the partition pins. An issue packet comes
 only while one of 6 issue credits is held, and each ``iss_credit`` pulse returns one. A
@@ -649,14 +689,16 @@ register, assuming in turn that the partition returns only credits that it holds
 ``collector_op`` proves (``credit_returned``). Both sides drive these signals from
 flip-flops, so the two proofs together hold from reset on.
 
-Three links were not proved and rest on reading the code. Partition 0's ``iss_credit``,
+Some links were not proved and rest on reading the code. Partition 0's ``iss_credit``,
 ``lsu_valid`` and ``lsu_pop`` must reach the sequencer unchanged, which holds while the
 clamps are open and the partitions run in lockstep (the top checks the lockstep in
 simulation only). The sequencer's flush and the partitions' reset must restart both
 counts together at a power cycle. The two statements that a signal is read only under a
 condition (``dispatch_op`` only while ``dispatch_ready`` is 1, ``path_empty`` only
 through ``direct`` with ``accept``) were read from the RTL, not checked formally. The
-partition's load-return inputs are not constrained.
+partition's load-return inputs are not constrained. ``scoreboard_flush`` takes its three
+power-state terms, and the one reset shared by the sequencer and the power controller,
+from the top's RTL by reading, not from the top itself.
 
 Netlists
 --------

@@ -62,7 +62,7 @@ The recorded figures of both levels (runs/signoff.csv, from runs part-signoff-8 
 top-signoff-5) came back exactly, since the flow repeats its results. The top's two
 control mutants that survived are the ones of top-signoff-5, ``fill_start`` in the load
 of the collector's ``op`` and ``!read_pending`` in ``path_empty``. Both are proved
-unable to reach a port since commit bbcda5e (*Verification*, section Proofs for the two
+unable to reach a port since commit bbcda5e (*Verification*, section Proofs for the
 survivors).
 
 Figures against the README's targets:

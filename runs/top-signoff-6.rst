@@ -46,7 +46,7 @@ The top's power rose by four times the partition's 0.9 mW, and the drop on the
 partitions' rail and on VSS with it, still well inside the top's 1.8%. The two control
 survivors are those of top-signoff-5, the collector's ``op`` load with ``fill_start``
 stuck at 1 and ``!read_pending`` dropped from ``path_empty``, which ``make formal``
-proves unable to reach a port (*Elko-ORF verification*, section Proofs for the two
+proves unable to reach a port (*Elko-ORF verification*, section Proofs for the
 survivors).
 
 The project's own checks ran on the same layouts at db80890 (``make bench netlist-sims

@@ -71,7 +71,7 @@ test pin tied low in the partition's netlist) fails the scan-shift run, and so d
 ``top_scan_out_gate_open`` again, which an earlier build with the top's chain shares
 behind the partition chains had let pass. The control mutant that survives is the
 collector's ``fill_start`` in the load of ``op``, which the property proofs show unable to
-reach a port (*Elko-ORF verification*, section Proofs for the two survivors). The other
+reach a port (*Elko-ORF verification*, section Proofs for the survivors). The other
 survivor of release 1.1, ``!read_pending`` in ``path_empty``, is now set aside by the
 command, and so is ``op_want[0]`` stuck at 1 in the uniform SRAM's chip enable, which
 changes only the SRAM's pins while it is idle.
