@@ -111,8 +111,9 @@ Sign-off's mutants at the top leave two survivors of 50: the control draw's
 ``fill_start`` of the collector, proved unable to change a port since release 1.1, and in
 the main draw the scoreboard's ``flush`` compared with RESTORE instead of OFF. Since the
 scoreboard's rail-loss input rewrites its state at every edge of OFF, that flush only
-clears the head's row at an edge with no head operation (*Elko-ORF verification*, section
-Proofs for the survivors).
+clears the head's row at an edge with no head operation. A SymbiYosys job in ``make
+formal`` proves that it changes no output of the sequencer (*Elko-ORF verification*,
+section Proofs for the survivors).
 
 Still open, as listed in the documents: the two latency misses (review cases L2 and L6),
 cell counts below the estimates, the layout tool's UPF reader refusing the clamps'

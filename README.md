@@ -120,7 +120,7 @@ release-1.0).
 | SLVT share | at most 25% of cells | 15.9% partition, 9.5% top, 14.8% whole design (`make check-vt`) | release-1.4 |
 | static IR drop per rail at 1.25 x peak | 3% (2.25% top, 0.75% partition) | at peak power (the workload's logic, every SRAM at no less than its stated power through the allowances of *Elko-ORF plan*, section SRAM power), against 0.6% and 1.8%: worst rail 0.39% in the partition and 1.14% at the top from the bumps; estimates, since SRAM power rests on a typical model | release-1.4 |
 | power cycle on the final netlist, partition outputs unknown | no top output unknown | every check passes on the routed netlists of both levels at seeds 1 and 2 (`make netlist-sims`): every one of the 676 clamp gates at 0 while closed, each partition's reset held exactly 16 edges, and no SRAM clock edge under a partition's reset with the partitions' flops at random values after the rail's drop (*Netlist simulations*) | release-1.4 |
-| sign-off at both levels | SIGNOFF PASS | release 1.4: partition SIGNOFF PASS, 29 checks, and 30 under the release bars; top SIGNOFF PASS, 30 checks, and 31 under the release bars. Mutants caught at the partition 96.7% and 100% of the control draw, at the top 96.7% and 95% (two survivors, *Elko-ORF verification*, section Proofs for the survivors); coverage 100% of lines and branches at both levels; planted faults 2 of 2 and 12 of 12 | release-1.4 |
+| sign-off at both levels | SIGNOFF PASS | release 1.4: partition SIGNOFF PASS, 29 checks, and 30 under the release bars; top SIGNOFF PASS, 30 checks, and 31 under the release bars. Mutants caught at the partition 96.7% and 100% of the control draw, at the top 96.7% and 95% (each of the two survivors is proved unable to reach a port, `make formal`, *Elko-ORF verification*, section Proofs for the survivors); coverage 100% of lines and branches at both levels; planted faults 2 of 2 and 12 of 12 | release-1.4 |
 
 ## RTL freeze
 
