@@ -15,7 +15,9 @@ were built to GDS with ``make -j4 orf_part-gds elko_orf-gds`` (4 minutes). Its f
 equal byte for byte those built in the working tree at cb335ce, the commit that last
 changed a stage input. An earlier pass of the same steps at 0500fd7 stopped on the
 partition's bench: the L6 case searched for its miss without the latency bound checker,
-which sign-off's bench leaves out (fixed in f375693).
+which sign-off's bench leaves out (fixed in f375693). Tag v1.4 adds to f375693 only these records, documents,
+the README and the proof job of the scoreboard's survivor (below), and changes no stage
+input, bench or sign-off configuration.
 
 .. code-block:: text
 
