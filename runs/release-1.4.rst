@@ -59,8 +59,8 @@ input, bench or sign-off configuration.
      - ``make eco``
      - nothing to fix at either level
    * - CI, in a clean clone with an empty ``HOME``
-     - ``bash .ci/run`` at f375693
-     - 13 of 13 steps passed in 25 minutes
+     - ``bash .ci/run`` at f375693, and again at 7fe1bfe with the new proof job
+     - 13 of 13 steps passed, in 25 and 22 minutes
 
 Before and after, from release-1.3 and this run:
 
