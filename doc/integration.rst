@@ -479,9 +479,12 @@ Clocks
 ``clk`` is the 1.1 GHz main clock (909 ps), and ``cfg_clk`` the 200 MHz register port
 clock, asynchronous to it. Both enter on the west edge. Each domain is reset at the
 rising edges of its own clock, and its synchronizer holds the reset for the first two
-edges after the release, which complete it. Neither clock therefore needs to run while
-its reset pin is low, but until its first edge the domain's registers keep their values,
-``pwr_ack`` among them. The block's clock trees, including the gates that stop the
+edges after the release, which complete it. After power-up, ``cfg_clk`` must have a
+rising edge while ``cfg_rst_n`` is low before ``rst_n`` is released. Otherwise the
+register port's power-up state can start one register access, which may write
+``ISSUED`` or a uniform register without ``cfg_ack`` rising. Apart from that, neither
+clock needs to run while its reset pin is low. Until its first edge the domain's
+registers keep their values, ``pwr_ack`` among them. The block's clock trees, including the gates that stop the
 partition clocks in OFF, are inside it, and each timing model gives the insertion delay
 from its pins (at SS 398 to 467 ps at ``clk`` and 50 to 106 ps at ``cfg_clk``, by input
 slew). The chip balances its own tree to the
