@@ -294,6 +294,7 @@ module elko_orf (
     .clk(clk),
     .rst_n(reset_n),
     .rail_off(rail_off),
+    .rail_off_next(flush),
     .part_valid(lsu_beat_valid),
     .part_data(part_lsu_data),
     .part_tag(part_lsu_tag[0]),

@@ -1,17 +1,23 @@
 // Load-store output stage: a three-entry FIFO whose head drives the port from flops.
 // The partitions pop their queue heads at every edge at which the room flop is 1, and
-// a beat that they report at that edge is written here. A store's address beat is offered
-// only once its data beat is here too, so that a rail loss, which empties the partitions,
-// never leaves half a store on the port. Beats here are on the logic rail and are sent in
-// every power state; in OFF a trailing address beat whose data beat was lost is dropped.
-// Only valid beats are written, and reset clears the head, so the port reads 0 until the
-// first beat.
+// a beat that they report at that edge is written here. A partition queue holds a store's
+// two beats from the same edge on, so a data beat is at the partitions' heads from the
+// edge after its address beat left them, and the room flop is 1 whenever the head is an
+// address beat with nothing behind it. A rail loss empties the partitions, but their
+// outputs still reach this stage at the edge that enters OFF. So a store's data beat is
+// missing for good only when its address beat enters at or after the edge that enters
+// OFF: an address beat at the head is offered unless the state after this edge is OFF,
+// and the port never carries half a store. Beats here are on the logic rail and are sent
+// in every power state; in OFF a trailing address beat whose data beat was lost is
+// dropped, and such a beat was never offered. Only valid beats are written, and reset
+// clears the head, so the port reads 0 until the first beat.
 module orf_lsu_out #(
   parameter int PARTS = 4
 ) (
   input  logic             clk,
   input  logic             rst_n,
   input  logic             rail_off,
+  input  logic             rail_off_next,
 
   input  logic             part_valid,
   input  logic [511:0]     part_data,
@@ -82,10 +88,12 @@ module orf_lsu_out #(
     entry_if_hold[2] = kept[2] ? entry[2] : incoming;
     entry_if_pop[2]  = incoming;
 
+    // An address beat whose data beat is not here yet is offered unless its data beat
+    // can no longer come
     offer_if_pop  = valid_if_pop[0] && (!entry_if_pop[0][STORE] || entry_if_pop[0][LAST]
-                                        || valid_if_pop[1]);
+                                        || valid_if_pop[1] || !rail_off_next);
     offer_if_hold = valid_if_hold[0] && (!entry_if_hold[0][STORE] || entry_if_hold[0][LAST]
-                                         || valid_if_hold[1]);
+                                         || valid_if_hold[1] || !rail_off_next);
   end
 
   // Room for the next edge. A pop offered now is counted as a beat that enters, whether
@@ -143,5 +151,9 @@ module orf_lsu_out #(
   // started with there, before any edge has written it or the reset has reached it.
   assert property (@(posedge clk) disable iff (!rst_n || $time == 0) enter |-> !valid[2]);
   assert property (@(posedge clk) disable iff (!rst_n || $time == 0) enter |-> !drop);
+
+  // An offered address beat alone in the stage gets its data beat at the next edge
+  assert property (@(posedge clk) disable iff (!rst_n || $time == 0)
+                   (lsu_valid && entry[0][STORE] && !entry[0][LAST] && !valid[1]) |-> enter);
 
 endmodule

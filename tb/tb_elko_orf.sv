@@ -2055,8 +2055,123 @@ module tb_elko_orf;
     check_status(STATE_ON, 0, "ON after the drain", 1);
   endtask
 
+  // The edges of a store's beats on the load-store port (Elko-ORF interface, section
+  // Latency). From idle with lsu_ready at 1, a STORE accepted at edge a has its address beat
+  // on the port after edge a + 5 and its data beat after a + 6, and a LOAD accepted at a + 1
+  // has its beat after a + 7, whether source A of the store is an immediate or a uniform
+  // register. Then the rail falls at each edge around a lone store's beats: the port shows
+  // the store whole or not at all, and the sweep must give a fall between the store's two
+  // beats on the port (address beat before the edge that enters OFF, data beat after it,
+  // the address beat still after a + 5), a store lost whole and a store sent whole.
+  task automatic store_beat_edges();
+    logic [8:0] source_a;
+    string names[3] = '{"an immediate", "an odd uniform register", "an even uniform register"};
+    longint a;
+    longint off_edge;
+    int address;
+    int data;
+    int load;
+    int between = 0;
+    int lost = 0;
+    int whole = 0;
+    gap_percent = 0;
+    u_lsu.ready_by_test = 1;
+    u_lsu.ready_from_test = 1;
+    for (int s = 0; s < 3; s++) begin
+      source_a = (s == 0) ? immediate_source() : uniform_source(2 - s);
+      wait_quiet();
+      accept_log.delete();
+      store_beat_log.delete();
+      beat_cycle_log.delete();
+      log_accepts = 1;
+      log_store_beats = 1;
+      log_beats = 1;
+      generator.send(make_op(OP_STORE, 0, 0, source_a, immediate_source(), 9'd0,
+                             32'h6400 + s));
+      generator.send(make_op(OP_LOAD, 0, 24, immediate_source(), 9'd0, 9'd0, 32'h6410 + s));
+      wait_quiet();
+      log_accepts = 0;
+      log_store_beats = 0;
+      log_beats = 0;
+      if (accept_log.size() != 2 || store_beat_log.size() != 2 || beat_cycle_log.size() != 1) begin
+        fail($sformatf("store beat edges, source A %s: %0d operations accepted, %0d store beats, %0d load beats",
+                       names[s], accept_log.size(), store_beat_log.size(), beat_cycle_log.size()));
+        continue;
+      end
+      a = accept_log[0];
+      address = int'(store_beat_log[0] - 1 - a);
+      data = int'(store_beat_log[1] - 1 - a);
+      load = int'(beat_cycle_log[0] - 1 - a);
+      $display("store beat edges, source A %s: load accepted at a + %0d; address beat after a + %0d, data beat after a + %0d, load beat after a + %0d",
+               names[s], int'(accept_log[1] - a), address, data, load);
+      if (accept_log[1] != a + 1)
+        fail($sformatf("store beat edges, source A %s: the load was accepted at a + %0d, not a + 1",
+                       names[s], int'(accept_log[1] - a)));
+      else if (address != 5 || data != 6 || load != 7)
+        fail($sformatf("store beat edges, source A %s: beats after a + %0d, %0d and %0d, expected a + 5, 6 and 7",
+                       names[s], address, data, load));
+    end
+
+    // The block acts on the fall at the third edge
+    for (int offset = 0; offset < 8; offset++) begin
+      wait_quiet();
+      accept_log.delete();
+      store_beat_log.delete();
+      log_accepts = 1;
+      log_store_beats = 1;
+      generator.send(make_op(OP_STORE, 0, 0, immediate_source(), immediate_source(), 9'd0,
+                             32'h6500 + offset));
+      while (accept_log.size() == 0)
+        @(posedge clk);
+      log_accepts = 0;
+      a = accept_log[0];
+      clocks(offset);
+      fork
+        rail_lost(0, $sformatf("ON, %0d edges after a lone store", offset));
+        begin
+          wait (pwr_rail_good === 1'b0);
+          clocks(3);
+          #(period_ns * 0.1);
+          off_edge = cycle - 1;
+        end
+      join
+      log_store_beats = 0;
+      if (store_beat_log.size() == 0) begin
+        lost++;
+        $display("rail fell %0d edges after a lone store: OFF entered at a + %0d, store lost",
+                 offset, int'(off_edge - a));
+      end else if (store_beat_log.size() != 2) begin
+        fail($sformatf("rail fell %0d edges after a lone store: %0d of its beats on the port",
+                       offset, store_beat_log.size()));
+      end else begin
+        address = int'(store_beat_log[0] - 1 - a);
+        data = int'(store_beat_log[1] - 1 - a);
+        $display("rail fell %0d edges after a lone store: OFF entered at a + %0d, address beat after a + %0d, data beat after a + %0d",
+                 offset, int'(off_edge - a), address, data);
+        if (a + address < off_edge && a + data >= off_edge) begin
+          between++;
+          if (address != 5)
+            fail($sformatf("rail fell %0d edges after a lone store: address beat after a + %0d, expected a + 5",
+                           offset, address));
+        end else if (a + data < off_edge) begin
+          whole++;
+        end else begin
+          fail($sformatf("rail fell %0d edges after a lone store: its beats came after OFF was entered at a + %0d",
+                         offset, int'(off_edge - a)));
+        end
+      end
+      rail_back();
+    end
+    u_lsu.ready_by_test = 0;
+    $display("rail falls around a lone store: %0d between its beats, %0d lost whole, %0d sent whole",
+             between, lost, whole);
+    if (between == 0 || lost == 0 || whole == 0)
+      fail("store beat edges: the rail falls did not give each of between, lost and whole");
+  endtask
+
   task automatic rail_loss_cases();
     setup_uniforms(0, 3, 4);
+    store_beat_edges();
     rail_store_split();
     rail_old_return();
     rail_held_beat();
@@ -2484,17 +2599,17 @@ module tb_elko_orf;
     latency_case(make_op(OP_LOAD, 0, 20, immediate_source(), 9'd0, 9'd0, 32'h310), 5, 5,
                  "load, immediate address");
     latency_case(make_op(OP_STORE, 0, 0, immediate_source(), immediate_source(), 9'd0,
-                         32'h311), 6, 6, "store, immediates");
+                         32'h311), 5, 5, "store, immediates");
     latency_case(make_op(OP_LOAD, 0, 21, bank_source(2), 9'd0, 9'd0, 32'h0), 6, 6,
                  "load, bank address");
-    latency_case(make_op(OP_STORE, 0, 0, bank_source(3), bank_source(10), 9'd0, 32'h0), 7, 7,
+    latency_case(make_op(OP_STORE, 0, 0, bank_source(3), bank_source(10), 9'd0, 32'h0), 6, 6,
                  "store, bank address and buffered data");
-    latency_case(make_op(OP_STORE, 0, 0, bank_source(1), bank_source(5), 9'd0, 32'h0), 8, 8,
+    latency_case(make_op(OP_STORE, 0, 0, bank_source(1), bank_source(5), 9'd0, 32'h0), 7, 7,
                  "store, two sources in bank 1");
     latency_case(make_op(OP_STORE, 0, 0, uniform_source(0), uniform_source(2), 9'd0, 32'h0),
-                 7, 7, "store, two even uniform sources");
+                 6, 6, "store, two even uniform sources");
     latency_case(make_op(OP_STORE, 0, 0, uniform_source(0), uniform_source(1), 9'd0, 32'h0),
-                 6, 6, "store, even and odd uniform sources");
+                 5, 5, "store, even and odd uniform sources");
     latency_case(make_op(OP_LOAD, 1, 22, uniform_source(3), 9'd0, 9'd0, 32'h0), 5, 5,
                  "load, uniform address");
     latency_case(make_op(OP_LOAD, 1, 22, uniform_source(2), 9'd0, 9'd0, 32'h0), 5, 5,
@@ -2503,7 +2618,7 @@ module tb_elko_orf;
     // r10 of warp 0 stays buffered while six entries are free, so it costs no bank read
     latency_case(make_op(OP_LOAD, 0, 23, bank_source(10), 9'd0, 9'd0, 32'h0), 5, 5,
                  "load, buffered address");
-    latency_case(make_op(OP_STORE, 0, 0, bank_source(2), bank_source(10), 9'd0, 32'h0), 7, 7,
+    latency_case(make_op(OP_STORE, 0, 0, bank_source(2), bank_source(10), 9'd0, 32'h0), 6, 6,
                  "store, bank address and buffered data in one bank");
 
     // Operations that each read one even uniform register are accepted one per cycle,
