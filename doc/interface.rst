@@ -327,18 +327,21 @@ the controller closes the clamps in the next cycle and enters OFF. Bank register
 undefined after every OFF. Uniform registers keep their values.
 
 A rail loss does not touch the top's load-store output stage, which is on the logic rail
-and holds up to three beats. The stage offers a store's address beat only once the
-store's data beat is in it too, and it offers its beats in every power state, OFF and
-RESTORE included, with ``lsu_valid`` held at 1 until each transfers. Across a rail loss
-the ports therefore behave as follows:
+and holds up to three beats. It offers a store's address beat as soon as the beat is at
+its head, unless the state after that edge is OFF. The data beat then leaves the
+partitions at the next edge at the latest, and it still does when that edge enters OFF,
+so an offered address beat is always followed by its data beat. The stage offers its
+beats in every power state, OFF and RESTORE included, with ``lsu_valid`` held at 1 until
+each transfers. Across a rail loss the ports therefore behave as follows:
 
 - A load whose beat had entered the output stage stays outstanding. ``lr_ready`` stays 0
   in OFF and RESTORE, and the block takes the return once the state is ON again and
   writes it to the load's bank register. An operation that reads or writes that register
   waits at issue until then. ``STATUS`` idle stays 0 while such loads are outstanding,
   and a later DRAIN waits for their returns.
-- A store is sent whole or not at all. One whose data beat was still in a partition is
-  not sent.
+- A store is sent whole or not at all: whole if its data beat had left the partitions by
+  the edge that enters OFF, and not at all otherwise. Its data beat may be sent in OFF,
+  after an address beat that was on the port before.
 - The loads and stores still in the partitions, the operations that the top had accepted
   but not yet issued, and the returns that it had taken but not yet written are lost.
 
@@ -469,10 +472,9 @@ the older operation still waits for its bank data, since dispatch is in order. I
 reaches its inputs after 8 edges when its own count is already 7 (three uniform sources
 in one SRAM and a register-port take).
 
-The beat of a load is on the load-store port one edge after it enters the load-store
-queue, and the address beat of a store two edges after, because the output stage offers
-it only together with the data beat. ``lsu_valid`` is therefore 1 after edge 5 at the
-earliest for a load and after edge 6 for a store.
+The first beat of a load or store is on the load-store port one edge after it enters the
+load-store queue, so ``lsu_valid`` is 1 after edge 5 at the earliest. A store's data
+beat follows its address beat at the next edge while ``lsu_ready`` is 1.
 
 An FMA result is written to the bypass buffer 4 edges after its operation is loaded
 into the FMA inputs, and a dependent operation issues 3 edges after that load at the

@@ -294,12 +294,18 @@ raised the partition's placed utilization to 67%, against the floorplan's 63% (r
 part-signoff-7). The sequencer counts as idle only with every credit back.
 
 The load-store output stage is a three-entry queue on the logic rail, and its head
-drives the port from flip-flops. It pops the partitions' queues while it has room, and
-it offers a store's address beat only once the data beat is in it too, so a rail loss
-never leaves half a store on the port. That costs a store's first beat one edge against
-a load's. The stage keeps its beats across a rail loss and sends them in every power
-state. In OFF it drops a trailing address beat whose data beat was lost with the
-partitions.
+drives the port from flip-flops. It pops the partitions' queues while it has room. A
+partition queue takes a store's two beats at one edge, so the data beat is at the queue
+heads from the edge after its address beat left them. The room flop is 1 whenever the
+head is an address beat with nothing behind it, and the partition outputs still reach
+the stage at the edge that enters OFF, so the data beat of an address beat at the head
+arrives at the next edge unless the state after this edge is OFF. The stage therefore
+offers an address beat at its head at once, unless the power controller's next state is
+OFF (``rail_off_next``), and a store's first beat leaves as early as a load's; an RTL
+assertion checks that an offered address beat alone in the stage gets its data beat at
+the next edge. The stage keeps its beats across a rail loss and sends them in every
+power state. In OFF it drops a trailing address beat whose data beat was lost with the
+partitions; such a beat was never offered.
 
 A load return goes from the top's input register straight to the partitions when they
 hold a credit and the load-return buffer is empty. Otherwise it is written into the

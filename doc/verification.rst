@@ -134,8 +134,9 @@ The data beat of a store must be the next beat after its address beat, with the 
        closed within 3 edges, clamps closed, registers undefined afterwards except those
        of loads still owed, and ``STATUS`` not idle in OFF while loads are owed). Then
        eight power-downs whose rail falls again 5 to 12 edges into RESTORE, with
-       ``pwr_ack`` held to 1 until ON (see Acknowledge through a second OFF). Then
-       load-store traffic across rail losses: ``pwr_rail_good`` falls in ON at 32
+       ``pwr_ack`` held to 1 until ON (see Acknowledge through a second OFF). Then the
+       edges of a store's beats (see Store beats on the port) and load-store traffic
+       across rail losses: ``pwr_rail_good`` falls in ON at 32
        points over six stores whose beats are taken on every other edge, and every store
        must send both its beats or neither. The return of a load owed across a rail loss
        must not overwrite a later MOV to its register, and the MOV's two stores must both
@@ -214,6 +215,29 @@ edge before ``op_ready`` rises, and 0 at that edge, and ``STATUS`` must then rea
 On the RTL of commit 32de18c every case fails. ``pwr_ack`` falls at the third edge
 after the second fall of the rail, the edge that enters OFF. A scratch copy of the power
 controller that keeps ``pwr_ack`` in OFF once it is 1 passes the whole run.
+
+Store beats on the port
+-----------------------
+
+The case ``store_beat_edges`` at the start of the rail-loss cases of ``power`` checks
+the edges of *Elko-ORF interface*, section Latency, for stores. From idle, with
+``lsu_ready`` held at 1, it sends a STORE of warp 0 accepted at edge a and a LOAD with an
+immediate address accepted at a + 1, three times: with source A of the store an
+immediate, an odd and an even uniform register (source B an immediate). Each time the
+store's address beat must be on the port after edge a + 5, its data beat after a + 6
+and the load's beat after a + 7. Then the rail falls at eight points, 0 to 7 edges after
+a lone store is accepted. Beside the port checker's rules (the data beat of a store is
+the next beat after its address beat, and no beat is withdrawn), the sweep must give at
+least one fall between the store's two beats on the port, with the address beat still
+after a + 5 and the data beat sent in OFF, one store lost whole and one sent whole. In
+run store-beats the falls entered OFF at a + 4 to a + 11: the store was lost at a + 4
+and a + 5, split by the fall at a + 6, and sent whole before OFF at the other five.
+
+On the RTL of release 1.4 (tag v1.4) the case fails: the beats are after a + 6, 7 and 8
+for all three stores, at the fall that enters OFF at a + 6 both beats of the store come
+after OFF, and at the one that enters OFF at a + 7 the address beat is after a + 6. The
+``latency`` run's store figures fail there as well, all six store cases one edge over
+(run store-beats).
 
 Uniform reads split by a write
 ------------------------------

@@ -4,13 +4,12 @@
 // two beats from the same edge on, so a data beat is at the partitions' heads from the
 // edge after its address beat left them, and the room flop is 1 whenever the head is an
 // address beat with nothing behind it. A rail loss empties the partitions, but their
-// outputs still reach this stage at the edge that enters OFF. So a store's data beat is
-// missing for good only when its address beat enters at or after the edge that enters
-// OFF: an address beat at the head is offered unless the state after this edge is OFF,
-// and the port never carries half a store. Beats here are on the logic rail and are sent
-// in every power state; in OFF a trailing address beat whose data beat was lost is
-// dropped, and such a beat was never offered. Only valid beats are written, and reset
-// clears the head, so the port reads 0 until the first beat.
+// outputs still reach this stage at the edge that enters OFF. So an address beat at the
+// head is offered unless the state after this edge is OFF: its data beat then enters at
+// the next edge, and the port never carries half a store. Beats here are on the logic
+// rail and are sent in every power state; in OFF a trailing address beat whose data beat
+// was lost is dropped, and such a beat was never offered. Only valid beats are written,
+// and reset clears the head, so the port reads 0 until the first beat.
 module orf_lsu_out #(
   parameter int PARTS = 4
 ) (
