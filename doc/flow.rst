@@ -551,6 +551,23 @@ the margin. Repair alone put its hold buffers on the decode from the ``op_data``
 that these pins share with the sequencer's registers, and those paths lost their
 setup.
 
+The paths from ``op_data`` into the uniform SRAMs carry both the top's worst setup and
+its worst hold, so their window is narrow, and where a later repair finds an SRAM pin
+short of hold while the net that drives it has less setup slack than the repair's aim,
+it pads nothing. The final stage therefore pads such pins once more after its repair,
+on freshly extracted wires (``pad_hold_on_branches`` in ``flow/lib/changes.tcl``, with
+``final_branch_hold_*`` in ``eco.tcl``): it follows the pin's worst hold path back to
+the first cell input whose setup slack covers a pad, puts an SLVT ``BUFx2`` before it,
+times the result, takes the pad out again if that input would keep under 22 ps of
+setup, and routes what changed. It aims at 10 ps of hold, sign-off's 8 ps and the 1.5 ps
+by which sign-off read these pins under the stage. Then the RVT buffers that hold
+repair left on paths still under 24 ps of setup take the LVT cell of the same footprint,
+which needs no new route, where their hold keeps 12 ps (``speed_hold_buffers``,
+``final_speed_*``). In release 1.5 the first padded one address pin of the odd uniform
+SRAM from +6.8 ps, whose driving net kept 31 ps of setup while the branch three cells
+back had 51 ps, and the second took 20 ps off a path with two RVT hold buffers that
+flat timing had put 0.1 ps under its margin (run release-1.5).
+
 Through the tree and the routing, hold is repaired with a window of 58 ps at the
 partitions' clock pins instead of the 8 ps of the constraints. The extra 50 ps stand for
 the skew between the logic rail and the GPU rail (*Elko-ORF plan*, section Clocks),
@@ -608,6 +625,14 @@ cells in the partition and 3.6% of cell area in the top (runs part-signoff-5 and
 top-signoff-3). The top's aim went from 25 to 40 ps after the load-store credits, when
 an ``op_data`` path into the odd uniform SRAM, which carries the SRAM's hold buffers,
 ended at +19.9 ps; at 40 it ends at +22.5 ps for 44 um2 of cells (run top-signoff-5).
+The top's outline is fixed and its cells fill 42% of its core after that repair, so
+its routing and final stages price a percent of the period at 20% of cell area
+(``repair_area_per_period``, set through a procedure in ``tools/layout_hooks.tcl``)
+instead of the layout tool's default of 1.2%. With the default, release 1.5's first
+layout stopped its repairs with the ``op_data`` paths at +15.2 ps after the final stage
+(+16.2 ps in flat timing), each repair reporting that further steps gained less than
+their area was worth; with 20% they ended at +24.9 ps, for 1.8% more cell area (run
+release-1.5).
 Filler is
 ``FILLER`` and ``FILLERxp5`` in each flavour, and the final stage checks all three supply
 nets and the router's rules again before it writes the database. M8 and M9 get the

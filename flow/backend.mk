@@ -30,7 +30,7 @@ $(BUILD)/$(1)/route.stamp: $(BUILD)/$(1)/cts.stamp FORCE
 	$$(call update_stamp,$$< flow/scripts/route.tcl $$($(1)_SDC) $$(BACKEND_COMMON),$$(call settings_section,$(1),eco,Routing))
 
 $(BUILD)/$(1)/final.stamp: $(BUILD)/$(1)/route.stamp FORCE
-	$$(call update_stamp,$$< flow/scripts/final.tcl $$($(1)_SDC) $$(BACKEND_COMMON),$$(call settings_section,$(1),eco,Final))
+	$$(call update_stamp,$$< flow/scripts/final.tcl flow/lib/changes.tcl $$($(1)_SDC) $$(BACKEND_COMMON),$$(call settings_section,$(1),eco,Final))
 
 # A parent's GDS takes in the GDS of each level below, so it waits for their back end.
 $(BUILD)/$(1)/gds.stamp: $(BUILD)/$(1)/final.stamp $(foreach b,$($(1)_BELOW),$(BUILD)/$(b)/final.gds) FORCE

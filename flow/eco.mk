@@ -20,7 +20,7 @@ $(1)-eco: $(BUILD)/$(1)/eco.gds
 
 # The stamp also hashes the edit script, so a changed edit reruns the stage.
 $(BUILD)/$(1)/eco.stamp: $(BUILD)/$(1)/final.stamp $(call eco_edit_script,$(1)) FORCE
-	$$(call update_stamp,$$< flow/scripts/eco.tcl $$($(1)_SDC) $$(BACKEND_COMMON) $(call eco_edit_script,$(1)),$$(call settings_section,$(1),eco,ECO))
+	$$(call update_stamp,$$< flow/scripts/eco.tcl flow/lib/changes.tcl $$($(1)_SDC) $$(BACKEND_COMMON) $(call eco_edit_script,$(1)),$$(call settings_section,$(1),eco,ECO))
 
 $(BUILD)/$(1)/eco.odb $(BUILD)/$(1)/eco.def $(BUILD)/$(1)/eco.v $(BUILD)/$(1)/eco.spef &: $(BUILD)/$(1)/eco.stamp $(BUILD)/$(1)/final.odb
 	BLOCK=$(1) BLOCK_DIR=flow/$(1) BUILD_DIR=$(BUILD)/$(1) \

@@ -11,6 +11,13 @@ set route_adjustments {M2 0.5 M3 0.3 M4 0.2 M5 0.2 M6 0.2 M7 0.2}
 set route_setup_margin 40
 set route_hold_margin 12
 set route_rounds 3
+# The top's outline is fixed and its core has room (cells fill 42% of it after the
+# routing's repair), so timing repair may give far more area for a percent of the period
+# than its default. With the default, the routing's repairs of release 1.5's first
+# layout stopped with the op_data paths into the uniform SRAMs at +15.2 ps after the
+# final stage (+16.2 ps in flat timing), each time reporting that further steps gained
+# less than their area was worth (run release-1.5).
+set repair_area_per_period 20
 # An INVx1 in the strip drove 140 um of wire at 0.53 ns of slew on a net that no timed
 # path crosses (scan_mode, inverted), so only repair_design mends it. With the global
 # routes' estimate alone it still read 0.45 ns once routed, so the repair keeps 40% of
@@ -38,6 +45,32 @@ set final_hold_rounds 2
 # paths, op_data into a uniform SRAM, from +20.1 ps at routing to +9.1 ps.
 set final_setup_margin 30
 set final_free_ports {scan_en}
+# Hold into the uniform SRAMs from op_data is padded at the SRAM pins after the tree, and
+# repair pads it on the net that drives each pin. Where that net has less setup slack
+# than the margin above, the repair pads nothing: release 1.5's layouts ended at +6.6 to
+# +7.1 ps of hold (+5.1 ps at sign-off) on address pins whose driving nets kept 28 to
+# 31 ps of setup slack, while the hold paths' own branches further back had 49 to 78 ps.
+# Such pins are padded on that branch (pad_hold_on_branches) with an SLVT BUFx2, about
+# 8 ps at FF and 17 to 31 ps at SS with its wire and the slower edge that it gives the
+# next cell, counted at 20 ps to choose a pin and then timed. The padding aims at 10 ps
+# of hold, sign-off's 8 ps and the 1.5 ps by which sign-off read these pins under this
+# stage, and a pad must leave 22 ps of setup, flat timing's 20 ps and the 1 ps by which
+# it read these paths over this stage, with 1 ps to spare. Aimed at 12 ps, a pin at
+# +10.4 ps took a pad that cost its paths 31 ps of setup once extracted, and flat timing
+# fell under its margin (run release-1.5).
+set final_branch_hold_masters {fakeram7_256x32}
+set final_branch_hold_buffer BUFx2_ASAP7_75t_SL
+set final_branch_hold_cost 20
+set final_branch_hold_margin 10
+set final_branch_hold_keep 22
+# Hold repair leaves RVT buffers on the op_data paths into the uniform SRAMs: with the
+# pads above, one such path (two RVT hold buffers, 83 ps at SS) ended 0.1 ps under flat
+# timing's +20 ps margin. The LVT flavour of the same footprint took 20 ps off that
+# path, while its buffers kept 16 ps of hold. Buffers on paths under 24 ps after the
+# pads take it where their hold keeps the routing's 12 ps (run release-1.5).
+set final_speed_aim 24
+set final_speed_from _ASAP7_75t_R
+set final_speed_to _ASAP7_75t_L
 # With the mixed corners timed, the boundary allowance only stands for the partitions'
 # timing models against flat timing, which reads hold a few ps worse.
 set final_boundary_hold_skew 10

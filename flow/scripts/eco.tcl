@@ -1,5 +1,6 @@
 # Edits and repairs on the final database, and a new route of the nets that they touch
 source flow/lib/backend.tcl
+source flow/lib/changes.tcl
 source $::env(BLOCK_DIR)/eco.tcl
 # A functional ECO brings settings of its own: its edit script, and whether it may touch
 # the base layers at all
@@ -48,83 +49,6 @@ proc describe {summary} {
 proc failing {summary} {
     dict create setup [expr {[dict get $summary setup] < 0}] hold [expr {[dict get $summary hold] < 0}] \
         limits [expr {[dict get $summary slew] + [dict get $summary cap] + [dict get $summary fanout] > 0}]
-}
-
-# Master, place and orientation of every cell
-proc cell_state {} {
-    set state {}
-    foreach inst [[block] getInsts] {
-        dict set state [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-    }
-    return $state
-}
-
-# Pins of every signal and clock net
-proc net_pins {} {
-    set pins {}
-    foreach net [[block] getNets] {
-        if {[$net getSigType] in {POWER GROUND}} continue
-        set names [lmap bterm [$net getBTerms] {$bterm getName}]
-        foreach iterm [$net getITerms] {
-            lappend names [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-        }
-        dict set pins [$net getName] [lsort $names]
-    }
-    return $pins
-}
-
-# Cells added, resized, moved and removed between two states
-proc cell_changes {before after} {
-    set changes [dict create added {} resized {} moved {} removed {}]
-    dict for {name state} $after {
-        if {![dict exists $before $name]} {
-            dict lappend changes added $name
-        } elseif {[lindex [dict get $before $name] 0] ne [lindex $state 0]} {
-            dict lappend changes resized $name
-        } elseif {[dict get $before $name] ne $state} {
-            dict lappend changes moved $name
-        }
-    }
-    dict for {name state} $before {
-        if {![dict exists $after $name]} {
-            dict lappend changes removed $name
-        }
-    }
-    return $changes
-}
-
-proc touched_cells {changes} {
-    concat [dict get $changes added] [dict get $changes resized] [dict get $changes moved]
-}
-
-# Nets whose pins changed, and every net of a cell that is new, resized or moved
-proc touched_nets {pins_before changes} {
-    set nets {}
-    dict for {name pins} [net_pins] {
-        if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins} {
-            dict set nets $name 1
-        }
-    }
-    foreach name [touched_cells $changes] {
-        foreach iterm [[[block] findInst $name] getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-                dict set nets [$net getName] 1
-            }
-        }
-    }
-    return [lsort [dict keys $nets]]
-}
-
-proc destroy_wires {nets} {
-    foreach name $nets {
-        set net [[block] findNet $name]
-        if {$net eq "NULL"} continue
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
-        }
-    }
 }
 
 proc count_violations {report} {

@@ -1,9 +1,13 @@
 # Filler, checks, the final database and DEF, then timing on extracted wires
 source flow/lib/backend.tcl
+source flow/lib/changes.tcl
 source $::env(BLOCK_DIR)/eco.tcl
 final_settings
 open_corner_stage route $report_corners 1
 set rules $platform_dir/rcx_patterns.rules
+if {[info exists repair_area_per_period]} {
+    value_period_over_area $repair_area_per_period
+}
 
 # Hold on extracted wires at the report corners, for the corners that the routing's
 # repair does not time. Ports that the flow's constraints hold constant only to pick the
@@ -25,6 +29,38 @@ if {[info exists final_hold_rounds]} {
     release_cells $held_cells
     report_corners final-hold $report_corners
     read_tree_constraints 1
+}
+
+# Hold that the repair left under its margin at the inputs of the named macros, padded on
+# each hold path's own branch, where setup has slack to spare (pad_hold_on_branches), on
+# freshly extracted wires, with a new route of what changed
+if {[info exists final_branch_hold_masters]} {
+    extract_parasitics -ext_model_file $rules
+    write_spef $build_dir/final_branch.spef
+    foreach corner $report_corners {
+        read_spef -corner $corner $build_dir/final_branch.spef
+    }
+    set cells_before [cell_state]
+    set pins_before [net_pins]
+    global_route -start_incremental
+    set padded [pad_hold_on_branches $final_branch_hold_masters $final_branch_hold_margin \
+        $final_branch_hold_keep $final_branch_hold_cost $final_branch_hold_buffer]
+    set rerouted [route_cell_changes $cells_before $pins_before $build_dir/final_branch_route_drc.rpt]
+    puts "final: [llength $padded] branch pads, [llength $rerouted] nets routed again"
+    file delete $build_dir/final_branch.spef
+}
+
+# Buffers that hold repair left on paths that ended under the setup aim, in the slower
+# flavour, take the faster one where their hold keeps its margin (speed_hold_buffers),
+# on freshly extracted wires. The footprint is the same, so no wire changes.
+if {[info exists final_speed_aim]} {
+    extract_parasitics -ext_model_file $rules
+    write_spef $build_dir/final_speed.spef
+    foreach corner $report_corners {
+        read_spef -corner $corner $build_dir/final_speed.spef
+    }
+    speed_hold_buffers $final_speed_aim $route_hold_margin $final_speed_from $final_speed_to
+    file delete $build_dir/final_speed.spef
 }
 
 # Gate names

@@ -6,6 +6,9 @@ open_corner_stage cts $timing_corners 1
 set_routing_layers -signal $routing_layers -clock $clock_layers
 set_dont_use $layout_dont_use
 set rules $platform_dir/rcx_patterns.rules
+if {[info exists repair_area_per_period]} {
+    value_period_over_area $repair_area_per_period
+}
 
 # Global route
 foreach {layer share} $route_adjustments {
