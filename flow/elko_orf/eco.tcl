@@ -71,6 +71,14 @@ set final_branch_hold_keep 22
 set final_speed_aim 24
 set final_speed_from _ASAP7_75t_R
 set final_speed_to _ASAP7_75t_L
+# With these, sign-off read an address pin of the even uniform SRAM at +7.7 ps of hold
+# (goal 8 ps) where this stage had +10.4 ps: its branch pad's aim of 10 ps rested on an
+# offset of 1.5 ps, and this pin's was 2.7 ps. Pins under the routing's 12 ps after the
+# steps above take the LVT flavour of the SLVT cells on their hold paths, same
+# footprint, where setup keeps 22 ps (run release-1.5).
+set final_slow_masters {fakeram7_256x32}
+set final_slow_from _ASAP7_75t_SL
+set final_slow_to _ASAP7_75t_L
 # With the mixed corners timed, the boundary allowance only stands for the partitions'
 # timing models against flat timing, which reads hold a few ps worse.
 set final_boundary_hold_skew 10

@@ -214,3 +214,55 @@ proc speed_hold_buffers {aim margin slow fast {passes 20}} {
     puts "setup: [llength $swapped] buffers on paths under $aim ps in the faster flavour"
     return $swapped
 }
+
+# Hold at the input pins of the named macros still under MARGIN: cells on the pin's
+# worst hold path, nearest the pin first, move from the faster flavour FAST to the
+# slower SLOW of the same footprint, which needs no new route, where the cell's output
+# keeps KEEP of setup slack and the pin's hold gains; any other swap is taken back.
+# Returns the cells swapped.
+proc slow_hold_paths {masters margin keep fast slow {limit 6}} {
+    set swapped {}
+    foreach inst [instances_of $masters] {
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+            set mterm [[$iterm getMTerm] getName]
+            if {$mterm eq $::clock_macro_pin} continue
+            set end [get_pins "[$inst getName]/$mterm"]
+            set tried [dict create]
+            for {set count 0} {$count < $limit} {incr count} {
+                set slack [get_property $end slack_min]
+                if {$slack eq "INF" || $slack >= $margin} break
+                set path_end [lindex [find_timing_paths -path_delay min -to $end] 0]
+                set done 0
+                foreach pin [[$path_end path] pins] {
+                    if {[get_property $pin direction] ne "output"} continue
+                    set name [get_full_name $pin]
+                    if {[string first / $name] < 0} continue
+                    set cell [file dirname $name]
+                    if {[dict exists $tried $cell]} continue
+                    dict set tried $cell 1
+                    set cell_inst [[block] findInst $cell]
+                    if {$cell_inst eq "NULL"} continue
+                    set master [[$cell_inst getMaster] getName]
+                    if {![string match *$fast $master]} continue
+                    set slower [string range $master 0 end-[string length $fast]]$slow
+                    replace_cell $cell $slower
+                    set gained [get_property $end slack_min]
+                    if {[get_property [get_pins $name] slack_max] < $keep || $gained <= $slack} {
+                        replace_cell $cell $master
+                        continue
+                    }
+                    puts [format "hold: %s from %+.1f to %+.1f ps, %s from %s to %s (setup %+.1f ps)" \
+                        [get_full_name $end] $slack $gained $cell $master $slower \
+                        [get_property [get_pins $name] slack_max]]
+                    lappend swapped $cell
+                    set done 1
+                    break
+                }
+                if {!$done} break
+            }
+        }
+    }
+    puts "hold: [llength $swapped] cells into $masters in the slower flavour"
+    return $swapped
+}

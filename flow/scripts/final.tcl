@@ -63,6 +63,14 @@ if {[info exists final_speed_aim]} {
     file delete $build_dir/final_speed.spef
 }
 
+# Pins of the named macros still short of the routing's hold margin: the cells on their
+# hold paths take the slower flavour of the same footprint where setup keeps the pads'
+# margin (slow_hold_paths). No wire changes.
+if {[info exists final_slow_masters]} {
+    slow_hold_paths $final_slow_masters $route_hold_margin $final_branch_hold_keep \
+        $final_slow_from $final_slow_to
+}
+
 # Gate names
 # The UPF names every clamp gate, and timing repair may rebuild one as a cell of its own
 # name. A gate whose name is gone is found again as the one AND2 behind the net at its
