@@ -563,10 +563,18 @@ setup, and routes what changed. It aims at 10 ps of hold, sign-off's 8 ps and th
 by which sign-off read these pins under the stage. Then the RVT buffers that hold
 repair left on paths still under 24 ps of setup take the LVT cell of the same footprint,
 which needs no new route, where their hold keeps 12 ps (``speed_hold_buffers``,
-``final_speed_*``). In release 1.5 the first padded one address pin of the odd uniform
-SRAM from +6.8 ps, whose driving net kept 31 ps of setup while the branch three cells
-back had 51 ps, and the second took 20 ps off a path with two RVT hold buffers that
-flat timing had put 0.1 ps under its margin (run release-1.5).
+``final_speed_*``). Last, SRAM pins still under the routing's 12 ps of hold move the
+SLVT cells on their hold paths to LVT, same footprint, nearest the pin first, where the
+cell keeps 22 ps of setup (``slow_hold_paths``, ``final_slow_*``). In release 1.5 the
+first padded one address pin of the odd uniform SRAM from +6.8 ps, whose driving net
+kept 31 ps of setup while the branch three cells back had 51 ps; the second took 20 ps
+off a path with two RVT hold buffers that flat timing had put 0.1 ps under its margin;
+and the third moved one AO332 before an address pin of the even uniform SRAM, which
+sign-off had read at +7.7 ps where the stage read +10.5 ps, to +12.4 ps in the stage
+(run release-1.5). The stage's reading of these pins lies 1.5 to 2.7 ps above
+sign-off's, which is why the last step aims at 12 ps. Taking a pad out again is untried:
+in a scratch layout the layout tool had not given the pad the name asked for, and the
+step stopped the stage with an error (run release-1.5).
 
 Through the tree and the routing, hold is repaired with a window of 58 ps at the
 partitions' clock pins instead of the 8 ps of the constraints. The extra 50 ps stand for

@@ -526,10 +526,12 @@ Sign-off checks
 ``signoff run`` runs the testbench on the RTL at both levels. The partition is tested
 where it stands, as the four instances of the top, and its mutants are drawn from the
 partition's RTL. CI runs the lock, design, bench and mutants checks at both levels on
-every change. The partition's mutants are all caught (30 of 30 and 20 of 20). At the top,
-all 30 mutants and 18 of the 20 control mutants are caught (runs top-signoff-5 and
-release-1.1), which meets the bars, and the two survivors are proved unable to reach a
-port (section Proofs for the survivors).
+every change. In run release-1.5 the partition's draw catches 96.7% of its mutants and
+all of its control mutants; its survivor, ``sram_enable[2]`` stuck at 1, changes only an
+idle SRAM's pins, and the design's assertion catches it (section Change G7). The top's
+draw catches 96.7% and 95%, which meets the bars. The control survivor (the collector's
+``fill_start``) is proved unable to reach a port (section Proofs for the survivors); the
+main survivor, survivor 21, is neither proved nor told apart by a test (below).
 
 The sign-off's bench allows twelve runs, so ``scan`` takes the place of the second
 random seed and keeps its traffic, and the rail-loss cases run in ``power`` and the
@@ -596,12 +598,18 @@ used only when a return is accepted, and ``lr_ready`` is registered from the cyc
 ``buffer_read`` being 0, while ``read_pending`` is that same ``buffer_read`` registered.
 ``lr_ready`` is therefore 0 in every cycle in which ``read_pending`` is 1.
 
-The top's draw in run release-1.4 still meets the bars and keeps one survivor:
-"survivor 18 (all): rtl/elko_orf.sv:127: bit 0 of a constant inverted in
-'power_state_next == STATE_OFF', in the logic of u_sequencer.u_scoreboard.flush". The
-scoreboard's ``flush`` then tests for RESTORE (``2'b11``) instead of OFF, while every
-other user of ``flush`` keeps the test for OFF. It cannot reach a port either, and the
-proof is below.
+The top's draw in run release-1.5, drawn from the RTL with the mended output stage, still
+meets the bars and keeps one survivor in the main draw: "survivor 21 (all):
+rtl/orf_reset_sync.sv:24: u_cfg_main_rst_sync.scan_mode stuck at 1 as the condition of
+'scan_mode ? rst_n : stage2', in the logic of u_cfg_main_rst_sync.rst_sync_n". The
+register port's copy of ``rst_n`` on ``cfg_clk`` then follows ``rst_n`` without its
+synchronizer, so its release is not aligned to ``cfg_clk``. The interface states only a
+latest edge for the accesses that such a reset holds, which both versions meet in the
+bench, and a release that is not aligned to the clock differs in simulation only by
+when it falls between edges. No test or proof yet tells this mutant from the design:
+it stays a listed weakness. The draw of release 1.4 held survivor 18 (the scoreboard's
+``flush`` compared with RESTORE instead of OFF), which is proved below; this draw does
+not take it.
 
 Coverage reaches 100% of lines and branches at both levels. It joins CI at RTL freeze,
 with gate-level simulation, and the whole run at each level is recorded in runs/.

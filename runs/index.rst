@@ -401,3 +401,10 @@ Runs of the project's own checks and stages outside the layout table:
   again from the mended RTL with change G7, both SIGNOFF PASS with the record and under
   ``--release``, flat timing within its margins, the project's own checks, the hand-off,
   the ECO stage and CI.
+- :doc:`store-beats`, a store's first beat and every beat behind a store one edge late
+  in release 1.4: the power run's new case fails on release 1.4 and passes on the mended
+  RTL, which offers an address beat at once unless the next state is OFF.
+- :doc:`release-1.5`, release 1.5 from a clean clone: the top laid out again from the
+  mended RTL with three changes to its routing and final stages, both levels SIGNOFF PASS
+  with the record and under ``--release``, flat timing within its margins, the project's
+  own checks, the hand-off, the ECO stage and CI.
